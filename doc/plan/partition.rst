@@ -1,0 +1,239 @@
+=====================
+Subchannel partition
+=====================
+
+The partition (``mcdp_subch``) serves one DDR5 subchannel. Its ``fclk`` side
+takes requests, sends bank requests for write lines, lands those lines and
+hands read lines back to the top. Its ``dclk`` side tracks the requests,
+talks to the scheduler and drives and reads DFI. The ports are those of the
+Banksia-MCDP interface. Below, edge k is the top port's ``dclk`` edge at which
+the scheduler's call is sampled, and "accept" is the partition edge at which a
+call takes effect.
+
+Units
+=====
+
+==========================  ======  =================================================================
+Unit                        Clock   Contents
+==========================  ======  =================================================================
+``mcdp_subch_reset``        both    reset handshake between the two sides
+``mcdp_subch_req_cdc``      both    request crossing FIFO and credit return
+``mcdp_subch_tracker``      dclk    entries, same-line holds, notices, call checks, flush
+``mcdp_subch_call_cdc``     both    write call crossing, bank requests, landing order
+``mcdp_subch_landing``      both    landing places, written in fclk, read in dclk
+``mcdp_subch_write_path``   dclk    write timing, encoder, poison, DFI write registers
+``mcdp_subch_read_path``    dclk    read order FIFO, decoder, pairing
+``mcdp_subch_return_buf``   both    return buffer, line reservation, ``rd_permit``
+``mcdp_subch_errors``       both    counters and sticky bits in dclk, register mirror in fclk
+==========================  ======  =================================================================
+
+The RS encoder and decoder are instances of ``mcdp_rs_enc`` and
+``mcdp_rs_dec``. The partition reads their latencies (``ENC_LATENCY`` and
+``DEC_LATENCY`` of the RS package) and aligns its own pipelines to them.
+
+Sizes
+=====
+
+=====================================  =========================  ====================================
+Item                                   Size                       Reason
+=====================================  =========================  ====================================
+tracker                                40 entries                 ``TRACKER_DEPTH``
+request crossing FIFO                  48 entries                 one per credit, see below
+write call crossing                    16 calls                   calls from accept to landing
+landing places                         8 lines                    6 needed under the spacing rule
+read order FIFO                        32 reads                   two ports of 16 reads
+return buffer, data                    16 lines                   ``RETURN_DEPTH``
+return buffer, line records            32 records                 two ports of 16 reads
+=====================================  =========================  ====================================
+
+The request crossing FIFO holds every credit (``TRACKER_DEPTH`` +
+``REQ_FIFO_DEPTH`` = 48), because the top may send one request per ``fclk``
+cycle while the tracker takes at most one per ``dclk`` cycle. With the tracker
+far from full, the FIFO can fill to nearly all the credits. It is a Gray
+pointer FIFO over 96 pointer values, which are sent as the middle 96 codes of
+a 7-bit reflected Gray code, so that the wrap is a one-bit change too.
+
+Requests and credits
+====================
+
+- A request on ``req_*`` is registered at the port and written into the FIFO
+  at the next ``fclk`` edge. The write pointer crosses into ``dclk`` through a
+  two-flop synchronizer.
+- The tracker takes the FIFO head into a head register and allocates it to
+  the lowest free tag in the next cycle, at most one request per cycle.
+- Every release of a tracker entry (up to three per cycle: a write, a write
+  cut short by a DFI overlap and a read) adds to a pending count. A Gray
+  count steps once per ``dclk`` cycle while that count is non-zero. The
+  ``fclk`` side gives one ``credit_return`` pulse per step. It runs faster
+  than the count can step, so it never falls behind by more than two.
+
+Tracker
+=======
+
+- An entry holds valid, noticed, called, write, port, slot, line address,
+  sector and a dependency vector (bit j of entry i: i waits for j).
+- At allocation the new entry's line address is compared with every entry. A
+  read depends on every pending write to its line, and a write on every
+  pending request to its line. An entry released in the same cycle is not
+  counted.
+- A release clears the entry's column in every vector.
+- An entry is eligible when it is valid, not noticed and its vector is zero.
+  The lowest eligible tag is noticed, one per cycle, from a registered
+  ``sch_ntc_*``. No notice goes out during a flush.
+
+Calls
+=====
+
+The call is registered at the pin at edge k+1 and accepted at edge k+2.
+
+- A call is ignored and counted as a bad call when its tag is not allocated,
+  not noticed or already called, or when it arrives during a flush. A write
+  call that finds the write call crossing full is treated the same way and
+  its entry stays uncalled. This needs a scheduler that breaks the spacing
+  rule over a long time.
+- A write call is a spacing breach when the last write call to the same bank
+  was accepted less than 4 edges before. A write call one edge after a
+  full-line write call is also counted as a breach, because their DFI cycles
+  overlap. In that case the new line's first half takes the shared cycle and
+  the older line's second half is dropped. Both calls are served.
+- A read call that was not allowed by ``rd_permit`` is counted. It still gets
+  a return line if no allowed call can need that line.
+
+Write path
+==========
+
+A write call reserves the lowest free landing place, pushes ``{bank, slot,
+tag, place}`` into the write call crossing and starts a delay line. The
+``fclk`` side turns the crossing's head into ``bank_req_*``. Lines arrive on
+``wr_*`` in the order of their grants, so each one lands in the place of the
+oldest call that has not landed yet (``wr_tag`` is checked against it by an
+assertion). A landing flips the place's toggle, which is synchronized into
+``dclk``.
+
+=========  ==========================================================================
+Edge       Step
+=========  ==========================================================================
+k          call at the top's scheduler port
+k+1        call register at the partition pin
+k+2        accept: landing place reserved, call written into the crossing
+k+2..k+10  delay line, 9 stages
+k+11       first half selected from the landing place, data into the encoder
+k+12       encoder output register, landed check, poison chosen
+k+13       DFI write register (``dfi_wrdata_en`` = 1)
+k+14       the PHY samples the first half
+k+15       the PHY samples the second half of a full line
+=========  ==========================================================================
+
+A burst-chopped line sends its one half at k+14. The entry is released as the
+last half is loaded into the DFI register.
+
+Deadline check. The toggle's synchronizer output seen after edge k+12 was
+sampled at edge k+11, which is one ``dclk`` cycle before the data was taken
+into the encoder. A place whose toggle has not flipped by then is replaced by
+``POISON_BEATS``, and the decision of the first half also holds for the second.
+The late line still lands later, in its own place, which stays reserved until
+it has. This drops the late line without shifting any later write. A write
+call that found no free place is poisoned the same way, and its line is
+dropped on landing. Each poisoned line sets ``ERR`` bit 0 and counts once in
+``LATE_COUNT``.
+
+The top's share of the window follows from these edges. The crossing's
+pointer is written at k+2. After at most three ``fclk`` edges (two
+synchronizer flops and the output register) ``bank_req_valid`` stands at the
+partition pin, 5.5 ns after edge k in the worst phase. The place must be
+written one ``fclk`` cycle after ``wr_valid`` is sampled, and before edge
+k+11 (15.7 ns). So ``wr_valid`` must be sampled by the partition at most 14
+``fclk`` edges after the edge that loads ``bank_req_valid``. The write window
+of the plan uses 13 of them (1 to the arbiter, 8 of wait, 2 for the SRAM and 2
+for the bus), which leaves one ``fclk`` cycle of margin.
+
+Read path
+=========
+
+A read call pushes ``{tag, sector, port, slot, has_data}`` into the read order
+FIFO. DFI read data is registered at the pin and decoded in call order: a full
+read takes half 0 and then half 1 from two valid cycles, a chopped read takes
+its one half. Data during a flush, and data that no call expects, is dropped.
+At the decoder output a half 0 is held. The line is then formed with the
+halves that were not asked for set to 0, and ``rd_error`` is the OR of the
+uncorrectable flags of its halves. The line enters the return buffer
+``DEC_LATENCY`` + 1 edges after its last half was sampled, and the entry is
+released at that edge.
+
+Return buffer and read permit
+=============================
+
+Lines enter the buffer in ``dclk``. A line with data takes one of the 16 data
+lines, and every line takes one of the 32 records (port, slot, error, has
+data). The record pointer crosses into ``fclk``, and the data read pointer
+crosses back to count the lines freed.
+
+On the ``fclk`` side, ``rd_req`` and ``rd_req_port`` describe the oldest
+record not yet granted. The head line is loaded into the output registers in
+every cycle that it exists. A grant sampled at edge g sets ``rd_valid`` for the
+cycle after g, advances the pointers and makes ``rd_req`` describe the next
+record from edge g. A line without data is returned with ``rd_error`` = 1 and
+``rd_data`` = 0.
+
+Lines reserved (R) are the read calls given a data line whose line has not
+left the buffer yet. A call reaches the reservation 4 edges after the
+``rd_permit`` register edge that allowed it: the top's port register, the
+scheduler's edge k, the top's call register and the partition's call register.
+The rule is as follows:
+
+- ``rd_permit`` is loaded with 1 when R + r + p <= 15. Here r is 1 if a data
+  line is reserved at this edge, and p is the number of ones among the last
+  three ``rd_permit`` values, which are the calls that may still be on their
+  way.
+- An allowed call always gets a data line.
+- A call that was not allowed gets a data line only if R + p < 16, and
+  otherwise a record without data.
+
+While ``rd_permit`` stays 1, R never exceeds 12 at the reservation. R counts a
+freed line up to four ``fclk`` and three ``dclk`` edges late (synchronizer and
+register), which only holds ``rd_permit`` low a little longer. ``STATUS``
+shows R, saturated at 15.
+
+Errors and status
+=================
+
+The counters and sticky bits live on the ``dclk`` side, so they count while
+the partition's ``fclk`` gate is closed. At most one event per counter
+arrives per cycle. A snapshot of all registers (81 bits) is copied into
+``fclk`` by a toggle handshake, one copy every few cycles, and reads are
+served from that copy one cycle after ``cfg_sel``. Register writes are
+collected in ``fclk`` and sent to ``dclk`` as one clear request at a time. The
+read mux applies a pending clear at once, and copies taken before ``dclk``
+applied a clear are dropped. An event in the few cycles between a write and
+its application in ``dclk`` is cleared with it.
+
+Resets
+======
+
+``frst_n`` and ``drst_n`` come from the top's reset synchronizers. Each side
+takes the other's reset through a two-flop synchronizer:
+
+- ``frst_n`` low puts the ``fclk`` side in reset and raises a wait flag, which
+  puts the ``dclk`` side in reset. The flag clears once ``fclk`` has seen the
+  ``dclk`` side in reset.
+- ``drst_n`` low, or the wait flag, puts the ``dclk`` side in reset. The
+  ``dclk`` side leaves reset only after it has seen the ``fclk`` side in reset,
+  plus two cycles, so that its synchronizers hold the cleared ``fclk``
+  pointers.
+- The ``fclk`` side stays in reset while the ``dclk`` side is, plus its
+  synchronizer delay. ``in_reset`` is the ``fclk`` side's reset register.
+
+================================  ========================================================
+Item                              Value
+================================  ========================================================
+minimum ``frst_n`` low            1 ``fclk`` cycle
+minimum ``drst_n`` low            1 ``dclk`` cycle
+``in_reset`` rise after ``frst_n``  1 ``fclk`` edge
+``in_reset`` rise after ``drst_n``  at most 1 ``dclk`` and 3 ``fclk`` edges
+``in_reset`` fall after release   at most 9 ``dclk`` and 6 ``fclk`` edges (about 26 ``fclk``)
+================================  ========================================================
+
+The handshake holds both sides until it completes, however short the pulse.
+It needs the partition's ``fclk`` to run from the reset until ``in_reset`` has
+fallen, which the gate controller must ensure. ``sch_flush_req`` is 1 from the
+``dclk`` reset until ``sch_flush_ack`` has been seen at 1.
