@@ -1,0 +1,24 @@
+# SETTINGS
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS PLATFORM_DIR
+
+# SYNTHESIS
+# $(call synthesize,TOP,FILES,SDC,OUT,BLACK_BOXES,BLOCK_LIBS,MACRO_LIBS,MACRO_LEFS)
+synthesize = mkdir -p $(4) && \
+  SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+  SYNTH_BLACKBOX='$(5)' SYNTH_BLOCK_LIBS='$(6)' SYNTH_MACRO_LIBS='$(7)' SYNTH_MACRO_LEFS='$(8)' \
+  $(RUN) -o $(4)/synth.time gatesyn tools/synth.tcl > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; exit 1; }
+
+# $(call lint,TOP,FILES,MODELS); models of cells and macros are trusted.
+lint = gatesyn lint --rules chip --empty-blackboxes --top $(1) $(foreach model,$(3),--ours $(model)) $(2)
+
+# LAYOUT
+# $(call layout,BLOCK,STAGE,SETTINGS,LOG); the stage's script runs from the
+# repository's root with the settings in its environment and writes into
+# the block's build folder.
+layout = mkdir -p $(BUILD)/$(1) && \
+  BLOCK_DIR=$(BUILD)/$(1) $(3) \
+  $(RUN) -o $(BUILD)/$(1)/$(or $(4),$(2)).time laypnr -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(or $(4),$(2)).log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(or $(4),$(2)).log; exit 1; }
