@@ -1,0 +1,202 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+RUN := /usr/bin/time -f '%e s %M kB'
+SIGNOFF := signoff
+OPENROAD := openroad
+
+include tools/tools.mk
+-include model/model.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top \
+  views-subch picture-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
+
+all: place-subch
+
+# SOURCES
+PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+WRAPPERS := $(wildcard rtl/mcdp_sync.sv rtl/mcdp_reset_sync.sv rtl/mcdp_clock_gate.sv)
+SUBCH_RTL := $(PACKAGES) $(WRAPPERS) \
+  $(filter-out $(PACKAGES),$(sort $(wildcard rtl/mcdp_rs_*.sv rtl/mcdp_gf*.sv rtl/mcdp_subch_*.sv))) \
+  rtl/mcdp_subch.sv
+TOP_RTL := $(PACKAGES) $(WRAPPERS) $(wildcard rtl/mcdp_sram_*.sv) \
+  $(sort $(wildcard rtl/mcdp_top_*.sv)) rtl/mcdp_subch.sv rtl/mcdp.sv
+ALL_RTL := $(PACKAGES) $(WRAPPERS) $(filter-out $(PACKAGES) $(WRAPPERS),$(sort $(wildcard rtl/*.sv)))
+SRAM_MODELS := $(wildcard rtl/models/fakeregfile_*.v)
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+SUBCH_SDC ?= constraints/mcdp_subch_func.sdc
+TOP_SDC ?= constraints/mcdp_func.sdc
+
+SUBCH := $(BUILD)/mcdp_subch
+TOP := $(BUILD)/mcdp
+
+# CONTENT STAMPS
+# A stage runs again when the content of one of its inputs changes, not its
+# date: its stamp lists the inputs' checksums and is rewritten only when
+# these differ.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth-subch: $(SUBCH)/synth/mcdp_subch.v
+synth-top: $(TOP)/synth/mcdp.v
+
+$(SUBCH)/synth.stamp: FORCE $(SUBCH_RTL) $(SUBCH_SDC) tools/synth.tcl
+	$(write_stamp)
+
+$(SUBCH)/synth/mcdp_subch.v: $(SUBCH)/synth.stamp
+	$(call synthesize,mcdp_subch,$(SUBCH_RTL),$(SUBCH_SDC),$(@D),,,,)
+
+$(TOP)/synth.stamp: FORCE $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SUBCH)/views/mcdp_subch_slow.lib $(SUBCH)/views/mcdp_subch.lef
+	$(write_stamp)
+
+$(TOP)/synth/mcdp.v: $(TOP)/synth.stamp
+	$(call synthesize,mcdp,$(TOP_RTL),$(TOP_SDC),$(@D),mcdp_subch,$(SUBCH)/views/mcdp_subch_slow.lib,$(SRAM_LIBS),\
+	  $(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS))
+
+# PARTITION LAYOUT
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+SUBCH_SETUP := flow/mcdp_subch/setup.tcl $(SUBCH_SDC) $(FLOW_LIB)
+SUBCH_ENV := SDC_FUNC=$(SUBCH_SDC)
+
+floorplan-subch: $(SUBCH)/floorplan.def
+place-subch: $(SUBCH)/placed.def
+
+$(SUBCH)/floorplan.stamp: FORCE $(SUBCH)/synth/mcdp_subch.v $(SUBCH_SETUP) \
+    flow/mcdp_subch/floorplan.tcl flow/mcdp_subch/pdn.tcl
+	$(write_stamp)
+
+$(SUBCH)/floorplan.def: $(SUBCH)/floorplan.stamp
+	$(call layout,mcdp_subch,floorplan,$(SUBCH_ENV) NETLIST=$(SUBCH)/synth/mcdp_subch.v)
+
+$(SUBCH)/placed.stamp: FORCE $(SUBCH)/floorplan.def $(SUBCH_SETUP) flow/mcdp_subch/place.tcl
+	$(write_stamp)
+
+$(SUBCH)/placed.def: $(SUBCH)/placed.stamp
+	$(call layout,mcdp_subch,place,$(SUBCH_ENV))
+
+$(SUBCH)/clock.stamp: FORCE $(SUBCH)/placed.def $(SUBCH_SETUP) flow/mcdp_subch/clock.tcl
+	$(write_stamp)
+
+$(SUBCH)/clock.def: $(SUBCH)/clock.stamp
+	$(call layout,mcdp_subch,clock,$(SUBCH_ENV))
+
+$(SUBCH)/routed.stamp: FORCE $(SUBCH)/clock.def $(SUBCH_SETUP) flow/mcdp_subch/route.tcl
+	$(write_stamp)
+
+$(SUBCH)/routed.def: $(SUBCH)/routed.stamp
+	$(call layout,mcdp_subch,route,$(SUBCH_ENV))
+
+# The final database is filled and checked from the routed one, or from the
+# ECO on it once there is one.
+SUBCH_LAST_ROUTE := $(if $(wildcard flow/mcdp_subch/eco.tcl),eco,routed)
+
+$(SUBCH)/eco.stamp: FORCE $(SUBCH)/routed.def $(SUBCH_SETUP) $(wildcard flow/mcdp_subch/eco.tcl)
+	$(write_stamp)
+
+$(SUBCH)/eco.def: $(SUBCH)/eco.stamp
+	$(call layout,mcdp_subch,eco,$(SUBCH_ENV))
+
+$(SUBCH)/final.stamp: FORCE $(SUBCH)/$(SUBCH_LAST_ROUTE).def $(SUBCH_SETUP) flow/mcdp_subch/finish.tcl
+	$(write_stamp)
+
+$(SUBCH)/final.def: $(SUBCH)/final.stamp
+	$(call layout,mcdp_subch,finish,$(SUBCH_ENV) FINISH_FROM=$(SUBCH_LAST_ROUTE))
+
+$(SUBCH)/final.spef $(SUBCH)/final.v: $(SUBCH)/final.def
+
+# GDS
+# The kit's cells are merged in as instances, with the platform's layer map.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SUBCH)/final.gds: $(SUBCH)/final.def flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd def=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" > $(SUBCH)/gds.log 2>&1 || { tail -5 $(SUBCH)/gds.log; exit 1; }
+
+# PARTITION VIEWS
+# The top is laid out with the partition's abstract and its timing at each
+# corner, written from the final database with its extracted parasitics,
+# one corner a session.
+SUBCH_VIEW_STAGE := final
+SUBCH_VIEWS := $(SUBCH)/views/mcdp_subch.lef $(SUBCH)/views/mcdp_subch_slow.lib \
+  $(SUBCH)/views/mcdp_subch_fast.lib $(SUBCH)/views/mcdp_subch_typ.lib
+
+views-subch: $(SUBCH_VIEWS)
+
+$(SUBCH)/views.stamp: FORCE $(SUBCH)/$(SUBCH_VIEW_STAGE).def $(SUBCH)/$(SUBCH_VIEW_STAGE).spef \
+    $(SUBCH_SETUP) flow/mcdp_subch/views.tcl
+	$(write_stamp)
+
+$(SUBCH)/views/mcdp_subch_%.lib: $(SUBCH)/views.stamp
+	$(call layout,mcdp_subch,views,$(SUBCH_ENV) VIEW_STAGE=$(SUBCH_VIEW_STAGE) CORNERS=$*,views_$*)
+
+$(SUBCH)/views/mcdp_subch.lef: $(SUBCH)/views/mcdp_subch_slow.lib
+
+# TOP LAYOUT
+TOP_SETUP := $(wildcard flow/mcdp/setup.tcl) $(TOP_SDC) $(FLOW_LIB)
+TOP_ENV := SDC_FUNC=$(TOP_SDC) SUBCH_LEF=$(SUBCH)/views/mcdp_subch.lef \
+  SUBCH_LIB_SLOW=$(SUBCH)/views/mcdp_subch_slow.lib SUBCH_LIB_FAST=$(SUBCH)/views/mcdp_subch_fast.lib
+
+floorplan-top: $(TOP)/floorplan.def
+place-top: $(TOP)/placed.def
+
+$(TOP)/floorplan.stamp: FORCE $(TOP)/synth/mcdp.v $(TOP_SETUP) \
+    $(wildcard flow/mcdp/floorplan.tcl flow/mcdp/pdn.tcl) $(SUBCH_VIEWS)
+	$(write_stamp)
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.stamp
+	$(call layout,mcdp,floorplan,$(TOP_ENV) NETLIST=$(TOP)/synth/mcdp.v)
+
+$(TOP)/placed.stamp: FORCE $(TOP)/floorplan.def $(TOP_SETUP) $(wildcard flow/mcdp/place.tcl)
+	$(write_stamp)
+
+$(TOP)/placed.def: $(TOP)/placed.stamp
+	$(call layout,mcdp,place,$(TOP_ENV))
+
+# PICTURES
+picture-subch: $(SUBCH)/placed.png
+
+$(SUBCH)/placed.png: $(SUBCH)/placed.def flow/lib/picture.tcl
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(SUBCH)/picture.log 2>&1
+
+# CHECKS
+# The top is judged placed once its flow places it, else as synthesized.
+TOP_EARLY := $(if $(wildcard flow/mcdp/place.tcl),$(TOP)/placed.def,$(TOP)/synth/mcdp.v)
+
+early: $(SUBCH)/placed.def $(TOP_EARLY)
+	$(SIGNOFF) run signoff/mcdp_subch.toml --early $(SUBCH)/placed.def --out $(BUILD)/signoff/mcdp_subch.early
+	$(SIGNOFF) run signoff/mcdp.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/mcdp.early
+
+check-floorplan: $(SUBCH)/placed.def
+	python3 scripts/check_floorplan.py --level partition --def $(SUBCH)/placed.def \
+	  --setup flow/mcdp_subch/setup.tcl
+
+# The case holds a few faults of each kind; the check must find them.
+check-floorplan-case:
+	! python3 scripts/check_floorplan.py --level partition --def tests/cases/floorplan_faults.def \
+	  --setup tests/cases/floorplan_faults_setup.tcl
+
+# The whole design at once; the clock gate cell is declared by its ports.
+lint:
+	mkdir -p $(BUILD)/lint
+	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $(BUILD)/lint/cells.v
+	$(call lint,mcdp,$(ALL_RTL),$(BUILD)/lint/cells.v $(SRAM_MODELS))
+
+bench:
+	$(SIGNOFF) run signoff/mcdp.toml --only bench
+
+signoff: $(SUBCH)/placed.def $(TOP)/placed.def
+	$(SIGNOFF) run signoff/mcdp_subch.toml
+	$(SIGNOFF) run signoff/mcdp.toml
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

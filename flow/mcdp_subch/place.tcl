@@ -1,0 +1,38 @@
+source flow/mcdp_subch/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+
+read_stage floorplan
+
+# GLOBAL PLACEMENT
+# The scan enable is left alone until its own tree is built below.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density 0.68
+
+# SCAN CHAINS
+# One chain per clock, stitched in placed order, then placed again.
+file delete $block_dir/scan_chains.txt
+stitch_chain 0 fclk {scan_in[0]} {scan_out[0]}
+stitch_chain 1 dclk {scan_in[1]} {scan_out[1]}
+unset_dont_touch [get_nets scan_en]
+buffer_tree scan_en BUFx4f_ASAP7_75t_R 24
+global_connect
+global_placement -timing_driven -incremental -density 0.68
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_slack slow $block_dir/placed_slack.rpt
+report_vt_share $block_dir/placed_vt.rpt
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/placed_paths.rpt
+
+save_stage placed

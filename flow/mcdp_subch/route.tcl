@@ -1,0 +1,34 @@
+source flow/mcdp_subch/setup.tcl
+source flow/lib/report.tcl
+
+set clock_tree_built 1
+read_stage clock
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# A route with overflow stops here; the report lists each congested tile.
+global_route -congestion_report_file $block_dir/congestion.rpt
+
+# REPAIR
+estimate_parasitics -global_routing
+report_clock_slack slow $block_dir/global_slack.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental -congestion_report_file $block_dir/congestion.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_slack slow $block_dir/global_repaired_slack.rpt
+report_clock_hold $corners $block_dir/global_hold.rpt
+report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/global_paths.rpt
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+  -output_drc $block_dir/route_drc.rpt
+check_placement
+
+save_stage routed
