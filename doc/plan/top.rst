@@ -1,0 +1,456 @@
+=========
+Top level
+=========
+
+The top (``mcdp``) takes requests from the two mesh ports, hashes each to a
+subchannel, gives it what it needs downstream and hands it to the
+subchannel's merge queue. Write lines wait in the write bank of their port
+until the partition asks for them. Read lines come back on the read buses
+into the reorder bank of their port and leave it in order. Everything runs on
+``fclk`` behind the twelve regional gates, except the scheduler port
+registers on ``dclk<c>``, and the AHB-Lite slave, the gate controller and the
+reset logic, which sit on the ungated branch.
+
+Below, "edge t" is an ``fclk`` edge and a register "at edge t" is loaded
+there. Latencies count register stages, not wire.
+
+Units
+=====
+
+===========================  ==================  ====================================================
+Module                       Instances           Contents
+===========================  ==================  ====================================================
+``mcdp_top_mesh_port``       one per port        ready register, request register, hash, 4-entry
+                                                 request queue
+``mcdp_top_hash``            in each port stage  XOR fold of the line address
+``mcdp_top_alloc``           one                 allocation for both ports, credits, read counts,
+                                                 merge queue model, reorder slot counts, dispatch
+                                                 registers
+``mcdp_top_request_stage``   one per half        request bus register stage
+``mcdp_top_merge_queue``     one per subchannel  3 entries, partition request registers
+``mcdp_top_write_bank``      one per port        8 SRAMs of 64x64, write registers, slot table
+``mcdp_top_slot_list``       in each write bank  free write slots, two offered ahead
+``mcdp_top_call_arbiter``    one                 bank request registers, age order, grants
+``mcdp_top_write_bus``       one per half        bank select and one register stage
+``mcdp_top_return_arbiter``  one                 read request registers, round robin per half
+``mcdp_top_read_bus``        one per half        collect register and far stage
+``mcdp_top_reorder_bank``    one per port        8 SRAMs of 128x64, slot table, release, response
+                                                 registers
+``mcdp_top_sched_port``      one per subchannel  ``dclk`` register stage each way
+``mcdp_top_ahb``             one                 AHB-Lite slave, top registers, ``cfg_*``
+``mcdp_top_gate_ctrl``       one                 twelve enable registers
+``mcdp_top_reset``           one                 reset synchronizers, partition reset tracking,
+                                                 cleanup timing
+``mcdp_clock_gate``          twelve              integrated clock gate wrapper
+``mcdp_sram_wb``             16                  write bank SRAM with read data register
+``mcdp_sram_rb``             16                  reorder bank SRAM with a holding read data register
+===========================  ==================  ====================================================
+
+Request path
+============
+
+Each port has a registered ``req_ready``. Because ready is set a cycle ahead,
+it assumes that a transfer happens in the current cycle and that nothing
+leaves the queue. It is set when the port is enabled, no partition is in
+reset or cleanup, the write bank offers two free slots, and the queue, the
+request register and a new request all fit in the queue's four entries. With
+one pop per cycle the queue holds one entry, so ready stays high under full
+load.
+
+==========  =====================================================================
+Edge        Step
+==========  =====================================================================
+t           Transfer. The request register takes the header and the write slot
+            offered at that moment. The write bank registers the data, with one
+            write enable per SRAM (the SRAMs of a half that is not written stay
+            off).
+t+1         The SRAMs write the line. The header enters the request queue with
+            its subchannel, hashed from the request register.
+t+2         Allocation takes the queue head, at the earliest. It loads the
+            dispatch register, the reorder link register and the write slot
+            result register.
+t+3         The request stage of the subchannel's half takes the request, with a
+            push flag per subchannel.
+t+4         The merge queue takes it, port 0's request first within a cycle.
+t+5         The merge queue loads the partition's ``req_*`` registers. The
+            partition registers them at t+6.
+==========  =====================================================================
+
+A write line is written into its slot one edge after the transfer, before
+anything is known about the request. A write that is later dropped (sector 00
+or a disabled subchannel) gives its slot back at allocation.
+
+Allocation
+----------
+
+Allocation decides for both ports in one unit, so that the shared counters
+stay exact. A head is taken when:
+
+- a write has a credit of its subchannel and room in the merge queue,
+- a read has, in addition, a reorder slot of its port and fewer than 16 reads
+  of its port outstanding at the subchannel,
+- a read with sector 00 or to a disabled subchannel has a reorder slot, which
+  is linked as complete with an error and no data,
+- a write with sector 00 or to a disabled subchannel needs nothing and is
+  dropped,
+
+and no partition is in reset or cleanup. Each of these sets its sticky bit in
+``ERR``. Sector 00 is checked first, so a read with sector 00 to a disabled
+subchannel counts as an illegal sector.
+
+Port 0 goes first. Port 1 keeps one credit and one merge queue entry spare
+whenever port 0's head is a normal request to the same subchannel, so the two
+decisions do not wait on each other. This costs port 1 one credit at the very
+end of a subchannel's credits and nothing otherwise.
+
+The counters take each cycle's allocations one edge late, and the flags add
+those allocations back in:
+
+- Credits start at 48 (``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH``) per subchannel,
+  drop at allocation and come back by ``credit_return``, registered once.
+- Read counts rise at allocation and drop when the line is collected from the
+  partition.
+- The merge queue model follows the queue's fill two cycles ahead. A queue
+  gets its entries two edges after allocation and sends one entry per cycle
+  while it holds any, so its fill is known exactly. One more entry always
+  fits, and two fit while the fill two cycles ahead is below 3.
+- Reorder slots are released in allocation order, so a pointer and a count
+  replace a free list.
+
+Across ports the partition sees requests in the order in which they leave
+allocation, port 0 first within a cycle. Without a stall in between this is
+the order of acceptance.
+
+Merge queues
+------------
+
+Each queue has three entries with one-hot write and read pointers. It takes
+up to two entries per cycle and sends its head to the partition whenever it
+holds one, since the credits guarantee room in the request crossing. While its
+partition is in reset or waiting for cleanup it still pops, but drops the
+request (``req_valid`` stays 0). Three entries are enough for the random
+traffic of the burst run: port 1 stalls only on the third cycle in which both
+ports pick the same subchannel before its queue has drained.
+
+Write path
+==========
+
+Write bank
+----------
+
+Each write bank holds 64 lines in eight 64x64 SRAMs, SRAM i holding bits
+64i+63 to 64i of the line. Write masks are tied high. The slot table keeps a
+free list with two slots offered ahead, so that ready, set a cycle early, can
+count on a slot. A slot is in use from its transfer until its line is read for
+a call, or until allocation drops the write. For the cleanup the table also
+keeps, per slot, whether it holds a line and the channel of that line.
+
+Write call arbiter
+------------------
+
+The arbiter registers the eight ``bank_req_*`` inputs and grants from those
+registers. Each cycle it grants:
+
+- the oldest present call, and
+- with it, the oldest present call of the one class that uses the other write
+  bank and the other half's write bus.
+
+So at most one line leaves each bank and at most one enters each write bus per
+cycle. An 8x8 age matrix gives the order of arrival, with ties broken by
+partition index. A partition pops its call at the edge after the grant
+register is set, and the new head reaches the request register one edge
+later, so the old head is masked for two cycles. A partition is therefore
+never granted in two adjacent cycles. Partitions in reset or cleanup are not
+granted.
+
+==========  =====================================================================
+Edge        Step
+==========  =====================================================================
+b           The partition's ``bank_req`` output register holds the call.
+b+1         The arbiter's request register holds it.
+b+2         Grant register, at the earliest. The granted slot goes straight from
+            the request register to the SRAM address pins.
+b+3         The SRAM reads the line.
+b+4         The SRAM read data register holds the line, and the slot is free.
+b+5         The write bus stage of the destination half holds it, with its tag
+            and a valid per partition.
+b+6         The partition registers ``wr_*``.
+==========  =====================================================================
+
+From the request register to the partition's register this is 5 edges without
+waiting, which matches the plan's write window (1 fclk for the grant, 2 for
+the SRAM read and 2 for the bus).
+
+Wait bound
+~~~~~~~~~~
+
+We count the wait of a call in grant decisions, from the first cycle in which
+it is present in the request register.
+
+- A call at the head of its partition's queue is granted within 7 waiting
+  decisions. Every decision in which it is present but not granted grants the
+  oldest present call, which is then older than it. Every call older than it
+  was already present when it arrived, because a partition shows a new head
+  only after its previous one was granted. There are at most seven such calls,
+  one per other partition, and a granted call never comes back. So the
+  eighth decision finds it oldest at the latest. The grant register is set 8
+  edges after the call entered the request register, which is the plan's
+  8 fclk of arbitration wait.
+- A call that is still queued behind its partition's earlier call waits for
+  that call first, then for the two masked cycles, and then up to 7 decisions
+  of its own, because the partition shows one call at a time. The spacing
+  rule allows this for two calls to different banks one ``dclk`` apart, and
+  for two calls to one bank that the call crossing brings as close as 6.6
+  ``fclk`` cycles. These waits exceed the 8 fclk of the window table. We
+  searched call patterns that keep the spacing rule, counting from the cycle
+  in which a call could first have been present:
+
+  ==========================================  ============================
+  Calls of one subchannel to one bank         Longest wait found
+  ==========================================  ============================
+  8 ``fclk`` or more apart at the arbiter     9 decisions (grant 10 fclk)
+  6 ``fclk`` or more apart at the arbiter     14 decisions (grant 15 fclk)
+  ==========================================  ============================
+
+  The first case includes all eight partitions calling bank 0 and, one
+  ``dclk`` later, bank 1, and uses 1.33 ns of the window's 1.37 ns margin. The
+  second needs calls bunched by the crossing on most partitions at once and
+  overruns the margin by about 3.3 ns, so such a line is replaced by the
+  poison pattern and counted as late. The bound for a call at the head of its
+  queue is proved above; the figures for queued calls come from the search
+  and are not proved. The testbench's write window run should include both
+  patterns, with the partition's deadline assertion.
+
+Write buses
+-----------
+
+Each half has one write bus, fed by either write bank through a 2-to-1 select,
+with one register stage in the middle of its four partitions. That stage drives
+``wr_tag`` and ``wr_data`` of all four partitions, which are at most two
+partitions away, and a registered ``wr_valid`` for each.
+
+Read return path
+================
+
+Return arbiter
+--------------
+
+The return arbiter registers ``rd_req`` and ``rd_req_port``. In each half it
+grants round robin one partition per cycle, with the same two-cycle mask as
+the call arbiter. A line reaches the reorder bank of its own half three edges
+after the grant and the other half's bank four edges after it. A grant into
+the near bank is therefore refused where a far grant of the cycle before
+already takes that bank's write edge. So each half's read bus carries one line
+per cycle and each reorder bank takes one.
+
+==========  =====================================================================
+Edge        Step
+==========  =====================================================================
+g           Grant register (``rd_grant``).
+g+1         The partition's read output registers hold the line.
+g+2         The read bus collect register of the half takes the line of the
+            granted partition only, so a read output left standing behind a
+            closed gate is never taken twice. The read count drops one edge
+            later.
+g+3         Near bank: the SRAMs write the line. Far bank: the far stage in the
+            other half takes it.
+g+4         Far bank: the SRAMs write the line. Near bank: the slot is marked
+            done (far bank: at g+5).
+==========  =====================================================================
+
+Reorder bank
+------------
+
+Each reorder bank holds 128 lines in eight 128x64 SRAMs. Its slots are
+allocated and released in allocation order. Per slot it keeps the ID, the
+channel, and the flags in use, done, error and zero (complete without data).
+A slot is marked done one edge after its line is written, at once when
+allocation completes it with an error, and by the cleanup after a channel
+reset.
+
+Release is in allocation order, which keeps the order per ID and gives the
+order across subchannels that the interface asks for one ID. Lines of
+different IDs therefore also leave in allocation order, which the interface
+allows. The release pipeline has three stages:
+
+- Issue: when the next slot is done and the read stage is free, its slot, ID,
+  error and zero flags are registered.
+- Read: the SRAMs read the slot. The SRAM output holds the line as the data
+  stage.
+- Response: the SRAM read data registers take the line (or 0 for a slot
+  without data) and are ``mesh<p>_rsp_data`` directly, beside registers for
+  ``rsp_valid``, ``rsp_id`` and ``rsp_error``.
+
+The response registers hold while ``rsp_valid`` is 1 and ``rsp_ready`` is 0,
+and the SRAM read of the next line waits until the data stage can move. So
+``rsp_ready`` reaches the read data registers' load enables and the SRAM read
+enables in the same cycle. These are the only paths from a port input to an
+SRAM pin. Without back-pressure one line leaves per cycle, also for one ID. A
+slot is released one edge after its line leaves the data stage, and the
+allocation sees the free slot one edge later.
+
+Scheduler port registers
+========================
+
+Each subchannel has one ``dclk<s/2>`` register stage on each ``sch<s>_``
+signal, both ways, reset by the channel's ``dclk`` reset. ``flush_req`` resets
+to 1 and ``ntc_valid``, ``rd_permit``, ``call_valid`` and ``flush_ack`` to 0.
+The DFI ports connect to the partitions directly.
+
+Registers
+=========
+
+Accesses are 32 bits wide (``hsize`` = 010) and aligned. Any other size,
+alignment or address gets the two-cycle ERROR response. Every top register
+access takes one wait state: the address phase loads the state and the access
+completes at the next edge. A partition access opens the partition's gate,
+raises ``cfg_sel`` for one cycle at the edge after the address phase and takes
+``cfg_rdata`` three edges later, five edges after the address phase in all.
+Writes to read-only registers are ignored with an OKAY response.
+
+=================  =========  =======  ===========================  ============================================
+Address            Register   Bits     Field                        Access, reset
+=================  =========  =======  ===========================  ============================================
+0x000              ID         31:0                                  RO, 0x4D434450
+0x004              CTRL       1:0      ``port_enable``              RW, 11
+..                 ..         15:8     ``subch_enable``             RW, 0xFF
+0x008              HASH       11:0     ``fold``                     RW, 0xFFF
+0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, no credit or read outstanding
+..                 ..         15:8     ``subch_reset``              RO: in reset or waiting for cleanup
+..                 ..         17:16    ``port_drained``             RO: disabled, port stage, write lines,
+                                                                    reorder slots and response all empty
+0x010              ERR        0, 1     ``illegal_sector[p]``        W1C
+..                 ..         2, 3     ``write_disabled[p]``        W1C
+..                 ..         4, 5     ``read_disabled[p]``         W1C
+..                 ..         15:8     ``cleanup_done[s]``          W1C
+0x100 + 0x20 s     SUBCH s    4 i      partition register i         i = 0 to 5, see the partition
+=================  =========  =======  ===========================  ============================================
+
+Clock gates
+===========
+
+Each gate is an integrated clock gate whose test enable is ``scan_en``, so all
+gates are open in shift. The enables are registered in the gate controller on
+the ungated branch. An enable register loaded at edge t opens the gate for
+edge t+1.
+
+===========================  ================================================================
+Gate                         Units behind it
+===========================  ================================================================
+RB0                          mesh port stage 0, reorder bank 0, west read bus, return arbiter,
+                             west request stage
+WB0                          write bank 0, allocation, call arbiter, west write bus
+WB1                          write bank 1, east write bus
+RB1                          mesh port stage 1, reorder bank 1, east read bus, east request
+                             stage
+partition s                  merge queue s and the partition's ``fclk`` side
+ungated                      AHB-Lite slave, gate controller, reset tracking and cleanup timer
+===========================  ================================================================
+
+Force
+   On while the block reset is applied, while a channel reset is seen in
+   ``fclk``, while a partition reports ``in_reset`` or waits for cleanup,
+   during the cleanup, and for 8 cycles after the last of these. Every enable
+   is on while force is on.
+
+Group gates (RB0, WB0, WB1, RB1)
+   On while either port is enabled, a port stage holds a request or has ready
+   set, a write bank holds a line, a reorder bank holds a slot or a response,
+   a reorder slot is counted in use, a subchannel has a credit or a read
+   outstanding, or a merge queue is not empty, and for 4 cycles after. The
+   four group gates share this condition because each of their units carries
+   traffic of both ports and of every subchannel of its half: the request
+   stages and buses of a half serve both ports, the arbiters both banks, and
+   a write bank is written one edge after a transfer that cannot be known a
+   cycle ahead. So a port stage sits behind a gate that is open while its port
+   is enabled, and a disabled port's gate closes only when both ports are
+   disabled and drained.
+
+Partition s
+   On while subchannel s has a credit out (from the allocation edge, which is
+   two edges before the merge queue takes the request, until the last
+   ``credit_return`` is counted), a read of either port outstanding (until its
+   line is collected), or an AHB-Lite access to its registers pending. Each
+   line on a bus, grant and credit return is therefore covered. A disabled
+   subchannel's gate closes once it has drained.
+
+Resets and cleanup
+==================
+
+Synchronizers
+-------------
+
+- ``fclk_rst_n`` goes through a two-stage reset synchronizer into ``fclk``.
+  Its output is the top's synchronous reset and every partition's ``frst_n``.
+- Each channel has a ``dclk<c>`` reset synchronizer, cleared by
+  ``dclk<c>_rst_n`` or ``fclk_rst_n``. Its output is the ``drst_n`` of
+  partitions 2c and 2c+1 and the reset of their scheduler port registers.
+- Each channel reset also goes through an ``fclk`` reset synchronizer and a
+  two-flop synchronizer, and only forces the gates. The second stage keeps
+  the asynchronous assertion away from the force register.
+
+Channel reset cleanup
+---------------------
+
+The reset logic registers each partition's ``in_reset``. At a block reset that
+register starts at 1, so a block reset causes no cleanup. When a partition's
+``in_reset`` rises, both partitions of its channel are marked pending, and:
+
+1. Allocation stops and both ports hold ``req_ready`` low. Requests that were
+   already allocated to the channel go on to its merge queues, which drop
+   them, and the arbiters stop granting the two partitions.
+2. A settle counter runs 16 cycles, restarted by any further rise. Lines,
+   grants and credit returns that were on their way when the partition entered
+   reset land in that time.
+3. The cleanup pulse, for all pending subchannels at once, restores their
+   credits to 48, clears their read counts, frees the write slots that hold
+   their lines and marks their reorder slots that are not done as done with an
+   error and no data. These leave in order with the other slots. ``ERR``
+   records ``cleanup_done`` for each.
+4. Ports take requests again once no partition is in reset or pending.
+
+A read whose line reached the read bus before the reset keeps its data, as the
+interface allows.
+
+Minimum lengths
+---------------
+
+The top's own logic needs the following. The partition adds its own
+synchronizer paths, so the interface's lengths are the larger figures.
+
+=========================================  ==============================================================
+Item                                       Value
+=========================================  ==============================================================
+``fclk_rst_n`` low                         1 ``fclk`` period. The synchronizer asserts at once and
+                                           releases two edges after the input, which gives the enable
+                                           registers one edge and the gated registers two.
+``dclk<c>_rst_n`` low                      1 ``dclk`` period for the scheduler port registers. The
+                                           cleanup works for any length that the partition reports.
+First AHB-Lite address phase               Fourth ``fclk`` edge after ``fclk_rst_n`` rises (the
+                                           third, unless the release is close to an edge).
+``req_ready`` after ``fclk_rst_n`` rises   Three edges after the last partition has dropped
+                                           ``in_reset``. The write slot offers are ready two edges
+                                           after the release.
+Cleanup after a channel reset              17 ``fclk`` edges after the last ``in_reset`` rise is
+                                           registered. Ports are ready three edges after the
+                                           cleanup, or after ``in_reset`` falls if that is later.
+Gate enables forced on                     8 ``fclk`` cycles after the last reset, cleanup or pending
+                                           partition.
+=========================================  ==============================================================
+
+SRAM wrappers and models
+========================
+
+Both wrappers put the macro's two clocks on the group's gated ``fclk`` and tie
+the write mask high. The macro samples ``ren``, ``wen``, the addresses and the
+write data at edge e, and the read data register loads the macro output at
+edge e+1, so read data is used from edge e+2. The write bank wrapper loads
+its read data register every cycle, since the macro holds its output between
+reads. The reorder bank wrapper has a load enable and a clear on that
+register, because the register is the response data: it holds while the
+response waits and loads 0 for a slot completed without data.
+
+The models in ``rtl/models`` have the pins of the macros' Liberty and LEF
+views. A read at the rising edge of ``rclk`` with ``ren_in`` returns the
+contents from before a write at the same edge, and ``rdata_out`` holds between
+reads.

@@ -1,0 +1,221 @@
+// AHB-Lite slave with the top registers and access to the partition registers.
+module mcdp_top_ahb
+  import mcdp_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // AHB-LITE
+  input  logic                        hsel,
+  input  logic [11:0]                 haddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]                  htrans,         // SEQ and NONSEQ are served alike
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                        hwrite,
+  input  logic [2:0]                  hsize,
+  input  logic [31:0]                 hwdata,
+  input  logic                        hready,
+  output logic                        hreadyout,
+  output logic [31:0]                 hrdata,
+  output logic                        hresp,
+
+  // CONFIGURATION
+  output logic [PORT_COUNT-1:0]       port_enable,
+  output logic [SUBCH_COUNT-1:0]      subch_enable,
+  output logic [11:0]                 fold,
+
+  // STATUS AND EVENTS
+  input  logic [SUBCH_COUNT-1:0]      subch_drained,
+  input  logic [SUBCH_COUNT-1:0]      subch_blocked,
+  input  logic [PORT_COUNT-1:0]       port_drained,
+  input  logic [PORT_COUNT-1:0]       event_illegal,
+  input  logic [PORT_COUNT-1:0]       event_write_disabled,
+  input  logic [PORT_COUNT-1:0]       event_read_disabled,
+  input  logic                        event_cleanup,
+  input  logic [SUBCH_COUNT-1:0]      event_cleanup_mask,
+
+  // PARTITION REGISTERS
+  output logic [SUBCH_COUNT-1:0]      cfg_sel,
+  output logic                        cfg_write,
+  output logic [2:0]                  cfg_addr,
+  output logic [31:0]                 cfg_wdata,
+  input  logic [SUBCH_COUNT-1:0][31:0] cfg_rdata,
+  output logic [SUBCH_COUNT-1:0]      cfg_pending    // keeps the partition's gate open
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4D43_4450;
+  localparam logic [9:0] INDEX_ID = 10'd0;
+  localparam logic [9:0] INDEX_CTRL = 10'd1;
+  localparam logic [9:0] INDEX_HASH = 10'd2;
+  localparam logic [9:0] INDEX_STATUS = 10'd3;
+  localparam logic [9:0] INDEX_ERR = 10'd4;
+  localparam int PART_REGS = 6;
+
+  // A partition access raises cfg_sel one edge after the gate request and
+  // takes cfg_rdata three edges later, when the partition has long registered it.
+  localparam logic [1:0] CFG_LAST = 2'd3;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    TOP,
+    PART,
+    ERROR
+  } state_t;
+
+  // ADDRESS PHASE
+  logic       start;
+  logic       is_top;
+  logic       is_part;
+  logic       bad;
+  state_t     state;
+  logic [9:0] index_q;
+  logic       write_q;
+  logic [1:0] wait_count;
+
+  assign start   = hsel && hready && htrans[1] && (state == IDLE);
+  assign is_top  = haddr[11:2] <= INDEX_ERR;
+  assign is_part = haddr[11:8] == 4'h1 && haddr[4:2] < 3'(PART_REGS);
+  assign bad     = hsize != 3'b010 || haddr[1:0] != 2'b00 || !(is_top || is_part);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      index_q <= haddr[11:2];
+      write_q <= hwrite;
+    end
+  end
+
+  // TRANSFER STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      hreadyout  <= 1'b1;
+      hresp      <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          hresp <= start && bad;
+          if (start) begin
+            hreadyout  <= 1'b0;
+            wait_count <= '0;
+            if (bad) begin
+              state <= ERROR;
+            end else if (is_part) begin
+              state <= PART;
+            end else begin
+              state <= TOP;
+            end
+          end
+        end
+        TOP: begin
+          hreadyout <= 1'b1;
+          state     <= IDLE;
+        end
+        PART: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == CFG_LAST) begin
+            hreadyout <= 1'b1;
+            state     <= IDLE;
+          end
+        end
+        default: begin
+          hreadyout <= 1'b1;
+          state     <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // READ DATA
+  logic [31:0] top_value;
+  logic [31:0] status_value;
+  logic [31:0] err;
+
+  assign status_value = {14'd0, port_drained, subch_blocked, subch_drained};
+
+  always_comb begin
+    case (index_q)
+      INDEX_ID: top_value = ID_VALUE;
+      INDEX_CTRL: top_value = {16'd0, subch_enable, 6'd0, port_enable};
+      INDEX_HASH: top_value = {20'd0, fold};
+      INDEX_STATUS: top_value = status_value;
+      default: top_value = err;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == TOP && !write_q) begin
+      hrdata <= top_value;
+    end else if (state == PART && wait_count == CFG_LAST && !write_q) begin
+      hrdata <= cfg_rdata[index_q[5:3]];
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  logic top_write;
+
+  assign top_write = state == TOP && write_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_enable  <= '1;
+      subch_enable <= '1;
+      fold         <= '1;
+    end else if (top_write && index_q == INDEX_CTRL) begin
+      port_enable  <= hwdata[1:0];
+      subch_enable <= hwdata[15:8];
+    end else if (top_write && index_q == INDEX_HASH) begin
+      fold <= hwdata[11:0];
+    end
+  end
+
+  // STICKY ERRORS
+  logic [31:0] err_set;
+  logic [31:0] err_clear;
+
+  assign err_set = {16'd0,
+                    event_cleanup ? event_cleanup_mask : 8'd0,
+                    2'd0,
+                    event_read_disabled,
+                    event_write_disabled,
+                    event_illegal};
+  assign err_clear = (top_write && index_q == INDEX_ERR) ? hwdata : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err <= '0;
+    end else begin
+      err <= (err & ~err_clear) | err_set;
+    end
+  end
+
+  // PARTITION ACCESS
+  logic launch;
+
+  assign launch = state == PART && wait_count == '0;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUBCH_COUNT; s++) begin
+      if (!rst_n) begin
+        cfg_sel[s] <= 1'b0;
+      end else begin
+        cfg_sel[s] <= launch && index_q[5:3] == 3'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      cfg_write <= write_q;
+      cfg_addr  <= index_q[2:0];
+      cfg_wdata <= hwdata;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SUBCH_COUNT; s++) begin
+      cfg_pending[s] = state == PART && index_q[5:3] == 3'(s);
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+// Free-slot list with two slots offered ahead of use.
+module mcdp_top_slot_list #(
+  parameter int SLOTS = 64,
+  parameter int SLOT_W = 6
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              consume,      // the offered slot is taken at this edge
+  input  logic [SLOTS-1:0]  release_slots,
+  output logic              ready,        // two slots offered
+  output logic              offer_valid,
+  output logic [SLOT_W-1:0] offer,
+  output logic              any_used
+);
+
+  logic [SLOTS-1:0]  in_use;
+  logic              offer_a_valid;
+  logic [SLOT_W-1:0] offer_a;
+  logic              offer_b_valid;
+  logic [SLOT_W-1:0] offer_b;
+
+  // SLOT TABLE
+  // A taken slot is marked in use one edge later, away from the late
+  // consume signal, and is kept out of the offers until then.
+  logic              taken;
+  logic [SLOT_W-1:0] taken_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_slot <= offer_a;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_use <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (release_slots[i]) begin
+          in_use[i] <= 1'b0;
+        end else if (taken && taken_slot == SLOT_W'(i)) begin
+          in_use[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // LOWEST FREE SLOT
+  logic [SLOTS-1:0]  free;
+  logic              first_valid;
+  logic [SLOT_W-1:0] first;
+
+  always_comb begin
+    free = ~in_use;
+    if (offer_a_valid) begin
+      free[offer_a] = 1'b0;
+    end
+    if (offer_b_valid) begin
+      free[offer_b] = 1'b0;
+    end
+    if (taken) begin
+      free[taken_slot] = 1'b0;
+    end
+  end
+
+  // The search runs in two levels of eight to stay shallow.
+  localparam int GROUPS = SLOTS / 8;
+
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    lowest[0] = (bits[1] && !bits[0]) || (bits[3] && bits[2:0] == '0)
+             || (bits[5] && bits[4:0] == '0) || (bits[7] && bits[6:0] == '0);
+    lowest[1] = ((bits[2] || bits[3]) && bits[1:0] == '0)
+             || ((bits[6] || bits[7]) && bits[5:0] == '0);
+    lowest[2] = bits[7:4] != '0 && bits[3:0] == '0;
+  endfunction
+
+  logic [7:0]             group_any;
+  logic [7:0][2:0]        group_first;
+  logic [2:0]             group;
+
+  always_comb begin
+    group_any   = '0;
+    group_first = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g]   = free[8*g +: 8] != '0;
+      group_first[g] = lowest(free[8*g +: 8]);
+    end
+    group       = lowest(group_any);
+    first_valid = group_any != '0;
+    first       = SLOT_W'({group, group_first[group]});
+  end
+
+  // OFFERS
+  // Slot b is only valid while slot a is, and at most one slot is refilled
+  // per cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_a_valid <= 1'b0;
+      offer_b_valid <= 1'b0;
+    end else if (consume && offer_b_valid) begin
+      offer_a_valid <= 1'b1;
+      offer_b_valid <= first_valid;
+    end else if (consume || !offer_a_valid) begin
+      offer_a_valid <= first_valid;
+      offer_b_valid <= 1'b0;
+    end else if (!offer_b_valid) begin
+      offer_b_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume && offer_b_valid) begin
+      offer_a <= offer_b;
+      offer_b <= first;
+    end else if (consume || !offer_a_valid) begin
+      offer_a <= first;
+    end else if (!offer_b_valid) begin
+      offer_b <= first;
+    end
+  end
+
+  assign ready = offer_a_valid && offer_b_valid;
+  assign offer_valid = offer_a_valid;
+  assign offer = offer_a;
+  assign any_used = |in_use || taken;
+
+endmodule
