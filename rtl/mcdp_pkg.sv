@@ -12,6 +12,7 @@ package mcdp_pkg;
   localparam int SUBCH_COUNT = 8;
   localparam int CHANNEL_COUNT = 4;
   localparam int PORT_COUNT = 2;
+  localparam int TRACKER_DEPTH = 40;
   localparam int TAG_W = 6;
   localparam int REQ_FIFO_DEPTH = 8;
   localparam int RETURN_DEPTH = 16;

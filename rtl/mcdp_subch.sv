@@ -2,7 +2,9 @@
 module mcdp_subch
   import mcdp_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 40
+  /* verilator lint_off VARHIDDEN */
+  parameter int TRACKER_DEPTH = mcdp_pkg::TRACKER_DEPTH
+  /* verilator lint_on VARHIDDEN */
 ) (
   // FCLK SIDE
   input  logic                   fclk,
@@ -14,11 +16,14 @@ module mcdp_subch
   input  logic [LINE_ADDR_W-1:0] req_addr,
   input  logic [SECTOR_W-1:0]    req_sector,
   output logic                   credit_return,
-  output logic                   bank_req_valid,
-  output logic                   bank_req_bank,
-  output logic [WSLOT_W-1:0]     bank_req_slot,
-  output logic [TAG_W-1:0]       bank_req_tag,
-  input  logic                   bank_req_grant,
+  output logic                   bank0_req_valid,
+  output logic [WSLOT_W-1:0]     bank0_req_slot,
+  output logic [TAG_W-1:0]       bank0_req_tag,
+  input  logic                   bank0_req_grant,
+  output logic                   bank1_req_valid,
+  output logic [WSLOT_W-1:0]     bank1_req_slot,
+  output logic [TAG_W-1:0]       bank1_req_tag,
+  input  logic                   bank1_req_grant,
   input  logic                   wr_valid,
   input  logic [TAG_W-1:0]       wr_tag,
   input  logic [LINE_BITS-1:0]   wr_data,
@@ -191,8 +196,6 @@ module mcdp_subch
   // WRITE CALL CROSSING
   logic               reserve_has_place;
   logic [PLACE_W-1:0] reserve_place;
-  logic               land_valid;
-  logic [TAG_W-1:0]   land_tag;
   logic [PLACES-1:0]  land_select;
 
   mcdp_subch_call_cdc #(
@@ -210,13 +213,12 @@ module mcdp_subch
     .push_ready     (write_call_ready),
     .fclk           (fclk),
     .f_rst_n        (f_rst_n),
-    .bank_req_valid (bank_req_valid),
-    .bank_req_bank  (bank_req_bank),
-    .bank_req_slot  (bank_req_slot),
-    .bank_req_tag   (bank_req_tag),
-    .bank_req_grant (bank_req_grant),
-    .land_valid     (land_valid),
-    .land_tag       (land_tag),
+    .bank_req_valid ({bank1_req_valid, bank0_req_valid}),
+    .bank_req_slot  ({bank1_req_slot, bank0_req_slot}),
+    .bank_req_tag   ({bank1_req_tag, bank0_req_tag}),
+    .bank_req_grant ({bank1_req_grant, bank0_req_grant}),
+    .wr_valid       (wr_valid),
+    .wr_tag         (wr_tag),
     .land_select    (land_select)
   );
 
@@ -237,10 +239,7 @@ module mcdp_subch
     .fclk                (fclk),
     .f_rst_n             (f_rst_n),
     .wr_valid            (wr_valid),
-    .wr_tag              (wr_tag),
     .wr_data             (wr_data),
-    .land_valid          (land_valid),
-    .land_tag            (land_tag),
     .land_select         (land_select),
     .dclk                (dclk),
     .d_rst_n             (d_rst_n),

@@ -1,4 +1,4 @@
-// Write call crossing from dclk into fclk, bank requests and the landing order of write lines.
+// Write call crossing from dclk into fclk, one call queue and bank request per write bank.
 module mcdp_subch_call_cdc
   import mcdp_pkg::*;
 #(
@@ -6,33 +6,33 @@ module mcdp_subch_call_cdc
   parameter int PLACE_W = $clog2(PLACES)
 ) (
   // DCLK SIDE
-  input  logic               dclk,
-  input  logic               d_rst_n,
-  input  logic               push,
-  input  logic               push_bank,
-  input  logic [WSLOT_W-1:0] push_slot,
-  input  logic [TAG_W-1:0]   push_tag,
-  input  logic [PLACE_W-1:0] push_place,
-  input  logic               push_has_place,
-  output logic               push_ready,
+  input  logic                               dclk,
+  input  logic                               d_rst_n,
+  input  logic                               push,
+  input  logic                               push_bank,
+  input  logic [WSLOT_W-1:0]                 push_slot,
+  input  logic [TAG_W-1:0]                   push_tag,
+  input  logic [PLACE_W-1:0]                 push_place,
+  input  logic                               push_has_place,
+  output logic                               push_ready,
 
   // FCLK SIDE
-  input  logic               fclk,
-  input  logic               f_rst_n,
-  output logic               bank_req_valid,
-  output logic               bank_req_bank,
-  output logic [WSLOT_W-1:0] bank_req_slot,
-  output logic [TAG_W-1:0]   bank_req_tag,
-  input  logic               bank_req_grant,
-  input  logic               land_valid,         // a write line is in the landing input register
-  input  logic [TAG_W-1:0]   land_tag,
-  output logic [PLACES-1:0]  land_select    // one-hot place of the next line, 0 to drop it
+  input  logic                               fclk,
+  input  logic                               f_rst_n,
+  output logic [PORT_COUNT-1:0]              bank_req_valid,
+  output logic [PORT_COUNT-1:0][WSLOT_W-1:0] bank_req_slot,
+  output logic [PORT_COUNT-1:0][TAG_W-1:0]   bank_req_tag,
+  input  logic [PORT_COUNT-1:0]              bank_req_grant,
+  input  logic                               wr_valid,      // a write line at the partition pin
+  input  logic [TAG_W-1:0]                   wr_tag,
+  output logic [PLACES-1:0]                  land_select    // place of the registered line, 0 drops it
 );
 
-  localparam int CALL_DEPTH = 16;
+  localparam int BANKS = PORT_COUNT;
+  localparam int CALL_DEPTH = 8;                   // per bank
   localparam int POINTER_W = $clog2(CALL_DEPTH) + 1;
-  localparam int REQUEST_W = 1 + WSLOT_W + TAG_W;
-  localparam int ENTRY_W = REQUEST_W + PLACE_W + 1;
+  localparam int ORDER_W = $clog2(BANKS * CALL_DEPTH) + 1;
+  localparam int ENTRY_W = WSLOT_W + ORDER_W + TAG_W + PLACE_W + 1;
 
   typedef logic [POINTER_W-1:0] pointer_t;
 
@@ -49,26 +49,36 @@ module mcdp_subch_call_cdc
     return binary;
   endfunction
 
-  // FIFO WRITE
-  // An entry stays until its line has landed, so the fclk side finds the landing place
-  // of every line in call order.
-  logic [ENTRY_W-1:0] entry [CALL_DEPTH];
-  pointer_t           write_count;
-  pointer_t           write_gray;
-  pointer_t           land_gray;
-  pointer_t           land_gray_sync;
+  // QUEUE WRITE
+  // An entry stays until its line has landed, so the fclk side still holds the landing place
+  // of every line it waits for.
+  logic [ENTRY_W-1:0]            entry [BANKS][CALL_DEPTH];
+  pointer_t [BANKS-1:0]          write_count;
+  pointer_t [BANKS-1:0]          write_gray;
+  pointer_t [BANKS-1:0]          land_gray;
+  pointer_t [BANKS-1:0]          land_gray_sync;
+  logic [BANKS-1:0]              bank_room;
+  logic [ORDER_W-1:0]            call_order;        // call order across the banks
 
-  mcdp_sync #(.WIDTH(POINTER_W)) u_land_pointer (
+  mcdp_sync #(.WIDTH(BANKS * POINTER_W)) u_land_pointer (
     .clk (dclk),
     .d   (land_gray),
     .q   (land_gray_sync)
   );
 
-  assign push_ready = ((write_count - from_gray(land_gray_sync)) != pointer_t'(CALL_DEPTH));
+  // A call is refused while either queue is full, because the tracker offers one ready for
+  // both banks. Under the spacing rule a queue holds at most four calls.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_room[b] = ((write_count[b] - from_gray(land_gray_sync[b])) != pointer_t'(CALL_DEPTH));
+    end
+  end
+
+  assign push_ready = &bank_room;
 
   always_ff @(posedge dclk) begin
     if (push) begin
-      entry[write_count[POINTER_W-2:0]] <= {push_bank, push_slot, push_tag, push_place, push_has_place};
+      entry[push_bank][write_count[push_bank][POINTER_W-2:0]] <= {push_slot, call_order, push_tag, push_place, push_has_place};
     end
   end
 
@@ -76,108 +86,185 @@ module mcdp_subch_call_cdc
     if (!d_rst_n) begin
       write_count <= '0;
       write_gray <= '0;
-    end else if (push) begin
-      write_count <= write_count + pointer_t'(1);
-      write_gray <= to_gray(write_count + pointer_t'(1));
+      call_order <= '0;
+    end else begin
+      call_order <= call_order + ORDER_W'(push);
+      for (int b = 0; b < BANKS; b++) begin
+        if (push && push_bank == b[0]) begin
+          write_count[b] <= write_count[b] + pointer_t'(1);
+          write_gray[b] <= to_gray(write_count[b] + pointer_t'(1));
+        end
+      end
     end
   end
 
-  // BANK REQUEST
-  // The grant arrives late in the cycle, so the entry behind the head is read into a
-  // register ahead of it and the grant only picks. Grants are never in adjacent cycles,
-  // so that register is never used in the cycle after a grant, when it is one entry behind.
-  pointer_t             write_gray_sync;
-  pointer_t             write_sync_count;
-  pointer_t             request_count;
-  pointer_t             request_after;
-  pointer_t             land_count;
-  logic                 take;
-  logic                 exists_now;
-  logic                 after_exists_q;
-  logic [REQUEST_W-1:0] head_now;
-  logic [REQUEST_W-1:0] head_after_q;
+  // BANK REQUESTS
+  // The grant comes late in the cycle, so it is registered first and pops the head one edge
+  // later. The top leaves at least three cycles between grants of one bank.
+  pointer_t [BANKS-1:0] write_gray_sync;
+  pointer_t [BANKS-1:0] write_sync_count;
+  pointer_t [BANKS-1:0] request_count;
+  pointer_t [BANKS-1:0] request_next;
+  logic [BANKS-1:0]     grant_q;
 
-  mcdp_sync #(.WIDTH(POINTER_W)) u_write_pointer (
+  mcdp_sync #(.WIDTH(BANKS * POINTER_W)) u_write_pointer (
     .clk (fclk),
     .d   (write_gray),
     .q   (write_gray_sync)
   );
 
-  assign write_sync_count = from_gray(write_gray_sync);
-  assign request_after = request_count + pointer_t'(1);
-  assign exists_now = (request_count != write_sync_count);
-  assign head_now = entry[request_count[POINTER_W-2:0]][ENTRY_W-1:PLACE_W+1];
-  assign take = bank_req_grant;
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      write_sync_count[b] = from_gray(write_gray_sync[b]);
+      request_next[b] = request_count[b] + pointer_t'(grant_q[b]);
+    end
+  end
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
+      grant_q <= '0;
       request_count <= '0;
-      bank_req_valid <= 1'b0;
-      after_exists_q <= 1'b0;
+      bank_req_valid <= '0;
     end else begin
-      if (take) begin
-        request_count <= request_after;
+      grant_q <= bank_req_grant;
+      request_count <= request_next;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_req_valid[b] <= (request_next[b] != write_sync_count[b]);
       end
-      bank_req_valid <= take ? after_exists_q : exists_now;
-      after_exists_q <= exists_now && (request_after != write_sync_count);
     end
   end
 
   // Entries are read only once the synchronized write pointer covers them.
-  logic [REQUEST_W-1:0] hold_now;
-  logic [REQUEST_W-1:0] hold_after;
-
-  assign hold_now = exists_now ? head_now : {bank_req_bank, bank_req_slot, bank_req_tag};
-  assign hold_after = after_exists_q ? head_after_q : {bank_req_bank, bank_req_slot, bank_req_tag};
-
   always_ff @(posedge fclk) begin
-    if (exists_now && (request_after != write_sync_count)) begin
-      head_after_q <= entry[request_after[POINTER_W-2:0]][ENTRY_W-1:PLACE_W+1];
+    for (int b = 0; b < BANKS; b++) begin
+      if (request_next[b] != write_sync_count[b]) begin
+        bank_req_slot[b] <= entry[b][request_next[b][POINTER_W-2:0]][ENTRY_W-1 -: WSLOT_W];
+        bank_req_tag[b] <= entry[b][request_next[b][POINTER_W-2:0]][PLACE_W+1 +: TAG_W];
+      end
     end
-    {bank_req_bank, bank_req_slot, bank_req_tag} <= take ? hold_after : hold_now;
   end
 
-  // LANDING ORDER
-  // The place of the next line is decoded a cycle ahead, because it enables a whole line
-  // of flops. Lines land in call order.
-  pointer_t         land_next;
-  logic [TAG_W-1:0] land_expected_tag;
-  logic [PLACE_W-1:0] next_place;
-  logic             next_has_place;
+  // LANDING
+  // Lines of one bank land in the order of its calls, but the two banks' lines interleave in
+  // grant order, so a line is matched by its tag against the oldest unlanded call of each
+  // bank. A tag stands at both heads only after a late line, and the older call then takes it.
+  // The match is made at the pin and the place is registered with the line, because the
+  // place enables a whole line of flops.
+  pointer_t [BANKS-1:0]               land_count;
+  logic [BANKS-1:0]                   land_pending;
+  logic [BANKS-1:0]                   land_load;
+  logic [BANKS-1:0]                   land_head_set;
+  logic [BANKS-1:0][TAG_W-1:0]        land_head_tag;
+  logic [BANKS-1:0][ORDER_W-1:0]      land_head_order;
+  logic [BANKS-1:0][PLACES-1:0]       land_head_place;
+  logic [BANKS-1:0]                   land_match;
+  logic [BANKS-1:0]                   land_take;
+  logic [BANKS-1:0]                   land_take_q;
+  logic [ORDER_W-1:0]                 land_distance;
+  logic                               land_first;          // bank of the older head
+  logic [ENTRY_W-1:0]                 land_entry [BANKS];
 
-  assign land_next = land_count + pointer_t'(land_valid);
-  assign {next_place, next_has_place} = entry[land_next[POINTER_W-2:0]][PLACE_W:0];
-  assign land_expected_tag = entry[land_count[POINTER_W-2:0]][TAG_W+PLACE_W:PLACE_W+1];
+  assign land_distance = land_head_order[1] - land_head_order[0];
+  assign land_first = land_distance[ORDER_W-1];
+
+  // Only the tag compare is on the pin's path. The younger of two heads with one tag is
+  // masked from a register, which is a cycle late after a head is loaded.
+  logic [BANKS-1:0] land_keep;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      land_keep <= '1;
+    end else begin
+      land_keep <= '1;
+      if (&land_head_set && land_head_tag[0] == land_head_tag[1]) begin
+        land_keep[!land_first] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      land_match[b] = wr_valid && land_head_set[b] && wr_tag == land_head_tag[b];
+    end
+    land_take = land_match;
+    if (&land_match) begin
+      land_take[!land_first] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      land_take_q <= '0;
+      land_select <= '0;
+    end else begin
+      land_take_q <= land_take;
+      land_select <= (land_head_place[0] & {PLACES{land_match[0] && land_keep[0]}})
+                   | (land_head_place[1] & {PLACES{land_match[1] && land_keep[1]}});
+    end
+  end
+
+  // A bank's head registers are loaded in the cycle after its landing. Lines of one bank
+  // are at least three cycles apart.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      land_pending[b] = (land_count[b] != write_sync_count[b]);
+      land_load[b] = !land_head_set[b] && land_pending[b];
+      land_entry[b] = entry[b][land_count[b][POINTER_W-2:0]];
+    end
+  end
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
       land_count <= '0;
       land_gray <= '0;
-    end else if (land_valid) begin
-      land_count <= land_next;
-      land_gray <= to_gray(land_next);
+      land_head_set <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (land_take_q[b]) begin
+          land_count[b] <= land_count[b] + pointer_t'(1);
+          land_gray[b] <= to_gray(land_count[b] + pointer_t'(1));
+          land_head_set[b] <= 1'b0;
+        end else if (land_load[b]) begin
+          land_head_set[b] <= 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge fclk) begin
-    if (!f_rst_n) begin
-      land_select <= '0;
-    end else if (land_next != write_sync_count) begin
-      for (int p = 0; p < PLACES; p++) begin
-        land_select[p] <= next_has_place && (next_place == PLACE_W'(p));
+    for (int b = 0; b < BANKS; b++) begin
+      if (land_load[b]) begin
+        {land_head_order[b], land_head_tag[b]} <= land_entry[b][ENTRY_W-WSLOT_W-1:PLACE_W+1];
+        for (int p = 0; p < PLACES; p++) begin
+          land_head_place[b][p] <= land_entry[b][0] && land_entry[b][PLACE_W:1] == PLACE_W'(p);
+        end
       end
     end
   end
 
   // CHECKS
+  logic [BANKS-1:0] grant_qq;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      grant_qq <= '0;
+    end else begin
+      grant_qq <= grant_q;
+    end
+  end
+
   always_ff @(posedge fclk) begin
     if (f_rst_n) begin
-      assert (!land_valid || land_count != request_count)
-        else $error("write line arrived without a granted bank request");
-      assert (!land_valid || land_tag == land_expected_tag)
-        else $error("write line arrived out of call order");
-      assert (!bank_req_grant || bank_req_valid)
-        else $error("bank grant without a bank request");
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!bank_req_grant[b] || bank_req_valid[b])
+          else $error("bank %0d grant without a bank request", b);
+        assert (!bank_req_grant[b] || !(grant_q[b] || grant_qq[b]))
+          else $error("bank %0d grants less than three cycles apart", b);
+        assert (!land_take_q[b] || land_count[b] != request_count[b])
+          else $error("bank %0d write line arrived without a granted bank request", b);
+      end
+      assert (!wr_valid || |land_match)
+        else $error("write line with tag %0d matches no waiting call", wr_tag);
     end
   end
 

@@ -9,11 +9,8 @@ module mcdp_subch_landing
   input  logic                 fclk,
   input  logic                 f_rst_n,
   input  logic                 wr_valid,
-  input  logic [TAG_W-1:0]     wr_tag,
   input  logic [LINE_BITS-1:0] wr_data,
-  output logic                 land_valid,
-  output logic [TAG_W-1:0]     land_tag,
-  input  logic [PLACES-1:0]    land_select,
+  input  logic [PLACES-1:0]    land_select,      // one-hot place of the registered line
 
   // DCLK SIDE
   input  logic                 dclk,
@@ -32,6 +29,7 @@ module mcdp_subch_landing
 );
 
   // INPUT REGISTERS
+  logic                 land_valid;
   logic [LINE_BITS-1:0] wr_data_q;
 
   always_ff @(posedge fclk) begin
@@ -44,7 +42,6 @@ module mcdp_subch_landing
 
   always_ff @(posedge fclk) begin
     if (wr_valid) begin
-      land_tag <= wr_tag;
       wr_data_q <= wr_data;
     end
   end

@@ -2,7 +2,7 @@
 module mcdp_subch_req_cdc
   import mcdp_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 40
+  parameter int TRACKER_DEPTH = mcdp_pkg::TRACKER_DEPTH
 ) (
   // FCLK SIDE
   input  logic                   fclk,

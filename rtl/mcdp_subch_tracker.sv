@@ -2,7 +2,7 @@
 module mcdp_subch_tracker
   import mcdp_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 40
+  parameter int TRACKER_DEPTH = mcdp_pkg::TRACKER_DEPTH
 ) (
   input  logic                   dclk,
   input  logic                   d_rst_n,

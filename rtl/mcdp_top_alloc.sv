@@ -59,8 +59,6 @@ module mcdp_top_alloc
   output logic [PORT_COUNT-1:0]                   reorder_used
 );
 
-  // Default of the partition's TRACKER_DEPTH parameter.
-  localparam int TRACKER_DEPTH = 40;
   localparam int CREDITS = TRACKER_DEPTH + REQ_FIFO_DEPTH;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int MERGE_DEPTH = 3;

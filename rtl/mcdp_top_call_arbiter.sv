@@ -1,39 +1,48 @@
-// Write call arbiter: oldest call first, one grant per write bank and per half's write bus.
+// Write call arbiter: oldest call first per write bank, one grant per bank and per half's write bus.
 module mcdp_top_call_arbiter
   import mcdp_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                rst_n,
+  input  logic                                                clk,
+  input  logic                                                rst_n,
 
   // BANK REQUESTS
-  input  logic [SUBCH_COUNT-1:0]              bank_req_valid,
-  input  logic [SUBCH_COUNT-1:0]              bank_req_bank,
-  input  logic [SUBCH_COUNT-1:0][WSLOT_W-1:0] bank_req_slot,
-  input  logic [SUBCH_COUNT-1:0][TAG_W-1:0]   bank_req_tag,
-  input  logic [SUBCH_COUNT-1:0]              blocked,         // in reset or cleanup
-  output logic [SUBCH_COUNT-1:0]              bank_req_grant,
+  input  logic [SUBCH_COUNT-1:0][PORT_COUNT-1:0]              bank_req_valid,
+  input  logic [SUBCH_COUNT-1:0][PORT_COUNT-1:0][WSLOT_W-1:0] bank_req_slot,
+  input  logic [SUBCH_COUNT-1:0][PORT_COUNT-1:0][TAG_W-1:0]   bank_req_tag,
+  input  logic [SUBCH_COUNT-1:0]                              blocked,         // in reset or cleanup
+  output logic [SUBCH_COUNT-1:0][PORT_COUNT-1:0]              bank_req_grant,
 
   // SRAM READS
-  output logic [PORT_COUNT-1:0]               read_valid,
-  output logic [PORT_COUNT-1:0][WSLOT_W-1:0]  read_slot,
+  output logic [PORT_COUNT-1:0]                               read_valid,
+  output logic [PORT_COUNT-1:0][WSLOT_W-1:0]                  read_slot,
 
   // LINES ON THE WRITE BUSES, WITH THE READ DATA
-  output logic [1:0]                          line_valid,      // per half
-  output logic [1:0]                          line_bank,
-  output logic [1:0][2:0]                     line_subch,
-  output logic [1:0][TAG_W-1:0]               line_tag
+  output logic [1:0]                                          line_valid,      // per half
+  output logic [1:0]                                          line_bank,
+  output logic [1:0][2:0]                                     line_subch,
+  output logic [1:0][TAG_W-1:0]                               line_tag
 );
 
-  localparam int N = SUBCH_COUNT;
+  // Line i is bank i % 2 of partition i / 2.
+  localparam int N = SUBCH_COUNT * PORT_COUNT;
+
+  function automatic int half_of(input int line);
+    return line / (N / 2);
+  endfunction
+
+  function automatic int bank_of(input int line);
+    return line % PORT_COUNT;
+  endfunction
 
   // REQUEST REGISTERS
   logic [N-1:0]              req_valid;
-  logic [N-1:0]              req_bank;
   logic [N-1:0][WSLOT_W-1:0] req_slot;
   logic [N-1:0][TAG_W-1:0]   req_tag;
+  logic [N-1:0]              line_blocked;
   logic [N-1:0]              grant;
   logic [N-1:0]              grant_q;
   logic [N-1:0]              grant_qq;
+  logic [N-1:0]              grant_qqq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,21 +53,27 @@ module mcdp_top_call_arbiter
   end
 
   always_ff @(posedge clk) begin
-    req_bank <= bank_req_bank;
     req_slot <= bank_req_slot;
     req_tag  <= bank_req_tag;
   end
 
-  // A partition pops its head at the edge after our grant register is set,
-  // and the new head reaches our request register one edge later, so the
-  // old head is seen for two more cycles and is masked.
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      line_blocked[i] = blocked[i / PORT_COUNT];
+    end
+  end
+
+  // The partition registers our grant and pops its head one edge later, and the new head
+  // reaches our request register one edge after that. So the old head is seen for three
+  // more cycles and is masked, and one bank of a partition is granted at most every fourth
+  // cycle.
   logic [N-1:0] present;
   logic [N-1:0] present_next;
   logic [N-1:0] active;
 
-  assign present = req_valid & ~grant_q & ~grant_qq;
-  assign active = present & ~blocked;
-  assign present_next = bank_req_valid & ~grant & ~grant_q;
+  assign present = req_valid & ~grant_q & ~grant_qq & ~grant_qqq;
+  assign active = present & ~line_blocked;
+  assign present_next = bank_req_valid & ~grant & ~grant_q & ~grant_qq;
 
   // AGE ORDER
   // older[i][j] is set while request i arrived before request j. Requests
@@ -83,7 +98,8 @@ module mcdp_top_call_arbiter
 
   // GRANTS
   // The oldest call is granted, and with it the oldest call of the one
-  // class that uses the other bank and the other half's bus.
+  // class that uses the other bank and the other half's bus. A class is
+  // one bank's lines of one half.
   logic [N-1:0] first;
   logic [N-1:0] class_first;
   logic         any_first;
@@ -98,7 +114,7 @@ module mcdp_top_call_arbiter
       for (int j = 0; j < N; j++) begin
         if (j != i && active[j] && !older[i][j]) begin
           first[i] = 1'b0;
-          if (req_bank[j] == req_bank[i] && (j / 4) == (i / 4)) begin
+          if (bank_of(j) == bank_of(i) && half_of(j) == half_of(i)) begin
             class_first[i] = 1'b0;
           end
         end
@@ -108,10 +124,13 @@ module mcdp_top_call_arbiter
 
   always_comb begin
     any_first  = |first;
-    bank_first = |(first & req_bank);
+    bank_first = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      bank_first = bank_first | (first[i] && bank_of(i) == 1);
+    end
     half_first = |first[N-1:N/2];
     for (int i = 0; i < N; i++) begin
-      second[i] = class_first[i] && any_first && req_bank[i] != bank_first && (i >= N / 2) != half_first;
+      second[i] = class_first[i] && any_first && (bank_of(i) == 1) != bank_first && (half_of(i) == 1) != half_first;
     end
   end
 
@@ -119,11 +138,13 @@ module mcdp_top_call_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q  <= '0;
-      grant_qq <= '0;
+      grant_q   <= '0;
+      grant_qq  <= '0;
+      grant_qqq <= '0;
     end else begin
-      grant_q  <= grant;
-      grant_qq <= grant_q;
+      grant_q   <= grant;
+      grant_qq  <= grant_q;
+      grant_qqq <= grant_qq;
     end
   end
 
@@ -137,8 +158,8 @@ module mcdp_top_call_arbiter
     read_slot  = '0;
     for (int i = 0; i < N; i++) begin
       if (grant_q[i]) begin
-        read_valid[req_bank[i]] = 1'b1;
-        read_slot[req_bank[i]]  = read_slot[req_bank[i]] | req_slot[i];
+        read_valid[bank_of(i)] = 1'b1;
+        read_slot[bank_of(i)]  = read_slot[bank_of(i)] | req_slot[i];
       end
     end
   end
@@ -161,10 +182,10 @@ module mcdp_top_call_arbiter
     half_tag   = '0;
     for (int i = 0; i < N; i++) begin
       if (grant[i]) begin
-        half_valid[i / 4] = 1'b1;
-        half_bank[i / 4]  = req_bank[i];
-        half_subch[i / 4] = 3'(i);
-        half_tag[i / 4]   = req_tag[i];
+        half_valid[half_of(i)] = 1'b1;
+        half_bank[half_of(i)]  = 1'(bank_of(i));
+        half_subch[half_of(i)] = 3'(i / PORT_COUNT);
+        half_tag[half_of(i)]   = req_tag[i];
       end
     end
   end
@@ -187,5 +208,53 @@ module mcdp_top_call_arbiter
   assign line_bank  = stage_bank[2];
   assign line_subch = stage_subch[2];
   assign line_tag   = stage_tag[2];
+
+  // CHECKS
+  // A call that has entered the request register is granted by its eighth decision, so the
+  // grant register is set at most 8 edges after the request register took the call.
+  localparam int WAIT_LIMIT = 7;
+
+  logic [N-1:0][3:0] wait_count;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (!rst_n || !active[i] || grant[i]) begin
+        wait_count[i] <= '0;
+      end else if (wait_count[i] != 4'hF) begin
+        wait_count[i] <= wait_count[i] + 4'd1;
+      end
+    end
+  end
+
+  logic [1:0] half_grants [2];
+  logic [1:0] bank_grants [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      half_grants[k] = '0;
+      bank_grants[k] = '0;
+    end
+    for (int i = 0; i < N; i++) begin
+      half_grants[half_of(i)] = half_grants[half_of(i)] + 2'(grant[i]);
+      bank_grants[bank_of(i)] = bank_grants[bank_of(i)] + 2'(grant[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < N; i++) begin
+        assert (!active[i] || grant[i] || wait_count[i] < 4'(WAIT_LIMIT))
+          else $error("write call of partition %0d bank %0d waited more than %0d decisions", i / PORT_COUNT, bank_of(i), WAIT_LIMIT);
+        assert (!grant[i] || !(grant_q[i] || grant_qq[i] || grant_qqq[i]))
+          else $error("partition %0d bank %0d granted again within four cycles", i / PORT_COUNT, bank_of(i));
+      end
+      for (int k = 0; k < 2; k++) begin
+        assert (half_grants[k] <= 2'd1)
+          else $error("two lines granted onto write bus %0d", k);
+        assert (bank_grants[k] <= 2'd1)
+          else $error("two lines granted from write bank %0d", k);
+      end
+    end
+  end
 
 endmodule

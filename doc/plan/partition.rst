@@ -39,7 +39,7 @@ Item                                   Size                       Reason
 =====================================  =========================  ====================================
 tracker                                40 entries                 ``TRACKER_DEPTH``
 request crossing FIFO                  48 entries                 one per credit, see below
-write call crossing                    16 calls                   calls from accept to landing
+write call crossing                    2 x 8 calls                one queue per bank
 landing places                         8 lines                    6 needed under the spacing rule
 read order FIFO                        32 reads                   two ports of 16 reads
 return buffer, data                    16 lines                   ``RETURN_DEPTH``
@@ -102,13 +102,24 @@ The call is registered at the pin at edge k+1 and accepted at edge k+2.
 Write path
 ==========
 
-A write call reserves the lowest free landing place, pushes ``{bank, slot,
-tag, place}`` into the write call crossing and starts a delay line. The
-``fclk`` side turns the crossing's head into ``bank_req_*``. Lines arrive on
-``wr_*`` in the order of their grants, so each one lands in the place of the
-oldest call that has not landed yet (``wr_tag`` is checked against it by an
-assertion). A landing flips the place's toggle, which is synchronized into
-``dclk``.
+A write call reserves the lowest free landing place, pushes ``{slot, tag,
+place}`` into its bank's queue of the write call crossing and starts a delay
+line. Each bank has its own queue of 8 calls, with its own Gray pointers, and
+its head drives ``bank0_req_*`` or ``bank1_req_*``, so a call never waits
+behind a call to the other bank. A grant on ``bank<b>_req_grant`` is
+registered at the pin and pops the head one edge later. The top leaves at
+least three cycles between two grants of one bank. A write call is refused
+(and counted as a bad call) while either queue is full, which needs a long
+breach of the spacing rule.
+
+Lines of one bank arrive in the order of its calls, but lines of the two
+banks interleave in grant order. The ``fclk`` side keeps the oldest unlanded
+call of each bank in a head register, and ``wr_tag`` is compared with both
+heads at the pin. The matching head gives the landing place, which is
+registered with the line. Two heads hold one tag only after a late line whose
+tag was reused, and the older call (by a call counter kept in each entry)
+then takes the line. A landing flips the place's toggle, which is
+synchronized into ``dclk``.
 
 =========  ==========================================================================
 Edge       Step
@@ -138,14 +149,33 @@ dropped on landing. Each poisoned line sets ``ERR`` bit 0 and counts once in
 ``LATE_COUNT``.
 
 The top's share of the window follows from these edges. The crossing's
-pointer is written at k+2. After at most three ``fclk`` edges (two
-synchronizer flops and the output register) ``bank_req_valid`` stands at the
+pointer is written at k+2. After at most three ``fclk`` edges, or four when
+the first synchronizer flop resolves late, ``bank<b>_req_valid`` stands at the
 partition pin, 5.5 ns after edge k in the worst phase. The place must be
 written one ``fclk`` cycle after ``wr_valid`` is sampled, and before edge
 k+11 (15.7 ns). So ``wr_valid`` must be sampled by the partition at most 14
-``fclk`` edges after the edge that loads ``bank_req_valid``. The write window
-of the plan uses 13 of them (1 to the arbiter, 8 of wait, 2 for the SRAM and 2
-for the bus), which leaves one ``fclk`` cycle of margin.
+``fclk`` edges after the edge that loads ``bank<b>_req_valid``.
+
+========================================================  ==========  =====
+Step                                                      fclk        ns
+========================================================  ==========  =====
+call at the top port to the crossing's pointer write      2 ``dclk``  2.86
+pointer write to the bank request output register, worst  4           2.67
+bank request output register to the arbiter               1           0.67
+arbitration wait, call at its bank's head                 up to 8     5.33
+SRAM read into the read data register                     2           1.33
+write bus stage and the partition's ``wr_*`` register     2           1.33
+place written and toggle flipped                          1           0.67
+total to the toggle                                                   14.86
+deadline: first toggle synchronizer flop at edge k+11                 15.71
+========================================================  ==========  =====
+
+A call at its bank's head therefore leaves 0.85 ns, of which 1 ``fclk`` cycle
+(0.67 ns) is the plan's margin on the top's share. The arbitration wait of a
+call queued behind its own bank's previous call is not bounded by 8 edges:
+the top's plan (write call arbiter, wait bound) gives up to 11 decisions from
+its cycle model, with one legal but extreme pattern that misses the deadline
+by about 0.6 ns and poisons the line.
 
 Read path
 =========
@@ -223,15 +253,15 @@ takes the other's reset through a two-flop synchronizer:
 - The ``fclk`` side stays in reset while the ``dclk`` side is, plus its
   synchronizer delay. ``in_reset`` is the ``fclk`` side's reset register.
 
-================================  ========================================================
-Item                              Value
-================================  ========================================================
-minimum ``frst_n`` low            1 ``fclk`` cycle
-minimum ``drst_n`` low            1 ``dclk`` cycle
+==================================  ===========================================================
+Item                                Value
+==================================  ===========================================================
+minimum ``frst_n`` low              1 ``fclk`` cycle
+minimum ``drst_n`` low              1 ``dclk`` cycle
 ``in_reset`` rise after ``frst_n``  1 ``fclk`` edge
 ``in_reset`` rise after ``drst_n``  at most 1 ``dclk`` and 3 ``fclk`` edges
-``in_reset`` fall after release   at most 9 ``dclk`` and 6 ``fclk`` edges (about 26 ``fclk``)
-================================  ========================================================
+``in_reset`` fall after release     at most 9 ``dclk`` and 6 ``fclk`` edges (about 26 ``fclk``)
+==================================  ===========================================================
 
 The handshake holds both sides until it completes, however short the pulse.
 It needs the partition's ``fclk`` to run from the reset until ``in_reset`` has

@@ -148,78 +148,97 @@ keeps, per slot, whether it holds a line and the channel of that line.
 Write call arbiter
 ------------------
 
-The arbiter registers the eight ``bank_req_*`` inputs and grants from those
-registers. Each cycle it grants:
+Each partition shows one call head per write bank (``bank0_req_*`` and
+``bank1_req_*``), so a call never waits behind a call to the other bank. The
+arbiter registers the sixteen heads and grants from those registers. Each
+cycle it grants:
 
 - the oldest present call, and
 - with it, the oldest present call of the one class that uses the other write
   bank and the other half's write bus.
 
-So at most one line leaves each bank and at most one enters each write bus per
-cycle. An 8x8 age matrix gives the order of arrival, with ties broken by
-partition index. A partition pops its call at the edge after the grant
-register is set, and the new head reaches the request register one edge
-later, so the old head is masked for two cycles. A partition is therefore
-never granted in two adjacent cycles. Partitions in reset or cleanup are not
-granted.
+A class is one bank's calls from one half. So at most one line leaves each
+bank and at most one enters each write bus per cycle, and two lines for one
+partition never share a cycle. A 16x16 age matrix gives the order in which
+the heads became present, with ties broken by line index (two per partition,
+bank 0 first). Partitions in reset or cleanup are not granted.
+
+The partition registers the grant and pops the head one edge later, and the
+new head reaches the request register one edge after that. The old head is
+therefore masked for three cycles after its grant, and one bank of a
+partition is granted at most every fourth cycle. This keeps the interface
+rule of at least three cycles between such grants.
 
 ==========  =====================================================================
 Edge        Step
 ==========  =====================================================================
-b           The partition's ``bank_req`` output register holds the call.
+b           The partition's ``bank<b>_req`` output register holds the call.
 b+1         The arbiter's request register holds it.
 b+2         Grant register, at the earliest. The granted slot goes straight from
             the request register to the SRAM address pins.
-b+3         The SRAM reads the line.
+b+3         The SRAM reads the line. The partition registers the grant.
 b+4         The SRAM read data register holds the line, and the slot is free.
+            The partition pops the head.
 b+5         The write bus stage of the destination half holds it, with its tag
             and a valid per partition.
 b+6         The partition registers ``wr_*``.
 ==========  =====================================================================
 
 From the request register to the partition's register this is 5 edges without
-waiting, which matches the plan's write window (1 fclk for the grant, 2 for
-the SRAM read and 2 for the bus).
+waiting (1 for the grant, 2 for the SRAM read and 2 for the bus). Lines reach
+a partition in grant order, which differs from its call order across the two
+banks, so the partition finds the landing place by ``wr_tag``.
 
 Wait bound
 ~~~~~~~~~~
 
-We count the wait of a call in grant decisions, from the first cycle in which
-it is present in the request register.
+We count the wait of a call in grant decisions. A call that enters the request
+register at edge b+1 and waits w decisions sets the grant register at edge
+b+2+w.
 
-- A call at the head of its partition's queue is granted within 7 waiting
-  decisions. Every decision in which it is present but not granted grants the
-  oldest present call, which is then older than it. Every call older than it
-  was already present when it arrived, because a partition shows a new head
-  only after its previous one was granted. There are at most seven such calls,
-  one per other partition, and a granted call never comes back. So the
-  eighth decision finds it oldest at the latest. The grant register is set 8
-  edges after the call entered the request register, which is the plan's
-  8 fclk of arbitration wait.
-- A call that is still queued behind its partition's earlier call waits for
-  that call first, then for the two masked cycles, and then up to 7 decisions
-  of its own, because the partition shows one call at a time. The spacing
-  rule allows this for two calls to different banks one ``dclk`` apart, and
-  for two calls to one bank that the call crossing brings as close as 6.6
-  ``fclk`` cycles. These waits exceed the 8 fclk of the window table. We
-  searched call patterns that keep the spacing rule, counting from the cycle
-  in which a call could first have been present:
+A call present in the request register is granted within 7 waiting
+decisions. Every decision in which it waits grants the oldest present call,
+which is older than it. All older calls were present when it arrived, because
+a head that appears later is younger, and a granted call never comes back. Let
+the call be in class C and let D be the class that shares neither its bank nor
+its bus. A decision whose oldest call is in C or D grants the oldest present
+call of C, which is an older call of C or the call itself, and C holds at most
+three older calls. A decision whose oldest call is in one of the two other
+classes grants the oldest call of each of them while both hold older calls,
+and each of them holds at most four. So at most 3 + 4 = 7 decisions pass
+before the call is granted, and the grant register is set at most 8 edges
+after the call entered the request register. An assertion in the arbiter
+checks this on every call.
 
-  ==========================================  ============================
-  Calls of one subchannel to one bank         Longest wait found
-  ==========================================  ============================
-  8 ``fclk`` or more apart at the arbiter     9 decisions (grant 10 fclk)
-  6 ``fclk`` or more apart at the arbiter     14 decisions (grant 15 fclk)
-  ==========================================  ============================
+A call can also wait behind the previous call to its own bank, because the
+new head is shown only three cycles after the grant. The spacing rule allows
+two calls to one bank from one partition as close as 7 ``fclk`` edges at the
+arbiter (4 ``dclk`` are 8.57 ``fclk``, and the crossing takes 2 to 4 ``fclk``).
+We measured the wait from the edge at which a call could first have been
+present, with a cycle model of the arbiter and the crossing, fed by all eight
+partitions calling both banks at the spacing limit:
 
-  The first case includes all eight partitions calling bank 0 and, one
-  ``dclk`` later, bank 1, and uses 1.33 ns of the window's 1.37 ns margin. The
-  second needs calls bunched by the crossing on most partitions at once and
-  overruns the margin by about 3.3 ns, so such a line is replaced by the
-  poison pattern and counted as late. The bound for a call at the head of its
-  queue is proved above; the figures for queued calls come from the search
-  and are not proved. The testbench's write window run should include both
-  patterns, with the partition's deadline assertion.
+================================================================  ======================  ===========================
+Arrival phases                                                    Worst wait (decisions)  Least deadline slack (fclk)
+================================================================  ======================  ===========================
+Exhaustive grid (3.1 million cases), no late synchronizer         8                       1.65
+Same grid, every other call of every line resolved one edge late  11                      -0.92
+Same grid, as above with alternate lines in opposite phase        10                      0.07
+Random search with local climbing                                 10                      0.43
+================================================================  ======================  ===========================
+
+The grid covers the bank 0 call offset of partitions 1 to 7 within the
+4-``dclk`` period, the bank 1 offset (1, 2 or 3 ``dclk`` after bank 0), and
+21 sets of channel phases in sevenths of an ``fclk`` cycle. The deadline slack
+is taken at the ``dclk`` edge k+11, where the partition's toggle synchronizer
+must see the landed line.
+
+So the bound of 7 decisions holds for a call at its bank's head, but a call
+queued behind its own bank's previous call can wait up to 11 decisions in the
+model, and in the second row it misses its deadline by 0.92 ``fclk`` and is
+poisoned. This pattern needs every partition at its peak write rate and a
+late synchronizer on alternate calls. The write window is not proved for
+queued calls.
 
 Write buses
 -----------
@@ -236,8 +255,8 @@ Return arbiter
 --------------
 
 The return arbiter registers ``rd_req`` and ``rd_req_port``. In each half it
-grants round robin one partition per cycle, with the same two-cycle mask as
-the call arbiter. A line reaches the reorder bank of its own half three edges
+grants round robin one partition per cycle, with a two-cycle mask per
+partition. A line reaches the reorder bank of its own half three edges
 after the grant and the other half's bank four edges after it. A grant into
 the near bank is therefore refused where a far grant of the cycle before
 already takes that bank's write edge. So each half's read bus carries one line
