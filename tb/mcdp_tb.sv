@@ -1,0 +1,1918 @@
+// Self-checking top-level testbench of the subchannel splitter.
+module mcdp_tb;
+  import mcdp_ref::*;
+  import mcdp_tb_env::*;
+
+  // RESET LENGTHS AND TARGETS
+  localparam realtime BLOCK_RESET_NS = 2.86;    // minimum block reset, 2 dclk periods
+  localparam realtime CHANNEL_RESET_NS = 4.29;  // minimum channel reset, 3 dclk periods
+  localparam realtime LONG_RESET_NS = 40.0;
+  localparam int FIRST_AHB_EDGE = 5;            // first address phase after the block reset
+  localparam realtime TARGET_LATENCY_NS = 110.0;
+  localparam int NOTICE_DELAY_EDGES = 3;        // allocation to notice at the scheduler port
+  localparam int READ_RELEASE_EDGES = 4;        // last read word to release of the entry
+  localparam realtime STALL_LIMIT_NS = 3000.0;
+
+  // top registers
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_HASH = 12'h008;
+  localparam bit [11:0] REG_STATUS = 12'h00C;
+  localparam bit [11:0] REG_ERR = 12'h010;
+
+  // partition registers
+  localparam int SUB_ERR = 0;
+  localparam int SUB_LATE = 1;
+  localparam int SUB_CORRECTED = 2;
+  localparam int SUB_UNCORRECTABLE = 3;
+  localparam int SUB_CALL_ERR = 4;
+  localparam int SUB_STATUS = 5;
+
+  // traffic addresses
+  localparam int ADDRESS_RANDOM = 0;
+  localparam int ADDRESS_POOL = 1;
+
+  // CLOCKS AND RESETS
+  logic fclk;
+  logic fclk_rst_n = 1'b0;
+  logic dclk [4];
+  logic dclk_rst_n [4];
+
+  // Channel clocks differ by under 0.05% so that their phases drift.
+  localparam real DCLK0_NS = 1.4285;
+  localparam real DCLK1_NS = 1.4280;
+  localparam real DCLK2_NS = 1.4291;
+  localparam real DCLK3_NS = 1.4283;
+
+  mcdp_tb_clock #(.PERIOD_NS(0.6666), .PHASE_NS(0.0), .PERIOD_PLUSARG("period_ns")) u_fclk (.clock(fclk));
+  mcdp_tb_clock #(.PERIOD_NS(DCLK0_NS), .PHASE_NS(0.113)) u_dclk0 (.clock(dclk[0]));
+  mcdp_tb_clock #(.PERIOD_NS(DCLK1_NS), .PHASE_NS(0.471)) u_dclk1 (.clock(dclk[1]));
+  mcdp_tb_clock #(.PERIOD_NS(DCLK2_NS), .PHASE_NS(0.829)) u_dclk2 (.clock(dclk[2]));
+  mcdp_tb_clock #(.PERIOD_NS(DCLK3_NS), .PHASE_NS(1.187)) u_dclk3 (.clock(dclk[3]));
+
+  // DEVICE UNDER TEST
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  logic         mesh_req_valid [2];
+  logic         mesh_req_ready [2];
+  logic         mesh_req_write [2];
+  logic [7:0]   mesh_req_id [2];
+  logic [33:0]  mesh_req_addr [2];
+  logic [1:0]   mesh_req_sector [2];
+  logic [511:0] mesh_req_data [2];
+  logic         mesh_rsp_valid [2];
+  logic         mesh_rsp_ready [2];
+  logic [7:0]   mesh_rsp_id [2];
+  logic [511:0] mesh_rsp_data [2];
+  logic         mesh_rsp_error [2];
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic         sch_ntc_valid [8];
+  logic [5:0]   sch_ntc_tag [8];
+  logic         sch_ntc_write [8];
+  logic [33:0]  sch_ntc_addr [8];
+  logic [1:0]   sch_ntc_sector [8];
+  logic         sch_ntc_bank [8];
+  logic         sch_call_valid [8];
+  logic [5:0]   sch_call_tag [8];
+  logic         sch_rd_permit [8];
+  logic         sch_flush_req [8];
+  logic         sch_flush_ack [8];
+
+  logic         dfi_wrdata_en [8];
+  logic [319:0] dfi_wrdata [8];
+  logic         dfi_rddata_valid [8];
+  logic [319:0] dfi_rddata [8];
+
+  // The bench is the only AHB-Lite slave's bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  mcdp dut (
+    .fclk(fclk),
+    .fclk_rst_n(fclk_rst_n),
+    .dclk0(dclk[0]),
+    .dclk1(dclk[1]),
+    .dclk2(dclk[2]),
+    .dclk3(dclk[3]),
+    .dclk0_rst_n(dclk_rst_n[0]),
+    .dclk1_rst_n(dclk_rst_n[1]),
+    .dclk2_rst_n(dclk_rst_n[2]),
+    .dclk3_rst_n(dclk_rst_n[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mesh0_req_valid(mesh_req_valid[0]),
+    .mesh0_req_ready(mesh_req_ready[0]),
+    .mesh0_req_write(mesh_req_write[0]),
+    .mesh0_req_id(mesh_req_id[0]),
+    .mesh0_req_addr(mesh_req_addr[0]),
+    .mesh0_req_sector(mesh_req_sector[0]),
+    .mesh0_req_data(mesh_req_data[0]),
+    .mesh0_rsp_valid(mesh_rsp_valid[0]),
+    .mesh0_rsp_ready(mesh_rsp_ready[0]),
+    .mesh0_rsp_id(mesh_rsp_id[0]),
+    .mesh0_rsp_data(mesh_rsp_data[0]),
+    .mesh0_rsp_error(mesh_rsp_error[0]),
+    .mesh1_req_valid(mesh_req_valid[1]),
+    .mesh1_req_ready(mesh_req_ready[1]),
+    .mesh1_req_write(mesh_req_write[1]),
+    .mesh1_req_id(mesh_req_id[1]),
+    .mesh1_req_addr(mesh_req_addr[1]),
+    .mesh1_req_sector(mesh_req_sector[1]),
+    .mesh1_req_data(mesh_req_data[1]),
+    .mesh1_rsp_valid(mesh_rsp_valid[1]),
+    .mesh1_rsp_ready(mesh_rsp_ready[1]),
+    .mesh1_rsp_id(mesh_rsp_id[1]),
+    .mesh1_rsp_data(mesh_rsp_data[1]),
+    .mesh1_rsp_error(mesh_rsp_error[1]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .sch0_ntc_valid(sch_ntc_valid[0]),
+    .sch0_ntc_tag(sch_ntc_tag[0]),
+    .sch0_ntc_write(sch_ntc_write[0]),
+    .sch0_ntc_addr(sch_ntc_addr[0]),
+    .sch0_ntc_sector(sch_ntc_sector[0]),
+    .sch0_ntc_bank(sch_ntc_bank[0]),
+    .sch0_call_valid(sch_call_valid[0]),
+    .sch0_call_tag(sch_call_tag[0]),
+    .sch0_rd_permit(sch_rd_permit[0]),
+    .sch0_flush_req(sch_flush_req[0]),
+    .sch0_flush_ack(sch_flush_ack[0]),
+    .sch1_ntc_valid(sch_ntc_valid[1]),
+    .sch1_ntc_tag(sch_ntc_tag[1]),
+    .sch1_ntc_write(sch_ntc_write[1]),
+    .sch1_ntc_addr(sch_ntc_addr[1]),
+    .sch1_ntc_sector(sch_ntc_sector[1]),
+    .sch1_ntc_bank(sch_ntc_bank[1]),
+    .sch1_call_valid(sch_call_valid[1]),
+    .sch1_call_tag(sch_call_tag[1]),
+    .sch1_rd_permit(sch_rd_permit[1]),
+    .sch1_flush_req(sch_flush_req[1]),
+    .sch1_flush_ack(sch_flush_ack[1]),
+    .sch2_ntc_valid(sch_ntc_valid[2]),
+    .sch2_ntc_tag(sch_ntc_tag[2]),
+    .sch2_ntc_write(sch_ntc_write[2]),
+    .sch2_ntc_addr(sch_ntc_addr[2]),
+    .sch2_ntc_sector(sch_ntc_sector[2]),
+    .sch2_ntc_bank(sch_ntc_bank[2]),
+    .sch2_call_valid(sch_call_valid[2]),
+    .sch2_call_tag(sch_call_tag[2]),
+    .sch2_rd_permit(sch_rd_permit[2]),
+    .sch2_flush_req(sch_flush_req[2]),
+    .sch2_flush_ack(sch_flush_ack[2]),
+    .sch3_ntc_valid(sch_ntc_valid[3]),
+    .sch3_ntc_tag(sch_ntc_tag[3]),
+    .sch3_ntc_write(sch_ntc_write[3]),
+    .sch3_ntc_addr(sch_ntc_addr[3]),
+    .sch3_ntc_sector(sch_ntc_sector[3]),
+    .sch3_ntc_bank(sch_ntc_bank[3]),
+    .sch3_call_valid(sch_call_valid[3]),
+    .sch3_call_tag(sch_call_tag[3]),
+    .sch3_rd_permit(sch_rd_permit[3]),
+    .sch3_flush_req(sch_flush_req[3]),
+    .sch3_flush_ack(sch_flush_ack[3]),
+    .sch4_ntc_valid(sch_ntc_valid[4]),
+    .sch4_ntc_tag(sch_ntc_tag[4]),
+    .sch4_ntc_write(sch_ntc_write[4]),
+    .sch4_ntc_addr(sch_ntc_addr[4]),
+    .sch4_ntc_sector(sch_ntc_sector[4]),
+    .sch4_ntc_bank(sch_ntc_bank[4]),
+    .sch4_call_valid(sch_call_valid[4]),
+    .sch4_call_tag(sch_call_tag[4]),
+    .sch4_rd_permit(sch_rd_permit[4]),
+    .sch4_flush_req(sch_flush_req[4]),
+    .sch4_flush_ack(sch_flush_ack[4]),
+    .sch5_ntc_valid(sch_ntc_valid[5]),
+    .sch5_ntc_tag(sch_ntc_tag[5]),
+    .sch5_ntc_write(sch_ntc_write[5]),
+    .sch5_ntc_addr(sch_ntc_addr[5]),
+    .sch5_ntc_sector(sch_ntc_sector[5]),
+    .sch5_ntc_bank(sch_ntc_bank[5]),
+    .sch5_call_valid(sch_call_valid[5]),
+    .sch5_call_tag(sch_call_tag[5]),
+    .sch5_rd_permit(sch_rd_permit[5]),
+    .sch5_flush_req(sch_flush_req[5]),
+    .sch5_flush_ack(sch_flush_ack[5]),
+    .sch6_ntc_valid(sch_ntc_valid[6]),
+    .sch6_ntc_tag(sch_ntc_tag[6]),
+    .sch6_ntc_write(sch_ntc_write[6]),
+    .sch6_ntc_addr(sch_ntc_addr[6]),
+    .sch6_ntc_sector(sch_ntc_sector[6]),
+    .sch6_ntc_bank(sch_ntc_bank[6]),
+    .sch6_call_valid(sch_call_valid[6]),
+    .sch6_call_tag(sch_call_tag[6]),
+    .sch6_rd_permit(sch_rd_permit[6]),
+    .sch6_flush_req(sch_flush_req[6]),
+    .sch6_flush_ack(sch_flush_ack[6]),
+    .sch7_ntc_valid(sch_ntc_valid[7]),
+    .sch7_ntc_tag(sch_ntc_tag[7]),
+    .sch7_ntc_write(sch_ntc_write[7]),
+    .sch7_ntc_addr(sch_ntc_addr[7]),
+    .sch7_ntc_sector(sch_ntc_sector[7]),
+    .sch7_ntc_bank(sch_ntc_bank[7]),
+    .sch7_call_valid(sch_call_valid[7]),
+    .sch7_call_tag(sch_call_tag[7]),
+    .sch7_rd_permit(sch_rd_permit[7]),
+    .sch7_flush_req(sch_flush_req[7]),
+    .sch7_flush_ack(sch_flush_ack[7]),
+    .dfi0_wrdata_en(dfi_wrdata_en[0]),
+    .dfi0_wrdata(dfi_wrdata[0]),
+    .dfi0_rddata_valid(dfi_rddata_valid[0]),
+    .dfi0_rddata(dfi_rddata[0]),
+    .dfi1_wrdata_en(dfi_wrdata_en[1]),
+    .dfi1_wrdata(dfi_wrdata[1]),
+    .dfi1_rddata_valid(dfi_rddata_valid[1]),
+    .dfi1_rddata(dfi_rddata[1]),
+    .dfi2_wrdata_en(dfi_wrdata_en[2]),
+    .dfi2_wrdata(dfi_wrdata[2]),
+    .dfi2_rddata_valid(dfi_rddata_valid[2]),
+    .dfi2_rddata(dfi_rddata[2]),
+    .dfi3_wrdata_en(dfi_wrdata_en[3]),
+    .dfi3_wrdata(dfi_wrdata[3]),
+    .dfi3_rddata_valid(dfi_rddata_valid[3]),
+    .dfi3_rddata(dfi_rddata[3]),
+    .dfi4_wrdata_en(dfi_wrdata_en[4]),
+    .dfi4_wrdata(dfi_wrdata[4]),
+    .dfi4_rddata_valid(dfi_rddata_valid[4]),
+    .dfi4_rddata(dfi_rddata[4]),
+    .dfi5_wrdata_en(dfi_wrdata_en[5]),
+    .dfi5_wrdata(dfi_wrdata[5]),
+    .dfi5_rddata_valid(dfi_rddata_valid[5]),
+    .dfi5_rddata(dfi_rddata[5]),
+    .dfi6_wrdata_en(dfi_wrdata_en[6]),
+    .dfi6_wrdata(dfi_wrdata[6]),
+    .dfi6_rddata_valid(dfi_rddata_valid[6]),
+    .dfi6_rddata(dfi_rddata[6]),
+    .dfi7_wrdata_en(dfi_wrdata_en[7]),
+    .dfi7_wrdata(dfi_wrdata[7]),
+    .dfi7_rddata_valid(dfi_rddata_valid[7]),
+    .dfi7_rddata(dfi_rddata[7])
+  );
+
+  // BENCH COMPONENTS
+  mcdp_tb_mesh #(.PORT(0)) u_mesh0 (
+    .clock(fclk), .reset_n(fclk_rst_n),
+    .req_valid(mesh_req_valid[0]), .req_ready(mesh_req_ready[0]), .req_write(mesh_req_write[0]),
+    .req_id(mesh_req_id[0]), .req_addr(mesh_req_addr[0]), .req_sector(mesh_req_sector[0]), .req_data(mesh_req_data[0]),
+    .rsp_valid(mesh_rsp_valid[0]), .rsp_ready(mesh_rsp_ready[0]), .rsp_id(mesh_rsp_id[0]),
+    .rsp_data(mesh_rsp_data[0]), .rsp_error(mesh_rsp_error[0])
+  );
+
+  mcdp_tb_mesh #(.PORT(1)) u_mesh1 (
+    .clock(fclk), .reset_n(fclk_rst_n),
+    .req_valid(mesh_req_valid[1]), .req_ready(mesh_req_ready[1]), .req_write(mesh_req_write[1]),
+    .req_id(mesh_req_id[1]), .req_addr(mesh_req_addr[1]), .req_sector(mesh_req_sector[1]), .req_data(mesh_req_data[1]),
+    .rsp_valid(mesh_rsp_valid[1]), .rsp_ready(mesh_rsp_ready[1]), .rsp_id(mesh_rsp_id[1]),
+    .rsp_data(mesh_rsp_data[1]), .rsp_error(mesh_rsp_error[1])
+  );
+
+  mcdp_tb_ahb u_ahb (
+    .clock(fclk), .hsel(ahb_hsel), .haddr(ahb_haddr), .htrans(ahb_htrans), .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize), .hwdata(ahb_hwdata), .hreadyout(ahb_hreadyout), .hrdata(ahb_hrdata), .hresp(ahb_hresp)
+  );
+
+  for (genvar subchannel = 0; subchannel < 8; subchannel++) begin : g_subchannel
+    mcdp_tb_scheduler #(.SUBCH(subchannel)) u_scheduler (
+      .clock(dclk[subchannel / 2]),
+      .ntc_valid(sch_ntc_valid[subchannel]), .ntc_tag(sch_ntc_tag[subchannel]), .ntc_write(sch_ntc_write[subchannel]),
+      .ntc_addr(sch_ntc_addr[subchannel]), .ntc_sector(sch_ntc_sector[subchannel]), .ntc_bank(sch_ntc_bank[subchannel]),
+      .call_valid(sch_call_valid[subchannel]), .call_tag(sch_call_tag[subchannel]),
+      .rd_permit(sch_rd_permit[subchannel]), .flush_req(sch_flush_req[subchannel]), .flush_ack(sch_flush_ack[subchannel])
+    );
+
+    mcdp_tb_phy #(.SUBCH(subchannel)) u_phy (
+      .clock(dclk[subchannel / 2]),
+      .wrdata_en(dfi_wrdata_en[subchannel]), .wrdata(dfi_wrdata[subchannel]),
+      .rddata_valid(dfi_rddata_valid[subchannel]), .rddata(dfi_rddata[subchannel])
+    );
+  end
+
+  // UNKNOWN CONTROL OUTPUTS
+  // Only a four-state simulator can see them; a two-state one never fails here.
+  bit outputs_judged = 0;
+
+  always @(posedge fclk) begin
+    if (outputs_judged && !block_reset_low) begin
+      if ($isunknown({mesh_req_ready[0], mesh_req_ready[1], mesh_rsp_valid[0], mesh_rsp_valid[1], ahb_hreadyout, ahb_hresp})) begin
+        mismatch("a mesh or AHB control output is unknown after reset");
+      end
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel_outputs
+    always @(posedge dclk[channel]) begin
+      if (outputs_judged && !channel_in_reset(channel, $realtime)) begin
+        if ($isunknown({sch_ntc_valid[2*channel], sch_ntc_valid[2*channel+1], sch_rd_permit[2*channel], sch_rd_permit[2*channel+1],
+                        sch_flush_req[2*channel], sch_flush_req[2*channel+1], dfi_wrdata_en[2*channel], dfi_wrdata_en[2*channel+1]})) begin
+          mismatch($sformatf("a scheduler or DFI control output of channel %0d is unknown after reset", channel));
+        end
+      end
+    end
+  end
+
+  // AHB ACCESS TASKS
+  task automatic ahb_do(AhbAccess access);
+    ahb_queue.push_back(access);
+    while (!access.done) @(posedge fclk);
+  endtask
+
+  task automatic ahb_access(bit write, bit [11:0] address, bit [31:0] wdata, bit [2:0] size,
+                            output bit [31:0] rdata, output bit error);
+    AhbAccess access = new(write, address, wdata, size);
+    access.expectation = EXPECT_ANY;
+    ahb_do(access);
+    rdata = access.rdata;
+    error = access.error;
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] value);
+    AhbAccess access = new(1, address, value, 3'b010);
+    ahb_do(access);
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] value);
+    AhbAccess access = new(0, address, 32'h0, 3'b010);
+    ahb_do(access);
+    value = access.rdata;
+  endtask
+
+  task automatic ahb_expect(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string name);
+    AhbAccess access = new(0, address, 32'h0, 3'b010);
+    access.expectation = EXPECT_VALUE;
+    access.mask = mask;
+    access.expected = expected;
+    access.name = name;
+    ahb_do(access);
+  endtask
+
+  task automatic ahb_expect_error(bit write, bit [11:0] address, bit [2:0] size, string name);
+    AhbAccess access = new(write, address, 32'hFFFF_FFFF, size);
+    access.expectation = EXPECT_ERROR;
+    access.name = name;
+    ahb_do(access);
+  endtask
+
+  function automatic bit [11:0] partition_register(int subchannel, int index);
+    return 12'h100 + 12'(32 * subchannel) + 12'(4 * index);
+  endfunction
+
+  task automatic write_control(bit [1:0] ports, bit [7:0] subchannels);
+    bit [31:0] value = {16'h0, subchannels, 6'h0, ports};
+    ahb_write(REG_CTRL, value);
+    board.set_control(value, $realtime);
+    for (int port = 0; port < PORT_COUNT; port++) port_disabled_at[port] = ports[port] ? -1.0 : $realtime;
+  endtask
+
+  // The fold may change only while both ports are disabled and drained.
+  task automatic write_hash(bit [11:0] fold);
+    bit [1:0] ports = board.port_enable;
+    write_control(2'b00, board.subchannel_enable);
+    wait_status(32'h0003_0000, 32'h0003_0000, 2000.0, "both ports drained");
+    ahb_write(REG_HASH, {20'h0, fold});
+    board.hash_fold = fold;
+    write_control(ports, board.subchannel_enable);
+  endtask
+
+  task automatic wait_status(bit [31:0] mask, bit [31:0] expected, realtime limit_ns, string what);
+    bit [31:0] value;
+    realtime start = $realtime;
+    do begin
+      ahb_read(REG_STATUS, value);
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("STATUS %08h: %s not shown within %0.0f ns", value, what, limit_ns));
+        return;
+      end
+    end while ((value & mask) != expected);
+  endtask
+
+  // REQUESTS
+  function automatic Request make_request(bit write, address_t address, bit [1:0] sector, bit [7:0] id);
+    Request request = new();
+    request.write = write;
+    request.address = address;
+    request.sector = sector;
+    request.id = id;
+    request.data = random_line();
+    return request;
+  endfunction
+
+  task automatic send(int port, Request request);
+    request.port = port;
+    stimulus[port].push_back(request);
+  endtask
+
+  // Sends a request on each port so that both are presented in the same cycle.
+  task automatic send_pair(Request first, Request second);
+    do @(posedge fclk);
+    while (stimulus[0].size() != 0 || stimulus[1].size() != 0 || presenting[0] || presenting[1]);
+    send(0, first);
+    send(1, second);
+  endtask
+
+  // TRAFFIC GENERATOR
+  bit traffic_on [2];
+  int traffic_read_pct = 67;
+  int traffic_chop_pct = 0;
+  int traffic_illegal_pct = 0;
+  int traffic_ids = 64;
+  int traffic_address_mode = ADDRESS_RANDOM;
+  bit [7:0] traffic_subchannels = 8'hFF;
+  address_t traffic_pool [$];
+
+  function automatic address_t traffic_address();
+    address_t address;
+    if (traffic_address_mode == ADDRESS_POOL) return traffic_pool[random_below(traffic_pool.size())];
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      address = random_address();
+      if (traffic_subchannels[subchannel_of(address, board.hash_fold)]) return address;
+    end
+    return address;
+  endfunction
+
+  function automatic Request traffic_request();
+    bit write = random_below(100) >= traffic_read_pct;
+    bit [1:0] sector = 2'b11;
+    if (random_below(100) < traffic_chop_pct) sector = random_below(2) == 0 ? 2'b01 : 2'b10;
+    if (random_below(100) < traffic_illegal_pct) sector = 2'b00;
+    return make_request(write, traffic_address(), sector, 8'(random_below(traffic_ids)));
+  endfunction
+
+  initial begin
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    forever begin
+      @(posedge fclk);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        while (traffic_on[port] && stimulus[port].size() < 3) send(port, traffic_request());
+      end
+    end
+  end
+
+  task automatic traffic(bit port0, bit port1);
+    traffic_on[0] = port0;
+    traffic_on[1] = port1;
+  endtask
+
+  // SCHEDULER SETTINGS
+  task automatic schedule_all(int mode);
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) schedule_mode[subchannel] = mode;
+  endtask
+
+  task automatic schedule_timed();
+    int target = int'(TARGET_LATENCY_NS / dclk_period_ns[0] + 0.5);
+    int write_hold = target - NOTICE_DELAY_EDGES - WRITE_WINDOW - 1;
+    int read_hold = target - NOTICE_DELAY_EDGES - READ_LATENCY - 1 - READ_RELEASE_EDGES;
+    void'($value$plusargs("hold_write=%d", write_hold));
+    void'($value$plusargs("hold_read=%d", read_hold));
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      schedule_mode[subchannel] = SCHEDULE_TIMED;
+      hold_write[subchannel] = write_hold;
+      hold_read[subchannel] = read_hold;
+    end
+  endtask
+
+  // WAITING
+  function automatic bit bench_idle();
+    if (stimulus[0].size() != 0 || stimulus[1].size() != 0 || presenting[0] || presenting[1]) return 0;
+    if (board.outstanding() != 0) return 0;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      if (board.write_due[subchannel].size() != 0 || board.read_due[subchannel].size() != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_idle(realtime limit_ns, string what);
+    realtime start = $realtime;
+    while (!bench_idle()) begin
+      @(posedge fclk);
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("%s: still busy after %0.0f ns", what, limit_ns));
+        board.report_outstanding(12);
+        return;
+      end
+    end
+    repeat (8) @(posedge fclk);
+  endtask
+
+  task automatic wait_ns(realtime delay);
+    #(delay);
+  endtask
+
+  // Waits until every subchannel's scheduler has acknowledged its flush.
+  task automatic wait_flushes(realtime limit_ns);
+    realtime start = $realtime;
+    bit busy = 1;
+    while (busy) begin
+      @(posedge fclk);
+      busy = 0;
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) if (sch_flush_req[subchannel] !== 1'b0) busy = 1;
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("flush handshake not finished %0.0f ns after reset", limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  // A reset starts at any time; this one after a chosen delay past an fclk edge.
+  task automatic block_reset(realtime length_ns, realtime offset_ns);
+    @(posedge fclk);
+    #(offset_ns);
+    fclk_rst_n = 1'b0;
+    block_reset_low = 1;
+    block_reset_at = $realtime;
+    board.block_reset($realtime);
+    #(length_ns);
+    fclk_rst_n = 1'b1;
+    block_reset_low = 0;
+    first_access_after_reset();
+  endtask
+
+  // An ID read whose address phase is sampled at the first edge the slave may take it.
+  task automatic first_access_after_reset();
+    AhbAccess access = new(0, REG_ID, 32'h0, 3'b010);
+    access.expectation = EXPECT_VALUE;
+    access.mask = '1;
+    access.expected = 32'h4D43_4450;
+    access.name = "ID in the first access after the block reset";
+    repeat (FIRST_AHB_EDGE - 1) @(posedge fclk);
+    if (ahb_queue.size() != 0) mismatch("bench: AHB queue busy at the first access after reset");
+    ahb_do(access);
+  endtask
+
+  task automatic channel_reset_start(int channel);
+    if (trace) $display("TRACE %0.3f channel %0d reset asserted", $realtime, channel);
+    dclk_rst_n[channel] = 1'b0;
+    channel_reset_low[channel] = 1;
+    channel_reset_at[channel] = $realtime;
+    board.partition_reset(2 * channel, $realtime);
+    board.partition_reset(2 * channel + 1, $realtime);
+  endtask
+
+  task automatic channel_reset_end(int channel);
+    if (trace) $display("TRACE %0.3f channel %0d reset released", $realtime, channel);
+    dclk_rst_n[channel] = 1'b1;
+    channel_reset_low[channel] = 0;
+    channel_release_at[channel] = $realtime;
+    board.error_must[8 + 2 * channel] = 1;
+    board.error_must[9 + 2 * channel] = 1;
+  endtask
+
+  task automatic channel_reset(int channel, realtime length_ns, realtime offset_ns);
+    @(posedge fclk);
+    #(offset_ns);
+    channel_reset_start(channel);
+    #(length_ns);
+    channel_reset_end(channel);
+  endtask
+
+  // Power-on: every reset together, then the bench waits for the flushes.
+  task automatic power_on_reset();
+    fclk_rst_n = 1'b0;
+    for (int channel = 0; channel < 4; channel++) dclk_rst_n[channel] = 1'b0;
+    block_reset_low = 1;
+    block_reset_at = 0;
+    board.block_reset(0);
+    #(BLOCK_RESET_NS + 5.0);
+    for (int channel = 0; channel < 4; channel++) dclk_rst_n[channel] = 1'b1;
+    fclk_rst_n = 1'b1;
+    block_reset_low = 0;
+    repeat (4) @(posedge fclk);
+    outputs_judged = 1;
+    wait_flushes(2000.0);
+  endtask
+
+  // REGISTER CHECKS
+  task automatic check_top_errors();
+    bit [31:0] value;
+    ahb_read(REG_ERR, value);
+    if (value[31:16] != 0 || value[7:6] != 0) mismatch($sformatf("ERR %08h: unused bits are not 0", value));
+    for (int position = 0; position < 16; position++) begin
+      if (board.error_must[position] && !value[position]) begin
+        mismatch($sformatf("ERR bit %0d is 0 but its event happened (ERR %08h)", position, value));
+      end else if (!board.error_must[position] && !board.error_may[position] && value[position]) begin
+        mismatch($sformatf("ERR bit %0d is 1 with no event for it (ERR %08h)", position, value));
+      end
+    end
+  endtask
+
+  task automatic clear_top_errors();
+    ahb_write(REG_ERR, 32'h0000_FFFF);
+    board.error_must = '0;
+    board.error_may = '0;
+    ahb_expect(REG_ERR, 32'h0000_FFFF, 32'h0, "ERR after write-1-to-clear");
+  endtask
+
+  function automatic int saturated(int count);
+    return count > 65535 ? 65535 : count;
+  endfunction
+
+  task automatic check_partition_counts(int subchannel);
+    bit [31:0] value;
+    bit [5:0] expected_err;
+    int call_errors;
+
+    ahb_read(partition_register(subchannel, SUB_STATUS), value);
+    if (value != 0) begin
+      mismatch($sformatf("subchannel %0d STATUS %08h when idle: expected no entries, no flush, no reserved lines", subchannel, value));
+    end
+    if (board.counts_uncertain[subchannel]) return;
+
+    expected_err[0] = board.late_lines[subchannel] > 0;
+    expected_err[1] = board.breaches[subchannel] > 0;
+    expected_err[2] = board.bad_calls[subchannel] > 0;
+    expected_err[3] = board.calls_without_permit[subchannel] > 0;
+    expected_err[4] = board.corrected[subchannel] > 0;
+    expected_err[5] = board.uncorrectable[subchannel] > 0;
+    ahb_expect(partition_register(subchannel, SUB_ERR), '1, {26'h0, expected_err}, $sformatf("subchannel %0d ERR", subchannel));
+    ahb_expect(partition_register(subchannel, SUB_LATE), '1, saturated(board.late_lines[subchannel]),
+               $sformatf("subchannel %0d LATE_COUNT", subchannel));
+    ahb_expect(partition_register(subchannel, SUB_CORRECTED), '1, saturated(board.corrected[subchannel]),
+               $sformatf("subchannel %0d CORRECTED_COUNT", subchannel));
+    ahb_expect(partition_register(subchannel, SUB_UNCORRECTABLE), '1, saturated(board.uncorrectable[subchannel]),
+               $sformatf("subchannel %0d UNCORRECTABLE_COUNT", subchannel));
+    call_errors = board.bad_calls[subchannel] + board.breaches[subchannel] + board.calls_without_permit[subchannel];
+    ahb_expect(partition_register(subchannel, SUB_CALL_ERR), '1, saturated(call_errors),
+               $sformatf("subchannel %0d CALL_ERR_COUNT", subchannel));
+  endtask
+
+  task automatic clear_partition_counts(int subchannel);
+    ahb_write(partition_register(subchannel, SUB_ERR), 32'h3F);
+    for (int index = SUB_LATE; index <= SUB_CALL_ERR; index++) ahb_write(partition_register(subchannel, index), 32'h0);
+    for (int index = SUB_ERR; index <= SUB_CALL_ERR; index++) begin
+      ahb_expect(partition_register(subchannel, index), '1, 32'h0, $sformatf("subchannel %0d register %0d after clearing", subchannel, index));
+    end
+    board.late_lines[subchannel] = 0;
+    board.breaches[subchannel] = 0;
+    board.bad_calls[subchannel] = 0;
+    board.calls_without_permit[subchannel] = 0;
+    board.corrected[subchannel] = 0;
+    board.uncorrectable[subchannel] = 0;
+    board.counts_uncertain[subchannel] = 0;
+  endtask
+
+  task automatic check_status_idle();
+    bit [31:0] expected = {14'h0, ~board.port_enable, 8'h00, ~board.subchannel_enable};
+    ahb_expect(REG_STATUS, '1, expected, "STATUS when idle");
+  endtask
+
+  task automatic check_registers();
+    check_top_errors();
+    check_status_idle();
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) check_partition_counts(subchannel);
+  endtask
+
+  // NOTICE WAITS
+  function automatic bit all_noticed();
+    if (stimulus[0].size() != 0 || stimulus[1].size() != 0 || presenting[0] || presenting[1]) return 0;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      for (int index = 0; index < board.trackers[subchannel].waiting.size(); index++) begin
+        if (board.trackers[subchannel].waiting[index].kind == KIND_NORMAL) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_noticed(realtime limit_ns, string what);
+    realtime start = $realtime;
+    while (!all_noticed()) begin
+      @(posedge fclk);
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("%s: requests still not noticed after %0.0f ns", what, limit_ns));
+        board.report_outstanding(12);
+        return;
+      end
+    end
+    repeat (4) @(posedge fclk);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    realtime window_ns = 2000.0;
+    realtime start;
+    realtime elapsed;
+    real occupancy [SUBCH_COUNT];
+    int samples [SUBCH_COUNT];
+    bit [31:0] value;
+    longint busy = 0;
+    longint edges = 0;
+    real entries = 0.0;
+    real allocation_rate = 0.0;
+    int accepted_before [PORT_COUNT];
+
+    schedule_timed();
+    traffic_read_pct = 67;
+    traffic_ids = 256;
+    void'($value$plusargs("ids=%d", traffic_ids));
+    traffic(1, 1);
+    wait_ns(700.0);
+
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      dfi_busy[subchannel] = 0;
+      dfi_edges[subchannel] = 0;
+      window_notices[subchannel] = 0;
+      occupancy[subchannel] = 0.0;
+      samples[subchannel] = 0;
+    end
+    for (int port = 0; port < PORT_COUNT; port++) accepted_before[port] = board.accepted[port];
+    measuring = 1;
+    start = $realtime;
+
+    // Tracker occupancy over the window gives the loaded latency by Little's law.
+    while ($realtime - start < window_ns) begin
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        ahb_read(partition_register(subchannel, SUB_STATUS), value);
+        occupancy[subchannel] += real'(value[7:0]);
+        samples[subchannel]++;
+      end
+    end
+    measuring = 0;
+    elapsed = $realtime - start;
+    traffic(0, 0);
+
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      busy += dfi_busy[subchannel];
+      edges += dfi_edges[subchannel];
+      entries += occupancy[subchannel] / real'(samples[subchannel]);
+      allocation_rate += real'(window_notices[subchannel]) / elapsed;
+      $display("subchannel %0d: DFI busy %0d of %0d edges, mean entries %0.1f, rd_permit low %0d edges", subchannel,
+               dfi_busy[subchannel], dfi_edges[subchannel], occupancy[subchannel] / real'(samples[subchannel]), permit_low_edges[subchannel]);
+    end
+    $display("ports accepted %0d and %0d lines in %0.0f ns", board.accepted[0] - accepted_before[0],
+             board.accepted[1] - accepted_before[1], elapsed);
+    $display("FIGURE rate_pct %0.1f", 100.0 * real'(busy) / real'(edges));
+    $display("FIGURE loaded_latency_ns %0.1f", allocation_rate > 0.0 ? entries / allocation_rate : 0.0);
+
+    wait_idle(6000.0, "workload drain");
+    check_registers();
+  endtask
+
+  // BURST FROM IDLE
+  task automatic test_burst();
+    real lowest = 100.0;
+    real percent;
+    int accepted_before [PORT_COUNT];
+    realtime start;
+
+    schedule_all(SCHEDULE_EARLY);
+    for (int round = 0; round < 2; round++) begin
+      wait_ns(400.0);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        offered_cycles[port] = 0;
+        accepted_before[port] = board.accepted[port];
+      end
+      @(posedge fclk);
+      for (int count = 0; count < 64; count++) begin
+        for (int port = 0; port < PORT_COUNT; port++) begin
+          send(port, make_request(random_below(3) == 0, random_address(), 2'b11, 8'(random_below(16))));
+        end
+      end
+      start = $realtime;
+      while (board.accepted[0] - accepted_before[0] < 64 || board.accepted[1] - accepted_before[1] < 64) begin
+        @(posedge fclk);
+        if ($realtime - start > 2000.0) begin
+          mismatch("burst: 64 requests per port not accepted within 2 us");
+          break;
+        end
+      end
+      percent = 100.0 * 128.0 / real'(offered_cycles[0] + offered_cycles[1]);
+      $display("burst %0d: 128 lines in %0d + %0d offered cycles, %0.1f%%", round, offered_cycles[0], offered_cycles[1], percent);
+      if (percent < lowest) lowest = percent;
+      wait_idle(3000.0, "burst drain");
+    end
+    $display("FIGURE mesh_peak_pct %0.1f", lowest);
+
+    // every line on subchannel 0, both ports at full rate, to fill its request crossing
+    write_hash(12'h000);
+    @(posedge fclk);
+    for (int count = 0; count < 64; count++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        send(port, make_request(random_below(3) == 0, random_address(), 2'b11, 8'(random_below(16))));
+      end
+    end
+    wait_idle(4000.0, "burst on one subchannel");
+    write_hash(12'hFFF);
+    check_registers();
+  endtask
+
+  // SAME LINE AND SAME CYCLE
+  address_t lines [SUBCH_COUNT];
+  int same_cycle = 0;
+  int pairs = 0;
+
+  task automatic pick_lines();
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) lines[subchannel] = address_for(subchannel, board.hash_fold);
+  endtask
+
+  function automatic Request expect_read(address_t address, bit [1:0] sector, bit [7:0] id, line_t expected);
+    Request request = make_request(0, address, sector, id);
+    request.has_expected = 1;
+    request.expected_data = expected;
+    return request;
+  endfunction
+
+  function automatic Request write_with(address_t address, bit [1:0] sector, line_t data);
+    Request request = make_request(1, address, sector, 8'(random_below(256)));
+    request.data = data;
+    return request;
+  endfunction
+
+  function automatic line_t merge_halves(line_t old_line, line_t new_line, bit [1:0] sector);
+    line_t result = old_line;
+    if (sector[0]) result[255:0] = new_line[255:0];
+    if (sector[1]) result[511:256] = new_line[511:256];
+    return result;
+  endfunction
+
+  task automatic test_collide();
+    line_t current [SUBCH_COUNT];
+    line_t first_data;
+    line_t second_data;
+    Request first;
+    Request second;
+
+    schedule_all(SCHEDULE_EARLY);
+    pick_lines();
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) current[subchannel] = board.line_now(subchannel, lines[subchannel]);
+
+    // write on port 0 and read on port 1 in one cycle
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      first_data = random_line();
+      first = write_with(lines[subchannel], 2'b11, first_data);
+      second = expect_read(lines[subchannel], 2'b11, 8'h11, first_data);
+      send_pair(first, second);
+      count_pair(first, second);
+      current[subchannel] = first_data;
+    end
+    wait_idle(3000.0, "write and read in one cycle");
+
+    // read on port 0 and write on port 1 in one cycle, then read again
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      second_data = random_line();
+      first = expect_read(lines[subchannel], 2'b11, 8'h12, current[subchannel]);
+      second = write_with(lines[subchannel], 2'b11, second_data);
+      send_pair(first, second);
+      count_pair(first, second);
+      current[subchannel] = second_data;
+      send(0, expect_read(lines[subchannel], 2'b11, 8'h13, second_data));
+    end
+    wait_idle(3000.0, "read and write in one cycle");
+
+    // read after write and write after read on one port
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      int port = subchannel % 2;
+      first_data = random_line();
+      send(port, write_with(lines[subchannel], 2'b11, first_data));
+      send(port, expect_read(lines[subchannel], 2'b11, 8'h14, first_data));
+      second_data = random_line();
+      send(port, expect_read(lines[subchannel], 2'b11, 8'h15, first_data));
+      send(port, write_with(lines[subchannel], 2'b11, second_data));
+      current[subchannel] = second_data;
+    end
+    wait_idle(3000.0, "read after write");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      send(1 - subchannel % 2, expect_read(lines[subchannel], 2'b11, 8'h15, current[subchannel]));
+    end
+    wait_idle(3000.0, "write after read");
+
+    // write after write on both ports in one cycle; port 1's data stays
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      first_data = random_line();
+      second_data = random_line();
+      first = write_with(lines[subchannel], 2'b11, first_data);
+      second = write_with(lines[subchannel], 2'b11, second_data);
+      send_pair(first, second);
+      count_pair(first, second);
+      current[subchannel] = second_data;
+    end
+    wait_idle(3000.0, "write after write");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      // two reads of one line, in one cycle and back to back
+      first = expect_read(lines[subchannel], 2'b11, 8'h16, current[subchannel]);
+      second = expect_read(lines[subchannel], 2'b11, 8'h16, current[subchannel]);
+      send_pair(first, second);
+      count_pair(first, second);
+      send(0, expect_read(lines[subchannel], 2'b11, 8'h17, current[subchannel]));
+      send(0, expect_read(lines[subchannel], 2'b11, 8'h17, current[subchannel]));
+    end
+    wait_idle(3000.0, "two reads of one line");
+
+    // burst chop: half writes and half reads
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      bit [1:0] written = (subchannel % 2 == 0) ? 2'b01 : 2'b10;
+      int port = subchannel / 4;
+      first_data = random_line();
+      send(port, write_with(lines[subchannel], written, first_data));
+      current[subchannel] = merge_halves(current[subchannel], first_data, written);
+      send(port, expect_read(lines[subchannel], 2'b11, 8'h18, current[subchannel]));
+      send(port, expect_read(lines[subchannel], 2'b01, 8'h19, current[subchannel]));
+      send(port, expect_read(lines[subchannel], 2'b10, 8'h1A, current[subchannel]));
+    end
+    wait_idle(3000.0, "burst chop");
+
+    collide_release_edge();
+    collide_one_id();
+    collide_both_banks();
+    collide_illegal_sector();
+    collide_random_pool();
+    $display("collide: %0d of %0d pairs were accepted in one cycle with no wait", same_cycle, pairs);
+    check_registers();
+  endtask
+
+  task automatic count_pair(Request first, Request second);
+    // The acceptance times are known only after both transfers.
+    fork
+      begin
+        realtime start = $realtime;
+        while ((first.accepted_at == 0 || second.accepted_at == 0) && $realtime - start < 200.0) @(posedge fclk);
+        pairs++;
+
+        // The order the test assumed holds only for one cycle with no wait.
+        repeat (4) @(posedge fclk);
+        if (first.accepted_at == second.accepted_at && !ready_low_within(first.accepted_at, first.accepted_at + port_stage_margin)) begin
+          same_cycle++;
+        end else begin
+          first.has_expected = 0;
+          second.has_expected = 0;
+        end
+      end
+    join_none
+  endtask
+
+  // A write, a read waiting on it, and a second read swept around the
+  // write's release edge, then a younger write to the same line.
+  task automatic collide_release_edge();
+    Request writes [SUBCH_COUNT];
+    line_t current [SUBCH_COUNT];
+    realtime called_at [SUBCH_COUNT];
+    realtime release_ns = (WRITE_WINDOW + 1) * dclk_period_ns[0];
+
+    for (int round = 0; round < 3; round++) begin
+      schedule_all(SCHEDULE_HOLD);
+      pick_lines();
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        current[subchannel] = random_line();
+        writes[subchannel] = write_with(lines[subchannel], 2'b11, current[subchannel]);
+        send(0, writes[subchannel]);
+        send(0, expect_read(lines[subchannel], 2'b11, 8'h40, current[subchannel]));
+      end
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        realtime start = $realtime;
+        while (!writes[subchannel].noticed && $realtime - start < 2000.0) @(posedge fclk);
+        if (!writes[subchannel].noticed) mismatch($sformatf("release sweep: %s not noticed", writes[subchannel].describe()));
+      end
+      schedule_all(SCHEDULE_EARLY);
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) called_at[subchannel] = 0;
+      while (called_at[0] == 0 || called_at[1] == 0 || called_at[2] == 0 || called_at[3] == 0 ||
+             called_at[4] == 0 || called_at[5] == 0 || called_at[6] == 0 || called_at[7] == 0) begin
+        @(posedge fclk);
+        for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+          if (called_at[subchannel] == 0 && writes[subchannel].called) called_at[subchannel] = $realtime;
+        end
+      end
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        automatic int which = subchannel;
+        automatic realtime due = called_at[which] + release_ns - (round * SUBCH_COUNT + which) * fclk_period_ns;
+        fork
+          begin
+            if (due > $realtime) #(due - $realtime);
+            send(1, expect_read(lines[which], 2'b11, 8'h41, current[which]));
+            send(1, write_with(lines[which], 2'b11, random_line()));
+          end
+        join_none
+      end
+      wait_ns(release_ns + 5.0);
+      wait_idle(3000.0, "reads at the release edge");
+    end
+  endtask
+
+  // One ID on port 0 spread over every subchannel, called newest first.
+  task automatic collide_one_id();
+    Request reads [$];
+    schedule_all(SCHEDULE_HOLD);
+    for (int round = 0; round < 2; round++) begin
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        Request request = make_request(0, address_for(subchannel, board.hash_fold), 2'b11, 8'h5A);
+        send(0, request);
+        send(1, make_request(0, address_for(subchannel, board.hash_fold), 2'b11, 8'(subchannel)));
+      end
+    end
+    wait_noticed(2000.0, "one id");
+    for (int subchannel = SUBCH_COUNT - 1; subchannel >= 0; subchannel--) begin
+      newest_first[subchannel] = 1;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+      wait_ns(40.0);
+    end
+    wait_idle(3000.0, "one id over subchannels");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) newest_first[subchannel] = 0;
+  endtask
+
+  // A line from each write bank for one subchannel, called two edges apart.
+  task automatic collide_both_banks();
+    schedule_all(SCHEDULE_HOLD);
+    for (int round = 0; round < 3; round++) begin
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        send_pair(make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h20),
+                  make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h21));
+      end
+    end
+    wait_noticed(2000.0, "both banks");
+    schedule_all(SCHEDULE_EARLY);
+    wait_idle(3000.0, "both write banks");
+  endtask
+
+  task automatic collide_illegal_sector();
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      send(port, make_request(0, random_address(), 2'b00, 8'h30));
+      send(port, make_request(1, random_address(), 2'b00, 8'h31));
+      send(port, make_request(0, random_address(), 2'b11, 8'h30));
+    end
+    wait_idle(3000.0, "illegal sector");
+    check_top_errors();
+    clear_top_errors();
+  endtask
+
+  // Random mix on two lines per subchannel, with response back-pressure.
+  task automatic collide_random_pool();
+    int sent_before = board.accepted[0] + board.accepted[1];
+    traffic_pool.delete();
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      traffic_pool.push_back(address_for(subchannel, board.hash_fold));
+      traffic_pool.push_back(address_for(subchannel, board.hash_fold));
+      read_gap[subchannel] = (subchannel % 2) == 1;
+    end
+    traffic_address_mode = ADDRESS_POOL;
+    traffic_read_pct = 50;
+    traffic_chop_pct = 20;
+    traffic_ids = 4;
+    response_ready_pct[0] = 70;
+    response_ready_pct[1] = 50;
+    traffic(1, 1);
+    while (board.accepted[0] + board.accepted[1] - sent_before < 600) @(posedge fclk);
+    traffic(0, 0);
+    wait_idle(4000.0, "random same-line mix");
+    traffic_address_mode = ADDRESS_RANDOM;
+    traffic_chop_pct = 0;
+    response_ready_pct[0] = 100;
+    response_ready_pct[1] = 100;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) read_gap[subchannel] = 0;
+  endtask
+
+  // DEVICE ERRORS
+  function automatic beats_t symbol_error(int device, int symbol);
+    beats_t pattern = '0;
+    symbol_t value = symbol_t'(1 + random_below(255));
+    return put_symbol(pattern, device, symbol, value);
+  endfunction
+
+  function automatic beats_t device_error(int device);
+    beats_t pattern = '0;
+    for (int symbol = 0; symbol < 4; symbol++) pattern = put_symbol(pattern, device, symbol, symbol_t'(random_below(256)));
+    if (pattern == '0) pattern = put_symbol(pattern, device, 0, 8'h5A);
+    return pattern;
+  endfunction
+
+  // kind 0 one symbol, 1 whole device, 2 stuck at 0, 3 stuck at 1
+  function automatic Injection single_device(int device, int kind);
+    Injection injection = new();
+    for (int half = 0; half < 2; half++) begin
+      case (kind)
+        0: injection.xor_mask[half] = symbol_error(device, random_below(4));
+        1: injection.xor_mask[half] = device_error(device);
+        2: injection.and_mask[half] = ~device_mask(device);
+        default: injection.or_mask[half] = device_mask(device);
+      endcase
+    end
+    return injection;
+  endfunction
+
+  function automatic Injection two_devices(int first_device, int second_device);
+    Injection injection = new();
+    for (int half = 0; half < 2; half++) begin
+      injection.xor_mask[half] = device_error(first_device) | device_error(second_device);
+    end
+    return injection;
+  endfunction
+
+  task automatic test_ecc();
+    address_t targets [$];
+    int subchannels [$];
+    int case_index = 0;
+    int corrected_cases = 0;
+    int flagged_cases = 0;
+    int miscorrected_cases = 0;
+    Injection injection;
+    decode_t outcome;
+    beats_t clean;
+
+    schedule_all(SCHEDULE_EARLY);
+    for (int count = 0; count < 16; count++) begin
+      int subchannel = count % SUBCH_COUNT;
+      address_t address = address_for(subchannel, board.hash_fold);
+      targets.push_back(address);
+      subchannels.push_back(subchannel);
+      send(count % 2, make_request(1, address, 2'b11, 8'h40));
+    end
+    wait_idle(3000.0, "ecc line writes");
+
+    // every device with each single-device pattern
+    while (case_index < DEVICE_COUNT * 4) begin
+      for (int line = 0; line < targets.size() && case_index < DEVICE_COUNT * 4; line++) begin
+        int device = case_index / 4;
+        injection = single_device(device, case_index % 4);
+        clean = board.stored(subchannels[line], targets[line], 0);
+        outcome = rs_decode(injection.apply(clean, 0));
+        if (outcome.uncorrectable) mismatch($sformatf("reference decoder cannot correct device %0d alone", device));
+        board.injections[subchannels[line]][targets[line]] = injection;
+        send(line % 2, make_request(0, targets[line], line % 3 == 0 ? 2'b01 : 2'b11, 8'(case_index)));
+        case_index++;
+        corrected_cases++;
+      end
+      wait_idle(3000.0, "single-device errors");
+      for (int line = 0; line < targets.size(); line++) board.injections[subchannels[line]].delete(targets[line]);
+    end
+
+    // two devices: flagged, or corrected to another codeword, as the code allows
+    for (int round = 0; round < 3; round++) begin
+      for (int line = 0; line < targets.size(); line++) begin
+        int first_device = random_below(DEVICE_COUNT);
+        int second_device = (first_device + 1 + random_below(DEVICE_COUNT - 1)) % DEVICE_COUNT;
+        injection = two_devices(first_device, second_device);
+        outcome = rs_decode(injection.apply(board.stored(subchannels[line], targets[line], 1), 1));
+        if (outcome.uncorrectable) flagged_cases++;
+        else miscorrected_cases++;
+        board.injections[subchannels[line]][targets[line]] = injection;
+        send(line % 2, make_request(0, targets[line], 2'b10, 8'h50));
+      end
+      wait_idle(3000.0, "two-device errors");
+      for (int line = 0; line < targets.size(); line++) board.injections[subchannels[line]].delete(targets[line]);
+    end
+
+    $display("ecc: %0d single-device cases, %0d two-device cases flagged, %0d corrected to another codeword",
+             corrected_cases, flagged_cases, miscorrected_cases);
+    check_registers();
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) clear_partition_counts(subchannel);
+  endtask
+
+  // LATE WRITE DATA
+  task automatic test_late();
+    address_t written [$];
+    int written_subchannel [$];
+    int total_late = 0;
+    int poisoned_lines [$];
+
+    allow_poison = 1;
+    schedule_all(SCHEDULE_HOLD);
+    for (int count = 0; count < 6; count++) begin
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        address_t address = address_for(subchannel, board.hash_fold);
+        written.push_back(address);
+        written_subchannel.push_back(subchannel);
+        send(0, make_request(1, address, 2'b11, 8'h60));
+      end
+    end
+    wait_noticed(2000.0, "late writes");
+
+    // Six writes per subchannel, all from bank 0, two edges apart.
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      write_spacing[subchannel] = 1;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+    end
+    wait_idle(3000.0, "late writes");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      total_late += board.late_lines[subchannel];
+      write_spacing[subchannel] = WRITE_SPACING;
+    end
+    $display("late: %0d lines poisoned after %0d spacing breaches", total_late,
+             board.breaches[0] + board.breaches[1] + board.breaches[2] + board.breaches[3] +
+             board.breaches[4] + board.breaches[5] + board.breaches[6] + board.breaches[7]);
+    if (total_late == 0) mismatch("late: no write line missed its deadline, so the late case was not reached");
+    allow_poison = 0;
+
+    // following writes keep their own data
+    for (int count = 0; count < 4; count++) begin
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        address_t address = address_for(subchannel, board.hash_fold);
+        written.push_back(address);
+        written_subchannel.push_back(subchannel);
+        send(count % 2, make_request(1, address, 2'b11, 8'h61));
+      end
+    end
+    wait_idle(3000.0, "writes after the late ones");
+
+    // read everything back; poisoned lines come back flagged
+    foreach (written[index]) send(index % 2, make_request(0, written[index], 2'b11, 8'h62));
+    wait_idle(3000.0, "read back");
+
+    foreach (written[index]) begin
+      beats_t stored_half = board.stored(written_subchannel[index], written[index], 0);
+      if (board.poison_known && stored_half == board.poison_word) poisoned_lines.push_back(index);
+    end
+
+    // a stuck device on a poisoned line keeps it flagged
+    for (int count = 0; count < poisoned_lines.size() && count < 20; count++) begin
+      int index = poisoned_lines[count];
+      Injection injection = new();
+      int device = count % DEVICE_COUNT;
+      for (int half = 0; half < 2; half++) begin
+        if (count / DEVICE_COUNT == 0) injection.and_mask[half] = ~device_mask(device);
+        else injection.or_mask[half] = device_mask(device);
+      end
+      board.injections[written_subchannel[index]][written[index]] = injection;
+      send(count % 2, make_request(0, written[index], 2'b11, 8'h63));
+    end
+    wait_idle(3000.0, "stuck device on poisoned lines");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) board.injections[subchannel].delete();
+    check_registers();
+  endtask
+
+  // RESETS IN TRAFFIC
+  task automatic mixed_traffic();
+    schedule_all(SCHEDULE_EARLY);
+    traffic_read_pct = 60;
+    traffic_chop_pct = 10;
+    traffic_ids = 16;
+    response_ready_pct[0] = 90;
+    response_ready_pct[1] = 100;
+    traffic(1, 1);
+  endtask
+
+  task automatic test_reset_block();
+    realtime offset;
+    bit [31:0] value;
+    bit error;
+
+    mixed_traffic();
+    wait_ns(400.0);
+
+    // alone in mid-traffic; an AHB write during it is ignored
+    fork
+      block_reset(LONG_RESET_NS, 0.05);
+      begin
+        wait_ns(10.0);
+        ahb_access(1, REG_HASH, 32'h0000_0123, 3'b010, value, error);
+        if (error) mismatch("AHB write during the block reset got an ERROR response");
+      end
+    join
+    wait_flushes(2000.0);
+    ahb_expect(REG_HASH, '1, 32'h0000_0FFF, "HASH after a write during the block reset");
+    wait_ns(250.0);
+
+    // noticed and uncalled tags of both kinds held by the scheduler at the reset
+    schedule_all(SCHEDULE_HOLD);
+    wait_ns(150.0);
+    block_reset(BLOCK_RESET_NS, 0.3);
+    schedule_all(SCHEDULE_EARLY);
+    wait_flushes(2000.0);
+    wait_ns(250.0);
+
+    // minimum length, swept over an fclk cycle and a dclk cycle
+    for (int step = 0; step < 8; step++) begin
+      offset = step * fclk_period_ns / 8.0;
+      block_reset(BLOCK_RESET_NS + (step % 2) * 0.45, offset);
+      wait_flushes(2000.0);
+      wait_ns(150.0 + step * dclk_period_ns[0] / 8.0);
+    end
+
+    // every reset together at the channel minimum
+    @(posedge fclk);
+    #(0.21);
+    for (int channel = 0; channel < 4; channel++) channel_reset_start(channel);
+    fclk_rst_n = 1'b0;
+    block_reset_low = 1;
+    block_reset_at = $realtime;
+    board.block_reset($realtime);
+    #(CHANNEL_RESET_NS);
+    for (int channel = 0; channel < 4; channel++) channel_reset_end(channel);
+    fclk_rst_n = 1'b1;
+    block_reset_low = 0;
+
+    // The block reset clears ERR, so the cleanup bits may or may not be set.
+    board.error_must = '0;
+    board.error_may[15:8] = 8'hFF;
+    first_access_after_reset();
+    wait_flushes(2000.0);
+    wait_ns(300.0);
+
+    traffic(0, 0);
+    wait_idle(4000.0, "traffic after block resets");
+    check_registers();
+  endtask
+
+  task automatic test_reset_channel();
+    bit [31:0] value;
+
+    mixed_traffic();
+    wait_ns(400.0);
+
+    // each channel alone in mid-traffic, with status read during the reset
+    for (int channel = 0; channel < 4; channel++) begin
+      fork
+        channel_reset(channel, LONG_RESET_NS, 0.07 * channel);
+        begin
+          wait_ns(20.0);
+          ahb_read(REG_STATUS, value);
+          if (value[9 + 2 * channel -: 2] != 2'b11) begin
+            mismatch($sformatf("STATUS %08h during the reset of channel %0d: subchannels %0d and %0d not shown in reset",
+                               value, channel, 2 * channel, 2 * channel + 1));
+          end
+          ahb_read(partition_register(2 * channel, SUB_STATUS), value);
+          if (value != 0) mismatch($sformatf("subchannel %0d STATUS reads %08h during its reset", 2 * channel, value));
+        end
+      join
+      wait_cleanup(channel, 2000.0);
+      wait_ns(200.0);
+    end
+
+    // noticed and uncalled tags of both kinds held by the scheduler at the reset
+    schedule_all(SCHEDULE_HOLD);
+    wait_ns(150.0);
+    channel_reset(2, CHANNEL_RESET_NS, 0.2);
+    schedule_all(SCHEDULE_EARLY);
+    wait_cleanup(2, 2000.0);
+    wait_ns(200.0);
+
+    // a second reset while the scheduler still holds flush_ack after the first
+    for (int channel = 0; channel < 4; channel++) begin
+      ack_delay[2 * channel] = 40;
+      ack_delay[2 * channel + 1] = 40;
+      channel_reset(channel, CHANNEL_RESET_NS, 0.1);
+      wait_flush_fall(2 * channel, 2000.0);
+      wait_ns(5.0 + 5.0 * channel);
+      channel_reset(channel, CHANNEL_RESET_NS, 0.0);
+      ack_delay[2 * channel] = 0;
+      ack_delay[2 * channel + 1] = 0;
+      wait_cleanup(channel, 2000.0);
+      wait_ns(150.0);
+    end
+
+    // minimum length, swept over a dclk cycle
+    for (int step = 0; step < 8; step++) begin
+      channel_reset(step % 4, CHANNEL_RESET_NS + (step / 4) * 0.6, step * dclk_period_ns[step % 4] / 8.0);
+      wait_cleanup(step % 4, 2000.0);
+      wait_ns(150.0);
+    end
+
+    // two channels overlapping, then all four together
+    fork
+      channel_reset(1, CHANNEL_RESET_NS + 10.0, 0.0);
+      begin
+        wait_ns(8.0);
+        channel_reset(2, CHANNEL_RESET_NS, 0.3);
+      end
+    join
+    wait_cleanup(1, 2000.0);
+    wait_cleanup(2, 2000.0);
+    wait_ns(200.0);
+    @(posedge fclk);
+    for (int channel = 0; channel < 4; channel++) channel_reset_start(channel);
+    #(CHANNEL_RESET_NS);
+    for (int channel = 0; channel < 4; channel++) channel_reset_end(channel);
+    for (int channel = 0; channel < 4; channel++) wait_cleanup(channel, 2000.0);
+    wait_ns(300.0);
+
+    traffic(0, 0);
+    wait_idle(4000.0, "traffic after channel resets");
+    $display("reset_d: %0d and %0d error responses on ports 0 and 1", board.error_responses[0], board.error_responses[1]);
+    check_registers();
+    clear_top_errors();
+  endtask
+
+  task automatic wait_flush_fall(int subchannel, realtime limit_ns);
+    realtime start = $realtime;
+    while (sch_flush_req[subchannel] !== 1'b0) begin
+      @(posedge dclk[subchannel / 2]);
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("subchannel %0d: flush_req still 1 %0.0f ns after its reset", subchannel, limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // The subchannels of the channel leave the in-reset-or-cleanup status.
+  task automatic wait_cleanup(int channel, realtime limit_ns);
+    bit [31:0] value;
+    realtime start = $realtime;
+    do begin
+      ahb_read(REG_STATUS, value);
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("channel %0d still in reset or cleanup %0.0f ns after its reset (STATUS %08h)", channel, limit_ns, value));
+        return;
+      end
+    end while (value[9 + 2 * channel -: 2] != 2'b00);
+  endtask
+
+  // REGISTERS
+  function automatic void pipelined_access(ref AhbAccess list [$], input bit write, input bit [11:0] address, input bit [31:0] value);
+    AhbAccess access = new(write, address, value, 3'b010);
+    list.push_back(access);
+  endfunction
+
+  task automatic test_ahb();
+    bit [31:0] value;
+    bit error;
+    bit [11:0] folds [4] = '{12'h000, 12'hA5A, 12'h5A5, 12'hFFF};
+    bit [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h0FC, 12'h118, 12'h11C, 12'h200, 12'h7FC, 12'hFFC};
+    AhbAccess pipelined [$];
+
+    // reset values
+    ahb_expect(REG_ID, '1, 32'h4D43_4450, "ID");
+    ahb_expect(REG_CTRL, '1, 32'h0000_FF03, "CTRL reset value");
+    ahb_expect(REG_HASH, '1, 32'h0000_0FFF, "HASH reset value");
+    check_status_idle();
+    check_top_errors();
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      for (int index = SUB_ERR; index <= SUB_CALL_ERR; index++) begin
+        ahb_expect(partition_register(subchannel, index), '1, 32'h0, $sformatf("subchannel %0d register %0d reset value", subchannel, index));
+      end
+      ahb_expect(partition_register(subchannel, SUB_STATUS), '1, 32'h0, $sformatf("subchannel %0d STATUS after the flush", subchannel));
+    end
+
+    // read and write, with traffic routed by each fold
+    schedule_all(SCHEDULE_EARLY);
+    foreach (folds[index]) begin
+      write_hash(folds[index]);
+      ahb_expect(REG_HASH, '1, {20'h0, folds[index]}, "HASH after write");
+      for (int count = 0; count < 24; count++) send(count % 2, make_request(random_below(2) == 1, random_address(), 2'b11, 8'h70));
+      wait_idle(3000.0, "traffic under a new fold");
+    end
+    write_control(2'b11, 8'h5A);
+    ahb_expect(REG_CTRL, '1, 32'h0000_5A03, "CTRL after write");
+    ahb_write(REG_CTRL, 32'hFFFF_00FF);
+    board.set_control(32'h0000_0003, $realtime);
+    ahb_expect(REG_CTRL, '1, 32'h0000_0003, "CTRL after a write to unused bits");
+    write_control(2'b11, 8'hFF);
+    ahb_expect(REG_CTRL, '1, 32'h0000_FF03, "CTRL after write");
+
+    // read-only registers ignore writes
+    ahb_write(REG_ID, 32'h1234_5678);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(partition_register(4, SUB_STATUS), 32'hFFFF_FFFF);
+    ahb_expect(REG_ID, '1, 32'h4D43_4450, "ID after a write");
+    check_status_idle();
+    ahb_expect(partition_register(4, SUB_STATUS), '1, 32'h0, "subchannel 4 STATUS after a write");
+
+    // sizes other than 32 bits and unmapped addresses
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_expect_error(1, REG_CTRL, 3'(size), "bad size");
+        ahb_expect_error(0, REG_HASH, 3'(size), "bad size");
+      end
+    end
+    ahb_expect(REG_CTRL, '1, 32'h0000_FF03, "CTRL after writes of bad size");
+    foreach (unmapped[index]) begin
+      ahb_expect_error(0, unmapped[index], 3'b010, "unmapped");
+      ahb_expect_error(1, unmapped[index], 3'b010, "unmapped");
+    end
+
+    // back-to-back accesses with an error among them, ports off for the fold
+    write_control(2'b00, 8'hFF);
+    wait_status(32'h0003_0000, 32'h0003_0000, 2000.0, "both ports drained");
+    pipelined_access(pipelined, 0, REG_ID, 32'h0);
+    pipelined_access(pipelined, 1, REG_HASH, 32'h0000_0123);
+    pipelined_access(pipelined, 0, REG_HASH, 32'h0);
+    pipelined_access(pipelined, 0, 12'h0FC, 32'h0);
+    pipelined_access(pipelined, 0, REG_CTRL, 32'h0);
+    pipelined_access(pipelined, 1, REG_HASH, 32'h0000_0FFF);
+    pipelined_access(pipelined, 0, partition_register(3, SUB_STATUS), 32'h0);
+    pipelined_access(pipelined, 1, partition_register(3, SUB_LATE), 32'h0);
+    pipelined_access(pipelined, 0, REG_HASH, 32'h0);
+    foreach (pipelined[index]) begin
+      pipelined[index].expectation = EXPECT_ANY;
+      ahb_queue.push_back(pipelined[index]);
+    end
+    while (!pipelined[pipelined.size() - 1].done) @(posedge fclk);
+    if (pipelined[0].rdata != 32'h4D43_4450 || pipelined[0].error) mismatch("pipelined ID read");
+    if (pipelined[2].rdata != 32'h0000_0123 || pipelined[2].error) mismatch($sformatf("pipelined HASH read %08h right after its write", pipelined[2].rdata));
+    if (!pipelined[3].error) mismatch("pipelined access to an unmapped address got OKAY");
+    if (pipelined[4].rdata != 32'h0000_FF00 || pipelined[4].error) mismatch($sformatf("pipelined CTRL read %08h after an error", pipelined[4].rdata));
+    if (pipelined[5].error || pipelined[6].error || pipelined[7].error) mismatch("pipelined accesses after an error failed");
+    if (pipelined[6].rdata != 32'h0) mismatch($sformatf("pipelined subchannel 3 STATUS read %08h", pipelined[6].rdata));
+    if (pipelined[8].rdata != 32'h0000_0FFF || pipelined[8].error) mismatch($sformatf("pipelined HASH read %08h after a subchannel access", pipelined[8].rdata));
+    write_control(2'b11, 8'hFF);
+
+    // write-1-to-clear of the top's error bits
+    write_control(2'b11, 8'hFE);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      send(port, make_request(0, random_address(), 2'b00, 8'h71));
+      send(port, make_request(1, address_for(0, board.hash_fold), 2'b11, 8'h72));
+      send(port, make_request(0, address_for(0, board.hash_fold), 2'b11, 8'h73));
+    end
+    wait_idle(3000.0, "error events");
+    write_control(2'b11, 8'hFF);
+    check_top_errors();
+    for (int position = 0; position < 6; position++) begin
+      ahb_write(REG_ERR, 32'(1) << position);
+      board.error_must[position] = 0;
+      board.error_may[position] = 0;
+      check_top_errors();
+    end
+
+    partition_registers();
+    check_registers();
+  endtask
+
+  // Every partition's error bits and counters through the top.
+  task automatic partition_registers();
+    Injection injection;
+    address_t address;
+    bit [31:0] value;
+
+    // a call of a tag that is not allocated
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) bad_call_tag[subchannel] = 5 + subchannel;
+    wait_ns(30.0);
+
+    // one corrected and one uncorrectable half on every subchannel
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      address = address_for(subchannel, board.hash_fold);
+      injection = new();
+      injection.xor_mask[0] = device_error(subchannel);
+      injection.xor_mask[1] = symbol_error(8, 0) | symbol_error(9, 1) | symbol_error(subchannel, 2);
+      board.injections[subchannel][address] = injection;
+      send(subchannel % 2, make_request(0, address, 2'b11, 8'h74));
+    end
+    wait_idle(3000.0, "partition error events");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) board.injections[subchannel].delete();
+
+    // tracker entries in use while the scheduler holds them
+    schedule_all(SCHEDULE_HOLD);
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      for (int count = 0; count <= subchannel; count++) send(count % 2, make_request(count % 3 == 0, address_for(subchannel, board.hash_fold), 2'b11, 8'h75));
+    end
+    wait_noticed(2000.0, "held requests");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      ahb_expect(partition_register(subchannel, SUB_STATUS), 32'h1FF, 32'(subchannel + 1), $sformatf("subchannel %0d STATUS with held requests", subchannel));
+    end
+    schedule_all(SCHEDULE_EARLY);
+    wait_idle(3000.0, "held requests");
+
+    // a spacing breach on one subchannel
+    schedule_mode[2] = SCHEDULE_HOLD;
+    allow_poison = 1;
+    send(0, make_request(1, address_for(2, board.hash_fold), 2'b11, 8'h76));
+    send(0, make_request(1, address_for(2, board.hash_fold), 2'b11, 8'h76));
+    wait_noticed(2000.0, "spacing breach");
+    write_spacing[2] = 1;
+    schedule_mode[2] = SCHEDULE_EARLY;
+    wait_idle(2000.0, "spacing breach");
+    write_spacing[2] = WRITE_SPACING;
+    allow_poison = 0;
+
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) check_partition_counts(subchannel);
+
+    // write 1 to clear, bit by bit, and counters cleared by any write
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      ahb_read(partition_register(subchannel, SUB_ERR), value);
+      ahb_write(partition_register(subchannel, SUB_ERR), 32'h4);
+      ahb_expect(partition_register(subchannel, SUB_ERR), 32'h3F, value & 32'h3B, $sformatf("subchannel %0d ERR after clearing bit 2", subchannel));
+      ahb_write(partition_register(subchannel, SUB_CALL_ERR), 32'h1234);
+      ahb_expect(partition_register(subchannel, SUB_CALL_ERR), 32'hFFFF, 32'h0, $sformatf("subchannel %0d CALL_ERR_COUNT after a write", subchannel));
+      clear_partition_counts(subchannel);
+    end
+  endtask
+
+  // DISABLE IN TRAFFIC
+  task automatic test_disable();
+    bit [31:0] value;
+    int target = 3;
+    realtime start;
+
+    mixed_traffic();
+    traffic_chop_pct = 0;
+    wait_ns(400.0);
+
+    // subchannel 3 off while it has work outstanding
+    write_control(2'b11, 8'hFF & ~(8'(1) << target));
+    if (board.trackers[target].outstanding() >= 4) begin
+      ahb_read(REG_STATUS, value);
+      if (value[target]) mismatch($sformatf("STATUS %08h shows subchannel %0d drained while it has work outstanding", value, target));
+    end
+    wait_ns(600.0);
+
+    // drained once its own work is done, while the others keep going
+    traffic_subchannels = 8'hFF & ~(8'(1) << target);
+    start = $realtime;
+    do begin
+      ahb_read(REG_STATUS, value);
+      if ($realtime - start > 2000.0) begin
+        mismatch($sformatf("subchannel %0d not drained 2 us after it was disabled (STATUS %08h)", target, value));
+        break;
+      end
+    end while (!value[target]);
+    if (board.trackers[target].outstanding() != 0) begin
+      mismatch($sformatf("STATUS shows subchannel %0d drained with %0d requests outstanding", target, board.trackers[target].outstanding()));
+    end
+
+    write_control(2'b11, 8'hFF);
+    traffic_subchannels = 8'hFF;
+    wait_ns(300.0);
+
+    // port 1 off in traffic, then on again
+    write_control(2'b01, 8'hFF);
+    wait_ns(500.0);
+    start = $realtime;
+    do begin
+      ahb_read(REG_STATUS, value);
+      if ($realtime - start > 2000.0) begin
+        mismatch($sformatf("port 1 not drained 2 us after it was disabled (STATUS %08h)", value));
+        break;
+      end
+    end while (!value[17]);
+    write_control(2'b11, 8'hFF);
+    wait_ns(300.0);
+
+    traffic(0, 0);
+    wait_idle(4000.0, "traffic after disable");
+    check_registers();
+  endtask
+
+  // RETURN BACKLOG
+  task automatic test_return();
+    longint permit_low = 0;
+
+    schedule_all(SCHEDULE_HOLD);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      for (int count = 0; count < 16; count++) begin
+        for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+          send(port, make_request(0, address_for(subchannel, board.hash_fold), 2'b11, 8'(random_below(8))));
+        end
+      end
+    end
+    wait_noticed(3000.0, "return backlog");
+
+    measuring = 1;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      permit_low_edges[subchannel] = 0;
+      bank_first[subchannel] = 0;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+    end
+    wait_idle(4000.0, "return backlog");
+    measuring = 0;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      permit_low += permit_low_edges[subchannel];
+      bank_first[subchannel] = -1;
+    end
+    $display("return: 256 reads, rd_permit low for %0d subchannel edges, %0d error responses", permit_low,
+             board.error_responses[0] + board.error_responses[1]);
+    if (board.error_responses[0] + board.error_responses[1] != 0) mismatch("return: reads came back with an error");
+
+    // chopped reads, so that a read call can come at every edge the permit allows
+    schedule_all(SCHEDULE_HOLD);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      for (int count = 0; count < 16; count++) begin
+        for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+          send(port, make_request(0, address_for(subchannel, board.hash_fold), count % 2 == 0 ? 2'b01 : 2'b10, 8'(random_below(8))));
+        end
+      end
+    end
+    wait_noticed(3000.0, "chopped return backlog");
+    measuring = 1;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      permit_low_edges[subchannel] = 0;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+    end
+    wait_idle(4000.0, "chopped return backlog");
+    measuring = 0;
+    permit_low = 0;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) permit_low += permit_low_edges[subchannel];
+    $display("return: 256 chopped reads, rd_permit low for %0d subchannel edges, %0d error responses", permit_low,
+             board.error_responses[0] + board.error_responses[1]);
+    if (board.error_responses[0] + board.error_responses[1] != 0) mismatch("return: chopped reads came back with an error");
+
+    // read words with no call outstanding are dropped, and later reads are unaffected
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) stray_read_words[subchannel] = 3;
+    wait_ns(40.0);
+    for (int count = 0; count < 32; count++) send(count % 2, make_request(count % 4 == 0, random_address(), 2'b11, 8'h90));
+    wait_idle(3000.0, "reads after stray read data");
+    check_registers();
+  endtask
+
+  // WRITE-ONLY PORT
+  task automatic test_write_only();
+    int accepted_before;
+    realtime start;
+    real rate;
+
+    schedule_all(SCHEDULE_EARLY);
+    traffic_read_pct = 0;
+    traffic(1, 0);
+    wait_ns(500.0);
+    accepted_before = board.accepted[0];
+    start = $realtime;
+    wait_ns(1500.0);
+    rate = real'(board.accepted[0] - accepted_before) / ($realtime - start);
+    traffic(0, 0);
+    $display("write_only: %0.3f G lines/s on port 0 against the stated limit of about 1.4 G lines/s", rate);
+    $display("FIGURE write_only_pct %0.1f", 100.0 * rate * fclk_period_ns);
+    wait_idle(4000.0, "write-only drain");
+    check_registers();
+  endtask
+
+  // WRITE ARBITER
+  task automatic test_arbiter();
+    allow_poison = 0;
+    for (int round = 0; round < 3; round++) begin
+      schedule_all(SCHEDULE_HOLD);
+      for (int count = 0; count < 6; count++) begin
+        for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+          send_pair(make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h80),
+                    make_request(1, address_for(subchannel, board.hash_fold), round == 2 ? 2'b10 : 2'b11, 8'h81));
+        end
+      end
+      wait_noticed(3000.0, "arbiter lockstep");
+      schedule_all(SCHEDULE_EARLY);
+      wait_idle(3000.0, "arbiter lockstep");
+    end
+
+    // sustained writes on both ports
+    traffic_read_pct = 0;
+    traffic(1, 1);
+    wait_ns(1200.0);
+    traffic(0, 0);
+    wait_idle(4000.0, "arbiter sustained");
+    check_registers();
+  endtask
+
+  // WATCHDOG
+  realtime run_limit_ns = 20000.0;
+
+  task automatic finish_run(string verdict);
+    if (verdict == "") begin
+      $display("mismatches: %0d", mismatch_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", verdict);
+      $error("%s", verdict);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(1.0);
+    forever begin
+      #(100.0);
+      if (mismatch_count >= mismatch_limit) finish_run($sformatf("%0d mismatches, run stopped", mismatch_count));
+      if ($realtime > run_limit_ns) begin
+        board.report_outstanding(12);
+        finish_run($sformatf("watchdog: test %s still running at %0.0f ns", test_name, run_limit_ns));
+      end
+      if (board.outstanding() > 0 && $realtime - board.last_progress > STALL_LIMIT_NS) begin
+        board.report_outstanding(12);
+        finish_run($sformatf("watchdog: no request moved for %0.0f ns", STALL_LIMIT_NS));
+      end
+    end
+  end
+
+  // RUN
+  bit started = 0;
+
+  initial begin
+    settings_init();
+    board = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
+    random_seed(seed);
+    if (!$value$plusargs("period_ns=%f", fclk_period_ns)) fclk_period_ns = 0.6666;
+    dclk_period_ns[0] = DCLK0_NS;
+    dclk_period_ns[1] = DCLK1_NS;
+    dclk_period_ns[2] = DCLK2_NS;
+    dclk_period_ns[3] = DCLK3_NS;
+    $display("test %s, seed %0d, fclk %0.4f ns", test_name, seed, fclk_period_ns);
+
+    case (test_name)
+      "workload", "ecc", "late", "reset_f", "disable", "arbiter": run_limit_ns = 12000.0;
+      "burst", "write_only": run_limit_ns = 8000.0;
+      "return": run_limit_ns = 10000.0;
+      "reset_d", "ahb": run_limit_ns = 15000.0;
+      "collide": run_limit_ns = 20000.0;
+      default: finish_run($sformatf("unknown test %s", test_name));
+    endcase
+
+    power_on_reset();
+    started = 1;
+  end
+
+  task automatic conclude();
+    finish_run(mismatch_count == 0 ? "" : $sformatf("%0d mismatches", mismatch_count));
+  endtask
+
+  // Each run has its own process, which keeps the simulator's code per process small.
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "burst") begin
+      test_burst();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "collide") begin
+      test_collide();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "late") begin
+      test_late();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_f") begin
+      test_reset_block();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_d") begin
+      test_reset_channel();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ahb") begin
+      test_ahb();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "disable") begin
+      test_disable();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "return") begin
+      test_return();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "write_only") begin
+      test_write_only();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "arbiter") begin
+      test_arbiter();
+      conclude();
+    end
+  end
+
+endmodule

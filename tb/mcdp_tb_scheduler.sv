@@ -1,0 +1,188 @@
+// Scheduler model of one subchannel: takes notices, calls tags, answers flushes.
+module mcdp_tb_scheduler
+  import mcdp_ref::*;
+  import mcdp_tb_env::*;
+#(
+  parameter int SUBCH = 0
+) (
+  input  logic        clock,
+  input  logic        ntc_valid,
+  input  logic [5:0]  ntc_tag,
+  input  logic        ntc_write,
+  input  logic [33:0] ntc_addr,
+  input  logic [1:0]  ntc_sector,
+  input  logic        ntc_bank,
+  output logic        call_valid,
+  output logic [5:0]  call_tag,
+  input  logic        rd_permit,
+  input  logic        flush_req,
+  output logic        flush_ack
+);
+
+  localparam int CHANNEL = SUBCH / 2;
+
+  longint edge_count = 0;
+  longint last_write_call [2];
+  bit flushing = 0;                     // tags dropped, acknowledge not yet lowered
+  int quiet_edges = 0;
+  int ack_countdown = 0;
+  int reset_edges = 0;                  // edges since a reset was asserted
+
+  initial begin
+    call_valid = 1'b0;
+    call_tag = '0;
+    flush_ack = 1'b0;
+    last_write_call[0] = -100;
+    last_write_call[1] = -100;
+  end
+
+  initial begin
+    forever begin
+      @(posedge clock);
+      edge_count++;
+      sample();
+      #(DRIVE_SKEW_NS);
+      decide();
+    end
+  end
+
+  // SAMPLE
+  task automatic sample();
+    Request request;
+
+    // The block sends no notice until flush_req and flush_ack are both 0.
+    if (ntc_valid) begin
+      if (flush_req || flush_ack) begin
+        mismatch($sformatf("subchannel %0d edge %0d: notice of tag %0d while flush_req is %0b and flush_ack is %0b",
+                           SUBCH, edge_count, ntc_tag, flush_req, flush_ack));
+      end
+      request = board.notice(SUBCH, int'(ntc_tag), ntc_write, ntc_addr, ntc_sector, ntc_bank, edge_count, $realtime);
+      if (request != null) board.scheduler_queue[SUBCH].push_back(request);
+    end
+
+    // Old tags are dropped only on a flush request, never on a reset seen by
+    // the bench. The acknowledge may be held longer than needed (ack_delay).
+    if (flush_req) begin
+      flush_seen[SUBCH] = 1;
+      board.scheduler_queue[SUBCH].delete();
+      flushing = 1;
+      ack_countdown = ack_delay[SUBCH];
+    end else if (flush_ack) begin
+      if (ack_countdown > 0) ack_countdown--;
+      else begin
+        flush_ack = 1'b0;
+        flushing = 0;
+      end
+    end
+
+    if (flush_watch[SUBCH] && !flush_seen[SUBCH] && $realtime > flush_due[SUBCH]) begin
+      mismatch($sformatf("subchannel %0d: flush_req not raised within %0d edges of a reset", SUBCH, FLUSH_RAISE_EDGES));
+      flush_watch[SUBCH] = 0;
+    end
+
+    // The reset takes a pipeline edge and a reset edge, so from the third
+    // edge of a reset the outputs hold their reset values.
+    if (reset_edges >= 2 && reset_age(CHANNEL, $realtime) >= 0) begin
+      if (ntc_valid || !flush_req || rd_permit) begin
+        mismatch($sformatf("subchannel %0d edge %0d: during a reset ntc_valid %0b, flush_req %0b, rd_permit %0b",
+                           SUBCH, edge_count, ntc_valid, flush_req, rd_permit));
+      end
+    end
+    if (flush_req && rd_permit) mismatch($sformatf("subchannel %0d edge %0d: rd_permit is 1 while flush_req is 1", SUBCH, edge_count));
+    reset_edges = reset_age(CHANNEL, $realtime) >= 0 ? reset_edges + 1 : 0;
+
+    if (measuring && !rd_permit) permit_low_edges[SUBCH]++;
+  endtask
+
+  // DECIDE THE CALL FOR THE NEXT EDGE
+  task automatic decide();
+    longint call_edge = edge_count + 1;
+    int chosen = -1;
+    bit permitted = rd_permit;
+
+    call_valid = 1'b0;
+
+    // The acknowledge waits one more edge after the last read word, so that burst has ended.
+    if (flushing) begin
+      quiet_edges = read_returns_done() ? quiet_edges + 1 : 0;
+      if (!flush_ack && quiet_edges >= 2) flush_ack = 1'b1;
+      return;
+    end
+
+    if (bad_call_tag[SUBCH] >= 0) begin
+      call_valid = 1'b1;
+      call_tag = 6'(bad_call_tag[SUBCH]);
+      board.bad_calls[SUBCH]++;
+      bad_call_tag[SUBCH] = -1;
+      return;
+    end
+
+    if (schedule_mode[SUBCH] == SCHEDULE_HOLD) return;
+
+    chosen = choose(call_edge, permitted || call_without_permit[SUBCH]);
+    if (chosen < 0) return;
+
+    begin
+      Request request = board.scheduler_queue[SUBCH][chosen];
+      board.scheduler_queue[SUBCH].delete(chosen);
+      if (request.write) begin
+        if (call_edge - last_write_call[request.port] < WRITE_SPACING) board.breaches[SUBCH]++;
+        last_write_call[request.port] = call_edge;
+      end else if (!permitted) begin
+        board.calls_without_permit[SUBCH]++;
+        call_without_permit[SUBCH] = 0;
+      end
+      board.call(SUBCH, request, call_edge, permitted);
+      call_valid = 1'b1;
+      call_tag = 6'(request.tag);
+    end
+  endtask
+
+  // CHOICE
+  function automatic int choose(longint call_edge, bit read_allowed);
+    int preferred = bank_first[SUBCH];
+    bit preferred_left = 0;
+    int index;
+
+    if (preferred >= 0) begin
+      for (int position = 0; position < board.scheduler_queue[SUBCH].size(); position++) begin
+        if (board.scheduler_queue[SUBCH][position].port == preferred) preferred_left = 1;
+      end
+    end
+
+    for (int count = 0; count < board.scheduler_queue[SUBCH].size(); count++) begin
+      index = newest_first[SUBCH] ? board.scheduler_queue[SUBCH].size() - 1 - count : count;
+      if (!preferred_left || board.scheduler_queue[SUBCH][index].port == preferred) begin
+        if (eligible(board.scheduler_queue[SUBCH][index], call_edge, read_allowed)) return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit eligible(Request request, longint call_edge, bit read_allowed);
+    longint first_word;
+    int halves = half_count(request.sector);
+
+    if (schedule_mode[SUBCH] == SCHEDULE_TIMED) begin
+      if (call_edge < request.notice_edge + (request.write ? hold_write[SUBCH] : hold_read[SUBCH])) return 0;
+    end
+
+    if (request.write) begin
+      if (call_edge - last_write_call[request.port] < write_spacing[SUBCH]) return 0;
+      first_word = call_edge + WRITE_WINDOW;
+      for (int half = 0; half < halves; half++) if (board.slot_busy(SUBCH, first_word + half)) return 0;
+    end else begin
+      if (!read_allowed) return 0;
+      first_word = call_edge + READ_LATENCY;
+      if (first_word <= board.last_read_word[SUBCH]) return 0;
+      if (board.slot_busy(SUBCH, first_word)) return 0;
+      if (halves == 2 && board.slot_busy(SUBCH, first_word + (read_gap[SUBCH] ? 2 : 1))) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit read_returns_done();
+    return board.read_due[SUBCH].size() == 0;
+  endfunction
+
+endmodule
