@@ -1,0 +1,91 @@
+# CLOCKS
+create_clock -name fclk -period 10000 [get_ports fclk]
+foreach c {0 1 2 3} {
+  create_clock -name dclk$c -period 10000 [get_ports dclk$c]
+}
+set_clock_uncertainty -setup 20 [get_clocks fclk]
+set_clock_uncertainty -setup 40 [get_clocks {dclk0 dclk1 dclk2 dclk3}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# OCV DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files have a typical view only, so their own delays take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# MODE
+# Scan enable is held high while the chains shift, which also opens every regional clock gate
+# through its test enable. The resets are held released, so that the chains shift through
+# every register.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {fclk_rst_n dclk0_rst_n dclk1_rst_n dclk2_rst_n dclk3_rst_n}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# MESH PORTS
+# The functional ports keep their functional budgets while the chains shift.
+set fclk_edge [at_mean_arrival fclk]
+set mesh_inputs [get_ports {mesh*_req_valid mesh*_req_write mesh*_req_id mesh*_req_addr mesh*_req_sector mesh*_req_data mesh*_rsp_ready}]
+set mesh_outputs [get_ports {mesh*_req_ready mesh*_rsp_valid mesh*_rsp_id mesh*_rsp_data mesh*_rsp_error}]
+set_input_delay {*}$fclk_edge -max 267 $mesh_inputs
+set_input_delay {*}$fclk_edge -min 0 $mesh_inputs
+set_output_delay {*}$fclk_edge -max 267 $mesh_outputs
+set_output_delay {*}$fclk_edge -min 0 $mesh_outputs
+
+# AHB-LITE
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
+set_input_delay {*}$fclk_edge -max 367 $ahb_inputs
+set_input_delay {*}$fclk_edge -min 0 $ahb_inputs
+set_output_delay {*}$fclk_edge -max 367 $ahb_outputs
+set_output_delay {*}$fclk_edge -min 0 $ahb_outputs
+
+# SCHEDULER PORTS
+# Subchannels 2c and 2c+1 run on dclk<c>.
+foreach c {0 1 2 3} {
+  set dclk_edge($c) [at_mean_arrival dclk$c]
+  foreach s [list [expr {2 * $c}] [expr {2 * $c + 1}]] {
+    set sch_inputs [get_ports "sch${s}_call_valid sch${s}_call_tag sch${s}_flush_ack"]
+    set sch_outputs [get_ports "sch${s}_ntc_* sch${s}_rd_permit sch${s}_flush_req"]
+    set_input_delay {*}$dclk_edge($c) -max 714 $sch_inputs
+    set_input_delay {*}$dclk_edge($c) -min 0 $sch_inputs
+    set_output_delay {*}$dclk_edge($c) -max 714 $sch_outputs
+    set_output_delay {*}$dclk_edge($c) -min 0 $sch_outputs
+  }
+}
+
+# DFI PORTS
+foreach c {0 1 2 3} {
+  foreach s [list [expr {2 * $c}] [expr {2 * $c + 1}]] {
+    set dfi_inputs [get_ports "dfi${s}_rddata_valid dfi${s}_rddata"]
+    set dfi_outputs [get_ports "dfi${s}_wrdata_en dfi${s}_wrdata"]
+    set_input_delay {*}$dclk_edge($c) -max 643 $dfi_inputs
+    set_input_delay {*}$dclk_edge($c) -min 0 $dfi_inputs
+    set_output_delay {*}$dclk_edge($c) -max 643 $dfi_outputs
+    set_output_delay {*}$dclk_edge($c) -min 0 $dfi_outputs
+  }
+}
+
+# SCAN PORTS
+# Chains 0 to 7 shift on fclk and chains 8 to 11 on dclk0 to dclk3. The tester takes 30% of the
+# shift period on each side.
+foreach chain {0 1 2 3 4 5 6 7} {
+  set_input_delay {*}$fclk_edge -max 3000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$fclk_edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$fclk_edge -max 3000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$fclk_edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
+foreach c {0 1 2 3} {
+  set chain [expr {8 + $c}]
+  set_input_delay {*}$dclk_edge($c) -max 3000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$dclk_edge($c) -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$dclk_edge($c) -max 3000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$dclk_edge($c) -min 0 [get_ports "scan_out\[$chain\]"]
+}

@@ -1,0 +1,102 @@
+# CLOCKS
+create_clock -name fclk -period 666.6 [get_ports fclk]
+create_clock -name dclk -period 1428.5 [get_ports dclk]
+set_clock_uncertainty -setup 20 [get_clocks fclk]
+set_clock_uncertainty -setup 40 [get_clocks dclk]
+set_clock_uncertainty -hold 8 [get_clocks {fclk dclk}]
+
+# OCV DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Scan enable is held low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# FCLK BUSES
+# Requests, write and read lines, register access, credits and in_reset face
+# top registers close to the partition.
+set fclk_edge [at_mean_arrival fclk]
+set bus_inputs [get_ports {req_* wr_* cfg_sel cfg_write cfg_addr cfg_wdata}]
+set bus_outputs [get_ports {credit_return rd_valid rd_port rd_slot rd_error rd_data cfg_rdata in_reset}]
+set_input_delay {*}$fclk_edge -max 323 $bus_inputs
+set_input_delay {*}$fclk_edge -min 0 $bus_inputs
+set_output_delay {*}$fclk_edge -max 203 $bus_outputs
+set_output_delay {*}$fclk_edge -min 0 $bus_outputs
+
+# FCLK ARBITRATION
+# Bank and return requests and their grants, and the reset, face the arbiters
+# and the reset synchronizer at the centre of the block.
+set arbitration_inputs [get_ports {frst_n bank0_req_grant bank1_req_grant rd_grant}]
+set arbitration_outputs [get_ports {bank0_req_valid bank0_req_slot bank0_req_tag bank1_req_valid bank1_req_slot bank1_req_tag rd_req rd_req_port}]
+set_input_delay {*}$fclk_edge -max 458 $arbitration_inputs
+set_input_delay {*}$fclk_edge -min 0 $arbitration_inputs
+set_output_delay {*}$fclk_edge -max 338 $arbitration_outputs
+set_output_delay {*}$fclk_edge -min 0 $arbitration_outputs
+
+# SCHEDULER INTERFACE
+# The top's scheduler port registers stand at the west edge of the block.
+set dclk_edge [at_mean_arrival dclk]
+set sch_inputs [get_ports {drst_n sch_call_* sch_flush_ack}]
+set sch_outputs [get_ports {sch_ntc_* sch_rd_permit sch_flush_req}]
+set_input_delay {*}$dclk_edge -max 563 $sch_inputs
+set_input_delay {*}$dclk_edge -min 0 $sch_inputs
+set_output_delay {*}$dclk_edge -max 443 $sch_outputs
+set_output_delay {*}$dclk_edge -min 0 $sch_outputs
+
+# DFI INTERFACE
+# The DFI pins are block ports through one buffer.
+set dfi_inputs [get_ports {dfi_rddata_valid dfi_rddata}]
+set dfi_outputs [get_ports {dfi_wrdata_en dfi_wrdata}]
+set_input_delay {*}$dclk_edge -max 703 $dfi_inputs
+set_input_delay {*}$dclk_edge -min 0 $dfi_inputs
+set_output_delay {*}$dclk_edge -max 703 $dfi_outputs
+set_output_delay {*}$dclk_edge -min 0 $dfi_outputs
+
+# SCAN PORTS
+# Chain 0 shifts on fclk and chain 1 on dclk. In functional mode the ports carry no data; they
+# keep a small outside delay of 133 ps (a fifth of the fclk period) on their chain's clock, so
+# that their paths stay timed.
+set_input_delay {*}$fclk_edge -max 133 [get_ports {scan_in[0]}]
+set_input_delay {*}$fclk_edge -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$fclk_edge -max 133 [get_ports {scan_out[0]}]
+set_output_delay {*}$fclk_edge -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$dclk_edge -max 133 [get_ports {scan_in[1]}]
+set_input_delay {*}$dclk_edge -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$dclk_edge -max 133 [get_ports {scan_out[1]}]
+set_output_delay {*}$dclk_edge -min 0 [get_ports {scan_out[1]}]
+
+# CROSSINGS
+# Every path between fclk and dclk starts at one of the registers below. The inputs of the
+# synchronizers (Gray pointers, toggles and the reset handshake) are bounded to one fclk period,
+# the shorter one, so that successive codes reach the first stage in order. Their hold checks
+# are removed, since the first stage samples them asynchronously.
+set sync_to_dclk [get_cells {u_reset.f_wait* u_reset.f_rst_n* u_req_cdc.write_gray* u_call_cdc.land_gray* u_landing.land_toggle* u_return_buf.freed_gray* u_errors.clear_toggle* u_errors.snapshot_ack*}]
+set_max_delay -ignore_clock_latency 666.6 -from $sync_to_dclk -to [get_clocks dclk]
+set_false_path -hold -from $sync_to_dclk -to [get_clocks dclk]
+
+# Synchronizer inputs from dclk into fclk, bounded and released from hold as above.
+set sync_to_fclk [get_cells {u_reset.d_rst_n* u_req_cdc.credit_gray* u_call_cdc.write_gray* u_return_buf.meta_write_gray* u_errors.snapshot_toggle* u_errors.clear_done*}]
+set_max_delay -ignore_clock_latency 666.6 -from $sync_to_fclk -to [get_clocks fclk]
+set_false_path -hold -from $sync_to_fclk -to [get_clocks fclk]
+
+# Words that a synchronized pointer or toggle qualifies: request entries, landed lines and clear
+# masks. They are written before their pointer or toggle moves and read at least two dclk edges
+# after it reaches its synchronizer, so one dclk period bounds them; hold does not apply.
+set words_to_dclk [get_cells {u_req_cdc.entry[* u_landing.place_data[* u_errors.clear_err_sent* u_errors.clear_count_sent*}]
+set_max_delay -ignore_clock_latency 1428.5 -from $words_to_dclk -to [get_clocks dclk]
+set_false_path -hold -from $words_to_dclk -to [get_clocks dclk]
+
+# Qualified words into fclk (call entries, returned lines and their order, the status snapshot),
+# bounded to one fclk period for the same reason.
+set words_to_fclk [get_cells {u_call_cdc.entry[* u_return_buf.meta[* u_return_buf.data[* u_errors.snapshot[* u_errors.snapshot_clear_done*}]
+set_max_delay -ignore_clock_latency 666.6 -from $words_to_fclk -to [get_clocks fclk]
+set_false_path -hold -from $words_to_fclk -to [get_clocks fclk]
