@@ -151,7 +151,7 @@ leaves the port stage:
 - a credit of its subchannel (48 per subchannel, ``TRACKER_DEPTH`` plus the 8
   entries of the request crossing), returned when its tracker entry is
   released,
-- for a read, fewer than 16 reads of its port outstanding at that subchannel,
+- for a read, fewer than 32 reads of its port outstanding at that subchannel,
   counted from the port stage until the line reaches the reorder bank,
 - room in the subchannel's merge queue.
 
@@ -269,19 +269,25 @@ Flush
 -----
 
 After any reset that reaches subchannel s, ``sch<s>_flush_req`` is 1, and it
-is already 1 during the reset. While it is 1 the block sends no notice of s,
-ignores and counts calls, drops DFI read data and holds ``rd_permit`` at 0.
-The handshake has four phases:
+is already 1 during the reset. While it is 1 the block ignores and counts
+calls, drops DFI read data and holds ``rd_permit`` at 0. The handshake has
+three phases:
 
 1. The scheduler drops all its tags of s, waits until its read bursts on s
    have ended, and sets ``flush_ack`` to 1.
-2. The block sets ``flush_req`` to 0.
+2. The block sets ``flush_req`` to 0 when it sees ``flush_ack`` at 1.
 3. The scheduler sets ``flush_ack`` to 0.
-4. The block takes a new ``flush_ack`` only after it has seen it at 0.
 
-Requests for s are accepted and allocated during the flush and noticed after
-it. A reset during the handshake raises ``flush_req`` again and starts it
-over.
+The block sends no notice of s while ``flush_req`` or ``flush_ack`` is 1, so
+the first notice after a flush comes after the scheduler has lowered
+``flush_ack``. Requests for s are accepted and allocated during the flush and
+noticed after it.
+
+A reset during the handshake raises ``flush_req`` again. If ``flush_ack`` is
+still 1 from the first flush, the block takes it as the answer and lowers
+``flush_req`` again. This is safe, because no notice can reach the scheduler
+between the two resets. The scheduler must still drop its tags of s whenever
+it sees ``flush_req`` at 1.
 
 DFI data layout
 ===============

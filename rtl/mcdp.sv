@@ -249,10 +249,12 @@ module mcdp
     .subch_enable (subch_gate_enable)
   );
 
+  // The block reset also opens every gate directly, so that the gated registers take it at
+  // the first edge, before the enable registers have been reset.
   for (genvar g = 0; g < 4; g++) begin : g_group_gate
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (group_enable[g]),
+      .enable      (group_enable[g] || !frst_n),
       .test_enable (scan_en),
       .gclk        (group_clk[g])
     );
@@ -261,7 +263,7 @@ module mcdp
   for (genvar s = 0; s < SUBCH_COUNT; s++) begin : g_subch_gate
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (subch_gate_enable[s]),
+      .enable      (subch_gate_enable[s] || !frst_n),
       .test_enable (scan_en),
       .gclk        (subch_clk[s])
     );
@@ -359,6 +361,7 @@ module mcdp
   logic [PORT_COUNT-1:0][SECTOR_W-1:0]    head_sector;
   logic [PORT_COUNT-1:0][WSLOT_W-1:0]     head_wslot;
   logic [PORT_COUNT-1:0][2:0]             head_subch;
+  logic [PORT_COUNT-1:0]                  head_disabled;
   logic [PORT_COUNT-1:0]                  head_pop;
   logic [PORT_COUNT-1:0]                  port_busy;
   logic [PORT_COUNT-1:0]                  commit_valid;
@@ -382,7 +385,10 @@ module mcdp
   logic [1:0][RSLOT_W-1:0]                far_slot;
   logic [1:0]                             far_error;
   logic [1:0][LINE_BITS-1:0]              far_data;
-  logic [PORT_COUNT-1:0]                  free_valid;
+  logic [PORT_COUNT-1:0]                  rslot_valid;
+  logic [PORT_COUNT-1:0][RSLOT_W-1:0]     rslot_offer;
+  logic [PORT_COUNT-1:0]                  rslot_take;
+  logic [PORT_COUNT-1:0]                  reorder_used;
   logic [PORT_COUNT-1:0]                  reorder_busy;
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : g_port
@@ -390,28 +396,30 @@ module mcdp
     localparam int WB_GROUP = p == 0 ? GROUP_WB0 : GROUP_WB1;
 
     mcdp_top_mesh_port u_mesh_port (
-      .clk         (group_clk[RB_GROUP]),
-      .rst_n       (frst_n),
-      .req_valid   (req_valid[p]),
-      .req_ready   (req_ready[p]),
-      .req_write   (req_write[p]),
-      .req_id      (req_id[p]),
-      .req_addr    (req_addr[p]),
-      .req_sector  (req_sector[p]),
-      .accept      (port_enable[p] && !hold),
-      .fold        (fold),
-      .slot_ready  (slot_ready[p]),
-      .slot_offer  (slot_offer[p]),
-      .transfer    (transfer[p]),
-      .head_valid  (head_valid[p]),
-      .head_write  (head_write[p]),
-      .head_id     (head_id[p]),
-      .head_addr   (head_addr[p]),
-      .head_sector (head_sector[p]),
-      .head_wslot  (head_wslot[p]),
-      .head_subch  (head_subch[p]),
-      .head_pop    (head_pop[p]),
-      .busy        (port_busy[p])
+      .clk           (group_clk[RB_GROUP]),
+      .rst_n         (frst_n),
+      .req_valid     (req_valid[p]),
+      .req_ready     (req_ready[p]),
+      .req_write     (req_write[p]),
+      .req_id        (req_id[p]),
+      .req_addr      (req_addr[p]),
+      .req_sector    (req_sector[p]),
+      .accept        (port_enable[p] && !hold),
+      .fold          (fold),
+      .subch_enable  (subch_enable),
+      .slot_ready    (slot_ready[p]),
+      .slot_offer    (slot_offer[p]),
+      .transfer      (transfer[p]),
+      .head_valid    (head_valid[p]),
+      .head_write    (head_write[p]),
+      .head_id       (head_id[p]),
+      .head_addr     (head_addr[p]),
+      .head_sector   (head_sector[p]),
+      .head_wslot    (head_wslot[p]),
+      .head_subch    (head_subch[p]),
+      .head_disabled (head_disabled[p]),
+      .head_pop      (head_pop[p]),
+      .busy          (port_busy[p])
     );
 
     mcdp_top_write_bank u_write_bank (
@@ -439,6 +447,9 @@ module mcdp
     mcdp_top_reorder_bank u_reorder_bank (
       .clk          (group_clk[RB_GROUP]),
       .rst_n        (frst_n),
+      .slot_valid   (rslot_valid[p]),
+      .slot_offer   (rslot_offer[p]),
+      .slot_take    (rslot_take[p]),
       .link_valid   (link_valid[p]),
       .link_slot    (link_slot[p]),
       .link_id      (link_id[p]),
@@ -459,7 +470,7 @@ module mcdp
       .rsp_id       (rsp_id[p]),
       .rsp_data     (rsp_data[p]),
       .rsp_error    (rsp_error[p]),
-      .free_valid   (free_valid[p]),
+      .used         (reorder_used[p]),
       .busy         (reorder_busy[p])
     );
   end
@@ -476,7 +487,6 @@ module mcdp
   logic [1:0]                             collect_port;
   logic [1:0][2:0]                        collect_subch;
   logic [SUBCH_COUNT-1:0]                 subch_busy;
-  logic [PORT_COUNT-1:0]                  reorder_used;
 
   mcdp_top_alloc u_alloc (
     .clk                  (group_clk[GROUP_WB0]),
@@ -488,14 +498,16 @@ module mcdp
     .head_sector          (head_sector),
     .head_wslot           (head_wslot),
     .head_subch           (head_subch),
+    .head_disabled        (head_disabled),
     .head_pop             (head_pop),
-    .subch_enable         (subch_enable),
     .hold                 (hold),
     .credit_return        (credit_return),
     .collect_valid        (collect_valid),
     .collect_port         (collect_port),
     .collect_subch        (collect_subch),
-    .free_valid           (free_valid),
+    .rslot_valid          (rslot_valid),
+    .rslot_offer          (rslot_offer),
+    .rslot_take           (rslot_take),
     .cleanup              (cleanup),
     .cleanup_mask         (cleanup_mask),
     .dispatch_valid       (dispatch_valid),
@@ -516,8 +528,7 @@ module mcdp
     .event_illegal        (event_illegal),
     .event_write_disabled (event_write_disabled),
     .event_read_disabled  (event_read_disabled),
-    .subch_busy           (subch_busy),
-    .reorder_used         (reorder_used)
+    .subch_busy           (subch_busy)
   );
 
   // REQUEST STAGES

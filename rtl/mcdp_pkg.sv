@@ -16,7 +16,7 @@ package mcdp_pkg;
   localparam int TAG_W = 6;
   localparam int REQ_FIFO_DEPTH = 8;
   localparam int RETURN_DEPTH = 16;
-  localparam int READ_CAP = 16;
+  localparam int READ_CAP = 32;
 
   // BANKS
   localparam int WSLOT_W = 6;

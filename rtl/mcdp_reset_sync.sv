@@ -18,6 +18,8 @@ module mcdp_reset_sync #(
     end
   end
 
-  assign rst_n_out = stage[STAGES-1];
+  // The input also clears the output directly. The flops' clear does the same in silicon, but
+  // a simulation that starts with the input low sees no falling edge to clear them.
+  assign rst_n_out = stage[STAGES-1] && rst_n_in;
 
 endmodule

@@ -328,6 +328,7 @@ module mcdp_subch
   mcdp_subch_return_buf u_return_buf (
     .dclk                (dclk),
     .d_rst_n             (d_rst_n),
+    .flush_active        (flush_active),
     .call_valid          (read_call_valid),
     .call_has_data       (read_call_has_data),
     .call_without_permit (read_call_without_permit),

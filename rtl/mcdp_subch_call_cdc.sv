@@ -243,6 +243,18 @@ module mcdp_subch_call_cdc
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
   logic [BANKS-1:0] grant_qq;
 
   always_ff @(posedge fclk) begin
@@ -254,7 +266,7 @@ module mcdp_subch_call_cdc
   end
 
   always_ff @(posedge fclk) begin
-    if (f_rst_n) begin
+    if (checks_on && f_rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!bank_req_grant[b] || bank_req_valid[b])
           else $error("bank %0d grant without a bank request", b);
@@ -267,5 +279,6 @@ module mcdp_subch_call_cdc
         else $error("write line with tag %0d matches no waiting call", wr_tag);
     end
   end
+`endif
 
 endmodule

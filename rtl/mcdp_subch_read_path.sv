@@ -34,8 +34,9 @@ module mcdp_subch_read_path
   output logic                 uncorrectable
 );
 
-  // Reads are bounded by the top's count of 16 per port.
-  localparam int ORDER_DEPTH = PORT_COUNT * READ_CAP;
+  // Every read in the FIFO holds a tracker entry, and the top's read counts bound them too.
+  localparam int ORDER_READS = (TRACKER_DEPTH < PORT_COUNT * READ_CAP) ? TRACKER_DEPTH : PORT_COUNT * READ_CAP;
+  localparam int ORDER_DEPTH = 2 ** $clog2(ORDER_READS);
   localparam int ORDER_W = $clog2(ORDER_DEPTH);
 
   typedef struct packed {
@@ -206,8 +207,20 @@ module mcdp_subch_read_path
   assign uncorrectable = done_valid && decoder_uncorrectable;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
   always_ff @(posedge dclk) begin
-    if (d_rst_n) begin
+    if (!d_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dclk) begin
+    if (checks_on && d_rst_n) begin
       assert (!call_valid || (order_write - order_read) != (ORDER_W+1)'(ORDER_DEPTH))
         else $error("read order FIFO overflow");
       assert (decoder_valid == done_valid)
@@ -216,5 +229,6 @@ module mcdp_subch_read_path
         else $error("decoder reports a device beyond the subchannel");
     end
   end
+`endif
 
 endmodule

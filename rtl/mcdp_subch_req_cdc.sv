@@ -177,11 +177,24 @@ module mcdp_subch_req_cdc
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
   always_ff @(posedge dclk) begin
-    if (d_rst_n) begin
+    if (!d_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dclk) begin
+    if (checks_on && d_rst_n) begin
       assert (release_pending < CREDIT_W'(CREDITS))
         else $error("credit release backlog beyond the credit count");
     end
   end
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module mcdp_subch_return_buf
   // DCLK SIDE
   input  logic                 dclk,
   input  logic                 d_rst_n,
+  input  logic                 flush_active,
   input  logic                 call_valid,        // read call accepted this cycle
   output logic                 call_has_data,
   output logic                 call_without_permit,
@@ -34,7 +35,8 @@ module mcdp_subch_return_buf
   // the top's port register, the scheduler's edge, the top's call register and our own.
   localparam int PERMIT_DELAY = 4;
   localparam int DATA_W = $clog2(RETURN_DEPTH) + 1;
-  localparam int META_DEPTH = PORT_COUNT * READ_CAP;
+  // A record waits for every read of the subchannel that the top's read counts allow.
+  localparam int META_DEPTH = 2 ** $clog2(PORT_COUNT * READ_CAP);
   localparam int META_W = $clog2(META_DEPTH) + 1;
 
   typedef struct packed {
@@ -94,7 +96,9 @@ module mcdp_subch_return_buf
       if (reserve_now) begin
         reserve_count <= reserve_count + DATA_W'(1);
       end
-      sch_rd_permit <= (reserved + DATA_W'(reserve_now) + DATA_W'(promised)) < DATA_W'(RETURN_DEPTH);
+      // The permit rises only the edge after flush_req falls, so the two are never 1 together.
+      sch_rd_permit <= !flush_active
+                       && (reserved + DATA_W'(reserve_now) + DATA_W'(promised)) < DATA_W'(RETURN_DEPTH);
       permit_older <= permit_window[PERMIT_DELAY-2:0];
       lines_reserved <= (reserved > DATA_W'(15)) ? 4'd15 : reserved[3:0];
     end
@@ -217,8 +221,30 @@ module mcdp_subch_return_buf
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic dclk_checks_on = 1'b0;
+
   always_ff @(posedge dclk) begin
-    if (d_rst_n) begin
+    if (!d_rst_n) begin
+      dclk_checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off PROCASSINIT */
+  logic fclk_checks_on = 1'b0;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      fclk_checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dclk) begin
+    if (dclk_checks_on && d_rst_n) begin
       assert (reserved <= DATA_W'(RETURN_DEPTH))
         else $error("return buffer reserved beyond its depth");
       assert (!(call_valid && permit_window[PERMIT_DELAY-1]) || reserved < DATA_W'(RETURN_DEPTH))
@@ -227,10 +253,11 @@ module mcdp_subch_return_buf
   end
 
   always_ff @(posedge fclk) begin
-    if (f_rst_n) begin
+    if (fclk_checks_on && f_rst_n) begin
       assert (!rd_grant || head_exists)
         else $error("read grant without a waiting line");
     end
   end
+`endif
 
 endmodule

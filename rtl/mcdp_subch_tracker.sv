@@ -149,6 +149,7 @@ module mcdp_subch_tracker
   end
 
   // NOTICE SELECTION
+  logic             notice_hold;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] notice_onehot;
   logic             notice_any;
@@ -178,7 +179,7 @@ module mcdp_subch_tracker
     if (!d_rst_n) begin
       sch_ntc_valid <= 1'b0;
     end else begin
-      sch_ntc_valid <= notice_any && !flush_active;
+      sch_ntc_valid <= notice_any && !notice_hold;
     end
   end
 
@@ -290,7 +291,7 @@ module mcdp_subch_tracker
         end else if (release_mask[i]) begin
           valid[i] <= 1'b0;
         end else begin
-          if (notice_onehot[i] && !flush_active) begin
+          if (notice_onehot[i] && !notice_hold) begin
             noticed[i] <= 1'b1;
           end
           if (call_accept && call_tag_q == TAG_W'(i)) begin
@@ -330,6 +331,9 @@ module mcdp_subch_tracker
   end
 
   // FLUSH
+  // flush_req falls on flush_ack at 1, also on one left over from before a reset, and no
+  // notice goes out until both are 0. An old acknowledge is safe to take, because nothing
+  // was noticed between the reset and the fall of flush_req.
   logic flush_ack_q;
 
   always_ff @(posedge dclk) begin
@@ -345,6 +349,7 @@ module mcdp_subch_tracker
   end
 
   assign flush_active = sch_flush_req;
+  assign notice_hold = sch_flush_req || flush_ack_q;
 
   // OCCUPANCY
   always_ff @(posedge dclk) begin
@@ -356,13 +361,26 @@ module mcdp_subch_tracker
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
   always_ff @(posedge dclk) begin
-    if (d_rst_n) begin
+    if (!d_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dclk) begin
+    if (checks_on && d_rst_n) begin
       assert ((release_mask & ~valid) == '0)
         else $error("release of a tag that is not allocated");
       assert (!(write_release_valid && read_release_valid && write_release_tag == read_release_tag))
         else $error("one tag released by both paths");
     end
   end
+`endif
 
 endmodule

@@ -284,11 +284,24 @@ module mcdp_subch_write_path
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
   always_ff @(posedge dclk) begin
-    if (d_rst_n) begin
+    if (!d_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dclk) begin
+    if (checks_on && d_rst_n) begin
       assert (encoder_valid == out_valid)
         else $error("encoder output out of step with its call");
     end
   end
+`endif
 
 endmodule

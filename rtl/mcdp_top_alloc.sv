@@ -13,10 +13,10 @@ module mcdp_top_alloc
   input  logic [PORT_COUNT-1:0][SECTOR_W-1:0]     head_sector,
   input  logic [PORT_COUNT-1:0][WSLOT_W-1:0]      head_wslot,
   input  logic [PORT_COUNT-1:0][2:0]              head_subch,
+  input  logic [PORT_COUNT-1:0]                   head_disabled,
   output logic [PORT_COUNT-1:0]                   head_pop,
 
   // CONTROL
-  input  logic [SUBCH_COUNT-1:0]                  subch_enable,
   input  logic                                    hold,
 
   // RETURNED RESOURCES
@@ -24,7 +24,9 @@ module mcdp_top_alloc
   input  logic [1:0]                              collect_valid,   // per half
   input  logic [1:0]                              collect_port,
   input  logic [1:0][2:0]                         collect_subch,
-  input  logic [PORT_COUNT-1:0]                   free_valid,      // per reorder bank
+  input  logic [PORT_COUNT-1:0]                   rslot_valid,     // a reorder slot is offered
+  input  logic [PORT_COUNT-1:0][RSLOT_W-1:0]      rslot_offer,
+  output logic [PORT_COUNT-1:0]                   rslot_take,
 
   // CHANNEL RESET CLEANUP
   input  logic                                    cleanup,
@@ -55,24 +57,22 @@ module mcdp_top_alloc
   output logic [PORT_COUNT-1:0]                   event_illegal,
   output logic [PORT_COUNT-1:0]                   event_write_disabled,
   output logic [PORT_COUNT-1:0]                   event_read_disabled,
-  output logic [SUBCH_COUNT-1:0]                  subch_busy,
-  output logic [PORT_COUNT-1:0]                   reorder_used
+  output logic [SUBCH_COUNT-1:0]                  subch_busy
 );
 
   localparam int CREDITS = TRACKER_DEPTH + REQ_FIFO_DEPTH;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int MERGE_DEPTH = 3;
+  localparam int READS_W = $clog2(READ_CAP + 1);
 
   // RESOURCE FLAGS
   // The counters below take this cycle's allocations one edge late, from
   // take_last, so the flags add take_last back in.
   logic [SUBCH_COUNT-1:0][CREDIT_W-1:0]        credit;
-  logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0][4:0] reads;
+  logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0][READS_W-1:0] reads;
   logic [SUBCH_COUNT-1:0][2:0]                 queue_late;
   logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0]      take_last;
   logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0]      read_last;
-  logic [PORT_COUNT-1:0]                       rslot_ready;
-  logic [PORT_COUNT-1:0][RSLOT_W-1:0]          rslot_offer;
   logic [SUBCH_COUNT-1:0]                      credit_one;
   logic [SUBCH_COUNT-1:0]                      credit_two;
   logic [SUBCH_COUNT-1:0]                      room_two;
@@ -88,7 +88,7 @@ module mcdp_top_alloc
       queue_ahead = 4'(queue_late[s]) + 4'(pending) - 4'(queue_late[s] != '0);
       room_two[s] = queue_ahead < 4'(MERGE_DEPTH);
       for (int p = 0; p < PORT_COUNT; p++) begin
-        reads_room[p][s] = reads[p][s] + 5'(read_last[p][s]) < 5'(READ_CAP);
+        reads_room[p][s] = reads[p][s] + READS_W'(read_last[p][s]) < READS_W'(READ_CAP);
       end
     end
   end
@@ -109,7 +109,7 @@ module mcdp_top_alloc
   always_comb begin
     for (int p = 0; p < PORT_COUNT; p++) begin
       illegal[p]  = head_sector[p] == '0;
-      disabled[p] = !subch_enable[head_subch[p]];
+      disabled[p] = head_disabled[p];
       normal[p]   = !illegal[p] && !disabled[p];
     end
 
@@ -131,12 +131,18 @@ module mcdp_top_alloc
       end else if (head_write[p]) begin
         take[p] = !normal[p] || (credit_ok[p] && room_ok[p]);
       end else begin
-        take[p] = rslot_ready[p] && (!normal[p] || (credit_ok[p] && room_ok[p] && reads_ok[p]));
+        take[p] = rslot_valid[p] && (!normal[p] || (credit_ok[p] && room_ok[p] && reads_ok[p]));
       end
     end
   end
 
   assign head_pop = take;
+
+  always_comb begin
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      rslot_take[p] = take[p] && !head_write[p];
+    end
+  end
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -241,7 +247,7 @@ module mcdp_top_alloc
         if (!rst_n || (cleanup && cleanup_mask[s])) begin
           reads[p][s] <= '0;
         end else begin
-          reads[p][s] <= reads[p][s] + 5'(read_last[p][s]) - 5'(collected[p][s]);
+          reads[p][s] <= reads[p][s] + READS_W'(read_last[p][s]) - READS_W'(collected[p][s]);
         end
       end
     end
@@ -261,38 +267,6 @@ module mcdp_top_alloc
         queue_late[s] <= queue_late[s] + 3'(take_last[0][s]) + 3'(take_last[1][s])
                        - 3'(queue_late[s] != '0);
       end
-    end
-  end
-
-  // REORDER SLOTS
-  // A reorder bank releases its slots in allocation order, so a pointer
-  // and a count stand for its free list. The count takes the allocations
-  // one edge late.
-  logic [PORT_COUNT-1:0][RSLOT_W:0] rslot_used;
-  logic [PORT_COUNT-1:0]            rslot_last;
-  logic [PORT_COUNT-1:0][RSLOT_W:0] rslot_ahead;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORT_COUNT; p++) begin
-      if (!rst_n) begin
-        rslot_offer[p] <= '0;
-        rslot_last[p]  <= 1'b0;
-        rslot_used[p]  <= '0;
-      end else begin
-        if (take[p] && !head_write[p]) begin
-          rslot_offer[p] <= rslot_offer[p] + 1'b1;
-        end
-        rslot_last[p] <= take[p] && !head_write[p];
-        rslot_used[p] <= rslot_used[p] + (RSLOT_W+1)'(rslot_last[p]) - (RSLOT_W+1)'(free_valid[p]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < PORT_COUNT; p++) begin
-      rslot_ahead[p]  = rslot_used[p] + (RSLOT_W+1)'(rslot_last[p]);
-      rslot_ready[p]  = !rslot_ahead[p][RSLOT_W];
-      reorder_used[p] = rslot_used[p] != '0 || rslot_last[p];
     end
   end
 

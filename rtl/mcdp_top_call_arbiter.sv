@@ -210,6 +210,18 @@ module mcdp_top_call_arbiter
   assign line_tag   = stage_tag[2];
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
   // A call that has entered the request register is granted by its eighth decision, so the
   // grant register is set at most 8 edges after the request register took the call.
   localparam int WAIT_LIMIT = 7;
@@ -241,7 +253,7 @@ module mcdp_top_call_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       for (int i = 0; i < N; i++) begin
         assert (!active[i] || grant[i] || wait_count[i] < 4'(WAIT_LIMIT))
           else $error("write call of partition %0d bank %0d waited more than %0d decisions", i / PORT_COUNT, bank_of(i), WAIT_LIMIT);
@@ -256,5 +268,6 @@ module mcdp_top_call_arbiter
       end
     end
   end
+`endif
 
 endmodule

@@ -16,7 +16,12 @@ module mcdp_top_gate_ctrl
   // behind the last SRAM read empty.
   localparam int GROUP_TAIL = 4;
 
+  // A partition's register copy in fclk lags its dclk side by up to about 27 cycles after
+  // the partition's last credit or read has come back, so its gate stays open that long.
+  localparam int SUBCH_TAIL = 31;
+
   logic [2:0] group_tail;
+  logic [SUBCH_COUNT-1:0][4:0] subch_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,6 +33,16 @@ module mcdp_top_gate_ctrl
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUBCH_COUNT; s++) begin
+      if (!rst_n || force_on || subch_need[s]) begin
+        subch_tail[s] <= 5'(SUBCH_TAIL);
+      end else if (subch_tail[s] != '0) begin
+        subch_tail[s] <= subch_tail[s] - 1'b1;
+      end
+    end
+  end
+
   // ENABLE REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,7 +50,9 @@ module mcdp_top_gate_ctrl
       subch_enable <= '1;
     end else begin
       group_enable <= {4{force_on || group_need || group_tail != '0}};
-      subch_enable <= {SUBCH_COUNT{force_on}} | subch_need;
+      for (int s = 0; s < SUBCH_COUNT; s++) begin
+        subch_enable[s] <= force_on || subch_need[s] || subch_tail[s] != '0;
+      end
     end
   end
 

@@ -114,11 +114,24 @@ module mcdp_top_merge_queue
   assign busy = pop || req_valid;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (count + 3'(push[0]) + 3'(push[1]) - 3'(pop) <= 3'(DEPTH))
         else $error("merge queue %0d overflows", SUBCH);
     end
   end
+`endif
 
 endmodule

@@ -16,6 +16,7 @@ module mcdp_top_mesh_port
   // CONTROL
   input  logic                   accept,        // port enabled, no reset or cleanup
   input  logic [11:0]            fold,
+  input  logic [SUBCH_COUNT-1:0] subch_enable,
   input  logic                   slot_ready,    // two write slots offered
   input  logic [WSLOT_W-1:0]     slot_offer,
   output logic                   transfer,
@@ -28,6 +29,7 @@ module mcdp_top_mesh_port
   output logic [SECTOR_W-1:0]    head_sector,
   output logic [WSLOT_W-1:0]     head_wslot,
   output logic [2:0]             head_subch,
+  output logic                   head_disabled,
   input  logic                   head_pop,
   output logic                   busy
 );
@@ -41,6 +43,7 @@ module mcdp_top_mesh_port
     logic [SECTOR_W-1:0]    sector;
     logic [WSLOT_W-1:0]     wslot;
     logic [2:0]             subch;
+    logic                   disabled;
   } entry_t;
 
   // REQUEST REGISTER
@@ -78,6 +81,12 @@ module mcdp_top_mesh_port
     .subch (in_subch)
   );
 
+  // The subchannel enable is taken here, so that a request waiting in the queue keeps the
+  // outcome of the cycle after its transfer when CTRL changes.
+  logic in_disabled;
+
+  assign in_disabled = !subch_enable[in_subch];
+
   // REQUEST QUEUE
   entry_t   entries [DEPTH];
   logic [1:0] write_ptr;
@@ -87,7 +96,7 @@ module mcdp_top_mesh_port
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      entries[write_ptr] <= '{in_write, in_id, in_addr, in_sector, in_wslot, in_subch};
+      entries[write_ptr] <= '{in_write, in_id, in_addr, in_sector, in_wslot, in_subch, in_disabled};
     end
   end
 
@@ -111,6 +120,7 @@ module mcdp_top_mesh_port
   assign head_sector = head.sector;
   assign head_wslot  = head.wslot;
   assign head_subch  = head.subch;
+  assign head_disabled = head.disabled;
 
   // READY
   // Ready is set a cycle ahead, so it assumes a transfer in the current

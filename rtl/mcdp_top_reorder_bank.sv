@@ -1,9 +1,14 @@
-// Reorder bank of one mesh port: eight SRAMs, slot state and in-order release to the mesh.
+// Reorder bank of one mesh port: eight SRAMs, free slots, order per ID and release to the mesh.
 module mcdp_top_reorder_bank
   import mcdp_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
+
+  // SLOT OFFER
+  output logic                   slot_valid,
+  output logic [RSLOT_W-1:0]     slot_offer,
+  input  logic                   slot_take,       // allocation takes the offered slot
 
   // SLOT LINKS
   input  logic                   link_valid,
@@ -37,8 +42,8 @@ module mcdp_top_reorder_bank
   output logic [LINE_BITS-1:0]   rsp_data,
   output logic                   rsp_error,
 
-  // RELEASED SLOTS
-  output logic                   free_valid,
+  // STATUS
+  output logic                   used,            // a slot is taken
   output logic                   busy
 );
 
@@ -58,9 +63,16 @@ module mcdp_top_reorder_bank
   assign line_data  = near_valid ? near_data : far_data;
 
   // RELEASE PIPELINE
-  // Slots are allocated and released in order. A slot is read when it is
-  // done and the read stage is free; the SRAM output is the next stage and
-  // the read data registers are the response data.
+  // A slot is selected when it is done and no older read of its ID waits before it. Selected
+  // slots queue for the read stage, the SRAM output is the next stage and the read data
+  // registers are the response data. The two-place queue keeps rsp_ready away from the
+  // selection, which fans out to every slot.
+  logic               select;
+  logic [SLOTS-1:0]   select_first;
+  logic [1:0]         queue_count;
+  logic               queue_head;
+  logic [RSLOT_W-1:0] queue_slot [2];
+  logic [RSLOT_W-1:0] head_slot;
   logic               read_valid;
   logic [RSLOT_W-1:0] read_slot;
   logic               data_valid;
@@ -71,13 +83,39 @@ module mcdp_top_reorder_bank
   logic               out_free;
   logic               data_move;
   logic               read_move;
-  logic               issue;
-  logic [RSLOT_W-1:0] issue_slot;
+  logic               select_move;
+  logic               free_valid;
   logic [RSLOT_W-1:0] free_slot;
 
-  assign out_free  = !rsp_valid || rsp_ready;
-  assign data_move = data_valid && out_free;
-  assign read_move = read_valid && (!data_valid || data_move);
+  assign out_free    = !rsp_valid || rsp_ready;
+  assign data_move   = data_valid && out_free;
+  assign read_move   = read_valid && (!data_valid || data_move);
+  assign select_move = queue_count != '0 && (!read_valid || read_move);
+  assign head_slot = queue_slot[queue_head];
+
+  // FREE SLOTS
+  logic [SLOTS-1:0] release_slots;
+
+  always_comb begin
+    release_slots = '0;
+    release_slots[free_slot] = free_valid;
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  mcdp_top_slot_list #(
+    .SLOTS  (SLOTS),
+    .SLOT_W (RSLOT_W)
+  ) u_slots (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .consume       (slot_take),
+    .release_slots (release_slots),
+    .ready         (),
+    .offer_valid   (slot_valid),
+    .offer         (slot_offer),
+    .any_used      (used)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // SRAMS
   for (genvar i = 0; i < SRAMS_PER_BANK; i++) begin : g_sram
@@ -126,12 +164,61 @@ module mcdp_top_reorder_bank
   end
 
   // SLOT STATE
+  // Each slot points to the next read of its ID. A new link finds the last unselected
+  // slot of its ID and waits behind it. A selected slot no longer counts, because the
+  // pipeline after selection keeps its order. The slot after a selected one stops waiting
+  // an edge after the selection, so that a link made at that edge is seen too.
+  // The ID compare is made a cycle ahead, on the link from allocation, because the ID fans
+  // out to every slot. A link of the same ID in that cycle becomes the last slot itself.
   logic [SLOTS-1:0]   in_use;
   logic [SLOTS-1:0]   done;
   logic [SLOTS-1:0]   error;
   logic [SLOTS-1:0]   zero;        // completed without data: response data is 0
-  logic [ID_W-1:0]    slot_id    [SLOTS];
+  logic [SLOTS-1:0]   selected;
+  logic [SLOTS-1:0]   waiting;     // an older read of the ID is not yet selected
+  logic [SLOTS-1:0]   next_valid;
+  logic [RSLOT_W-1:0] next_slot    [SLOTS];
+  logic [ID_W-1:0]    slot_id      [SLOTS];
   logic [1:0]         slot_channel [SLOTS];
+  logic [SLOTS-1:0]   last_of_id;
+  logic [SLOTS-1:0]   id_match;          // slot in use with the ID of the coming link
+  logic               id_after_last;     // the coming link follows a link of its ID
+  logic [SLOTS-1:0]   last_link;         // slot of the link made at this edge
+  logic               wake;
+  logic [RSLOT_W-1:0] wake_slot;
+  logic               selected_last;
+  logic [RSLOT_W-1:0] selected_last_slot;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      id_match[j]  <= in_use[j] && slot_id[j] == link_id;
+      last_link[j] <= link_q && link_q_slot == RSLOT_W'(j);
+    end
+    id_after_last <= link_q && link_q_id == link_id;
+  end
+
+  always_comb begin
+    if (id_after_last) begin
+      last_of_id = last_link;
+    end else begin
+      last_of_id = id_match & in_use & ~selected & ~next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selected_last <= 1'b0;
+    end else begin
+      selected_last <= select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    selected_last_slot <= select_index;
+  end
+
+  assign wake = selected_last && next_valid[selected_last_slot];
+  assign wake_slot = next_slot[selected_last_slot];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -166,41 +253,115 @@ module mcdp_top_reorder_bank
   end
 
   always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (!rst_n) begin
+        selected[j]   <= 1'b0;
+        waiting[j]    <= 1'b0;
+        next_valid[j] <= 1'b0;
+      end else if (link_q && link_q_slot == RSLOT_W'(j)) begin
+        selected[j]   <= 1'b0;
+        waiting[j]    <= last_of_id != '0;
+        next_valid[j] <= 1'b0;
+      end else begin
+        if (select && select_first[j]) begin
+          selected[j] <= 1'b1;
+        end
+        if (wake && wake_slot == RSLOT_W'(j)) begin
+          waiting[j] <= 1'b0;
+        end
+        if (link_q && last_of_id[j]) begin
+          next_valid[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (link_q && last_of_id[j]) begin
+        next_slot[j] <= link_q_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (link_q) begin
       slot_id[link_q_slot]      <= link_q_id;
       slot_channel[link_q_slot] <= link_q_channel;
     end
   end
 
-  // ISSUE
-  // The response attributes are taken at issue, where a done slot no
-  // longer changes, and travel with the read.
-  logic            read_error;
-  logic            read_zero;
-  logic [ID_W-1:0] read_id;
+  // SELECT
+  // Lowest ready slot, one-hot in two levels of eight and sixteen.
+  localparam int GROUPS = SLOTS / 8;
 
-  assign issue = (!read_valid || read_move) && in_use[issue_slot] && done[issue_slot];
+  logic [SLOTS-1:0]       ready;
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0]      group_first;
+  logic [RSLOT_W-1:0]     select_index;
+
+  assign ready = in_use & done & ~waiting & ~selected;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = ready[8*g +: 8] != '0;
+    end
+    group_first = group_any & ~(group_any - GROUPS'(1));
+    select_index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [7:0] bits;
+      bits = ready[8*g +: 8];
+      select_first[8*g +: 8] = (bits & ~(bits - 8'd1)) & {8{group_first[g]}};
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      if (select_first[j]) begin
+        select_index = select_index | RSLOT_W'(j);
+      end
+    end
+  end
+
+  // A full queue selects nothing, even in a cycle where it pops.
+  assign select = queue_count != 2'd2 && group_any != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_slot <= '0;
-      read_valid <= 1'b0;
+      queue_count <= '0;
+      queue_head  <= 1'b0;
     end else begin
-      if (issue) begin
-        issue_slot <= issue_slot + 1'b1;
-      end
-      if (!read_valid || read_move) begin
-        read_valid <= issue;
+      queue_count <= queue_count + 2'(select) - 2'(select_move);
+      if (select_move) begin
+        queue_head <= !queue_head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      read_slot  <= issue_slot;
-      read_id    <= slot_id[issue_slot];
-      read_error <= error[issue_slot];
-      read_zero  <= zero[issue_slot];
+    if (select) begin
+      queue_slot[queue_head ^ (queue_count == 2'd1)] <= select_index;
+    end
+  end
+
+  // READ STAGE
+  // The response attributes are taken here, where a done slot no longer changes, and
+  // travel with the read.
+  logic            read_error;
+  logic            read_zero;
+  logic [ID_W-1:0] read_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (!read_valid || read_move) begin
+      read_valid <= select_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_move) begin
+      read_slot  <= head_slot;
+      read_id    <= slot_id[head_slot];
+      read_error <= error[head_slot];
+      read_zero  <= zero[head_slot];
     end
   end
 
@@ -254,13 +415,30 @@ module mcdp_top_reorder_bank
   assign busy = |in_use || rsp_valid;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(near_valid && far_valid))
         else $error("two returned lines in one cycle");
       assert (!link_q || !in_use[link_q_slot])
         else $error("reorder slot %0d linked while in use", link_q_slot);
+      assert ($countones(last_of_id) <= 1)
+        else $error("two unselected last slots of ID %0d", link_q_id);
+      assert (!slot_take || slot_valid)
+        else $error("reorder slot taken while none is offered");
     end
   end
+`endif
 
 endmodule

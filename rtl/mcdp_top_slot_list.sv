@@ -69,8 +69,9 @@ module mcdp_top_slot_list #(
     end
   end
 
-  // The search runs in two levels of eight to stay shallow.
+  // The search runs in two levels, slots in groups of eight, to stay shallow.
   localparam int GROUPS = SLOTS / 8;
+  localparam int GROUP_W = SLOT_W - 3;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     lowest[0] = (bits[1] && !bits[0]) || (bits[3] && bits[2:0] == '0)
@@ -80,18 +81,25 @@ module mcdp_top_slot_list #(
     lowest[2] = bits[7:4] != '0 && bits[3:0] == '0;
   endfunction
 
-  logic [7:0]             group_any;
-  logic [7:0][2:0]        group_first;
-  logic [2:0]             group;
+  function automatic logic [GROUP_W-1:0] lowest_group(input logic [GROUPS-1:0] bits);
+    lowest_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (bits[g]) begin
+        lowest_group = GROUP_W'(g);
+      end
+    end
+  endfunction
+
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0][2:0] group_first;
+  logic [GROUP_W-1:0]     group;
 
   always_comb begin
-    group_any   = '0;
-    group_first = '0;
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g]   = free[8*g +: 8] != '0;
       group_first[g] = lowest(free[8*g +: 8]);
     end
-    group       = lowest(group_any);
+    group       = lowest_group(group_any);
     first_valid = group_any != '0;
     first       = SLOT_W'({group, group_first[group]});
   end

@@ -41,9 +41,9 @@ tracker                                40 entries                 ``TRACKER_DEPT
 request crossing FIFO                  48 entries                 one per credit, see below
 write call crossing                    2 x 8 calls                one queue per bank
 landing places                         8 lines                    6 needed under the spacing rule
-read order FIFO                        32 reads                   two ports of 16 reads
+read order FIFO                        64 reads                   each holds a tracker entry (40)
 return buffer, data                    16 lines                   ``RETURN_DEPTH``
-return buffer, line records            32 records                 two ports of 16 reads
+return buffer, line records            64 records                 two ports of 32 reads
 =====================================  =========================  ====================================
 
 The request crossing FIFO holds every credit (``TRACKER_DEPTH`` +
@@ -79,7 +79,8 @@ Tracker
 - A release clears the entry's column in every vector.
 - An entry is eligible when it is valid, not noticed and its vector is zero.
   The lowest eligible tag is noticed, one per cycle, from a registered
-  ``sch_ntc_*``. No notice goes out during a flush.
+  ``sch_ntc_*``. No notice goes out while ``sch_flush_req`` or the registered
+  ``sch_flush_ack`` is 1.
 
 Calls
 =====
@@ -211,10 +212,12 @@ left the buffer yet. A call reaches the reservation 4 edges after the
 scheduler's edge k, the top's call register and the partition's call register.
 The rule is as follows:
 
-- ``rd_permit`` is loaded with 1 when R + r + p <= 15. Here r is 1 if a data
-  line is reserved at this edge, and p is the number of ones among the last
-  three ``rd_permit`` values, which are the calls that may still be on their
-  way.
+- ``rd_permit`` is loaded with 1 when ``sch_flush_req`` is 0 and
+  R + r + p <= 15. Here r is 1 if a data line is reserved at this edge, and p
+  is the number of ones among the last three ``rd_permit`` values, which are
+  the calls that may still be on their way. Since the permit register takes
+  ``sch_flush_req`` as it was before the edge, the permit rises one edge after
+  ``flush_req`` falls and the two are never 1 together at the pins.
 - An allowed call always gets a data line.
 - A call that was not allowed gets a data line only if R + p < 16, and
   otherwise a record without data.
@@ -231,7 +234,16 @@ The counters and sticky bits live on the ``dclk`` side, so they count while
 the partition's ``fclk`` gate is closed. At most one event per counter
 arrives per cycle. A snapshot of all registers (81 bits) is copied into
 ``fclk`` by a toggle handshake, one copy every few cycles, and reads are
-served from that copy one cycle after ``cfg_sel``. Register writes are
+served from that copy one cycle after ``cfg_sel``. The copy runs only while
+the partition's gate is open. It lags the ``dclk`` side by up to 4 ``dclk``
+and 8 ``fclk`` cycles, about 17 ``fclk`` cycles, after a change there, so the
+top keeps the gate open for 31 cycles after the last credit and read have come
+back. The last release reaches the tracker count one ``dclk`` cycle after it
+happens, and the last freed return line reaches R up to 5 ``dclk`` cycles
+after its grant. A change of the ``dclk`` side while the gate is closed (a bad
+call on an idle subchannel, or the end of a flush on a subchannel that gets
+no request) shows in the copy only once the gate has opened again and a new
+copy has been taken. Register writes are
 collected in ``fclk`` and sent to ``dclk`` as one clear request at a time. The
 read mux applies a pending clear at once, and copies taken before ``dclk``
 applied a clear are dropped. An event in the few cycles between a write and
@@ -266,4 +278,10 @@ minimum ``drst_n`` low              1 ``dclk`` cycle
 The handshake holds both sides until it completes, however short the pulse.
 It needs the partition's ``fclk`` to run from the reset until ``in_reset`` has
 fallen, which the gate controller must ensure. ``sch_flush_req`` is 1 from the
-``dclk`` reset until ``sch_flush_ack`` has been seen at 1.
+``dclk`` reset until ``sch_flush_ack`` has been seen at 1, also an acknowledge
+left over from before the reset, and notices wait until ``sch_flush_ack`` has
+been seen at 0 (Banksia-MCDP plan, Protocol models).
+
+The simulation checks in the partition's modules start only after their
+side's first reset, so that a simulation from a random or all-ones start
+raises none before the reset has acted.

@@ -21,21 +21,20 @@ Units
 Module                       Instances           Contents
 ===========================  ==================  ====================================================
 ``mcdp_top_mesh_port``       one per port        ready register, request register, hash, 4-entry
-                                                 request queue
+                                                 request queue with the subchannel's enable
 ``mcdp_top_hash``            in each port stage  XOR fold of the line address
 ``mcdp_top_alloc``           one                 allocation for both ports, credits, read counts,
-                                                 merge queue model, reorder slot counts, dispatch
-                                                 registers
+                                                 merge queue model, dispatch registers
 ``mcdp_top_request_stage``   one per half        request bus register stage
 ``mcdp_top_merge_queue``     one per subchannel  3 entries, partition request registers
 ``mcdp_top_write_bank``      one per port        8 SRAMs of 64x64, write registers, slot table
-``mcdp_top_slot_list``       in each write bank  free write slots, two offered ahead
+``mcdp_top_slot_list``       in each bank        free slots, two offered ahead
 ``mcdp_top_call_arbiter``    one                 bank request registers, age order, grants
 ``mcdp_top_write_bus``       one per half        bank select and one register stage
 ``mcdp_top_return_arbiter``  one                 read request registers, round robin per half
 ``mcdp_top_read_bus``        one per half        collect register and far stage
-``mcdp_top_reorder_bank``    one per port        8 SRAMs of 128x64, slot table, release, response
-                                                 registers
+``mcdp_top_reorder_bank``    one per port        8 SRAMs of 128x64, free-slot list, slot table with
+                                                 order per ID, release, response registers
 ``mcdp_top_sched_port``      one per subchannel  ``dclk`` register stage each way
 ``mcdp_top_ahb``             one                 AHB-Lite slave, top registers, ``cfg_*``
 ``mcdp_top_gate_ctrl``       one                 twelve enable registers
@@ -65,7 +64,8 @@ t           Transfer. The request register takes the header and the write slot
             write enable per SRAM (the SRAMs of a half that is not written stay
             off).
 t+1         The SRAMs write the line. The header enters the request queue with
-            its subchannel, hashed from the request register.
+            its subchannel, hashed from the request register, and that
+            subchannel's enable bit from ``CTRL``.
 t+2         Allocation takes the queue head, at the earliest. It loads the
             dispatch register, the reorder link register and the write slot
             result register.
@@ -87,7 +87,7 @@ Allocation decides for both ports in one unit, so that the shared counters
 stay exact. A head is taken when:
 
 - a write has a credit of its subchannel and room in the merge queue,
-- a read has, in addition, a reorder slot of its port and fewer than 16 reads
+- a read has, in addition, a reorder slot of its port and fewer than 32 reads
   of its port outstanding at the subchannel,
 - a read with sector 00 or to a disabled subchannel has a reorder slot, which
   is linked as complete with an error and no data,
@@ -96,7 +96,10 @@ stay exact. A head is taken when:
 
 and no partition is in reset or cleanup. Each of these sets its sticky bit in
 ``ERR``. Sector 00 is checked first, so a read with sector 00 to a disabled
-subchannel counts as an illegal sector.
+subchannel counts as an illegal sector. Whether the subchannel is disabled
+was recorded when the request entered the queue, one edge after its transfer,
+so a request that waits at the head while ``CTRL`` changes keeps the outcome
+that the interface gives for its acceptance.
 
 Port 0 goes first. Port 1 keeps one credit and one merge queue entry spare
 whenever port 0's head is a normal request to the same subchannel, so the two
@@ -114,12 +117,59 @@ those allocations back in:
   gets its entries two edges after allocation and sends one entry per cycle
   while it holds any, so its fill is known exactly. One more entry always
   fits, and two fit while the fill two cycles ahead is below 3.
-- Reorder slots are released in allocation order, so a pointer and a count
-  replace a free list.
+- The reorder bank offers a free slot a cycle ahead, and allocation takes it
+  with the read (see Reorder bank).
 
 Across ports the partition sees requests in the order in which they leave
 allocation, port 0 first within a cycle. Without a stall in between this is
 the order of acceptance.
+
+Read cap
+~~~~~~~~
+
+The cap of reads per port and subchannel was planned at 16 to bound the read
+return backlog into an 8-line return buffer (Banksia-MCDP design review, DR-2).
+The backlog is now bounded by the 16-line return buffer and ``rd_permit``: a
+permitted read call always finds a data line, and any other call gets one only
+if it is free. So the cap no longer protects the return path, and it bounds
+only the partition's line records. We raised it to 32 because at 16 it was
+what stalled the ports. In the workload run the cap held a port head in 35%
+of the cycles, while no credit, merge queue or reorder slot ever did, and the
+ports took 64% of the offered requests.
+
+With a cap of 32 the return path stays safe:
+
+- Data lines are bounded by ``rd_permit`` at 16 per partition, whatever the
+  cap.
+- A partition holds at most 2 x 32 = 64 line records (one per read that has
+  left the tracker and not yet been collected), and its record ring has 64.
+- The read order FIFO holds only called reads, each of which holds a tracker
+  entry, so 40 bound it. Its 64 places are the next power of two.
+- Each reorder bank still takes at most one line per cycle, as the return
+  arbiter grants them.
+
+The read count is 6 bits wide.
+
+With the cap at 32 and the reorder slots released per ID (see Reorder bank),
+the workload run gives ``rate_pct`` 82.6 against the goal of 95. What holds the
+ports now is credits. A port head that waits for a credit of a full
+subchannel holds every request behind it, and port 1 waits longer because it
+leaves a credit spare for port 0. In the 2 us window port 0 stalled on
+credits in 15% of the cycles and port 1 in 31%, while the trackers held 33.3
+of 40 entries on average. Of a subchannel's 48 credits, about 5 are on their
+way between allocation and the tracker or back, so only about 3 requests can
+queue ahead of a full tracker. In trial runs with more credits (and a request
+crossing sized to match) the rate rose to 89.7 with 56 and 90.8 with 64,
+where the reorder slots began to stall the ports instead (about 123 of 128
+in use). We keep 48, which the interface states.
+
+The run's loaded latency is 116 ns rather than 110, because the bench's
+scheduler calls on average 4.4 edges (writes) and 6.3 edges (reads) later
+than its target in that run. The block's own share of a tracker entry's life is at or below the
+bench's estimate: 1 edge from allocation to notice, 3 edges of registers
+between notice and call, and 13 (write) or 16 (read) edges from the call to
+the release, all in partition edges. At 116 ns even full trackers give at
+most 40 / (0.35 x 116) = 98% of peak.
 
 Merge queues
 ------------
@@ -280,25 +330,42 @@ g+4         Far bank: the SRAMs write the line. Near bank: the slot is marked
 Reorder bank
 ------------
 
-Each reorder bank holds 128 lines in eight 128x64 SRAMs. Its slots are
-allocated and released in allocation order. Per slot it keeps the ID, the
-channel, and the flags in use, done, error and zero (complete without data).
-A slot is marked done one edge after its line is written, at once when
-allocation completes it with an error, and by the cleanup after a channel
-reset.
+Each reorder bank holds 128 lines in eight 128x64 SRAMs. A free-slot list
+(the write bank's, with 128 slots) offers the lowest free slot a cycle ahead,
+and allocation takes it with the read. Per slot the bank keeps the ID, the
+channel, the flags in use, done, error and zero (complete without data), and
+for the order per ID the flags selected and waiting and a pointer to the next
+read of the same ID. A slot is marked done one edge after its line is
+written, at once when allocation completes it with an error, and by the
+cleanup after a channel reset.
 
-Release is in allocation order, which keeps the order per ID and gives the
-order across subchannels that the interface asks for one ID. Lines of
-different IDs therefore also leave in allocation order, which the interface
-allows. The release pipeline has three stages:
+When a read is linked, its ID is compared with every slot in use that is not
+yet selected and has no next read. The match, if any, is the last read of
+that ID ahead of it: the new slot waits, and the match points to it. A slot
+may be selected when it is done and not waiting. One edge after a slot is
+selected, the slot it points to stops waiting, which also covers a link made
+at the edge of the selection. Since everything after selection keeps its
+order, this gives the order per ID that the interface asks for, also across
+subchannels. Reads of different IDs leave in any order.
 
-- Issue: when the next slot is done and the read stage is free, its slot, ID,
-  error and zero flags are registered.
-- Read: the SRAMs read the slot. The SRAM output holds the line as the data
-  stage.
+The release pipeline has these stages:
+
+- Select: the lowest slot that may be selected, found one-hot in two levels,
+  goes into a queue of two places while the queue is not full. The queue
+  keeps ``rsp_ready`` off the selection, which reaches every slot.
+- Read: when the read stage is free, the queue's head slot, its ID, error and
+  zero flags are registered and the SRAMs read it. The SRAM output holds the line
+  as the data stage.
 - Response: the SRAM read data registers take the line (or 0 for a slot
   without data) and are ``mesh<p>_rsp_data`` directly, beside registers for
   ``rsp_valid``, ``rsp_id`` and ``rsp_error``.
+
+We first released slots in allocation order, which keeps the order per ID
+with a pointer and a count in place of the free list. In the workload run that
+held done slots behind older reads of other IDs. With the read cap at 32 and
+48 credits, the reorder banks held 99 to 117 slots on average, of which 8 to
+11 were done and waiting only for an older slot. Order per ID cut that to
+about 2.5 and raised ``rate_pct`` from 78.3 to 82.6.
 
 The response registers hold while ``rsp_valid`` is 1 and ``rsp_ready`` is 0,
 and the SRAM read of the next line waits until the data stage can move. So
@@ -306,7 +373,7 @@ and the SRAM read of the next line waits until the data stage can move. So
 enables in the same cycle. These are the only paths from a port input to an
 SRAM pin. Without back-pressure one line leaves per cycle, also for one ID. A
 slot is released one edge after its line leaves the data stage, and the
-allocation sees the free slot one edge later.
+free-slot list can offer it one edge later.
 
 Scheduler port registers
 ========================
@@ -351,7 +418,9 @@ Clock gates
 Each gate is an integrated clock gate whose test enable is ``scan_en``, so all
 gates are open in shift. The enables are registered in the gate controller on
 the ungated branch. An enable register loaded at edge t opens the gate for
-edge t+1.
+edge t+1. The block reset also opens every gate directly, through an OR at
+the gate's enable pin, so that the gated registers take the reset at its
+first edge, before the enable registers have been reset.
 
 ===========================  ================================================================
 Gate                         Units behind it
@@ -375,7 +444,7 @@ Force
 Group gates (RB0, WB0, WB1, RB1)
    On while either port is enabled, a port stage holds a request or has ready
    set, a write bank holds a line, a reorder bank holds a slot or a response,
-   a reorder slot is counted in use, a subchannel has a credit or a read
+   a reorder slot is taken, a subchannel has a credit or a read
    outstanding, or a merge queue is not empty, and for 4 cycles after. The
    four group gates share this condition because each of their units carries
    traffic of both ports and of every subchannel of its half: the request
@@ -390,8 +459,13 @@ Partition s
    two edges before the merge queue takes the request, until the last
    ``credit_return`` is counted), a read of either port outstanding (until its
    line is collected), or an AHB-Lite access to its registers pending. Each
-   line on a bus, grant and credit return is therefore covered. A disabled
-   subchannel's gate closes once it has drained.
+   line on a bus, grant and credit return is therefore covered. The gate
+   stays on for 31 cycles after the last of these and after force, because
+   the partition's register copy in ``fclk`` follows its ``dclk`` side late.
+   The last tracker release and the last freed return line reach the copy up
+   to about 27 cycles after the credit or read count that closes the gate
+   (subchannel partition, Errors and status). A disabled subchannel's gate
+   closes once it has drained.
 
 Resets and cleanup
 ==================
@@ -401,6 +475,10 @@ Synchronizers
 
 - ``fclk_rst_n`` goes through a two-stage reset synchronizer into ``fclk``.
   Its output is the top's synchronous reset and every partition's ``frst_n``.
+  Each reset synchronizer's output is also cleared by its input directly,
+  through an AND, as the flops' clear does. A simulation that starts with the
+  input low sees no falling edge, and would otherwise hold the output at its
+  start value until the first clock edge.
 - Each channel has a ``dclk<c>`` reset synchronizer, cleared by
   ``dclk<c>_rst_n`` or ``fclk_rst_n``. Its output is the ``drst_n`` of
   partitions 2c and 2c+1 and the reset of their scheduler port registers.
