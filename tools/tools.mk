@@ -22,3 +22,9 @@ layout = mkdir -p $(BUILD)/$(1) && \
   BLOCK_DIR=$(BUILD)/$(1) $(3) \
   $(RUN) -o $(BUILD)/$(1)/$(or $(4),$(2)).time laypnr -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(or $(4),$(2)).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/$(or $(4),$(2)).log; exit 1; }
+
+# SIMULATION
+# $(call simulate,TOP,FILES,PLUSARGS,LOG); a netlist runs in four states from
+# X, without delays.
+simulate = poppy sim --top $(1) -nospecify --seed 1 $(2) $(3) > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
