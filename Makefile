@@ -9,7 +9,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top \
-  views-subch picture-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
+  views-subch picture-subch check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
 
 all: place-subch
 
@@ -27,6 +27,7 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 SUBCH_SDC ?= constraints/mcdp_subch_func.sdc
+SUBCH_SDCS := constraints/mcdp_subch_func.sdc constraints/mcdp_subch_shift.sdc
 TOP_SDC ?= constraints/mcdp_func.sdc
 
 SUBCH := $(BUILD)/mcdp_subch
@@ -166,6 +167,57 @@ picture-subch: $(SUBCH)/placed.png
 $(SUBCH)/placed.png: $(SUBCH)/placed.def flow/lib/picture.tcl
 	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(SUBCH)/picture.log 2>&1
 
+# MEASUREMENTS
+# Targets that the sign-off command does not judge, measured on the final
+# layout; each check fails where a figure is over its limit. fclk has the
+# partition's 220 ps of the insertion budget, and each clock 60 ps of skew.
+CHECK_CORNERS := slow fast typ
+CHECK_MODES := func shift
+CLOCK_LIMITS := fclk insertion 220 fclk skew 60 dclk skew 60
+CLOCK_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(SUBCH)/checks/clock_$(corner)_$(mode).rpt))
+UTILIZATION_MAX := 62
+SLVT_MAX := 35
+SITE_AREA := 0.01458
+
+check-subch: $(CLOCK_REPORTS) $(SUBCH)/checks/layout.rpt $(SUBCH)/checks/scan.rpt
+
+$(SUBCH)/checks/clock_%.rpt: $(SUBCH)/final.def $(SUBCH)/final.spef scripts/clock_tree.tcl $(SUBCH_SDCS)
+	@mkdir -p $(@D)
+	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) DEF=$< SPEF=$(SUBCH)/final.spef \
+	  SDC=constraints/mcdp_subch_$(word 2,$(subst _, ,$*)).sdc REPORT=$@ LIMITS='$(CLOCK_LIMITS)' \
+	  $(OPENROAD) -no_init -exit scripts/clock_tree.tcl > $(@:.rpt=.log) 2>&1 || { tail -8 $(@:.rpt=.log); exit 1; }
+
+$(SUBCH)/checks/layout.rpt: $(SUBCH)/final.def scripts/layout_figures.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_figures.py --def $< --lef $(CELL_LEFS) --site-area $(SITE_AREA) \
+	  --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_MAX) > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# SCAN SHIFT
+# The cells' models come from their typical Liberty, every threshold; cells
+# without a function there (fill, taps) get empty modules.
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz))
+CELL_MODELS := $(BUILD)/cells/cells.v $(BUILD)/cells/physical.v
+
+$(BUILD)/cells/cells.v: $(TYPICAL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' > $(@D)/cells.log 2>&1
+
+$(BUILD)/cells/physical.v: $(BUILD)/cells/cells.v $(CELL_LEFS)
+	sed -n 's/^module \([^ (]*\).*/\1/p' $< | sort -u > $(@D)/modeled.txt
+	awk '$$1 == "MACRO" {print $$2}' $(CELL_LEFS) | sort -u | comm -23 - $(@D)/modeled.txt \
+	  | awk '{print "module " $$1 ";\nendmodule"}' > $@
+
+$(SUBCH)/scan_chains.txt: $(SUBCH)/placed.def
+
+$(SUBCH)/checks/scan.rpt: $(SUBCH)/final.v $(SUBCH)/scan_chains.txt scripts/scan_shift_tb.sv $(CELL_MODELS)
+	@mkdir -p $(@D)
+	$(call simulate,scan_shift_tb,$(CELL_MODELS) $(SUBCH)/final.v scripts/scan_shift_tb.sv,\
+	  $(shell awk '$$1 == "chain" {print "+length" $$2 "=" $$6}' $(SUBCH)/scan_chains.txt),$@.log)
+	mv $@.log $@
+
 # CHECKS
 # The top is judged placed once its flow places it, else as synthesized.
 TOP_EARLY := $(if $(wildcard flow/mcdp/place.tcl),$(TOP)/placed.def,$(TOP)/synth/mcdp.v)
@@ -192,8 +244,9 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/mcdp.toml --only bench
 
-signoff: $(SUBCH)/placed.def $(TOP)/placed.def
+signoff: $(SUBCH)/final.gds $(TOP)/placed.def
 	$(SIGNOFF) run signoff/mcdp_subch.toml
+	$(MAKE) check-subch
 	$(SIGNOFF) run signoff/mcdp.toml
 
 clean:

@@ -12,7 +12,7 @@ PIN_LAYERS = {"partition": {"M3", "M5"}, "top": {"M4", "M5", "M6", "M7"}}
 CHANNEL_MAX_UM = 10.0
 
 PARTITION_SIDES = [
-    ("north", r"^(req_|credit_return$|bank_req_|wr_|rd_|cfg_|in_reset$|fclk$|frst_n$|scan_en$|"
+    ("north", r"^(req_|credit_return$|bank[01]_req_|wr_|rd_|cfg_|in_reset$|fclk$|frst_n$|scan_en$|"
               r"scan_in\[0\]$|scan_out\[0\]$|sch_)"),
     ("south", r"^(dfi_|dclk$|drst_n$|scan_in\[1\]$|scan_out\[1\]$)"),
 ]

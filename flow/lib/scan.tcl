@@ -228,9 +228,10 @@ proc buffer_tree {net_name master_name fanout} {
     set sinks {}
     for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      # A net may not share its buffer's name, which netlist readers refuse.
       set name ${net_name}_tree_${level}_[llength $sinks]
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach inst $group {

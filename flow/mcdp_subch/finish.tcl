@@ -6,9 +6,10 @@ read_stage $::env(FINISH_FROM)
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires over them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of each threshold, whose implant a gap takes from its
+# neighbours. Decap cells placed after routing can break spacing to the
+# wires over them.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
@@ -24,6 +25,7 @@ write_verilog $block_dir/final.v
 # TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $block_dir/final.spef
+read_spef $block_dir/final.spef
 report_clock_slack slow $block_dir/final_slack.rpt
 report_clock_hold $corners $block_dir/final_hold.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/final_paths.rpt

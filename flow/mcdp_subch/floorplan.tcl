@@ -39,7 +39,7 @@ set north [concat \
   [port_names {^sch_}] \
   [port_names {^req_}] [port_names {^credit_return$}] [port_names {^cfg_}] [port_names {^in_reset$}] \
   [port_names {^frst_n$}] [port_names {^scan_en$}] [port_names {^scan_in\[0\]$}] [port_names {^scan_out\[0\]$}] \
-  [port_names {^bank_req_}] [port_names {^wr_valid$}] [port_names {^wr_tag}] \
+  [port_names {^bank[01]_req_}] [port_names {^wr_valid$}] [port_names {^wr_tag}] \
   [port_names {^rd_req}] [port_names {^rd_grant$}] [port_names {^rd_valid$}] [port_names {^rd_port$}] \
   [port_names {^rd_slot}] [port_names {^rd_error$}]]
 set buses [interleave [port_names {^wr_data\[}] [port_names {^rd_data\[}]]

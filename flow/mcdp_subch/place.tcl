@@ -14,6 +14,25 @@ global_placement -timing_driven -density 0.68
 file delete $block_dir/scan_chains.txt
 stitch_chain 0 fclk {scan_in[0]} {scan_out[0]}
 stitch_chain 1 dclk {scan_in[1]} {scan_out[1]}
+
+# PORT BUFFERS
+# Each port bit gets its own buffer, the scan ports too, so they come after
+# the stitching. The scan enable, held by case analysis, gets its tree below.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# Setup repair took the buffers out of a few late port paths (wr_tag), which
+# left those ports on logic, so the buffers are kept as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUFx4_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 unset_dont_touch [get_nets scan_en]
 buffer_tree scan_en BUFx4f_ASAP7_75t_R 24
 global_connect

@@ -8,15 +8,17 @@ set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # A route with overflow stops here; the report lists each congested tile.
-global_route -congestion_report_file $block_dir/congestion.rpt
+global_route -verbose -congestion_report_file $block_dir/congestion.rpt
 
 # REPAIR
+# Hold is repaired with 10 ps in hand, since extraction took 3 ps of the
+# 6 ps that the tree stage keeps for flat timing at the top.
 estimate_parasitics -global_routing
 report_clock_slack slow $block_dir/global_slack.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $block_dir/congestion.rpt
 global_connect

@@ -3,6 +3,7 @@ set sdc_files [list $::env(SDC_FUNC)]
 set macro_lefs {}
 set macro_libs(slow) {}
 set macro_libs(fast) {}
+set macro_libs(typ) {}
 
 # LAYERS
 # The partition routes on M1 to M5; the top's buses pass over it on M6.
