@@ -4,3 +4,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 003,2026-12-24,96871f5,mcdp_subch,final,37.1,69.9,0.0,7.2,0,0,16473,100351,port buffers after stitching; hold margin 10 ps at global route
 004,2026-12-24,96871f5,mcdp_subch,signoff,-114.4,,-1341,1.7,0,0,16376,,first whole sign-off run; layout built before the port budgets moved to the plan's; netlist name clash in the scan enable tree
 005,2026-12-24,96871f5,mcdp_subch,final,-179.0,110.7,-1356.7,9.3,0,0,17307,106638,scan enable tree renamed; port buffers kept; rd_grant budget 188.6 ps misses through the return buffer logic
+010,2026-12-24,b970057,mcdp_subch,synth,,,,,,,14130,91895,tracker depth study: 78412 cells at 16 and 99673 at 48; depth stays 40 for the rate goal
