@@ -235,6 +235,44 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py --level partition --def tests/cases/floorplan_faults.def \
 	  --setup tests/cases/floorplan_faults_setup.tcl
 
+check-floorplan-top: $(TOP)/placed.def
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/placed.def --setup flow/mcdp/setup.tcl \
+	  $(foreach lef,$(CELL_LEFS) $(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS),--lef $(lef))
+
+# FLOW GATE
+# The flow's own reports of both levels; signoff/pending excuses an item.
+FLOW_GATE_REPORTS := $(SUBCH)/final.def $(TOP)/placed.def
+
+flow-gate: $(FLOW_GATE_REPORTS)
+	python3 scripts/flow_gate.py --pending signoff/pending --messages tools/log_faults.txt \
+	  --level mcdp_subch:$(SUBCH):placed,clock,routed,final --level mcdp:$(TOP):placed
+
+# The case holds one fault of each kind and one pending item; the gate must
+# fail on exactly the eight others.
+flow-gate-case:
+	@mkdir -p $(BUILD)/ci
+	python3 scripts/flow_gate.py --pending tests/cases/flow_gate/pending --messages tools/log_faults.txt \
+	  --level mcdp_subch:tests/cases/flow_gate:placed,routed > $(BUILD)/ci/flow_gate_case.log; \
+	  status=$$?; cat $(BUILD)/ci/flow_gate_case.log; \
+	  test $$status -eq 1 && grep -qx 'flow gate: FAIL, 8 failed, 1 pending' $(BUILD)/ci/flow_gate_case.log
+
+# EQUIVALENCE
+# The partition's final netlist, scan chains stitched, against its RTL with
+# the scan enable held low; the top's placed netlist against its RTL with
+# the partitions as black boxes.
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+
+SUBCH_CLOCKS := fclk dclk
+TOP_CLOCKS := fclk dclk0 dclk1 dclk2 dclk3
+
+equivalence-subch: $(SUBCH)/final.def
+	$(call prove,$(BUILD)/equivalence/mcdp_subch,mcdp_subch,$(SUBCH)/final.v,$(SUBCH)/synth/stages,$(SUBCH_CLOCKS),,$(SLOW_LIBS),scan_out,$(SUBCH_RTL))
+
+equivalence-top: $(TOP)/placed.def
+	$(call prove,$(BUILD)/equivalence/mcdp,mcdp,$(TOP)/placed.v,$(TOP)/synth/stages,$(TOP_CLOCKS),mcdp_subch,$(SLOW_LIBS) $(SRAM_LIBS),,$(TOP_RTL))
+
 # The whole design at once; the clock gate cell is declared by its ports.
 lint:
 	mkdir -p $(BUILD)/lint
@@ -253,3 +291,24 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Each step is a target of its own; scripts/ci.sh runs them all and counts.
+# FUNCTION_CHECKS grows by mutants and coverage once the bench passes at
+# both levels.
+FUNCTION_CHECKS := lock,design,bench
+CI_STEPS := ci-function-subch ci-function-top final-subch place-top flow-gate flow-gate-case early \
+  check-floorplan check-floorplan-case check-floorplan-top equivalence-subch equivalence-top
+
+.PHONY: ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+final-subch: $(SUBCH)/final.def $(SUBCH_VIEWS)
+
+ci-function-subch:
+	$(SIGNOFF) run signoff/mcdp_subch.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/mcdp_subch
+
+ci-function-top:
+	$(SIGNOFF) run signoff/mcdp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/mcdp

@@ -138,6 +138,12 @@
       "model": [
         "rtl/models/fakeregfile_128x64.v"
       ]
+    },
+    {
+      "name": "mcdp_subch",
+      "model": [
+        "rtl/mcdp_subch.sv"
+      ]
     }
   ],
   "platform": "asap7",
