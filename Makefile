@@ -258,20 +258,26 @@ flow-gate-case:
 
 # EQUIVALENCE
 # The partition's final netlist, scan chains stitched, against its RTL with
-# the scan enable held low; the top's placed netlist against its RTL with
-# the partitions as black boxes.
+# the scan enable held low; the top against its RTL with the partitions as
+# black boxes. The top's placed netlist leaves the scan inputs of its flops
+# open until its chains are stitched, and an open input is refused, so the
+# top's synthesized netlist is proved until then.
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
 
 SUBCH_CLOCKS := fclk dclk
+SUBCH_RESETS := frst_n drst_n
 TOP_CLOCKS := fclk dclk0 dclk1 dclk2 dclk3
+TOP_RESETS := fclk_rst_n dclk0_rst_n dclk1_rst_n dclk2_rst_n dclk3_rst_n
 
 equivalence-subch: $(SUBCH)/final.def
-	$(call prove,$(BUILD)/equivalence/mcdp_subch,mcdp_subch,$(SUBCH)/final.v,$(SUBCH)/synth/stages,$(SUBCH_CLOCKS),,$(SLOW_LIBS),scan_out,$(SUBCH_RTL))
+	$(call prove,$(BUILD)/equivalence/mcdp_subch,mcdp_subch,$(SUBCH)/final.v,$(SUBCH)/synth/stages,$(SUBCH_CLOCKS),$(SUBCH_RESETS),,$(SLOW_LIBS),scan_out,$(SUBCH_RTL))
 
-equivalence-top: $(TOP)/placed.def
-	$(call prove,$(BUILD)/equivalence/mcdp,mcdp,$(TOP)/placed.v,$(TOP)/synth/stages,$(TOP_CLOCKS),mcdp_subch,$(SLOW_LIBS) $(SRAM_LIBS),,$(TOP_RTL))
+TOP_PROVED := $(TOP)/synth/mcdp.v
+
+equivalence-top: $(TOP_PROVED)
+	$(call prove,$(BUILD)/equivalence/mcdp,mcdp,$(TOP_PROVED),$(TOP)/synth/stages,$(TOP_CLOCKS),$(TOP_RESETS),mcdp_subch,$(SLOW_LIBS) $(SRAM_LIBS),,$(TOP_RTL))
 
 # The whole design at once; the clock gate cell is declared by its ports.
 lint:
