@@ -57,7 +57,8 @@ case in it, is not written yet.
      - One write bus per half of the row and one arbiter that grants at most
        one line per bank and per bus each cycle, oldest call first. The
        window counts 8 cycles of wait.
-     - ``+test=arbiter`` (both banks, one subchannel, deadline assertion)
+     - ``+test=arbiter`` (both banks at the spacing limit on every subchannel
+       in varied phases, deadline assertion)
    * - DR-5
      - medium
      - A mesh port stage behind a gate that closes when idle either lost the
@@ -156,8 +157,8 @@ case in it, is not written yet.
        an old tag drove a newer request's data to the old line's address.
      - A flush handshake per subchannel (``sch_flush_req``,
        ``sch_flush_ack``) after every reset that reaches the subchannel.
-     - ``+test=reset_f``, ``+test=reset_d``, ``mcdp_messages`` model and its
-       ``messages_noflush`` variant
+     - ``+test=reset_f`` (old tags called during the flush), ``+test=reset_d``,
+       ``mcdp_messages`` model and its ``messages_noflush`` variant
    * - R2-3
      - high
      - No gate rule covered top logic that both ports share, so disabling one
@@ -193,7 +194,6 @@ case in it, is not written yet.
      - The partition reports a full request crossing, early enough for
        requests on their way, and the merge queue holds while it is set.
      - ``messages_crossing`` variant, ``+test=burst`` with ``HASH.fold`` = 0
-       (planned)
    * - M-2
      - high
      - A second reset after ``flush_req`` fell but before ``flush_ack`` fell let
@@ -203,7 +203,7 @@ case in it, is not written yet.
      - The block lowers ``flush_req`` on ``flush_ack`` at 1 and sends no notice
        until both are 0.
      - ``messages_ack_any`` and ``messages_ack_low`` variants, ``+test=reset_d``
-       with a second reset in the handshake (planned)
+       with a second reset in the handshake
    * - M-3
      - high
      - An entry allocated at the edge where a same-line entry is released got
@@ -211,7 +211,7 @@ case in it, is not written yet.
        wait on it in a cycle and deadlock the tracker.
      - Allocation leaves out entries released at the same edge.
      - ``tracker_release`` variant, ``+test=collide`` with a read allocated at
-       a write's release edge (planned)
+       a write's release edge
    * - M-4
      - high
      - With the permit's register stages, counting only the permit outputs of
@@ -219,4 +219,4 @@ case in it, is not written yet.
      - The partition counts each of its permit outputs of the last three
        edges as a call that may be on its way.
      - ``tracker_permit`` variant, ``+test=return`` with a call at every
-       permitted edge (planned)
+       permitted edge

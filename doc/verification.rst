@@ -96,30 +96,60 @@ Responses
 Scheduler and PHY models
 ========================
 
-The scheduler keeps the noticed tags of its subchannel in notice order and
-calls at most one per edge. A call is made only when its DFI words find free
-edges, write calls to one bank keep 4 edges apart, and a read call sees
-``rd_permit`` at 1. Among the requests that qualify it takes the oldest,
-instead of waiting for the spacing rule. It drops its tags only when
-``flush_req`` rises, never on a reset that the bench applies, and raises
-``flush_ack`` two edges after its last read word. A bench that restarted its
-scheduler on an ``fclk``-only reset would hide a partition that forgot to
-flush.
+The scheduler keeps the noticed tags of its subchannel and calls at most one
+per edge. A call is made only when its DFI words find free edges, write calls
+to one bank keep 4 edges apart, and a read call sees ``rd_permit`` at 1. Among
+the requests that qualify it takes the oldest, or in the timed setting the one
+with the earliest target, instead of waiting for the spacing rule. It drops
+its tags only when ``flush_req`` rises, never on a reset that the bench
+applies, and raises ``flush_ack`` two edges after its last read word. A bench
+that restarted its scheduler on an ``fclk``-only reset would hide a partition
+that forgot to flush.
 
 ==================  ======================================================================
 Setting             Use
 ==================  ======================================================================
-Timed               Each request is called so that its tracker entry lives 110 ns: a write
-                    59 edges after its notice, a read 55 edges after (77 edges, less 3 from
-                    allocation to notice, less the DFI latency, less 4 from the last read
-                    word to release). Used by the workload run.
+Timed               Each request has a target call edge that gives its tracker entry a
+                    lifetime of 77 edges (110 ns), derived below. The scheduler calls the
+                    eligible request with the earliest target, and may call it up to a
+                    lead before the target. The lead follows the lateness of the calls
+                    (0.05 edge per edge late) so that calls land on their targets on
+                    average. Used by the workload run.
 Early               Called as soon as the rules allow.
 Hold                Nothing is called, so that notices can be collected first.
+Pattern             Write calls at the spacing limit: bank 0 every 4 edges at a chosen
+                    phase, bank 1 one to three edges later.
 Bank first          Requests of one bank are called before those of the other.
 Newest first        The youngest noticed request goes first.
 Spacing below 4     Breaks the spacing rule on purpose.
 Bad call            Calls a tag that is not allocated.
+Old tags            Keeps its tags at a reset and calls some of them once the partition
+                    is out of reset and ``flush_req`` is still 1, before it acknowledges.
+Without permit      Makes a number of read calls at edges where ``rd_permit`` is 0.
 ==================  ======================================================================
+
+The timed target follows the lifetime of an entry from allocation to release,
+in edges of the subchannel's ``dclk``:
+
+===================================  ===============  ======================================================
+Step                                 Edges            Source
+===================================  ===============  ======================================================
+Allocation to notice at the port     3                Banksia-MCDP plan, Protocol models (noticed from the
+                                                      edge after allocation), and Banksia-MCDP interface,
+                                                      Timing between top and partition (one register stage)
+Write call to release                13 + halves - 1  Banksia-MCDP plan, Subchannel partition, Write path
+                                                      (last half loaded into the DFI register)
+Read call to first DFI read word     14               Bench choice, since the interface leaves the PHY
+                                                      latency to the bench
+Last read word to release            3                Banksia-MCDP plan, Subchannel partition, Read path
+                                                      (``DEC_LATENCY`` + 1), and Reed-Solomon code,
+                                                      Latencies (``DEC_LATENCY`` = 2)
+===================================  ===============  ======================================================
+
+A full write is therefore called 77 - 3 - 13 - 1 = 60 edges after its notice
+and a full read 77 - 3 - 14 - 1 - 3 = 56 edges after it. A chopped line is
+called one edge later. The notice can be later than a + 3 when several
+entries are eligible at once, which the bench cannot see.
 
 The PHY checks ``wrdata_en`` at every edge: a word must come exactly at edge
 k+14 (and k+15 for a full line) of each write call and at no other edge. It
@@ -144,7 +174,11 @@ Checks in every run
   subchannel.
 - During a reset, from its third edge on, ``ntc_valid`` and ``wrdata_en`` are
   0, ``rd_permit`` is 0 and ``flush_req`` is 1. ``req_ready`` and
-  ``rsp_valid`` are 0 from the second ``fclk`` edge of a block reset.
+  ``rsp_valid`` are 0 from the second ``fclk`` edge of a block reset. At the
+  first two ``dclk`` edges of a reset the scheduler and DFI outputs may still
+  hold what they held before, or their start value after power-on. There the
+  flush and permit rules are not applied, and a DFI word is judged only
+  against a write that was due at that edge.
 - ``req_ready`` is 0 while a port is disabled (from 3 ns after the ``CTRL``
   write) and while a channel reset is held (from 10 ns after it starts).
 - AHB-Lite: the two-cycle ERROR response, at most one wait state for a top
@@ -168,8 +202,8 @@ Run              Content                                                        
                  random lines, with 256 IDs. Timed scheduler. Over a 2 us window it
                  prints ``FIGURE rate_pct`` (DFI words over edges, all subchannels)
                  and ``FIGURE loaded_latency_ns``, the mean tracker occupancy read
-                 from the partitions' ``STATUS`` over the allocation rate. Also the
-                 activity for power.
+                 from the partitions' ``STATUS`` over the allocation rate, and the
+                 mean lateness of the calls. Also the activity for power.
 ``burst``        64 requests on each port at once, from idle, twice. Prints             DR-3, DR-5, M-1
                  ``FIGURE mesh_peak_pct``, accepted lines per offered cycle (lowest
                  of the two bursts). Then the same with ``HASH.fold`` = 0, so that
@@ -194,11 +228,14 @@ Run              Content                                                        
                  ``CALL_ERR_COUNT``.
 ``reset_f``      Block reset in traffic for 40 ns with an AHB-Lite write during it      DR-7, DR-8,
                  (ignored); at its minimum length while the scheduler holds noticed     R2-2
-                 and uncalled tags of both kinds; at its minimum length swept over
-                 eight phases; together with all channel resets. An ID read whose
-                 address phase is at the fifth edge after each release, and
-                 requests offered in the first cycle after it. The reset_f entry
-                 of the run list starts from random register contents.
+                 and uncalled tags of both kinds, three of which it calls on each
+                 subchannel while ``flush_req`` is still 1 (each must be ignored,
+                 counted in ``bad_call`` and ``CALL_ERR_COUNT`` and drive no DFI
+                 word); at its minimum length swept over eight phases; together
+                 with all channel resets. An ID read whose address phase is at the
+                 fifth edge after each release, and requests offered in the first
+                 cycle after it. The reset_f entry of the run list starts from
+                 random register contents.
 ``reset_d``      Each channel reset alone in traffic for 40 ns, with ``STATUS`` and     DR-7, R2-2, M-2
                  the partition registers read during it; one while the scheduler
                  holds noticed and uncalled tags; on each channel a second reset
@@ -212,21 +249,28 @@ Run              Content                                                        
                  with the ports disabled and traffic under four folds, write 1 to
                  clear of ``ERR``; in each partition a bad call, a corrected and an
                  uncorrectable half, a spacing breach, entries in use while held,
-                 and clearing of the counters.
+                 and clearing of the counters by writes of non-zero values.
 ``disable``      Subchannel 3 disabled in traffic, then drained while the others        DR-9, R2-4
                  keep running, and enabled again; port 1 disabled in traffic until
                  drained, and enabled again.
 ``return``       16 reads of each port at every subchannel, held, then called port 0    DR-2, R2-1, M-4
                  first at full DFI rate; the same with chopped reads, so that a read
                  call comes at every edge the permit allows. No error response, no
-                 read call without permit. Then read words with no call
-                 outstanding, which must be dropped.
+                 read call without permit. The chopped backlog again with three read
+                 calls per subchannel while ``rd_permit`` is 0: counted, and each
+                 line returns, with data or as an error with no data. 44 reads of
+                 port 0 to subchannel 5 held: exactly 32 may be noticed (the read
+                 cap). Then read words with no call outstanding, which must be
+                 dropped.
 ``write_only``   Port 0 writes only, early scheduler. Prints ``FIGURE                   DR-10
                  write_only_pct``, accepted lines per cycle of the port, against
                  the stated limit of about 93%.
 ``arbiter``      Six writes per bank on every subchannel held, then released            DR-4
-                 together, three times; then both ports writing without pause. The
-                 spacing rule is kept, so every line must be on time.
+                 together, three times; six rounds of six writes per bank on every
+                 subchannel called at the spacing limit on both banks, bank 1 one,
+                 two or three edges after bank 0, with the subchannels in the same,
+                 staggered and random phases; then both ports writing without
+                 pause. The spacing rule is kept, so every line must be on time.
 ===============  =====================================================================  ================
 
 Numbers the bench assumes
@@ -242,73 +286,83 @@ block reset
 Write call to first DFI word                14 edges     Banksia-MCDP interface, Write timing
 Read call to first DFI read word            14 edges     Bench choice
 Target loaded latency                       110 ns       Banksia-MCDP plan, Throughput
-Allocation to notice at the port            3 edges      Bench estimate for the timed scheduler
-Last read word to release                   4 edges      Bench estimate for the timed scheduler
+Allocation to notice at the port            3 edges      Banksia-MCDP plan, Protocol models, with
+                                                         the interface's register stage
+Write call to release (full line)           14 edges     Banksia-MCDP plan, Subchannel partition,
+                                                         Write path
+Last read word to release                   3 edges      Banksia-MCDP plan, Subchannel partition,
+                                                         Read path, and Reed-Solomon code
+Read cap per port and subchannel            32           Banksia-MCDP interface, Requests
 Channel reset to ``req_ready`` low          10 ns        Bench bound, not given by the interface
-Reset to reset values at the outputs        2 ``dclk``,  Pipeline edge and reset edge of the plan,
-                                            1 ``fclk``   Resets
+Reset to reset values at the outputs        2 ``dclk``,  Bench assumption: the interface gives no
+                                            1 ``fclk``   output latency, only the pipeline edge and
+                                                         reset edge behind the minimum block reset
+                                                         (Resets, Minimum lengths and release)
 ``CTRL`` change to new behaviour            2 cycles     Banksia-MCDP interface, Ordering
 ==========================================  ===========  ==========================================
 
 Results
 =======
 
-These results come from runs of the bench on the RTL as it stood when the
-bench was first run, with Verilator (``--binary --timing``, through the
-sign-off command and by hand) and with the project's simulator, seed 1. A run
-normally stops after 12 mismatches; for the table each run was repeated with
-``+mismatch_limit=2000`` so that it went to its end. The twelve runs then take
-7.4 s together in Verilator. Every run fails, on two checks that fail in all
-of them, and the figures below miss their goals. No data, order or response
-check failed.
+These results come from runs of the bench as it stands here on the RTL of
+commit b970057, with Verilator (``--binary --timing``), seed 1, each run
+started by hand with the plusargs of the run list. The twelve runs take 11.1 s
+together. All twelve also pass from all-ones register contents, and reset_f,
+reset_d and workload from three random starts.
 
 =============  =======  ======================================================================
 Run            Result   Figures and notes
 =============  =======  ======================================================================
-workload       FAIL     ``rate_pct`` 68.6 (goal 95), ``loaded_latency_ns`` 113.7
-burst          FAIL     ``mesh_peak_pct`` 100.0; the burst on subchannel 0 completes
-collide        FAIL     32 of 32 pairs accepted in one cycle with no wait
-ecc            FAIL     40 single-device cases corrected, 48 two-device cases flagged
-late           FAIL     28 lines poisoned after 40 spacing breaches, read back flagged
-reset_f        FAIL     also ``rd_permit`` 1 with ``flush_req`` 1 after each block reset;
-                        from random register contents an RTL assertion fails at time 0
-reset_d        FAIL     also ``rd_permit`` 1 with ``flush_req`` 1 for up to 10 edges after
-                        minimum-length channel resets, and 44 notices while ``flush_ack``
-                        was still 1; 710 error responses for lost reads
-ahb            FAIL     also a partition ``STATUS`` read in the middle of the run
-disable        FAIL
-return         FAIL     ``rd_permit`` low for 144 subchannel edges (full lines) and 238
-                        (chopped), no error response
-write_only     FAIL     ``write_only_pct`` 84.2 (1.26 G lines/s against about 1.4)
-arbiter        FAIL     no late line
+workload       PASS     ``rate_pct`` 85.0 (goal 95), ``loaded_latency_ns`` 110.4; calls
+                        -0.13 edges (writes) and 0.08 edges (reads) after their targets
+burst          PASS     ``mesh_peak_pct`` 100.0; the burst on subchannel 0 completes
+collide        PASS     32 of 32 pairs accepted in one cycle with no wait
+ecc            PASS     40 single-device cases corrected, 48 two-device cases flagged
+late           PASS     28 lines poisoned after 40 spacing breaches, read back flagged
+reset_f        PASS     24 calls of old tags during the flush, all ignored and counted
+reset_d        PASS     796 error responses for lost reads
+ahb            PASS
+disable        PASS
+return         PASS     ``rd_permit`` low for 144 subchannel edges (full lines) and 240
+                        (chopped), no error response; 24 read calls without permit, all 24
+                        answered with an error and no data; 32 of 44 held reads noticed at
+                        the read cap, 36 accepted
+write_only     PASS     ``write_only_pct`` 84.2 (1.26 G lines/s against about 1.4)
+arbiter        PASS     576 lines called at the spacing limit on both banks, none late
 =============  =======  ======================================================================
 
-The checks that fail:
+The workload figures before and after the timed scheduler was derived from
+the stated pipeline (same RTL, seed 1):
 
-- After the reset at power-on, each ``sch<s>_rd_permit`` is 1 at the last
-  edge at which ``sch<s>_flush_req`` is still 1 (subchannel 2 at 21.18 ns,
-  edge 15). After minimum-length channel resets the overlap lasts up to 10
-  edges (subchannel 0, edges 1278 to 1287 of the reset_d run). The interface
-  requires ``rd_permit`` to be 0 while ``flush_req`` is 1.
-- When all traffic has drained, partition ``STATUS`` still shows one or two
-  tracker entries in use, one to three reserved return buffer lines, or both
-  (subchannel 1 reads 0x00000602 at the end of the burst run).
-- After a channel reset the block notices requests while the scheduler still
-  holds ``flush_ack`` at 1 (subchannel 1, edge 1288 of the reset_d run). The
-  plan's protocol models require no notice until both are 0. The interface,
-  Flush, still gives the older rule.
-- With random register contents at the start, the assertion "merge queue 0
-  overflows" in the RTL fails at time 0, before reset has acted.
+========================================================  ==========  ===================  =================
+Scheduler                                                 rate_pct    loaded_latency_ns    Calls after target
+========================================================  ==========  ===================  =================
+Earlier bench (oldest eligible first, no lead)            82.6        116.3                not measured
+Stated release points, earliest target, no lead           83.4        115.9                3.9 / 4.0 edges
+Stated release points, earliest target, lead              85.0        110.4                -0.13 / 0.08 edges
+========================================================  ==========  ===================  =================
 
-The workload's rate is limited before the partitions: the ports accepted 64%
-of the offered requests while the trackers held 27 of 40 entries on average.
-Calling reads sooner raises it (89.6% with reads called 20 edges after their
-notice), and with every request called at once it reaches 93.2%.
+The lateness is given for writes and reads. The earlier bench meant to call
+59 and 55 edges after the notice, but its target rounded up to 78 edges, so
+it called at 60 and 56 like the stated release points. With seed 2 the last
+row gives 86.6 and 111.6 ns. What remains above 110 ns (0.4 ns, or 1.6 ns
+with seed 2) is within about one edge per entry. Notices that wait behind
+other eligible entries may explain it, but the bench cannot see the
+allocation edge. The rate is still below the goal of 95%, and the write-only
+rate below the stated limit of about 93%.
+
+From a random start the scheduler and DFI outputs hold random values at the
+first two edges of the power-on reset. Earlier the bench judged them there
+and reset_f failed on DFI words with no write due (subchannel 0, edges 1 and
+2). The bench now judges these outputs from the third edge of a reset, as
+stated under Checks in every run.
 
 Not covered
 ===========
 
-- Saturation of the 16-bit counters, which needs 65,535 events.
-- A read call made while ``rd_permit`` is 0 (the ``no_permit`` case). The
-  scheduler model can make one, but no run does yet.
+- Saturation of the 16-bit counters, which needs 65,535 events (about 94 us
+  of one subchannel's edges) and does not fit the time of the runs.
+  Clearing of every counter by a write is covered by the ahb run.
 - Scan shift, which is outside this bench.
+- Four-state reset simulation. Verilator is two-state, so the check of
+  unknown control outputs never fails in these runs.

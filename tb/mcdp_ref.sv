@@ -431,6 +431,7 @@ package mcdp_ref;
     int halves_done;
     bit done;
     realtime done_at;
+    bit without_permit;         // read called while rd_permit was 0
 
     int halves_read;
     line_t read_data;
@@ -464,6 +465,7 @@ package mcdp_ref;
       halves_done = 0;
       done = 0;
       done_at = 0;
+      without_permit = 0;
       halves_read = 0;
       read_data = '0;
       read_error = 0;

@@ -10,7 +10,7 @@ module mcdp_tb;
   localparam int FIRST_AHB_EDGE = 5;            // first address phase after the block reset
   localparam realtime TARGET_LATENCY_NS = 110.0;
   localparam int NOTICE_DELAY_EDGES = 3;        // allocation to notice at the scheduler port
-  localparam int READ_RELEASE_EDGES = 4;        // last read word to release of the entry
+  localparam int DEC_LATENCY = 2;               // decoder, sampled read word to its output
   localparam realtime STALL_LIMIT_NS = 3000.0;
 
   // top registers
@@ -479,16 +479,24 @@ module mcdp_tb;
   endtask
 
   task automatic schedule_timed();
-    int target = int'(TARGET_LATENCY_NS / dclk_period_ns[0] + 0.5);
-    int write_hold = target - NOTICE_DELAY_EDGES - WRITE_WINDOW - 1;
-    int read_hold = target - NOTICE_DELAY_EDGES - READ_LATENCY - 1 - READ_RELEASE_EDGES;
-    void'($value$plusargs("hold_write=%d", write_hold));
-    void'($value$plusargs("hold_read=%d", read_hold));
+    int target;
+    int write_hold;
+    int read_hold;
+    void'($value$plusargs("lead_gain=%f", lead_gain));
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      // Entry lifetime of a full line, in edges: allocation to notice, the
+      // hold, then the call to its last half in the DFI register (write) or
+      // to its line in the return buffer (read).
+      target = int'(TARGET_LATENCY_NS / dclk_period_ns[subchannel / 2]);
+      write_hold = target - NOTICE_DELAY_EDGES - (WRITE_WINDOW - 1) - 1;
+      read_hold = target - NOTICE_DELAY_EDGES - READ_LATENCY - 1 - (DEC_LATENCY + 1);
+      void'($value$plusargs("hold_write=%d", write_hold));
+      void'($value$plusargs("hold_read=%d", read_hold));
       schedule_mode[subchannel] = SCHEDULE_TIMED;
       hold_write[subchannel] = write_hold;
       hold_read[subchannel] = read_hold;
     end
+    $display("timed scheduler: full writes called %0d edges and full reads %0d edges after their notice", write_hold, read_hold);
   endtask
 
   // WAITING
@@ -658,7 +666,7 @@ module mcdp_tb;
 
   task automatic clear_partition_counts(int subchannel);
     ahb_write(partition_register(subchannel, SUB_ERR), 32'h3F);
-    for (int index = SUB_LATE; index <= SUB_CALL_ERR; index++) ahb_write(partition_register(subchannel, index), 32'h0);
+    for (int index = SUB_LATE; index <= SUB_CALL_ERR; index++) ahb_write(partition_register(subchannel, index), 32'(random64()));
     for (int index = SUB_ERR; index <= SUB_CALL_ERR; index++) begin
       ahb_expect(partition_register(subchannel, index), '1, 32'h0, $sformatf("subchannel %0d register %0d after clearing", subchannel, index));
     end
@@ -757,6 +765,16 @@ module mcdp_tb;
       allocation_rate += real'(window_notices[subchannel]) / elapsed;
       $display("subchannel %0d: DFI busy %0d of %0d edges, mean entries %0.1f, rd_permit low %0d edges", subchannel,
                dfi_busy[subchannel], dfi_edges[subchannel], occupancy[subchannel] / real'(samples[subchannel]), permit_low_edges[subchannel]);
+    end
+    for (int write = 1; write >= 0; write--) begin
+      longint lateness = 0;
+      longint calls = 0;
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        lateness += lateness_sum[subchannel][write];
+        calls += lateness_calls[subchannel][write];
+      end
+      $display("%s calls: %0d, on average %0.2f edges after their target", write ? "write" : "read", calls,
+               calls > 0 ? real'(lateness) / real'(calls) : 0.0);
     end
     $display("ports accepted %0d and %0d lines in %0.0f ns", board.accepted[0] - accepted_before[0],
              board.accepted[1] - accepted_before[1], elapsed);
@@ -1278,12 +1296,15 @@ module mcdp_tb;
     ahb_expect(REG_HASH, '1, 32'h0000_0FFF, "HASH after a write during the block reset");
     wait_ns(250.0);
 
-    // noticed and uncalled tags of both kinds held by the scheduler at the reset
+    // noticed and uncalled tags of both kinds held by the scheduler at the
+    // reset, three of which it calls while flush_req is still 1
     schedule_all(SCHEDULE_HOLD);
     wait_ns(150.0);
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) stale_calls[subchannel] = 3;
     block_reset(BLOCK_RESET_NS, 0.3);
     schedule_all(SCHEDULE_EARLY);
     wait_flushes(2000.0);
+    check_old_tag_calls();
     wait_ns(250.0);
 
     // minimum length, swept over an fclk cycle and a dclk cycle
@@ -1317,6 +1338,25 @@ module mcdp_tb;
     traffic(0, 0);
     wait_idle(4000.0, "traffic after block resets");
     check_registers();
+  endtask
+
+  // Calls of old tags during the flush are ignored and counted, and the
+  // traffic around them keeps the rule, so they are the only call errors.
+  task automatic check_old_tag_calls();
+    int calls = 0;
+    wait_ns(30.0);
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      if (stale_calls[subchannel] != 0) mismatch($sformatf("bench: subchannel %0d made no call of an old tag", subchannel));
+      stale_calls[subchannel] = 0;
+      calls += board.bad_calls[subchannel];
+      ahb_expect(partition_register(subchannel, SUB_ERR), 32'h4, board.bad_calls[subchannel] > 0 ? 32'h4 : 32'h0,
+                 $sformatf("subchannel %0d ERR.bad_call after old tags were called in the flush", subchannel));
+      ahb_expect(partition_register(subchannel, SUB_CALL_ERR), '1,
+                 saturated(board.bad_calls[subchannel] + board.breaches[subchannel] + board.calls_without_permit[subchannel]),
+                 $sformatf("subchannel %0d CALL_ERR_COUNT after old tags were called in the flush", subchannel));
+    end
+    $display("reset_f: %0d calls of old tags while flush_req was 1", calls);
+    if (calls == 0) mismatch("reset_f: the scheduler held no old tag to call in the flush");
   endtask
 
   task automatic test_reset_channel();
@@ -1699,12 +1739,67 @@ module mcdp_tb;
              board.error_responses[0] + board.error_responses[1]);
     if (board.error_responses[0] + board.error_responses[1] != 0) mismatch("return: chopped reads came back with an error");
 
+    // read calls while rd_permit is 0: counted, and each line still returns,
+    // empty with an error if it found no place
+    return_without_permit();
+    return_read_cap();
+
     // read words with no call outstanding are dropped, and later reads are unaffected
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) stray_read_words[subchannel] = 3;
     wait_ns(40.0);
     for (int count = 0; count < 32; count++) send(count % 2, make_request(count % 4 == 0, random_address(), 2'b11, 8'h90));
     wait_idle(3000.0, "reads after stray read data");
     check_registers();
+  endtask
+
+  task automatic return_without_permit();
+    int errors_before = board.error_responses[0] + board.error_responses[1];
+    int calls = 0;
+
+    schedule_all(SCHEDULE_HOLD);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      for (int count = 0; count < 16; count++) begin
+        for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+          send(port, make_request(0, address_for(subchannel, board.hash_fold), count % 2 == 0 ? 2'b10 : 2'b01, 8'(random_below(8))));
+        end
+      end
+    end
+    wait_noticed(3000.0, "reads without permit");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      call_without_permit[subchannel] = 3;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+    end
+    wait_idle(4000.0, "reads without permit");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      if (call_without_permit[subchannel] != 0) mismatch($sformatf("bench: subchannel %0d saw no rd_permit at 0 for its read calls", subchannel));
+      call_without_permit[subchannel] = 0;
+      calls += board.calls_without_permit[subchannel];
+    end
+    $display("return: %0d read calls while rd_permit was 0, %0d of them answered with an error and no data", calls,
+             board.error_responses[0] + board.error_responses[1] - errors_before);
+  endtask
+
+  // A port lets 32 reads of one subchannel leave its port stage and holds the
+  // 33rd there until one completes. Its port stage may take a few more.
+  task automatic return_read_cap();
+    localparam int CAP = 32;
+    int target = 5;
+    int noticed = 0;
+    Request reads [$];
+
+    schedule_all(SCHEDULE_HOLD);
+    for (int count = 0; count < CAP + 12; count++) begin
+      reads.push_back(make_request(0, address_for(target, board.hash_fold), 2'b11, 8'(random_below(8))));
+      send(0, reads[count]);
+    end
+    wait_ns(500.0);
+    foreach (reads[index]) noticed += reads[index].noticed;
+    $display("return: port 0 offered %0d reads for subchannel %0d, %0d accepted and %0d noticed while none was called",
+             reads.size(), target, board.trackers[target].pending.size(), noticed);
+    if (noticed != CAP) mismatch($sformatf("%0d reads of port 0 reached subchannel %0d with none complete, the cap is %0d", noticed, target, CAP));
+    if (mesh_req_ready[0] !== 1'b0) mismatch("port 0 shows req_ready with its reads at the cap and more waiting");
+    schedule_all(SCHEDULE_EARLY);
+    wait_idle(3000.0, "read cap");
   endtask
 
   // WRITE-ONLY PORT
@@ -1744,6 +1839,8 @@ module mcdp_tb;
       wait_idle(3000.0, "arbiter lockstep");
     end
 
+    arbiter_spacing_limit();
+
     // sustained writes on both ports
     traffic_read_pct = 0;
     traffic(1, 1);
@@ -1751,6 +1848,41 @@ module mcdp_tb;
     traffic(0, 0);
     wait_idle(4000.0, "arbiter sustained");
     check_registers();
+  endtask
+
+  // Every subchannel calls both banks at the spacing limit, bank 1 one to
+  // three edges after bank 0, with the subchannels in varied phases. A line
+  // of bank 0 is chopped when bank 1 follows it by one edge, and a line of
+  // bank 1 when bank 0 follows it by one edge, so that DFI cycles stay apart.
+  task automatic arbiter_spacing_limit();
+    localparam int CALLS = 6;
+    int bank1_offsets [6] = '{2, 1, 3, 2, 1, 3};
+    bit [1:0] mask [2];
+    int lines = 0;
+
+    for (int round = 0; round < 6; round++) begin
+      schedule_all(SCHEDULE_HOLD);
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        pattern_bank1[subchannel] = round < 3 ? bank1_offsets[round] : 1 + random_below(3);
+        pattern_offset[subchannel] = round < 3 ? 0 : round == 3 ? subchannel % 4 : random_below(4);
+        mask[0] = pattern_bank1[subchannel] == 1 ? 2'b01 << random_below(2) : 2'b11;
+        mask[1] = pattern_bank1[subchannel] == 3 ? 2'b01 << random_below(2) : 2'b11;
+        for (int count = 0; count < CALLS; count++) begin
+          for (int port = 0; port < PORT_COUNT; port++) send(port, make_request(1, address_for(subchannel, board.hash_fold), mask[port], 8'h82));
+        end
+      end
+      wait_noticed(3000.0, "spacing limit");
+
+      // Each channel starts at its first edge after this time, which moves by a sixth of fclk each round.
+      pattern_start = $realtime + round * fclk_period_ns / 6.0;
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) schedule_mode[subchannel] = SCHEDULE_PATTERN;
+      wait_idle(3000.0, "spacing limit");
+      lines += 2 * CALLS * SUBCH_COUNT;
+    end
+    $display("arbiter: %0d lines called at the spacing limit on both banks, %0d late", lines,
+             board.late_lines[0] + board.late_lines[1] + board.late_lines[2] + board.late_lines[3] +
+             board.late_lines[4] + board.late_lines[5] + board.late_lines[6] + board.late_lines[7]);
+    schedule_all(SCHEDULE_EARLY);
   endtask
 
   // WATCHDOG

@@ -7,26 +7,35 @@ package mcdp_tb_env;
   localparam int READ_LATENCY = 14;       // read call to first DFI read word
   localparam int WRITE_SPACING = 4;
   localparam int FLUSH_RAISE_EDGES = 2;   // reset to flush_req at the scheduler port
+  localparam int RESET_LATENCY_EDGES = 2; // pipeline edge and reset edge of a dclk side
   localparam realtime READY_LAG_NS = 10.0;  // channel reset to ready low at both mesh ports
   localparam realtime DRIVE_SKEW_NS = 0.1;
 
   // SCHEDULER MODES
-  localparam int SCHEDULE_TIMED = 0;      // call at the hold target, next eligible first
+  localparam int SCHEDULE_TIMED = 0;      // call around the target, earliest target first
   localparam int SCHEDULE_EARLY = 1;      // call as soon as eligible
   localparam int SCHEDULE_HOLD = 2;       // collect notices, call nothing
+  localparam int SCHEDULE_PATTERN = 3;    // write calls of both banks at the spacing limit
+  localparam int STALE_CALL_DELAY = 24;   // reset release to the first call of an old tag
+  localparam int STALE_CALL_MARGIN = 4;   // last call of an old tag to flush_ack
 
   // SETTINGS
   string test_name = "";
   int seed = 1;
   int schedule_mode [SUBCH_COUNT];
-  int hold_write [SUBCH_COUNT];           // dclk edges from notice to write call
+  int hold_write [SUBCH_COUNT];           // dclk edges from notice to the call of a full line
   int hold_read [SUBCH_COUNT];
+  real lead_gain = 0.05;                  // timed calls: lead change per edge of lateness
   int write_spacing [SUBCH_COUNT];        // below 4 breaks the rule on purpose
   int bank_first [SUBCH_COUNT];           // -1 none, else calls of this bank go first
   bit newest_first [SUBCH_COUNT];
   bit read_gap [SUBCH_COUNT];             // second half one DFI cycle later than adjacent
   int bad_call_tag [SUBCH_COUNT];         // -1 none, else call this tag once
-  bit call_without_permit [SUBCH_COUNT];  // next read call ignores rd_permit
+  int call_without_permit [SUBCH_COUNT];  // read calls still to make while rd_permit is 0
+  int stale_calls [SUBCH_COUNT];          // old tags to call during the next flush
+  realtime pattern_start = 0;
+  int pattern_offset [SUBCH_COUNT];       // bank 0 call phase in the 4-edge period
+  int pattern_bank1 [SUBCH_COUNT];        // bank 1 call, edges after bank 0
   int stray_read_words [SUBCH_COUNT];     // read words to drive with no read call outstanding
   int ack_delay [SUBCH_COUNT];            // edges flush_ack stays 1 after flush_req falls
   int response_ready_pct [PORT_COUNT];
@@ -51,6 +60,8 @@ package mcdp_tb_env;
   longint dfi_edges [SUBCH_COUNT];
   longint window_notices [SUBCH_COUNT];
   longint permit_low_edges [SUBCH_COUNT];
+  longint lateness_sum [SUBCH_COUNT][2];  // timed calls in the window, by write bit
+  longint lateness_calls [SUBCH_COUNT][2];
 
   // STIMULUS
   Request stimulus [PORT_COUNT][$];
@@ -125,6 +136,9 @@ package mcdp_tb_env;
       read_gap[subchannel] = 0;
       bad_call_tag[subchannel] = -1;
       call_without_permit[subchannel] = 0;
+      stale_calls[subchannel] = 0;
+      pattern_offset[subchannel] = 0;
+      pattern_bank1[subchannel] = 2;
       stray_read_words[subchannel] = 0;
       ack_delay[subchannel] = 0;
       flush_due[subchannel] = 0;
@@ -134,6 +148,10 @@ package mcdp_tb_env;
       dfi_edges[subchannel] = 0;
       window_notices[subchannel] = 0;
       permit_low_edges[subchannel] = 0;
+      for (int write = 0; write < 2; write++) begin
+        lateness_sum[subchannel][write] = 0;
+        lateness_calls[subchannel][write] = 0;
+      end
     end
     for (int channel = 0; channel < 4; channel++) begin
       channel_reset_low[channel] = 0;
@@ -417,6 +435,7 @@ package mcdp_tb_env;
         for (int count = 0; count < halves; count++) begin
           slot = new(request, half + count, count == halves - 1);
           slot.without_permit = !permitted;
+          request.without_permit = !permitted;
           read_due[subchannel][due] = slot;
           last_read_word[subchannel] = due;
           due += read_gap[subchannel] ? 2 : 1;
@@ -425,7 +444,9 @@ package mcdp_tb_env;
     endfunction
 
     // DFI WRITE WORD
-    function void dfi_write(int subchannel, longint at_edge, realtime now, bit enable, beats_t beats);
+    // In the first edges of a reset the DFI register may still hold its start
+    // value, so a word there is judged only against a write that was due.
+    function void dfi_write(int subchannel, longint at_edge, realtime now, bit enable, beats_t beats, bit settling);
       DfiSlot slot;
       Request request;
       beats_t expected;
@@ -437,7 +458,7 @@ package mcdp_tb_env;
         if (enable) dfi_busy[subchannel]++;
       end
       if (!write_due[subchannel].exists(at_edge)) begin
-        if (enable) mismatch($sformatf("subchannel %0d edge %0d: DFI write data with no write call due at this edge", subchannel, at_edge));
+        if (enable && !settling) mismatch($sformatf("subchannel %0d edge %0d: DFI write data with no write call due at this edge", subchannel, at_edge));
         return;
       end
       slot = write_due[subchannel][at_edge];
@@ -631,6 +652,7 @@ package mcdp_tb_env;
       copy.read_error = first.read_error;
       copy.done = first.done;
       copy.done_at = first.done_at;
+      copy.without_permit = first.without_permit;
 
       first.noticed = second.noticed;
       first.tag = second.tag;
@@ -643,6 +665,7 @@ package mcdp_tb_env;
       first.read_error = second.read_error;
       first.done = second.done;
       first.done_at = second.done_at;
+      first.without_permit = second.without_permit;
 
       second.noticed = copy.noticed;
       second.tag = copy.tag;
@@ -655,6 +678,7 @@ package mcdp_tb_env;
       second.read_error = copy.read_error;
       second.done = copy.done;
       second.done_at = copy.done_at;
+      second.without_permit = copy.without_permit;
 
       for (int tag = 0; tag < TAG_COUNT; tag++) begin
         if (trackers[subchannel].tags[tag] == first) trackers[subchannel].tags[tag] = second;
@@ -678,8 +702,9 @@ package mcdp_tb_env;
       end
     endfunction
 
+    // Only a read called without permit may find no place and come back empty.
     function bit permit_risk(Request request);
-      return request.called && calls_without_permit[request.subchannel] > 0;
+      return request.called && request.without_permit;
     endfunction
 
     function void report_line_difference(line_t seen, line_t expected);

@@ -15,6 +15,7 @@ module mcdp_tb_phy
   longint edge_count = 0;
   bit delivering = 0;
   int reset_edges = 0;                  // edges since a reset was asserted
+  bit settling = 0;                     // outputs may still hold their start value
 
   initial begin
     rddata_valid = 1'b0;
@@ -27,13 +28,14 @@ module mcdp_tb_phy
       edge_count++;
 
       // From the third edge of a reset, after its pipeline edge and reset edge
-      if (wrdata_en && reset_edges >= 2 && reset_age(SUBCH / 2, $realtime) >= 0) begin
+      settling = reset_age(SUBCH / 2, $realtime) >= 0 && reset_edges < RESET_LATENCY_EDGES;
+      if (wrdata_en && !settling && reset_age(SUBCH / 2, $realtime) >= 0) begin
         mismatch($sformatf("subchannel %0d edge %0d: dfi_wrdata_en is 1 during a reset", SUBCH, edge_count));
       end
       reset_edges = reset_age(SUBCH / 2, $realtime) >= 0 ? reset_edges + 1 : 0;
 
       // Write words are checked at the edge the PHY samples them.
-      board.dfi_write(SUBCH, edge_count, $realtime, wrdata_en, wrdata);
+      board.dfi_write(SUBCH, edge_count, $realtime, wrdata_en, wrdata, settling);
 
       if (delivering) board.read_delivered(SUBCH, edge_count, rddata, $realtime);
 

@@ -27,6 +27,11 @@ module mcdp_tb_scheduler
   int quiet_edges = 0;
   int ack_countdown = 0;
   int reset_edges = 0;                  // edges since a reset was asserted
+  real lead = 0.0;                      // timed calls may come this many edges before their target
+  Request old_tags [$];                 // held across a reset, for calls during the flush
+  int released_edges = 0;               // edges since the last reset ended
+  longint last_stale_call = -100;
+  longint pattern_base = -1;
 
   initial begin
     call_valid = 1'b0;
@@ -49,10 +54,11 @@ module mcdp_tb_scheduler
   // SAMPLE
   task automatic sample();
     Request request;
+    bit settling = reset_age(CHANNEL, $realtime) >= 0 && reset_edges < RESET_LATENCY_EDGES;
 
     // The block sends no notice until flush_req and flush_ack are both 0.
     if (ntc_valid) begin
-      if (flush_req || flush_ack) begin
+      if ((flush_req || flush_ack) && !settling) begin
         mismatch($sformatf("subchannel %0d edge %0d: notice of tag %0d while flush_req is %0b and flush_ack is %0b",
                            SUBCH, edge_count, ntc_tag, flush_req, flush_ack));
       end
@@ -64,6 +70,9 @@ module mcdp_tb_scheduler
     // the bench. The acknowledge may be held longer than needed (ack_delay).
     if (flush_req) begin
       flush_seen[SUBCH] = 1;
+      if (stale_calls[SUBCH] > 0) begin
+        foreach (board.scheduler_queue[SUBCH][index]) old_tags.push_back(board.scheduler_queue[SUBCH][index]);
+      end
       board.scheduler_queue[SUBCH].delete();
       flushing = 1;
       ack_countdown = ack_delay[SUBCH];
@@ -82,14 +91,15 @@ module mcdp_tb_scheduler
 
     // The reset takes a pipeline edge and a reset edge, so from the third
     // edge of a reset the outputs hold their reset values.
-    if (reset_edges >= 2 && reset_age(CHANNEL, $realtime) >= 0) begin
+    if (!settling && reset_age(CHANNEL, $realtime) >= 0) begin
       if (ntc_valid || !flush_req || rd_permit) begin
         mismatch($sformatf("subchannel %0d edge %0d: during a reset ntc_valid %0b, flush_req %0b, rd_permit %0b",
                            SUBCH, edge_count, ntc_valid, flush_req, rd_permit));
       end
     end
-    if (flush_req && rd_permit) mismatch($sformatf("subchannel %0d edge %0d: rd_permit is 1 while flush_req is 1", SUBCH, edge_count));
+    if (flush_req && rd_permit && !settling) mismatch($sformatf("subchannel %0d edge %0d: rd_permit is 1 while flush_req is 1", SUBCH, edge_count));
     reset_edges = reset_age(CHANNEL, $realtime) >= 0 ? reset_edges + 1 : 0;
+    released_edges = reset_age(CHANNEL, $realtime) >= 0 ? 0 : released_edges + 1;
 
     if (measuring && !rd_permit) permit_low_edges[SUBCH]++;
   endtask
@@ -105,7 +115,13 @@ module mcdp_tb_scheduler
     // The acknowledge waits one more edge after the last read word, so that burst has ended.
     if (flushing) begin
       quiet_edges = read_returns_done() ? quiet_edges + 1 : 0;
-      if (!flush_ack && quiet_edges >= 2) flush_ack = 1'b1;
+      if (stale_calls[SUBCH] > 0 && old_tags.size() > 0) begin
+        call_old_tag(call_edge);
+        return;
+      end
+      stale_calls[SUBCH] = 0;
+      old_tags.delete();
+      if (!flush_ack && quiet_edges >= 2 && call_edge - last_stale_call > STALE_CALL_MARGIN) flush_ack = 1'b1;
       return;
     end
 
@@ -117,9 +133,11 @@ module mcdp_tb_scheduler
       return;
     end
 
+    if (schedule_mode[SUBCH] != SCHEDULE_PATTERN) pattern_base = -1;
     if (schedule_mode[SUBCH] == SCHEDULE_HOLD) return;
 
-    chosen = choose(call_edge, permitted || call_without_permit[SUBCH]);
+    if (schedule_mode[SUBCH] == SCHEDULE_PATTERN) chosen = pattern_choice(call_edge);
+    else chosen = choose(call_edge, permitted || call_without_permit[SUBCH] > 0);
     if (chosen < 0) return;
 
     begin
@@ -130,19 +148,95 @@ module mcdp_tb_scheduler
         last_write_call[request.port] = call_edge;
       end else if (!permitted) begin
         board.calls_without_permit[SUBCH]++;
-        call_without_permit[SUBCH] = 0;
+        call_without_permit[SUBCH]--;
       end
+      if (schedule_mode[SUBCH] == SCHEDULE_TIMED) follow_target(request, call_edge);
       board.call(SUBCH, request, call_edge, permitted);
       call_valid = 1'b1;
       call_tag = 6'(request.tag);
     end
   endtask
 
+  // OLD TAGS DURING A FLUSH
+  // Once the partition is out of reset, while flush_req still holds, each old
+  // tag is called once. The block must ignore and count every one of them.
+  task automatic call_old_tag(longint call_edge);
+    Request request;
+    if (!flush_req || released_edges < STALE_CALL_DELAY || call_edge - last_stale_call < 2) return;
+    request = old_tags.pop_front();
+    call_valid = 1'b1;
+    call_tag = 6'(request.tag);
+    board.bad_calls[SUBCH]++;
+    stale_calls[SUBCH]--;
+    last_stale_call = call_edge;
+    if (trace) $display("TRACE %0.3f subchannel %0d calls old tag %0d during the flush", $realtime, SUBCH, request.tag);
+  endtask
+
+  // WRITE CALLS AT THE SPACING LIMIT
+  // Bank 0 at phase pattern_offset of every 4 edges, bank 1 pattern_bank1 edges later.
+  function automatic int pattern_choice(longint call_edge);
+    int phase;
+    int bank;
+    if (pattern_base < 0) begin
+      if ($realtime < pattern_start) return -1;
+      pattern_base = call_edge;
+    end
+    phase = int'((call_edge - pattern_base) % 4);
+    if (phase == pattern_offset[SUBCH]) bank = 0;
+    else if (phase == (pattern_offset[SUBCH] + pattern_bank1[SUBCH]) % 4) bank = 1;
+    else return -1;
+    for (int position = 0; position < board.scheduler_queue[SUBCH].size(); position++) begin
+      if (board.scheduler_queue[SUBCH][position].write && board.scheduler_queue[SUBCH][position].port == bank) begin
+        if (!eligible(board.scheduler_queue[SUBCH][position], call_edge, 0)) begin
+          mismatch($sformatf("bench: subchannel %0d cannot call bank %0d at edge %0d of its pattern", SUBCH, bank, call_edge));
+          return -1;
+        end
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  // TIMED CALLS
+  // The entry of a request lives from allocation, 3 edges before its notice,
+  // until the last half is in the DFI register (write) or the line enters the
+  // return buffer (read), so a chopped line is held one edge longer.
+  function automatic longint target_edge(Request request);
+    int hold = request.write ? hold_write[SUBCH] : hold_read[SUBCH];
+    return request.notice_edge + hold + 2 - half_count(request.sector);
+  endfunction
+
+  // Calls slip behind busy DFI edges, so the lead follows the lateness and
+  // centres the calls on their targets.
+  function automatic void follow_target(Request request, longint call_edge);
+    longint lateness = call_edge - target_edge(request);
+    lead += lead_gain * real'(lateness);
+    if (lead < 0.0) lead = 0.0;
+    if (lead > 40.0) lead = 40.0;
+    if (measuring) begin
+      lateness_sum[SUBCH][request.write] += lateness;
+      lateness_calls[SUBCH][request.write]++;
+    end
+  endfunction
+
   // CHOICE
   function automatic int choose(longint call_edge, bit read_allowed);
     int preferred = bank_first[SUBCH];
     bit preferred_left = 0;
     int index;
+    int earliest = -1;
+
+    // Timed: the eligible request with the earliest target, whatever its bank
+    if (schedule_mode[SUBCH] == SCHEDULE_TIMED) begin
+      for (int position = 0; position < board.scheduler_queue[SUBCH].size(); position++) begin
+        if (eligible(board.scheduler_queue[SUBCH][position], call_edge, read_allowed)) begin
+          if (earliest < 0 || target_edge(board.scheduler_queue[SUBCH][position]) < target_edge(board.scheduler_queue[SUBCH][earliest])) begin
+            earliest = position;
+          end
+        end
+      end
+      return earliest;
+    end
 
     if (preferred >= 0) begin
       for (int position = 0; position < board.scheduler_queue[SUBCH].size(); position++) begin
@@ -164,7 +258,7 @@ module mcdp_tb_scheduler
     int halves = half_count(request.sector);
 
     if (schedule_mode[SUBCH] == SCHEDULE_TIMED) begin
-      if (call_edge < request.notice_edge + (request.write ? hold_write[SUBCH] : hold_read[SUBCH])) return 0;
+      if (real'(call_edge) < real'(target_edge(request)) - lead) return 0;
     end
 
     if (request.write) begin
