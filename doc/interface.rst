@@ -654,12 +654,14 @@ directions.
   place before raising ``bank_req_valid``. A line that arrives after its DFI
   edge has passed is dropped.
 - ``rd_req`` is 1 while a line waits in the return buffer and has not been
-  granted. When the partition samples ``rd_grant`` = 1, it drives
-  ``rd_valid`` = 1 with that line in the next cycle, and ``rd_req`` shows the
-  next line. Here too the top does not grant one partition in two adjacent
-  cycles.
-- ``cfg_*``: a write takes effect at the edge that samples ``cfg_sel``.
-  ``cfg_rdata`` is valid in the cycle after ``cfg_sel``.
+  taken. The partition registers ``rd_grant`` at its pin. When it samples
+  ``rd_grant`` = 1 at edge g, it takes the line at edge g+1: ``rd_valid`` is
+  1 with that line in the cycle after edge g+1, and ``rd_req`` shows the next
+  line from edge g+1. The top grants one partition at most every fourth cycle
+  (at least three cycles between two grants).
+- ``cfg_*`` are registered at the partition's pins. A write takes effect one
+  edge after the edge that samples ``cfg_sel``. ``cfg_rdata`` is loaded at
+  that edge and is valid in the second cycle after ``cfg_sel``.
 - ``in_reset`` is 1 while either side is in reset, including the time each
   side needs to see the other side's reset.
 

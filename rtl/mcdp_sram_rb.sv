@@ -1,4 +1,4 @@
-// Reorder bank SRAM with a read data register that can hold or load zero.
+// Reorder bank SRAM with a response data register and a skid register behind it.
 module mcdp_sram_rb
   import mcdp_pkg::*;
 (
@@ -9,7 +9,8 @@ module mcdp_sram_rb
   input  logic               ren,
   input  logic [RSLOT_W-1:0] raddr,
   input  logic               rdata_load,
-  input  logic               rdata_clear,    // load 0 instead of the macro output
+  input  logic               rdata_clear,    // take 0 instead of the macro output
+  input  logic               skid_next,      // the skid register holds a line from the next edge
   output logic [63:0]        rdata
 );
 
@@ -28,12 +29,32 @@ module mcdp_sram_rb
     .rdata_out (rdata_out)
   );
 
-  // READ DATA REGISTER
+  // SKID REGISTER
+  // It takes the macro output while it is empty, and holds a line that found the response
+  // register waiting for ready. Each SRAM keeps its own copy of the full flag, which would
+  // otherwise drive the selects of the whole line.
+  logic [63:0] line;
+  logic [63:0] skid;
+  logic        skid_full;
+
+  assign line = rdata_clear ? '0 : rdata_out;
+
+  always_ff @(posedge clk) begin
+    skid_full <= skid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_full) begin
+      skid <= line;
+    end
+  end
+
+  // RESPONSE DATA REGISTER
   // It drives the mesh response data directly, so it holds while the
   // response waits for ready.
   always_ff @(posedge clk) begin
     if (rdata_load) begin
-      rdata <= rdata_clear ? '0 : rdata_out;
+      rdata <= skid_full ? skid : line;
     end
   end
 

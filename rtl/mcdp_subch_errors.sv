@@ -44,6 +44,28 @@ module mcdp_subch_errors
     logic [3:0]                        reserved;
   } snapshot_t;
 
+  // REGISTER ACCESS
+  // The access is registered at the pins, because the read mux and the write decode do not fit
+  // behind the pin budget. Writes take effect and cfg_rdata follows one edge later.
+  logic                access_sel;
+  logic                access_write;
+  logic [2:0]          access_addr;
+  logic [ERR_BITS-1:0] access_wdata;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      access_sel <= 1'b0;
+    end else begin
+      access_sel <= cfg_sel;
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    access_write <= cfg_write;
+    access_addr  <= cfg_addr;
+    access_wdata <= cfg_wdata[ERR_BITS-1:0];
+  end
+
   // CLEAR REQUESTS
   // Writes from fclk are gathered and handed to dclk one batch at a time.
   logic [ERR_BITS-1:0] clear_err_pending;
@@ -59,16 +81,16 @@ module mcdp_subch_errors
 
   // Write strobes are registered first, and a read in the next cycle sees the clear
   // through the read mux.
-  assign cfg_clear = cfg_sel && cfg_write;
+  assign cfg_clear = access_sel && access_write;
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
       write_err_mask <= '0;
       write_count_mask <= '0;
     end else begin
-      write_err_mask <= (cfg_clear && cfg_addr == INDEX_ERR) ? cfg_wdata[ERR_BITS-1:0] : '0;
+      write_err_mask <= (cfg_clear && access_addr == INDEX_ERR) ? access_wdata : '0;
       for (int i = 0; i < COUNTERS; i++) begin
-        write_count_mask[i] <= cfg_clear && (cfg_addr == INDEX_LATE + 3'(i));
+        write_count_mask[i] <= cfg_clear && (access_addr == INDEX_LATE + 3'(i));
       end
     end
   end
@@ -237,7 +259,7 @@ module mcdp_subch_errors
     if (!f_rst_n) begin
       cfg_rdata <= '0;
     end else begin
-      case (cfg_addr)
+      case (access_addr)
         INDEX_ERR: cfg_rdata <= 32'(view.err);
         3'd1: cfg_rdata <= 32'(view.count[0]);
         3'd2: cfg_rdata <= 32'(view.count[1]);

@@ -40,10 +40,10 @@ module mcdp_subch_landing
     end
   end
 
+  // The line is taken every cycle and used only with land_valid, so that wr_valid, which
+  // arrives late, does not drive the load enables of the whole line.
   always_ff @(posedge fclk) begin
-    if (wr_valid) begin
-      wr_data_q <= wr_data;
-    end
+    wr_data_q <= wr_data;
   end
 
   // PLACES

@@ -66,6 +66,8 @@ module mcdp_subch_req_cdc
 
   // INPUT REGISTERS
   // The port arrives late in the cycle and the FIFO write enables fan out to a whole entry.
+  // The request is taken every cycle and used only with request_valid, so that req_valid
+  // does not drive its load enables either.
   logic               request_valid;
   logic [ENTRY_W-1:0] request;
 
@@ -78,9 +80,7 @@ module mcdp_subch_req_cdc
   end
 
   always_ff @(posedge fclk) begin
-    if (req_valid) begin
-      request <= {req_write, req_port, req_slot, req_addr, req_sector};
-    end
+    request <= {req_write, req_port, req_slot, req_addr, req_sector};
   end
 
   // FIFO WRITE

@@ -156,7 +156,9 @@ module mcdp_subch_return_buf
     end
   end
 
-  // The grant arrives late in the cycle and only picks between values read ahead.
+  // The grant arrives late in the cycle, so it is registered at the pin and takes the head one
+  // edge later. Values for the pop are read ahead and only picked by the registered grant.
+  logic              grant_q;
   logic [META_W-1:0] meta_read_after;
   logic              after_exists;
   logic              after_port;
@@ -170,7 +172,15 @@ module mcdp_subch_return_buf
   assign after_exists = (meta_read_after != meta_sync_count);
   assign after_port = meta[meta_read_after[META_W-2:0]].port;
   assign after_has_data = meta[meta_read_after[META_W-2:0]].has_data;
-  assign take = rd_grant;
+  assign take = grant_q;
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      grant_q <= 1'b0;
+    end else begin
+      grant_q <= rd_grant;
+    end
+  end
 
   always_ff @(posedge fclk) begin
     if (!f_rst_n) begin
@@ -254,8 +264,10 @@ module mcdp_subch_return_buf
 
   always_ff @(posedge fclk) begin
     if (fclk_checks_on && f_rst_n) begin
-      assert (!rd_grant || head_exists)
+      assert (!take || head_exists)
         else $error("read grant without a waiting line");
+      assert (!rd_grant || !take)
+        else $error("read grants in adjacent cycles");
     end
   end
 `endif

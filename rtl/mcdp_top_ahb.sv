@@ -51,8 +51,9 @@ module mcdp_top_ahb
   localparam logic [9:0] INDEX_ERR = 10'd4;
   localparam int PART_REGS = 6;
 
-  // A partition access raises cfg_sel one edge after the gate request and
-  // takes cfg_rdata three edges later, when the partition has long registered it.
+  // A partition access raises cfg_sel one edge after the gate request. The partition
+  // registers the access at its pins and loads cfg_rdata at the next edge, so the word is
+  // taken three edges after cfg_sel, one cycle after the partition loaded it.
   localparam logic [1:0] CFG_LAST = 2'd3;
 
   typedef enum logic [1:0] {

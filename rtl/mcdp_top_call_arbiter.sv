@@ -43,6 +43,7 @@ module mcdp_top_call_arbiter
   logic [N-1:0]              grant_q;
   logic [N-1:0]              grant_qq;
   logic [N-1:0]              grant_qqq;
+  logic [N-1:0]              grant_line;    // copy of grant_q for the line tags
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,31 +69,53 @@ module mcdp_top_call_arbiter
   // more cycles and is masked, and one bank of a partition is granted at most every fourth
   // cycle.
   logic [N-1:0] present;
-  logic [N-1:0] present_next;
+  logic [N-1:0] present_before;
+  logic [N-1:0] arrived;
   logic [N-1:0] active;
 
   assign present = req_valid & ~grant_q & ~grant_qq & ~grant_qqq;
   assign active = present & ~line_blocked;
-  assign present_next = bank_req_valid & ~grant & ~grant_q & ~grant_qq;
-
-  // AGE ORDER
-  // older[i][j] is set while request i arrived before request j. Requests
-  // arriving together are ordered by partition index.
-  logic [N-1:0][N-1:0] older;
+  assign arrived = present & ~present_before;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      present_before <= '0;
+    end else begin
+      present_before <= present;
+    end
+  end
+
+  // AGE ORDER
+  // older[i][j] is set while request i arrived before request j. The order is kept from the
+  // request registers alone, because the pins are far from here. A request that arrived in
+  // this cycle is younger than every request already present, and requests arriving together
+  // are ordered by partition index.
+  logic [N-1:0][N-1:0] older;
+  logic [N-1:0][N-1:0] older_kept;
+
+  always_comb begin
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
-        if (!rst_n || i == j) begin
-          older[i][j] <= 1'b0;
-        end else if (present_next[i] && !present[i] && present_next[j] && !present[j]) begin
-          older[i][j] <= i < j;
-        end else if (present_next[i] && !present[i]) begin
-          older[i][j] <= 1'b0;
-        end else if (present_next[j] && !present[j]) begin
-          older[i][j] <= 1'b1;
+        if (i == j) begin
+          older[i][j] = 1'b0;
+        end else if (arrived[i] && arrived[j]) begin
+          older[i][j] = i < j;
+        end else if (arrived[i]) begin
+          older[i][j] = 1'b0;
+        end else if (arrived[j]) begin
+          older[i][j] = 1'b1;
+        end else begin
+          older[i][j] = older_kept[i][j];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_kept <= '0;
+    end else begin
+      older_kept <= older;
     end
   end
 
@@ -107,18 +130,46 @@ module mcdp_top_call_arbiter
   logic         half_first;
   logic [N-1:0] second;
 
+  // A request that was present before this cycle is older than every arrival, so the
+  // arrivals are ranked by index only where no earlier request is active. This keeps the
+  // arrival terms of the age order off the grant path.
+  logic [N-1:0] earlier_active;
+  logic [N-1:0] arrived_active;
+  logic [N-1:0] earlier_first;
+  logic [N-1:0] arrived_first;
+  logic [N-1:0] earlier_class_first;
+  logic [N-1:0] arrived_class_first;
+  logic [N-1:0] class_has_earlier;
+
+  assign earlier_active = active & present_before;
+  assign arrived_active = active & ~present_before;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      first[i] = active[i];
-      class_first[i] = active[i];
+      earlier_first[i] = earlier_active[i];
+      earlier_class_first[i] = earlier_active[i];
+      arrived_first[i] = arrived_active[i] && earlier_active == '0;
+      arrived_class_first[i] = arrived_active[i];
+      class_has_earlier[i] = 1'b0;
       for (int j = 0; j < N; j++) begin
-        if (j != i && active[j] && !older[i][j]) begin
-          first[i] = 1'b0;
+        if (bank_of(j) == bank_of(i) && half_of(j) == half_of(i)) begin
+          class_has_earlier[i] = class_has_earlier[i] | earlier_active[j];
+        end
+        if (j != i && earlier_active[j] && !older_kept[i][j]) begin
+          earlier_first[i] = 1'b0;
           if (bank_of(j) == bank_of(i) && half_of(j) == half_of(i)) begin
-            class_first[i] = 1'b0;
+            earlier_class_first[i] = 1'b0;
+          end
+        end
+        if (j < i && arrived_active[j]) begin
+          arrived_first[i] = 1'b0;
+          if (bank_of(j) == bank_of(i) && half_of(j) == half_of(i)) begin
+            arrived_class_first[i] = 1'b0;
           end
         end
       end
+      first[i] = earlier_first[i] | arrived_first[i];
+      class_first[i] = earlier_class_first[i] | (arrived_class_first[i] && !class_has_earlier[i]);
     end
   end
 
@@ -138,13 +189,15 @@ module mcdp_top_call_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q   <= '0;
-      grant_qq  <= '0;
-      grant_qqq <= '0;
+      grant_q    <= '0;
+      grant_qq   <= '0;
+      grant_qqq  <= '0;
+      grant_line <= '0;
     end else begin
-      grant_q   <= grant;
-      grant_qq  <= grant_q;
-      grant_qqq <= grant_qq;
+      grant_q    <= grant;
+      grant_qq   <= grant_q;
+      grant_qqq  <= grant_qq;
+      grant_line <= grant;
     end
   end
 
@@ -165,11 +218,13 @@ module mcdp_top_call_arbiter
   end
 
   // LINE TAGS
-  // The tags follow the read: grant register, macro, read data register.
-  logic [2:0][1:0]            stage_valid;
-  logic [2:0][1:0]            stage_bank;
-  logic [2:0][1:0][2:0]       stage_subch;
-  logic [2:0][1:0][TAG_W-1:0] stage_tag;
+  // The tags follow the read: macro, read data register. They are taken in the cycle of the
+  // grant register, like the slot, because the request register still holds the granted
+  // head. A copy of the grant register selects them, to keep the SRAM reads off that load.
+  logic [1:0][1:0]            stage_valid;
+  logic [1:0][1:0]            stage_bank;
+  logic [1:0][1:0][2:0]       stage_subch;
+  logic [1:0][1:0][TAG_W-1:0] stage_tag;
   logic [1:0]                 half_valid;
   logic [1:0]                 half_bank;
   logic [1:0][2:0]            half_subch;
@@ -181,7 +236,7 @@ module mcdp_top_call_arbiter
     half_subch = '0;
     half_tag   = '0;
     for (int i = 0; i < N; i++) begin
-      if (grant[i]) begin
+      if (grant_line[i]) begin
         half_valid[half_of(i)] = 1'b1;
         half_bank[half_of(i)]  = 1'(bank_of(i));
         half_subch[half_of(i)] = 3'(i / PORT_COUNT);
@@ -194,20 +249,20 @@ module mcdp_top_call_arbiter
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], half_valid};
+      stage_valid <= {stage_valid[0], half_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_bank  <= {stage_bank[1:0], half_bank};
-    stage_subch <= {stage_subch[1:0], half_subch};
-    stage_tag   <= {stage_tag[1:0], half_tag};
+    stage_bank  <= {stage_bank[0], half_bank};
+    stage_subch <= {stage_subch[0], half_subch};
+    stage_tag   <= {stage_tag[0], half_tag};
   end
 
-  assign line_valid = stage_valid[2];
-  assign line_bank  = stage_bank[2];
-  assign line_subch = stage_subch[2];
-  assign line_tag   = stage_tag[2];
+  assign line_valid = stage_valid[1];
+  assign line_bank  = stage_bank[1];
+  assign line_subch = stage_subch[1];
+  assign line_tag   = stage_tag[1];
 
   // CHECKS
 `ifndef SYNTHESIS

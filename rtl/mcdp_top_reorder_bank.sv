@@ -64,9 +64,12 @@ module mcdp_top_reorder_bank
 
   // RELEASE PIPELINE
   // A slot is selected when it is done and no older read of its ID waits before it. Selected
-  // slots queue for the read stage, the SRAM output is the next stage and the read data
-  // registers are the response data. The two-place queue keeps rsp_ready away from the
-  // selection, which fans out to every slot.
+  // slots queue for the read stage, the SRAM output is the next stage and the response
+  // registers follow, with a skid register beside them. The two-place queue keeps the
+  // selection, which fans out to every slot, off the read stage. The skid register keeps
+  // rsp_ready off everything but the response registers: the SRAM output moves on whenever
+  // the skid register is empty, into the response registers if they are free and into the
+  // skid register otherwise.
   logic               select;
   logic [SLOTS-1:0]   select_first;
   logic [1:0]         queue_count;
@@ -81,14 +84,20 @@ module mcdp_top_reorder_bank
   logic               data_error;
   logic               data_zero;
   logic               out_free;
+  logic               rsp_full;         // copy of rsp_valid for the pipeline
+  logic               skid_valid;
+  logic               skid_next;
+  logic [ID_W-1:0]    skid_id;
+  logic               skid_error;
   logic               data_move;
   logic               read_move;
   logic               select_move;
   logic               free_valid;
   logic [RSLOT_W-1:0] free_slot;
 
-  assign out_free    = !rsp_valid || rsp_ready;
-  assign data_move   = data_valid && out_free;
+  assign out_free    = !rsp_full || rsp_ready;
+  assign skid_next   = rst_n && !out_free && (skid_valid || data_valid);
+  assign data_move   = data_valid && !skid_valid;
   assign read_move   = read_valid && (!data_valid || data_move);
   assign select_move = queue_count != '0 && (!read_valid || read_move);
   assign head_slot = queue_slot[queue_head];
@@ -128,6 +137,7 @@ module mcdp_top_reorder_bank
       .raddr       (read_slot),
       .rdata_load  (out_free),
       .rdata_clear (data_zero),
+      .skid_next   (skid_next),
       .rdata       (rsp_data[SRAM_BITS*i +: SRAM_BITS])
     );
   end
@@ -383,19 +393,32 @@ module mcdp_top_reorder_bank
     end
   end
 
-  // RESPONSE
+  // RESPONSE AND SKID REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-    end else if (out_free) begin
-      rsp_valid <= data_valid;
+      rsp_valid  <= 1'b0;
+      rsp_full   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_free) begin
+        rsp_valid <= skid_valid || data_valid;
+        rsp_full  <= skid_valid || data_valid;
+      end
+      skid_valid <= skid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_move) begin
-      rsp_id    <= data_id;
-      rsp_error <= data_error;
+    if (!skid_valid) begin
+      skid_id    <= data_id;
+      skid_error <= data_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      rsp_id    <= skid_valid ? skid_id : data_id;
+      rsp_error <= skid_valid ? skid_error : data_error;
     end
   end
 
@@ -412,7 +435,7 @@ module mcdp_top_reorder_bank
     free_slot <= data_slot;
   end
 
-  assign busy = |in_use || rsp_valid;
+  assign busy = |in_use || rsp_valid || skid_valid;
 
   // CHECKS
 `ifndef SYNTHESIS

@@ -19,6 +19,8 @@ module mcdp_top_return_arbiter
   logic [N-1:0] grant;
   logic [N-1:0] grant_q;
   logic [N-1:0] grant_qq;
+  logic [N-1:0] recent;      // granted in one of the last three cycles
+  logic [N-1:0] expected;    // granted three cycles ago: the line is at the partition's outputs
   logic [N-1:0] port_q;
 
   always_ff @(posedge clk) begin
@@ -34,8 +36,8 @@ module mcdp_top_return_arbiter
   end
 
   // REORDER BANK WRITES
-  // A line is written into the reorder bank of its own half three edges
-  // after the grant and into the other half's bank four edges after it. A
+  // A line is written into the reorder bank of its own half four edges
+  // after the grant and into the other half's bank five edges after it. A
   // near grant is refused where the far grant of the cycle before takes the
   // same write edge.
   logic [PORT_COUNT-1:0] far_busy;
@@ -50,14 +52,16 @@ module mcdp_top_return_arbiter
   end
 
   // ROUND ROBIN PER HALF
-  // The old request is masked for two cycles after a grant, as for calls.
+  // The partition registers the grant and pops its line one edge later, and the next request
+  // reaches our register one edge after that. So the old request is masked for three cycles
+  // after a grant, and one partition is granted at most every fourth cycle.
   logic [N-1:0]      eligible;
   logic [1:0][1:0]   pointer;
   logic [1:0]        candidate;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      eligible[i] = req_valid[i] && !grant_q[i] && !grant_qq[i] && !blocked[i]
+      eligible[i] = req_valid[i] && !recent[i] && !blocked[i]
                  && !(req_port[i] == 1'(i / 4) && far_busy[req_port[i]]);
     end
   end
@@ -93,9 +97,13 @@ module mcdp_top_return_arbiter
     if (!rst_n) begin
       grant_q  <= '0;
       grant_qq <= '0;
+      recent   <= '0;
+      expected <= '0;
     end else begin
       grant_q  <= grant;
       grant_qq <= grant_q;
+      recent   <= grant | grant_q | grant_qq;
+      expected <= grant_qq;
     end
   end
 
@@ -104,6 +112,6 @@ module mcdp_top_return_arbiter
   end
 
   assign rd_grant = grant_q;
-  assign line_expected = grant_qq;
+  assign line_expected = expected;
 
 endmodule

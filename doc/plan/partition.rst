@@ -172,7 +172,11 @@ deadline: first toggle synchronizer flop at edge k+11                 15.71
 ========================================================  ==========  =====
 
 A call at its bank's head therefore leaves 0.85 ns, of which 1 ``fclk`` cycle
-(0.67 ns) is the plan's margin on the top's share. The arbitration wait of a
+(0.67 ns) is the plan's margin on the top's share. The bank requests are
+registered at the arbiter's inputs, in the arbiter's request register of the
+third row, and the arbiter keeps its age order from that register, so the
+top's share has no other register. With a second input register the share
+would grow to 19 ``fclk`` and the margin would shrink to 0.19 ns. The arbitration wait of a
 call queued behind its own bank's previous call is not bounded by 8 edges:
 the top's plan (write call arbiter, wait bound) gives up to 11 decisions from
 its cycle model, with one legal but extreme pattern that misses the deadline
@@ -201,10 +205,12 @@ crosses back to count the lines freed.
 
 On the ``fclk`` side, ``rd_req`` and ``rd_req_port`` describe the oldest
 record not yet granted. The head line is loaded into the output registers in
-every cycle that it exists. A grant sampled at edge g sets ``rd_valid`` for the
-cycle after g, advances the pointers and makes ``rd_req`` describe the next
-record from edge g. A line without data is returned with ``rd_error`` = 1 and
-``rd_data`` = 0.
+every cycle that it exists. ``rd_grant`` arrives late in the cycle, so it is
+registered at the pin and only that register steers the pop. A grant sampled
+at edge g sets ``rd_valid`` for the cycle after edge g+1, advances the pointers
+at g+1 and makes ``rd_req`` describe the next record from edge g+1. The top
+grants one partition at most every fourth cycle. A line without data is
+returned with ``rd_error`` = 1 and ``rd_data`` = 0.
 
 Lines reserved (R) are the read calls given a data line whose line has not
 left the buffer yet. A call reaches the reservation 4 edges after the
@@ -233,14 +239,15 @@ Errors and status
 The counters and sticky bits live on the ``dclk`` side, so they count while
 the partition's ``fclk`` gate is closed. At most one event per counter
 arrives per cycle. A snapshot of all registers (81 bits) is copied into
-``fclk`` by a toggle handshake, one copy every few cycles, and reads are
-served from that copy one cycle after ``cfg_sel``. The copy runs only while
+``fclk`` by a toggle handshake, one copy every few cycles. The access on
+``cfg_*`` is registered at the pins, and reads are served from the copy two
+cycles after ``cfg_sel``. The copy runs only while
 the partition's gate is open. It lags the ``dclk`` side by up to 4 ``dclk``
 and 8 ``fclk`` cycles, about 17 ``fclk`` cycles, after a change there, so the
 top keeps the gate open for 31 cycles after the last credit and read have come
 back. The last release reaches the tracker count one ``dclk`` cycle after it
 happens, and the last freed return line reaches R up to 5 ``dclk`` cycles
-after its grant. A change of the ``dclk`` side while the gate is closed (a bad
+after the partition has taken its grant. A change of the ``dclk`` side while the gate is closed (a bad
 call on an idle subchannel, or the end of a flush on a subchannel that gets
 no request) shows in the copy only once the gate has opened again and a new
 copy has been taken. Register writes are

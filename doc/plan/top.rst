@@ -34,7 +34,7 @@ Module                       Instances           Contents
 ``mcdp_top_return_arbiter``  one                 read request registers, round robin per half
 ``mcdp_top_read_bus``        one per half        collect register and far stage
 ``mcdp_top_reorder_bank``    one per port        8 SRAMs of 128x64, free-slot list, slot table with
-                                                 order per ID, release, response registers
+                                                 order per ID, release, response and skid registers
 ``mcdp_top_sched_port``      one per subchannel  ``dclk`` register stage each way
 ``mcdp_top_ahb``             one                 AHB-Lite slave, top registers, ``cfg_*``
 ``mcdp_top_gate_ctrl``       one                 twelve enable registers
@@ -42,7 +42,7 @@ Module                       Instances           Contents
                                                  cleanup timing
 ``mcdp_clock_gate``          twelve              integrated clock gate wrapper
 ``mcdp_sram_wb``             16                  write bank SRAM with read data register
-``mcdp_sram_rb``             16                  reorder bank SRAM with a holding read data register
+``mcdp_sram_rb``             16                  reorder bank SRAM with response and skid data registers
 ===========================  ==================  ====================================================
 
 Request path
@@ -219,6 +219,17 @@ therefore masked for three cycles after its grant, and one bank of a
 partition is granted at most every fourth cycle. This keeps the interface
 rule of at least three cycles between such grants.
 
+The partition pins are up to 350 um from the arbiter, so the bank requests go
+into the request registers and nowhere else. The age matrix is kept from the
+request registers too. A head that is present in the request register for the
+first cycle is younger than every head that was present before, so the grant
+ranks the new heads by line index only where no older head is active, and the
+matrix takes the new heads at the next edge. This gives the same grants as an
+age matrix loaded a cycle ahead from the pins, without the extra cycle that a
+second input register would cost the write window. The tags of the granted
+lines are taken from the grant register, like the slot, because the request
+register still holds the granted head in that cycle.
+
 ==========  =====================================================================
 Edge        Step
 ==========  =====================================================================
@@ -305,9 +316,13 @@ Return arbiter
 --------------
 
 The return arbiter registers ``rd_req`` and ``rd_req_port``. In each half it
-grants round robin one partition per cycle, with a two-cycle mask per
-partition. A line reaches the reorder bank of its own half three edges
-after the grant and the other half's bank four edges after it. A grant into
+grants round robin one partition per cycle. The partition registers
+``rd_grant`` at its pin and pops the line one edge later, and its next request
+reaches the arbiter's register one edge after that, so a granted partition is
+masked for three cycles and granted at most every fourth cycle. A partition
+forms at most one full line per two ``dclk`` cycles (4.3 ``fclk``), so the
+mask costs no throughput. A line reaches the reorder bank of its own half four
+edges after the grant and the other half's bank five edges after it. A grant into
 the near bank is therefore refused where a far grant of the cycle before
 already takes that bank's write edge. So each half's read bus carries one line
 per cycle and each reorder bank takes one.
@@ -316,15 +331,16 @@ per cycle and each reorder bank takes one.
 Edge        Step
 ==========  =====================================================================
 g           Grant register (``rd_grant``).
-g+1         The partition's read output registers hold the line.
-g+2         The read bus collect register of the half takes the line of the
+g+1         The partition registers the grant.
+g+2         The partition's read output registers hold the line.
+g+3         The read bus collect register of the half takes the line of the
             granted partition only, so a read output left standing behind a
             closed gate is never taken twice. The read count drops one edge
             later.
-g+3         Near bank: the SRAMs write the line. Far bank: the far stage in the
+g+4         Near bank: the SRAMs write the line. Far bank: the far stage in the
             other half takes it.
-g+4         Far bank: the SRAMs write the line. Near bank: the slot is marked
-            done (far bank: at g+5).
+g+5         Far bank: the SRAMs write the line. Near bank: the slot is marked
+            done (far bank: at g+6).
 ==========  =====================================================================
 
 Reorder bank
@@ -358,7 +374,8 @@ The release pipeline has these stages:
   as the data stage.
 - Response: the SRAM read data registers take the line (or 0 for a slot
   without data) and are ``mesh<p>_rsp_data`` directly, beside registers for
-  ``rsp_valid``, ``rsp_id`` and ``rsp_error``.
+  ``rsp_valid``, ``rsp_id`` and ``rsp_error``. A skid register of one line
+  stands beside them.
 
 We first released slots in allocation order, which keeps the order per ID
 with a pointer and a count in place of the free list. In the workload run that
@@ -367,13 +384,20 @@ held done slots behind older reads of other IDs. With the read cap at 32 and
 11 were done and waiting only for an older slot. Order per ID cut that to
 about 2.5 and raised ``rate_pct`` from 78.3 to 82.6.
 
-The response registers hold while ``rsp_valid`` is 1 and ``rsp_ready`` is 0,
-and the SRAM read of the next line waits until the data stage can move. So
-``rsp_ready`` reaches the read data registers' load enables and the SRAM read
-enables in the same cycle. These are the only paths from a port input to an
-SRAM pin. Without back-pressure one line leaves per cycle, also for one ID. A
-slot is released one edge after its line leaves the data stage, and the
-free-slot list can offer it one edge later.
+The response registers hold while ``rsp_valid`` is 1 and ``rsp_ready`` is 0.
+The SRAM output moves on whenever the skid register is empty: into the
+response registers when they are free, and into the skid register when they
+hold a response that was not taken. The skid register is emptied into the
+response registers first. So ``rsp_ready`` only reaches the load enables of
+the response registers and the skid register's full flag, and the read stage,
+the queue and the SRAM read enables work from registers alone. Each SRAM
+wrapper keeps its own copy of the full flag for its 64 bits. Without
+back-pressure a line goes from the SRAM output straight to the response
+registers, so the latency is as before and one line leaves per cycle, also
+for one ID. A slot is released one edge after its line leaves the data stage,
+and the free-slot list can offer it one edge later. Because a line waiting
+for ``rsp_ready`` now sits in the skid register, its slot is released earlier,
+which raised ``rate_pct`` in the workload run from 82.6 to 85.2.
 
 Scheduler port registers
 ========================
@@ -392,6 +416,9 @@ access takes one wait state: the address phase loads the state and the access
 completes at the next edge. A partition access opens the partition's gate,
 raises ``cfg_sel`` for one cycle at the edge after the address phase and takes
 ``cfg_rdata`` three edges later, five edges after the address phase in all.
+The partition registers the access at its pins and loads ``cfg_rdata`` two
+edges after ``cfg_sel``, so the top samples it one cycle after it was loaded,
+as for any partition output.
 Writes to read-only registers are ignored with an OKAY response.
 
 =================  =========  =======  ===========================  ============================================
@@ -545,7 +572,9 @@ edge e+1, so read data is used from edge e+2. The write bank wrapper loads
 its read data register every cycle, since the macro holds its output between
 reads. The reorder bank wrapper has a load enable and a clear on that
 register, because the register is the response data: it holds while the
-response waits and loads 0 for a slot completed without data.
+response waits and loads 0 for a slot completed without data. Its skid
+register takes the macro output, or 0, while it is empty, and the read data
+register takes the skid register first when it is full.
 
 The models in ``rtl/models`` have the pins of the macros' Liberty and LEF
 views. A read at the rising edge of ``rclk`` with ``ren_in`` returns the
