@@ -247,8 +247,8 @@ flow-gate: $(FLOW_GATE_REPORTS)
 	python3 scripts/flow_gate.py --pending signoff/pending --messages tools/log_faults.txt \
 	  --level mcdp_subch:$(SUBCH):placed,clock,routed,final --level mcdp:$(TOP):placed
 
-# The case holds one fault of each kind and one pending item; the gate must
-# fail on exactly the eight others.
+# The case holds a fault of each kind that the reports list and one pending
+# item; the gate must fail on exactly the eight others.
 flow-gate-case:
 	@mkdir -p $(BUILD)/ci
 	python3 scripts/flow_gate.py --pending tests/cases/flow_gate/pending --messages tools/log_faults.txt \
@@ -304,8 +304,12 @@ FORCE:
 # both levels.
 FUNCTION_CHECKS := lock,design,bench
 # check-floorplan is left out while the partition places at 69.2% against
-# its 55-68% window (signoff/pending, mcdp_subch_placed_utilization).
-CI_STEPS := ci-function-subch ci-function-top final-subch place-top early check-floorplan-case
+# its 55-68% window (signoff/pending, mcdp_subch_placed_utilization),
+# check-floorplan-top while its rules for the top's pins differ from the
+# top's floorplan, and flow-gate while the top's placed timing and scan
+# inputs fail it (signoff/pending).
+CI_STEPS := ci-function-subch ci-function-top final-subch place-top flow-gate-case early \
+  check-floorplan-case equivalence-subch equivalence-top
 
 .PHONY: ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
 

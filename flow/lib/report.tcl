@@ -56,3 +56,114 @@ proc report_clock_hold {corners file} {
   close $out
   puts [exec cat $file]
 }
+
+# Items for the flow gate, one a line, closed by "end": the constraint
+# check (in its own file), placement, macros, supply pins, unrouted nets,
+# router violations and the worst slack of each clock at each corner. Hold
+# is listed once the clock trees are built.
+proc report_flow_checks {stage {drc_file ""}} {
+  set block [ord::get_db_block]
+  set out [open $::block_dir/${stage}_checks.rpt w]
+
+  # CONSTRAINTS
+  check_setup -verbose > $::block_dir/${stage}_setup.rpt
+
+  # PLACEMENT
+  if {[catch {check_placement -verbose -report_file_name $::block_dir/${stage}_placement.rpt} message]} {
+    puts $out "placement illegal [string map {\n " "} $message]"
+  } else {
+    puts $out "placement legal"
+  }
+
+  # MACROS
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      puts $out "macro [$inst getName] unplaced"
+    } elseif {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts $out "macro [$inst getName] outside_die"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts $out "macro [$inst getName] overlaps_[$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  puts $out "macros [llength $macros]"
+
+  # SUPPLY PINS
+  set supply_pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      incr supply_pins
+      if {[$iterm getNet] eq "NULL"} {
+        puts $out "supply [$inst getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  puts $out "supply_pins $supply_pins"
+
+  # ROUTING
+  if {$drc_file ne ""} {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      if {[$net getWire] eq "NULL"} {
+        puts $out "unrouted [$net getName]"
+        incr unrouted
+      }
+    }
+    puts $out "unrouted_nets $unrouted"
+    set violations 0
+    set lines 0
+    set drc [open $drc_file]
+    foreach line [split [read $drc] \n] {
+      if {[string trim $line] ne ""} {
+        incr lines
+      }
+      if {[string match "violation type*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $drc
+    if {$lines > 0 && $violations == 0} {
+      puts $out "drc unparsed $drc_file"
+    } else {
+      puts $out "drc $violations"
+    }
+  }
+
+  # SLACK
+  set checks {setup max}
+  if {[info exists ::clock_tree_built]} {
+    lappend checks hold min
+  }
+  foreach corner $::corners {
+    foreach clock [get_clocks *] {
+      set name [get_name $clock]
+      foreach {check delay} $checks {
+        set paths [find_timing_paths -path_group $name -path_delay $delay -corner $corner]
+        if {[llength $paths] == 0} {
+          puts $out "slack $check $name $corner none"
+        } else {
+          puts $out [format "slack %s %s %s %.1f" $check $name $corner [get_property [lindex $paths 0] slack]]
+        }
+      }
+    }
+  }
+  puts $out end
+  close $out
+}

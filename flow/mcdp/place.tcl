@@ -35,6 +35,7 @@ report_clock_slack slow $block_dir/placed_slack.rpt
 report_vt_share $block_dir/placed_vt.rpt
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/placed_paths.rpt
+report_flow_checks placed
 
 # CONGESTION
 # Global routing shows whether the buses across the north strip fit on M6

@@ -57,5 +57,6 @@ report_vt_share $block_dir/clock_vt.rpt
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/clock_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 > $block_dir/clock_hold_paths.rpt
+report_flow_checks clock
 
 save_stage clock

@@ -31,4 +31,5 @@ report_clock_hold $corners $block_dir/final_hold.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/final_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 > $block_dir/final_hold_paths.rpt
 report_vt_share $block_dir/final_vt.rpt
+report_flow_checks final $block_dir/final_drc.rpt
 report_design_area

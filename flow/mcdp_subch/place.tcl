@@ -53,5 +53,6 @@ report_clock_slack slow $block_dir/placed_slack.rpt
 report_vt_share $block_dir/placed_vt.rpt
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/placed_paths.rpt
+report_flow_checks placed
 
 save_stage placed

@@ -32,5 +32,6 @@ report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/glob
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
   -output_drc $block_dir/route_drc.rpt
 check_placement
+report_flow_checks routed $block_dir/route_drc.rpt
 
 save_stage routed
