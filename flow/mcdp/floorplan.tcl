@@ -52,9 +52,13 @@ set core_width [expr {8 * $partition_width + 7 * $channel}]
 set core_area [expr {8 * $partition_width * $partition_height + ($cell_area + $regfile_area) / $utilization}]
 set rows [expr {int(round($core_area / $core_width / $row))}]
 
-# The strip must hold the register files and, below them, a band of 41 rows
-# (11.07 um) for the merge queues, the bus stages and the partition gates.
-set rows [expr {max($rows, int(ceil(($south_strip + $partition_height + $regfile_height) / $row) + 41))}]
+# The strip must hold the register files and, below them, a band of rows
+# for the merge queues, the bus stages, the partition gates and the buses'
+# repeaters. With 41 rows (11.07 um) a fifth of the die overflowed in global
+# routing and M6 was full over the strip; 120 rows (32.4 um) bring the die
+# to 2.4:1 and the worst placed fclk path from -155 to -104 ps.
+set band_rows 120
+set rows [expr {max($rows, int(ceil(($south_strip + $partition_height + $regfile_height) / $row) + $band_rows))}]
 
 # The 128x64 files are flush with the north core edge, with their M4 pins
 # on the M4 tracks (every 0.048 um from 0.012): that needs the core top on

@@ -4,22 +4,67 @@ source flow/lib/report.tcl
 
 read_stage floorplan
 
-# PORT BUFFERS
-# Each port bit gets its own buffer. The DFI buffers fall into the south
-# strip, on the straight wire from their pin to the partition's.
-buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-
 # GLOBAL PLACEMENT
 # The scan enable is left alone until its own tree is built below.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density 0.70
+global_placement -timing_driven -density 0.60
+
+# SCAN CHAINS
+# Chain s (0 to 7) shifts on fclk through the top's flops above partition s
+# and then through the partition's fclk chain. Chain 8+c shifts on dclk<c>
+# through the channel's scheduler port registers and then through the dclk
+# chains of partitions 2c and 2c+1, which the RTL joins. A top flop belongs
+# to the partition whose column (partition and the channel east of it)
+# holds it.
+set block [ord::get_db_block]
+set columns {}
+for {set s 0} {$s < 8} {incr s} {
+  lappend columns [[[$block findInst u_subch$s] getBBox] xMin]
+}
+lappend columns [expr {[[$block getDieArea] xMax] + 1}]
+for {set s 0} {$s < 9} {incr s} {
+  set fclk_flops($s) {}
+}
+foreach c {0 1 2 3} {
+  set dclk_flops($c) {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source $inst]
+  if {[regexp {^dclk([0-3])$} $clock -> c]} {
+    lappend dclk_flops($c) $inst
+  } elseif {$clock eq "fclk"} {
+    set x [lindex [$inst getLocation] 0]
+    set s 0
+    while {$s < 7 && $x >= [lindex $columns [expr {$s + 1}]]} {
+      incr s
+    }
+    lappend fclk_flops($s) $inst
+  } else {
+    error "scan: [$inst getName] is clocked by '$clock'"
+  }
+}
+file delete $block_dir/scan_chains.txt
+for {set s 0} {$s < 8} {incr s} {
+  stitch_chain $s fclk "scan_in\[$s\]" "u_subch$s/scan_in\[0\]" $fclk_flops($s)
+}
+foreach c {0 1 2 3} {
+  stitch_chain [expr {8 + $c}] dclk$c "scan_in\[[expr {8 + $c}]\]" "u_subch[expr {2 * $c}]/scan_in\[1\]" $dclk_flops($c)
+}
+
+# PORT BUFFERS
+# Each port bit gets its own buffer, the scan ports too, so they come after
+# the stitching. The DFI buffers fall into the south strip, on the straight
+# wire from their pin to the partition's.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # SCAN ENABLE
 unset_dont_touch [get_nets scan_en]
 buffer_tree scan_en BUFx4f_ASAP7_75t_R 24
 global_connect
-global_placement -timing_driven -incremental -density 0.70
-
+global_placement -timing_driven -incremental -density 0.60
 # REPAIR
 estimate_parasitics -placement
 repair_design
