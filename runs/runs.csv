@@ -5,3 +5,7 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 004,2026-12-24,96871f5,mcdp_subch,signoff,-114.4,,-1341,1.7,0,0,16376,,first whole sign-off run; layout built before the port budgets moved to the plan's; netlist name clash in the scan enable tree
 005,2026-12-24,96871f5,mcdp_subch,final,-179.0,110.7,-1356.7,9.3,0,0,17307,106638,scan enable tree renamed; port buffers kept; rd_grant budget 188.6 ps misses through the return buffer logic
 010,2026-12-24,b970057,mcdp_subch,synth,,,,,,,14130,91895,tracker depth study: 78412 cells at 16 and 99673 at 48; depth stays 40 for the rate goal
+020,2026-12-24,26771b4,mcdp,place,-154.9,40.8,-40507,,20%,,,,41-row band under the register files; density 0.70; scan open (runs/020)
+021,2026-12-24,26771b4,mcdp,place,-117.4,56.3,-3085,,18%,,,,120-row band; density 0.60; scan open (runs/020)
+022,2026-12-24,26771b4,mcdp,place,-146.5,52.1,-5857,,14%,,,,200-row band; density 0.55; scan open (runs/020)
+023,2026-12-24,dcf411e,mcdp,place,-103.9,47.2,-5176,,18%,,,138179,120-row band; density 0.60; twelve chains stitched (runs/020)

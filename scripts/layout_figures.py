@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--site-area", type=float, required=True, help="um2 of one row site")
     parser.add_argument("--max-utilization", type=float, required=True, help="percent")
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of cells")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="macro that counts as used core area, the rows being cut around it")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -63,10 +65,15 @@ def main():
 
     # UTILIZATION
     # Cells and taps over the core rows, fill left out.
+    # Other macros, such as hardened partitions, stand outside the core rows
+    # and count in neither figure.
     missing = sorted({cell for cell in cells if cell not in sizes})
     if missing:
         sys.exit("layout_figures: no LEF size for " + ", ".join(missing[:5]))
-    used = sum(sizes[cell] for cell in cells if not PHYSICAL.match(cell) or cell.startswith("TAPCELL"))
+    macro_area = sum(sizes[cell] for cell in cells if cell in args.macro)
+    core += macro_area
+    used = macro_area + sum(sizes[cell] for cell in cells
+                            if THRESHOLD.search(cell) and (not PHYSICAL.match(cell) or cell.startswith("TAPCELL")))
     utilization = 100.0 * used / core
 
     # THRESHOLD SHARE
