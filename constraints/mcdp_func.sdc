@@ -71,8 +71,8 @@ foreach c {0 1 2 3} {
 
 # SCAN PORTS
 # Chains 0 to 7 shift on fclk and chains 8 to 11 on dclk0 to dclk3. In functional mode the ports
-# carry no data; they keep a small outside delay of 133 ps (a fifth of the fclk period) on
-# their chain's clock, so that their paths stay timed.
+# carry no data. They keep a small outside delay of 133 ps (a fifth of the fclk period) on their
+# chain's clock, so that they stay constrained and their hold is checked.
 foreach chain {0 1 2 3 4 5 6 7} {
   set_input_delay {*}$fclk_edge -max 133 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$fclk_edge -min 0 [get_ports "scan_in\[$chain\]"]
@@ -87,11 +87,28 @@ foreach c {0 1 2 3} {
   set_output_delay {*}$dclk_edge($c) -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# With scan_en held at 0, every scan flop takes its functional input, so no register samples a
+# scan input, and nothing outside samples a chain output in this mode. Their setup checks are
+# removed here and kept in the shift mode; an assertion in the top checks that scan_en stays 0
+# in every functional run of the testbench.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # RESETS
 # The resets assert asynchronously and are released through their synchronizers, so they have no
-# input delay. Each is bounded to one period of the clock that it is synchronized to, so that its
+# outside delay: each is given 0 ps on the clock that it is synchronized to, without the clock's
+# latency, which the bounds below ignore.
+set_input_delay -clock fclk 0 [get_ports fclk_rst_n]
+foreach c {0 1 2 3} {
+  set_input_delay -clock dclk$c 0 [get_ports dclk${c}_rst_n]
+}
+
+# Each reset is bounded to one period of the clock that it is synchronized to, so that its
 # assertion reaches every synchronizer within that cycle; its hold check is removed.
+# fclk_rst_n also clears the four channel synchronizers, which release the partitions' drst_n
+# and the scheduler port registers on dclk0 to dclk3, so toward those clocks it has their period.
 set_max_delay -ignore_clock_latency 666.6 -from [get_ports fclk_rst_n]
+set_max_delay -ignore_clock_latency 1428.5 -from [get_ports fclk_rst_n] -to [get_clocks {dclk0 dclk1 dclk2 dclk3}]
 set_false_path -hold -from [get_ports fclk_rst_n]
 foreach c {0 1 2 3} {
   set_max_delay -ignore_clock_latency 1428.5 -from [get_ports dclk${c}_rst_n]

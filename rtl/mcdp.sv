@@ -279,9 +279,9 @@ module mcdp
   logic [PORT_COUNT-1:0]        event_write_disabled;
   logic [PORT_COUNT-1:0]        event_read_disabled;
   logic [SUBCH_COUNT-1:0]       cfg_sel;
-  logic                         cfg_write;
-  logic [2:0]                   cfg_addr;
-  logic [31:0]                  cfg_wdata;
+  logic [SUBCH_COUNT-1:0]       cfg_write;
+  logic [SUBCH_COUNT-1:0][2:0]  cfg_addr;
+  logic [SUBCH_COUNT-1:0][31:0] cfg_wdata;
   logic [SUBCH_COUNT-1:0][31:0] cfg_rdata;
   logic [SUBCH_COUNT-1:0]       cfg_pending;
 
@@ -775,9 +775,9 @@ module mcdp
     .rd_error         (rd_error[0]),
     .rd_data          (rd_data[0]),
     .cfg_sel          (cfg_sel[0]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[0]),
+    .cfg_addr         (cfg_addr[0]),
+    .cfg_wdata        (cfg_wdata[0]),
     .cfg_rdata        (cfg_rdata[0]),
     .in_reset         (in_reset[0]),
     .scan_en          (scan_en),
@@ -860,9 +860,9 @@ module mcdp
     .rd_error         (rd_error[1]),
     .rd_data          (rd_data[1]),
     .cfg_sel          (cfg_sel[1]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[1]),
+    .cfg_addr         (cfg_addr[1]),
+    .cfg_wdata        (cfg_wdata[1]),
     .cfg_rdata        (cfg_rdata[1]),
     .in_reset         (in_reset[1]),
     .scan_en          (scan_en),
@@ -945,9 +945,9 @@ module mcdp
     .rd_error         (rd_error[2]),
     .rd_data          (rd_data[2]),
     .cfg_sel          (cfg_sel[2]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[2]),
+    .cfg_addr         (cfg_addr[2]),
+    .cfg_wdata        (cfg_wdata[2]),
     .cfg_rdata        (cfg_rdata[2]),
     .in_reset         (in_reset[2]),
     .scan_en          (scan_en),
@@ -1030,9 +1030,9 @@ module mcdp
     .rd_error         (rd_error[3]),
     .rd_data          (rd_data[3]),
     .cfg_sel          (cfg_sel[3]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[3]),
+    .cfg_addr         (cfg_addr[3]),
+    .cfg_wdata        (cfg_wdata[3]),
     .cfg_rdata        (cfg_rdata[3]),
     .in_reset         (in_reset[3]),
     .scan_en          (scan_en),
@@ -1115,9 +1115,9 @@ module mcdp
     .rd_error         (rd_error[4]),
     .rd_data          (rd_data[4]),
     .cfg_sel          (cfg_sel[4]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[4]),
+    .cfg_addr         (cfg_addr[4]),
+    .cfg_wdata        (cfg_wdata[4]),
     .cfg_rdata        (cfg_rdata[4]),
     .in_reset         (in_reset[4]),
     .scan_en          (scan_en),
@@ -1200,9 +1200,9 @@ module mcdp
     .rd_error         (rd_error[5]),
     .rd_data          (rd_data[5]),
     .cfg_sel          (cfg_sel[5]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[5]),
+    .cfg_addr         (cfg_addr[5]),
+    .cfg_wdata        (cfg_wdata[5]),
     .cfg_rdata        (cfg_rdata[5]),
     .in_reset         (in_reset[5]),
     .scan_en          (scan_en),
@@ -1285,9 +1285,9 @@ module mcdp
     .rd_error         (rd_error[6]),
     .rd_data          (rd_data[6]),
     .cfg_sel          (cfg_sel[6]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[6]),
+    .cfg_addr         (cfg_addr[6]),
+    .cfg_wdata        (cfg_wdata[6]),
     .cfg_rdata        (cfg_rdata[6]),
     .in_reset         (in_reset[6]),
     .scan_en          (scan_en),
@@ -1370,9 +1370,9 @@ module mcdp
     .rd_error         (rd_error[7]),
     .rd_data          (rd_data[7]),
     .cfg_sel          (cfg_sel[7]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[7]),
+    .cfg_addr         (cfg_addr[7]),
+    .cfg_wdata        (cfg_wdata[7]),
     .cfg_rdata        (cfg_rdata[7]),
     .in_reset         (in_reset[7]),
     .scan_en          (scan_en),
@@ -1396,5 +1396,17 @@ module mcdp
     .dfi_rddata_valid (dfi7_rddata_valid),
     .dfi_rddata       (dfi7_rddata)
   );
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // The functional constraints remove the setup checks of the scan ports, which holds only
+  // while scan_en stays 0 outside shift.
+  always_ff @(posedge fclk) begin
+    if (frst_n) begin
+      assert (scan_en == 1'b0)
+        else $error("scan_en is 1 in functional operation");
+    end
+  end
+`endif
 
 endmodule

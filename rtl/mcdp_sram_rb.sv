@@ -3,12 +3,14 @@ module mcdp_sram_rb
   import mcdp_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               wen,
   input  logic [RSLOT_W-1:0] waddr,
   input  logic [63:0]        wdata,
   input  logic               ren,
   input  logic [RSLOT_W-1:0] raddr,
-  input  logic               rdata_load,
+  input  logic               rsp_ready,
+  input  logic               rsp_next,       // the response registers hold a line after a load
   input  logic               rdata_clear,    // take 0 instead of the macro output
   input  logic               skid_next,      // the skid register holds a line from the next edge
   output logic [63:0]        rdata
@@ -51,9 +53,24 @@ module mcdp_sram_rb
 
   // RESPONSE DATA REGISTER
   // It drives the mesh response data directly, so it holds while the
-  // response waits for ready.
+  // response waits for ready. Each SRAM keeps its own copy of rsp_valid, so
+  // that rsp_ready, which comes from a pin far from the bank, reaches the
+  // load enables through one gate.
+  logic rsp_full;
+  logic load;
+
+  assign load = !rsp_full || rsp_ready;
+
   always_ff @(posedge clk) begin
-    if (rdata_load) begin
+    if (!rst_n) begin
+      rsp_full <= 1'b0;
+    end else if (load) begin
+      rsp_full <= rsp_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       rdata <= skid_full ? skid : line;
     end
   end

@@ -35,12 +35,12 @@ module mcdp_top_ahb
   input  logic [SUBCH_COUNT-1:0]      event_cleanup_mask,
 
   // PARTITION REGISTERS
-  output logic [SUBCH_COUNT-1:0]      cfg_sel,
-  output logic                        cfg_write,
-  output logic [2:0]                  cfg_addr,
-  output logic [31:0]                 cfg_wdata,
+  output logic [SUBCH_COUNT-1:0]       cfg_sel,
+  output logic [SUBCH_COUNT-1:0]       cfg_write,
+  output logic [SUBCH_COUNT-1:0][2:0]  cfg_addr,
+  output logic [SUBCH_COUNT-1:0][31:0] cfg_wdata,
   input  logic [SUBCH_COUNT-1:0][31:0] cfg_rdata,
-  output logic [SUBCH_COUNT-1:0]      cfg_pending    // keeps the partition's gate open
+  output logic [SUBCH_COUNT-1:0]       cfg_pending    // keeps the partition's gate open
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_4450;
@@ -51,10 +51,12 @@ module mcdp_top_ahb
   localparam logic [9:0] INDEX_ERR = 10'd4;
   localparam int PART_REGS = 6;
 
-  // A partition access raises cfg_sel one edge after the gate request. The partition
-  // registers the access at its pins and loads cfg_rdata at the next edge, so the word is
-  // taken three edges after cfg_sel, one cycle after the partition loaded it.
-  localparam logic [1:0] CFG_LAST = 2'd3;
+  // A partition access loads the access registers one edge after the gate request and each
+  // partition's copy of them, with cfg_sel, one edge later. The partition registers the
+  // access at its pins and loads cfg_rdata at the next edge, the word is registered beside
+  // the partition an edge after that, and it is taken into hrdata at the fifth edge after
+  // the access registers.
+  localparam logic [2:0] CFG_LAST = 3'd5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -71,7 +73,7 @@ module mcdp_top_ahb
   state_t     state;
   logic [9:0] index_q;
   logic       write_q;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
 
   assign start   = hsel && hready && htrans[1] && (state == IDLE);
   assign is_top  = haddr[11:2] <= INDEX_ERR;
@@ -128,9 +130,21 @@ module mcdp_top_ahb
   end
 
   // READ DATA
-  logic [31:0] top_value;
-  logic [31:0] status_value;
-  logic [31:0] err;
+  logic [31:0]                  top_value;
+  logic [31:0]                  status_value;
+  logic [31:0]                  err;
+  logic [SUBCH_COUNT-1:0][31:0] part_rdata;     // registered beside each partition
+  logic [31:0]                  part_word;
+
+  // A word register takes its partition's cfg_rdata only during an access
+  // to that partition and zeros otherwise, so the words are ORed here
+  // without a select across the row.
+  always_comb begin
+    part_word = '0;
+    for (int s = 0; s < SUBCH_COUNT; s++) begin
+      part_word = part_word | part_rdata[s];
+    end
+  end
 
   assign status_value = {14'd0, port_drained, subch_blocked, subch_drained};
 
@@ -148,7 +162,7 @@ module mcdp_top_ahb
     if (state == TOP && !write_q) begin
       hrdata <= top_value;
     end else if (state == PART && wait_count == CFG_LAST && !write_q) begin
-      hrdata <= cfg_rdata[index_q[5:3]];
+      hrdata <= part_word;
     end
   end
 
@@ -191,25 +205,54 @@ module mcdp_top_ahb
   end
 
   // PARTITION ACCESS
-  logic launch;
+  // The access registers stand at the AHB-Lite pins. Each partition has its own copy,
+  // beside it, because one register cannot reach all eight across the row in a cycle.
+  // A copy loads only for an access to its partition.
+  logic                         launch;
+  logic                         access_write;
+  logic [2:0]                   access_addr;
+  logic [31:0]                  access_wdata;
+  logic [SUBCH_COUNT-1:0]       access_sel;
 
   assign launch = state == PART && wait_count == '0;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SUBCH_COUNT; s++) begin
       if (!rst_n) begin
-        cfg_sel[s] <= 1'b0;
+        access_sel[s] <= 1'b0;
+        cfg_sel[s]    <= 1'b0;
       end else begin
-        cfg_sel[s] <= launch && index_q[5:3] == 3'(s);
+        access_sel[s] <= launch && index_q[5:3] == 3'(s);
+        cfg_sel[s]    <= access_sel[s];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      cfg_write <= write_q;
-      cfg_addr  <= index_q[2:0];
-      cfg_wdata <= hwdata;
+      access_write <= write_q;
+      access_addr  <= index_q[2:0];
+      access_wdata <= hwdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUBCH_COUNT; s++) begin
+      if (access_sel[s]) begin
+        cfg_write[s] <= access_write;
+        cfg_addr[s]  <= access_addr;
+        cfg_wdata[s] <= access_wdata;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUBCH_COUNT; s++) begin
+      if (cfg_pending[s]) begin
+        part_rdata[s] <= cfg_rdata[s];
+      end else begin
+        part_rdata[s] <= '0;
+      end
     end
   end
 

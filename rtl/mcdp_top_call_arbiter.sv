@@ -58,9 +58,24 @@ module mcdp_top_call_arbiter
     req_tag  <= bank_req_tag;
   end
 
+  // The block mask is registered here, an edge later than the reset logic
+  // sets it, so that the far reset logic stays off the age order. A call
+  // granted to a partition in that cycle is lost with the partition's reset,
+  // and the cleanup frees nothing twice, since the grant has already freed
+  // its write slot.
+  logic [SUBCH_COUNT-1:0] blocked_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_q <= '1;
+    end else begin
+      blocked_q <= blocked;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      line_blocked[i] = blocked[i / PORT_COUNT];
+      line_blocked[i] = blocked_q[i / PORT_COUNT];
     end
   end
 

@@ -1,4 +1,4 @@
-// Read bus of one half: collects the granted line and carries it to either reorder bank.
+// Read bus of one half: collects the granted line per pair of partitions and carries it to either reorder bank.
 module mcdp_top_read_bus
   import mcdp_pkg::*;
 #(
@@ -35,29 +35,37 @@ module mcdp_top_read_bus
 
   // COLLECT
   // Only the granted partition's output is taken, so a read output left
-  // standing behind a closed gate is never seen twice.
-  logic                 any;
-  logic                 port;
-  logic [RSLOT_W-1:0]   slot;
-  logic                 error;
-  logic [LINE_BITS-1:0] data;
-  logic [1:0]           source;
+  // standing behind a closed gate is never seen twice. The line itself is
+  // collected in one register per pair of partitions, near the pair. A pair
+  // register holds zeros unless it took a line, so the two are ORed on their
+  // way to the banks.
+  logic                      any;
+  logic                      port;
+  logic [RSLOT_W-1:0]        slot;
+  logic                      error;
+  logic [1:0]                source;
+  logic [1:0][LINE_BITS-1:0] pair_data;
 
   always_comb begin
     any    = |(expected & rd_valid);
     port   = 1'b0;
     slot   = '0;
     error  = 1'b0;
-    data   = '0;
     source = '0;
     for (int k = 0; k < 4; k++) begin
       if (expected[k]) begin
         port   = port | rd_port[k];
         slot   = slot | rd_slot[k];
         error  = error | rd_error[k];
-        data   = data | rd_data[k];
         source = source | 2'(k);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_data[pair] <= ({LINE_BITS{expected[2 * pair]}} & rd_data[2 * pair])
+                       | ({LINE_BITS{expected[2 * pair + 1]}} & rd_data[2 * pair + 1]);
     end
   end
 
@@ -81,39 +89,51 @@ module mcdp_top_read_bus
     collect_port  <= port;
     line_slot     <= slot;
     line_error    <= error;
-    line_data     <= data;
     collect_subch <= {1'(HALF), source};
   end
+
+  assign line_data = pair_data[0] | pair_data[1];
 
   assign near_valid = collect_valid && line_port == 1'(HALF);
   assign near_slot  = line_slot;
   assign near_error = line_error;
   assign near_data  = line_data;
 
-  // FAR STAGE
-  // One stage in the other half of the row.
-  logic                 stage_valid;
-  logic [RSLOT_W-1:0]   stage_slot;
-  logic                 stage_error;
-  logic [LINE_BITS-1:0] stage_data;
+  // FAR STAGES
+  // A line for the other half's bank crosses the whole row, from the pair
+  // registers at one end to the bank at the other (about 650 um), so it has
+  // two stages: one in the middle of the row and one at the far bank.
+  logic                 middle_valid;
+  logic [RSLOT_W-1:0]   middle_slot;
+  logic                 middle_error;
+  logic [LINE_BITS-1:0] middle_data;
+  logic                 entry_valid;
+  logic [RSLOT_W-1:0]   entry_slot;
+  logic                 entry_error;
+  logic [LINE_BITS-1:0] entry_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
+      middle_valid <= 1'b0;
+      entry_valid  <= 1'b0;
     end else begin
-      stage_valid <= collect_valid && line_port != 1'(HALF);
+      middle_valid <= collect_valid && line_port != 1'(HALF);
+      entry_valid  <= middle_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_slot  <= line_slot;
-    stage_error <= line_error;
-    stage_data  <= line_data;
+    middle_slot  <= line_slot;
+    middle_error <= line_error;
+    middle_data  <= line_data;
+    entry_slot   <= middle_slot;
+    entry_error  <= middle_error;
+    entry_data   <= middle_data;
   end
 
-  assign far_valid = stage_valid;
-  assign far_slot  = stage_slot;
-  assign far_error = stage_error;
-  assign far_data  = stage_data;
+  assign far_valid = entry_valid;
+  assign far_slot  = entry_slot;
+  assign far_error = entry_error;
+  assign far_data  = entry_data;
 
 endmodule

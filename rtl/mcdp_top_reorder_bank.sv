@@ -103,11 +103,28 @@ module mcdp_top_reorder_bank
   assign head_slot = queue_slot[queue_head];
 
   // FREE SLOTS
-  logic [SLOTS-1:0] release_slots;
+  // The take from allocation is registered before the list sees it, because
+  // allocation sits at the centre of the row. Until the list has moved on,
+  // its second slot is offered in place of the one just taken.
+  logic [SLOTS-1:0]   release_slots;
+  logic               take_q;
+  logic               first_valid;
+  logic [RSLOT_W-1:0] first_offer;
+  logic               second_valid;
+  logic [RSLOT_W-1:0] second_offer;
+  logic               list_used;
 
   always_comb begin
     release_slots = '0;
     release_slots[free_slot] = free_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= slot_take;
+    end
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -117,25 +134,33 @@ module mcdp_top_reorder_bank
   ) u_slots (
     .clk           (clk),
     .rst_n         (rst_n),
-    .consume       (slot_take),
+    .consume       (take_q),
     .release_slots (release_slots),
     .ready         (),
-    .offer_valid   (slot_valid),
-    .offer         (slot_offer),
-    .any_used      (used)
+    .offer_valid   (first_valid),
+    .offer         (first_offer),
+    .second_valid  (second_valid),
+    .second        (second_offer),
+    .any_used      (list_used)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign slot_valid = take_q ? second_valid : first_valid;
+  assign slot_offer = take_q ? second_offer : first_offer;
+  assign used       = list_used || take_q;
 
   // SRAMS
   for (genvar i = 0; i < SRAMS_PER_BANK; i++) begin : g_sram
     mcdp_sram_rb u_sram (
       .clk         (clk),
+      .rst_n       (rst_n),
       .wen         (line_valid),
       .waddr       (line_slot),
       .wdata       (line_data[SRAM_BITS*i +: SRAM_BITS]),
       .ren         (read_move),
       .raddr       (read_slot),
-      .rdata_load  (out_free),
+      .rsp_ready   (rsp_ready),
+      .rsp_next    (skid_valid || data_valid),
       .rdata_clear (data_zero),
       .skid_next   (skid_next),
       .rdata       (rsp_data[SRAM_BITS*i +: SRAM_BITS])
@@ -196,8 +221,7 @@ module mcdp_top_reorder_bank
   logic [SLOTS-1:0]   last_link;         // slot of the link made at this edge
   logic               wake;
   logic [RSLOT_W-1:0] wake_slot;
-  logic               selected_last;
-  logic [RSLOT_W-1:0] selected_last_slot;
+  logic [SLOTS-1:0]   selected_last;     // one-hot, the slot selected at the last edge
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -215,20 +239,26 @@ module mcdp_top_reorder_bank
     end
   end
 
+  // The selection is kept one-hot, so that the pointer is read without a
+  // decoder in front of the wake decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      selected_last <= 1'b0;
+      selected_last <= '0;
     end else begin
-      selected_last <= select;
+      selected_last <= select_first & {SLOTS{select}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    selected_last_slot <= select_index;
+  always_comb begin
+    wake      = 1'b0;
+    wake_slot = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (selected_last[j]) begin
+        wake      = wake | next_valid[j];
+        wake_slot = wake_slot | next_slot[j];
+      end
+    end
   end
-
-  assign wake = selected_last && next_valid[selected_last_slot];
-  assign wake_slot = next_slot[selected_last_slot];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -352,11 +382,15 @@ module mcdp_top_reorder_bank
   end
 
   // READ STAGE
-  // The response attributes are taken here, where a done slot no longer changes, and
-  // travel with the read.
-  logic            read_error;
-  logic            read_zero;
-  logic [ID_W-1:0] read_id;
+  // The read slot is also kept one-hot. The response attributes (ID, error and zero) are
+  // selected with it into the data stage, by an AND-OR over all slots, because the
+  // select over 128 slots takes a cycle of its own. A slot in the read stage is done and
+  // stays in use until its line has left the data stage, so its attributes no longer
+  // change.
+  logic [SLOTS-1:0] read_hot;
+  logic [ID_W-1:0]  read_id;
+  logic             read_error;
+  logic             read_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,10 +402,21 @@ module mcdp_top_reorder_bank
 
   always_ff @(posedge clk) begin
     if (select_move) begin
-      read_slot  <= head_slot;
-      read_id    <= slot_id[head_slot];
-      read_error <= error[head_slot];
-      read_zero  <= zero[head_slot];
+      read_slot <= head_slot;
+      read_hot  <= SLOTS'(1) << head_slot;
+    end
+  end
+
+  always_comb begin
+    read_id    = '0;
+    read_error = 1'b0;
+    read_zero  = 1'b0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (read_hot[j]) begin
+        read_id    = read_id | slot_id[j];
+        read_error = read_error | error[j];
+        read_zero  = read_zero | zero[j];
+      end
     end
   end
 
@@ -435,7 +480,16 @@ module mcdp_top_reorder_bank
     free_slot <= data_slot;
   end
 
-  assign busy = |in_use || rsp_valid || skid_valid;
+  // busy is registered, because the gate controller is far from the slot
+  // table. Its rise is covered by used, which follows the take, and its
+  // fall by the group gates' tail.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= |in_use || rsp_valid || skid_valid;
+    end
+  end
 
   // CHECKS
 `ifndef SYNTHESIS

@@ -18,10 +18,12 @@ module mcdp_top_return_arbiter
   logic [N-1:0] req_port;
   logic [N-1:0] grant;
   logic [N-1:0] grant_q;
+  logic [N-1:0] grant_mask;  // copy of grant_q for the masks here
   logic [N-1:0] grant_qq;
   logic [N-1:0] recent;      // granted in one of the last three cycles
   logic [N-1:0] expected;    // granted three cycles ago: the line is at the partition's outputs
   logic [N-1:0] port_q;
+  logic [N-1:0] port_qq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -37,16 +39,16 @@ module mcdp_top_return_arbiter
 
   // REORDER BANK WRITES
   // A line is written into the reorder bank of its own half four edges
-  // after the grant and into the other half's bank five edges after it. A
-  // near grant is refused where the far grant of the cycle before takes the
+  // after the grant and into the other half's bank six edges after it. A
+  // near grant is refused where the far grant of two cycles before takes the
   // same write edge.
   logic [PORT_COUNT-1:0] far_busy;
 
   always_comb begin
     far_busy = '0;
     for (int i = 0; i < N; i++) begin
-      if (grant_q[i] && port_q[i] != 1'(i / 4)) begin
-        far_busy[port_q[i]] = 1'b1;
+      if (grant_qq[i] && port_qq[i] != 1'(i / 4)) begin
+        far_busy[port_qq[i]] = 1'b1;
       end
     end
   end
@@ -93,22 +95,27 @@ module mcdp_top_return_arbiter
   end
 
   // GRANT REGISTERS
+  // grant_q drives the partitions' pins across the row, so the far-bank
+  // check and the masks work from a copy that stays here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q  <= '0;
-      grant_qq <= '0;
-      recent   <= '0;
-      expected <= '0;
+      grant_q    <= '0;
+      grant_mask <= '0;
+      grant_qq   <= '0;
+      recent     <= '0;
+      expected   <= '0;
     end else begin
-      grant_q  <= grant;
-      grant_qq <= grant_q;
-      recent   <= grant | grant_q | grant_qq;
-      expected <= grant_qq;
+      grant_q    <= grant;
+      grant_mask <= grant;
+      grant_qq   <= grant_mask;
+      recent     <= grant | grant_mask | grant_qq;
+      expected   <= grant_qq;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_q <= req_port;
+    port_q  <= req_port;
+    port_qq <= port_q;
   end
 
   assign rd_grant = grant_q;

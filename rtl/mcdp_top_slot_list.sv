@@ -10,6 +10,8 @@ module mcdp_top_slot_list #(
   output logic              ready,        // two slots offered
   output logic              offer_valid,
   output logic [SLOT_W-1:0] offer,
+  output logic              second_valid, // the slot offered after offer
+  output logic [SLOT_W-1:0] second,
   output logic              any_used
 );
 
@@ -136,6 +138,8 @@ module mcdp_top_slot_list #(
   assign ready = offer_a_valid && offer_b_valid;
   assign offer_valid = offer_a_valid;
   assign offer = offer_a;
+  assign second_valid = offer_b_valid;
+  assign second = offer_b;
   assign any_used = |in_use || taken;
 
 endmodule

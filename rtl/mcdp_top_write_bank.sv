@@ -140,6 +140,8 @@ module mcdp_top_write_bank
     .ready         (slot_ready),
     .offer_valid   (),
     .offer         (slot_offer),
+    .second_valid  (),
+    .second        (),
     .any_used      ()
   );
   /* verilator lint_on PINCONNECTEMPTY */

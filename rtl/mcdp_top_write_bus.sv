@@ -1,4 +1,4 @@
-// Write bus of one half: bank select and a register stage in the middle of the half.
+// Write bus of one half: bank select and a register stage for each pair of partitions.
 module mcdp_top_write_bus
   import mcdp_pkg::*;
 (
@@ -18,9 +18,6 @@ module mcdp_top_write_bus
   output logic [3:0][LINE_BITS-1:0]            wr_data
 );
 
-  logic [TAG_W-1:0]     stage_tag;
-  logic [LINE_BITS-1:0] stage_data;
-
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!rst_n) begin
@@ -31,15 +28,23 @@ module mcdp_top_write_bus
     end
   end
 
+  // PAIR STAGES
+  // Each pair of partitions has its own copy of the stage, so that no
+  // register drives the line to all four partitions across the half.
+  logic [1:0][TAG_W-1:0]     stage_tag;
+  logic [1:0][LINE_BITS-1:0] stage_data;
+
   always_ff @(posedge clk) begin
-    stage_tag  <= line_tag;
-    stage_data <= bank_data[line_bank];
+    for (int pair = 0; pair < 2; pair++) begin
+      stage_tag[pair]  <= line_tag;
+      stage_data[pair] <= bank_data[line_bank];
+    end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      wr_tag[k]  = stage_tag;
-      wr_data[k] = stage_data;
+      wr_tag[k]  = stage_tag[k / 2];
+      wr_data[k] = stage_data[k / 2];
     end
   end
 

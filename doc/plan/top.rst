@@ -30,9 +30,11 @@ Module                       Instances           Contents
 ``mcdp_top_write_bank``      one per port        8 SRAMs of 64x64, write registers, slot table
 ``mcdp_top_slot_list``       in each bank        free slots, two offered ahead
 ``mcdp_top_call_arbiter``    one                 bank request registers, age order, grants
-``mcdp_top_write_bus``       one per half        bank select and one register stage
+``mcdp_top_write_bus``       one per half        bank select and a register stage per pair of
+                                                 partitions
 ``mcdp_top_return_arbiter``  one                 read request registers, round robin per half
-``mcdp_top_read_bus``        one per half        collect register and far stage
+``mcdp_top_read_bus``        one per half        collect registers, one per pair of partitions
+                                                 for the line, and far stage
 ``mcdp_top_reorder_bank``    one per port        8 SRAMs of 128x64, free-slot list, slot table with
                                                  order per ID, release, response and skid registers
 ``mcdp_top_sched_port``      one per subchannel  ``dclk`` register stage each way
@@ -304,10 +306,15 @@ queued calls.
 Write buses
 -----------
 
-Each half has one write bus, fed by either write bank through a 2-to-1 select,
-with one register stage in the middle of its four partitions. That stage drives
-``wr_tag`` and ``wr_data`` of all four partitions, which are at most two
-partitions away, and a registered ``wr_valid`` for each.
+Each half has one write bus, fed by either write bank through a 2-to-1
+select. The select feeds one register stage for each pair of partitions,
+which drives only that pair's ``wr_tag`` and ``wr_data``, so the placer can
+put each stage on the way to its pair. The registered ``wr_valid`` is one per
+partition.
+The stages are loaded at the same edge as the single stage of the first
+placement, so the write path keeps its latency (see the write window). At
+full size that single stage drove its line across four partitions, about
+400 um, and missed the cycle by 88 ps.
 
 Read return path
 ================
@@ -322,9 +329,11 @@ reaches the arbiter's register one edge after that, so a granted partition is
 masked for three cycles and granted at most every fourth cycle. A partition
 forms at most one full line per two ``dclk`` cycles (4.3 ``fclk``), so the
 mask costs no throughput. A line reaches the reorder bank of its own half four
-edges after the grant and the other half's bank five edges after it. A grant into
-the near bank is therefore refused where a far grant of the cycle before
-already takes that bank's write edge. So each half's read bus carries one line
+edges after the grant and the other half's bank six edges after it. A grant
+into the near bank is therefore refused where a far grant of two cycles before
+already takes that bank's write edge. The arbiter keeps a copy of its grant
+register for these masks, because the grant register itself drives the
+partitions' pins across the row. So each half's read bus carries one line
 per cycle and each reorder bank takes one.
 
 ==========  =====================================================================
@@ -333,22 +342,35 @@ Edge        Step
 g           Grant register (``rd_grant``).
 g+1         The partition registers the grant.
 g+2         The partition's read output registers hold the line.
-g+3         The read bus collect register of the half takes the line of the
-            granted partition only, so a read output left standing behind a
-            closed gate is never taken twice. The read count drops one edge
-            later.
-g+4         Near bank: the SRAMs write the line. Far bank: the far stage in the
-            other half takes it.
-g+5         Far bank: the SRAMs write the line. Near bank: the slot is marked
-            done (far bank: at g+6).
+g+3         The collect register of the granted partition's pair takes the
+            line, and the collect register of the half its slot and flags.
+            Only the granted partition is taken, so a read output left
+            standing behind a closed gate is never taken twice. The read count
+            drops one edge later.
+g+4         Near bank: the SRAMs write the line. Far bank: the middle stage
+            takes it. Both take the OR of the two pair registers, since a
+            pair register holds zeros unless it took a line.
+g+5         Far bank: the entry stage at the far bank takes the line. Near
+            bank: the slot is marked done.
+g+6         Far bank: the SRAMs write the line. The slot is marked done at
+            g+7.
 ==========  =====================================================================
+
+A far line crosses the whole row, from the pair registers at one end to the
+bank at the other, about 650 um since the reorder banks stand at the ends of
+the row. With one far stage, two placements at full size put that stage in
+the crowded centre of the strip and missed by 31 and 71 ps, so far lines have
+a middle stage and an entry stage and take one edge more than near lines.
 
 Reorder bank
 ------------
 
 Each reorder bank holds 128 lines in eight 128x64 SRAMs. A free-slot list
 (the write bank's, with 128 slots) offers the lowest free slot a cycle ahead,
-and allocation takes it with the read. Per slot the bank keeps the ID, the
+and allocation takes it with the read. The take is registered at the bank
+before the list sees it, because allocation sits at the centre of the row. In
+the cycle after a take the bank offers the list's second slot, which the list
+moves to the front at the next edge. Per slot the bank keeps the ID, the
 channel, the flags in use, done, error and zero (complete without data), and
 for the order per ID the flags selected and waiting and a pointer to the next
 read of the same ID. A slot is marked done one edge after its line is
@@ -360,18 +382,23 @@ yet selected and has no next read. The match, if any, is the last read of
 that ID ahead of it: the new slot waits, and the match points to it. A slot
 may be selected when it is done and not waiting. One edge after a slot is
 selected, the slot it points to stops waiting, which also covers a link made
-at the edge of the selection. Since everything after selection keeps its
-order, this gives the order per ID that the interface asks for, also across
-subchannels. Reads of different IDs leave in any order.
+at the edge of the selection. The selection is registered one-hot for this,
+so that the pointer is read without a decoder in front of the wake. Since
+everything after selection keeps its order, this gives the order per ID that
+the interface asks for, also across subchannels. Reads of different IDs leave
+in any order.
 
 The release pipeline has these stages:
 
 - Select: the lowest slot that may be selected, found one-hot in two levels,
   goes into a queue of two places while the queue is not full. The queue
   keeps ``rsp_ready`` off the selection, which reaches every slot.
-- Read: when the read stage is free, the queue's head slot, its ID, error and
-  zero flags are registered and the SRAMs read it. The SRAM output holds the line
-  as the data stage.
+- Read: when the read stage is free, the queue's head slot is registered,
+  also one-hot, and the SRAMs read it. The SRAM output holds the line as the
+  data stage. The slot's ID, error and zero flags are selected into the data
+  stage with the one-hot slot, because the select over 128 slots takes a
+  cycle of its own. A slot in the read stage is done and stays in use until
+  its line has left the data stage, so these no longer change.
 - Response: the SRAM read data registers take the line (or 0 for a slot
   without data) and are ``mesh<p>_rsp_data`` directly, beside registers for
   ``rsp_valid``, ``rsp_id`` and ``rsp_error``. A skid register of one line
@@ -391,7 +418,11 @@ hold a response that was not taken. The skid register is emptied into the
 response registers first. So ``rsp_ready`` only reaches the load enables of
 the response registers and the skid register's full flag, and the read stage,
 the queue and the SRAM read enables work from registers alone. Each SRAM
-wrapper keeps its own copy of the full flag for its 64 bits. Without
+wrapper keeps its own copy of the full flag for its 64 bits, and its own copy
+of ``rsp_valid``, so that ``rsp_ready`` reaches its 64 load enables through
+one gate. The ``rsp_ready`` pins stand at the centre of the north edge, up to
+370 um from the response registers, and this path is the tightest of the
+port budgets. Without
 back-pressure a line goes from the SRAM output straight to the response
 registers, so the latency is as before and one line leaves per cycle, also
 for one ID. A slot is released one edge after its line leaves the data stage,
@@ -413,12 +444,18 @@ Registers
 Accesses are 32 bits wide (``hsize`` = 010) and aligned. Any other size,
 alignment or address gets the two-cycle ERROR response. Every top register
 access takes one wait state: the address phase loads the state and the access
-completes at the next edge. A partition access opens the partition's gate,
-raises ``cfg_sel`` for one cycle at the edge after the address phase and takes
-``cfg_rdata`` three edges later, five edges after the address phase in all.
-The partition registers the access at its pins and loads ``cfg_rdata`` two
-edges after ``cfg_sel``, so the top samples it one cycle after it was loaded,
-as for any partition output.
+completes at the next edge. A partition access opens the partition's gate and
+loads the access registers at the AHB-Lite pins at the edge after the address
+phase. At the next edge the partition's own copy of them, which stands beside
+the partition, takes the access and raises ``cfg_sel`` for one cycle. One
+register cannot reach all eight partitions across the row in a cycle, which
+the first placement at full size showed (60 ps short). The partition registers
+the access at its pins and loads ``cfg_rdata`` two edges after ``cfg_sel``.
+A register beside the partition takes the word one edge later, and
+``hrdata`` takes it from there at the next edge, for the same reason (118 ps
+short). Only the accessed partition's word register is loaded, the others
+hold zeros, so ``hrdata`` takes the OR of the eight. The access completes
+seven edges after the address phase, within the interface's 16 cycles.
 Writes to read-only registers are ignored with an OKAY response.
 
 =================  =========  =======  ===========================  ============================================
@@ -465,8 +502,11 @@ ungated                      AHB-Lite slave, gate controller, reset tracking and
 Force
    On while the block reset is applied, while a channel reset is seen in
    ``fclk``, while a partition reports ``in_reset`` or waits for cleanup,
-   during the cleanup, and for 8 cycles after the last of these. Every enable
-   is on while force is on.
+   during the cleanup, and for 8 cycles after the last of these. The
+   partitions' share (``in_reset``, pending and cleanup) reaches the force
+   through a register beside the gate controller, so it starts and ends an
+   edge late. The channel reset has forced the gates on before a partition
+   can report it, so no gap opens. Every enable is on while force is on.
 
 Group gates (RB0, WB0, WB1, RB1)
    On while either port is enabled, a port stage holds a request or has ready
@@ -479,7 +519,10 @@ Group gates (RB0, WB0, WB1, RB1)
    a write bank is written one edge after a transfer that cannot be known a
    cycle ahead. So a port stage sits behind a gate that is open while its port
    is enabled, and a disabled port's gate closes only when both ports are
-   disabled and drained.
+   disabled and drained. A reorder bank's slot table reports that it holds a
+   slot or a response one edge late, through a register, because the table
+   is far from the gate controller. The taken slot covers the start and the
+   tail the end.
 
 Partition s
    On while subchannel s has a credit out (from the allocation edge, which is
@@ -511,18 +554,26 @@ Synchronizers
   partitions 2c and 2c+1 and the reset of their scheduler port registers.
 - Each channel reset also goes through an ``fclk`` reset synchronizer and a
   two-flop synchronizer, and only forces the gates. The second stage keeps
-  the asynchronous assertion away from the force register.
+  the asynchronous assertion away from the force register. This path takes
+  ``dclk<c>_rst_n`` alone, since the block reset forces the gates through
+  ``frst_n``.
 
 Channel reset cleanup
 ---------------------
 
-The reset logic registers each partition's ``in_reset``. At a block reset that
-register starts at 1, so a block reset causes no cleanup. When a partition's
-``in_reset`` rises, both partitions of its channel are marked pending, and:
+The reset logic registers each partition's ``in_reset`` at the pins, and no
+logic uses the pin before that register, because the pins lie up to 400 um
+from the reset logic. A second register follows the first to find the rise.
+At a block reset both start at 1, so a block reset causes no cleanup. When a
+partition's ``in_reset`` rises, both partitions of its channel are marked
+pending, and:
 
 1. Allocation stops and both ports hold ``req_ready`` low. Requests that were
    already allocated to the channel go on to its merge queues, which drop
-   them, and the arbiters stop granting the two partitions.
+   them, and the arbiters stop granting the two partitions. The call arbiter
+   registers the mask once more, beside its age order, so it stops one edge
+   after the return arbiter. A call granted in that cycle is lost with the
+   partition, and its write slot is already free when the cleanup comes.
 2. A settle counter runs 16 cycles, restarted by any further rise. Lines,
    grants and credit returns that were on their way when the partition entered
    reset land in that time.
@@ -555,11 +606,11 @@ First AHB-Lite address phase               Fourth ``fclk`` edge after ``fclk_rst
 ``req_ready`` after ``fclk_rst_n`` rises   Three edges after the last partition has dropped
                                            ``in_reset``. The write slot offers are ready two edges
                                            after the release.
-Cleanup after a channel reset              17 ``fclk`` edges after the last ``in_reset`` rise is
-                                           registered. Ports are ready three edges after the
+Cleanup after a channel reset              18 ``fclk`` edges after the pin register takes the last
+                                           ``in_reset`` rise. Ports are ready three edges after the
                                            cleanup, or after ``in_reset`` falls if that is later.
-Gate enables forced on                     8 ``fclk`` cycles after the last reset, cleanup or pending
-                                           partition.
+Gate enables forced on                     8 ``fclk`` cycles after the last block or channel reset,
+                                           9 after the last cleanup or pending partition.
 =========================================  ==============================================================
 
 SRAM wrappers and models
@@ -568,13 +619,14 @@ SRAM wrappers and models
 Both wrappers put the macro's two clocks on the group's gated ``fclk`` and tie
 the write mask high. The macro samples ``ren``, ``wen``, the addresses and the
 write data at edge e, and the read data register loads the macro output at
-edge e+1, so read data is used from edge e+2. The write bank wrapper loads
-its read data register every cycle, since the macro holds its output between
+edge e+1, so read data is used from edge e+2. The write bank wrapper loads its
+read data register every cycle, since the macro holds its output between
 reads. The reorder bank wrapper has a load enable and a clear on that
 register, because the register is the response data: it holds while the
-response waits and loads 0 for a slot completed without data. Its skid
-register takes the macro output, or 0, while it is empty, and the read data
-register takes the skid register first when it is full.
+response waits and loads 0 for a slot completed without data. The wrapper
+forms the load enable itself from ``rsp_ready``. Its skid register takes the
+macro output, or 0, while it is empty, and the read data register takes the
+skid register first when it is full.
 
 The models in ``rtl/models`` have the pins of the macros' Liberty and LEF
 views. A read at the rising edge of ``rclk`` with ``ren_in`` returns the
