@@ -259,13 +259,20 @@ source flow/mcdp/pdn.tcl
 # over WB0), then the AHB-Lite, reset and fclk scan pins at the centre,
 # mesh1 over WB1 and RB1 in mirror order, and fclk at the north-east
 # corner. Data buses go in bit order, west to east.
+# The response handshake stands in the middle of its data, since rsp_ready
+# loads the response registers of every register file of the bank below.
 set centre [expr {$die_width / 2}]
-set mesh0 [concat [port_names {^mesh0_rsp_data\[}] [port_names {^mesh0_req_data\[}] \
-  [port_names {^mesh0_(req|rsp)_(valid|ready|write|id|addr|sector|error)}]]
+set rsp0 [port_names {^mesh0_rsp_data\[}]
+set rsp1 [port_names {^mesh1_rsp_data\[}]
+set half_rsp [expr {[llength $rsp0] / 2}]
+set mesh0 [concat [lrange $rsp0 0 [expr {$half_rsp - 1}]] [port_names {^mesh0_rsp_(valid|ready|id|error)}] \
+  [lrange $rsp0 $half_rsp end] [port_names {^mesh0_req_data\[}] \
+  [port_names {^mesh0_req_(valid|ready|write|id|addr|sector)}]]
 set middle [concat [port_names {^ahb_}] [port_names {^fclk_rst_n$}] [port_names {^scan_en$}] \
   [port_names {^scan_(in|out)\[[0-7]\]$}]]
-set mesh1 [concat [port_names {^mesh1_(req|rsp)_(valid|ready|write|id|addr|sector|error)}] \
-  [port_names {^mesh1_req_data\[}] [port_names {^mesh1_rsp_data\[}]]
+set mesh1 [concat [port_names {^mesh1_req_(valid|ready|write|id|addr|sector)}] \
+  [port_names {^mesh1_req_data\[}] [lrange $rsp1 0 [expr {$half_rsp - 1}]] \
+  [port_names {^mesh1_rsp_(valid|ready|id|error)}] [lrange $rsp1 $half_rsp end]]
 edge_pins north $mesh0 $core_margin_x [expr {$centre - 12}] {M5 M7}
 edge_pins north $middle [expr {$centre - 12}] [expr {$centre + 12}] {M5 M7}
 edge_pins north $mesh1 [expr {$centre + 12}] [expr {$die_width - 3}] {M5 M7}
