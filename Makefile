@@ -4,11 +4,13 @@ RUN := /usr/bin/time -f '%e s %M kB'
 SIGNOFF := signoff
 OPENROAD := openroad
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top \
+.PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
   views-subch picture-subch check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
 
 all: place-subch
@@ -160,6 +162,34 @@ $(TOP)/placed.stamp: FORCE $(TOP)/floorplan.def $(TOP_SETUP) $(wildcard flow/mcd
 
 $(TOP)/placed.def: $(TOP)/placed.stamp
 	$(call layout,mcdp,place,$(TOP_ENV))
+
+# The top's clock stage and its checks are in their own include.
+-include flow/mcdp/clock.mk
+
+$(TOP)/routed.stamp: FORCE $(TOP)/clock.def $(TOP_SETUP) flow/mcdp/route.tcl
+	$(write_stamp)
+
+$(TOP)/routed.def: $(TOP)/routed.stamp
+	$(call layout,mcdp,route,$(TOP_ENV))
+
+$(TOP)/final.stamp: FORCE $(TOP)/routed.def $(TOP_SETUP) flow/mcdp/finish.tcl
+	$(write_stamp)
+
+$(TOP)/final.def: $(TOP)/final.stamp
+	$(call layout,mcdp,finish,$(TOP_ENV) FINISH_FROM=routed)
+
+$(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.def
+
+# The partitions come in as their own GDS; the register files have no
+# layout in the kit and stay empty cells.
+$(TOP)/final.gds: $(TOP)/final.def $(SUBCH)/final.gds flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd def=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEFS) $(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd blocks="$(SUBCH)/final.gds" -rd empty="fakeregfile_64x64 fakeregfile_128x64" \
+	  > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
+
+route-top: $(TOP)/routed.def
+final-top: $(TOP)/final.gds
 
 # PICTURES
 picture-subch: $(SUBCH)/placed.png

@@ -564,4 +564,6 @@ back-to-back requests at each port from idle, on random lines, and prints
 
 .. include:: plan/top.rst
 
+.. include:: plan/trunk.rst
+
 .. include:: plan/protocol.rst

@@ -1,0 +1,159 @@
+============
+Clock trunk
+============
+
+The top's ``fclk`` enters at the north-east corner and reaches the twelve
+regional gates over a trunk that our own script builds in the clock stage
+(``flow/mcdp/trunk.tcl``, run by ``flow/mcdp/clock.tcl``). The tree builder
+then builds only below the gates, on the ungated branch and on the four
+``dclk<c>`` trees. Every site is derived from the placed design, so the
+trunk follows the floorplan when the strip or the RTL change.
+
+Trunk
+=====
+
+The trunk is a chain from the corner pin to a balance point and a balanced
+tree from there to the gates:
+
+- A buffer stands at the pin, because the port's driver in the constraints
+  is a ``BUFx4``.
+- The trunk runs down the east edge to the trunk row and west along it.
+  The trunk row is the middle row of the band between the partitions' north
+  edge and the register files' south edge.
+- The balance point is the middle of the gates' span. The gates are split
+  by x into halves and quarters, and each tap stands at the middle of its
+  cluster's span on the trunk row.
+- Each quarter tap drives its three gates (two partitions and one group)
+  directly. Its height is the row that evens out its wire to the three gate
+  clock pins, which puts it just above the partitions.
+- Repeaters are spread evenly along every leg, at most 150 um apart.
+
+All trunk cells are ``BUFx12f`` in SLVT, 12 on the current floorplan. The
+gates are found as the clock gates on the ``fclk`` port's net, and the other
+loads of that net form the ungated branch. The branch leaves the trunk
+through a buffer of its own at the quarter tap nearest to its registers.
+Tapped there rather than at the balance point, it needs about 160 ps less
+delay in buffers, whose delay shrinks more from the slow to the fast corner
+than that of the trees' wires. That took the top's skew at the fast corner
+from 57 to 46 ps.
+
+The trunk's nets have a non-default rule on M6 and M7: 0.16 um wide at
+0.072 um spacing. The kit's width table allows only 0.032 um or 0.16 um and
+more on these layers, and 0.072 um is its spacing for wide wires. Against
+the default width the wide wires took the gates from about 500 ps to 300 ps
+at the slow corner in our trials, and dropping the buffers beside the gates saved
+another 18 ps. Trunk cells and nets are kept from the tree builder and the
+repairs.
+
+Trees below the gates
+=====================
+
+The tree builder builds the ungated branch first with a 15 ps skew bound,
+then the twelve gated trees and the four ``dclk<c>`` trees with the
+partition's 40 ps. Three steps then match the trees, each by delay
+buffers, chosen one at a time so that the mean arrival at the slow corner
+comes nearest its target:
+
+- Each group tree spreads over about 50 ps, most of the top's 60 ps of skew.
+  Its branches three levels below the gate are brought to the latest
+  branch's mean. A tighter bound in the tree builder (25 or 30 ps) narrowed
+  the trees too, but made them 30 to 55 ps later, which every other region
+  must then follow.
+- The top's registers behind each gate are brought to the mean of the
+  latest gate, RB0, whose registers span most of the row. Behind a
+  partition's gate these are the merge queue's registers, which the tree
+  builder has already matched to the partition's insertion from its view.
+  This is the matching of the group trees to the partitions that the plan
+  asks for, done the other way round: RB0 is later than the partitions by
+  25 to 40 ps, so the partitions' gates get the delay.
+- The ungated branch is delayed to the same mean, but to no more than
+  566 ps, so that it stays inside its window of 530 to 580 ps with its own
+  spread.
+- Each ``dclk<c>`` tree brings its scheduler port registers about 30 ps
+  after the latest register inside the partitions. Each partition's
+  ``dclk`` pin gets delay buffers until the middle of its range inside
+  meets the mean of the channel's top registers.
+
+Measurements
+============
+
+``scripts/top_clock.tcl`` measures the trees at one corner and mode a
+session, on the clock stage's layout and wire estimates, and fails where a
+figure passes its limit. ``make check-clock-top`` runs it at the slow and fast
+corners in both modes, and ``make check-clock-top-case`` sets the insertion
+limit to 300 ps and must see exactly that figure fail. The registers inside
+a partition are counted from its view: its pin's arrival plus the minimum and
+maximum insertion of its Liberty tables. Insertion is the latest late
+arrival, derates included. Skew is the spread of the late arrivals, or of
+the early ones if that is wider. The gap between the late and the early
+arrival at one pin is the derates' margin, which the timing checks hold.
+
+The timer passes no edge through a clock gate whose test enable is held at
+1, so in ``shift`` the script lifts the case on ``scan_en``. Every gate is
+open in ``shift``, and the clock network is the same in both modes, so the
+two modes read the same arrivals.
+
+The figures below are from ``make clock-top`` and ``make check-clock-top``,
+run in a build folder of their own on the placed top of the current RTL with
+its scan chains stitched (north strip 66.15 um). The clock stage took 2
+minutes on 4 threads and left 148,239 cells. The wires are placement
+estimates.
+
+=================================  ===========  ===========  ==================
+Figure (ps)                        slow         fast         Limit
+=================================  ===========  ===========  ==================
+``fclk`` insertion                 604.7        407.2        650
+``fclk`` skew, block               77.2         67.9         120
+``fclk`` skew, top                 41.8         45.7         60
+Gate spread                        1.6          1.3          30
+Ungated branch                     562.9-570.1  365.3-376.6  530-580 (slow)
+``dclk`` insertion, worst channel  371.6        250.2        650
+``dclk`` skew, worst channel       32.0         27.2         60
+=================================  ===========  ===========  ==================
+
+Both modes read the same figures, and all pass. The ``dclk`` figures per
+channel, from ``dclk0`` to ``dclk3``, are 304.9, 317.4, 350.8 and 371.6 ps of
+insertion at the slow corner and 29.9 to 32.0 ps of skew.
+
+Arrival of the rising edge at each gate's clock pin in ps, west to east.
+The partitions' gates stand above their ``fclk`` pins and the groups' gates
+at the groups' centres. The gate above ``u_subch2`` and those of WB0 and
+``u_subch3`` share their tap with the ungated branch, which makes them
+1 ps later.
+
+=============  ==========  ===========  ==========  ===========
+Gate of        Slow, late  Slow, early  Fast, late  Fast, early
+=============  ==========  ===========  ==========  ===========
+``u_subch0``   279.8       247.5        185.7       164.7
+RB0            280.0       247.7        185.9       164.9
+``u_subch1``   279.9       247.7        185.9       164.9
+``u_subch2``   281.0       248.5        186.6       165.4
+WB0            280.9       248.4        186.5       165.4
+``u_subch3``   280.9       248.4        186.5       165.4
+``u_subch4``   279.4       247.3        185.3       164.4
+WB1            279.8       247.6        185.7       164.7
+``u_subch5``   279.7       247.6        185.7       164.7
+``u_subch6``   279.6       247.5        185.6       164.7
+RB1            279.6       247.4        185.6       164.6
+``u_subch7``   279.6       247.5        185.6       164.7
+=============  ==========  ===========  ==========  ===========
+
+Open points
+===========
+
+- The figures rest on placement estimates. The trunk's estimate counts its
+  nets at their rule's width, as the router will lay them, but only in the
+  session that assigned the rule; a later session that estimates the
+  reloaded layout prices them as narrow wires and reads the gates at about
+  520 ps. The figures need checking on the routed layout.
+- ``fclk`` setup fails after the trees and their repair, by 148 ps at the
+  slow corner over about 3,200 endpoints, against 104 ps and 294 endpoints
+  with ideal clocks after placement. A third of them are the mesh ports'
+  ``rsp_ready`` inputs into the reorder banks. Their input delays count from
+  the mean arrival (577 ps), but setup takes the capturing register's early
+  arrival, 506 ps for a register whose late arrival is 581 ps. At this
+  insertion the derates and early slews open about 75 ps between the two. Most of the rest
+  run within and between the reorder banks and from partitions 0 and 4 into
+  the read buses. The reset paths from ``fclk_rst_n`` miss their 666.6 ps
+  bound by up to 94 ps, which no clock changes. Hold is met at both corners
+  after 10,100 hold buffers.

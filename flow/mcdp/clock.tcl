@@ -1,0 +1,201 @@
+source flow/mcdp/setup.tcl
+source flow/lib/report.tcl
+source flow/mcdp/trunk.tcl
+
+read_stage placed
+
+# FCLK TRUNK
+# Clock wires are estimated on M5, as in the partition. The trunk's nets
+# are 0.16 um wide on M6 and M7, the narrowest wide wire that the kit's
+# width table allows (0.032 um is the only narrower width), at the 0.072 um
+# spacing that it asks of wide wires. The tree builder and the repairs leave
+# trunk cells and nets alone.
+set_wire_rc -clock -layer M5
+set ungated_net [build_trunk fclk BUFx12f_ASAP7_75t_SL 150]
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_dont_touch [get_nets [$net getName]]
+}
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set out [open $block_dir/clock_gates.rpt w]
+puts $out [format "%-36s %12s %12s" gate slow_late_ps fast_early_ps]
+dict for {gate arrival} [gate_arrivals] {
+  puts $out [format "%-36s %12.1f %12.1f" $gate {*}$arrival]
+}
+close $out
+puts [exec cat $block_dir/clock_gates.rpt]
+
+# CLOCK TREES
+# Below each gate, on the ungated branch and on each dclk<c> from its pin,
+# with the partition's cells and skew bound. The ungated branch is built
+# first with a tight bound, because its window and the top's 60 ps of skew
+# leave it little room. The second call keeps that tree.
+set_cts_config -apply_ndr none
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set group_nets {}
+set other_nets {dclk0 dclk1 dclk2 dclk3}
+foreach gate $trunk_leaves {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {"mcdp_subch" in $loads} {
+    lappend other_nets [$net getName]
+  } else {
+    lappend group_nets [$net getName]
+  }
+}
+foreach {nets skew} [list [$ungated_net getName] 15 [concat $group_nets $other_nets] 40] {
+  clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
+    -max_skew $skew -max_slew 50
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# GROUP TREES
+# The four group trees span most of the row and spread over about 50 ps,
+# most of the top's 60 ps of skew. Their branches three levels below each
+# gate are brought to the mean arrival of the latest branch by delay
+# buffers at their roots. A tighter bound in the tree builder narrowed them
+# too, but made them 40 ps later.
+set late_tables [read_internal_insertion $::env(SUBCH_LIB_SLOW) {fclk dclk}]
+set early_tables [read_internal_insertion $::env(SUBCH_LIB_FAST) {fclk dclk}]
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set delay_cells {}
+set out [open $block_dir/clock_branches.rpt w]
+puts $out [format "%-16s %-24s %10s %10s %8s" gate branch before_ps after_ps delays]
+foreach name $group_nets {
+  set branches {}
+  set branch_target 0.0
+  foreach net [tree_nets [[ord::get_db_block] findNet $name] 3] {
+    set sinks [clock_sinks $net]
+    set before [region_mean $sinks $late_tables $early_tables]
+    lappend branches $net $sinks $before
+    set branch_target [expr {max($branch_target, $before)}]
+  }
+  foreach {net sinks before} $branches {
+    lassign [match_delay $net $sinks $branch_target 5 $delay_masters [$net getName]_delay \
+               $late_tables $early_tables] after added
+    set delay_cells [concat $delay_cells $added]
+    puts $out [format "%-16s %-24s %10.1f %10.1f %8d" $name [$net getName] $before $after [llength $added]]
+  }
+}
+close $out
+puts [exec cat $block_dir/clock_branches.rpt]
+
+# DCLK TREES
+# The tree builder brings each channel's scheduler port registers about
+# 30 ps after the latest register inside the partitions. Each partition's
+# dclk pin gets delay buffers until the middle of its range matches the
+# mean of the top's registers on that clock.
+set out [open $block_dir/clock_dclk.rpt w]
+puts $out [format "%-8s %-12s %10s %10s %10s %8s" clock pin target_ps before_ps after_ps delays]
+foreach clock {dclk0 dclk1 dclk2 dclk3} {
+  set sinks [clock_sinks [[ord::get_db_block] findNet $clock]]
+  set clock_target [region_mean $sinks $late_tables $early_tables]
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] ne "mcdp_subch"} {
+      continue
+    }
+    set before [region_mean [list $iterm] $late_tables $early_tables]
+    set name ${clock}_[[$iterm getInst] getName]_delay
+    set inst [delay_pin $iterm BUFx4f_ASAP7_75t_SL $name]
+    lassign [match_delay [[$inst findITerm Y] getNet] [list $iterm] $clock_target 5 $delay_masters $name \
+               $late_tables $early_tables] after added
+    set delay_cells [concat $delay_cells [list $inst] $added]
+    puts $out [format "%-8s %-12s %10.1f %10.1f %10.1f %8d" $clock [[$iterm getInst] getName] $clock_target \
+      $before $after [expr {[llength $added] + 1}]]
+  }
+}
+close $out
+puts [exec cat $block_dir/clock_dclk.rpt]
+
+# MATCHING
+# The top's registers behind each gate are brought to one mean arrival at
+# the slow corner, that of the latest gate, by delay buffers right after the
+# gate. Behind a partition's gate these are the merge queue's registers,
+# which the tree builder has matched to the partition's insertion from its
+# view. The ungated branch is delayed into its window of 530 to 580 ps, to
+# that mean or to 566 ps if the mean is later, so that its own spread and
+# the repairs keep it under the window's top end.
+set target 0.0
+foreach gate $trunk_leaves {
+  set net [[$gate findITerm GCLK] getNet]
+  set region_sinks($gate) [clock_sinks $net]
+  set region_mean($gate) [region_mean $region_sinks($gate) $late_tables $early_tables]
+  set target [expr {max($target, $region_mean($gate))}]
+}
+set out [open $block_dir/clock_match.rpt w]
+puts $out [format "%-36s %10s %10s %8s" region before_ps after_ps delays]
+set index 0
+foreach gate $trunk_leaves {
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [match_delay $net $region_sinks($gate) $target 8 $delay_masters fclk_region${index}_delay \
+             $late_tables $early_tables] after added
+  set delay_cells [concat $delay_cells $added]
+  puts $out [format "%-36s %10.1f %10.1f %8d" [$gate getName] $region_mean($gate) $after [llength $added]]
+  incr index
+}
+set ungated_sinks [clock_sinks $ungated_net]
+set before [region_mean $ungated_sinks $late_tables $early_tables]
+set ungated_target [expr {min(max($target, 535.0), 566.0)}]
+lassign [match_delay $ungated_net $ungated_sinks $ungated_target 4 $delay_masters fclk_ungated_delay \
+           $late_tables $early_tables] after added
+set delay_cells [concat $delay_cells $added]
+puts $out [format "%-36s %10.1f %10.1f %8d" ungated $before $after [llength $added]]
+puts $out [format "target %.1f ps, ungated %.1f ps" $target $ungated_target]
+close $out
+puts [exec cat $block_dir/clock_match.rpt]
+foreach inst $delay_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+detailed_placement
+
+# PORT BUDGETS
+# The port delays count from the registers' mean clock arrival, which the
+# constraints read from the built tree.
+set clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold
+detailed_placement
+global_connect
+check_placement
+
+# REPORTS
+# The estimates are also written out, one file a corner, for the clock
+# measurements.
+estimate_parasitics -placement -spef_file $block_dir/clock.spef
+set out [open $block_dir/clock_tree.rpt w]
+foreach corner $corners {
+  foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    with_output_to_variable latency {report_clock_latency -clock $clock -corner $corner -include_internal_latency}
+    with_output_to_variable skew {report_clock_skew -clock $clock -corner $corner -include_internal_latency}
+    puts $out "$latency\n$skew"
+  }
+}
+close $out
+puts [exec cat $block_dir/clock_tree.rpt]
+report_clock_slack slow $block_dir/clock_slack.rpt
+report_clock_hold $corners $block_dir/clock_hold.rpt
+report_vt_share $block_dir/clock_vt.rpt
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/clock_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 > $block_dir/clock_hold_paths.rpt
+report_flow_checks clock
+
+save_stage clock
