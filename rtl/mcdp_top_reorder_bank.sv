@@ -147,7 +147,17 @@ module mcdp_top_reorder_bank
 
   assign slot_valid = take_q ? second_valid : first_valid;
   assign slot_offer = take_q ? second_offer : first_offer;
-  assign used       = list_used || take_q;
+
+  // used is registered like busy, because the gate controller is far from
+  // the list. It takes the take from allocation too, so that it still rises
+  // at the edge of the take.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= 1'b0;
+    end else begin
+      used <= slot_take || take_q || list_used;
+    end
+  end
 
   // SRAMS
   for (genvar i = 0; i < SRAMS_PER_BANK; i++) begin : g_sram

@@ -23,7 +23,7 @@ module mcdp_top_slot_list #(
 
   // SLOT TABLE
   // A taken slot is marked in use one edge later, away from the late
-  // consume signal, and is kept out of the offers until then.
+  // consume signal.
   logic              taken;
   logic [SLOT_W-1:0] taken_slot;
 
@@ -53,23 +53,34 @@ module mcdp_top_slot_list #(
     end
   end
 
+  // HELD SLOTS
+  // A slot is held from the edge at which it enters an offer until its
+  // release, so it covers the offered and the just taken slots as well as
+  // those in use. The search reads it alone, without slot decoders in front.
+  logic [SLOTS-1:0]  held;
+  logic [SLOTS-1:0]  first_hot;
+  logic              fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (release_slots[i]) begin
+          held[i] <= 1'b0;
+        end else if (fill && first_hot[i]) begin
+          held[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // LOWEST FREE SLOT
   logic [SLOTS-1:0]  free;
   logic              first_valid;
   logic [SLOT_W-1:0] first;
 
-  always_comb begin
-    free = ~in_use;
-    if (offer_a_valid) begin
-      free[offer_a] = 1'b0;
-    end
-    if (offer_b_valid) begin
-      free[offer_b] = 1'b0;
-    end
-    if (taken) begin
-      free[taken_slot] = 1'b0;
-    end
-  end
+  assign free = ~held;
 
   // The search runs in two levels, slots in groups of eight, to stay shallow.
   localparam int GROUPS = SLOTS / 8;
@@ -93,6 +104,7 @@ module mcdp_top_slot_list #(
   endfunction
 
   logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0]      group_hot;
   logic [GROUPS-1:0][2:0] group_first;
   logic [GROUP_W-1:0]     group;
 
@@ -106,9 +118,21 @@ module mcdp_top_slot_list #(
     first       = SLOT_W'({group, group_first[group]});
   end
 
+  // The same slot, one-hot, for the held table.
+  always_comb begin
+    group_hot = group_any & ~(group_any - GROUPS'(1));
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [7:0] bits;
+      bits = free[8*g +: 8];
+      first_hot[8*g +: 8] = (bits & ~(bits - 8'd1)) & {8{group_hot[g]}};
+    end
+  end
+
   // OFFERS
   // Slot b is only valid while slot a is, and at most one slot is refilled
   // per cycle.
+  assign fill = first_valid && (consume || !offer_b_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_a_valid <= 1'b0;
@@ -141,5 +165,41 @@ module mcdp_top_slot_list #(
   assign second_valid = offer_b_valid;
   assign second = offer_b;
   assign any_used = |in_use || taken;
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, so that a random start state raises none.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  logic [SLOTS-1:0] reserved;
+
+  always_comb begin
+    reserved = in_use;
+    if (offer_a_valid) begin
+      reserved[offer_a] = 1'b1;
+    end
+    if (offer_b_valid) begin
+      reserved[offer_b] = 1'b1;
+    end
+    if (taken) begin
+      reserved[taken_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (held == reserved)
+        else $error("held slots differ from the slots in use, offered or taken");
+    end
+  end
+`endif
 
 endmodule

@@ -197,6 +197,11 @@ count on a slot. A slot is in use from its transfer until its line is read for
 a call, or until allocation drops the write. For the cleanup the table also
 keeps, per slot, whether it holds a line and the channel of that line.
 
+The list searches a held flag per slot, which is set when the slot enters an
+offer and cleared at its release. Searching the flags in use instead needs
+decoders of the two offered slots and the taken slot in front of the search,
+and at full size the reorder bank's list missed the cycle that way by 36 ps.
+
 Write call arbiter
 ------------------
 
@@ -519,10 +524,13 @@ Group gates (RB0, WB0, WB1, RB1)
    a write bank is written one edge after a transfer that cannot be known a
    cycle ahead. So a port stage sits behind a gate that is open while its port
    is enabled, and a disabled port's gate closes only when both ports are
-   disabled and drained. A reorder bank's slot table reports that it holds a
-   slot or a response one edge late, through a register, because the table
-   is far from the gate controller. The taken slot covers the start and the
-   tail the end.
+   disabled and drained. A reorder bank reports through registers that it
+   holds a slot or a response and that a slot is taken, because the bank is
+   far from the gate controller (49 ps short at full size while the taken
+   flag was not registered). The taken flag's register also takes
+   allocation's take, so the flag still rises at the edge of the take and
+   only falls an edge later. The taken slot covers the start and the tail
+   the end.
 
 Partition s
    On while subchannel s has a credit out (from the allocation edge, which is
