@@ -58,3 +58,30 @@ where the place step's router counts 6.52 M, so the even 60% over the
 partitions in the earlier pictures is capacity that one reader leaves out,
 not wire. Without the supply wires the router counts 7.15 M, so the grid takes
 9% of M6. We judge congestion by the router's own figures from now on.
+
+Second round
+------------
+
+With the register stages per partition pair (commit ee723c4), the response
+handshake pins over their banks (commit d2e8ae2) and the partitions at
+their new height (300.24 um, from the partition's working floorplan of the
+same hour), the 120-row band placed with fclk at -49.0 ps over 9 endpoints
+and global routing at 15% of the die, 73,966 gcell edges short of tracks,
+worst 497%. The cells stood at 55 to 85% density over the middle 550 um of
+the band and left its outer 100 um empty. A band of 160 rows with a site
+of padding on each side of every cell and density 0.50 spread them:
+
+=====================  ==========  ==========
+Band, density          120, 0.60   160, 0.50
+=====================  ==========  ==========
+padding                none        1 site
+fclk WNS (ps)          -49.0       -53.6
+failing endpoints      9           3
+overflow, die share    15%         14%
+gcell edges short      73,966      5,095
+tracks short, mean     3.6         1.8
+worst overflow         497%        282%
+=====================  ==========  ==========
+
+The flow takes 160 rows, padding and density 0.50. The die grows to about
+2.1:1, away from the plan's 2.4:1; routing decides the strip's height.

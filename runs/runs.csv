@@ -5,7 +5,12 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 004,2026-12-24,96871f5,mcdp_subch,signoff,-114.4,,-1341,1.7,0,0,16376,,first whole sign-off run; layout built before the port budgets moved to the plan's; netlist name clash in the scan enable tree
 005,2026-12-24,96871f5,mcdp_subch,final,-179.0,110.7,-1356.7,9.3,0,0,17307,106638,scan enable tree renamed; port buffers kept; rd_grant budget 188.6 ps misses through the return buffer logic
 010,2026-12-24,b970057,mcdp_subch,synth,,,,,,,14130,91895,tracker depth study: 78412 cells at 16 and 99673 at 48; depth stays 40 for the rate goal
+011,2026-12-24,325bdfa,mcdp_subch,final,-43.0,111.6,-14376.7,3.6,,,17309,,every fclk port registered at the pin (inputs and outputs 496.6 ps); core 95.472 x 298.08 um; input hold delay and output registers away from their pins miss
+012,2026-12-24,325bdfa,mcdp_subch,final,-20.8,88.7,-1301.4,8.9,,,17373,,fclk inputs 458 ps with their hold delay; LVT output port buffers; rd_data registers still up to 50 um from their pins
+013,2026-12-24,325bdfa,mcdp_subch,final,5.5,178.2,0.0,9.3,3,0,17321,102320,port-to-register nets weighted 8 in placement; clock pin to rd_data pin 102 ps after insertion; 60.9% final and 59.5% placed
 020,2026-12-24,26771b4,mcdp,place,-154.9,40.8,-40507,,20%,,,,41-row band under the register files; density 0.70; scan open (runs/020)
 021,2026-12-24,26771b4,mcdp,place,-117.4,56.3,-3085,,18%,,,,120-row band; density 0.60; scan open (runs/020)
 022,2026-12-24,26771b4,mcdp,place,-146.5,52.1,-5857,,14%,,,,200-row band; density 0.55; scan open (runs/020)
 023,2026-12-24,dcf411e,mcdp,place,-103.9,47.2,-5176,,18%,,,138179,120-row band; density 0.60; twelve chains stitched (runs/020)
+024,2026-12-24,ee723c4,mcdp,place,-49.0,176.9,-169,,15%,,,,120-row band; partition pair stages; rsp_ready pins over the banks (runs/020)
+025,2026-12-24,ee723c4,mcdp,place,-53.6,189.5,-101,,14%,,,,160-row band; density 0.50; padding one site; 5095 gcell edges short (runs/020)

@@ -55,9 +55,9 @@ set rows [expr {int(round($core_area / $core_width / $row))}]
 # The strip must hold the register files and, below them, a band of rows
 # for the merge queues, the bus stages, the partition gates and the buses'
 # repeaters. With 41 rows (11.07 um) a fifth of the die overflowed in global
-# routing and M6 was full over the strip; 120 rows (32.4 um) bring the die
-# to 2.4:1 and the worst placed fclk path from -155 to -104 ps.
-set band_rows 120
+# routing; 160 rows (43.2 um), with the cells spread by padding, leave 5,095
+# gcell edges short of tracks against 73,966 with 120 rows (runs/020).
+set band_rows 160
 set rows [expr {max($rows, int(ceil(($south_strip + $partition_height + $regfile_height) / $row) + $band_rows))}]
 
 # The 128x64 files are flush with the north core edge, with their M4 pins

@@ -5,9 +5,12 @@ source flow/lib/report.tcl
 read_stage floorplan
 
 # GLOBAL PLACEMENT
-# The scan enable is left alone until its own tree is built below.
+# A site of padding on each side of every cell and a lower density spread
+# the logic over the whole band, which the horizontal layers need. The scan
+# enable is left alone until its own tree is built below.
+set_placement_padding -global -left 1 -right 1
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.50
 
 # SCAN CHAINS
 # Chain s (0 to 7) shifts on fclk through the top's flops above partition s
@@ -64,7 +67,7 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 unset_dont_touch [get_nets scan_en]
 buffer_tree scan_en BUFx4f_ASAP7_75t_R 24
 global_connect
-global_placement -timing_driven -incremental -density 0.60
+global_placement -timing_driven -incremental -density 0.50
 # REPAIR
 estimate_parasitics -placement
 repair_design
