@@ -8,6 +8,7 @@ OPENROAD := openroad
 
 include tools/tools.mk
 -include model/model.mk
+include tests/reset_x/reset_x.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
@@ -330,15 +331,13 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; scripts/ci.sh runs them all and counts.
-# FUNCTION_CHECKS grows by mutants and coverage once the bench passes at
-# both levels.
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # check-floorplan is left out while the partition places at 69.2% against
 # its 55-68% window (signoff/pending, mcdp_subch_placed_utilization),
 # check-floorplan-top while its rules for the top's pins differ from the
 # top's floorplan, and flow-gate while the top's placed timing and scan
 # inputs fail it (signoff/pending).
-CI_STEPS := ci-function-subch ci-function-top final-subch place-top flow-gate-case early \
+CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case final-subch place-top flow-gate-case early \
   check-floorplan-case equivalence-subch equivalence-top
 
 .PHONY: ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)

@@ -123,6 +123,9 @@ Bank first          Requests of one bank are called before those of the other.
 Newest first        The youngest noticed request goes first.
 Spacing below 4     Breaks the spacing rule on purpose.
 Bad call            Calls a tag that is not allocated.
+Repeat              Makes every call a second time at the next edge, as a bad call.
+Overlap             Calls the oldest full write and, one edge later, the next full write
+                    of its bank, so that both claim one DFI edge.
 Old tags            Keeps its tags at a reset and calls some of them once the partition
                     is out of reset and ``flush_req`` is still 1, before it acknowledges.
 Without permit      Makes a number of read calls at edges where ``rd_permit`` is 0.
@@ -160,6 +163,11 @@ stuck at 0 or 1. Stored words are kept by subchannel, line and half. Read
 words come back 14 edges after the call, in call order, adjacent or one edge
 apart, with any injected device error applied. The PHY can also drive read
 words when no read call is outstanding, which the block must drop.
+
+An edge claimed by two writes carries an undefined word (Banksia-MCDP
+interface, Write timing). The PHY then only requires ``wrdata_en``, stores the
+word for both halves and counts a poison word for the later write. The first
+write is finished there, as the block releases it with the second.
 
 Checks in every run
 ===================
@@ -208,6 +216,10 @@ Run              Content                                                        
                  ``FIGURE mesh_peak_pct``, accepted lines per offered cycle (lowest
                  of the two bursts). Then the same with ``HASH.fold`` = 0, so that
                  every line goes to subchannel 0 and fills its request crossing.
+                 Then each subchannel in turn gets 56 requests while the scheduler
+                 holds: ``STATUS`` shows 27 entries after the first 27 and 40 once
+                 the credits are used up. The drain calls every tag twice on
+                 adjacent edges, and each second call must be ignored and counted.
 ``collide``      One line per subchannel: write and read in one cycle on the two        DR-3, M-3
                  ports in both orders, read after write, write after read, write
                  after write in one cycle, two reads of one line, burst chop writes
@@ -218,14 +230,21 @@ Run              Content                                                        
                  requests on two lines per subchannel with response back-pressure
                  and split read words.
 ``ecc``          Each device 0 to 9 with one wrong symbol, four wrong symbols, stuck    R2-5
-                 at 0 and stuck at 1, on full and chopped reads; 48 two-device
-                 errors, whose outcome (flagged or corrected to another codeword)
-                 the reference decoder decides; counters and ``ERR`` bits.
+                 at 0 and stuck at 1, on full and chopped reads; then every device
+                 with four random wrong symbols on two lines of every subchannel;
+                 48 two-device errors, whose outcome (flagged or corrected to
+                 another codeword) the reference decoder decides; counters and
+                 ``ERR`` bits.
 ``late``         48 writes on bank 0 held, then called two edges apart on every         DR-6, R2-5
                  subchannel. At least one line must be late. Poisoned lines read
                  back flagged, also with one device stuck at 0 or 1; following
                  writes keep their data; ``LATE_COUNT``, ``spacing`` and
-                 ``CALL_ERR_COUNT``.
+                 ``CALL_ERR_COUNT``. Then, one subchannel at a time, 14 chopped
+                 writes called on every edge with the banks in turn, which fill
+                 all eight landing places; and two full writes of bank 0 called
+                 on adjacent edges, so that both claim one DFI edge, with 38 reads
+                 filling the tracker behind them, called only after the first
+                 write has been cut short and released.
 ``reset_f``      Block reset in traffic for 40 ns with an AHB-Lite write during it      DR-7, DR-8,
                  (ignored); at its minimum length while the scheduler holds noticed     R2-2
                  and uncalled tags of both kinds, three of which it calls on each
@@ -241,8 +260,9 @@ Run              Content                                                        
                  holds noticed and uncalled tags; on each channel a second reset
                  while the scheduler still holds ``flush_ack`` from the first; at
                  its minimum length swept over eight phases; two overlapping; all
-                 four together. Lost reads complete with an error, cleanup bits
-                 are set and cleared.
+                 four together; at minimum length on idle channels whose gates
+                 have closed, eight phases, then traffic again. Lost reads
+                 complete with an error, cleanup bits are set and cleared.
 ``ahb``          Reset values, read and write, unused bits, writes to read-only         R2-3
                  registers, every size other than 32 bits, unmapped addresses,
                  nine pipelined accesses with an error among them, ``HASH`` changed
@@ -357,6 +377,155 @@ and reset_f failed on DFI words with no write due (subchannel 0, edges 1 and
 2). The bench now judges these outputs from the third edge of a reset, as
 stated under Checks in every run.
 
+Mutants and coverage
+====================
+
+The sign-off command's coverage and mutants checks were run at both levels
+(``--only coverage,mutants``, default draw). The partition's draw mutates the
+instance ``dut.u_subch0`` of the same testbench, and the top's draw spans
+every module of the block. The bars are 90% of lines and branches, 26 of 30
+mutants over all modules and 14 of 20 in control logic.
+
+The first runs used the bench as received. We then added the directed cases
+named in the run list above: the fill of each subchannel with repeated calls
+(``burst``), every device on every line (``ecc``), chopped writes on every
+edge and two writes on one DFI edge (``late``), and minimum-length resets of
+idle channels (``reset_d``). With them the twelve runs pass in 13.3 s
+together (Verilator, seed 1, by hand), on the RTL of the working tree over
+commit c5d6cf0. The RTL changed between the runs below, and a change in an
+expression's text moves its draw, which is why survivors 5, 20 and 102 of the
+last top runs are new and some numbers moved.
+
+==================  =========  =====================  ======  ========  ==========  ==========  ============
+Output folder       Level      Bench                  Lines   Branches  All         Control     Wall
+==================  =========  =====================  ======  ========  ==========  ==========  ============
+``wt/cm_top``       top        as received            99.69%  99.09%    21 of 30    16 of 20    not measured
+``h1/cm_subch``     partition  as received            99.35%  98.52%    25 of 30    18 of 20    648 s
+``h1/cm_subch2``    partition  first directed cases   99.48%  98.89%    26 of 30    18 of 20    992 s
+``h1/cm_top2``      top        intermediate, failing  99.76%  99.29%    not judged  not judged  896 s
+``h1/cm_subch3``    partition  final                  99.48%  98.89%    27 of 30    19 of 20    886 s
+``h1/cm_top3``      top        final                  99.76%  99.47%    22 of 30    17 of 20    1689 s
+``h1/cov_subch4``   partition  final                  99.48%  98.89%                            247 s
+``h1/cov_top4``     top        final                  99.76%  99.47%                            244 s
+``h1/mut_subch5``   partition  final                                    27 of 30    19 of 20    870 s
+``h1/mut_top5``     top        final                                    21 of 30    17 of 20    1856 s
+==================  =========  =====================  ======  ========  ==========  ==========  ============
+
+The folders are under ``/var/cache/mcdp``. Each check's own time, coverage
+then mutants, was 187 s and 689 s (``wt/cm_top``), 231 s and 645 s
+(``h1/cm_subch``), 335 s and 989 s (``h1/cm_subch2``), 626 s and 892 s
+(``h1/cm_top2``), 334 s and 884 s (``h1/cm_subch3``) and 608 s and 1685 s
+(``h1/cm_top3``). The last four runs took one check each, after the pending
+rows had been changed, and show the verdicts as CI will see them: coverage
+passes at both levels, the partition's mutants pass, and the top's mutants
+are open. The two checks of a run go side by side, so the wall time
+is close to the longer one. The ``h1`` runs used two cores each, two runs at
+a time. ``h1/cm_top2`` built its mutants' bench while the ``late`` run was
+being edited and found that run failing with no mutant, so its mutants were
+not judged. Counts with a proof of equivalence are left out: one partition
+mutant (6, a reset of the write path's ``select_valid``) was proved
+equivalent in each partition run.
+
+Coverage passes at both levels. One exclusion is set at the top, for the
+saturation branch of the call arbiter's wait count, which the module's own
+check bounds at 7. What remains uncovered is reachable and listed below.
+
+==========================================  ==================================================================
+Uncovered                                   Reason
+==========================================  ==================================================================
+``mcdp_subch_call_cdc`` lines 179 and 190   One tag at both bank heads, which needs a late line still unlanded
+                                            when its tag has been released and called again on the other bank
+``mcdp_subch_reset`` line 55, ``else``      The ``dclk`` side waiting with ``drst_n`` already released, which
+                                            needs ``drst_n`` to rise before that side has seen the ``fclk``
+                                            side in reset. Minimum-length channel resets, also on idle
+                                            channels whose gates had closed, did not get there.
+==========================================  ==================================================================
+
+The partition passes its mutants bars (27 of 30 and 19 of 20). The top does
+not (22 of 30, then 21 of 30 after the RTL change; control 17 of 20 passes),
+so ``mcdp:mutants:all`` stays on the pending list. The survivors and how each was answered, numbered as in the
+last run of each level:
+
+======  =======  ============================================  ====================================================
+Level   Number   Change                                        Answer
+======  =======  ============================================  ====================================================
+top     0        Bit of a GF(2^8) product in subchannel 4's    Killed: every device on every line (``ecc``)
+                 decoder
+top     22       Credit compare of subchannel 4 in the         Killed: each subchannel filled past its credits
+                 allocator                                     (``burst``)
+top     93       Extra-release tag compare in subchannel 4's   Killed: two writes on one DFI edge with a full
+                 tracker                                       tracker (``late``)
+top     100      ``called`` of tag 19 in subchannel 0 never    Killed: every call repeated (``burst``)
+                 set
+top     1        ``push_ready`` of subchannel 3's call         Not killed. The crossing fills only when the spacing
+                 crossing stuck at 1                           rule is broken, and then the RTL refuses the call
+                                                               (see Findings)
+top     5        Wake of port 1's reorder bank forced for one  Not killed; not reached in the runs
+                 slot
+top     6        Partition 1's reset hold of two ``dclk``      Not killed. By our reading the pointer synchronizers
+                 cycles skipped                                already hold the cleared pointers when the ``dclk``
+                                                               side sees the ``fclk`` side in reset, so the hold
+                                                               adds margin only
+top     8        ``grant_qqq`` of the call arbiter without     Not killed. By our reading it differs only at the
+                 reset                                         first edge of a block reset, while the partitions
+                                                               are in reset
+top     14       Partition 1's clock gate always enabled       Not killed. A gate left open changes no output, only
+                                                               power
+top     18       Gate force drops for one cycle of its tail    Not killed. By our reading the partition gates stay
+                                                               open on their own tail, and the group gates carry no
+                                                               work in that cycle
+top     23       One data bit of landing place 7, half 1, in   Not killed. Chopped writes on every edge use all
+                 subchannel 5                                  eight places, but the bit was not seen to differ
+top     25       Partition 3's gate closes for one cycle of    Not killed. The gate opens again at the next cycle,
+                 its tail                                      and no run showed an event lost there
+top     20       Far-busy flag of port 0 in the return         Not killed; drawn only in the last run, after an RTL
+                 arbiter never set                             change, and not analysed
+top     102      ``cfg_wdata`` of partition 0 loaded on every  Not killed. By our reading the partition uses it
+                 access                                        only with its own ``cfg_sel``
+top     107      ``noticed`` of tag 32 in subchannel 3 kept    Not killed. By our reading no notice can be pending
+                 at release                                    at a release, and allocation clears the bit
+top     109      Release count compare in subchannel 3's       Not killed. The top gets one credit too many, and by
+                 request crossing                              our reading the 48-entry crossing holds that request
+                                                               as well
+part.   25       Bit of the extra-release tag in the write     Killed: two writes on one DFI edge (``late``)
+                 path
+part.   29       Bit of a partial sum of ``entries_in_use``    Killed: ``STATUS`` with three entries of every four
+                                                               held (``burst``)
+part.   93       Extra-release tag compare in the tracker      Killed: as at the top
+part.   2, 15    ``dclk`` side released or cleared while it    Not killed; the state is not reached (line 55 above)
+                 waits with ``drst_n`` high
+part.   17       ``d_hold`` not cleared by the ``fclk``        Not killed. At the top every reset that raises that
+                 side's wait alone                             wait also holds ``drst_n`` low, which clears
+                                                               ``d_hold`` as well
+part.   102      Bank 0's landing head reloaded while set      Not killed. By our reading it reloads the same entry
+======  =======  ============================================  ====================================================
+
+Findings
+========
+
+A write call that breaks the spacing rule is refused when the partition's call
+crossing is full. The Banksia-MCDP interface (Spacing rule) says such a call
+is served and counted. The RTL counts it as a bad call and leaves the entry
+uncalled (the comment at ``call_accept`` in the tracker says so), so a
+scheduler that follows the interface waits for a line that never comes. The
+run ``+test=late +chopped_writes=24`` shows it. With 24 chopped writes per
+subchannel, called on every edge with the banks in turn, each of subchannels 0
+to 5 stalls for 2 us behind a missing line until the watchdog ends the run at
+12 us (BENCH FAIL).
+
+.. code-block:: text
+
+   MISMATCH at 445.091 ns: subchannel 0 edge 312: no DFI write data for half 1 of write
+     #186 port 1 id 66 line 3d63e1064 sector 10 subchannel 0 (tag 14 called at edge 298)
+   MISMATCH at 2404.093 ns: chopped writes: still busy after 2000 ns
+
+A probe of the tracker in a copy of the bench showed that call refused with
+the crossing not ready (``write_call_ready`` = 0). The ``late`` run of the
+list keeps to seven writes per bank, which stays within the crossing's eight
+entries, and passes. Either the interface should allow the refusal and say
+how it is counted, or the RTL should serve the call. The log is in
+``/var/cache/mcdp/h1/findings``.
+
 Not covered
 ===========
 
@@ -364,5 +533,74 @@ Not covered
   of one subchannel's edges) and does not fit the time of the runs.
   Clearing of every counter by a write is covered by the ahb run.
 - Scan shift, which is outside this bench.
-- Four-state reset simulation. Verilator is two-state, so the check of
-  unknown control outputs never fails in these runs.
+- Unknown control outputs in the twelve runs. Verilator is two-state, so that
+  check never fails there. The four-state reset simulation below covers it
+  after a reset from unknown contents.
+
+Four-state reset simulation
+===========================
+
+The simulator of the sign-off runs is two-state, so a register that no reset
+reaches cannot show there (DR-8). A short testbench of its own,
+``tests/reset_x/reset_x_tb.sv``, runs the top RTL with the register-file
+models in the four-state simulator. Every register, memory word and the latch
+of each clock gate starts unknown. The kit's gate cell is replaced by a latch
+model (``tests/reset_x/clock_gate_cell.sv``). ``tests/reset_x/reset_x.mk``
+holds the targets ``reset-x`` and ``reset-x-case``, which write their logs to
+``$(BUILD)/reset_x``.
+
+The clocks run at their periods (``fclk`` 0.6666 ns, each ``dclk<c>``
+1.4285 ns with start phases 0.113 to 1.187 ns) for 10 ns with the resets
+released, as at power-on. Then the resets are applied at their minimum
+lengths, in two runs:
+
+- ``+reset=block``: ``fclk_rst_n`` alone for 2.86 ns. The channel resets stay
+  at 1, so the block reset must clear the ``dclk`` sides by itself.
+- ``+reset=all``: ``fclk_rst_n`` for 2.86 ns and all four ``dclk<c>_rst_n``
+  for 4.29 ns, from the same moment.
+
+After the reset the scheduler models answer the flush handshake, the AHB-Lite
+master reads ``ID`` at the fifth ``fclk`` edge, then ``STATUS``, and later
+subchannel 0's ``STATUS``. Each port sends eight requests, writes and reads in
+turn on different lines. Each noticed tag is called, and the PHY answers a
+read call with an all-zero half-line, which is a codeword. Free lists,
+credits, crossing pointers, landing places and the return path have thus all
+been used once. An output is judged at every edge of its clock until 2 us:
+
+=================================================================  ==================================================
+Outputs                                                            Judged from
+=================================================================  ==================================================
+``mesh<p>_req_ready``, ``mesh<p>_rsp_valid``                       fifth ``fclk`` edge after ``fclk_rst_n`` rises
+``ahb_hreadyout``, ``ahb_hresp``, ``scan_out``                     fifth ``fclk`` edge after ``fclk_rst_n`` rises
+``mesh<p>_rsp_id``, ``_rsp_error``, ``_rsp_data``                  the same, at edges with ``rsp_valid`` = 1
+``sch<s>_ntc_valid``, ``sch<s>_rd_permit``                         second ``dclk<c>`` edge after the channel's resets
+``sch<s>_flush_req``, ``dfi<s>_wrdata_en``                         second ``dclk<c>`` edge after the channel's resets
+``sch<s>_ntc_tag``, ``_write``, ``_addr``, ``_sector``, ``_bank``  the same, at edges with ``ntc_valid`` = 1
+``dfi<s>_wrdata``                                                  the same, at edges with ``wrdata_en`` = 1
+=================================================================  ==================================================
+
+A run passes when no judged output is unknown or floating, all eight reads
+have answered with zero data and no error, all sixteen write words have
+appeared, and at least one control output was unknown just before the reset.
+The last condition shows that the run did start unknown. The run ends with
+``RESET-X PASS`` or ``RESET-X FAIL`` and exits non-zero on failure.
+``reset-x-case`` replaces ``rtl/mcdp_top_mesh_port.sv`` by
+``tests/reset_x/faults/mcdp_top_mesh_port.sv``, in which the queue pointers
+and count have no reset, and passes only when that run fails and names
+``mesh0_req_ready``.
+
+
+The targets were run on the working tree's RTL with
+``make -f Makefile -f tests/reset_x/reset_x.mk BUILD=... reset-x reset-x-case``.
+Each simulation takes under a second.
+
+============  ========  ======================================================================
+Run           Result    Notes
+============  ========  ======================================================================
+block         PASS      10 of 36 control outputs unknown before the reset, none after;
+                        2,980 ``fclk`` and 11,124 subchannel edges judged, 16 notices,
+                        16 write words, 8 responses with zero data
+all           PASS      The same, 11,116 subchannel edges judged
+case          FAIL      As expected: ``mesh0_req_ready`` and ``mesh1_req_ready`` unknown from
+                        26.97 ns, and the merge queues' own checks report overflows
+============  ========  ======================================================================

@@ -113,6 +113,12 @@ scheme = "reset"
 from = ["fclk_rst_n", "dclk*_rst_n"]
 reason = "asynchronous assertion at the ports, released through the top's reset synchronizers (fclk, and each dclk<c> together with fclk_rst_n)"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "mcdp_top_call_arbiter"
+text = ["end else if (wait_count[i] != 4'hF) begin"]
+reason = "a waiting write call is granted by its eighth decision (the module's own check against WAIT_LIMIT = 7), so the wait count never reaches 15 and its saturation branch is never taken"
+
 # POWER
 # Bumps every 50 um on each rail, VSS offset by 25 um in both directions;
 # each bump feeds its nearest M9 strap at three points under its pad.

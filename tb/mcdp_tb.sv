@@ -830,7 +830,46 @@ module mcdp_tb;
     end
     wait_idle(4000.0, "burst on one subchannel");
     write_hash(12'hFFF);
+    fill_each_subchannel();
     check_registers();
+  endtask
+
+  // Each subchannel in turn fills its tracker while the scheduler holds. Calls of every
+  // fourth tag then leave three entries in each group of four. More requests than the 48
+  // credits follow, so the ports wait. The drain makes every call twice, and the second
+  // call of a called tag must be ignored and counted.
+  task automatic fill_each_subchannel();
+    localparam int TRACKER_ENTRIES = 40;
+    int counts [4] = '{27, TRACKER_ENTRIES, TRACKER_ENTRIES - TRACKER_ENTRIES / 4, TRACKER_ENTRIES};
+    int sent;
+
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      schedule_all(SCHEDULE_HOLD);
+      sent = 0;
+      for (int step = 0; step < 4; step++) begin
+        int total = step == 3 ? 66 : counts[step];
+        if (step == 2) begin
+          call_stride[subchannel] = 4;
+          schedule_mode[subchannel] = SCHEDULE_EARLY;
+          wait_ns(300.0);
+          schedule_mode[subchannel] = SCHEDULE_HOLD;
+          call_stride[subchannel] = 0;
+        end
+        for (; sent < total; sent++) begin
+          send(sent % 2, make_request(sent % 3 != 2, address_for(subchannel, board.hash_fold), 2'b11, 8'(sent % 16)));
+        end
+        if (step == 3) wait_ns(400.0);
+        else wait_noticed(2000.0, "fill of a subchannel");
+        ahb_expect(partition_register(subchannel, SUB_STATUS), 32'h1FF, counts[step],
+                   $sformatf("subchannel %0d STATUS at step %0d of the fill", subchannel, step));
+      end
+
+      repeat_calls[subchannel] = 1;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+      wait_idle(3000.0, "filled subchannel");
+      repeat_calls[subchannel] = 0;
+    end
+    schedule_all(SCHEDULE_EARLY);
   endtask
 
   // SAME LINE AND SAME CYCLE
@@ -1170,6 +1209,18 @@ module mcdp_tb;
       for (int line = 0; line < targets.size(); line++) board.injections[subchannels[line]].delete(targets[line]);
     end
 
+    // every device on every line with a random error in each of its symbols
+    for (int device = 0; device < DEVICE_COUNT; device++) begin
+      for (int line = 0; line < targets.size(); line++) begin
+        injection = single_device(device, 1);
+        board.injections[subchannels[line]][targets[line]] = injection;
+        send(line % 2, make_request(0, targets[line], 2'b11, 8'h48));
+        corrected_cases++;
+      end
+      wait_idle(3000.0, "device errors on every line");
+      for (int line = 0; line < targets.size(); line++) board.injections[subchannels[line]].delete(targets[line]);
+    end
+
     // two devices: flagged, or corrected to another codeword, as the code allows
     for (int round = 0; round < 3; round++) begin
       for (int line = 0; line < targets.size(); line++) begin
@@ -1261,7 +1312,54 @@ module mcdp_tb;
     end
     wait_idle(3000.0, "stuck device on poisoned lines");
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) board.injections[subchannel].delete();
+    late_chopped();
+    late_overlap();
     check_registers();
+  endtask
+
+  // Chopped writes of the upper half called on every edge, banks in turn, one subchannel
+  // at a time. More lines are in flight than there are landing places, so every place
+  // carries data, and lines that find none, or land late, are poisoned. Seven per bank
+  // stay within the 8-entry call crossing of each bank (+chopped_writes changes the count).
+  task automatic late_chopped();
+    int writes = 14;
+    void'($value$plusargs("chopped_writes=%d", writes));
+    allow_poison = 1;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      schedule_all(SCHEDULE_HOLD);
+      for (int count = 0; count < writes; count++) send(count % 2, make_request(1, address_for(subchannel, board.hash_fold), 2'b10, 8'h66));
+      wait_noticed(2000.0, "chopped writes");
+      write_spacing[subchannel] = 1;
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+      wait_idle(2000.0, "chopped writes");
+      write_spacing[subchannel] = WRITE_SPACING;
+    end
+    schedule_all(SCHEDULE_EARLY);
+    allow_poison = 0;
+  endtask
+
+  // A full write called one edge after another of its bank, so that both claim one DFI
+  // edge, while reads fill the rest of the tracker, one subchannel at a time. The first
+  // write is cut short and released with the second; the reads are called only after
+  // that and must be untouched by it.
+  task automatic late_overlap();
+    allow_poison = 1;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      schedule_all(SCHEDULE_HOLD);
+      send(0, make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h64));
+      send(0, make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h64));
+      for (int count = 0; count < 38; count++) send(count % 2, make_request(0, address_for(subchannel, board.hash_fold), 2'b11, 8'h65));
+      wait_noticed(2000.0, "overlapping writes");
+
+      overlap_next[subchannel] = 1;
+      wait_ns(20.0);
+      if (overlap_next[subchannel]) mismatch($sformatf("bench: subchannel %0d did not call its overlapping writes", subchannel));
+      wait_ns(40.0);
+      schedule_mode[subchannel] = SCHEDULE_EARLY;
+      wait_idle(3000.0, "overlapping writes");
+    end
+    schedule_all(SCHEDULE_EARLY);
+    allow_poison = 0;
   endtask
 
   // RESETS IN TRAFFIC
@@ -1433,6 +1531,19 @@ module mcdp_tb;
 
     traffic(0, 0);
     wait_idle(4000.0, "traffic after channel resets");
+
+    // minimum length on idle channels, whose partition gates have closed, so that the fclk
+    // sides see the reset late; then traffic again through every subchannel
+    for (int step = 0; step < 8; step++) begin
+      wait_ns(100.0);
+      channel_reset(step % 4, CHANNEL_RESET_NS, step * dclk_period_ns[step % 4] / 8.0);
+      wait_cleanup(step % 4, 2000.0);
+    end
+    wait_ns(100.0);
+    traffic(1, 1);
+    wait_ns(300.0);
+    traffic(0, 0);
+    wait_idle(4000.0, "traffic after resets of idle channels");
     $display("reset_d: %0d and %0d error responses on ports 0 and 1", board.error_responses[0], board.error_responses[1]);
     check_registers();
     clear_top_errors();
@@ -1935,7 +2046,8 @@ module mcdp_tb;
 
     case (test_name)
       "workload", "ecc", "late", "reset_f", "disable", "arbiter": run_limit_ns = 12000.0;
-      "burst", "write_only": run_limit_ns = 8000.0;
+      "burst": run_limit_ns = 15000.0;
+      "write_only": run_limit_ns = 8000.0;
       "return": run_limit_ns = 10000.0;
       "reset_d", "ahb": run_limit_ns = 15000.0;
       "collide": run_limit_ns = 20000.0;

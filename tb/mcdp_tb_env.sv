@@ -31,6 +31,9 @@ package mcdp_tb_env;
   bit newest_first [SUBCH_COUNT];
   bit read_gap [SUBCH_COUNT];             // second half one DFI cycle later than adjacent
   int bad_call_tag [SUBCH_COUNT];         // -1 none, else call this tag once
+  bit repeat_calls [SUBCH_COUNT];         // every served call is made again at the next edge
+  bit overlap_next [SUBCH_COUNT];         // call two full writes of one bank on adjacent edges
+  int call_stride [SUBCH_COUNT];          // above 0, only tags that are multiples of it are called
   int call_without_permit [SUBCH_COUNT];  // read calls still to make while rd_permit is 0
   int stale_calls [SUBCH_COUNT];          // old tags to call during the next flush
   realtime pattern_start = 0;
@@ -135,6 +138,9 @@ package mcdp_tb_env;
       newest_first[subchannel] = 0;
       read_gap[subchannel] = 0;
       bad_call_tag[subchannel] = -1;
+      repeat_calls[subchannel] = 0;
+      overlap_next[subchannel] = 0;
+      call_stride[subchannel] = 0;
       call_without_permit[subchannel] = 0;
       stale_calls[subchannel] = 0;
       pattern_offset[subchannel] = 0;
@@ -187,6 +193,9 @@ package mcdp_tb_env;
     bit last;
     bit maybe;                 // a reset may have cancelled it
     bit without_permit;
+    Request shared;            // a second write whose DFI cycle falls on this edge
+    int shared_half;
+    bit shared_last;
 
     function new(Request owner, int which, bit final_half);
       request = owner;
@@ -194,6 +203,9 @@ package mcdp_tb_env;
       last = final_half;
       maybe = 0;
       without_permit = 0;
+      shared = null;
+      shared_half = 0;
+      shared_last = 0;
     endfunction
   endclass
 
@@ -427,6 +439,13 @@ package mcdp_tb_env;
       if (request.write) begin
         due = at_edge + WRITE_WINDOW;
         for (int count = 0; count < halves; count++) begin
+          if (write_due[subchannel].exists(due + count)) begin
+            slot = write_due[subchannel][due + count];
+            slot.shared = request;
+            slot.shared_half = half + count;
+            slot.shared_last = count == halves - 1;
+            continue;
+          end
           slot = new(request, half + count, count == halves - 1);
           write_due[subchannel][due + count] = slot;
         end
@@ -464,6 +483,10 @@ package mcdp_tb_env;
       slot = write_due[subchannel][at_edge];
       write_due[subchannel].delete(at_edge);
       request = slot.request;
+      if (slot.shared != null) begin
+        dfi_overlap(subchannel, at_edge, now, enable, beats, slot);
+        return;
+      end
       if (!enable) begin
         if (!slot.maybe && !request.dead) begin
           mismatch($sformatf("subchannel %0d edge %0d: no DFI write data for half %0d of %s (tag %0d called at edge %0d)",
@@ -494,16 +517,48 @@ package mcdp_tb_env;
         end
       end
 
-      if (slot.last) begin
-        if (request.poisoned && request.poisoned_halves != request.halves_done) begin
-          mismatch($sformatf("subchannel %0d: only %0d of the %0d halves of %s were poisoned",
-                             subchannel, request.poisoned_halves, request.halves_done, request.describe()));
-        end
-        request.done = 1;
-        request.done_at = now;
-        lines_written++;
-        trackers[subchannel].retire(request);
+      if (slot.last) write_finished(subchannel, request, now);
+    endfunction
+
+    function void write_finished(int subchannel, Request request, realtime now);
+      if (request.poisoned && request.poisoned_halves != request.halves_done) begin
+        mismatch($sformatf("subchannel %0d: only %0d of the %0d halves of %s were poisoned",
+                           subchannel, request.poisoned_halves, request.halves_done, request.describe()));
       end
+      request.done = 1;
+      request.done_at = now;
+      lines_written++;
+      trackers[subchannel].retire(request);
+    endfunction
+
+    // EDGE CLAIMED BY TWO WRITES
+    // The interface leaves the word undefined. Both halves are stored as the PHY saw them,
+    // and a poisoned word counts for the later write, whose line may be late.
+    function void dfi_overlap(int subchannel, longint at_edge, realtime now, bit enable, beats_t beats, DfiSlot slot);
+      Request later = slot.shared;
+      decode_t outcome;
+
+      if (!enable) begin
+        mismatch($sformatf("subchannel %0d edge %0d: no DFI write data at an edge claimed by %s and %s",
+                           subchannel, at_edge, slot.request.describe(), later.describe()));
+        return;
+      end
+      progress();
+      memory[subchannel][{slot.request.address, slot.half[0]}] = beats;
+      memory[subchannel][{later.address, slot.shared_half[0]}] = beats;
+
+      slot.request.halves_done++;
+      if (slot.request.poisoned) slot.request.poisoned_halves++;
+      later.halves_done++;
+      outcome = rs_decode(beats);
+      if (outcome.uncorrectable && beats != rs_encode(slot.request.data[256*slot.half +: 256])) begin
+        check_poison(subchannel, beats, later);
+        if (!later.poisoned) late_lines[subchannel]++;
+        later.poisoned = 1;
+        later.poisoned_halves++;
+      end
+      if (slot.last) write_finished(subchannel, slot.request, now);
+      if (slot.shared_last) write_finished(subchannel, later, now);
     endfunction
 
     function void check_poison(int subchannel, beats_t beats, Request request);

@@ -32,6 +32,7 @@ module mcdp_tb_scheduler
   int released_edges = 0;               // edges since the last reset ended
   longint last_stale_call = -100;
   longint pattern_base = -1;
+  Request overlap_partner = null;       // called at the next edge, on the DFI cycle of the write before it
 
   initial begin
     call_valid = 1'b0;
@@ -133,6 +134,17 @@ module mcdp_tb_scheduler
       return;
     end
 
+    if (overlap_partner != null) begin
+      make_call(overlap_partner, call_edge, permitted);
+      overlap_partner = null;
+      overlap_next[SUBCH] = 0;
+      return;
+    end
+    if (overlap_next[SUBCH]) begin
+      overlap_pair(call_edge, permitted);
+      return;
+    end
+
     if (schedule_mode[SUBCH] != SCHEDULE_PATTERN) pattern_base = -1;
     if (schedule_mode[SUBCH] == SCHEDULE_HOLD) return;
 
@@ -143,18 +155,47 @@ module mcdp_tb_scheduler
     begin
       Request request = board.scheduler_queue[SUBCH][chosen];
       board.scheduler_queue[SUBCH].delete(chosen);
-      if (request.write) begin
-        if (call_edge - last_write_call[request.port] < WRITE_SPACING) board.breaches[SUBCH]++;
-        last_write_call[request.port] = call_edge;
-      end else if (!permitted) begin
-        board.calls_without_permit[SUBCH]++;
-        call_without_permit[SUBCH]--;
-      end
-      if (schedule_mode[SUBCH] == SCHEDULE_TIMED) follow_target(request, call_edge);
-      board.call(SUBCH, request, call_edge, permitted);
-      call_valid = 1'b1;
-      call_tag = 6'(request.tag);
+      make_call(request, call_edge, permitted);
+      if (repeat_calls[SUBCH]) bad_call_tag[SUBCH] = request.tag;
     end
+  endtask
+
+  task automatic make_call(Request request, longint call_edge, bit permitted);
+    if (request.write) begin
+      if (call_edge - last_write_call[request.port] < WRITE_SPACING) board.breaches[SUBCH]++;
+      last_write_call[request.port] = call_edge;
+    end else if (!permitted) begin
+      board.calls_without_permit[SUBCH]++;
+      call_without_permit[SUBCH]--;
+    end
+    if (schedule_mode[SUBCH] == SCHEDULE_TIMED) follow_target(request, call_edge);
+    board.call(SUBCH, request, call_edge, permitted);
+    call_valid = 1'b1;
+    call_tag = 6'(request.tag);
+  endtask
+
+  // TWO WRITES ON ONE DFI CYCLE
+  // The oldest full write is called when eligible, and the next full write of its bank one
+  // edge later, which breaks the spacing rule and claims the first write's second DFI edge.
+  task automatic overlap_pair(longint call_edge, bit permitted);
+    int first = -1;
+    int second = -1;
+    Request request;
+
+    foreach (board.scheduler_queue[SUBCH][position]) begin
+      request = board.scheduler_queue[SUBCH][position];
+      if (request.write && request.sector == 2'b11) begin
+        if (first < 0) first = position;
+        else if (second < 0 && request.port == board.scheduler_queue[SUBCH][first].port) second = position;
+      end
+    end
+    if (second < 0 || !eligible(board.scheduler_queue[SUBCH][first], call_edge, 0)) return;
+
+    request = board.scheduler_queue[SUBCH][first];
+    overlap_partner = board.scheduler_queue[SUBCH][second];
+    board.scheduler_queue[SUBCH].delete(second);
+    board.scheduler_queue[SUBCH].delete(first);
+    make_call(request, call_edge, permitted);
   endtask
 
   // OLD TAGS DURING A FLUSH
@@ -257,6 +298,7 @@ module mcdp_tb_scheduler
     longint first_word;
     int halves = half_count(request.sector);
 
+    if (call_stride[SUBCH] > 0 && request.tag % call_stride[SUBCH] != 0) return 0;
     if (schedule_mode[SUBCH] == SCHEDULE_TIMED) begin
       if (real'(call_edge) < real'(target_edge(request)) - lead) return 0;
     end
