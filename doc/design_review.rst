@@ -220,3 +220,13 @@ case in it, is not written yet.
        edges as a call that may be on its way.
      - ``tracker_permit`` variant, ``+test=return`` with a call at every
        permitted edge
+   * - V-1
+     - high
+     - A write call that breaks the spacing rule is refused when the
+       partition's call crossing is full, while the interface (Spacing rule)
+       says such a call is served and counted. A scheduler that follows the
+       interface then waits for a line that never comes.
+     - None yet. Either the interface states the refusal and lets the
+       scheduler call the tag again, or the crossing serves the call.
+     - ``+test=late +chopped_writes=24`` fails (BENCH FAIL, watchdog at
+       12 us); not in the run list, see the verification notes (Findings)
