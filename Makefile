@@ -332,13 +332,10 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; scripts/ci.sh runs them all and counts.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-# check-floorplan is left out while the partition places at 69.2% against
-# its 55-68% window (signoff/pending, mcdp_subch_placed_utilization),
-# check-floorplan-top while its rules for the top's pins differ from the
-# top's floorplan, and flow-gate while the top's placed timing and scan
-# inputs fail it (signoff/pending).
-CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case final-subch place-top flow-gate-case early \
-  check-floorplan-case equivalence-subch equivalence-top
+# check-floorplan-top is left out while its rules for the top's pins differ
+# from the top's floorplan, and flow-gate while the top's routing fails it.
+CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case final-subch check-subch check-floorplan \
+  place-top flow-gate-case early check-floorplan-case equivalence-subch equivalence-top
 
 .PHONY: ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
 

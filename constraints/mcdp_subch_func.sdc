@@ -21,26 +21,30 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# FCLK BUSES
-# Requests, write and read lines, register access, credits and in_reset face
-# top registers close to the partition.
+# FCLK INPUTS
+# Requests, write lines and register access come from top registers up to
+# 400 um away, and the grants and the reset from the centre of the block.
+# Each is registered at the pin, which takes 188.6 ps of the cycle with the
+# delay that its hold needs, and the top takes the rest.
 set fclk_edge [at_mean_arrival fclk]
-set bus_inputs [get_ports {req_* wr_* cfg_sel cfg_write cfg_addr cfg_wdata}]
-set bus_outputs [get_ports {credit_return rd_valid rd_port rd_slot rd_error rd_data cfg_rdata in_reset}]
-set_input_delay {*}$fclk_edge -max 323 $bus_inputs
-set_input_delay {*}$fclk_edge -min 0 $bus_inputs
-set_output_delay {*}$fclk_edge -max 203 $bus_outputs
-set_output_delay {*}$fclk_edge -min 0 $bus_outputs
+set fclk_inputs [get_ports {req_* wr_data cfg_sel cfg_write cfg_addr cfg_wdata frst_n bank0_req_grant bank1_req_grant rd_grant}]
+set_input_delay {*}$fclk_edge -max 458 $fclk_inputs
+set_input_delay {*}$fclk_edge -min 0 $fclk_inputs
 
-# FCLK ARBITRATION
-# Bank and return requests and their grants, and the reset, face the arbiters
-# and the reset synchronizer at the centre of the block.
-set arbitration_inputs [get_ports {frst_n bank0_req_grant bank1_req_grant rd_grant}]
-set arbitration_outputs [get_ports {bank0_req_valid bank0_req_slot bank0_req_tag bank1_req_valid bank1_req_slot bank1_req_tag rd_req rd_req_port}]
-set_input_delay {*}$fclk_edge -max 458 $arbitration_inputs
-set_input_delay {*}$fclk_edge -min 0 $arbitration_inputs
-set_output_delay {*}$fclk_edge -max 338 $arbitration_outputs
-set_output_delay {*}$fclk_edge -min 0 $arbitration_outputs
+# The landing valid and tag are compared with the waiting calls ahead of
+# their register, so they keep 290 ps.
+set landing_inputs [get_ports {wr_valid wr_tag}]
+set_input_delay {*}$fclk_edge -max 356.6 $landing_inputs
+set_input_delay {*}$fclk_edge -min 0 $landing_inputs
+
+# FCLK OUTPUTS
+# Every fclk output goes 300 to 400 um across the top. Each leaves a
+# register at the pin, which takes 150 ps of the cycle, and the top takes the
+# rest.
+set fclk_outputs [get_ports {credit_return in_reset cfg_rdata rd_valid rd_port rd_slot rd_error rd_data
+  bank0_req_valid bank0_req_slot bank0_req_tag bank1_req_valid bank1_req_slot bank1_req_tag rd_req rd_req_port}]
+set_output_delay {*}$fclk_edge -max 496.6 $fclk_outputs
+set_output_delay {*}$fclk_edge -min 0 $fclk_outputs
 
 # SCHEDULER INTERFACE
 # The top's scheduler port registers stand at the west edge of the block.

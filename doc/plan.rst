@@ -445,12 +445,13 @@ buffer. Its budget follows from the top's share of the path:
 - On the DFI pins the top adds one buffer and at most 5 um of wire (60 ps).
   The partition sees 703 ps outside and keeps 685.5 ps, from which it also
   covers the 30 ps by which a port register may arrive after its mean.
-- Each ``fclk`` bus pin (``req_``, ``wr_``, ``rd_valid`` and its line,
-  ``cfg_``, ``credit_return``, ``in_reset``) faces a top register within
-  70 um (53 ps). We charge the 120 ps block-wide skew to these paths.
-- The ``fclk`` arbitration pins (``bank_req_``, ``bank_req_grant``,
-  ``rd_req``, ``rd_req_port``, ``rd_grant``) face the arbiters in the centre
-  column, up to 250 um away (188 ps).
+- Every ``fclk`` pin has its register at the pin and the top takes the rest
+  of the cycle, since the top's side of these wires runs 300 to 460 um from
+  the partition to the pair stages, the arbiters and the AHB-Lite slave.
+  Outputs give the partition 150 ps from its clock pin. Inputs give it
+  188.6 ps, because the minimum input delay of 0 puts two or three hold
+  buffers on each input. ``wr_valid`` and ``wr_tag`` pass the landing tag
+  compare before their register and keep 290 ps.
 - The scheduler pins face the west-column registers, up to 470 um away
   (353 ps), with the 60 ps balance of the channel's clock branches.
 
@@ -459,15 +460,16 @@ Partition pins         Input delay   Output delay    Partition share   Partition
                        (ps)          (ps)            on inputs (ps)    on outputs (ps)
 =====================  ============  ==============  ================  ================
 DFI                    703           703             685.5             685.5
-``fclk`` bus           323           203             323.6             443.6
-``fclk`` arbitration   458           338             188.6             308.6
+``fclk`` pins          458           496.6           188.6             150
+``wr_valid``,          356.6                         290
+``wr_tag``
 Scheduler              563           443             825.5             945.5
 =====================  ============  ==============  ================  ================
 
 An input delay is the skew allowance, the top register's clock-to-output and
 the wire. An output delay is the wire, the top register's setup and the skew
-allowance. The partition registers its ``fclk`` arbitration inputs at the pin,
-since 188.6 ps leaves little room for logic.
+allowance. The derivation of each figure is in the constraints notes
+(Partition).
 
 Write window
 ============

@@ -88,8 +88,10 @@ module mcdp_subch_req_cdc
   pointer_t           write_count;
   pointer_t           write_gray;
 
+  // The count has more values than the FIFO has places, so the write is also held to an index
+  // inside the array. No count that reset and next_count can reach is turned away.
   always_ff @(posedge fclk) begin
-    if (request_valid) begin
+    if (request_valid && entry_index(write_count) < CREDITS) begin
       entry[entry_index(write_count)] <= request;
     end
   end

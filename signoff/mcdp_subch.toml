@@ -2,10 +2,14 @@ include = "signoff/mcdp_subch.limits.toml"
 design = "designs/mcdp_subch.json"
 patience = 3
 
+# A build folder of another place is given by -D build_dir=FOLDER.
+[vars]
+build_dir = "build"
+
 [files]
-synth = "build/mcdp_subch/synth/mcdp_subch.v"
-def = "build/mcdp_subch/final.def"
-gds = "build/mcdp_subch/final.gds"
+synth = "$build_dir/mcdp_subch/synth/mcdp_subch.v"
+def = "$build_dir/mcdp_subch/final.def"
+gds = "$build_dir/mcdp_subch/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,20 +20,28 @@ name = "shift"
 sdc = ["constraints/mcdp_subch_shift.sdc"]
 
 # PORT BUDGETS
-# Shares of the top's cycles, derived in the plan (Port budgets). The shift
-# mode keeps them; the scan ports have 133 ps in functional mode and 3 ns of tester time in shift.
+# Shares of the top's cycles, derived in the plan (Port budgets). Every fclk
+# port has its register at the pin, and the top takes the rest of the cycle;
+# the landing valid and tag pass the tag compare first. The shift mode keeps
+# them; the scan ports have 133 ps in functional mode and 3 ns of tester time
+# in shift.
 [[timing.port]]
-name = ["req_*", "wr_*", "cfg_*", "credit_return", "rd_valid", "rd_port", "rd_slot", "rd_error", "rd_data", "in_reset"]
-input_ns = [0.0, 0.323]
-output_ns = [0.0, 0.203]
+name = ["req_*", "wr_data", "cfg_sel", "cfg_write", "cfg_addr", "cfg_wdata", "frst_n", "bank*_req_grant", "rd_grant"]
+input_ns = [0.0, 0.458]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
 
 [[timing.port]]
-name = ["frst_n", "bank*_req_*", "rd_req", "rd_req_port", "rd_grant"]
-input_ns = [0.0, 0.458]
-output_ns = [0.0, 0.338]
+name = ["wr_valid", "wr_tag"]
+input_ns = [0.0, 0.3566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = ["credit_return", "in_reset", "cfg_rdata", "rd_valid", "rd_port", "rd_slot", "rd_error", "rd_data", "bank*_req_valid", "bank*_req_slot", "bank*_req_tag", "rd_req", "rd_req_port"]
+output_ns = [0.0, 0.4966]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
@@ -86,6 +98,16 @@ against = "mean"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]",
+  "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]",
+  "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+  "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register port is 32 bits wide, but the only written fields of a partition are ERR's six W1C bits, and the counters clear on any write; bits 31 to 6 of a write meet no field, and the interface ignores them"
 
 # SCAN
 [[inserted]]

@@ -63,8 +63,83 @@ Partition
 ---------
 
 A partition pin faces either a top register one cycle away or, for DFI, a
-block port through one buffer. The budget of each group is the top's share of
-that path, which the plan's port budgets section derives from the floorplan:
+block port through one buffer.
+
+The ``fclk`` wires run 300 to 400 um over the top, to the bus registers and
+the arbiters, so the top needs most of the cycle on them. Every ``fclk`` pin
+therefore has its register at the pin. The partition keeps what that
+register needs and the top gets the rest of the cycle, 666.6 ps less the
+20 ps of setup uncertainty and the partition's share.
+
+=====================  =========================================  =======  =========  ==========
+Group                  Pins                                       Share    Input      Output
+                                                                  (ps)     (ps)       (ps)
+=====================  =========================================  =======  =========  ==========
+``fclk`` inputs        ``req_``, ``wr_data``, ``cfg_sel``,         188.6    458        --
+                       ``cfg_write``, ``cfg_addr``,
+                       ``cfg_wdata``, ``bank0_req_grant``,
+                       ``bank1_req_grant``, ``rd_grant``,
+                       ``frst_n``
+Landing tag            ``wr_valid``, ``wr_tag``                   290      356.6      --
+``fclk`` outputs       ``credit_return``, ``in_reset``,           150      --         496.6
+                       ``cfg_rdata``, ``rd_valid`` and its
+                       line, ``bank0_req_``, ``bank1_req_``
+                       (valid, slot, tag), ``rd_req``,
+                       ``rd_req_port``
+=====================  =========================================  =======  =========  ==========
+
+The shares are built from the slow corner's figures on the layout of run
+013, derates included. Budgets count from the late mean arrival of the
+clock, but the capture register or reference is timed with the early
+derate, which costs about 25 ps at a tree of 190 ps (21 ps on an output,
+net of reconvergence).
+
+=====================================================  ==========  ==========
+Item                                                   Output      Input
+                                                       (ps)        (ps)
+=====================================================  ==========  ==========
+Port register, clock to ``QN`` (``SDFHx1`` or           65 to 80    --
+``SDFHx4``, LVT)
+Inverter behind ``QN`` (the scan flops have no ``Q``)   10 to 15    --
+Port buffer and its wires (``BUFx4f`` LVT on            25 to 30    42
+outputs, ``BUFx4`` RVT on inputs)
+Hold delay, two or three buffers (below)               --          60 to 103
+Register setup                                         --          13 to 30
+Clock derates at the capture register                  21          25
+Register clock after the mean                          up to 7     --
+Share                                                  150         188.6
+=====================================================  ==========  ==========
+
+The 584 output registers stand within 12.4 um of the north edge and give
+99 to 122 ps from clock pin to output pin. The worst input is a write data
+bit with three hold buffers (42 + 103 + 13 + 25 = 183 ps).
+
+An input's minimum delay is 0, as the specification's budget allows. At the
+fast corner the pin then changes at the clock's early mean, while the
+register's clock comes up to 20 ps later with late derate, and the 8 ps of
+hold uncertainty and about 8 ps of hold time follow. The input needs about
+35 ps from pin to register there, and the flow keeps 10 ps of hold in hand.
+The port buffer gives 17 ps, so every input path holds two or three hold
+buffers, which take 60 to 103 ps at the slow corner. The repair leaves the
+inputs 14 to 25 ps of hold at the fast corner, about one buffer more than
+the 10 ps it aims for. The landing valid and tag pass the tag compare and
+the place select (five gates, about 150 ps) before their register, which
+needs 290 ps in all. A register at the pin there would cost the write
+window an ``fclk`` cycle.
+
+The top's side of each path, with the plan's prices (top register 150 ps
+from clock to output, setup 30 ps, 120 ps of skew, 0.75 ps/um of repeated
+M6):
+
+- An output leaves 496.6 ps: 300 ps of wire (400 um), 30 ps of setup and
+  120 ps of skew, with 46.6 ps to spare.
+- An input leaves 458 ps: 120 ps of skew, 150 ps from the top register and
+  188 ps of wire, which is 250 um. With the register measured in the slow
+  library (112 ps with its driver) the wire can be 300 um. A longer input
+  wire needs a register stage in the top or a smaller skew allowance.
+- The landing tag leaves 356.6 ps, about 115 um of wire at the plan's prices.
+
+The scheduler and DFI pins keep the top's share as before:
 
 - an input delay is the skew allowance, the top register's clock-to-output
   (150 ps) and the wire,
@@ -76,20 +151,13 @@ that path, which the plan's port budgets section derives from the floorplan:
 Group                   Pins                                Clock       Skew   Wire   Input   Output
                                                                         (ps)   (ps)   (ps)    (ps)
 ======================  ==================================  ==========  =====  =====  ======  =======
-``fclk`` buses          ``req_``, ``wr_``, ``cfg_``,        ``fclk``    120    53     323     203
-                        ``rd_valid`` and its line,
-                        ``credit_return``, ``in_reset``
-``fclk`` arbitration    ``bank0_req_``, ``bank1_req_``,     ``fclk``    120    188    458     338
-                        ``rd_req``, ``rd_req_port``,
-                        ``rd_grant``, ``frst_n``
 Scheduler               ``sch_``, ``drst_n``                ``dclk``    60     353    563     443
 DFI                     ``dfi_``                            ``dclk``    --     --     703     703
 ======================  ==================================  ==========  =====  =====  ======  =======
 
-The wires are 70 um from a bus register, 250 um from the arbiters and the reset
-synchronizer at the centre, and 470 um from the scheduler registers at the west
-edge. On DFI the top adds one buffer and at most 5 um of wire, 60 ps over the
-top's 643 ps.
+The scheduler wires are 470 um from the registers at the west edge. On DFI
+the top adds one buffer and at most 5 um of wire, 60 ps over the top's
+643 ps.
 
 We checked the allowances against the slow libraries (SS, 0.63 V, 100 C,
 RVT). A ``DFFHQNx1`` gives 65 ps from clock to output into a ``BUFx4``, a
@@ -104,9 +172,11 @@ Scan ports
 Chains 0 to 7 of the top and chain 0 of a partition shift on ``fclk``, the
 others on the ``dclk`` of their channel. In ``func`` the scan ports carry no
 data. They keep an outside delay of 133 ps (a fifth of the ``fclk`` period) on
-their chain's clock so that their paths stay timed; sign-off refuses a budget
-of 0 there. In ``shift`` the tester takes 3000 ps (30% of the shift period) on
-each side. The functional ports keep their functional budgets in ``shift``.
+their chain's clock so that they stay constrained and their hold is checked;
+sign-off refuses a budget of 0 there. At the top their setup checks are
+removed in ``func`` (see Exceptions). In ``shift`` the tester takes 3000 ps
+(30% of the shift period) on each side. The functional ports keep their
+functional budgets in ``shift``.
 
 Modes
 =====
@@ -130,19 +200,49 @@ the resets nor ``scan_en`` keep one value in every mode.
 Exceptions
 ==========
 
-There are no false paths beyond the hold checks named here and no clock
-groups, because a clock group or a full false path would remove the bound on a
-crossing. Each exception in the files has its reason written beside it.
+There are no clock groups and no full false paths, because either would
+remove the bound on a crossing. The only false paths are the hold checks
+named here and the setup checks of the top's scan ports in ``func``. Each
+exception in the files has its reason written beside it.
+
+Scan ports at the top
+---------------------
+
+In ``func`` the top removes the setup checks from every ``scan_in`` port and
+to every ``scan_out`` port, in both cases within one clock. The paths are
+false in that mode: ``scan_en`` is held at 0 by case analysis, so every scan
+flop, in the top and in the partitions, takes its functional input and no
+register samples a scan input, and nothing outside the block samples a chain
+output. The partitions' views cannot show this, because their scan inputs
+have setup arcs whatever ``scan_en`` is. The first placement at full size
+timed these paths across the row and missed them by up to 59 ps. An assertion
+in the top checks that ``scan_en`` stays 0 outside reset in every functional
+run of the testbench. The hold checks stay, so the ports stay constrained, and
+``shift`` times the paths at the scan clock.
 
 Resets at the top
 -----------------
 
 ``fclk_rst_n`` and ``dclk<c>_rst_n`` assert asynchronously and are released
-by the top's reset synchronizers (``u_reset``). They have no input delay. Each
-is bounded by ``set_max_delay -ignore_clock_latency`` to one period of the
-clock it is synchronized to (666.6 ps for ``fclk_rst_n``, 1428.5 ps for
-``dclk<c>_rst_n``), so that its assertion reaches every synchronizer within
-that cycle. Their hold (removal) checks are removed. The constraints are
+by the top's reset synchronizers (``u_reset``). Each has an input delay of 0 on
+the clock it is synchronized to, given without the clock's latency, so that
+the whole path belongs to the block. Sign-off's early run still notes that
+they are timed by their bounds alone, since the bounds cover every path from
+them. Each is bounded
+by ``set_max_delay -ignore_clock_latency`` to one period of the clock it is
+synchronized to, so that its assertion reaches every synchronizer within that
+cycle:
+
+- ``fclk_rst_n`` to 666.6 ps toward ``fclk`` registers,
+- ``fclk_rst_n`` to 1428.5 ps toward ``dclk0`` to ``dclk3``, because it also
+  clears the four channel synchronizers, whose outputs are the partitions'
+  ``drst_n`` and the resets of the scheduler port registers,
+- ``dclk<c>_rst_n`` to 1428.5 ps.
+
+The second bound is what the interface's minimum length of ``fclk_rst_n``
+(2 ``dclk`` periods) already assumes. Under the single 666.6 ps bound, the
+first placement at full size missed the ``drst_n`` pins of the far partitions
+by up to 84 ps. Their hold (removal) checks are removed. The constraints are
 written in ``func`` only, because the resets are constant in ``shift``.
 
 Crossings in the partition

@@ -51,7 +51,45 @@ The request crossing FIFO holds every credit (``TRACKER_DEPTH`` +
 cycle while the tracker takes at most one per ``dclk`` cycle. With the tracker
 far from full, the FIFO can fill to nearly all the credits. It is a Gray
 pointer FIFO over 96 pointer values, which are sent as the middle 96 codes of
-a 7-bit reflected Gray code, so that the wrap is a one-bit change too.
+a 7-bit reflected Gray code, so that the wrap is a one-bit change too. The
+write pointer can name 128 counts, of which 96 are used, so a write is also
+held to an index inside the 48 entries; no count reachable from reset is
+refused.
+
+Outline
+=======
+
+The eight copies stand side by side in the top's south row, so the
+partition's width sets the row and stays 96.336 um (223 steps of 0.432 um,
+which is 8 sites and 9 M5 tracks). The height follows from the final
+layout's utilization, which we size for 60%, under the specification's 62%.
+Placement then lands inside the floorplan check's window of 55 to 68%.
+
+==================================  ========================================  ===================
+Item                                Derivation                                Result
+==================================  ========================================  ===================
+Synthesized cells                   86,497 cells at depth 40                  13,956 um2
+Scan flops                          23,965 flops, 0.073 um2 more each         1,747 um2
+Trees, port, hold and repair        final layout less the scan netlist        about 1,300 um2
+buffers
+Final cells and taps                                                          about 17,000 um2
+Core at 60%                         17,000 / 0.60                             28,330 um2
+Core width                          96.336 - 2 x 0.432                        95.472 um
+Core height, least                  28,330 / 95.472                           296.8 um
+Die height                          core and 2 x 1.08 um, up to a multiple    300.24 um
+                                    of 2.16 um (8 rows, 45 M5 tracks)         (1,112 rows)
+Core                                                                          95.472 x 298.08 um
+==================================  ========================================  ===================
+
+The die is 96.336 x 300.24 um. The pins stay on their edges: the ``fclk``
+side and the scheduler on the north edge, DFI and ``dclk`` on the south
+edge. On the layout of run 013 the cells and taps fill 60.9% of the core
+after routing and 59.5% after placement.
+
+Every ``fclk`` port has its register at the pin. The nets between a port and
+its register weigh eight times as much as others in placement, which holds
+the port registers in the northern rows, and the outputs are buffered with
+LVT cells (Constraints, Partition).
 
 Requests and credits
 ====================

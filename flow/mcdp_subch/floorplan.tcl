@@ -5,13 +5,17 @@ source flow/lib/scan.tcl
 read_netlist $::env(NETLIST)
 
 # OUTLINE
-# Synthesis gives 13,531 um2, and the scan flops add 1,662, so 62 %
-# utilization asks for a core of 24,504 um2. In the plan's shape (height
-# 2.7 times the width) that is 95.5 x 256.8 um. The die is a whole number
-# of rows high and of 0.432 um (sites and M5 tracks) wide, and the core
+# Synthesis gives 13,956 um2 and the scan flops add 1,747. The clock trees,
+# port buffers, scan enable tree, hold buffers and repair add about 1,300
+# more, so the final layout holds about 17,000 um2, and 60 % utilization
+# asks for a core of 28,330 um2. The width stays 96.336 um (223 steps of
+# 0.432 um, which is 8 sites and 9 M5 tracks), because the top's row of
+# partitions is built on it, so the core is 95.472 um wide and at least
+# 296.8 um high. The die height is a whole number of rows and of M5 tracks
+# (0.048 um), which meet every 2.16 um: 300.24 um, or 1,112 rows. The core
 # keeps 4 rows and 8 sites clear of its edges.
 set die_width 96.336
-set die_height 258.93
+set die_height 300.24
 set core_margin_x 0.432
 set core_margin_y 1.08
 initialize_floorplan -site asap7sc7p5t \

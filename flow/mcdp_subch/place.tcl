@@ -4,6 +4,36 @@ source flow/lib/report.tcl
 
 read_stage floorplan
 
+# PORT REGISTERS
+# Each fclk port has its register at the pin, and an output has only 150 ps
+# from that register's clock. The nets between such a port and its register
+# count eight times in placement, which draws the register to the pin
+# against its other nets (data, enable feedback and scan).
+set port_pattern {^(req_|wr_data|cfg_|frst_n$|bank[01]_req_|rd_|credit_return$|in_reset$)}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {![regexp $port_pattern [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  $net setWeight 8
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    $net setWeight 8
+  }
+}
+
 # GLOBAL PLACEMENT
 # The scan enable is left alone until its own tree is built below.
 set_dont_touch [get_nets scan_en]
@@ -18,7 +48,11 @@ stitch_chain 1 dclk {scan_in[1]} {scan_out[1]}
 # PORT BUFFERS
 # Each port bit gets its own buffer, the scan ports too, so they come after
 # the stitching. The scan enable, held by case analysis, gets its tree below.
-buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+# Outputs get a fast LVT buffer, since each fclk output has only 150 ps
+# from its register's clock; inputs keep a slower one, whose delay counts
+# towards their hold.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 
 # Setup repair took the buffers out of a few late port paths (wr_tag), which
 # left those ports on logic, so the buffers are kept as they are.
@@ -28,7 +62,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[string match BUFx4_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[string match BUFx4* [[[$iterm getInst] getMaster] getName]]} {
       [$iterm getInst] setDoNotTouch 1
     }
   }

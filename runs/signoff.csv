@@ -1,0 +1,18 @@
+name,figure,value
+mcdp_subch,bench_loaded_latency_ns,110.5
+mcdp_subch,bench_mesh_peak_pct,100
+mcdp_subch,bench_rate_pct,84.9
+mcdp_subch,bench_write_only_pct,84.2
+mcdp_subch,cell_area_um2,17207.8
+mcdp_subch,core_area_um2,28458.3
+mcdp_subch,die_area_um2,28923.9
+mcdp_subch,excepted_endpoints,4628
+mcdp_subch,exceptions,19
+mcdp_subch,hold_slack_ns,0.009415
+mcdp_subch,max_delays_ns,2.0951
+mcdp_subch,period_ns,0.6666
+mcdp_subch,power_mw,44.0428
+mcdp_subch,setup_slack_ns,0.005055
+mcdp_subch,synth_cells,86367
+mcdp_subch,timed_endpoints,97736
+mcdp_subch,wire_length_um,813984
