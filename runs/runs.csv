@@ -15,3 +15,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 023,2026-12-24,dcf411e,mcdp,place,-103.9,47.2,-5176,,18%,,,138179,120-row band; density 0.60; twelve chains stitched (runs/020)
 024,2026-12-24,ee723c4,mcdp,place,-49.0,176.9,-169,,15%,,,,120-row band; partition pair stages; rsp_ready pins over the banks (runs/020)
 025,2026-12-24,ee723c4,mcdp,place,-53.6,189.5,-101,,14%,,,,160-row band; density 0.50; padding one site; 5095 gcell edges short (runs/020)
+026,2026-12-24,ee723c4,mcdp,route,-174.1,,,,15%,1169915,,,run A of runs/021: 120-row band; three detailed rounds; extraction refused (RCX-0577)
+027,2026-12-24,1b2cbc3,mcdp,clock,-113.3,116.1,-9900,0.0,,,,,run B of runs/021: 160-row band; clock stage; hold met with 11833 buffers
+028,2026-12-24,1b2cbc3,mcdp,route,-448.8,-369.0,-871518,,1042 edges,,,,run B of runs/021: timing on global routes; repair inserted 475004 buffers; stopped
