@@ -230,14 +230,16 @@ $(SUBCH)/checks/layout.rpt: $(SUBCH)/final.def scripts/layout_figures.py
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
   $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz))
-CELL_MODELS := $(BUILD)/cells/cells.v $(BUILD)/cells/physical.v
+# The clock gate's Liberty has no function, so it has a model of our own.
+CELL_OWN_MODELS := tests/reset_x/clock_gate_cell.sv
+CELL_MODELS := $(BUILD)/cells/cells.v $(BUILD)/cells/physical.v $(CELL_OWN_MODELS)
 
 $(BUILD)/cells/cells.v: $(TYPICAL_LIBS)
 	@mkdir -p $(@D)
 	yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' > $(@D)/cells.log 2>&1
 
-$(BUILD)/cells/physical.v: $(BUILD)/cells/cells.v $(CELL_LEFS)
-	sed -n 's/^module \([^ (]*\).*/\1/p' $< | sort -u > $(@D)/modeled.txt
+$(BUILD)/cells/physical.v: $(BUILD)/cells/cells.v $(CELL_OWN_MODELS) $(CELL_LEFS)
+	sed -n 's/^module \([^ (]*\).*/\1/p' $< $(CELL_OWN_MODELS) | sort -u > $(@D)/modeled.txt
 	awk '$$1 == "MACRO" {print $$2}' $(CELL_LEFS) | sort -u | comm -23 - $(@D)/modeled.txt \
 	  | awk '{print "module " $$1 ";\nendmodule"}' > $@
 
@@ -248,6 +250,36 @@ $(SUBCH)/checks/scan.rpt: $(SUBCH)/final.v $(SUBCH)/scan_chains.txt scripts/scan
 	$(call simulate,scan_shift_tb,$(CELL_MODELS) $(SUBCH)/final.v scripts/scan_shift_tb.sv,\
 	  $(shell awk '$$1 == "chain" {print "+length" $$2 "=" $$6}' $(SUBCH)/scan_chains.txt),$@.log)
 	mv $@.log $@
+
+# TOP SCAN SHIFT
+# Every chain runs through the top's segment and on through the partitions'
+# final netlists, so its length is the segment's and the partitions' chains.
+TOP_SCAN_MODELS := $(CELL_MODELS) $(SUBCH)/final.v $(SRAM_MODELS)
+top_scan_lengths = $(shell awk 'FNR == NR && $$1 == "chain" {part[$$2] = $$6; next} \
+  $$1 == "chain" {print "+length" $$2 "=" $$6 + ($$2 < 8 ? part[0] : 2 * part[1])}' \
+  $(SUBCH)/scan_chains.txt $(TOP)/scan_chains.txt)
+
+check-scan-top: $(TOP)/checks/scan.rpt
+
+$(TOP)/scan_chains.txt: $(TOP)/placed.def
+
+$(TOP)/checks/scan.rpt: $(TOP)/placed.v $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt scripts/scan_shift_top_tb.sv \
+    $(TOP_SCAN_MODELS)
+	@mkdir -p $(@D)
+	$(call simulate,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(TOP)/placed.v scripts/scan_shift_top_tb.sv,\
+	  $(top_scan_lengths),$@.log)
+	mv $@.log $@
+
+# The case ties the scan input of chain 3's first flop to 0; the shift must
+# fail on that chain.
+check-scan-top-case: $(TOP)/placed.v $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt $(TOP_SCAN_MODELS) scripts/cut_chain.py
+	@mkdir -p $(BUILD)/ci
+	python3 scripts/cut_chain.py --netlist $(TOP)/placed.v --chains $(TOP)/scan_chains.txt --chain 3 \
+	  --out $(BUILD)/ci/scan_case.v
+	! $(call simulate,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(BUILD)/ci/scan_case.v scripts/scan_shift_top_tb.sv,\
+	  $(top_scan_lengths),$(BUILD)/ci/scan_case.log)
+	grep -q '^scan: chain 3 bit' $(BUILD)/ci/scan_case.log
+	@echo 'check-scan-top-case: the cut chain was caught'
 
 # CHECKS
 # The top is judged placed once its flow places it, else as synthesized.
@@ -335,9 +367,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # check-floorplan-top is left out while its rules for the top's pins differ
 # from the top's floorplan, and flow-gate while the top's routing fails it.
 CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case final-subch check-subch check-floorplan \
-  place-top flow-gate-case early check-floorplan-case equivalence-subch equivalence-top
+  place-top check-scan-top check-scan-top-case flow-gate-case early check-floorplan-case equivalence-subch \
+  equivalence-top
 
-.PHONY: ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
+.PHONY: check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
