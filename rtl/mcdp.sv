@@ -250,11 +250,15 @@ module mcdp
   );
 
   // The block reset also opens every gate directly, so that the gated registers take it at
-  // the first edge, before the enable registers have been reset.
+  // the first edge, before the enable registers have been reset. The gates take the reset
+  // input itself, as the synchronizer's output does on assertion, because frst_n cannot
+  // reach the far gates within a cycle through its whole load. Its asynchronous release
+  // is harmless: the enable registers have been reset to 1 by then, and force_on keeps
+  // them there until 8 cycles after frst_n is released.
   for (genvar g = 0; g < 4; g++) begin : g_group_gate
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (group_enable[g] || !frst_n),
+      .enable      (group_enable[g] || !fclk_rst_n),
       .test_enable (scan_en),
       .gclk        (group_clk[g])
     );
@@ -263,7 +267,7 @@ module mcdp
   for (genvar s = 0; s < SUBCH_COUNT; s++) begin : g_subch_gate
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (subch_gate_enable[s] || !frst_n),
+      .enable      (subch_gate_enable[s] || !fclk_rst_n),
       .test_enable (scan_en),
       .gclk        (subch_clk[s])
     );

@@ -65,67 +65,113 @@ module mcdp_top_ahb
     ERROR
   } state_t;
 
+  // PIN REGISTERS
+  // Every AHB-Lite input is registered at the pins, with no logic in front, because the
+  // 279.6 ps left inside the port budget does not hold the decode. The registers below that
+  // take an input are kept one edge behind (the *_r registers), and their values as the
+  // protocol sees them (the *_eff signals) are formed from these and the pin registers
+  // after the edge. The ports therefore behave exactly as with the decode in front.
+  logic        hsel_q;
+  logic        hready_q;
+  logic        htrans_q;
+  logic [11:0] haddr_q;
+  logic        hwrite_q;
+  logic [2:0]  hsize_q;
+  logic [31:0] hwdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hsel_q <= 1'b0;
+    end else begin
+      hsel_q <= hsel;
+    end
+    hready_q <= hready;
+    htrans_q <= htrans[1];
+    haddr_q  <= haddr;
+    hwrite_q <= hwrite;
+    hsize_q  <= hsize;
+    hwdata_q <= hwdata;
+  end
+
   // ADDRESS PHASE
   logic       start;
   logic       is_top;
   logic       is_part;
   logic       bad;
+  state_t     state_r;
   state_t     state;
+  logic [9:0] index_r;
   logic [9:0] index_q;
+  logic       write_r;
   logic       write_q;
+  logic [2:0] wait_count_r;
   logic [2:0] wait_count;
+  logic       hreadyout_r;
+  logic       hresp_r;
 
-  assign start   = hsel && hready && htrans[1] && (state == IDLE);
-  assign is_top  = haddr[11:2] <= INDEX_ERR;
-  assign is_part = haddr[11:8] == 4'h1 && haddr[4:2] < 3'(PART_REGS);
-  assign bad     = hsize != 3'b010 || haddr[1:0] != 2'b00 || !(is_top || is_part);
+  assign start   = hsel_q && hready_q && htrans_q && (state_r == IDLE);
+  assign is_top  = haddr_q[11:2] <= INDEX_ERR;
+  assign is_part = haddr_q[11:8] == 4'h1 && haddr_q[4:2] < 3'(PART_REGS);
+  assign bad     = hsize_q != 3'b010 || haddr_q[1:0] != 2'b00 || !(is_top || is_part);
+
+  assign index_q = start ? haddr_q[11:2] : index_r;
+  assign write_q = start ? hwrite_q : write_r;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      index_q <= haddr[11:2];
-      write_q <= hwrite;
-    end
+    index_r <= index_q;
+    write_r <= write_q;
   end
 
   // TRANSFER STATE
+  always_comb begin
+    state      = state_r;
+    hreadyout  = hreadyout_r;
+    hresp      = hresp_r;
+    wait_count = wait_count_r;
+    case (state_r)
+      IDLE: begin
+        hresp = start && bad;
+        if (start) begin
+          hreadyout  = 1'b0;
+          wait_count = '0;
+          if (bad) begin
+            state = ERROR;
+          end else if (is_part) begin
+            state = PART;
+          end else begin
+            state = TOP;
+          end
+        end
+      end
+      TOP: begin
+        hreadyout = 1'b1;
+        state     = IDLE;
+      end
+      PART: begin
+        wait_count = wait_count_r + 1'b1;
+        if (wait_count_r == CFG_LAST) begin
+          hreadyout = 1'b1;
+          state     = IDLE;
+        end
+      end
+      default: begin
+        hreadyout = 1'b1;
+        state     = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      hreadyout  <= 1'b1;
-      hresp      <= 1'b0;
-      wait_count <= '0;
+      state_r      <= IDLE;
+      hreadyout_r  <= 1'b1;
+      hresp_r      <= 1'b0;
+      wait_count_r <= '0;
     end else begin
-      case (state)
-        IDLE: begin
-          hresp <= start && bad;
-          if (start) begin
-            hreadyout  <= 1'b0;
-            wait_count <= '0;
-            if (bad) begin
-              state <= ERROR;
-            end else if (is_part) begin
-              state <= PART;
-            end else begin
-              state <= TOP;
-            end
-          end
-        end
-        TOP: begin
-          hreadyout <= 1'b1;
-          state     <= IDLE;
-        end
-        PART: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == CFG_LAST) begin
-            hreadyout <= 1'b1;
-            state     <= IDLE;
-          end
-        end
-        default: begin
-          hreadyout <= 1'b1;
-          state     <= IDLE;
-        end
-      endcase
+      state_r      <= state;
+      hreadyout_r  <= hreadyout;
+      hresp_r      <= hresp;
+      wait_count_r <= wait_count;
     end
   end
 
@@ -167,25 +213,44 @@ module mcdp_top_ahb
   end
 
   // CONFIGURATION REGISTERS
-  logic top_write;
+  // The write data of a top write is taken from its pin register one edge after the data
+  // phase, so the write is decided from the state of that phase, held in the *_r registers.
+  logic                   top_write_r;
+  logic [PORT_COUNT-1:0]  port_enable_r;
+  logic [SUBCH_COUNT-1:0] subch_enable_r;
+  logic [11:0]            fold_r;
 
-  assign top_write = state == TOP && write_q;
+  assign top_write_r = state_r == TOP && write_r;
+
+  always_comb begin
+    port_enable  = port_enable_r;
+    subch_enable = subch_enable_r;
+    fold         = fold_r;
+    if (top_write_r && index_r == INDEX_CTRL) begin
+      port_enable  = hwdata_q[1:0];
+      subch_enable = hwdata_q[15:8];
+    end else if (top_write_r && index_r == INDEX_HASH) begin
+      fold = hwdata_q[11:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_enable  <= '1;
-      subch_enable <= '1;
-      fold         <= '1;
-    end else if (top_write && index_q == INDEX_CTRL) begin
-      port_enable  <= hwdata[1:0];
-      subch_enable <= hwdata[15:8];
-    end else if (top_write && index_q == INDEX_HASH) begin
-      fold <= hwdata[11:0];
+      port_enable_r  <= '1;
+      subch_enable_r <= '1;
+      fold_r         <= '1;
+    end else begin
+      port_enable_r  <= port_enable;
+      subch_enable_r <= subch_enable;
+      fold_r         <= fold;
     end
   end
 
   // STICKY ERRORS
+  // The events are registered once so that they meet the write data's clear in step.
+  logic [31:0] err_r;
   logic [31:0] err_set;
+  logic [31:0] err_set_q;
   logic [31:0] err_clear;
 
   assign err_set = {16'd0,
@@ -194,13 +259,16 @@ module mcdp_top_ahb
                     event_read_disabled,
                     event_write_disabled,
                     event_illegal};
-  assign err_clear = (top_write && index_q == INDEX_ERR) ? hwdata : 32'd0;
+  assign err_clear = (top_write_r && index_r == INDEX_ERR) ? hwdata_q : 32'd0;
+  assign err       = (err_r & ~err_clear) | err_set_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      err <= '0;
+      err_r     <= '0;
+      err_set_q <= '0;
     end else begin
-      err <= (err & ~err_clear) | err_set;
+      err_r     <= err;
+      err_set_q <= err_set;
     end
   end
 
@@ -214,7 +282,11 @@ module mcdp_top_ahb
   logic [31:0]                  access_wdata;
   logic [SUBCH_COUNT-1:0]       access_sel;
 
-  assign launch = state == PART && wait_count == '0;
+  logic                         launch_r;
+  logic [31:0]                  access_wdata_r;
+
+  assign launch   = state == PART && wait_count == '0;
+  assign launch_r = state_r == PART && wait_count_r == '0;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SUBCH_COUNT; s++) begin
@@ -232,8 +304,14 @@ module mcdp_top_ahb
     if (launch) begin
       access_write <= write_q;
       access_addr  <= index_q[2:0];
-      access_wdata <= hwdata;
     end
+  end
+
+  // The write data comes from its pin register one edge after the launch.
+  assign access_wdata = launch_r ? hwdata_q : access_wdata_r;
+
+  always_ff @(posedge clk) begin
+    access_wdata_r <= access_wdata;
   end
 
   always_ff @(posedge clk) begin

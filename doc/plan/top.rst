@@ -446,6 +446,18 @@ The DFI ports connect to the partitions directly.
 Registers
 =========
 
+Every AHB-Lite input is registered at the pins with no logic in front of it.
+The 279.6 ps that the port budget leaves inside the block, less the early
+capture of the ungated branch, did not hold the address decode and its hold
+buffers (130 ps short after the clock stage). The slave's state registers
+(transfer state, ``hreadyout``, ``hresp``, the latched index and direction,
+the top registers, ``ERR`` and the write data of a partition access) are
+therefore kept one edge behind, and the values that the protocol sees are
+formed from them and the pin registers after the edge. ``hreadyout`` and
+``hresp`` come from registers through this logic, never from an input, and
+every response comes at the same edge as before. ``ERR`` registers its events
+once so that they meet the clear in step.
+
 Accesses are 32 bits wide (``hsize`` = 010) and aligned. Any other size,
 alignment or address gets the two-cycle ERROR response. Every top register
 access takes one wait state: the address phase loads the state and the access
@@ -489,7 +501,13 @@ gates are open in shift. The enables are registered in the gate controller on
 the ungated branch. An enable register loaded at edge t opens the gate for
 edge t+1. The block reset also opens every gate directly, through an OR at
 the gate's enable pin, so that the gated registers take the reset at its
-first edge, before the enable registers have been reset.
+first edge, before the enable registers have been reset. The OR takes
+``fclk_rst_n`` itself rather than ``frst_n``, because ``frst_n`` reaches the
+far gates only through its whole load and missed them by 115 ps after the
+clock stage. Both assert at the same moment, and the input's asynchronous
+release is harmless: the enable registers have been reset to 1 by then, and
+``force_on`` holds them until 8 cycles after ``frst_n`` is released. The
+path is timed by the input's 666.6 ps bound (see the constraints).
 
 ===========================  ================================================================
 Gate                         Units behind it

@@ -66,9 +66,14 @@ comes nearest its target:
   This is the matching of the group trees to the partitions that the plan
   asks for, done the other way round: RB0 is later than the partitions by
   25 to 40 ps, so the partitions' gates get the delay.
-- The ungated branch is delayed to the same mean, but to no more than
-  566 ps, so that it stays inside its window of 530 to 580 ps with its own
-  spread.
+- The ungated branch is delayed to the same mean, or, if that is later, as
+  far as its own latest register stays under 579 ps with 3 ps of tolerance.
+  The AHB-Lite port registers on it capture early while their budgets count
+  from the mean, and the top's 60 ps of skew is taken between this branch
+  and the latest group registers, so the branch is taken as late as its
+  window allows. Its delay buffers stand below the root buffer of its tree.
+  At the tap each buffer drives the long wire to that root and adds about
+  30 ps, which left the branch undelayed at 549 ps in one run.
 - Each ``dclk<c>`` tree brings its scheduler port registers about 30 ps
   after the latest register inside the partitions. Each partition's
   ``dclk`` pin gets delay buffers until the middle of its range inside
