@@ -18,3 +18,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 026,2026-12-24,ee723c4,mcdp,route,-174.1,,,,15%,1169915,,,run A of runs/021: 120-row band; three detailed rounds; extraction refused (RCX-0577)
 027,2026-12-24,1b2cbc3,mcdp,clock,-113.3,116.1,-9900,0.0,,,,,run B of runs/021: 160-row band; clock stage; hold met with 11833 buffers
 028,2026-12-24,1b2cbc3,mcdp,route,-448.8,-369.0,-871518,,1042 edges,,,,run B of runs/021: timing on global routes; repair inserted 475004 buffers; stopped
+029,2026-12-24,c0f01c6,mcdp,clock,1.3,150.6,0.0,2.3,,,,,AHB-Lite inputs at pin registers; gate enables from fclk_rst_n; ungated branch at the mean (573.8-588.5 ps against 530-580)
