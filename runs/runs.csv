@@ -19,3 +19,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 027,2026-12-24,1b2cbc3,mcdp,clock,-113.3,116.1,-9900,0.0,,,,,run B of runs/021: 160-row band; clock stage; hold met with 11833 buffers
 028,2026-12-24,1b2cbc3,mcdp,route,-448.8,-369.0,-871518,,1042 edges,,,,run B of runs/021: timing on global routes; repair inserted 475004 buffers; stopped
 029,2026-12-24,c0f01c6,mcdp,clock,1.3,150.6,0.0,2.3,,,,,AHB-Lite inputs at pin registers; gate enables from fclk_rst_n; ungated branch at the mean (573.8-588.5 ps against 530-580)
+030,2026-12-24,1b2cbc3,mcdp_subch,signoff,5.1,,0.0,9.4,0,0,17208,,SIGNOFF PASS; 26 checks passed; 67 min at 4 jobs
