@@ -206,6 +206,7 @@ CHECK_CORNERS := slow fast typ
 CHECK_MODES := func shift
 CLOCK_LIMITS := fclk insertion 220 fclk skew 60 dclk skew 60
 CLOCK_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(SUBCH)/checks/clock_$(corner)_$(mode).rpt))
+UTILIZATION_MIN := 55
 UTILIZATION_MAX := 62
 SLVT_MAX := 35
 SITE_AREA := 0.01458
@@ -221,7 +222,20 @@ $(SUBCH)/checks/clock_%.rpt: $(SUBCH)/final.def $(SUBCH)/final.spef scripts/cloc
 $(SUBCH)/checks/layout.rpt: $(SUBCH)/final.def scripts/layout_figures.py
 	@mkdir -p $(@D)
 	python3 scripts/layout_figures.py --def $< --lef $(CELL_LEFS) --site-area $(SITE_AREA) \
-	  --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_MAX) > $@.log 2>&1 || { cat $@.log; exit 1; }
+	  --min-utilization $(UTILIZATION_MIN) --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_MAX) \
+	  > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# The top's utilization counts its cells and register files over the core
+# less the partitions' footprints, which have no rows.
+check-top: $(TOP)/checks/layout.rpt check-clock-top
+
+$(TOP)/checks/layout.rpt: $(TOP)/final.def scripts/layout_figures.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_figures.py --def $< --lef $(CELL_LEFS) $(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS) \
+	  --site-area $(SITE_AREA) --macro fakeregfile_64x64 --macro fakeregfile_128x64 \
+	  --min-utilization $(UTILIZATION_MIN) --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_MAX) \
+	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.log $@
 
 # SCAN SHIFT
@@ -370,7 +384,7 @@ CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case final-subch c
   place-top check-scan-top check-scan-top-case flow-gate-case early check-floorplan-case equivalence-subch \
   equivalence-top
 
-.PHONY: check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
+.PHONY: check-top check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--site-area", type=float, required=True, help="um2 of one row site")
     parser.add_argument("--max-utilization", type=float, required=True, help="percent")
+    parser.add_argument("--min-utilization", type=float, default=0.0, help="percent")
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of cells")
     parser.add_argument("--macro", action="append", default=[],
                         help="macro that counts as used core area, the rows being cut around it")
@@ -87,6 +88,8 @@ def main():
 
     print(f"{'figure':<16} {'value':>9} {'limit':>9}")
     print(f"{'utilization_pct':<16} {utilization:9.1f} {args.max_utilization:9.1f}")
+    if args.min_utilization:
+        print(f"{'utilization_min':<16} {'':9} {args.min_utilization:9.1f}")
     print(f"{'slvt_pct':<16} {slvt:9.1f} {args.max_slvt:9.1f}")
     print(f"{'cells':<16} {total:9d}")
     print(f"{'core_um2':<16} {core:9.1f}")
@@ -94,6 +97,8 @@ def main():
     failures = []
     if utilization > args.max_utilization:
         failures.append(f"utilization {utilization:.1f}% over {args.max_utilization}%")
+    if utilization < args.min_utilization:
+        failures.append(f"utilization {utilization:.1f}% under {args.min_utilization}%")
     if slvt > args.max_slvt:
         failures.append(f"SLVT share {slvt:.1f}% over {args.max_slvt}%")
     if failures:
