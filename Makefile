@@ -9,6 +9,7 @@ OPENROAD := openroad
 include tools/tools.mk
 -include model/model.mk
 include tests/reset_x/reset_x.mk
+include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
