@@ -527,34 +527,79 @@ No port accepts a transfer while the logic behind it is in reset.
 Minimum lengths and release
 ---------------------------
 
-The figures below are planned from the structure described in the plan
-(Resets): two-stage synchronizers, one extra edge for metastability and one
-register of reset pipeline. **They are confirmed by the RTL engineers at RTL
-freeze, and the testbench applies each reset at its confirmed length.**
+The figures below were confirmed against the RTL at its freeze (Banksia-MCDP
+plan, RTL freeze). The planned reset lengths hold, the first AHB-Lite transfer
+may come one edge earlier than planned, and the three release figures were set
+from the RTL. Each worst case counts two stages per synchronizer and one extra
+edge for metastability at every synchronizer on its path, at 1.5 GHz ``fclk``
+and 700 MHz ``dclk``. The testbench applies each reset at its minimum length.
 
-=====================  ===============================  ==========================================
-Item                   Planned value                    Basis
-=====================  ===============================  ==========================================
-``fclk_rst_n`` low     2 ``dclk`` periods (2.86 ns)     Reaches the ``dclk`` sides through the
-                                                        channel synchronizers, which it clears at
-                                                        once, and then needs one pipeline edge and
-                                                        one reset edge of ``dclk``.
-``dclk<c>_rst_n`` low  3 ``dclk<c>`` periods (4.29 ns)  The partitions' ``fclk`` sides see the reset
-                                                        through the gate controller's synchronizer,
-                                                        the forced gate and their synchronizer
-                                                        (seven ``fclk`` edges, 4.67 ns). The released
-                                                        reset stays low for at least one more
-                                                        ``dclk`` period.
-First AHB-Lite         Address phase at the fifth       Two synchronizer stages, one edge for
-transfer after         ``fclk`` edge after              metastability and one pipeline register
-``fclk_rst_n`` rises   ``fclk_rst_n`` rises
-``req_ready`` after    To be set at RTL freeze          Initialization of slot lists and credits
-``fclk_rst_n`` rises
-Cleanup after a        To be set at RTL freeze          Walk of the reorder and write slots
-channel reset
-Gate enables forced    To be set at RTL freeze          Depth of the reset pipeline
-on after a reset
-=====================  ===============================  ==========================================
+=====================  ==================================  ================================================  =========================
+Item                   Value                               Basis                                             Measured
+=====================  ==================================  ================================================  =========================
+``fclk_rst_n`` low     2 ``dclk`` periods (2.86 ns)        Clears the ``fclk`` and channel synchronizers     Also complete at 0.3 ns,
+                                                           at once. The partitions' ``dclk`` sides are in    where ``req_ready`` came
+                                                           reset within two ``dclk`` edges (one for          up to 1.2 ns later
+                                                           metastability), and their ``fclk`` sides have
+                                                           seen it by the first edge after ``frst_n``
+                                                           rises, so the release below holds. A shorter
+                                                           pulse still resets the block, but releases it
+                                                           later.
+``dclk<c>_rst_n`` low  3 ``dclk<c>`` periods (4.29 ns)     A partition's ``dclk`` side stays in reset        Reported at the sixth
+                                                           until its ``fclk`` side has seen the reset, so    edge (3.37 to 4.00 ns)
+                                                           any pulse completes. At this length the           behind a closed gate;
+                                                           ``fclk`` sides report it before ``drst_n``        also complete at 0.3 ns
+                                                           rises (5.72 ns at the earliest), also behind a
+                                                           closed gate: the channel synchronizer, the
+                                                           forced enable, the first gated edge and the
+                                                           partition's synchronizer take 6 ``fclk`` edges,
+                                                           8 with metastability (5.34 ns).
+First AHB-Lite         Address phase at the fourth         ``frst_n`` rises at the second edge, the third    Dropped at the second
+transfer after         ``fclk`` edge after ``fclk_rst_n``  with metastability, and the slave's pin           edge, taken from the
+``fclk_rst_n`` rises   rises                               registers take an address phase from the next     third
+                                                           edge. No register follows the synchronizer.
+``req_ready`` after    At most 11 ``fclk`` and 7 ``dclk``  ``frst_n`` (3 edges), the partitions' ``fclk``    20 to 21 ``fclk`` edges
+``fclk_rst_n`` rises   cycles (17.34 ns)                   sides end their wait (1), their ``dclk`` sides    (13.00 to 13.96 ns)
+                                                           leave reset after two synchronizer edges, one
+                                                           edge to end their wait, two hold cycles and
+                                                           their reset register (7 ``dclk`` edges), the
+                                                           ``fclk`` sides follow through their
+                                                           synchronizer and reset register (4), and the
+                                                           top takes ``in_reset`` at its pins, drops its
+                                                           hold and sets ``req_ready`` (3). The slot lists
+                                                           and credits are ready two edges after
+                                                           ``frst_n``. Counted from the later of
+                                                           ``fclk_rst_n`` and the channel resets released
+                                                           with it.
+Cleanup after a        ``ERR.cleanup_done`` at most 27     The top runs a settle count of 16 cycles from     Cleanup 19 edges after
+channel reset          ``fclk`` cycles (18.0 ns) after     the later partition's report, then one pulse      the report in every trial.
+                       ``dclk<c>_rst_n`` falls.            restores the channel's credits and read           ``req_ready`` 13.07 to
+                       ``req_ready`` at most 15.72 ns      counts, frees its write slots and completes       13.69 ns after a
+                       after it rises                      its reorder slots at one edge, 19 edges after     minimum reset, 10.82 to
+                                                           the report, with no walk. ``req_ready``           12.03 ns after a 40 ns
+                                                           returns two edges after that, or three after      one
+                                                           ``in_reset`` falls if later. After a long reset
+                                                           the partitions release 7 ``dclk`` and 4
+                                                           ``fclk`` edges after the input rises, and after
+                                                           a minimum one their release waits for the
+                                                           report.
+Gate enables forced    8 ``fclk`` cycles (5.33 ns) after   The force holds while ``frst_n`` is low, while    8 cycles in every trial,
+on after a reset       the reset and cleanup end, which    a channel reset is seen in ``fclk``, and while    at most 28 edges after
+                       is 7 edges after ``req_ready``      a partition reports ``in_reset``, waits for       a minimum reset
+                       rises                               its cleanup or is cleaned up. A counter then
+                                                           holds it 8 cycles more, so it ends at most
+                                                           22.0 ns after ``fclk_rst_n`` and 20.4 ns after
+                                                           ``dclk<c>_rst_n`` rises. The enable registers
+                                                           follow one edge later, and the partition gates
+                                                           close only after their own 31-cycle tail.
+=====================  ==================================  ================================================  =========================
+
+The measured column comes from ``make reset-timing`` at commit bcfc6d9. The run
+applies each reset at 16 phases of ``fclk``, with the ``dclk`` phases drifting
+from trial to trial: 32 block resets and 64 channel resets of idle partitions
+at the minimum lengths, 64 channel resets while the gates are still open, and
+pulses of 0.3 ns and 40 ns. A simulation never shows the metastable edge, so
+the measured figures lie below the worst cases.
 
 A request may be offered in the first cycle after a reset ends. It waits until
 ``req_ready`` rises.
