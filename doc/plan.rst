@@ -136,24 +136,18 @@ flops.
   from its channel's synchronizer. Each side also synchronizes the other
   side's reset, so either reset holds both sides of each crossing, and
   ``in_reset`` reports both.
-- While any reset is asserted, and for the depth of the reset pipeline after
-  it, the gate controller forces all twelve gate enables on, so the
-  synchronous resets behind the gates see clock edges.
+- While any reset is asserted, while a partition reports ``in_reset`` or
+  waits for its cleanup, and for 8 cycles after the last of these, the gate
+  controller forces all twelve gate enables on, so the synchronous resets
+  behind the gates see clock edges.
 
-The minimum reset lengths in the interface follow from the longest path each
-reset takes, counting two stages per synchronizer, one edge for
-metastability and one pipeline register:
-
-- ``fclk_rst_n`` clears the channel synchronizers at once. The ``dclk`` sides
-  then need a pipeline edge and a reset edge (2 ``dclk`` periods, 2.86 ns).
-  The gated ``fclk`` side needs the forced enable, a pipeline edge and a reset
-  edge, which is shorter (3 ``fclk`` periods, 2.0 ns).
-- ``dclk<c>_rst_n`` reaches the partitions' ``fclk`` sides through the gate
-  controller's synchronizer (3 edges), the forced enable and first gated edge
-  (2) and the partition's synchronizer, which captures by the seventh
-  edge (4.67 ns). The channel synchronizer keeps ``drst_n`` low for at least
-  one ``dclk`` period after the input rises, so the input must be low for
-  3.24 ns, rounded up to 3 ``dclk`` periods (4.29 ns).
+The minimum reset lengths and the release figures were confirmed on the RTL
+at its freeze, and the interface gives them with the path behind each
+(Banksia-MCDP interface, Minimum lengths and release). The planned lengths
+hold. The RTL has no
+register of reset pipeline behind the synchronizers, which this plan had
+counted, so the first AHB-Lite transfer may come at the fourth ``fclk`` edge
+after ``fclk_rst_n`` rises instead of the fifth.
 
 Modes
 -----
