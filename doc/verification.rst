@@ -299,10 +299,12 @@ Numbers the bench assumes
 ==========================================  ===========  ==========================================
 Item                                        Value        Source
 ==========================================  ===========  ==========================================
-Block reset applied at minimum length       2.86 ns      Banksia-MCDP interface, Resets (planned)
-Channel reset applied at minimum length     4.29 ns      Banksia-MCDP interface, Resets (planned)
-First AHB-Lite address phase after a        fifth edge   Banksia-MCDP interface, Resets (planned)
-block reset
+Block reset applied at minimum length       2.86 ns      Banksia-MCDP interface, Minimum lengths
+                                                         and release
+Channel reset applied at minimum length     4.29 ns      Banksia-MCDP interface, Minimum lengths
+                                                         and release
+First AHB-Lite address phase after a        fifth edge   One edge after the interface's fourth
+block reset                                              (Minimum lengths and release)
 Write call to first DFI word                14 edges     Banksia-MCDP interface, Write timing
 Read call to first DFI read word            14 edges     Bench choice
 Target loaded latency                       110 ns       Banksia-MCDP plan, Throughput
@@ -604,3 +606,44 @@ all           PASS      The same, 11,116 subchannel edges judged
 case          FAIL      As expected: ``mesh0_req_ready`` and ``mesh1_req_ready`` unknown from
                         26.97 ns, and the merge queues' own checks report overflows
 ============  ========  ======================================================================
+
+Reset release timing
+====================
+
+A second short testbench, ``tests/reset_timing/reset_timing_tb.sv``, measures
+the release figures that the interface gives under Minimum lengths and
+release, which ``mcdp_tb`` does not time. It runs the top RTL in the
+four-state simulator with idle ports and schedulers that acknowledge each
+flush at once. The target ``reset-timing`` (``tests/reset_timing/reset_timing.mk``)
+writes its log to ``$(BUILD)/reset_timing``.
+
+Each reset starts at one of 16 offsets past an ``fclk`` edge, and the
+``dclk`` phases drift from trial to trial. A block reset is applied 32 times
+at 2.86 ns and 32 times at 0.3 ns, each followed by a ``CTRL`` read at the
+second to fifth edge after the release. A channel reset is applied 64 times at
+4.29 ns to idle partitions whose gates have closed, 64 times at 4.29 ns while
+the gates are still open, and 16 times each at 0.3 ns and 40 ns. After each
+channel reset the bench reads ``ERR.cleanup_done`` and clears it.
+
+The run fails when ``req_ready`` returns later than the stated worst case of
+its reset of at least the minimum length, when the cleanup does not come
+exactly 19 edges after the later partition's report, when ``req_ready`` does
+not return one edge after the hold ends or the force does not end 8 edges
+after it, when a read is taken before ``frst_n`` has risen or dropped after
+it, or when ``ERR`` lacks the cleanup bits. It ends with
+``RESET-TIMING PASS`` or ``RESET-TIMING FAIL`` and prints each figure's range
+over its trials.
+
+At commit bcfc6d9 it passes in 3.0 s on two cores. Its figures are in the
+interface's Measured column. Beyond them:
+
+- A block reset of 0.3 ns resets the block, with ``req_ready`` back 13.69 to
+  15.10 ns after the release against 13.00 to 13.96 ns at 2.86 ns.
+- A channel reset of 0.3 ns completes, with ``req_ready`` back 17.36 to
+  17.98 ns after the assertion, set by the cleanup.
+- With the partition gates still open the partitions report 3 to 5 ``fclk``
+  edges after the assertion instead of 6.
+- The partition enables fall 32 edges after the force ends, by their own
+  31-cycle tail.
+- A copy of the reset logic with a settle count of 17 and a force tail of 7
+  failed the run on both counts (385 failed checks), as it must.
