@@ -554,6 +554,45 @@ at least 95), and the measured loaded latency. The burst run offers 64
 back-to-back requests at each port from idle, on random lines, and prints
 ``FIGURE mesh_peak_pct``, the accepted lines per offered cycle (goal 100).
 
+RTL freeze
+==========
+
+We froze the RTL at commit 6548f4e. Its files have not changed since commit
+c0f01c6. At the freeze we confirmed the reset figures against it and set the
+three that the interface had left open (Banksia-MCDP interface, Minimum
+lengths and release).
+
+Coverage over all runs of the bench, as the verification notes record it
+(Mutants and coverage):
+
+=======================  =========  =========  ====================================
+Figure                   Partition  Top        Runs
+=======================  =========  =========  ====================================
+Lines                    99.48%     99.76%     ``h1/cov_subch4``, ``h1/cov_top4``
+Branches                 98.89%     99.47%     ``h1/cov_subch4``, ``h1/cov_top4``
+Mutants caught, all      27 of 30   21 of 30   ``h1/mut_subch5``, ``h1/mut_top5``
+Mutants caught, control  19 of 20   17 of 20   ``h1/mut_subch5``, ``h1/mut_top5``
+=======================  =========  =========  ====================================
+
+These runs used the RTL of the working tree over commit c5d6cf0, before
+commits 1b2cbc3 and c0f01c6 changed it. We ran the sign-off command's coverage
+check again on the frozen RTL (``h-frz/signoff/cov_subch`` and
+``h-frz/signoff/cov_top``, 187 s and 208 s on two cores). It gives 99.48% of
+lines and 98.89% of branches in the partition, and 99.77% and 99.49% in the
+top, with the same points uncovered. The mutants were not run again. The
+top's stay below their bar of 26 of 30, on the pending list.
+
+From the freeze on, a change to the RTL needs a reason from a report, a review
+or a failing test, and is recorded in runs/ with that reason. The known open
+items that may call for one are:
+
+- Review finding V-1 (Banksia-MCDP design review). A write call that breaks
+  the spacing rule is refused when the partition's call crossing is full,
+  where the interface serves and counts it.
+- The top's routing. The write and read bus stages crowd the strip above the
+  channels between partitions 2 and 3 and between partitions 4 and 5
+  (runs/031).
+
 .. include:: plan/ecc.rst
 
 .. include:: plan/partition.rst
