@@ -576,8 +576,8 @@ Mutants caught, control  19 of 20   17 of 20   ``h1/mut_subch5``, ``h1/mut_top5`
 
 These runs used the RTL of the working tree over commit c5d6cf0, before
 commits 1b2cbc3 and c0f01c6 changed it. We ran the sign-off command's coverage
-check again on the frozen RTL (``h-frz/signoff/cov_subch`` and
-``h-frz/signoff/cov_top``, 187 s and 208 s on two cores). It gives 99.48% of
+check again on the frozen RTL (``cov_subch`` and
+``cov_top``, 187 s and 208 s on two cores). It gives 99.48% of
 lines and 98.89% of branches in the partition, and 99.77% and 99.49% in the
 top, with the same points uncovered. The mutants were not run again. The
 top's stay below their bar of 26 of 30, on the pending list.
