@@ -8,6 +8,7 @@ package mcdp_tb_env;
   localparam int WRITE_SPACING = 4;
   localparam int FLUSH_RAISE_EDGES = 2;   // reset to flush_req at the scheduler port
   localparam int RESET_LATENCY_EDGES = 2; // pipeline edge and reset edge of a dclk side
+  localparam int RELEASE_FLUSH_EDGES = 8; // reset release to the last edge flush_req must still be 1
   localparam realtime READY_LAG_NS = 10.0;  // channel reset to ready low at both mesh ports
   localparam realtime DRIVE_SKEW_NS = 0.1;
 

@@ -102,6 +102,15 @@ module mcdp_tb_scheduler
     reset_edges = reset_age(CHANNEL, $realtime) >= 0 ? reset_edges + 1 : 0;
     released_edges = reset_age(CHANNEL, $realtime) >= 0 ? 0 : released_edges + 1;
 
+    // After a release the top's reset synchronizer takes two edges, the partition sees the
+    // release at the third and holds its dclk side two more, and the registered acknowledge,
+    // the flush register and the top's port register follow. So flush_req is still 1 at the
+    // eighth edge, even with flush_ack already at 1.
+    if (released_edges > 0 && released_edges <= RELEASE_FLUSH_EDGES && !flush_req) begin
+      mismatch($sformatf("subchannel %0d: flush_req is 0 at edge %0d after the reset ended, before the release can reach it",
+                         SUBCH, released_edges));
+    end
+
     if (measuring && !rd_permit) permit_low_edges[SUBCH]++;
   endtask
 
