@@ -1317,22 +1317,35 @@ module mcdp_tb;
     check_registers();
   endtask
 
-  // Chopped writes of the upper half called on every edge, banks in turn, one subchannel
-  // at a time. More lines are in flight than there are landing places, so every place
-  // carries data, and lines that find none, or land late, are poisoned. Seven per bank
-  // stay within the 8-entry call crossing of each bank (+chopped_writes changes the count).
+  // Chopped writes called on every edge, banks in turn, one subchannel at a time. More
+  // lines are in flight than there are landing places, so every place carries data, and
+  // lines that find none, or land late, are poisoned. Seven per bank stay within the
+  // 8-entry call crossing of each bank (+chopped_writes changes the count). Each sequence
+  // is sent once with random lines and once with their complements, for each half, and
+  // the same calls take the same places, so every data bit of every place is driven
+  // through the landing buffer at 0 and at 1.
   task automatic late_chopped();
     int writes = 14;
+    line_t sent [$];
     void'($value$plusargs("chopped_writes=%d", writes));
     allow_poison = 1;
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
-      schedule_all(SCHEDULE_HOLD);
-      for (int count = 0; count < writes; count++) send(count % 2, make_request(1, address_for(subchannel, board.hash_fold), 2'b10, 8'h66));
-      wait_noticed(2000.0, "chopped writes");
-      write_spacing[subchannel] = 1;
-      schedule_mode[subchannel] = SCHEDULE_EARLY;
-      wait_idle(2000.0, "chopped writes");
-      write_spacing[subchannel] = WRITE_SPACING;
+      for (int round = 0; round < 4; round++) begin
+        bit [1:0] sector = round < 2 ? 2'b10 : 2'b01;
+        schedule_all(SCHEDULE_HOLD);
+        if (round % 2 == 0) begin
+          sent.delete();
+          for (int count = 0; count < writes; count++) sent.push_back(random_line());
+        end
+        for (int count = 0; count < writes; count++) begin
+          send(count % 2, write_with(address_for(subchannel, board.hash_fold), sector, round % 2 == 0 ? sent[count] : ~sent[count]));
+        end
+        wait_noticed(2000.0, "chopped writes");
+        write_spacing[subchannel] = 1;
+        schedule_mode[subchannel] = SCHEDULE_EARLY;
+        wait_idle(2000.0, "chopped writes");
+        write_spacing[subchannel] = WRITE_SPACING;
+      end
     end
     schedule_all(SCHEDULE_EARLY);
     allow_poison = 0;
