@@ -1867,6 +1867,7 @@ module mcdp_tb;
     // empty with an error if it found no place
     return_without_permit();
     return_read_cap();
+    return_relinked_slots();
 
     // read words with no call outstanding are dropped, and later reads are unaffected
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) stray_read_words[subchannel] = 3;
@@ -1924,6 +1925,66 @@ module mcdp_tb;
     if (mesh_req_ready[0] !== 1'b0) mismatch("port 0 shows req_ready with its reads at the cap and more waiting");
     schedule_all(SCHEDULE_EARLY);
     wait_idle(3000.0, "read cap");
+  endtask
+
+  // Every reorder slot of both ports in use at once, in allocation order. A first fill
+  // gives all reads one ID, so that each slot points to the next. A second fill leaves
+  // every other slot as the only read of its ID, and the slots between wait behind slot 0,
+  // whose subchannel is held. The single reads leave first, and none may wake the slot it
+  // pointed to in the first fill, which would overtake the held read of its ID. The two
+  // parities cover every slot.
+  task automatic return_relinked_slots();
+    localparam int SLOTS = 128;
+    localparam bit [7:0] SHARED_ID = 8'hC0;
+    Request waiting [$];
+    Request single [$];
+    realtime start;
+    bit busy;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      schedule_all(SCHEDULE_HOLD);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int port = 0; port < PORT_COUNT; port++) begin
+          send(port, make_request(0, address_for(1 + slot % 7, board.hash_fold), 2'b11, SHARED_ID));
+        end
+      end
+      wait_noticed(3000.0, "linked reorder slots");
+      schedule_all(SCHEDULE_EARLY);
+      wait_idle(3000.0, "linked reorder slots");
+
+      schedule_all(SCHEDULE_HOLD);
+      waiting.delete();
+      single.delete();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        bit shared = slot == 0 || slot % 2 != parity;
+        for (int port = 0; port < PORT_COUNT; port++) begin
+          Request request = make_request(0, address_for(slot == 0 ? 0 : 1 + slot % 7, board.hash_fold), 2'b11,
+                                         shared ? SHARED_ID : 8'(slot / 2));
+          send(port, request);
+          if (!shared) single.push_back(request);
+          else if (slot != 0) waiting.push_back(request);
+        end
+      end
+      wait_noticed(3000.0, "relinked reorder slots");
+      for (int subchannel = 1; subchannel < SUBCH_COUNT; subchannel++) schedule_mode[subchannel] = SCHEDULE_EARLY;
+
+      // the held reads' lines stay out until every other line is in and the single reads have left
+      start = $realtime;
+      do begin
+        @(posedge fclk);
+        busy = 0;
+        foreach (single[index]) if (!single[index].responded) busy = 1;
+        foreach (waiting[index]) if (!waiting[index].done) busy = 1;
+        if ($realtime - start > 3000.0) begin
+          mismatch("relinked reorder slots: the reads of free subchannels did not complete");
+          break;
+        end
+      end while (busy);
+      wait_ns(30.0);
+      schedule_mode[0] = SCHEDULE_EARLY;
+      wait_idle(3000.0, "relinked reorder slots");
+    end
+    schedule_all(SCHEDULE_EARLY);
   endtask
 
   // WRITE-ONLY PORT
