@@ -180,6 +180,14 @@ Checks in every run
   Protocol models), ``rd_permit`` is 0 while ``flush_req`` is 1, and
   ``flush_req`` rises within 2 edges of any reset that reaches the
   subchannel.
+- ``flush_req`` is still 1 at the first 8 ``dclk`` edges after the last reset
+  of the channel ends, even when ``flush_ack`` is already 1. The release
+  takes two edges through the top's reset synchronizer, the partition sees it
+  at the third edge and holds its ``dclk`` side for two more, and the
+  registered acknowledge, the flush register and the top's port register
+  follow (Banksia-MCDP plan, Top level, Synchronizers and Scheduler port
+  registers, and Subchannel partition, Resets). So the earliest fall is seen
+  at the ninth edge. The RTL lowers it at the tenth at the earliest.
 - During a reset, from its third edge on, ``ntc_valid`` and ``wrdata_en`` are
   0, ``rd_permit`` is 0 and ``flush_req`` is 1. ``req_ready`` and
   ``rsp_valid`` are 0 from the second ``fclk`` edge of a block reset. At the
@@ -241,7 +249,10 @@ Run              Content                                                        
                  writes keep their data; ``LATE_COUNT``, ``spacing`` and
                  ``CALL_ERR_COUNT``. Then, one subchannel at a time, 14 chopped
                  writes called on every edge with the banks in turn, which fill
-                 all eight landing places; and two full writes of bank 0 called
+                 all eight landing places. Each sequence is sent for the upper and
+                 the lower half, and again with the complement of its data, so
+                 that every data bit of every landing place carries a 0 and a 1
+                 through the landing buffer. Then two full writes of bank 0 called
                  on adjacent edges, so that both claim one DFI edge, with 38 reads
                  filling the tracker behind them, called only after the first
                  write has been cut short and released.
@@ -280,7 +291,13 @@ Run              Content                                                        
                  calls per subchannel while ``rd_permit`` is 0: counted, and each
                  line returns, with data or as an error with no data. 44 reads of
                  port 0 to subchannel 5 held: exactly 32 may be noticed (the read
-                 cap). Then read words with no call outstanding, which must be
+                 cap). All 128 reorder slots of each port filled with reads of one
+                 ID, so that each slot is linked to the next, then filled again
+                 with every other slot the only read of its ID and the slots
+                 between reads of one ID behind slot 0, whose subchannel holds
+                 until all other lines are in; once for each parity. The single
+                 reads leave first, and no read of the held ID may leave before
+                 slot 0's. Then read words with no call outstanding, which must be
                  dropped.
 ``write_only``   Port 0 writes only, early scheduler. Prints ``FIGURE                   DR-10
                  write_only_pct``, accepted lines per cycle of the port, against
@@ -321,6 +338,10 @@ Reset to reset values at the outputs        2 ``dclk``,  Bench assumption: the i
                                                          reset edge behind the minimum block reset
                                                          (Resets, Minimum lengths and release)
 ``CTRL`` change to new behaviour            2 cycles     Banksia-MCDP interface, Ordering
+Reset release to the earliest fall of       9th edge     Banksia-MCDP plan, Top level (two-stage
+``flush_req`` at the scheduler port                      synchronizer, port registers) and
+                                                         Subchannel partition, Resets (two cycles of
+                                                         hold), with the registered ``flush_ack``
 ==========================================  ===========  ==========================================
 
 Results
@@ -411,6 +432,9 @@ Output folder       Level      Bench                  Lines   Branches  All     
 ``h1/cov_top4``     top        final                  99.76%  99.47%                            244 s
 ``h1/mut_subch5``   partition  final                                    27 of 30    19 of 20    870 s
 ``h1/mut_top5``     top        final                                    21 of 30    17 of 20    1856 s
+``ci_full2/ci``     top        final, RTL of c0f01c6  99.77%  99.49%    22 of 30    18 of 20    CI
+``h-mut/mut``       top        survivor cases                           25 of 30    18 of 20    929 s
+``h-mut/cov``       top        survivor cases         99.77%  99.49%                            151 s
 ==================  =========  =====================  ======  ========  ==========  ==========  ============
 
 The folders are under ``/var/cache/mcdp``. Each check's own time, coverage
@@ -428,6 +452,17 @@ not judged. Counts with a proof of equivalence are left out: one partition
 mutant (6, a reset of the write path's ``select_valid``) was proved
 equivalent in each partition run.
 
+``ci_full2/ci``     top        final, RTL of c0f01c6  99.77%  99.49%    22 of 30    18 of 20    CI
+and bench of commit c0f01c6 (coverage 163 s and mutants 656 s of its own
+time). The cases for its survivors were then added to the bench on the same
+RTL: the hold of ``flush_req`` after a reset ends (every run), chopped writes
+with complemented data on both halves (``late``) and the relinked reorder
+slots (``return``). ``h-mut/mut`` (lock, design, bench and mutants) and
+``h-mut/cov``       top        survivor cases         99.77%  99.49%                            151 s
+at commit a312053, with four cores. Their twelve runs pass in 11.0 s of
+simulation together, against 10.4 s before; ``late`` takes 0.88 s and
+``return`` 0.84 s, against 0.81 s and 0.45 s.
+
 Coverage passes at both levels. One exclusion is set at the top, for the
 saturation branch of the call arbiter's wait count, which the module's own
 check bounds at 7. What remains uncovered is reachable and listed below.
@@ -443,52 +478,73 @@ Uncovered                                   Reason
                                             channels whose gates had closed, did not get there.
 ==========================================  ==================================================================
 
-The partition passes its mutants bars (27 of 30 and 19 of 20). The top does
-not (22 of 30, then 21 of 30 after the RTL change; control 17 of 20 passes),
-so ``mcdp:mutants:all`` stays on the pending list. The survivors and how each was answered, numbered as in the
-last run of each level:
+The partition passes its mutants bars (27 of 30 and 19 of 20). The top
+caught 22 of 30 and 18 of 20 in control logic in ``ci_full2/ci``, and
+25 of 30 and 18 of 20 with the cases added for its survivors
+(``h-mut/mut``), so ``mcdp:mutants:all`` stays on the pending list. Of the
+five survivors, two change no output (8 and 20), two only close a clock gate
+for one cycle in which no unit behind it has work (18 and 25), and one needs
+the full call crossing of the finding below (1). The sign-off command did not
+try them for changes that no output uses, because the design is too large for
+that analysis, so they count as survivors. Both control survivors change no
+output either.
+
+The top's survivors and how each was answered are numbered as in the draw of
+the RTL of commit c0f01c6, which ``ci_full2/ci`` and ``h-mut/mut`` share.
+The changed bit of mutants 5 and 20 was read from the mutated netlist of the
+run (``mutants/mutated.v``). Earlier top draws, before the RTL changes moved
+some numbers, were answered by the directed cases of ``burst``, ``ecc`` and
+``late`` named above. The partition rows are numbered as in its last run.
 
 ======  =======  ============================================  ====================================================
 Level   Number   Change                                        Answer
 ======  =======  ============================================  ====================================================
-top     0        Bit of a GF(2^8) product in subchannel 4's    Killed: every device on every line (``ecc``)
-                 decoder
-top     22       Credit compare of subchannel 4 in the         Killed: each subchannel filled past its credits
-                 allocator                                     (``burst``)
-top     93       Extra-release tag compare in subchannel 4's   Killed: two writes on one DFI edge with a full
-                 tracker                                       tracker (``late``)
-top     100      ``called`` of tag 19 in subchannel 0 never    Killed: every call repeated (``burst``)
-                 set
+top     5        Wake of port 1's reorder bank forced when     Killed: slots relinked to single reads whose old
+                 slot 100 is selected                          successor waits behind a held read of its ID
+                                                               (``return``). Slot 100 is used only with 101 slots
+                                                               of the port in use.
+top     6        Partition 1's reset hold of two ``dclk``      Killed: ``flush_req`` falls at the eighth edge after
+                 cycles skipped                                a channel reset ends, before the release can reach
+                                                               it (check in every run, seen in ``reset_d``). By
+                                                               our reading the hold changes nothing else, because
+                                                               the pointer synchronizers already hold the cleared
+                                                               pointers.
+top     23       Bit 238 of landing place 7, half 1, in        Killed: chopped writes with complemented data
+                 subchannel 5, stuck at 0                      (``late``). Before, place 7 carried one line per
+                                                               subchannel, and in subchannel 5 that bit was 0.
 top     1        ``push_ready`` of subchannel 3's call         Not killed. The crossing fills only when the spacing
                  crossing stuck at 1                           rule is broken, and then the RTL refuses the call
-                                                               (see Findings)
-top     5        Wake of port 1's reorder bank forced for one  Not killed; not reached in the runs
-                 slot
-top     6        Partition 1's reset hold of two ``dclk``      Not killed. By our reading the pointer synchronizers
-                 cycles skipped                                already hold the cleared pointers when the ``dclk``
-                                                               side sees the ``fclk`` side in reset, so the hold
-                                                               adds margin only
-top     8        ``grant_qqq`` of the call arbiter without     Not killed. By our reading it differs only at the
-                 reset                                         first edge of a block reset, while the partitions
-                                                               are in reset
-top     14       Partition 1's clock gate always enabled       Not killed. A gate left open changes no output, only
-                                                               power
-top     18       Gate force drops for one cycle of its tail    Not killed. By our reading the partition gates stay
-                                                               open on their own tail, and the group gates carry no
-                                                               work in that cycle
-top     23       One data bit of landing place 7, half 1, in   Not killed. Chopped writes on every edge use all
-                 subchannel 5                                  eight places, but the bit was not seen to differ
-top     25       Partition 3's gate closes for one cycle of    Not killed. The gate opens again at the next cycle,
-                 its tail                                      and no run showed an event lost there
-top     20       Far-busy flag of port 0 in the return         Not killed; drawn only in the last run, after an RTL
-                 arbiter never set                             change, and not analysed
-top     102      ``cfg_wdata`` of partition 0 loaded on every  Not killed. By our reading the partition uses it
-                 access                                        only with its own ``cfg_sel``
-top     107      ``noticed`` of tag 32 in subchannel 3 kept    Not killed. By our reading no notice can be pending
-                 at release                                    at a release, and allocation clears the bit
-top     109      Release count compare in subchannel 3's       Not killed. The top gets one credit too many, and by
-                 request crossing                              our reading the 48-entry crossing holds that request
-                                                               as well
+                                                               (see Findings), so a test of a full crossing fails
+                                                               on the RTL as it stands.
+top     8        ``grant_qqq`` of the call arbiter without     Equivalent. At the first reset edge that the
+                 reset                                         arbiter's gate passes, the request and the other
+                                                               grant registers clear and ``grant_qqq`` takes the
+                                                               old ``grant_qq``. No call is present in that
+                                                               cycle, and ``frst_n`` is low at the next edge as
+                                                               well, where ``grant_qqq`` takes the cleared
+                                                               ``grant_qq`` before any request can be set.
+top     18       Gate force drops for one cycle of its tail    Not observable. Force reloads the partition gates'
+                 (count 4)                                     own tails, so only the group gates can close, and
+                                                               only with both ports disabled, nothing outstanding
+                                                               and the group tail run out. No unit behind them has
+                                                               work then, and the next need opens them as from
+                                                               idle.
+top     20       Far-busy flag of port 0 never set by          Equivalent. Partition 3 is in half 0, whose far bank
+                 partition 3's grants                          is port 1's, so its grant sets only ``far_busy[1]``.
+                                                               The output for port 0 is taken only where the
+                                                               condition around it is false.
+top     25       Partition 3's gate closes for one cycle of    Not observable. Every input that brings work to the
+                 its tail (count 4)                            partition's ``fclk`` side raises its need first, and
+                                                               the 30 open cycles left still cover the register
+                                                               copy, which follows a ``dclk`` change within about
+                                                               17 cycles (Banksia-MCDP plan, Subchannel partition,
+                                                               Errors and status).
+top     102      ``cfg_wdata`` of partition 0 loaded every     Equivalent. The partition registers it at its pins
+                 cycle                                         and uses it only with the registered ``cfg_sel``,
+                                                               and at that edge it holds the access's data either
+                                                               way.
+top     107      ``noticed`` of tag 32 in subchannel 3 not     Equivalent. A released entry has been called and so
+                 held at release                               noticed, and allocation clears the bit.
 part.   25       Bit of the extra-release tag in the write     Killed: two writes on one DFI edge (``late``)
                  path
 part.   29       Bit of a partial sum of ``entries_in_use``    Killed: ``STATUS`` with three entries of every four
@@ -513,7 +569,8 @@ scheduler that follows the interface waits for a line that never comes. The
 run ``+test=late +chopped_writes=24`` shows it. With 24 chopped writes per
 subchannel, called on every edge with the banks in turn, each of subchannels 0
 to 5 stalls for 2 us behind a missing line until the watchdog ends the run at
-12 us (BENCH FAIL).
+12 us (BENCH FAIL). Mutant 1 of the top's draw, which serves such a call, is
+left a survivor for this reason.
 
 .. code-block:: text
 
