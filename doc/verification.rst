@@ -567,23 +567,26 @@ is served and counted. The RTL counts it as a bad call and leaves the entry
 uncalled (the comment at ``call_accept`` in the tracker says so), so a
 scheduler that follows the interface waits for a line that never comes. The
 run ``+test=late +chopped_writes=24`` shows it. With 24 chopped writes per
-subchannel, called on every edge with the banks in turn, each of subchannels 0
-to 5 stalls for 2 us behind a missing line until the watchdog ends the run at
-12 us (BENCH FAIL). Mutant 1 of the top's draw, which serves such a call, is
+subchannel, called on every edge with the banks in turn, each sequence stalls
+for 2 us behind a missing line until the watchdog ends the run at 12 us
+(BENCH FAIL). With the bench of a312053, which sends four sequences per
+subchannel, the stalls fall in four sequences of subchannel 0 and the first
+of subchannel 1. Mutant 1 of the top's draw, which serves such a call, is
 left a survivor for this reason.
 
 .. code-block:: text
 
    MISMATCH at 445.091 ns: subchannel 0 edge 312: no DFI write data for half 1 of write
-     #186 port 1 id 66 line 3d63e1064 sector 10 subchannel 0 (tag 14 called at edge 298)
+     #186 port 1 id 7a line 0d2b46e26 sector 10 subchannel 0 (tag 14 called at edge 298)
    MISMATCH at 2404.093 ns: chopped writes: still busy after 2000 ns
 
 A probe of the tracker in a copy of the bench showed that call refused with
 the crossing not ready (``write_call_ready`` = 0). The ``late`` run of the
 list keeps to seven writes per bank, which stays within the crossing's eight
 entries, and passes. Either the interface should allow the refusal and say
-how it is counted, or the RTL should serve the call. The log is in
-``/var/cache/mcdp/h1/findings``.
+how it is counted, or the RTL should serve the call. The logs are in
+``/var/cache/mcdp/h1/findings`` and, for a312053,
+``/var/cache/mcdp/h-mut/findings``.
 
 Not covered
 ===========
