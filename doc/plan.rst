@@ -570,17 +570,18 @@ Figure                   Partition  Top        Runs
 =======================  =========  =========  ====================================
 Lines                    99.48%     99.76%     ``h1/cov_subch4``, ``h1/cov_top4``
 Branches                 98.89%     99.47%     ``h1/cov_subch4``, ``h1/cov_top4``
-Mutants caught, all      27 of 30   21 of 30   ``h1/mut_subch5``, ``h1/mut_top5``
-Mutants caught, control  19 of 20   17 of 20   ``h1/mut_subch5``, ``h1/mut_top5``
+Mutants caught, all      27 of 30   25 of 30   ``h1/mut_subch5``, ``mut_top6``
+Mutants caught, control  19 of 20   18 of 20   ``h1/mut_subch5``, ``mut_top6``
 =======================  =========  =========  ====================================
 
-These runs used the RTL of the working tree over commit c5d6cf0, before
-commits 1b2cbc3 and c0f01c6 changed it. We ran the sign-off command's coverage
-check again on the frozen RTL (``cov_subch`` and
-``cov_top``, 187 s and 208 s on two cores). It gives 99.48% of
-lines and 98.89% of branches in the partition, and 99.77% and 99.49% in the
-top, with the same points uncovered. The mutants were not run again. The
-top's stay below their bar of 26 of 30, on the pending list.
+The coverage and partition mutant runs used the RTL of the working tree over
+commit c5d6cf0, before commits 1b2cbc3 and c0f01c6 changed it. We ran the
+sign-off command's coverage check again on the frozen RTL (``cov_subch`` and
+``cov_top``, 187 s and 208 s on two cores). It gives 99.48% of lines and
+98.89% of branches in the partition, and 99.77% and 99.49% in the top, with
+the same points uncovered. The top's mutants ran on the frozen RTL with the
+bench of commit a312053 (``mut_top6``). They stay below their bar of 26 of
+30, on the pending list.
 
 From the freeze on, a change to the RTL needs a reason from a report, a review
 or a failing test, and is recorded in runs/ with that reason. The known open

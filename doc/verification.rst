@@ -433,11 +433,11 @@ Output folder       Level      Bench                  Lines   Branches  All     
 ``h1/mut_subch5``   partition  final                                    27 of 30    19 of 20    870 s
 ``h1/mut_top5``     top        final                                    21 of 30    17 of 20    1856 s
 ``ci_full2/ci``     top        final, RTL of c0f01c6  99.77%  99.49%    22 of 30    18 of 20    CI
-``h-mut/mut``       top        survivor cases                           25 of 30    18 of 20    929 s
-``h-mut/cov``       top        survivor cases         99.77%  99.49%                            151 s
+``mut_top6``        top        survivor cases                           25 of 30    18 of 20    929 s
+``cov_top6``        top        survivor cases         99.77%  99.49%                            151 s
 ==================  =========  =====================  ======  ========  ==========  ==========  ============
 
-The folders are under ``/var/cache/mcdp``. Each check's own time, coverage
+The names are those of the runs' build folders. Each check's own time, coverage
 then mutants, was 187 s and 689 s (``wt/cm_top``), 231 s and 645 s
 (``h1/cm_subch``), 335 s and 989 s (``h1/cm_subch2``), 626 s and 892 s
 (``h1/cm_top2``), 334 s and 884 s (``h1/cm_subch3``) and 608 s and 1685 s
@@ -452,13 +452,13 @@ not judged. Counts with a proof of equivalence are left out: one partition
 mutant (6, a reset of the write path's ``select_valid``) was proved
 equivalent in each partition run.
 
-``ci_full2/ci``     top        final, RTL of c0f01c6  99.77%  99.49%    22 of 30    18 of 20    CI
+``ci_full2/ci`` is the clean-clone CI run on the RTL
 and bench of commit c0f01c6 (coverage 163 s and mutants 656 s of its own
 time). The cases for its survivors were then added to the bench on the same
 RTL: the hold of ``flush_req`` after a reset ends (every run), chopped writes
 with complemented data on both halves (``late``) and the relinked reorder
-slots (``return``). ``h-mut/mut`` (lock, design, bench and mutants) and
-``h-mut/cov``       top        survivor cases         99.77%  99.49%                            151 s
+slots (``return``). ``mut_top6`` (lock, design, bench and mutants) and
+``cov_top6`` (coverage) ran
 at commit a312053, with four cores. Their twelve runs pass in 11.0 s of
 simulation together, against 10.4 s before; ``late`` takes 0.88 s and
 ``return`` 0.84 s, against 0.81 s and 0.45 s.
@@ -481,7 +481,7 @@ Uncovered                                   Reason
 The partition passes its mutants bars (27 of 30 and 19 of 20). The top
 caught 22 of 30 and 18 of 20 in control logic in ``ci_full2/ci``, and
 25 of 30 and 18 of 20 with the cases added for its survivors
-(``h-mut/mut``), so ``mcdp:mutants:all`` stays on the pending list. Of the
+(``mut_top6``), so ``mcdp:mutants:all`` stays on the pending list. Of the
 five survivors, two change no output (8 and 20), two only close a clock gate
 for one cycle in which no unit behind it has work (18 and 25), and one needs
 the full call crossing of the finding below (1). The sign-off command did not
@@ -490,7 +490,7 @@ that analysis, so they count as survivors. Both control survivors change no
 output either.
 
 The top's survivors and how each was answered are numbered as in the draw of
-the RTL of commit c0f01c6, which ``ci_full2/ci`` and ``h-mut/mut`` share.
+the RTL of commit c0f01c6, which ``ci_full2/ci`` and ``mut_top6`` share.
 The changed bit of mutants 5 and 20 was read from the mutated netlist of the
 run (``mutants/mutated.v``). Earlier top draws, before the RTL changes moved
 some numbers, were answered by the directed cases of ``burst``, ``ecc`` and
@@ -584,9 +584,8 @@ A probe of the tracker in a copy of the bench showed that call refused with
 the crossing not ready (``write_call_ready`` = 0). The ``late`` run of the
 list keeps to seven writes per bank, which stays within the crossing's eight
 entries, and passes. Either the interface should allow the refusal and say
-how it is counted, or the RTL should serve the call. The logs are in
-``/var/cache/mcdp/h1/findings`` and, for a312053,
-``/var/cache/mcdp/h-mut/findings``.
+how it is counted, or the RTL should serve the call. The logs are kept in the build folders of those runs, outside the
+repository.
 
 Not covered
 ===========
