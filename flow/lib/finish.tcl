@@ -23,7 +23,10 @@ proc finish_layout {} {
   write_verilog $::block_dir/final.v
 
   # TIMING
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  if {![info exists ::extraction_options]} {
+    set ::extraction_options {}
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$::extraction_options
   write_spef $::block_dir/final.spef
   read_spef $::block_dir/final.spef
   report_clock_slack slow $::block_dir/final_slack.rpt

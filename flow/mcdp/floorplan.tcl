@@ -55,9 +55,11 @@ set rows [expr {int(round($core_area / $core_width / $row))}]
 # The strip must hold the register files and, below them, a band of rows
 # for the merge queues, the bus stages, the partition gates and the buses'
 # repeaters. With 41 rows (11.07 um) a fifth of the die overflowed in global
-# routing; 160 rows (43.2 um), with the cells spread by padding, leave 5,095
-# gcell edges short of tracks against 73,966 with 120 rows (runs/020).
-set band_rows 160
+# routing (runs/020). With 160 rows (43.2 um) the detailed route still left
+# hundreds of thousands of violations over the whole strip; 240 rows
+# (64.8 um) with routability-driven placement route globally without
+# overflow (runs/031).
+set band_rows 240
 set rows [expr {max($rows, int(ceil(($south_strip + $partition_height + $regfile_height) / $row) + $band_rows))}]
 
 # The 128x64 files are flush with the north core edge, with their M4 pins

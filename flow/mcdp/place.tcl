@@ -6,11 +6,14 @@ read_stage floorplan
 
 # GLOBAL PLACEMENT
 # A site of padding on each side of every cell and a lower density spread
-# the logic over the whole band, which the horizontal layers need. The scan
-# enable is left alone until its own tree is built below.
+# the logic over the whole band, which the horizontal layers need. The bus
+# stages gather over the channels between partitions 2 and 3 and between 4
+# and 5, so the placer also swells the cells where the global route crowds
+# (runs/031). The scan enable is left alone until its own tree is built
+# below.
 set_placement_padding -global -left 1 -right 1
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density 0.50
+global_placement -timing_driven -routability_driven -density 0.50
 
 # SCAN CHAINS
 # Chain s (0 to 7) shifts on fclk through the top's flops above partition s
@@ -67,7 +70,7 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 unset_dont_touch [get_nets scan_en]
 buffer_tree scan_en BUFx4f_ASAP7_75t_R 24
 global_connect
-global_placement -timing_driven -incremental -density 0.50
+global_placement -timing_driven -routability_driven -incremental -density 0.50
 # REPAIR
 estimate_parasitics -placement
 repair_design

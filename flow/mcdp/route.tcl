@@ -4,35 +4,32 @@ source flow/lib/report.tcl
 set clock_tree_built 1
 read_stage clock
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-# The top's global route still overflows (runs/020), so it goes on with
-# congestion and the report lists each congested tile.
+# With the 240-row band no gcell edge is short of tracks, but 8% of the die
+# along the partitions' north edges asks for more than detailed routing can
+# fill (runs/031), so the route goes on with congestion and the report
+# lists each crowded tile.
 global_route -allow_congestion -verbose -congestion_report_file $block_dir/congestion.rpt
 
-# REPAIR
-# Hold keeps 10 ps in hand for extraction, as in the partition.
+# TIMING ON THE GLOBAL ROUTES
+# No repair runs here. Over an overflowing global route the repair read
+# the detours as wire and buffered most nets (475,004 buffers in runs/021),
+# so the clock stage's repairs stand until the timing is closed on the
+# extracted layout.
 estimate_parasitics -global_routing
 report_clock_slack slow $block_dir/global_slack.rpt
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/congestion.rpt
-global_connect
-
-estimate_parasitics -global_routing
-report_clock_slack slow $block_dir/global_repaired_slack.rpt
 report_clock_hold $corners $block_dir/global_hold.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/global_paths.rpt
 
 # DETAILED ROUTE
-# Over that overflow the router cannot converge, so it stops after three
-# rounds; the layout then exists for the sign-off run, with its violations
-# counted in the report.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3 \
+# The router stops where its violations sit at pins, obstructions and
+# supply wires that it cannot move (runs/031), at most after 20 rounds. The
+# layout then goes on to the sign-off run, with its violations counted in
+# the report. The file route.stop in the build folder ends it early by hand.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 -verbose 1 \
+  -droute_stop_file $block_dir/route.stop \
   -output_drc $block_dir/route_drc.rpt
 check_placement
 report_flow_checks routed $block_dir/route_drc.rpt
