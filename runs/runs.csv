@@ -20,3 +20,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 028,2026-12-24,1b2cbc3,mcdp,route,-448.8,-369.0,-871518,,1042 edges,,,,run B of runs/021: timing on global routes; repair inserted 475004 buffers; stopped
 029,2026-12-24,c0f01c6,mcdp,clock,1.3,150.6,0.0,2.3,,,,,AHB-Lite inputs at pin registers; gate enables from fclk_rst_n; ungated branch at the mean (573.8-588.5 ps against 530-580)
 030,2026-12-24,1b2cbc3,mcdp_subch,signoff,5.1,,0.0,9.4,0,0,17208,,SIGNOFF PASS; 26 checks passed; 67 min at 4 jobs
+031,2026-12-24,c0f01c6,mcdp,route,-362.7,-302.5,-533651,,5770 edges,645983,,,runs/031: 160-row band; no repair on the global routes; router rests after 3 rounds
+032,2026-12-24,c0f01c6,mcdp,route,-382.0,-313.3,-797844,,1459 edges,298933,,,runs/031: 160-row band with routability-driven placement; 6 rounds
+033,2026-12-24,4982865,mcdp,final,-194.3,-201.1,-44567,-20.9,0 edges,5453,,,runs/031: 240-row band with routability-driven placement; extracted; violations at register file pins and partition edges
