@@ -13,7 +13,7 @@ include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
-  views-subch picture-subch check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
+  views-subch picture-subch picture-top check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
 
 all: place-subch
 
@@ -65,7 +65,8 @@ $(TOP)/synth/mcdp.v: $(TOP)/synth.stamp
 	  $(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS))
 
 # PARTITION LAYOUT
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# The picture script is no input of a stage.
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SUBCH_SETUP := flow/mcdp_subch/setup.tcl $(SUBCH_SDC) $(FLOW_LIB)
 SUBCH_ENV := SDC_FUNC=$(SUBCH_SDC)
 
@@ -174,11 +175,19 @@ $(TOP)/routed.stamp: FORCE $(TOP)/clock.def $(TOP_SETUP) flow/mcdp/route.tcl
 $(TOP)/routed.def: $(TOP)/routed.stamp
 	$(call layout,mcdp,route,$(TOP_ENV))
 
-$(TOP)/final.stamp: FORCE $(TOP)/routed.def $(TOP_SETUP) flow/mcdp/finish.tcl
+TOP_LAST_ROUTE := $(if $(wildcard flow/mcdp/eco.tcl),eco,routed)
+
+$(TOP)/eco.stamp: FORCE $(TOP)/routed.def $(TOP_SETUP) $(wildcard flow/mcdp/eco.tcl)
+	$(write_stamp)
+
+$(TOP)/eco.def: $(TOP)/eco.stamp
+	$(call layout,mcdp,eco,$(TOP_ENV))
+
+$(TOP)/final.stamp: FORCE $(TOP)/$(TOP_LAST_ROUTE).def $(TOP_SETUP) flow/mcdp/finish.tcl
 	$(write_stamp)
 
 $(TOP)/final.def: $(TOP)/final.stamp
-	$(call layout,mcdp,finish,$(TOP_ENV) FINISH_FROM=routed)
+	$(call layout,mcdp,finish,$(TOP_ENV) FINISH_FROM=$(TOP_LAST_ROUTE))
 
 $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.def
 
@@ -198,6 +207,13 @@ picture-subch: $(SUBCH)/placed.png
 
 $(SUBCH)/placed.png: $(SUBCH)/placed.def flow/lib/picture.tcl
 	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(SUBCH)/picture.log 2>&1
+
+# The top's routes on M5 to M7, without the supply mesh.
+picture-top: $(TOP)/final.png
+
+$(TOP)/final.png: $(TOP)/final.def flow/lib/picture.tcl
+	DEF=$< PICTURE=$@ HIDE_SUPPLY=1 WIDTH=800 MACRO_LEFS="$(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
 
 # MEASUREMENTS
 # Targets that the sign-off command does not judge, measured on the final
