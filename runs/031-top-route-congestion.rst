@@ -109,6 +109,18 @@ own targets at the clock stage (fclk from 472.8 to 704.8 ps against at most
 650 ps and the ungated window of 530 to 580 ps), since the tree matching was
 tuned on the 160-row strip.
 
+A timing ECO on the routed 240-row layout
+------------------------------------------
+
+We tried the router's repair on extracted parasitics (three rounds, hold
+margin 2 ps) on the routed database. Its repair of limits put 11,850 buffers
+into 9,032 nets and its hold repair 1,678 buffers, and the route of those
+changes left up to 136,479 violations before it settled. The round it kept
+reads setup -250.4 ps and hold -16.7 ps, against -201.3 ps and -21.0 ps
+before it, with 4,414 router violations. It trades 49 ps of setup for 4 ps
+of hold, so the flow has no ECO stage yet; the final layout is the routed
+one.
+
 Runs
 ----
 
