@@ -7,7 +7,7 @@ import sys
 
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "typ": "TT"}
 SETUP_SECTIONS = [
-    (r"unconstrained endpoints", "unconstrained_endpoints"),
+    (r"unconstrained endpoints?", "unconstrained_endpoints"),
     (r"input ports missing set_input_delay", "input_delay"),
     (r"output ports missing set_output_delay", "output_delay"),
     (r"unclocked register/latch pins", "unclocked"),
