@@ -335,11 +335,11 @@ check-floorplan-top: $(TOP)/placed.def
 
 # FLOW GATE
 # The flow's own reports of both levels; signoff/pending excuses an item.
-FLOW_GATE_REPORTS := $(SUBCH)/final.def $(TOP)/placed.def
+FLOW_GATE_REPORTS := $(SUBCH)/final.def $(TOP)/final.def
 
 flow-gate: $(FLOW_GATE_REPORTS)
 	python3 scripts/flow_gate.py --pending signoff/pending --messages tools/log_faults.txt \
-	  --level mcdp_subch:$(SUBCH):placed,clock,routed,final --level mcdp:$(TOP):placed
+	  --level mcdp_subch:$(SUBCH):placed,clock,routed,final --level mcdp:$(TOP):placed,clock,routed,final
 
 # The case holds a fault of each kind that the reports list and one pending
 # item; the gate must fail on exactly the eight others.
@@ -382,10 +382,15 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/mcdp.toml --only bench
 
-signoff: $(SUBCH)/final.gds $(TOP)/placed.def
-	$(SIGNOFF) run signoff/mcdp_subch.toml
-	$(MAKE) check-subch
-	$(SIGNOFF) run signoff/mcdp.toml
+# Each step runs even where one before it fails, and the target fails at
+# the end if one did.
+signoff: $(SUBCH)/final.gds $(TOP)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/mcdp_subch.toml || status=1; \
+	$(MAKE) check-subch || status=1; \
+	$(SIGNOFF) run signoff/mcdp.toml || status=1; \
+	$(MAKE) -k check-top || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
@@ -396,10 +401,11 @@ FORCE:
 # Each step is a target of its own; scripts/ci.sh runs them all and counts.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # check-floorplan-top is left out while its rules for the top's pins differ
-# from the top's floorplan, and flow-gate while the top's routing fails it.
-CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case final-subch check-subch check-floorplan \
-  place-top check-scan-top check-scan-top-case flow-gate-case early check-floorplan-case equivalence-subch \
-  equivalence-top
+# from the top's floorplan, and check-top while the top misses its
+# utilization and clock targets (signoff/pending).
+CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case reset-timing final-subch check-subch \
+  check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
+  check-floorplan-case equivalence-subch equivalence-top
 
 .PHONY: check-top check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
 

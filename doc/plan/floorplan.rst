@@ -27,21 +27,26 @@ Top cells                   synthesized cells, flops as scan flops, one         
 SRAMs                       16 x 8.36 x 28.0 + 16 x 8.36 x 33.6                   8,240 um2
 Core width                  8 x 96.336 + 7 x 3.024                               791.856 um
 North strip at 62%          (top cells + SRAMs) / 0.62 / core width              about 46 um
-North strip, routable       33.6 (SRAMs) + 160 rows, whole rows, core top on     78.84 um
+North strip, routable       33.6 (SRAMs) + 240 rows, whole rows, core top on     100.44 um
                             the M4 grid
-Core height                 2.16 + 300.240 + 78.84                               381.240 um
-Die                         core and 0.432 um / 1.08 um margins                  792.720 x 383.400 um
-Aspect                                                                           2.07 : 1
-Top utilization, placed     cells and SRAMs over the core less the partitions    41.6%
+Core height                 2.16 + 300.240 + 100.44                              402.840 um
+Die                         core and 0.432 um / 1.08 um margins                  792.720 x 405.000 um
+Aspect                                                                           1.96 : 1
+Top utilization, final      cells and SRAMs over the core less the partitions    36.6%
 ==========================  ===================================================  ================
 
 The band under the register files was 41 rows at first. Global routing then
 overflowed on a fifth of the die, and the cells crowded the middle of the
 band. 160 rows, with a site of padding on each side of every cell and a
-placement density of 0.50, leave 3,578 gcell edges short of tracks after
-placement (runs/020). So routing, not utilization, sets the strip, and the
-outline is 2.07:1 instead of the plan's 2.4:1. Figures of this section come
-from the run of commit 1b2cbc3 (runs/027).
+placement density of 0.50, still left 5,770 gcell edges short of tracks
+after the clock stage, and the detailed route ended near 650,000 violations.
+The write and read bus stages gather over the channels between partitions 2
+and 3 and between 4 and 5. With 240 rows and routability-driven placement the
+global route has no edge short of tracks and the detailed route leaves 5,453
+violations at register file pins and partition edges (runs/031). So routing,
+not utilization, sets the strip, and the outline is 1.96:1 instead of the
+plan's 2.4:1. Figures of this section come from the routed run of runs/031
+(commit 4982865).
 
 Strips and channels
 ===================
@@ -56,7 +61,7 @@ Strips and channels
   The remaining 2.38 um of each row hold the repeaters of the wires over the
   partitions.
 - The north strip holds the SRAMs flush with the north core edge and, below
-  them, 160 rows for the merge queues, the bus stages, the partition gates
+  them, 240 rows for the merge queues, the bus stages, the partition gates
   and the trunk.
   The 128x64 files touch the core edge with their M4 pins on the M4 tracks;
   the 28 um files stand 16 nm lower, on the same tracks.
@@ -85,7 +90,7 @@ SRAMs. Each is fixed on the first free sites of its row, under a soft
 =========================  ===============================  ==========
 Gates                      x (um)                           y (um)
 =========================  ===============================  ==========
-RB0, WB0, WB1, RB1         103.2, 296.6, 502.1, 695.6       365.5
+RB0, WB0, WB1, RB1         103.2, 296.6, 502.1, 695.6       387.1
 ``u_subch0`` to            48.6 + 99.36 s                   304.8
 ``u_subch7``
 =========================  ===============================  ==========
