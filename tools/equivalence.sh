@@ -1,5 +1,8 @@
 #!/bin/bash
-# Usage: tools/equivalence.sh FOLDER TOP NETLIST STAGES 'CLOCKS' 'RESETS' 'BLACK_BOXES' 'LIBS' 'REMOVED_PORTS' RTL...
+# Usage: tools/equivalence.sh FOLDER TOP NETLIST STAGES 'CLOCKS' 'RESETS' 'BLACK_BOXES' 'LIBS' 'REMOVED_PORTS'
+#   'BOX_INPUTS' RTL...
+# BOX_INPUTS holds INSTANCE/PIN[BIT]=NET for each black box input that the
+# netlist copy takes from NET instead.
 set -euo pipefail
 
 folder=$1
@@ -11,7 +14,8 @@ resets=$6
 boxes=$7
 libs=$8
 removed=$9
-shift 9
+box_inputs=${10}
+shift 10
 rtl=("$@")
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
@@ -52,6 +56,43 @@ awk -v removed="$removed" '
   $1 == "output" && $NF ~ /;$/ && substr($NF, 1, length($NF) - 1) in gone { $1 = " wire"; print; next }
   { print }
 ' "$netlist" > "$folder/in/net.v"
+
+# A top's scan chains end in the partitions' scan inputs, which the RTL ties
+# to its own scan inputs. The copy gives those pins the RTL's nets: the
+# partition's RTL does not read them, and its proof with scan_en at 0 leaves
+# them free.
+if [ -n "$box_inputs" ]; then
+  python3 - "$folder/in/net.v" $box_inputs <<'EOF'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+for spec in sys.argv[2:]:
+    pin, net = spec.split("=", 1)
+    instance, pin = pin.split("/", 1)
+    name, bit = re.fullmatch(r"([^\[]+)(?:\[(\d+)\])?", pin).groups()
+    start = re.search(r"^\s*\S+\s+" + re.escape(instance) + r"\s*\(", text, re.M)
+    if not start:
+        sys.exit(f"box input {spec}: no instance {instance}")
+    end = text.index(";", start.end())
+    found = re.compile(r"\.\s*" + re.escape(name) + r"\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)").search(text, start.end(), end)
+    if not found:
+        sys.exit(f"box input {spec}: no pin {name} on {instance}")
+    # Split the bits as written, since an escaped name ends at white space.
+    wired = found.group(1)
+    bus = wired.startswith("{")
+    nets = wired[1:-1].split(",") if bus else [wired]
+    index = 0 if bit is None else len(nets) - 1 - int(bit)
+    if index < 0 or (bit is None and len(nets) != 1):
+        sys.exit(f"box input {spec}: pin {name} has {len(nets)} bits")
+    nets[index] = f" {net} "
+    wired = "{" + ",".join(nets) + "}" if bus else nets[0]
+    text = text[:found.start(1)] + wired + text[found.end(1):]
+open(path, "w").write(text)
+print(f"box inputs rewired: {len(sys.argv) - 2}")
+EOF
+fi
 
 cp -r "$stages" "$folder/in/stages"
 
@@ -95,5 +136,9 @@ cd "$folder"
 status=0
 /usr/bin/time -f '%e s %M kB' -o eqcheck.time eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 tail -15 eqcheck.out
-echo "equivalence $top: exit $status, $(cat eqcheck.time)"
+if [ "$status" -eq 1 ]; then
+  python3 -c 'import json, sys; print(*(d["golden"] for d in json.load(open(sys.argv[1]))["comparison"]["differences"]))' \
+    report.json | sed "s/^/equivalence $top: differs at /" || true
+fi
+echo "equivalence $top: exit $status, $(tail -1 eqcheck.time)"
 exit $status

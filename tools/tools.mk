@@ -30,5 +30,5 @@ simulate = poppy sim --top $(1) -nospecify --seed 1 $(2) $(3) > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
 
 # EQUIVALENCE
-# $(call prove,FOLDER,TOP,NETLIST,STAGES,CLOCKS,RESETS,BLACK_BOXES,LIBS,REMOVED_PORTS,RTL)
-prove = tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' $(10)
+# $(call prove,FOLDER,TOP,NETLIST,STAGES,CLOCKS,RESETS,BLACK_BOXES,LIBS,REMOVED_PORTS,RTL,BOX_INPUTS)
+prove = tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' '$(11)' $(10)
