@@ -351,11 +351,11 @@ flow-gate-case:
 	  test $$status -eq 1 && grep -qx 'flow gate: FAIL, 8 failed, 1 pending' $(BUILD)/ci/flow_gate_case.log
 
 # EQUIVALENCE
-# The partition's final netlist, scan chains stitched, against its RTL with
-# the scan enable held low; the top against its RTL with the partitions as
-# black boxes. The top's placed netlist leaves the scan inputs of its flops
-# open until its chains are stitched, and an open input is refused, so the
-# top's synthesized netlist is proved until then.
+# The final netlists of both levels, scan chains stitched, against their RTL
+# with the scan enable held low; the top with the partitions as black boxes.
+# The top's chains end in the partitions' scan inputs, which the copy of its
+# netlist takes from the top's scan inputs as the RTL does, because the
+# partition does not read them while its scan enable is low.
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
@@ -368,10 +368,24 @@ TOP_RESETS := fclk_rst_n dclk0_rst_n dclk1_rst_n dclk2_rst_n dclk3_rst_n
 equivalence-subch: $(SUBCH)/final.def
 	$(call prove,$(BUILD)/equivalence/mcdp_subch,mcdp_subch,$(SUBCH)/final.v,$(SUBCH)/synth/stages,$(SUBCH_CLOCKS),$(SUBCH_RESETS),,$(SLOW_LIBS),scan_out,$(SUBCH_RTL))
 
-TOP_PROVED := $(TOP)/synth/mcdp.v
+TOP_PROVED := $(TOP)/final.v
+top_scan_ends = $(shell awk '$$1 == "chain" {print $$10 "=" $$8}' $(TOP)/scan_chains.txt)
 
-equivalence-top: $(TOP_PROVED)
-	$(call prove,$(BUILD)/equivalence/mcdp,mcdp,$(TOP_PROVED),$(TOP)/synth/stages,$(TOP_CLOCKS),$(TOP_RESETS),mcdp_subch,$(SLOW_LIBS) $(SRAM_LIBS),,$(TOP_RTL))
+equivalence-top: $(TOP)/final.def $(TOP)/scan_chains.txt
+	$(call prove,$(BUILD)/equivalence/mcdp,mcdp,$(TOP_PROVED),$(TOP)/synth/stages,$(TOP_CLOCKS),$(TOP_RESETS),mcdp_subch,$(SLOW_LIBS) $(SRAM_LIBS),,$(TOP_RTL),$(top_scan_ends))
+
+# The case makes the inverter before mesh0_req_ready a buffer; the proof must
+# find the difference there. The port's register is reset, so the difference
+# shows right after reset. A register without reset may power up as its
+# complement, and on such a port (ahb_hrdata[5]) the search ran over 30 minutes.
+equivalence-top-case: $(TOP)/final.def $(TOP)/scan_chains.txt scripts/swap_inverter.py
+	@mkdir -p $(BUILD)/ci
+	python3 scripts/swap_inverter.py --netlist $(TOP_PROVED) --port mesh0_req_ready --out $(BUILD)/ci/equivalence_case.v
+	$(call prove,$(BUILD)/equivalence/mcdp_case,mcdp,$(BUILD)/ci/equivalence_case.v,$(TOP)/synth/stages,$(TOP_CLOCKS),$(TOP_RESETS),mcdp_subch,$(SLOW_LIBS) $(SRAM_LIBS),,$(TOP_RTL),$(top_scan_ends)) \
+	  > $(BUILD)/ci/equivalence_case.log; \
+	  status=$$?; cat $(BUILD)/ci/equivalence_case.log; \
+	  test $$status -eq 1 && grep -qE '^equivalence mcdp: differs at (.* )?mesh0_req_ready( |$$)' $(BUILD)/ci/equivalence_case.log
+	@echo 'equivalence-top-case: the swapped inverter was caught'
 
 # The whole design at once; the clock gate cell is declared by its ports.
 lint:
@@ -405,9 +419,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # utilization and clock targets (signoff/pending).
 CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case reset-timing final-subch check-subch \
   check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
-  check-floorplan-case equivalence-subch equivalence-top
+  check-floorplan-case equivalence-subch equivalence-top equivalence-top-case
 
-.PHONY: check-top check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top $(CI_STEPS)
+.PHONY: check-top check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top equivalence-top-case $(CI_STEPS)
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
