@@ -591,8 +591,12 @@ items that may call for one are:
   the spacing rule is refused when the partition's call crossing is full,
   where the interface serves and counts it.
 - The top's routing. The write and read bus stages crowd the strip above the
-  channels between partitions 2 and 3 and between partitions 4 and 5
-  (runs/031).
+  channels between partitions 2 and 3 and between partitions 4 and 5, and
+  the write stages stand about 250 um from partitions 0 and 7, whose pins
+  they drive (runs/031).
+- The regional clock gates' enables are forced on by ``fclk_rst_n`` itself,
+  which the sign-off's reset crossing check refuses; the force should come
+  from the reset synchronizer's output (runs/034).
 
 .. include:: plan/ecc.rst
 
