@@ -592,7 +592,7 @@ items that may call for one are:
   where the interface serves and counts it.
 - The top's routing. The write and read bus stages crowd the strip above the
   channels between partitions 2 and 3 and between partitions 4 and 5, and
-  the write stages stand about 250 um from partitions 0 and 7, whose pins
+  the west write stages stand about 250 um from partition 0, whose pins
   they drive (runs/031).
 - The regional clock gates' enables are forced on by ``fclk_rst_n`` itself,
   which the sign-off's reset crossing check refuses; the force should come
