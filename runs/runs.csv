@@ -23,3 +23,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 031,2026-12-24,c0f01c6,mcdp,route,-362.7,-302.5,-533651,,5770 edges,645983,,,runs/031: 160-row band; no repair on the global routes; router rests after 3 rounds
 032,2026-12-24,c0f01c6,mcdp,route,-382.0,-313.3,-797844,,1459 edges,298933,,,runs/031: 160-row band with routability-driven placement; 6 rounds
 033,2026-12-24,4982865,mcdp,final,-194.3,-201.1,-44567,-20.9,0 edges,5453,,,runs/031: 240-row band with routability-driven placement; extracted; violations at register file pins and partition edges
+034,2026-12-24,4982865,mcdp,signoff,-185.2,,-30160,-32.4,,629,,,runs/034: first whole top sign-off; no verdict at landing (25 checks reported: 12 pass 9 fail 1 open 3 N/A); shift timing audit still running
