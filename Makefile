@@ -255,6 +255,45 @@ $(TOP)/checks/layout.rpt: $(TOP)/final.def scripts/layout_figures.py
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.log $@
 
+# FLAT TIMING
+# The whole chip in one timer at each corner and mode: the top's netlist and
+# parasitics with every partition instance's from the partition's final
+# files. The top's files default to its finish stage; % in FLAT_TOP_SPEF
+# stands for the corner, for stages that extract each corner on its own.
+# OpenROAD joins no parasitics across a partition pin, so OpenSTA runs it.
+FLAT_STA := sta
+FLAT_THREADS ?= 2
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_INSTANCES := u_subch0 u_subch1 u_subch2 u_subch3 u_subch4 u_subch5 u_subch6 u_subch7
+FLAT_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(TOP)/checks/flat_$(corner)_$(mode).rpt))
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(sort $(subst %,slow,$(FLAT_TOP_SPEF)) $(subst %,fast,$(FLAT_TOP_SPEF))) \
+  $(SUBCH)/final.v $(SUBCH)/final.spef scripts/flat_timing.tcl constraints/mcdp_func.sdc constraints/mcdp_shift.sdc \
+  constraints/mcdp_subch_func.sdc constraints/mcdp_subch_shift.sdc
+
+# $(call flat_timing,CORNER,MODE,INSTANCES,REPORT)
+flat_timing = CORNER=$(1) MODE=$(2) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) \
+  PARTITION_NETLIST=$(SUBCH)/final.v PARTITION_SPEF=$(SUBCH)/final.spef SDC=constraints/mcdp_$(2).sdc \
+  PARTITION_SDC=constraints/mcdp_subch_$(2).sdc INSTANCES='$(3)' REPORT=$(4) THREADS=$(FLAT_THREADS) \
+  $(RUN) -o $(4:.rpt=.time) $(FLAT_STA) -no_init -exit scripts/flat_timing.tcl
+
+flat-timing: $(FLAT_REPORTS)
+
+$(TOP)/checks/flat_%.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_INSTANCES),$@) > $(@:.rpt=.log) 2>&1 \
+	  || { grep '^flat_timing:' $(@:.rpt=.log) || tail -8 $(@:.rpt=.log); exit 1; }
+
+# The case leaves the partition's parasitics out of u_subch3; the check must
+# fail on exactly that instance.
+flat-timing-case: $(FLAT_INPUTS)
+	@mkdir -p $(BUILD)/ci
+	$(call flat_timing,slow,func,$(filter-out u_subch3,$(FLAT_INSTANCES)),$(BUILD)/ci/flat_case.rpt) \
+	  > $(BUILD)/ci/flat_case.log 2>&1; \
+	  status=$$?; grep '^flat_timing:' $(BUILD)/ci/flat_case.log; \
+	  test $$status -eq 1 && test $$(grep -c '^flat_timing:' $(BUILD)/ci/flat_case.log) -eq 1 && \
+	  grep -q '^flat_timing: u_subch3 has [0-9]* timed nets without full parasitics' $(BUILD)/ci/flat_case.log
+
 # SCAN SHIFT
 # The cells' models come from their typical Liberty, every threshold; cells
 # without a function there (fill, taps) get empty modules.
@@ -404,6 +443,7 @@ signoff: $(SUBCH)/final.gds $(TOP)/final.gds
 	$(MAKE) check-subch || status=1; \
 	$(SIGNOFF) run signoff/mcdp.toml || status=1; \
 	$(MAKE) -k check-top || status=1; \
+	$(MAKE) -k flat-timing || status=1; \
 	exit $$status
 
 clean:
@@ -421,7 +461,7 @@ CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case reset-timing 
   check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
   check-floorplan-case equivalence-subch equivalence-top equivalence-top-case
 
-.PHONY: check-top check-scan-top check-scan-top-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top equivalence-top-case $(CI_STEPS)
+.PHONY: check-top check-scan-top check-scan-top-case flat-timing flat-timing-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top equivalence-top-case $(CI_STEPS)
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
