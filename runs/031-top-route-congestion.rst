@@ -126,6 +126,8 @@ Runs
 
 The 160-row runs started from the clock stage of runs/029; the second and
 third placed anew. Placement and the clock stage of both routability runs
-ran at 4 threads, routing and the finish at 8. Our flow pins its threads by
-``THREADS`` (8 by default), so a rebuild at 8 threads places differently from
-these runs.
+ran at 4 threads, routing and the finish at 8. A rebuild with ``make
+final-top`` at the flow's default of 8 threads, from commit 6643418, gave the
+same figures at every stage (placed fclk -75.8 ps, clock stage -20.1 ps,
+5,453 router violations, extracted fclk -194.3 ps), so these runs do not
+depend on the thread count.
