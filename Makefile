@@ -15,7 +15,8 @@ include tests/reset_timing/reset_timing.mk
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
   views-subch picture-subch picture-top check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
 
-all: place-subch
+# Both levels through routing, extraction, views and GDS.
+all: final-subch final-top
 
 # SOURCES
 PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
