@@ -8,7 +8,8 @@ commit 03716ca, at 8 cores. A first attempt ended after 9 minutes when the
 machine ran out of memory beside a flat timing session; the run recorded
 here started at 23:51 and had not ended when this record was written at
 03:00 on 25 December: the timing audit of the shift mode at SS was still
-running after 75 minutes, and the checks behind it (routing, clocks, sdc,
+running after 75 minutes (and still at 03:38, after nearly two hours),
+and the checks behind it (routing, clocks, sdc,
 constrained, exceptions, levels, goals, faults) had reported nothing.
 
 Verdict
