@@ -48,9 +48,10 @@ proc partition_clocks {names} {
   get_clocks [lmap name $names {set ::clock_map($name)}]
 }
 
-# The timer reads the calling command back as a list, so it is built as one.
+# Exceptions are kept until every instance's clocks are found, since each
+# query of a clock after an exception times the whole chip again.
 proc partition_exception {instance command args} {
-  uplevel #0 [linsert $args 0 $command]
+  lappend ::partition_exceptions [linsert $args 0 $command]
   incr ::exceptions($instance)
 }
 
@@ -141,13 +142,17 @@ if {[catch {
   # PARASITICS
   # The top's file comes first: each partition's file then joins its port
   # nets to the top's nets at the partition pins. The partitions' networks
-  # are reduced as they are read, which the default delay calculation does
-  # anyway, to hold the memory near 17 GB; a net is reduced from its driver's
-  # file only, so the top's networks must stay whole until then.
+  # are reduced as they are read, as the default delay calculation would
+  # reduce them anyway. The top's are kept whole, because a top net reduced
+  # early takes in no partition's piece after it.
   read_spef $::env(TOP_SPEF)
   foreach instance $::env(INSTANCES) {
     read_spef -reduce -path $instance $::env(PARTITION_SPEF)
   }
+
+  # The report takes seconds here and more than 25 minutes once the chip
+  # is timed.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 
   progress parasitics
 
@@ -177,6 +182,7 @@ if {[catch {
     set_timing_derate set_case_analysis set_driving_cell set_load set_input_transition set_input_delay
     set_output_delay set_max_transition set_max_fanout set_max_capacitance set_propagated_clock
     all_inputs all_outputs get_lib_cells}
+  set partition_exceptions {}
   foreach instance $partitions {
     set sdc_interp [interp create]
     foreach command $ignored {
@@ -199,6 +205,11 @@ if {[catch {
     if {!$exceptions($instance)} {
       fail "no exceptions taken from $::env(PARTITION_SDC) for $instance"
     }
+  }
+
+  # The timer reads the calling command back as a list, so it is run as one.
+  foreach command $partition_exceptions {
+    uplevel #0 $command
   }
 
   progress exceptions
@@ -236,8 +247,11 @@ if {[catch {
       set failing 0
       foreach path [find_timing_paths -path_group [list $group] -path_delay $delay \
                       -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-        set total [expr {$total + [get_property $path slack]}]
-        incr failing
+        set path_slack [get_property $path slack]
+        if {$path_slack < 0} {
+          set total [expr {$total + $path_slack}]
+          incr failing
+        }
       }
       lappend lines [format "%-14s %-6s %10.1f %12.1f %8d  %s" $group $check $slack $total $failing $ends]
 
@@ -271,7 +285,6 @@ if {[catch {
   # loads has no wire, and a driver without a clocked arrival (a tie cell, a
   # port without a budget) starts no timed path, so its parasitics change no
   # slack. Any other fails.
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set levels [concat top $partitions]
   foreach level $levels {
     foreach kind {unannotated partial no_load unclocked timed} {
@@ -280,7 +293,7 @@ if {[catch {
   }
   set drivers {}
   set kind ""
-  foreach line [split $text \n] {
+  foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> number heading]} {
       set kind [lindex $heading 0]
       set expected($kind) $number
@@ -321,17 +334,18 @@ if {[catch {
       }
     }
     $edges finish
-    set arrivals 0
+    # A timed pin can hold thousands of paths, one for each clock pin
+    # behind it, so the search stops at the first clocked one.
+    set class [expr {$loads ? "unclocked" : "no_load"}]
     foreach edge {rise fall} {
       set paths [$vertex path_iterator $edge max]
-      while {[$paths has_next]} {
+      while {$class eq "unclocked" && [$paths has_next]} {
         if {![string match "* unclocked *" [[$paths next] tag]]} {
-          incr arrivals
+          set class timed
         }
       }
       $paths finish
     }
-    set class [expr {!$loads ? "no_load" : (!$arrivals ? "unclocked" : "timed")}]
     foreach level [lsort -unique $owners] {
       incr count($level,[expr {$kind eq "partially" ? "partial" : "unannotated"}])
       incr count($level,$class)
