@@ -74,8 +74,10 @@ proc level {name} {
 }
 
 # INPUTS
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_SDC} {
-  if {![file readable $::env($name)]} {
+foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_SDC INSTANCES REPORT} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  } elseif {$name ni {INSTANCES REPORT} && ![file readable $::env($name)]} {
     fail "input $::env($name) ($name) is missing"
   }
 }
