@@ -285,14 +285,15 @@ $(TOP)/checks/flat_%.rpt: $(FLAT_INPUTS)
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_INSTANCES),$@) > $(@:.rpt=.log) 2>&1 \
 	  || { grep '^flat_timing:' $(@:.rpt=.log) || tail -8 $(@:.rpt=.log); exit 1; }
 
-# The case leaves the partition's parasitics out of u_subch3; the check must
-# fail on exactly that instance.
+# The case leaves the partition's parasitics out of u_subch3; the parasitics
+# check must fail on exactly that instance. The slack moves with the missing
+# wires, so slack failures may come with it.
 flat-timing-case: $(FLAT_INPUTS)
 	@mkdir -p $(BUILD)/ci
 	$(call flat_timing,slow,func,$(filter-out u_subch3,$(FLAT_INSTANCES)),$(BUILD)/ci/flat_case.rpt) \
 	  > $(BUILD)/ci/flat_case.log 2>&1; \
 	  status=$$?; grep '^flat_timing:' $(BUILD)/ci/flat_case.log; \
-	  test $$status -eq 1 && test $$(grep -c '^flat_timing:' $(BUILD)/ci/flat_case.log) -eq 1 && \
+	  test $$status -eq 1 && test $$(grep -c '^flat_timing: .* without full parasitics' $(BUILD)/ci/flat_case.log) -eq 1 && \
 	  grep -q '^flat_timing: u_subch3 has [0-9]* timed nets without full parasitics' $(BUILD)/ci/flat_case.log
 
 # SCAN SHIFT
