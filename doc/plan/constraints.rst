@@ -320,3 +320,91 @@ Before placement the tightest into ``fclk`` has 210 ps to spare (the status
 snapshot into its mirror) and the tightest into ``dclk`` 502 ps (the reset
 handshake); the landed lines reach the encoder's output register with
 512 ps to spare.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole chip in one timer session per corner
+and mode (``scripts/flat_timing.tcl``). The top's netlist comes with its
+parasitics, and each of the eight partition instances with the partition's
+final netlist and extracted parasitics, read into the instance with
+``read_spef -path``. Each report (``build/mcdp/checks/flat_<corner>_<mode>.rpt``,
+worst paths beside it in ``.paths``) gives, for every path group, the worst
+setup and hold slack, the total negative slack and the failing endpoints, the
+worst path between two levels among the group's 1000 worst endpoints, and the
+nets without parasitics by level. The check fails on a negative slack, a
+timed net without parasitics, a missing input, a cell without a timing view
+and a report line that it cannot read. ``make flat-timing-case`` leaves the
+parasitics out of ``u_subch3``, and the check must fail on exactly that
+instance.
+
+The top's files default to its finish stage (``final.v``, ``final.spef``).
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name others, with ``%`` in the
+latter standing for the corner.
+
+The top's files are read as they are, with ``clock_tree_built`` set, so the
+port budgets count from the mean arrival over every register of the chip,
+the partitions' included. They leave out the partitions' crossings, which
+would then be timed as synchronous paths. In the first run at SS in ``func``
+those failed by up to 1543.8 ps (into ``dclk0``) and 405.5 ps (into
+``fclk``). The script therefore runs the partition's file on each instance
+and keeps only its exceptions (Crossings in the partition), with ``dclk``
+taken as the clock that reaches the instance's pin. Clocks, derates, modes
+and budgets come from the top's file. In ``shift`` the case on ``scan_en`` is
+lifted, as in the top's clock check, because the regional gates would
+otherwise stop the clock.
+
+Two kinds of net may lack parasitics: a net without loads, which has no
+wire, and a net whose driver has no clocked arrival (a tie cell, or the scan
+enable tree, held in ``func`` and without a budget in ``shift``), which times
+no path. A net that crosses a partition pin is counted with the partition,
+since its parasitics come from both files.
+
+The timer is OpenSTA rather than OpenROAD. OpenROAD 26Q2 drops the
+parasitics of the nets that cross a partition pin when it links the
+hierarchy (``link_design -hier``), and a flat link leaves no instance for
+``-path``; a two-level test case showed both. OpenSTA joins the top's net
+and the partition's port net at the pin when the top's file is read first.
+A session takes 16 GB and 21 to 26 minutes at two threads.
+
+We ran it on the top's clock stage (``clock.v`` with ``clock_slow.spef`` and
+``clock_fast.spef``, wire estimates from placement, the two files being
+identical) and the partition's final files (``final.v``, ``final.spef``, one
+extraction that serves both corners). These are estimates, not the top's
+routed parasitics. Worst slack in ps, the ``dclk`` columns taking the worst of
+the four channels:
+
+===========  ===========  ==========  ===========  ==========  ============  ========
+Corner,      ``fclk``     ``fclk``    ``dclk``     ``dclk``    Bounds        Result
+mode         setup        hold        setup        hold        (path delay)
+===========  ===========  ==========  ===========  ==========  ============  ========
+SS ``func``  5.1          17.7        150.4        29.7        -8.8          fails
+SS ``shift`` 6082.2       2.0         5376.5       29.7        161.5         passes
+FF ``func``  136.3        4.2         401.8        2.1         327.4         passes
+FF ``shift`` 6526.6       3.8         6169.6       2.1         412.6         see below
+===========  ===========  ==========  ===========  ==========  ============  ========
+
+The FF ``shift`` session wrote its whole report with no failure, then
+stopped on a script error because the script was changed while it ran, so
+make counted it as failed. It has not been run again.
+
+The one failure is the reset bound from ``dclk3_rst_n`` to ``u_subch7``'s
+``u_reset.d_rst_n`` register: 1405.6 ps against the 1428.5 ps bound less
+31.7 ps of setup. The path reaches the partition's input buffer at
+1132.4 ps, through a chain of buffers and the reset gating in the top.
+
+- A path between levels is the worst of its group only for ``dclk3`` setup
+  at SS in ``func`` (150.4 ps, from ``u_subch7``'s tracker to the top's
+  scheduler port register). The closest one into ``fclk`` runs from the top's
+  ``fclk`` reset synchronizer to ``u_subch6``'s ``u_reset.f_wait``
+  (38.9 ps), and at FF the closest hold between levels is 11.8 ps, from
+  ``u_subch1``'s call crossing to the top's call arbiter.
+- The clock stage's estimates have no parasitics on 2,479 buffer outputs
+  (968 of them named for the scan enable tree) and 2,083 tie cells, all
+  without a clocked arrival, and on 16 nets without loads. Each partition
+  instance has 2,110 driven nets without loads, the unused carries of its
+  full adders, and one partly annotated net, at its ``scan_en`` pin.
+- ``fclk`` hold at SS is 2.0 ps in ``shift`` against 17.7 ps in ``func`` on
+  the same input (``mesh1_req_valid``). We have not traced it. A likely cause
+  is that in ``shift`` the gated registers have no arrival while the budgets
+  are set, which moves the mean arrival that the input delay counts from.
