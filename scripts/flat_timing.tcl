@@ -283,7 +283,8 @@ if {[catch {
   # Drivers whose nets took no parasitics, whole or in part. A net that
   # crosses a partition's boundary takes its parasitics from both files, and
   # the report does not tell which one fell short, so it is counted with
-  # the partition; other nets with the level of their driver. A net without
+  # the partitions of its loads without parasitics, or else with its
+  # driver's level. A net without
   # loads has no wire, and a driver without a clocked arrival (a tie cell, a
   # port without a budget) starts no timed path, so its parasitics change no
   # slack. Any other fails.
@@ -318,9 +319,9 @@ if {[catch {
   }
   foreach entry $drivers {
     set names [lassign $entry kind driver]
-    set owners [lsearch -all -inline -not [lmap name [concat $driver $names] {level $name}] top]
+    set owners [lsearch -all -inline -not [lmap name $names {level $name}] top]
     if {![llength $owners]} {
-      set owners top
+      set owners [level $driver]
     }
     set pin [sta::find_pin $driver]
     if {$pin eq "NULL"} {

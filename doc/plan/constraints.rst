@@ -357,8 +357,9 @@ otherwise stop the clock.
 Two kinds of net may lack parasitics: a net without loads, which has no
 wire, and a net whose driver has no clocked arrival (a tie cell, or the scan
 enable tree, held in ``func`` and without a budget in ``shift``), which times
-no path. A net that crosses a partition pin is counted with the partition,
-since its parasitics come from both files.
+no path. A net that crosses a partition pin takes its parasitics from both
+files, so it is counted with the partitions of its loads that lack them, or
+else with its driver's level.
 
 The timer is OpenSTA rather than OpenROAD. OpenROAD 26Q2 drops the
 parasitics of the nets that cross a partition pin when it links the
@@ -387,6 +388,14 @@ FF ``shift`` 6526.6       3.8         6169.6       2.1         412.6         see
 The FF ``shift`` session wrote its whole report with no failure, then
 stopped on a script error because the script was changed while it ran, so
 make counted it as failed. It has not been run again.
+
+The bad case ran once (SS ``func``, 30 minutes). The check failed on 102,215
+timed nets of ``u_subch3`` and also on the slack that the missing wires move
+(``fclk`` setup -6.9 ps and hold -29.6 ps) and on the reset bound above. It
+also counted one net of ``u_subch2``, the scan chain into ``u_subch3``,
+because a net then went to every partition it touched. Since then such a net
+goes to the partitions of its loads without parasitics, and the case allows
+the slack failures; neither change has run on the chip.
 
 The one failure is the reset bound from ``dclk3_rst_n`` to ``u_subch7``'s
 ``u_reset.d_rst_n`` register: 1405.6 ps against the 1428.5 ps bound less
