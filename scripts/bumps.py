@@ -1,21 +1,46 @@
 #!/usr/bin/env python3
+"""Feed points of the top's supply for the sign-off's IR drop run.
+
+Prints the sources.VDD and sources.VSS lists of signoff/mcdp.toml.
+
+BUMP GRID
+One bump every 50 um on each rail, VSS offset by 25 um in both directions.
+Each bump is a 16 um pad on the M9 mesh: it feeds every strap of its rail
+whose centre lies under the pad, at four points 4 um apart along it. The
+strap positions are those of flow/mcdp/pdn.tcl (M9: 2 um wide, 6 um pitch,
+first strap centred 2 um from the core's left edge), given on the command
+line so that a change there shows here.
+"""
 import argparse
 
-# BUMP GRID
-# One bump every 50 um on each rail, VSS offset by 25 um in both directions.
-# Each bump feeds its M9 strap at three points 6 um apart under its pad.
 PITCH = 50.0
-FEEDS = (-6.0, 0.0, 6.0)
-RAILS = {"VDD": (25.632, 25.0), "VSS": (52.432, 50.0)}
+PAD = 16.0
+FEEDS = (-6.0, -2.0, 2.0, 6.0)
+# Nominal bump centres of each rail, in um from the die's origin.
+BUMPS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
 
-def points(die_width, die_height, x0, y0):
+def straps(first, pitch, die_width):
+    """Centres of one rail's M9 straps."""
+    found = []
+    x = first
+    while x < die_width:
+        found.append(x)
+        x += pitch
+    return found
+
+
+def points(rail_straps, strap_width, die_width, die_height, x0, y0):
+    reach = (PAD - strap_width) / 2
     found = []
     x = x0
     while x < die_width - 10.0:
+        under = [s for s in rail_straps if abs(s - x) <= reach]
+        if not under:
+            raise SystemExit(f"no strap under the bump at x = {x}")
         y = y0
         while y + FEEDS[-1] < die_height - 1.0:
-            found += [("M9", x, y + feed) for feed in FEEDS]
+            found += [("M9", s, y + feed) for s in under for feed in FEEDS]
             y += PITCH
         x += PITCH
     return found
@@ -25,9 +50,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("die_width", type=float)
     parser.add_argument("die_height", type=float)
+    parser.add_argument("--vdd-strap", type=float, required=True, help="centre of the first VDD M9 strap (um)")
+    parser.add_argument("--vss-strap", type=float, required=True, help="centre of the first VSS M9 strap (um)")
+    parser.add_argument("--strap-pitch", type=float, required=True)
+    parser.add_argument("--strap-width", type=float, required=True)
     args = parser.parse_args()
-    for rail, (x0, y0) in RAILS.items():
-        found = points(args.die_width, args.die_height, x0, y0)
+    first = {"VDD": args.vdd_strap, "VSS": args.vss_strap}
+    for rail, (x0, y0) in BUMPS.items():
+        rail_straps = straps(first[rail], args.strap_pitch, args.die_width)
+        found = points(rail_straps, args.strap_width, args.die_width, args.die_height, x0, y0)
         print(f"sources.{rail} = [")
         for start in range(0, len(found), 4):
             row = ", ".join(f'["{layer}", {x:.3f}, {y:.1f}]' for layer, x, y in found[start:start + 4])

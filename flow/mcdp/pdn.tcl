@@ -21,8 +21,12 @@ set m5_offset [expr {fmod($partition_width + ($channel - 0.84) / 2, 5.328)}]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 5.328 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 19.98 -offset 4.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+# M8 and M9 (0.4 ohm a square in the sign-off's extraction, as thin as M7)
+# are as wide as the kit allows (2 um) at a 6 um pitch: a third of each
+# layer for each rail, twice the 1.6 um straps at 10 um of runs/034, where
+# they held 1.3% of the drop between them.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # VIAS
 # Wider cut pitches on V6 and V8 keep pdngen's via arrays within the kit's
@@ -40,11 +44,20 @@ define_pdn_grid -name partitions -macro -cells mcdp_subch -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # REGISTER FILES
-# Their supply pins are M4 stripes across the whole file. M5 straps over
-# each file join them to the top's M6 straps.
+# Their supply pins are M4 stripes across the whole file. Each file draws
+# about 14 mA in the sign-off's power run, from an 8.36 um wide footprint;
+# fed from the top's M6 and M7 (10.8 and 19.98 um pitches) that current ran
+# up to 10 um along M6 and M7 straps and dropped 50 mV there (runs/034). So
+# each file has a grid of its own up to M7, which takes the place of the
+# top's straps on those layers over it: M5 straps on the pins, M6 every
+# 5.4 um and two M7 pairs, fed from the M8 straps above.
 define_pdn_grid -name regfiles -macro -cells $regfiles -grid_over_boundary
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.6 -pitch 2.88 -offset 0.6
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.544 -pitch 4.18 -offset 0.8
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
