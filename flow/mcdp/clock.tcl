@@ -178,8 +178,13 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# The scan enable's nets are repaired with its case lifted, as in placement.
 estimate_parasitics -placement
+protect_scan_enable 0
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+protect_scan_enable 1
 repair_timing -setup -setup_margin 10
 repair_timing -hold
 detailed_placement

@@ -67,13 +67,96 @@ foreach c {0 1 2 3} {
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # SCAN ENABLE
+# The top's scan enable loads lie along an 800 um strip, where the partition's
+# tree (sinks taken in placed order along 2.7 um bands) grouped loads up to
+# 590 um apart and left 1.4 ns of slew at SS on the final layout (runs/035).
+# Here the loads are split in halves across their longer side until a group
+# fits one buffer, so that each group is compact.
+proc bisect_groups {insts fanout} {
+  if {[llength $insts] <= $fanout} {
+    return [list $insts]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [$inst getLocation] $axis] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  # Halves of whole groups, so that no group is left small.
+  set groups [expr {int(ceil([llength $insts] / double($fanout)))}]
+  set cut [expr {($groups / 2) * $fanout}]
+  return [concat [bisect_groups [lrange $ordered 0 [expr {$cut - 1}]] $fanout] \
+    [bisect_groups [lrange $ordered $cut end] $fanout]]
+}
+
+proc compact_tree {net_name master_name fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      set sink([$term getInst]) $term
+      lappend sinks [$term getInst]
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $fanout} {
+    set groups [bisect_groups $sinks $fanout]
+    set sinks {}
+    foreach group $groups {
+      # A net may not share its buffer's name, which netlist readers refuse.
+      set name ${net_name}_tree_${level}_[llength $sinks]
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      set x 0
+      set y 0
+      foreach inst $group {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+        $sink($inst) disconnect
+        $sink($inst) connect $branch
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $branch
+      set sink($buffer) [$buffer findITerm A]
+      $sink($buffer) connect $net
+      lappend sinks $buffer
+      incr buffers
+    }
+    incr level
+  }
+  puts "scan: $net_name tree of $buffers buffers in $level levels"
+}
+
 unset_dont_touch [get_nets scan_en]
-buffer_tree scan_en BUFx4f_ASAP7_75t_R 24
+compact_tree scan_en BUFx4f_ASAP7_75t_R 24
 global_connect
 global_placement -timing_driven -routability_driven -incremental -density 0.50
 # REPAIR
+# The functional constraints hold scan_en at 0, which makes its nets
+# constant and hides their slew from repair (up to 1.4 ns at SS on the
+# final layout of runs/035); they are repaired with the case lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+protect_scan_enable 1
 detailed_placement
 repair_timing -setup
 detailed_placement

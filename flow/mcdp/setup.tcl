@@ -24,3 +24,40 @@ set first_stage_regexp {sync[^.]*\.stage\[0\]}
 
 source flow/lib/setup.tcl
 source flow/lib/stage.tcl
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, so timing repair sees its
+# nets as constant and may take out the buffers that slew repair put on
+# them (1.8 ns of slew at SS on the final layout of runs/035). The tree,
+# from the port down to the scan enable pins, is kept from repair between
+# the slew repairs of placement and of the clock stage.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set insts {}
+  set waiting [list [$block findNet scan_en]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      lappend insts $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend waiting [$out getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
+proc protect_scan_enable {protect} {
+  lassign [scan_enable_tree] nets insts
+  foreach object [concat $nets $insts] {
+    $object setDoNotTouch $protect
+  }
+  puts "scan: scan_en tree of [llength $insts] buffers on [llength $nets] nets [expr {$protect ? {kept from} : {open to}}] repair"
+}
