@@ -178,11 +178,13 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 
 # REPAIR
-# The scan enable's nets are repaired with its case lifted, as in placement.
+# The scan enable's nets are repaired with its case lifted, as in placement,
+# with a margin of 20% on slew: on the routed layout of runs/035, 19 scan
+# enable pins ended up to 37 ps over the limit.
 estimate_parasitics -placement
 protect_scan_enable 0
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 protect_scan_enable 1
 repair_timing -setup -setup_margin 10

@@ -65,6 +65,22 @@ foreach c {0 1 2 3} {
 # the stitching. The DFI buffers fall into the south strip, on the straight
 # wire from their pin to the partition's.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+# Timing repair later took out the buffers of mesh0_req_valid and
+# mesh0_rsp_ready, which the sign-off then found meeting logic directly
+# (runs/035); the port buffers are kept from repair.
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] in {POWER GROUND}} continue
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_R"} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers kept from repair"
 
 # SCAN ENABLE
 # The top's scan enable loads lie along an 800 um strip, where the partition's
@@ -151,10 +167,11 @@ global_placement -timing_driven -routability_driven -incremental -density 0.50
 # REPAIR
 # The functional constraints hold scan_en at 0, which makes its nets
 # constant and hides their slew from repair (up to 1.4 ns at SS on the
-# final layout of runs/035); they are repaired with the case lifted.
+# final layout of runs/035); they are repaired with the case lifted, with
+# a margin of 20% on slew.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 protect_scan_enable 1
 detailed_placement
