@@ -389,7 +389,7 @@ flow-gate-case:
 	python3 scripts/flow_gate.py --pending tests/cases/flow_gate/pending --messages tools/log_faults.txt \
 	  --level mcdp_subch:tests/cases/flow_gate:placed,routed > $(BUILD)/ci/flow_gate_case.log; \
 	  status=$$?; cat $(BUILD)/ci/flow_gate_case.log; \
-	  test $$status -eq 1 && grep -qx 'flow gate: FAIL, 8 failed, 1 pending' $(BUILD)/ci/flow_gate_case.log
+	  test $$status -eq 1 && grep -qx 'flow gate: FAIL, 7 failed, 2 pending' $(BUILD)/ci/flow_gate_case.log
 
 # EQUIVALENCE
 # The final netlists of both levels, scan chains stitched, against their RTL

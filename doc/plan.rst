@@ -594,9 +594,19 @@ items that may call for one are:
   channels between partitions 2 and 3 and between partitions 4 and 5, and
   the west write stages stand about 250 um from partition 0, whose pins
   they drive (runs/031).
-- The regional clock gates' enables are forced on by ``fclk_rst_n`` itself,
-  which the sign-off's reset crossing check refuses; the force should come
-  from the reset synchronizer's output (runs/034).
+
+Changes after the freeze:
+
+- Commits 4d48bd0 and c9a7623 (runs/034, runs/035). The regional clock
+  gates' enables were forced on by ``fclk_rst_n`` itself, which the
+  sign-off's reset crossing check refused. A shared synchronizer with the
+  usual combinational term was refused too, and its output missed setup to
+  the far gate by 144.6 ps; each gate now has a two-stage synchronizer of
+  its own whose output is its last stage alone (``ASYNC_OUT`` of
+  ``mcdp_reset_sync``). The gates open on the reset's assertion as before
+  and release with ``frst_n``. Top mutants read 24 of 30 on this RTL (a new
+  draw on the changed line survives: it keeps a gate open outside reset,
+  which changes power and no output).
 
 .. include:: plan/ecc.rst
 

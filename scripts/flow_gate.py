@@ -19,12 +19,19 @@ SETUP_SECTIONS = [
 
 
 def read_pending(path):
+    """Keys LEVEL:CHECK:ITEM of the sign-off's items, which the flow's own
+    items of the same name share, and keys flow/LEVEL/CHECK/ITEM for an item
+    that only the flow's own reports fail (where the sign-off's check of the
+    same name passes, its key may not stand on the list)."""
     keys = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words and words[0].count(":") >= 2:
                 level, check, item = words[0].split(":", 2)
+                keys.append((level, check, item))
+            elif words and words[0].startswith("flow/") and words[0].count("/") >= 3:
+                level, check, item = words[0].split("/", 3)[1:]
                 keys.append((level, check, item))
     return keys
 
