@@ -260,9 +260,7 @@ module mcdp
   logic [3:0]             group_rst_n;
   logic [SUBCH_COUNT-1:0] subch_rst_n;
   for (genvar g = 0; g < 4; g++) begin : g_group_gate
-    mcdp_reset_sync #(
-      .ASYNC_OUT (1'b0)
-    ) u_reset_sync (
+    mcdp_top_reset_sync u_reset_sync (
       .clk       (fclk),
       .rst_n_in  (fclk_rst_n),
       .rst_n_out (group_rst_n[g])
@@ -277,9 +275,7 @@ module mcdp
   end
 
   for (genvar s = 0; s < SUBCH_COUNT; s++) begin : g_subch_gate
-    mcdp_reset_sync #(
-      .ASYNC_OUT (1'b0)
-    ) u_reset_sync (
+    mcdp_top_reset_sync u_reset_sync (
       .clk       (fclk),
       .rst_n_in  (fclk_rst_n),
       .rst_n_out (subch_rst_n[s])

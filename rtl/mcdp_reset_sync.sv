@@ -1,10 +1,6 @@
 // Reset synchronizer with asynchronous assertion and synchronous release.
 module mcdp_reset_sync #(
-  parameter int STAGES = 2,
-  // 1: the output also follows the input low at once, for the registers'
-  // resets. 0: the output is the last stage alone, for a clock gate's
-  // enable, which a reset may reach only through flip-flops.
-  parameter bit ASYNC_OUT = 1'b1
+  parameter int STAGES = 2
 ) (
   input  logic clk,
   input  logic rst_n_in,   // asynchronous, low active
@@ -23,8 +19,7 @@ module mcdp_reset_sync #(
   end
 
   // The input also clears the output directly. The flops' clear does the same in silicon, but
-  // a simulation that starts with the input low sees no falling edge to clear them (there the
-  // first clock edge clears them, which is soon enough for a clock gate's enable).
-  assign rst_n_out = ASYNC_OUT ? stage[STAGES-1] && rst_n_in : stage[STAGES-1];
+  // a simulation that starts with the input low sees no falling edge to clear them.
+  assign rst_n_out = stage[STAGES-1] && rst_n_in;
 
 endmodule

@@ -25,7 +25,9 @@ module mcdp_top_reset
   localparam int FORCE_TAIL = 8;
 
   // SYNCHRONIZERS
-  mcdp_reset_sync u_fclk_sync (
+  // frst_n and drst_n go to the partitions' reset pins, which a reset may
+  // reach only through flip-flops (runs/035).
+  mcdp_top_reset_sync u_fclk_sync (
     .clk       (fclk),
     .rst_n_in  (fclk_rst_n),
     .rst_n_out (frst_n)
@@ -38,7 +40,7 @@ module mcdp_top_reset
   for (genvar c = 0; c < CHANNEL_COUNT; c++) begin : g_channel
     assign channel_rst_n[c] = fclk_rst_n && dclk_rst_n[c];
 
-    mcdp_reset_sync u_dclk_sync (
+    mcdp_top_reset_sync u_dclk_sync (
       .clk       (dclk[c]),
       .rst_n_in  (channel_rst_n[c]),
       .rst_n_out (drst_n[c])
