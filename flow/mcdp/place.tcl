@@ -161,7 +161,9 @@ proc compact_tree {net_name master_name fanout} {
 }
 
 unset_dont_touch [get_nets scan_en]
-compact_tree scan_en BUFx4f_ASAP7_75t_R 24
+# Twelve loads a buffer: with 24, the routed leaf nets left 39 scan enable
+# pins up to 73 ps over the slew limit at SS (runs/035).
+compact_tree scan_en BUFx4f_ASAP7_75t_R 12
 global_connect
 global_placement -timing_driven -routability_driven -incremental -density 0.50
 # REPAIR
