@@ -189,6 +189,7 @@ set_case_analysis 0 [get_ports scan_en]
 protect_scan_enable 1
 repair_timing -setup -setup_margin 10
 repair_timing -hold
+guard_port_buffers
 detailed_placement
 global_connect
 check_placement

@@ -178,6 +178,7 @@ set_case_analysis 0 [get_ports scan_en]
 protect_scan_enable 1
 detailed_placement
 repair_timing -setup
+guard_port_buffers
 detailed_placement
 global_connect
 check_placement

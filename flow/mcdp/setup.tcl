@@ -61,3 +61,41 @@ proc protect_scan_enable {protect} {
   }
   puts "scan: scan_en tree of [llength $insts] buffers on [llength $nets] nets [expr {$protect ? {kept from} : {open to}}] repair"
 }
+
+# PORT BUFFERS
+# Every input port but the clocks is to meet a buffer and nothing else.
+# Timing repair moved logic onto the nets of mesh0_req_valid and
+# mesh0_rsp_ready ahead of their buffers (runs/035). After each repair, a
+# port whose net has other loads gets a buffer of its own after the port,
+# and every port net and its buffer are kept from later repair.
+proc guard_port_buffers {} {
+  set block [ord::get_db_block]
+  set added 0
+  set kept 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(fclk|dclk[0-9])$} [$port getName]]} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+    if {![llength $loads]} continue
+    if {[llength $loads] > 1 || ![regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      $net setDoNotTouch 0
+      set found [get_nets -quiet [$net getName]]
+      if {$found eq ""} {
+        set found [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+      }
+      if {$found eq ""} {
+        error "ports: net [$net getName] of port [$port getName] not found by name"
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $found -buffer_name port_buffer -net_name port_buffer_net
+      incr added
+    }
+    $net setDoNotTouch 1
+    foreach term [$net getITerms] {
+      [$term getInst] setDoNotTouch 1
+    }
+    incr kept
+  }
+  puts "ports: $added buffers added after repair, $kept input port nets kept from repair"
+}
