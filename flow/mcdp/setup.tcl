@@ -79,7 +79,7 @@ proc guard_port_buffers {} {
     if {$net eq "NULL"} continue
     set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
     if {![llength $loads]} continue
-    if {[llength $loads] > 1 || ![regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] > 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       $net setDoNotTouch 0
       set found [get_nets -quiet [$net getName]]
       if {$found eq ""} {
