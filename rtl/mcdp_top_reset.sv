@@ -25,9 +25,12 @@ module mcdp_top_reset
   localparam int FORCE_TAIL = 8;
 
   // SYNCHRONIZERS
-  // frst_n and drst_n go to the partitions' reset pins, which a reset may
-  // reach only through flip-flops (runs/035).
-  mcdp_top_reset_sync u_fclk_sync (
+  // frst_n and drst_n keep the synchronizer's combinational term: a
+  // simulation from a random start with the reset input already low sees no
+  // falling edge, and the partitions then ran a cycle out of reset from
+  // random state (runs/035). So the reset input still reaches the
+  // partitions' reset pins without a flip-flop (signoff/pending).
+  mcdp_reset_sync u_fclk_sync (
     .clk       (fclk),
     .rst_n_in  (fclk_rst_n),
     .rst_n_out (frst_n)
@@ -40,7 +43,7 @@ module mcdp_top_reset
   for (genvar c = 0; c < CHANNEL_COUNT; c++) begin : g_channel
     assign channel_rst_n[c] = fclk_rst_n && dclk_rst_n[c];
 
-    mcdp_top_reset_sync u_dclk_sync (
+    mcdp_reset_sync u_dclk_sync (
       .clk       (dclk[c]),
       .rst_n_in  (channel_rst_n[c]),
       .rst_n_out (drst_n[c])

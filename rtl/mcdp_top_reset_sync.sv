@@ -1,9 +1,10 @@
-// Reset synchronizer of the top for the resets that leave its flops: the
-// partitions' frst_n and drst_n and the regional clock gates' force. Its
-// output is the last stage alone, so that the reset input reaches those
-// pins only through flip-flops; the stages' asynchronous clear still takes
-// the output low at once. In a simulation that starts with the input low,
-// which gives no falling edge, the first clock edge clears the stages.
+// Reset synchronizer of the top for the regional clock gates' force. Its
+// output is the last stage alone, so that the reset input reaches the
+// gates' enables only through flip-flops; the stages' asynchronous clear
+// still takes the output low at once. In a simulation that starts with the
+// input low, which gives no falling edge, the first clock edge clears the
+// stages, and the gate opens one edge later, which the reset's length
+// covers.
 module mcdp_top_reset_sync #(
   parameter int STAGES = 2
 ) (
