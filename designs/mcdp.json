@@ -6,7 +6,6 @@
     "rtl/mcdp.sv",
     "rtl/mcdp_clock_gate.sv",
     "rtl/mcdp_reset_sync.sv",
-    "rtl/mcdp_top_reset_sync.sv",
     "rtl/mcdp_rs_dec.sv",
     "rtl/mcdp_rs_enc.sv",
     "rtl/mcdp_sram_rb.sv",

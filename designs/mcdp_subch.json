@@ -62,7 +62,6 @@
       "rtl/mcdp_top_reorder_bank.sv",
       "rtl/mcdp_top_request_stage.sv",
       "rtl/mcdp_top_reset.sv",
-      "rtl/mcdp_top_reset_sync.sv",
       "rtl/mcdp_top_return_arbiter.sv",
       "rtl/mcdp_top_sched_port.sv",
       "rtl/mcdp_top_slot_list.sv",

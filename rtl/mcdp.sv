@@ -205,6 +205,7 @@ module mcdp
   logic [CHANNEL_COUNT-1:0] dclk;
   logic [CHANNEL_COUNT-1:0] dclk_rst_n;
   logic                     frst_n;
+  logic                     gate_rst_n;
   logic [CHANNEL_COUNT-1:0] drst_n;
   logic [SUBCH_COUNT-1:0]   in_reset;
   logic [SUBCH_COUNT-1:0]   blocked;
@@ -222,6 +223,7 @@ module mcdp
     .dclk         (dclk),
     .dclk_rst_n   (dclk_rst_n),
     .frst_n       (frst_n),
+    .gate_rst_n   (gate_rst_n),
     .drst_n       (drst_n),
     .in_reset     (in_reset),
     .blocked      (blocked),
@@ -250,40 +252,25 @@ module mcdp
   );
 
   // The block reset also opens every gate directly, so that the gated registers take it at
-  // the first edge, before the enable registers have been reset. Each gate takes it from a
-  // reset synchronizer of its own, placed by the gate: frst_n cannot reach the far gates
-  // within a cycle through its whole load, and a reset may reach a gate's enable only
-  // through flip-flops, so the synchronizer's output is its last stage alone. Its flops
-  // clear with the reset input, so the gate opens at once; their release, with frst_n's,
-  // is harmless: the enable registers are reset to 1 by then, and force_on keeps them
+  // the first edge, before the enable registers have been reset. The gates take it from a
+  // reset synchronizer of their own (gate_rst_n), which asserts with the reset input, as
+  // frst_n does, but drives only the twelve gates, since frst_n cannot reach the far gates
+  // within a cycle through its whole load. Its release, one cycle after frst_n's, is
+  // harmless: the enable registers have been reset to 1 by then, and force_on keeps them
   // there until 8 cycles after frst_n is released.
-  logic [3:0]             group_rst_n;
-  logic [SUBCH_COUNT-1:0] subch_rst_n;
   for (genvar g = 0; g < 4; g++) begin : g_group_gate
-    mcdp_top_reset_sync u_reset_sync (
-      .clk       (fclk),
-      .rst_n_in  (fclk_rst_n),
-      .rst_n_out (group_rst_n[g])
-    );
-
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (group_enable[g] || !group_rst_n[g]),
+      .enable      (group_enable[g] || !gate_rst_n),
       .test_enable (scan_en),
       .gclk        (group_clk[g])
     );
   end
 
   for (genvar s = 0; s < SUBCH_COUNT; s++) begin : g_subch_gate
-    mcdp_top_reset_sync u_reset_sync (
-      .clk       (fclk),
-      .rst_n_in  (fclk_rst_n),
-      .rst_n_out (subch_rst_n[s])
-    );
-
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (subch_gate_enable[s] || !subch_rst_n[s]),
+      .enable      (subch_gate_enable[s] || !gate_rst_n),
       .test_enable (scan_en),
       .gclk        (subch_clk[s])
     );
