@@ -205,7 +205,6 @@ module mcdp
   logic [CHANNEL_COUNT-1:0] dclk;
   logic [CHANNEL_COUNT-1:0] dclk_rst_n;
   logic                     frst_n;
-  logic                     gate_rst_n;
   logic [CHANNEL_COUNT-1:0] drst_n;
   logic [SUBCH_COUNT-1:0]   in_reset;
   logic [SUBCH_COUNT-1:0]   blocked;
@@ -223,7 +222,6 @@ module mcdp
     .dclk         (dclk),
     .dclk_rst_n   (dclk_rst_n),
     .frst_n       (frst_n),
-    .gate_rst_n   (gate_rst_n),
     .drst_n       (drst_n),
     .in_reset     (in_reset),
     .blocked      (blocked),
@@ -252,16 +250,15 @@ module mcdp
   );
 
   // The block reset also opens every gate directly, so that the gated registers take it at
-  // the first edge, before the enable registers have been reset. The gates take it from a
-  // reset synchronizer of their own (gate_rst_n), which asserts with the reset input, as
-  // frst_n does, but drives only the twelve gates, since frst_n cannot reach the far gates
-  // within a cycle through its whole load. Its release, one cycle after frst_n's, is
-  // harmless: the enable registers have been reset to 1 by then, and force_on keeps them
-  // there until 8 cycles after frst_n is released.
+  // the first edge, before the enable registers have been reset. The gates take the reset
+  // input itself, as the synchronizer's output does on assertion, because frst_n cannot
+  // reach the far gates within a cycle through its whole load. Its asynchronous release
+  // is harmless: the enable registers have been reset to 1 by then, and force_on keeps
+  // them there until 8 cycles after frst_n is released.
   for (genvar g = 0; g < 4; g++) begin : g_group_gate
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (group_enable[g] || !gate_rst_n),
+      .enable      (group_enable[g] || !fclk_rst_n),
       .test_enable (scan_en),
       .gclk        (group_clk[g])
     );
@@ -270,7 +267,7 @@ module mcdp
   for (genvar s = 0; s < SUBCH_COUNT; s++) begin : g_subch_gate
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (subch_gate_enable[s] || !gate_rst_n),
+      .enable      (subch_gate_enable[s] || !fclk_rst_n),
       .test_enable (scan_en),
       .gclk        (subch_clk[s])
     );

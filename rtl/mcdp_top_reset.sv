@@ -7,7 +7,6 @@ module mcdp_top_reset
   input  logic [CHANNEL_COUNT-1:0] dclk,
   input  logic [CHANNEL_COUNT-1:0] dclk_rst_n,
   output logic                     frst_n,
-  output logic                     gate_rst_n,     // frst_n's twin for the clock gates alone
   output logic [CHANNEL_COUNT-1:0] drst_n,
 
   // CHANNEL RESETS SEEN IN FCLK
@@ -30,20 +29,6 @@ module mcdp_top_reset
     .clk       (fclk),
     .rst_n_in  (fclk_rst_n),
     .rst_n_out (frst_n)
-  );
-
-  // The regional clock gates take the reset from a synchronizer of their
-  // own, whose output has only the twelve gates as load and so reaches the
-  // far ones within a cycle. A third stage keeps its output register apart
-  // from frst_n's, which synthesis would otherwise merge with it; the gates
-  // are then released one cycle after frst_n, when the enable registers
-  // have long been reset to 1 and force_on holds them there.
-  mcdp_reset_sync #(
-    .STAGES (3)
-  ) u_gate_sync (
-    .clk       (fclk),
-    .rst_n_in  (fclk_rst_n),
-    .rst_n_out (gate_rst_n)
   );
 
   logic [CHANNEL_COUNT-1:0] channel_rst_n;
