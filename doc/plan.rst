@@ -594,19 +594,15 @@ items that may call for one are:
   channels between partitions 2 and 3 and between partitions 4 and 5, and
   the west write stages stand about 250 um from partition 0, whose pins
   they drive (runs/031).
-
-Changes after the freeze:
-
-- Commits 4d48bd0 and c9a7623 (runs/034, runs/035). The regional clock
-  gates' enables were forced on by ``fclk_rst_n`` itself, which the
-  sign-off's reset crossing check refused. A shared synchronizer with the
-  usual combinational term was refused too, and its output missed setup to
-  the far gate by 144.6 ps; each gate now has a two-stage synchronizer of
-  its own whose output is its last stage alone (``ASYNC_OUT`` of
-  ``mcdp_reset_sync``). The gates open on the reset's assertion as before
-  and release with ``frst_n``. Top mutants read 24 of 30 on this RTL (a new
-  draw on the changed line survives: it keeps a gate open outside reset,
-  which changes power and no output).
+- The regional clock gates' enables are forced on by ``fclk_rst_n``
+  through a combinational term, which the sign-off's reset crossing check
+  refuses, as it refuses the same term in the synchronizers that drive the
+  partitions' ``frst_n`` and ``drst_n`` (runs/034, runs/035). A force
+  through flip-flops only was tried after the freeze (commits 4d48bd0 to
+  b942e49) and taken back (commits 0bcf1c1 and 995b418): without the term, simulation
+  from a random start with the reset already low opens the gates and
+  resets the partitions a cycle late, and the partition's bench and
+  gatesim runs failed (runs/035). The RTL is again that of the freeze.
 
 .. include:: plan/ecc.rst
 

@@ -24,3 +24,9 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 032,2026-12-24,c0f01c6,mcdp,route,-382.0,-313.3,-797844,,1459 edges,298933,,,runs/031: 160-row band with routability-driven placement; 6 rounds
 033,2026-12-24,4982865,mcdp,final,-194.3,-201.1,-44567,-20.9,0 edges,5453,,,runs/031: 240-row band with routability-driven placement; extracted; violations at register file pins and partition edges
 034,2026-12-24,4982865,mcdp,signoff,-185.2,,-30160,-32.4,,629,,,runs/034: first whole top sign-off; no verdict at landing (25 checks reported: 12 pass 9 fail 1 open 3 N/A); shift timing audit still running
+035,2026-12-25,4d48bd0,mcdp,final,-156.9,-114.8,-61394.8,-7.2,,6372,,,runs/035 build 1: shared gate reset synchronizer; supply of 14dc987 (register file grids; M8 and M9 2 um at 6 um); sign-off ir 4.13% VDD 4.45% VSS
+036,2026-12-25,48ddc65,mcdp,final,-155.4,-121.2,-60999.7,-7.8,,6445,,162461,runs/035 build 2: scan enable tree by bisection and kept from repair; sign-off crossings/slack/electrical/lvs read (setup -144.6 on the shared gate reset; 462 shorts)
+037,2026-12-25,eb95d04,mcdp,final,-188.9,-112.1,-41643.4,-23.5,,6244,,,runs/035 build 3: per-gate reset synchronizers; port buffers kept; sign-off setup -170.1 hold FF -21.2; crossings left on the partitions' reset pins
+038,2026-12-25,e3057cd,mcdp,final,-258.0,-204.9,,-20.1,,6200,,,runs/035 build 4: flop-only synchronizers for the partitions too; partition bench reset_f failed on it
+039,2026-12-25,b942e49,mcdp,final,-86.1,-95.7,-3340.0,-36.2,,5386,,167209,runs/035 build 5: partitions' synchronizers as before; partition whole run failed gatesim on the gates' flop-only synchronizers
+040,2026-12-25,0bcf1c1,mcdp,final,-180.4,-22.2,-60485.3,-22.3,,6005,,163128,runs/035 build 6: frozen RTL again with the flow of this state; layout of this state
