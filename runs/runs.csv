@@ -30,3 +30,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 038,2026-12-25,e3057cd,mcdp,final,-258.0,-204.9,,-20.1,,6200,,,runs/035 build 4: flop-only synchronizers for the partitions too; partition bench reset_f failed on it
 039,2026-12-25,b942e49,mcdp,final,-86.1,-95.7,-3340.0,-36.2,,5386,,167209,runs/035 build 5: partitions' synchronizers as before; partition whole run failed gatesim on the gates' flop-only synchronizers
 040,2026-12-25,0bcf1c1,mcdp,final,-180.4,-22.2,-60485.3,-22.3,,6005,,163128,runs/035 build 6: frozen RTL again with the flow of this state; layout of this state
+041,2026-12-25,995b418,mcdp,final,-208.9,-201.2,-34902.4,-135.2,,5704,,168873,runs/035 build 7: frozen RTL with the flow of this state; layout of this state; gate arrival spread 153.9 ps and hold -142.1 ps at SS not yet read
