@@ -96,6 +96,17 @@ fi
 
 cp -r "$stages" "$folder/in/stages"
 
+# The synthesis stages instance the black boxes without declaring them, so
+# eqcheck left the whole ladder out ("defined nowhere") and searched without
+# hints. Each stage copy gets the boxes' declarations that gatesyn ref wrote.
+if [ -n "$boxes" ]; then
+  grep -q '^module' "$folder/in/ref.v.boxes" \
+    || { echo "equivalence $top: no black box declared in ref.v.boxes"; exit 1; }
+  awk -F'\t' '$1 == "stage" { print $3 }' "$folder/in/stages/ladder.txt" | while read -r stage; do
+    cat "$folder/in/ref.v.boxes" >> "$folder/in/stages/$stage"
+  done
+fi
+
 # JOB
 # Where the reference holds x (a read past the end of an array, a case with
 # no default), the netlist may take any value there, as the reference tool
