@@ -10,11 +10,28 @@ read_stage placed
 # width table allows (0.032 um is the only narrower width), at the 0.072 um
 # spacing that it asks of wide wires. The tree builder and the repairs leave
 # trunk cells and nets alone.
+#
+# The last legs, from each tap to its gates, keep the default rule. They
+# end at gates that stand on the partitions' north edges, where the wide
+# wire found no room: on build 7 of runs/035 the global route took the leg
+# from fclk_trunk01 to gates 2 and 3 (66 um apart) over 508 um of detour
+# across partition 2, and the gates came 125 and 150 ps late at SS (spread
+# 153.9 ps). With default-width legs (and trunk routes on M6 and M7, set in
+# the route stage) the same placement's global route spread the gates over
+# 27.8 ps, at 351 to 379 ps (runs/036).
 set_wire_rc -clock -layer M5
 set ungated_net [build_trunk fclk BUFx12f_ASAP7_75t_SL 150]
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set leg 0
+  foreach iterm [$net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set leg 1
+    }
+  }
+  if {!$leg} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
   set_dont_touch [get_nets [$net getName]]
 }
 foreach inst $trunk_cells {

@@ -7,6 +7,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
+# Clock nets that reach no register or macro clock pin (the fclk trunk and
+# the upper levels of the trees) route on M6 and M7 only. Allowed down to
+# M4, the trunk took default-width M4 and M5 wire beside its wide M6 and M7
+# segments, and its gates came about 140 ps later at SS (runs/036).
+set_routing_layers -signal $signal_layers -clock M6-M7
 # With the 240-row band no gcell edge is short of tracks, but 8% of the die
 # along the partitions' north edges asks for more than detailed routing can
 # fill (runs/031), so the route goes on with congestion and the report
