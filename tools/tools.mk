@@ -29,6 +29,14 @@ layout = mkdir -p $(BUILD)/$(1) && \
 simulate = poppy sim --top $(1) -nospecify --seed 1 $(2) $(3) > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
 
+# FLAT TIMING
+# The layout tool's timer joins each partition instance's parasitics by
+# read_spef -path: on the top of runs/036 one corner and mode took 110 s and
+# 5.4 GB, against 1,772 s and 17.9 GB in OpenSTA's sta for the same session
+# on build 6 of runs/035, with the same annotation counts; its case run
+# (flat-timing-case) caught the partition left without parasitics.
+FLAT_STA := laypnr
+
 # EQUIVALENCE
 # $(call prove,FOLDER,TOP,NETLIST,STAGES,CLOCKS,RESETS,BLACK_BOXES,LIBS,REMOVED_PORTS,RTL,BOX_INPUTS)
 prove = tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' '$(11)' $(10)
