@@ -261,8 +261,8 @@ $(TOP)/checks/layout.rpt: $(TOP)/final.def scripts/layout_figures.py
 # parasitics with every partition instance's from the partition's final
 # files. The top's files default to its finish stage; % in FLAT_TOP_SPEF
 # stands for the corner, for stages that extract each corner on its own.
-# OpenROAD joins no parasitics across a partition pin, so OpenSTA runs it.
-FLAT_STA := sta
+# OpenROAD joins no parasitics across a partition pin; the timer that runs
+# it (FLAT_STA) is named in the tools include.
 FLAT_THREADS ?= 2
 FLAT_TOP_NETLIST ?= $(TOP)/final.v
 FLAT_TOP_SPEF ?= $(TOP)/final.spef
