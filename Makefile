@@ -324,8 +324,9 @@ $(SUBCH)/checks/scan.rpt: $(SUBCH)/final.v $(SUBCH)/scan_chains.txt scripts/scan
 	mv $@.log $@
 
 # TOP SCAN SHIFT
-# Every chain runs through the top's segment and on through the partitions'
-# final netlists, so its length is the segment's and the partitions' chains.
+# Every chain runs through the top's final netlist, hold cells of the ECO
+# included, and on through the partitions' final netlists, so its length is
+# the segment's and the partitions' chains.
 TOP_SCAN_MODELS := $(CELL_MODELS) $(SUBCH)/final.v $(SRAM_MODELS)
 top_scan_lengths = $(shell awk 'FNR == NR && $$1 == "chain" {part[$$2] = $$6; next} \
   $$1 == "chain" {print "+length" $$2 "=" $$6 + ($$2 < 8 ? part[0] : 2 * part[1])}' \
@@ -335,18 +336,18 @@ check-scan-top: $(TOP)/checks/scan.rpt
 
 $(TOP)/scan_chains.txt: $(TOP)/placed.def
 
-$(TOP)/checks/scan.rpt: $(TOP)/placed.v $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt scripts/scan_shift_top_tb.sv \
+$(TOP)/checks/scan.rpt: $(TOP)/final.v $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt scripts/scan_shift_top_tb.sv \
     $(TOP_SCAN_MODELS)
 	@mkdir -p $(@D)
-	$(call simulate,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(TOP)/placed.v scripts/scan_shift_top_tb.sv,\
+	$(call simulate,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(TOP)/final.v scripts/scan_shift_top_tb.sv,\
 	  $(top_scan_lengths),$@.log)
 	mv $@.log $@
 
 # The case ties the scan input of chain 3's first flop to 0; the shift must
 # fail on that chain.
-check-scan-top-case: $(TOP)/placed.v $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt $(TOP_SCAN_MODELS) scripts/cut_chain.py
+check-scan-top-case: $(TOP)/final.v $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt $(TOP_SCAN_MODELS) scripts/cut_chain.py
 	@mkdir -p $(BUILD)/ci
-	python3 scripts/cut_chain.py --netlist $(TOP)/placed.v --chains $(TOP)/scan_chains.txt --chain 3 \
+	python3 scripts/cut_chain.py --netlist $(TOP)/final.v --chains $(TOP)/scan_chains.txt --chain 3 \
 	  --out $(BUILD)/ci/scan_case.v
 	! $(call simulate,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(BUILD)/ci/scan_case.v scripts/scan_shift_top_tb.sv,\
 	  $(top_scan_lengths),$(BUILD)/ci/scan_case.log)
