@@ -1,0 +1,171 @@
+036: top trunk legs, hold ECO, equivalence hints and flat timing
+================================================================
+
+Build 7 of runs/035 (the layout of the freeze RTL) spread the twelve
+regional gates' clock arrivals by 153.9 ps at SS, missed hold at SS by
+142.1 ps, and CI's ``equivalence-top`` step failed on its netlist. This
+record covers the causes, the fixes and build 8, the top layout of this
+state: RTL of the freeze (commit c0f01c6), partition of runs/030 (its views
+unchanged), flow of commits 485c500 and cdfbf68, 8 threads.
+
+Equivalence of the top (CI)
+---------------------------
+
+CI's ``equivalence-top`` step ended without an answer on build 7's netlist:
+run here on the same netlist, eqcheck used its whole budget (966 s of the
+search, exit 2, "no relation between the registers was found"). Its log
+also said "ladder left out: no stage is read": each synthesis stage that
+the script hands over as hints instances ``mcdp_subch`` without declaring
+it, so the prover refused every stage. The script now appends the black
+boxes' declarations (the ``ref.v.boxes`` file that the reference step
+writes) to each stage copy (commit a3ff283). The same netlist was then
+proved equal in 16.2 s, and build 8's final netlist in 17.4 s. The case
+run (the inverter before ``mesh0_req_ready`` made a buffer) still ends in
+"differs at mesh0_req_ready" (132.7 s on build 8).
+
+Gate arrival spread (clock)
+---------------------------
+
+Read on build 7's final layout (timer with its extracted parasitics): the
+clock path to gates 2 and 3 (``g_subch_gate[2]`` and ``[3]``) left
+``fclk_trunk01`` at 338.6 ps and reached the gates' clock pins 119.8 and
+141.8 ps later, at 409 and 474 ps of slew. The net ``fclk_trunk01_net``
+(tap to gates 2 and 3, group gate 1 and the ungated branch; gates 2 and 3
+stand 66 um from the tap) held 508 um of wire: down between partitions 2
+and 3 to y = 248 um, west over partition 2 on M6, and up again on M7. The
+global route already held the detour (gates 2 and 3 at 635.9 and 693.4 ps
+on the clock stage's placement, the others 499.8 to 529.9 ps), with no
+overflow reported. The gates stand on the partitions' north edges, where
+the wide trunk wire (0.16 um, 0.072 um spacing, about five M6 tracks)
+found no room.
+
+Global routes of build 7's clock stage, gate arrivals at SS:
+
+===============================================  =============  =========
+Trial                                            Gates (ps)     Spread
+===============================================  =============  =========
+as built (build 7)                               499.8-693.4    193.6
+trunk on M6-M7 only, routed first                365.7-440.1    74.4
+no wide rule on any trunk net under 210 um       412.9-433.7    20.8
+no wide rule on the last legs (tap to gates)     497.1-516.5    19.4
+last legs without it, clock nets on M6-M7        351.2-379.0    27.8
+===============================================  =============  =========
+
+The first trial's ordering is a command of the layout tool's own and was
+not kept. The last row is the change (commit 485c500): the last legs
+keep the default rule, and ``set_routing_layers -clock M6-M7`` keeps the
+clock nets that reach no register (the trunk, the trees' upper levels) on
+M6 and M7 in the route stage; allowed down to M4, the trunk took
+default-width M4 and M5 wire.
+
+Build 8 (``make check-top``, final layout, SS func): gate spread 19.2 ps
+(19.6 ps after the ECO below), gates at 333.7 to 352.9 ps. fclk insertion
+756.8 ps (915.0 on build 7), skew 190.9 ps (340.8), ungated branch 566.1
+to 628.7 ps, dclk insertion 445.3 ps, skew 45.5 ps. The insertion, the
+skew and the ungated window still fail their limits (see below).
+
+Hold ECO
+--------
+
+Build 8 before the ECO (finish stage's extracted timing): hold met at SS
+(+7.0 ps), failed at FF on fclk by 19.8 ps (48 endpoints: register file
+outputs to the ``mesh1_rsp_data`` ports, AHB-Lite read data into the
+return arbiter, scheduler call tags) and on dclk1 by 10.0 ps (8). The new
+stage ``flow/mcdp/eco.tcl`` (commit cdfbf68) runs between routing and
+finish: it reads the routed top, extracts, reads the parasitics back (the
+timer takes them only through a SPEF), pads the ends that miss hold,
+legalizes the new cells alone, removes the wires of the nets whose pins
+changed, and routes incrementally.
+
+Two trials first: without the SPEF read back, the timer read hold on
+estimates (-75.1 ps over 2,503 endpoints) and padded 6,547 cells, and with
+a 5 ps margin the repair padded 271 ends with 11,731 cells and resized
+1,443. Both were stopped before routing. The kept settings: no margin,
+at most 1% of cells added, resizing within a cell's footprint, no setup
+loss. Result on build 8: 56 ends padded with 1,978 cells (265 resized),
+3,746 nets routed again, 52 s.
+
+==========================  =============  =============
+Figure (finish stage)       before ECO     after ECO
+==========================  =============  =============
+fclk setup, SS (ps)         -231.5         -232.8
+fclk failing endpoints      1,932          1,946
+fclk TNS, SS (ps)           -58,565        -58,920
+dclk2 / dclk3 setup, SS     -81.2 / -291.5 -83.9 / -292.5
+fclk hold, SS (ps)          +7.0           +18.6
+fclk hold, FF (ps)          -19.8 (48)     +4.6
+dclk1 hold, FF (ps)         -10.0 (8)      +6.6
+worst dclk hold, FF (ps)    -10.0          +3.9 (dclk2)
+Router violations           5,724          4,472
+Cells                       169,851        171,829
+Utilization, SLVT share     36.4%, 10.1%   36.6%, 9.9%
+==========================  =============  =============
+
+Setup
+-----
+
+Build 8's setup misses at SS are those of the layouts before it, grouped by
+start and end on the flow's extracted timing (1,964 failing endpoints read):
+the mesh response ready inputs into the reorder banks' response registers
+(551 endpoints, worst -80.8 ps), the write bus stages into partition 0
+(294, -159.0 ps) and 1 to 7, the read bus into the reorder banks (260,
+-88.2 ps), the AHB-Lite state register into ``cfg_wdata`` (54, worst path
+of the top, -231.5 ps: ten buffers on the way to registers placed towards
+the partitions), and partition 7's scheduler outputs to its scheduler
+port registers at the west edge (dclk3, -291.5 ps: 1,240 ps of repeaters
+over the strip after 594 ps inside the partition). The clock accounts for
+part of each: the timer's 5% derates on about 700 ps of clock latency,
+and the group trees' means after routing (709 to 734 ps, ungated branch
+594 ps) against the single target that the clock stage matched them to
+on estimated wires.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` now runs in the layout tool's timer (commit
+8de82fa): one corner and mode of the top took 110 s and 5.4 GB, against
+1,772 s and 17.9 GB for OpenSTA's sta on build 6 of runs/035, with the same
+annotation counts (2,110 unloaded nets in each partition instance, none
+partly annotated). The case run (``u_subch3`` without parasitics) fails on
+exactly that instance, as it should.
+
+``make flat-timing`` on build 8 after the ECO:
+
+==========  ================================================================
+Session     Result
+==========  ================================================================
+SS func     fclk setup -232.8 ps (1,656 endpoints), dclk2 -83.2 ps (9),
+            dclk3 -292.0 ps (10), reset path bound from ``fclk_rst_n`` to
+            the gates' enables -113.5 ps (14); hold met
+SS shift    met (fclk hold +9.3 ps)
+FF func     fclk hold -4.8 ps (25 endpoints, ``mesh0_rsp_ready`` into the
+            reorder bank's response registers); setup met
+FF shift    as FF func
+==========  ================================================================
+
+The FF hold miss is a top path from an input port; its budget counts from
+the mean clock arrival of all registers, which flat timing takes over the
+partitions' registers too, and the top's own timing (with the partitions'
+views) reads +4.6 ps on the same ends.
+
+Scan shift
+----------
+
+The top's scan shift check now simulates the top's final netlist (commit
+7c8885e), with the hold cells of the ECO and every later repair on the
+chains, instead of the placed one. On build 8: all twelve chains pass (8,293
+to 32,644 flops, 256 bits each, 54 s, 3.2 GB); the case with chain 3's first
+scan input tied to 0 fails on chain 3 with 147 mismatches.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/mcdp_subch.toml`` (whole run) on the partition of
+build 8 (its layout that of runs/030, its RTL unchanged since, the top's RTL
+and bench those of the freeze), in 48 minutes: **SIGNOFF PASS mcdp_subch**,
+27 passed, not applicable frozen, macros, antenna, rebuilt, levels, goals,
+faults. Figures: setup slack +5.1 ps, hold +9.4 ps, power 44.0 mW, 97,736
+timed endpoints. gatesim passed 24 of 24, which the run on build 5 of
+runs/035 (gate synchronizers without their combinational term) had failed.
+Two earlier attempts of this run were ended by the kernel for memory when
+other runs went beside it.
