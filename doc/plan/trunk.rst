@@ -143,14 +143,55 @@ RB1            279.6       247.4        185.6       164.6
 ``u_subch7``   279.6       247.5        185.6       164.7
 =============  ==========  ===========  ==========  ===========
 
+Routed layout
+=============
+
+On the routed and extracted top the trunk's last legs, from each quarter
+tap to its three gates, keep the default width: the gates of the
+partitions stand on the partitions' north edges, where a wide wire found
+no room, and on build 7 of runs/035 the global route led the leg to the
+gates above ``u_subch2`` and ``u_subch3`` 508 um round over partition 2,
+which made them 125 and 150 ps late. The route stage also keeps the clock
+nets that reach no register on M6 and M7 (runs/036).
+
+Arrival of the rising edge at each gate's clock pin in ps, west to east,
+on build 8 of runs/036 (``make check-clock-top``, final layout with its
+extracted wires, derates included). The ``shift`` mode reads the same
+arrivals as ``func``.
+
+=============  ==========  ===========  ==========  ===========
+Gate of        Slow, late  Slow, early  Fast, late  Fast, early
+=============  ==========  ===========  ==========  ===========
+``u_subch0``   350.8       311.7        221.8       197.2
+RB0            339.8       302.1        210.7       187.6
+``u_subch1``   351.8       312.6        222.8       198.1
+``u_subch2``   353.5       313.8        223.7       198.8
+WB0            341.8       303.7        212.1       188.8
+``u_subch3``   353.0       313.4        223.2       198.4
+``u_subch4``   340.5       302.6        212.4       189.0
+WB1            334.8       297.5        206.6       183.9
+``u_subch5``   339.9       302.1        211.9       188.5
+``u_subch6``   341.0       303.0        213.0       189.5
+RB1            333.9       296.7        205.8       183.2
+``u_subch7``   338.5       300.8        210.4       187.2
+=============  ==========  ===========  ==========  ===========
+
+The gates spread over 19.6 ps at the slow corner and 17.9 ps at the fast
+one, within 30 ps; the partitions' gates come about 12 ps after the groups'
+in the west half. The trees below them do not hold their estimates:
+``fclk`` insertion 757.0 ps at the slow corner (limit 650), skew 190.9 ps
+(limit 120 block-wide, 60 in the top), the ungated branch at 566.1 to
+628.7 ps (window 530 to 580), and at the fast corner insertion 490.5 ps and
+skew 130.0 ps. The group trees' register means after routing lie between
+709 and 734 ps at the slow corner, the ungated branch's at 594 ps.
+
 Open points
 ===========
 
-- The figures rest on placement estimates. The trunk's estimate counts its
-  nets at their rule's width, as the router will lay them, but only in the
-  session that assigned the rule; a later session that estimates the
-  reloaded layout prices them as narrow wires and reads the gates at about
-  520 ps. The figures need checking on the routed layout.
+- The figures of the Measurements section rest on placement estimates;
+  those of the routed layout are above. The delay buffers that match the
+  trees are chosen on estimated wires and are not chosen again on the
+  routed ones.
 - ``fclk`` setup fails after the trees and their repair, by 148 ps at the
   slow corner over about 3,200 endpoints, against 104 ps and 294 endpoints
   with ideal clocks after placement. A third of them are the mesh ports'
