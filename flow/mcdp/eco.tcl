@@ -20,10 +20,44 @@ puts [exec cat $block_dir/eco_hold_before.rpt]
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
+
+# SCAN ENABLE SLEW
+# The placement and clock stages repair the scan enable tree's slew on
+# estimated wires, with a 20% margin; on build 8's routed wires sign-off
+# still read 75 pins over the 0.32 ns limit at SS, up to 0.513 ns, at the
+# tree's far ends, and the flow's timer 134 with the case lifted (runs/036).
+# Its nets are repaired here once more on the extracted wires, with the
+# case on scan_en lifted as in those stages; that left one pin over the
+# limit, behind a wire that the router then led 40 um round. All other nets
+# are held meanwhile: on the whole design the same repair buffered 12,095
+# nets and resized 9,036 cells, mostly long wires that the timing on
+# extracted wires does not ask to change.
+lassign [scan_enable_tree] tree_nets tree_insts
+set tree {}
+foreach net $tree_nets {
+  dict set tree [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $tree [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held $net
+}
+protect_scan_enable 0
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+protect_scan_enable 1
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $held] nets held during the scan enable repair"
 
 # PADDING
 # Only the ends that miss hold are padded, with at most 1% of the cells
@@ -35,13 +69,22 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -match_cell_footprint -
 report_clock_hold $corners $block_dir/eco_hold_after.rpt
 puts [exec cat $block_dir/eco_hold_after.rpt]
 
-# Only the new cells move; the rest stay where the route put them.
+# Only the new and resized cells move; the rest stay where the route put
+# them.
 set added {}
 set locked {}
+set resized {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } else {
+    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -50,11 +93,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $added] cells added"
+puts "eco: [llength $added] cells added, [llength $resized] resized"
 
-# Nets whose pins changed lose their wires and are routed again.
+# Nets whose pins changed or moved lose their wires and are routed again.
 set touched {}
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
