@@ -4,9 +4,11 @@
 Build 7 of runs/035 (the layout of the freeze RTL) spread the twelve
 regional gates' clock arrivals by 153.9 ps at SS, missed hold at SS by
 142.1 ps, and CI's ``equivalence-top`` step failed on its netlist. This
-record covers the causes, the fixes and build 8, the top layout of this
-state: RTL of the freeze (commit c0f01c6), partition of runs/030 (its views
-unchanged), flow of commits 485c500 and cdfbf68, 8 threads.
+record covers the causes, the fixes and builds 8 and 9, each built from
+the one before at 8 threads: RTL of the freeze (commit c0f01c6), partition
+of runs/030 (its views unchanged). Build 8 is the flow of commits 485c500
+(trunk) and cdfbf68 (hold ECO); build 9 reruns only the ECO stage of commit
+65d348e on build 8's routed top, and is the layout of this state.
 
 Equivalence of the top (CI)
 ---------------------------
@@ -101,6 +103,29 @@ Cells                       169,851        171,829
 Utilization, SLVT share     36.4%, 10.1%   36.6%, 9.9%
 ==========================  =============  =============
 
+Scan enable slew (ECO, build 9)
+-------------------------------
+
+A sign-off run of chosen checks on build 8 (``--only slack,electrical,...``,
+stopped once build 9 stood, with its SS func session read) found 75 pins
+over the 0.32 ns slew limit at SS, up to 0.513 ns: scan enable pins of the
+write bus, read bus and scheduler port registers, and three buffers of the
+scan enable tree. The flow's timer on the same extracted layout read 18
+such pins with ``scan_en`` held at 0 and 134 with the case lifted. The
+placement and clock stages repair the tree on estimated wires.
+
+The ECO stage now repairs the tree once more on the extracted wires before
+the hold padding (commit 65d348e), with the case lifted and every other net
+held. A first trial without holding the other nets buffered 12,095 nets
+(11,099 long wires) and resized 9,036 cells, and was stopped. Held, the
+repair found 119 slew violations and 659 long wires on the tree, added
+1,511 buffers and resized 780 cells; with the hold padding the stage added
+3,504 cells and routed 6,990 nets again. The result is build 9, the layout
+of this state: the flow's timer reads one pin over the limit with the case
+lifted (0.403 ns, behind a wire that the router led 40 um round), none with
+it held; setup -232.7 ps (1,947 endpoints), hold +4.5 ps at FF and
++18.6 ps at SS, 4,513 router violations.
+
 Setup
 -----
 
@@ -129,31 +154,40 @@ annotation counts (2,110 unloaded nets in each partition instance, none
 partly annotated). The case run (``u_subch3`` without parasitics) fails on
 exactly that instance, as it should.
 
-``make flat-timing`` on build 8 after the ECO:
+``make flat-timing`` on build 9:
 
 ==========  ================================================================
 Session     Result
 ==========  ================================================================
-SS func     fclk setup -232.8 ps (1,656 endpoints), dclk2 -83.2 ps (9),
-            dclk3 -292.0 ps (10), reset path bound from ``fclk_rst_n`` to
-            the gates' enables -113.5 ps (14); hold met
-SS shift    met (fclk hold +9.3 ps)
-FF func     fclk hold -4.8 ps (25 endpoints, ``mesh0_rsp_ready`` into the
+SS func     fclk setup -232.7 ps (1,655 endpoints), dclk2 -82.1 ps (9),
+            dclk3 -291.9 ps (10), reset path bound from ``fclk_rst_n`` to
+            the gates' enables -115.7 ps (15); hold met
+SS shift    met
+FF func     fclk hold -5.5 ps (29 endpoints, ``mesh0_rsp_ready`` into the
             reorder bank's response registers); setup met
 FF shift    as FF func
 ==========  ================================================================
 
-The FF hold miss is a top path from an input port; its budget counts from
-the mean clock arrival of all registers, which flat timing takes over the
-partitions' registers too, and the top's own timing (with the partitions'
-views) reads +4.6 ps on the same ends.
+Build 8 after its ECO read the same within 2.2 ps (FF hold -4.8 ps over 25
+endpoints). The FF hold miss is a top path from an input port; its budget
+counts from the mean clock arrival of all registers, which flat timing
+takes over the partitions' registers too, and the top's own timing (with
+the partitions' views) reads +4.5 ps on the same ends.
+
+Own checks on build 9 (``make check-top``): utilization 36.7%, SLVT 10.0%,
+173,355 cells; clock at SS fclk insertion 757.4 ps, skew 190.5 ps, gate
+spread 19.8 ps, ungated branch 566.9 to 629.5 ps, dclk insertion 445.3 ps,
+skew 45.5 ps; at FF insertion 490.8 ps, skew 129.7 ps, gate spread
+18.1 ps. Equivalence of the final netlist to the RTL: proved (16.4 s); its
+case caught. Flow gate: PASS, 15 pending.
 
 Scan shift
 ----------
 
 The top's scan shift check now simulates the top's final netlist (commit
 7c8885e), with the hold cells of the ECO and every later repair on the
-chains, instead of the placed one. On build 8: all twelve chains pass (8,293
+chains, instead of the placed one. On build 8, and again on build 9: all
+twelve chains pass (8,293
 to 32,644 flops, 256 bits each, 54 s, 3.2 GB); the case with chain 3's first
 scan input tied to 0 fails on chain 3 with 147 mismatches.
 

@@ -32,5 +32,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 040,2026-12-25,0bcf1c1,mcdp,final,-180.4,-22.2,-60485.3,-22.3,,6005,,163128,runs/035 build 6: frozen RTL again with the flow of this state; layout of this state
 041,2026-12-25,995b418,mcdp,final,-208.9,-201.2,-34902.4,-135.2,,5704,,168873,runs/035 build 7: frozen RTL with the flow of this state; layout of this state; gate arrival spread 153.9 ps and hold -142.1 ps at SS not yet read
 042,2026-12-25,485c500,mcdp,final,-231.5,-291.5,-58564.5,-19.8,,5724,,169851,runs/036 build 8 before the hold ECO: default-width last trunk legs and clock nets on M6-M7; gate spread 19.2 ps at SS
-043,2026-12-25,cdfbf68,mcdp,final,-232.8,-292.5,-58919.5,3.9,,4472,,171829,runs/036 build 8 after the hold ECO (1978 cells); hold met at SS and FF in the flow; layout of this state
+043,2026-12-25,cdfbf68,mcdp,final,-232.8,-292.5,-58919.5,3.9,,4472,,171829,runs/036 build 8 after the hold ECO (1978 cells); hold met at SS and FF in the flow
 044,2026-12-25,cdfbf68,mcdp_subch,signoff,5.1,,0,9.4,,0,17208,,runs/036: whole partition sign-off on the state of build 8; SIGNOFF PASS mcdp_subch (27 passed)
+045,2026-12-25,65d348e,mcdp,final,-232.7,-292.5,-58690.7,3.9,,4513,,173355,runs/036 build 9: ECO stage rerun with the scan enable slew repair on extracted wires; layout of this state
