@@ -126,6 +126,32 @@ lifted (0.403 ns, behind a wire that the router led 40 um round), none with
 it held; setup -232.7 ps (1,947 endpoints), hold +4.5 ps at FF and
 +18.6 ps at SS, 4,513 router violations.
 
+Top sign-off runs of chosen checks (build 9)
+--------------------------------------------
+
+Three runs of chosen checks, each with its own ``--out``, on build 9 (the
+whole run of the top takes about 7 to 8 hours here, runs/034):
+
+- ``--only crossings,equiv,structure,placement,macros,grid,rtl``: crossings
+  open (``fclk_rst_n`` at the twelve gates' enables and the partitions'
+  reset pins, as before); structure, equiv, rtl, placement, macros and grid
+  pass.
+- ``--only slack,electrical,clocks,constrained,sdc,exceptions,parasitics,corners``:
+  parasitics and corners pass. Slack: setup at SS -258.9 ps over 1,504 of
+  56,829 endpoints (-45.2 ns in all), worst ``u_subch7/sch_ntc_addr[14]``
+  to ``u_sched_port7.ntc_addr[14]``; hold met at SS and TT in both modes
+  (the four pending rows for them were removed); hold at FF -7.3 ps over
+  126 endpoints in both modes, scan inputs of the read bus registers
+  behind the write banks' register file outputs (``g_port[1].u_write_bank
+  .g_sram[0].u_sram.rdata[5]`` to ``g_read_bus[1].u_read_bus.entry_data[30]``
+  SI), which the flow's timer reads as met after the ECO (+4.5 ps), also
+  with the case on ``scan_en`` lifted; the cause of the gap has not been
+  read. Electrical: one pin over the slew limit at SS in both modes
+  (``load_slew174002/A``, 0.356 ns), none at TT (the two TT rows were
+  removed).
+- ``--only routing,power,ir,lvs``: power passes; lvs open, 278 shorts
+  (462 on build 2 of runs/035), at the router's violations.
+
 Setup
 -----
 
