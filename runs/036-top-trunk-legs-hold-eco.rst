@@ -150,7 +150,13 @@ whole run of the top takes about 7 to 8 hours here, runs/034):
   (``load_slew174002/A``, 0.356 ns), none at TT (the two TT rows were
   removed).
 - ``--only routing,power,ir,lvs``: power passes; lvs open, 278 shorts
-  (462 on build 2 of runs/035), at the router's violations.
+  (462 on build 2 of runs/035), at the router's violations; ir open at
+  6.74% (VDD, 47.2 mV) and 6.47% (VSS) against 2.0%, worst at
+  ``u_subch0`` (48.8, 153.4 um). Each partition counts 44.0 mW (from its
+  own power run) and each register file 8.2 mW. Build 1 of runs/035 read
+  4.13% and 4.45% on the same grid, worst in the top rows of the strip with
+  the partitions' feed points under 0.8%; why the worst point moved into a
+  partition has not been read.
 
 Setup
 -----
