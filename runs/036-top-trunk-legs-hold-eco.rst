@@ -155,8 +155,11 @@ whole run of the top takes about 7 to 8 hours here, runs/034):
   ``u_subch0`` (48.8, 153.4 um). Each partition counts 44.0 mW (from its
   own power run) and each register file 8.2 mW. Build 1 of runs/035 read
   4.13% and 4.45% on the same grid, worst in the top rows of the strip with
-  the partitions' feed points under 0.8%; why the worst point moved into a
-  partition has not been read.
+  the partitions' feed points under 0.8%. The voltage file of build 9 holds
+  one node for each partition, at its centre on M1, which takes the
+  partition's whole current; all eight read 652.8 to 654.0 mV (6.6 to
+  6.7%), the worst points of the map. Why build 1's partitions read lower
+  has not been read.
 
 Setup
 -----
