@@ -361,12 +361,16 @@ no path. A net that crosses a partition pin takes its parasitics from both
 files, so it is counted with the partitions of its loads that lack them, or
 else with its driver's level.
 
-The timer is OpenSTA rather than OpenROAD. OpenROAD 26Q2 drops the
-parasitics of the nets that cross a partition pin when it links the
-hierarchy (``link_design -hier``), and a flat link leaves no instance for
-``-path``; a two-level test case showed both. OpenSTA joins the top's net
-and the partition's port net at the pin when the top's file is read first.
-A session takes 16 GB and 21 to 26 minutes at two threads.
+OpenROAD 26Q2 drops the parasitics of the nets that cross a partition pin
+when it links the hierarchy (``link_design -hier``), and a flat link leaves
+no instance for ``-path``; a two-level test case showed both. OpenSTA joins
+the top's net and the partition's port net at the pin when the top's file
+is read first; a session took 16 to 18 GB and 21 to 30 minutes at two
+threads. Since runs/036 the layout tool's timer runs the script (named in
+``tools/tools.mk``): on the routed top it gave the same annotation counts
+as OpenSTA (2,110 unloaded nets in each partition instance, none partly
+annotated), and a session takes about two minutes and 5.4 GB. The figures
+below are OpenSTA's.
 
 We ran it on the top's clock stage (``clock.v`` with ``clock_slow.spef`` and
 ``clock_fast.spef``, wire estimates from placement, the two files being
