@@ -148,7 +148,10 @@ whole run of the top takes about 7 to 8 hours here, runs/034):
   with the case on ``scan_en`` lifted; the cause of the gap has not been
   read. Electrical: one pin over the slew limit at SS in both modes
   (``load_slew174002/A``, 0.356 ns), none at TT (the two TT rows were
-  removed).
+  removed). Clocks, constrained, sdc and exceptions had not reported when
+  the run was stopped after 93 minutes, to leave memory for a CI run:
+  they wait for the timing audit at SS, which had run 50 minutes in func
+  (about 2 h 40 min each in runs/034).
 - ``--only routing,power,ir,lvs``: power passes; lvs open, 278 shorts
   (462 on build 2 of runs/035), at the router's violations; ir open at
   6.74% (VDD, 47.2 mV) and 6.47% (VSS) against 2.0%, worst at
