@@ -162,7 +162,10 @@ whole run of the top takes about 7 to 8 hours here, runs/034):
   one node for each partition, at its centre on M1, which takes the
   partition's whole current; all eight read 652.8 to 654.0 mV (6.6 to
   6.7%), the worst points of the map. Why build 1's partitions read lower
-  has not been read.
+  has not been read. Routing open (4 of 39 items pass, 76 minutes): rule
+  markers of the router's violations, for example 545 end-of-line and 232
+  corner spacing markers on M4 at the register files' pins and 201 V6
+  cut spacing markers at the partitions' north edges.
 
 Setup
 -----
