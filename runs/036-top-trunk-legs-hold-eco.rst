@@ -244,3 +244,16 @@ timed endpoints. gatesim passed 24 of 24, which the run on build 5 of
 runs/035 (gate synchronizers without their combinational term) had failed.
 Two earlier attempts of this run were ended by the kernel for memory when
 other runs went beside it.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 0c81a3d with an empty HOME: 18 of
+18 steps passed, 2,665 s in the steps (function checks of both levels
+220 s and 535 s, partition to GDS 116 s, its measurements 684 s, top to
+GDS 469 s, ``signoff --early`` 413 s, equivalence of the top 19 s and its
+case 113 s). Its top's final netlist is byte for byte that of build 9, and
+its finish stage read the same slack and router count. A first attempt
+earlier in the session was ended by the kernel for memory beside other
+runs; it had already shown the top's synthesis and the partition's clock
+measurements killed, not failed.
