@@ -87,21 +87,21 @@ at most 1% of cells added, resizing within a cell's footprint, no setup
 loss. Result on build 8: 56 ends padded with 1,978 cells (265 resized),
 3,746 nets routed again, 52 s.
 
-==========================  =============  =============
-Figure (finish stage)       before ECO     after ECO
-==========================  =============  =============
-fclk setup, SS (ps)         -231.5         -232.8
-fclk failing endpoints      1,932          1,946
-fclk TNS, SS (ps)           -58,565        -58,920
-dclk2 / dclk3 setup, SS     -81.2 / -291.5 -83.9 / -292.5
-fclk hold, SS (ps)          +7.0           +18.6
-fclk hold, FF (ps)          -19.8 (48)     +4.6
-dclk1 hold, FF (ps)         -10.0 (8)      +6.6
-worst dclk hold, FF (ps)    -10.0          +3.9 (dclk2)
-Router violations           5,724          4,472
-Cells                       169,851        171,829
-Utilization, SLVT share     36.4%, 10.1%   36.6%, 9.9%
-==========================  =============  =============
+==========================  ================  ================
+Figure (finish stage)       before ECO        after ECO
+==========================  ================  ================
+fclk setup, SS (ps)         -231.5            -232.8
+fclk failing endpoints      1,932             1,946
+fclk TNS, SS (ps)           -58,565           -58,920
+dclk2 / dclk3 setup, SS     -81.2 / -291.5    -83.9 / -292.5
+fclk hold, SS (ps)          +7.0              +18.6
+fclk hold, FF (ps)          -19.8 (48)        +4.6
+dclk1 hold, FF (ps)         -10.0 (8)         +6.6
+worst dclk hold, FF (ps)    -10.0             +3.9 (dclk2)
+Router violations           5,724             4,472
+Cells                       169,851           171,829
+Utilization, SLVT share     36.4%, 10.1%      36.6%, 9.9%
+==========================  ================  ================
 
 Scan enable slew (ECO, build 9)
 -------------------------------

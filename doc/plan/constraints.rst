@@ -379,15 +379,15 @@ extraction that serves both corners). These are estimates, not the top's
 routed parasitics. Worst slack in ps, the ``dclk`` columns taking the worst of
 the four channels:
 
-===========  ===========  ==========  ===========  ==========  ============  ========
-Corner,      ``fclk``     ``fclk``    ``dclk``     ``dclk``    Bounds        Result
-mode         setup        hold        setup        hold        (path delay)
-===========  ===========  ==========  ===========  ==========  ============  ========
-SS ``func``  5.1          17.7        150.4        29.7        -8.8          fails
-SS ``shift`` 6082.2       2.0         5376.5       29.7        161.5         passes
-FF ``func``  136.3        4.2         401.8        2.1         327.4         passes
-FF ``shift`` 6526.6       3.8         6169.6       2.1         412.6         see below
-===========  ===========  ==========  ===========  ==========  ============  ========
+============  ===========  ==========  ===========  ==========  ============  ========
+Corner,       ``fclk``     ``fclk``    ``dclk``     ``dclk``    Bounds        Result
+mode          setup        hold        setup        hold        (path delay)
+============  ===========  ==========  ===========  ==========  ============  ========
+SS ``func``   5.1          17.7        150.4        29.7        -8.8          fails
+SS ``shift``  6082.2       2.0         5376.5       29.7        161.5         passes
+FF ``func``   136.3        4.2         401.8        2.1         327.4         passes
+FF ``shift``  6526.6       3.8         6169.6       2.1         412.6         see below
+============  ===========  ==========  ===========  ==========  ============  ========
 
 The FF ``shift`` session wrote its whole report with no failure, then
 stopped on a script error because the script was changed while it ran, so
