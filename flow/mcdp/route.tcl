@@ -19,14 +19,27 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 global_route -allow_congestion -verbose -congestion_report_file $block_dir/congestion.rpt
 
 # TIMING ON THE GLOBAL ROUTES
-# No repair runs here. Over an overflowing global route the repair read
-# the detours as wire and buffered most nets (475,004 buffers in runs/021),
-# so the clock stage's repairs stand until the timing is closed on the
-# extracted layout.
+# Over the overflowing global route of runs/021 a repair here read the
+# detours as wire and buffered most nets (475,004 buffers). With the
+# 240-row band no gcell edge is short (runs/031), and the placement
+# estimates of the clock stage fell short of the routes: on build 9 of
+# runs/036 fclk setup at SS went from -62.6 ps (436 endpoints) after the
+# clock stage to -257.9 ps (2,914) on the global routes, on long wires that
+# the clock stage had buffered with chains of small buffers. Setup is
+# repaired here on the global routes, the trees, the scan enable tree and
+# the port buffers held, and the design is routed globally once more.
 estimate_parasitics -global_routing
 report_clock_slack slow $block_dir/global_slack.rpt
 report_clock_hold $corners $block_dir/global_hold.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/global_paths.rpt
+repair_timing -setup -setup_margin 10
+detailed_placement
+global_connect
+global_route -allow_congestion -verbose -congestion_report_file $block_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_clock_slack slow $block_dir/repaired_slack.rpt
+report_clock_hold $corners $block_dir/repaired_hold.rpt
+report_checks -corner slow -path_delay max -group_path_count 3 > $block_dir/repaired_paths.rpt
 
 # DETAILED ROUTE
 # The router stops where its violations sit at pins, obstructions and
