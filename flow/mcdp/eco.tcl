@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $block_dir/eco_routed.spef
 read_spef $block_dir/eco_routed.spef
+report_clock_slack slow $block_dir/eco_setup_before.rpt
 report_clock_hold $corners $block_dir/eco_hold_before.rpt
 puts [exec cat $block_dir/eco_hold_before.rpt]
 
@@ -59,6 +60,15 @@ foreach net $held {
 }
 puts "eco: [llength $held] nets held during the scan enable repair"
 
+# SETUP
+# Setup is repaired once more on the extracted wires, by threshold voltage
+# alone (cells of the same footprint, whose pins stand where they were), so
+# that no wire needs to move. It comes before the hold padding, which then
+# sees the faster paths and keeps the setup that they gained.
+repair_timing -setup -sequence vt_swap -match_cell_footprint
+report_clock_slack slow $block_dir/eco_setup_swapped.rpt
+puts [exec cat $block_dir/eco_setup_swapped.rpt]
+
 # PADDING
 # Only the ends that miss hold are padded, with at most 1% of the cells
 # added and cells resized only within their footprint, so that few wires
@@ -72,15 +82,23 @@ puts [exec cat $block_dir/eco_hold_after.rpt]
 # Only the new and resized cells move; the rest stay where the route put
 # them.
 set added {}
+set swapped 0
 set locked {}
 set resized {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
   } else {
-    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
-      continue
+    set was [dict get $before [$inst getName]]
+    set now [[$inst getMaster] getName]
+    if {$was ne $now} {
+      # A change of threshold voltage alone keeps the footprint and the
+      # pins: the cell and its wires stay.
+      if {[regsub {_(R|L|SL)$} $was {}] ne [regsub {_(R|L|SL)$} $now {}]} {
+        lappend resized $inst
+        continue
+      }
+      incr swapped
     }
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
@@ -93,7 +111,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $added] cells added, [llength $resized] resized"
+puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped swapped in threshold voltage"
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set touched {}
