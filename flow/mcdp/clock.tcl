@@ -69,9 +69,16 @@ foreach gate $trunk_leaves {
     lappend group_nets [$net getName]
   }
 }
-foreach {nets skew} [list [$ungated_net getName] 15 [concat $group_nets $other_nets] 40] {
+# The trees below the gates aim at 80 ps of slew at the registers, the
+# ungated branch at 50 ps. Group gate 0's tree, which reaches the return
+# arbiter 300 um east of its gate, sets the target that every other region
+# is delayed to: on build 9's placement it came 16.6 ps earlier at 80 ps
+# than at 50 ps (654.7 against 671.3 ps at SS), and the clock stage's fclk
+# setup at SS went from -62.6 to -34.9 ps; at 120 ps it came later (687.1
+# ps, runs/037).
+foreach {nets skew slew} [list [$ungated_net getName] 15 50 [concat $group_nets $other_nets] 40 80] {
   clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
-    -max_skew $skew -max_slew 50
+    -max_skew $skew -max_slew $slew
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
