@@ -34,4 +34,7 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 042,2026-12-25,485c500,mcdp,final,-231.5,-291.5,-58564.5,-19.8,,5724,,169851,runs/036 build 8 before the hold ECO: default-width last trunk legs and clock nets on M6-M7; gate spread 19.2 ps at SS
 043,2026-12-25,cdfbf68,mcdp,final,-232.8,-292.5,-58919.5,3.9,,4472,,171829,runs/036 build 8 after the hold ECO (1978 cells); hold met at SS and FF in the flow
 044,2026-12-25,cdfbf68,mcdp_subch,signoff,5.1,,0,9.4,,0,17208,,runs/036: whole partition sign-off on the state of build 8; SIGNOFF PASS mcdp_subch (27 passed)
-045,2026-12-25,65d348e,mcdp,final,-232.7,-292.5,-58690.7,3.9,,4513,,173355,runs/036 build 9: ECO stage rerun with the scan enable slew repair on extracted wires; layout of this state
+045,2026-12-25,65d348e,mcdp,final,-232.7,-292.5,-58690.7,3.9,,4513,,173355,runs/036 build 9: ECO stage rerun with the scan enable slew repair on extracted wires; layout of the state of runs/036
+046,2026-12-25,acb6b16,mcdp,final,-72.1,130.8,-7087.8,3.0,,5533,,173677,runs/037 build 10: setup repaired on the global routes (then a full global route); dclk met
+047,2026-12-25,032eb17,mcdp,final,-51.8,132.0,-5828.1,2.9,,5482,,,runs/037 build 12: build 10's route; ECO setup repair by threshold voltage before the hold padding
+048,2026-12-25,b2c1fc1,mcdp,final,-29.1,80.0,-870.4,-5.7,,5823,,173712,runs/037 build 13: trees below the gates at 80 ps of slew; hold padding stopped at its cap; layout of this state

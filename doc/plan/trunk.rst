@@ -155,37 +155,39 @@ which made them 125 and 150 ps late. The route stage also keeps the clock
 nets that reach no register on M6 and M7 (runs/036).
 
 Arrival of the rising edge at each gate's clock pin in ps, west to east,
-on build 8 of runs/036 (``make check-clock-top``, final layout with its
-extracted wires, derates included). The ``shift`` mode reads the same
-arrivals as ``func``. Build 9, the layout of this state, changes only the
-scan enable tree and hold cells after routing, and reads the gates within
-0.5 ps of these (spread 19.8 ps at the slow corner, 18.1 ps at the fast).
+on build 13 of runs/037, the layout of this state (``make check-clock-top``,
+final layout with its extracted wires, derates included). The ``shift``
+mode reads the same arrivals as ``func``.
 
 =============  ==========  ===========  ==========  ===========
 Gate of        Slow, late  Slow, early  Fast, late  Fast, early
 =============  ==========  ===========  ==========  ===========
-``u_subch0``   350.8       311.7        221.8       197.2
-RB0            339.8       302.1        210.7       187.6
-``u_subch1``   351.8       312.6        222.8       198.1
-``u_subch2``   353.5       313.8        223.7       198.8
-WB0            341.8       303.7        212.1       188.8
-``u_subch3``   353.0       313.4        223.2       198.4
-``u_subch4``   340.5       302.6        212.4       189.0
-WB1            334.8       297.5        206.6       183.9
-``u_subch5``   339.9       302.1        211.9       188.5
-``u_subch6``   341.0       303.0        213.0       189.5
-RB1            333.9       296.7        205.8       183.2
-``u_subch7``   338.5       300.8        210.4       187.2
+``u_subch0``   350.4       311.5        220.7       196.3
+RB0            341.9       304.2        212.2       189.0
+``u_subch1``   351.3       312.3        221.6       197.1
+``u_subch2``   354.9       315.2        224.7       199.7
+WB0            344.0       305.7        213.8       190.3
+``u_subch3``   353.5       314.1        223.3       198.6
+``u_subch4``   355.2       315.7        225.9       200.9
+WB1            345.6       307.3        216.2       192.5
+``u_subch5``   356.7       317.0        227.4       202.2
+``u_subch6``   350.8       311.7        221.8       197.3
+RB1            342.8       304.7        213.7       190.3
+``u_subch7``   349.4       310.5        220.4       196.1
 =============  ==========  ===========  ==========  ===========
 
-The gates spread over 19.6 ps at the slow corner and 17.9 ps at the fast
-one, within 30 ps; the partitions' gates come about 12 ps after the groups'
-in the west half. The trees below them do not hold their estimates:
-``fclk`` insertion 757.0 ps at the slow corner (limit 650), skew 190.9 ps
-(limit 120 block-wide, 60 in the top), the ungated branch at 566.1 to
-628.7 ps (window 530 to 580), and at the fast corner insertion 490.5 ps and
-skew 130.0 ps. The group trees' register means after routing lie between
-709 and 734 ps at the slow corner, the ungated branch's at 594 ps.
+The gates spread over 14.8 ps at the slow corner and 15.2 ps at the fast
+one, within 30 ps; the partitions' gates come about 8 to 12 ps after the
+groups'. The trees below them do not hold their estimates: ``fclk``
+insertion 740.1 ps at the slow corner (limit 650), skew 184.9 ps (limit 120
+block-wide, 60 in the top), the ungated branch at 555.2 to 613.9 ps (window
+530 to 580), ``dclk`` skew 61.0 ps (limit 60), and at the fast corner
+insertion 485.9 ps and skew 133.1 ps. Build 9 of runs/036 (trees below the
+gates at 50 ps of slew) read 757.4 ps of insertion and 190.5 ps of skew at
+the slow corner. The gated regions' register means lie between about 700
+and 740 ps at the slow corner on the routed layout, the ungated branch's
+near 590 ps: the regions are matched to the latest of them, group gate 0's
+tree, whose registers reach from x = 10 to 611 um (runs/037).
 
 Open points
 ===========
