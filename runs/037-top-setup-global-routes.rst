@@ -226,3 +226,9 @@ no judgement   frozen, rebuilt, antenna (nothing to judge)
 
 Power, ir, routing, clocks, sdc, constrained, exceptions, levels, goals,
 faults and record had not reported.
+
+A second run of chosen checks on build 13 (``--only routing,power,ir,lvs``)
+was ended by the kernel after 19 minutes, when memory ran out beside the
+whole run (its own process held 14.5 GB; the whole run's 22 GB). Build 13's
+routing, lvs, power and ir have no sign-off figures; its router leaves
+5,823 violations by the finish stage's own check.
