@@ -27,9 +27,9 @@ The clock stage's repair buffered long wires on the placement estimates
 with chains of small buffers; on the routes they were several times
 slower. Example from the sign-off's setup report of build 9: partition
 7's ``sch_ntc_addr[14]`` left the partition at 815.6 ps and reached
-``u_sched_port7.ntc_addr[14]`` at the west edge 1,215 ps later, through 19
+``u_sched_port7.ntc_addr[14]`` at the west edge 1,215 ps later, through 17
 buffers (BUFx2 to BUFx4, slews up to 113 ps); the AHB-Lite path from
-``state_r`` to ``cfg_wdata[18]`` spent 510 ps in eight BUFx2 and BUFx3
+``state_r`` to ``cfg_wdata[18]`` spent 515 ps in eight BUFx2 and BUFx3
 repeaters at slews of 65 to 98 ps. No repair ran on the global routes: in
 runs/021 one had read overflow detours as wire (475,004 buffers), and since
 runs/031 the route stage had left the clock stage's repairs standing.
@@ -75,7 +75,7 @@ the hold padding, by threshold voltage alone (``repair_timing -setup
 keeps its pins, so its wires stay, and the stage no longer routes again
 the nets of such cells. On build 10's route (build 12 reproduced it
 exactly) setup before the ECO read -69.6 ps over 395 endpoints; three
-swaps on the worst path took it to -51.3 ps, and the hold padding after
+swaps took it to -51.3 ps, and the hold padding after
 them kept that. Final: -51.8 ps over 457 endpoints (TNS -5.8 ns).
 
 Trees below the gates at 80 ps of slew (build 13, commit b2c1fc1)
@@ -88,7 +88,8 @@ mean arrival of the registers, which the region matching sets to the
 latest group tree. Group gate 0's tree is that tree: it clocks 7,556
 registers from x = 10 to 611 um (its gate stands at x = 103 um, the centre
 of register file group RB0), and its latest registers are the return
-arbiter's at the die's centre. Trials of the tree builder's bounds on the
+arbiter's, placed in the channel between partitions 3 and 4, about 290 um
+east of the gate and 160 um south of the strip. Trials of the tree builder's bounds on the
 trees below the gates, each a clock stage on build 9's placement (4
 threads; the ungated branch unchanged at 50 ps and a 15 ps skew bound):
 
@@ -111,13 +112,13 @@ and was stopped in detailed routing; why the split changed
 group gate 0's tree was not read. Build 13's setting stands, with the dclk
 skew miss listed.
 
-On the routed top a read data register of reorder bank 0 then missed setup at SS and hold at FF at once; the hold padding
-spent its 1% of buffers on it (1,996; 3,991 at 2% with the same miss
+On the routed top a read data register of reorder bank 0 then missed
+setup at SS and hold at FF at once; the hold padding spent its 1% of buffers on it (1,996; 3,991 at 2% with the same miss
 left) and the tool ended the stage at the cap (RSZ-0060). The stage now
 reports the stop and goes on.
 
 ==========  ===========  =============  ==========  ========  ========  ======
-Build       fclk WNS     endpoints      TNS (ns)    dclk      hold FF   router
+Build       fclk WNS     endpoints      TNS (ns)    dclk      fclk FF   router
 ==========  ===========  =============  ==========  ========  ========  ======
 9           -232.7       1,947          -58.7       -292.5    +4.5      4,513
 10          -72.1        468            -7.1        met       +4.1      5,533
@@ -125,8 +126,8 @@ Build       fclk WNS     endpoints      TNS (ns)    dclk      hold FF   router
 13          -29.1        97             -0.87       met       -5.7      5,823
 ==========  ===========  =============  ==========  ========  ========  ======
 
-(flow timer, extracted, SS setup and FF hold; router = violations left by
-detailed routing after the ECO.)
+(flow timer, extracted: fclk setup at SS, worst dclk setup at SS, fclk
+hold at FF; router = violations left by detailed routing after the ECO.)
 
 Channels (trial, not kept)
 --------------------------
