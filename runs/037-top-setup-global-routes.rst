@@ -129,6 +129,13 @@ Build       fclk WNS     endpoints      TNS (ns)    dclk      fclk FF   router
 (flow timer, extracted: fclk setup at SS, worst dclk setup at SS, fclk
 hold at FF; router = violations left by detailed routing after the ECO.)
 
+Build 13's 5,823 router violations (finish stage's report, read by place
+and nets): 3,503 on M4 in the strip, 2,091 of them between a signal wire
+and a supply net, along the register files' pin edges (for example a
+corner spacing marker at x = 24.78 um between ``_029605_`` and ``VDD``,
+repeated every 1.15 um up the file); 575 on M2 in the strip; and 1,140 on
+M6, M7 and V6 at the partitions' north edges (y = 290 to 303.5 um).
+
 Channels (trial, not kept)
 --------------------------
 
