@@ -240,3 +240,17 @@ was ended by the kernel after 19 minutes, when memory ran out beside the
 whole run (its own process held 14.5 GB; the whole run's 22 GB). Build 13's
 routing, lvs, power and ir have no sign-off figures; its router leaves
 5,823 violations by the finish stage's own check.
+
+IR map of build 9 (read)
+------------------------
+
+The voltage and current files of build 9's ir check (runs/036) were read
+again. Each partition appears as one node, at its centre on M1, carrying
+its 44.0 mW; its LEF's supply pins are M5 straps over its whole height.
+The largest branch currents of the VDD map, 7.7 to 8.2 mA, are the M6 to
+M7 vias at y = 155.5 um near the partitions' centres, through which that
+current enters. The eight partition nodes are the worst points (6.6 to
+6.7%); the top's own cells read at worst 31.2 mV on VDD (4.46%, at the
+north core edge, 424.4 and 402.6 um) and 33.7 mV on VSS (4.81%, 521.8 and
+401.8 um), both over the 2.0% limit as well. Why build 1 of runs/035 read
+its partitions under 0.8% was not read.
