@@ -75,11 +75,13 @@ puts [exec cat $block_dir/eco_setup_swapped.rpt]
 # change. Setup may not be made worse: the top still misses setup, and a
 # hold buffer on a path that fails setup is left out. A first trial with a
 # 5 ps margin padded 271 ends with 11,731 buffers and resized 1,443 cells.
-# An end that misses setup at SS and hold at FF at once cannot be padded,
-# and the repair then spends its buffers until the cap stops it: on build
-# 13 of runs/037 a read data register of reorder bank 0 stayed 6.1 ps short at
-# FF after 1,996 buffers, and 3,991 with a 2% cap. The stop is reported and
-# the stage goes on; the flow's checks and the sign-off judge what is left.
+# Where an end cannot be padded, the repair spends its buffers until the
+# cap stops it: on build 13 of runs/037 a read data register of reorder
+# bank 0 behind mesh0_rsp_ready stayed 6.1 ps short at FF after 1,996
+# buffers, and after 3,991 with a 2% cap, while other read data registers
+# behind the same input missed setup at SS; why no buffer was found for it
+# has not been read. The stop is reported and the stage goes on; the flow's
+# checks and the sign-off judge what is left.
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -match_cell_footprint -skip_size_down} message]} {
   puts "eco: hold padding stopped at its cap: $message"
 }
