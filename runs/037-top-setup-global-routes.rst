@@ -112,10 +112,14 @@ and was stopped in detailed routing; why the split changed
 group gate 0's tree was not read. Build 13's setting stands, with the dclk
 skew miss listed.
 
-On the routed top a read data register of reorder bank 0 then missed
-setup at SS and hold at FF at once; the hold padding spent its 1% of buffers on it (1,996; 3,991 at 2% with the same miss
-left) and the tool ended the stage at the cap (RSZ-0060). The stage now
-reports the stop and goes on.
+On the routed top the ECO's hold padding then left a read data register
+of reorder bank 0 behind ``mesh0_rsp_ready`` 6.1 ps short at FF after
+spending its 1% of buffers (1,996; 3,991 at 2%, with the same miss left),
+and the tool ended the stage at the cap (RSZ-0060). Other read data
+registers behind the same input miss setup at SS (-20.9 ps in the flow's
+timer); that register meets it by 33.0 ps, and why the padding found no
+buffer for it has not been read. The stage now reports the stop and goes
+on.
 
 ==========  ===========  =============  ==========  ========  ========  ======
 Build       fclk WNS     endpoints      TNS (ns)    dclk      fclk FF   router
