@@ -236,8 +236,23 @@ drc            open, in 656 of 3,280 windows: 40 M4, 20 M5, 52 M6 and 80 M7
 no judgement   frozen, rebuilt, antenna (nothing to judge)
 =============  ==============================================================
 
-Power, ir, routing, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record had not reported.
+Later, power passed and ir was open: 4.46% on VDD (31.2 mV at
+``hold158089``, 424.4 and 402.6 um) and 4.81% on VSS (33.7 mV, 521.8 and
+401.8 um), at the 1,184 and 980 points of the supply sources. This run
+counted no power for the partitions: the sign-off takes a hardened
+block's power from its own earlier report on the same GDS, found beside
+the run's folder or in the project's ``build/signoff``, and neither held
+one for this partition's GDS (the partition's whole run of runs/036 had
+written its report to a folder that was deleted for disk space at the
+start of this session). Its power and ir figures therefore leave out the
+eight partitions' 44.0 mW each, and its levels check will find no report
+for the partition. The figures of runs/036 (6.74% and 6.47%, each
+partition at 44.0 mW) stand for build 9.
+
+Routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record had not reported at landing; the timing audit of ``func`` at SS
+took 2 h 43 min (20:57 to 23:40), and that of ``shift`` began at about
+23:58, after power and ir.
 
 A second run of chosen checks on build 13 (``--only routing,power,ir,lvs``)
 was ended by the kernel after 19 minutes, when memory ran out beside the
