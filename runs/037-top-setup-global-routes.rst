@@ -249,10 +249,18 @@ eight partitions' 44.0 mW each, and its levels check will find no report
 for the partition. The figures of runs/036 (6.74% and 6.47%, each
 partition at 44.0 mW) stand for build 9.
 
-Routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record had not reported at landing; the timing audit of ``func`` at SS
-took 2 h 43 min (20:57 to 23:40), and that of ``shift`` began at about
-23:58, after power and ir.
+The timing audit of ``func`` at SS took 2 h 43 min (20:57 to 23:40), and
+that of ``shift`` began at about 23:58, after power and ir. At 02:41 the
+checks that wait for the audits had reported, the first time on the top:
+sdc and exceptions pass; constrained fails only on its pending row for
+``ahb_htrans[0]``, which it no longer lists (the row became a flow item,
+since the flow's timer still lists it); clocks fails on port skew, 110.9 ps
+at SS (80.3 at TT, 63.1 at FF) against 33.3 ps, on 91 of 2,460 port
+registers, the AHB-Lite registers of the ungated branch (``u_ahb.hrdata[6]``
+at 568.4 ps against a mean of 679.4 ps). This check asks the port
+registers to sit at the mean arrival, as the plan asks of the ungated
+branch; it is now on the pending list. Routing, levels, goals, faults and
+record were still to come.
 
 A second run of chosen checks on build 13 (``--only routing,power,ir,lvs``)
 was ended by the kernel after 19 minutes, when memory ran out beside the
