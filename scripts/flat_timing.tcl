@@ -123,15 +123,15 @@ if {[catch {
 
   progress linked
 
-  # Fill and tap cells have no timing view; any other cell without one
-  # would drop out of the timing unseen.
+  # Fill, decap and tap cells have no timing view; any other cell without
+  # one would drop out of the timing unseen.
   array set unmodelled {}
   set iterator [sta::leaf_instance_iterator]
   while {[$iterator has_next]} {
     set instance [$iterator next]
     if {[$instance liberty_cell] eq "NULL"} {
       set cell [get_name [$instance cell]]
-      if {![string match FILLER* $cell] && ![string match TAPCELL* $cell]} {
+      if {![regexp {^(FILLER|DECAP|TAPCELL)} $cell]} {
         incr unmodelled($cell)
       }
     }

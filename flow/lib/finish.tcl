@@ -6,10 +6,13 @@ proc finish_layout {} {
   set_propagated_clock [all_clocks]
 
   # FILL
-  # Plain fillers of each threshold, whose implant a gap takes from its
-  # neighbours. Decap cells placed after routing can break spacing to the
-  # wires over them.
-  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  # A level names its fill cells in ::fill_cells, widest first; by default
+  # plain fillers of each threshold, whose implant a gap takes from its
+  # neighbours.
+  if {![info exists ::fill_cells]} {
+    set ::fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  }
+  filler_placement $::fill_cells
   global_connect
   check_placement
 
