@@ -85,6 +85,33 @@ puts [exec cat $block_dir/eco_setup_swapped.rpt]
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -match_cell_footprint -skip_size_down} message]} {
   puts "eco: hold padding stopped at its cap: $message"
 }
+
+# HOLD ENDPOINTS LEFT
+# The padding stops at its cap with a few endpoints still short at FF: on
+# build 15, 17 read data registers of reorder bank 0 behind mesh0_rsp_ready,
+# at -5.6 ps at worst, each with 32.8 ps or more of setup slack (runs/038).
+# Each endpoint still short gets a buffer at its pin while its setup slack
+# exceeds 20 ps, in up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < 20.0} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name hold_pin_${round} -net_name hold_pin_${round}
+    incr padded
+  }
+  puts "eco: round $round padded $padded hold endpoints at their pins"
+  if {!$padded} {
+    break
+  }
+}
 report_clock_hold $corners $block_dir/eco_hold_after.rpt
 puts [exec cat $block_dir/eco_hold_after.rpt]
 
