@@ -20,6 +20,37 @@ read_stage placed
 # the route stage) the same placement's global route spread the gates over
 # 27.8 ps, at 351 to 379 ps (runs/036).
 set_wire_rc -clock -layer M5
+
+# REGIONAL GATES
+# The tree builder roots a gate's tree at the middle of its sinks' box, and
+# runs a chain of buffers there from the gate. Group gate 0 stood at x = 103
+# um, its registers spanning 11 to 611 um, so on build 15's placement its
+# tree's chain ran 160 um east to (265, 321) before the first branch, and
+# its registers came at 654.7 ps at SS, the target of every region. Each of
+# the twelve gates now moves along its row to the middle in x of its sinks'
+# box (a partition's clock pin counts at the pin), before the trunk is
+# built: with the tree builder alone after the move the latest region came
+# at 613.3 ps and group gate 0's at 581.9 ps (runs/038).
+set fclk_net [[[ord::get_db_block] findBTerm fclk] getNet]
+foreach iterm [$fclk_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set xs [lmap sink [clock_sinks [[$gate findITerm GCLK] getNet]] {lindex [trunk_centre $sink] 0}]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  lassign [$gate getLocation] x y
+  $gate setPlacementStatus PLACED
+  $gate setLocation [expr {$middle - [[$gate getMaster] getWidth] / 2}] $y
+  lappend moved_gates $gate
+}
+detailed_placement
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach gate $moved_gates {
+  lassign [$gate getLocation] x y
+  puts [format "clock: gate %s at %.3f %.3f" [$gate getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  $gate setPlacementStatus FIRM
+}
 set ungated_net [build_trunk fclk BUFx12f_ASAP7_75t_SL 150]
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 foreach net $trunk_nets {
