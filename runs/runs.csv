@@ -38,3 +38,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 046,2026-12-25,acb6b16,mcdp,final,-72.1,130.8,-7087.8,3.0,,5533,,173677,runs/037 build 10: setup repaired on the global routes (then a full global route); dclk met
 047,2026-12-25,032eb17,mcdp,final,-51.8,132.0,-5828.1,2.9,,5482,,,runs/037 build 12: build 10's route; ECO setup repair by threshold voltage before the hold padding
 048,2026-12-25,b2c1fc1,mcdp,final,-29.1,80.0,-870.4,-5.7,,5823,,173712,runs/037 build 13: trees below the gates at 80 ps of slew; hold padding stopped at its cap; layout of this state
+049,2026-12-26,a2078cf,mcdp,final,-29.3,79.0,-892.1,-5.6,,5823,,,runs/038 build 15: decap cells fill first (356,520 fill cells); layout of the whole sign-off run of both levels
+050,2026-12-26,8004721,mcdp,final,-29.3,78.6,-886.5,3.2,,5984,,,runs/038 build 16: endpoints left by the hold padding's cap padded at their pins
+051,2026-12-26,c828e4c,mcdp,final,-21.1,-24.9,-197.6,4.9,,5694,,168502,runs/038 build 17: regional gates moved to the middle of their sinks' box; layout of this state

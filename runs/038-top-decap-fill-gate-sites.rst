@@ -1,0 +1,184 @@
+038: top decap fill, whole sign-off of build 15, hold pins, gate sites
+=====================================================================
+
+Build 13 of runs/037 (the layout at the start of this record) had never
+had a whole sign-off run at the top: the whole run of build 9 had not ended
+within its session. This record covers the fill change that lets the top's
+sign-off run its steps side by side (build 15), the whole sign-off of build
+15 at both levels, and two changes after it: hold padding at the pins
+(build 16) and the regional gates' sites (build 17). All builds ran at 8
+threads from the same placement (the placement stage did not change): RTL
+of the freeze (commit c0f01c6), partition of runs/030 (its views and final
+database unchanged, checked by their SHA-256).
+
+Fill and the database's size (build 15, commit a2078cf)
+-------------------------------------------------------
+
+The finish stage filled the top's gaps with plain fillers only (one and
+half a site wide). On build 13 that placed 1,922,667 fill and tap cells
+against 173,395 others; the final database took 875 MB, and the sign-off's
+own copy, read back from the DEF, 660 MB (whole run of build 9). The
+sign-off sizes each OpenROAD step's memory from that database and runs
+steps side by side only while they fit; on build 9 it ran them one at a
+time, and the timing audit of ``func`` at SS alone took 2 h 43 min while
+power waited.
+
+Decap cells (DECAPx10 down to DECAPx1, each threshold) now fill the gaps
+first and plain fillers the rest; the partition keeps plain fillers, so
+its layout is unchanged. Trial on build 13's ECO database, then build 15:
+
+==============================  ===============  ===============
+Figure                          plain fillers    decaps first
+==============================  ===============  ===============
+fill cells                      1,922,667 (a)    356,520
+final database (flow)           875 MB           529 MB
+database read from the DEF      660 MB (b)       325 MB (c)
+router's check (violations)     5,823            5,823
+fclk setup at SS (flow)         -29.1 ps, 97     -29.3 ps, 102
+fclk hold at FF (flow)          -5.7 ps, 17      -5.6 ps, 17
+==============================  ===============  ===============
+
+(a) with taps. (b) the sign-off's export of build 9. (c) the trial's DEF
+read back in a fresh session; the sign-off's export of build 15 took
+316.5 MB.
+
+The router's checker counts the same violations with the decap cells'
+M1 obstructions in place, so they were placed after routing, in the finish
+stage. Build 15 reran every top stage (the finish stage's script is an
+input of all of them); why its timing differs from build 13's by 0.2 ps
+was not traced. The ASAP7 decap cells have no Liberty view, so power and
+IR drop count no leakage for them. Equivalence of the final netlist
+(decap cells are dropped as physical, as fillers were), the scan shift
+through all twelve chains and the flow gate pass on build 15. Flat timing
+now takes decap cells as physical only (its check for cells without a
+timing view would otherwise fail on them).
+
+With the smaller database the top's whole run ran two OpenROAD steps side
+by side (the timing sessions of ``func`` at TT and FF at 04:34).
+
+Whole sign-off of build 15
+--------------------------
+
+The partition's whole run (``signoff run signoff/mcdp_subch.toml``, 03:52 to
+04:30, 37 min 45 s) gave SIGNOFF PASS: 27 checks passed; frozen, macros,
+antenna, rebuilt, levels, goals and faults had nothing to judge. Figures:
+power 44.043 mW, setup slack +5.1 ps, hold +9.4 ps, 97,736 timed endpoints,
+``bench_rate_pct`` 84.9. Its report stands beside the top's folder, where
+the top's power and levels checks find it by the GDS's digest.
+
+The top's whole run (``signoff run signoff/mcdp.toml --record``) began at
+04:30 on the same build, with the pending list of commit 5653c84: that
+commit adds the row for the top's goal ``bench_rate_pct`` (84.9 against
+95), which the goals check had never reported, and merges the seven drc
+rule rows into one, since the rules and counts of the markers move with
+each layout and the windows drawn.
+
+Regional gate sites (build 17, commit c828e4c)
+----------------------------------------------
+
+On build 15's clock stage, group gate 0's registers came at 654.7 ps at
+SS on the estimates, the target of every region; group gate 3's, which
+mirror them, at 569.1 ps. A walk of group gate 0's tree right after the
+tree builder (probe script, not in the flow):
+
+================================  ==============  ===========  =======
+Net (level)                       driver (um)     arrival      sinks
+================================  ==============  ===========  =======
+gate output                       (103, 387)      347.9 ps     7,556
+root buffer                       (104, 388)      372.5 ps     7,556
+level 1                           (198, 364)      415.1 ps     7,556
+level 2                           (265, 321)      460.6 ps     7,556
+level 3 (west)                    (182, 338)      505.8 ps     5,306
+level 4                           (127, 372)      553.4 ps     4,325
+================================  ==============  ===========  =======
+
+The tree builder roots a tree at the middle of its sinks' box: the
+registers span x = 11 to 611 um and the gate stands at 103 um, so the
+chain ran 160 um east before its first branch and most of the tree came
+back west. Group gate 3's tree branched at its second level.
+
+Probes on the same placement, each the clock stage cut after the tree
+builder:
+
+======================================================  ==================
+Probe                                                   group gate 0 (SS)
+======================================================  ==================
+as built                                                654.7 ps
+return arbiter's 76 registers taken off (measurement)   590.1 ps
+37 registers in the channels on a leg of trunk          648.7 ps (leg
+repeaters (not kept)                                    894 ps)
+near and far registers split, a buffer at the gate      716 ps near, 802
+and legs beyond 250 um (build trial, not kept)          ps far
+gates moved to the middle of their sinks' box           581.9 ps
+======================================================  ==================
+
+The split trial put a second buffer behind each gate and a long wire on
+its output; its trees came later than the whole tree had, and every region
+was delayed to 805 ps. The flow now moves each of the twelve gates along
+its row to the middle in x of its sinks' box, a partition's clock pin
+counting at the pin, before the trunk is built. On build 17's clock stage
+the regions came before matching at 520.1 to 613.3 ps (subch gate 7 the
+latest, group gate 0 at 581.9 ps), and the gates at 268.2 to 298.3 ps
+(302 to 309 ps on build 15).
+
+Subch gate 4's region (565.1 ps) was not matched to the target of 613.3
+ps: no delay buffer at the gate's output came within the tolerance. It is
+open; it does not set the skew (the ungated branch is earlier).
+
+Hold at the pins (build 16, commit 8004721)
+-------------------------------------------
+
+The ECO's hold padding stops at its cap of buffers (RSZ-0060; 1,996
+buffers and 305 resizes for 61 endpoints). On build 15, 17 read data
+registers of reorder bank 0 behind ``mesh0_rsp_ready`` still missed hold at
+FF (-5.6 ps at worst), each with 32.8 ps or more of setup slack (probe
+script on the finish stage's extracted timing). The ECO now gives each
+endpoint that still misses hold a BUFx2 at its pin while its setup slack
+exceeds 20 ps: one round padded the 17, and the finish stage read hold at
+FF +3.2 ps with setup unchanged. The router's violations rose from 5,823
+to 5,984 with the new cells beside the register files' pins.
+
+Builds
+------
+
+=====  ========  ============  ==========  ============  ===========  =========
+Build  Commit    fclk setup    TNS (ns)    dclk setup    fclk hold    router
+                 SS (ps, ep)               SS (ps)       FF (ps)      violations
+=====  ========  ============  ==========  ============  ===========  =========
+13     b2c1fc1   -29.1, 97     -0.87       +80.0         -5.7         5,823
+15     a2078cf   -29.3, 102    -0.89       +79.0         -5.6         5,823
+16     8004721   -29.3, 100    -0.89       +78.6         +3.2         5,984
+17     c828e4c   -21.1, 28     -0.20       -24.9         +4.9         5,694
+=====  ========  ============  ==========  ============  ===========  =========
+
+Figures from the finish stage's extracted timing. Build 17's misses: a
+partition 7 output into ``u_sched_port7.ntc_addr[21]`` (dclk3, -24.9 ps),
+``u_ahb.haddr_q[5]`` to the ``ahb_hresp`` output (-21.1 ps), the call
+arbiter's ``req_valid[14]`` to ``grant_line[14]`` (-20.2 ps) and the write
+bus into partition 3 (-17.8 ps).
+
+Own checks on build 17 (``make check-top``):
+
+==========================  ==============  ==============  ==========
+Figure                      build 13        build 17        limit
+==========================  ==============  ==============  ==========
+fclk insertion, SS          740.1 ps        694.6 ps        650
+fclk skew, SS               184.9 ps        118.5 ps        120 / 60
+fclk insertion, FF          485.9 ps        443.4 ps        650
+fclk skew, FF               133.1 ps        80.2 ps         120 / 60
+gate spread, SS             14.8 ps         15.7 ps         30
+ungated branch, SS          555.2-613.9 ps  576.1-639.0 ps  530-580
+dclk skew, SS               61.0 ps         61.1 ps         60
+utilization                 38.7%           37.4%           55-62%
+SLVT share                  20.6%           24.3%           35%
+cells                       173,712         168,502
+==========================  ==============  ==============  ==========
+
+The skew within the top (60 ps) is still missed: its earliest registers
+are the ungated branch's, whose own spread grew to 62.9 ps (the AHB-Lite
+registers span x = 82 to 694 um), and its latest are at the matched
+target. Equivalence of build 17's final netlist with the RTL, the scan
+shift through all twelve chains and the flow gate pass.
+
+Not run on builds 16 and 17: the sign-off (the whole run of build 15 held
+the memory), flat timing and CI.
