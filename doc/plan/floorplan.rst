@@ -85,7 +85,10 @@ The twelve gates are found by what their outputs clock: a partition's
 above the partition, over its ``fclk`` pin. A group's gate stands at the
 group's centre, between its second and third pairs, at mid-height of the
 SRAMs. Each is fixed on the first free sites of its row, under a soft
-2.16 x 1.08 um keep-out for the trunk's last buffer.
+2.16 x 1.08 um keep-out for the trunk's last buffer. After placement the
+clock stage moves each gate along its row to the middle in x of its sinks'
+box, where the tree builder roots its tree (trunk plan, Routed layout;
+runs/038); the sites below are the floorplan's.
 
 =========================  ===============================  ==========
 Gates                      x (um)                           y (um)

@@ -122,7 +122,8 @@ insertion at the slow corner and 29.9 to 32.0 ps of skew.
 
 Arrival of the rising edge at each gate's clock pin in ps, west to east.
 The partitions' gates stand above their ``fclk`` pins and the groups' gates
-at the groups' centres. The gate above ``u_subch2`` and those of WB0 and
+at the groups' centres (the floorplan's sites; since build 17 of runs/038
+the clock stage moves them, see Routed layout). The gate above ``u_subch2`` and those of WB0 and
 ``u_subch3`` share their tap with the ungated branch, which makes them
 1 ps later.
 
@@ -154,40 +155,51 @@ gates above ``u_subch2`` and ``u_subch3`` 508 um round over partition 2,
 which made them 125 and 150 ps late. The route stage also keeps the clock
 nets that reach no register on M6 and M7 (runs/036).
 
+Since build 17 of runs/038 the clock stage moves each of the twelve gates
+along its row, before the trunk is built, to the middle in x of its sinks'
+box (a partition's clock pin counts at the pin), since the tree builder
+roots each gate's tree there: group gate 0 had stood at x = 103 um with
+registers from 11 to 611 um, and its tree's chain ran 160 um east before
+its first branch. The gates then stand at x = 122 (``u_subch0``), 191
+(``u_subch1``), 224 (``u_subch2``), 305 (RB0), 316 (``u_subch3``), 350 (WB0),
+427 (``u_subch4``), 469 (``u_subch5``), 501 (RB1), 541 (WB1), 548
+(``u_subch6``) and 578 um (``u_subch7``), on the same rows as before.
+
 Arrival of the rising edge at each gate's clock pin in ps, west to east,
-on build 13 of runs/037, the layout of this state (``make check-clock-top``,
+on build 17 of runs/038, the layout of this state (``make check-clock-top``,
 final layout with its extracted wires, derates included). The ``shift``
 mode reads the same arrivals as ``func``.
 
 =============  ==========  ===========  ==========  ===========
 Gate of        Slow, late  Slow, early  Fast, late  Fast, early
 =============  ==========  ===========  ==========  ===========
-``u_subch0``   350.4       311.5        220.7       196.3
-RB0            341.9       304.2        212.2       189.0
-``u_subch1``   351.3       312.3        221.6       197.1
-``u_subch2``   354.9       315.2        224.7       199.7
-WB0            344.0       305.7        213.8       190.3
-``u_subch3``   353.5       314.1        223.3       198.6
-``u_subch4``   355.2       315.7        225.9       200.9
-WB1            345.6       307.3        216.2       192.5
-``u_subch5``   356.7       317.0        227.4       202.2
-``u_subch6``   350.8       311.7        221.8       197.3
-RB1            342.8       304.7        213.7       190.3
-``u_subch7``   349.4       310.5        220.4       196.1
+``u_subch0``   308.9       274.4        193.1       171.8
+``u_subch1``   306.8       272.5        190.9       169.9
+``u_subch2``   308.8       274.2        193.0       171.6
+RB0            310.8       275.8        193.3       171.9
+``u_subch3``   311.3       276.3        193.8       172.4
+WB0            309.8       275.0        192.4       171.2
+``u_subch4``   322.5       285.9        204.2       181.2
+``u_subch5``   317.5       281.8        199.2       177.0
+RB1            314.8       279.5        196.5       174.7
+WB1            312.0       277.0        193.9       172.5
+``u_subch6``   317.4       281.6        199.5       177.2
+``u_subch7``   318.5       282.4        200.5       178.0
 =============  ==========  ===========  ==========  ===========
 
-The gates spread over 14.8 ps at the slow corner and 15.2 ps at the fast
-one, within 30 ps; the partitions' gates come about 8 to 12 ps after the
-groups'. The trees below them do not hold their estimates: ``fclk``
-insertion 740.1 ps at the slow corner (limit 650), skew 184.9 ps (limit 120
-block-wide, 60 in the top), the ungated branch at 555.2 to 613.9 ps (window
-530 to 580), ``dclk`` skew 61.0 ps (limit 60), and at the fast corner
-insertion 485.9 ps and skew 133.1 ps. Build 9 of runs/036 (trees below the
-gates at 50 ps of slew) read 757.4 ps of insertion and 190.5 ps of skew at
-the slow corner. The gated regions' register means lie between about 700
-and 740 ps at the slow corner on the routed layout, the ungated branch's
-near 590 ps: the regions are matched to the latest of them, group gate 0's
-tree, whose registers reach from x = 10 to 611 um (runs/037).
+The gates spread over 15.7 ps at the slow corner and 13.3 ps at the fast
+one, within 30 ps, and come 32 to 48 ps earlier than on build 13 (341.9 to
+356.7 ps at the slow corner), since the trunk no longer reaches the die's
+west and east ends. The trees below them still do not hold their
+estimates: ``fclk`` insertion 694.6 ps at the slow corner (limit 650; 740.1
+on build 13), skew 118.5 ps (limit 120 block-wide, 60 in the top; 184.9),
+the ungated branch at 576.1 to 639.0 ps (window 530 to 580), ``dclk`` skew
+61.1 ps (limit 60), and at the fast corner insertion 443.4 ps and skew 80.2
+ps. On the clock stage's estimates the regions were matched to 613.3 ps,
+that of ``u_subch7``'s gate (654.7 ps, group gate 0's, on build 15); on
+the routed layout their register means lie between 611.4 and 679.6 ps at
+the slow corner, and the ungated branch's between 576.0 and 639.0 ps, its
+registers later the further east they stand (runs/038).
 
 Open points
 ===========
@@ -195,7 +207,9 @@ Open points
 - The figures of the Measurements section rest on placement estimates;
   those of the routed layout are above. The delay buffers that match the
   trees are chosen on estimated wires and are not chosen again on the
-  routed ones.
+  routed ones. On build 17 the region of ``u_subch4``'s gate was not
+  matched at all (565.1 ps against the target of 613.3 ps): no delay buffer
+  at the gate's output came within the tolerance (runs/038).
 - ``fclk`` setup fails after the trees and their repair, by 148 ps at the
   slow corner over about 3,200 endpoints, against 104 ps and 294 endpoints
   with ideal clocks after placement. A third of them are the mesh ports'
