@@ -1,12 +1,12 @@
-038: top decap fill, whole sign-off of build 15, hold pins, gate sites
-=====================================================================
+038: top decap fill, hold pins, gate sites, whole sign-off runs
+===============================================================
 
 Build 13 of runs/037 (the layout at the start of this record) had never
 had a whole sign-off run at the top: the whole run of build 9 had not ended
 within its session. This record covers the fill change that lets the top's
-sign-off run its steps side by side (build 15), the whole sign-off of build
-15 at both levels, and two changes after it: hold padding at the pins
-(build 16) and the regional gates' sites (build 17). All builds ran at 8
+sign-off run its steps side by side (build 15), the partition's whole run,
+hold padding at the pins (build 16), the regional gates' sites (build 17),
+and the top's whole runs of builds 15 and 17. All builds ran at 8
 threads from the same placement (the placement stage did not change): RTL
 of the freeze (commit c0f01c6), partition of runs/030 (its views and final
 database unchanged, checked by their SHA-256).
@@ -56,22 +56,90 @@ timing view would otherwise fail on them).
 With the smaller database the top's whole run ran two OpenROAD steps side
 by side (the timing sessions of ``func`` at TT and FF at 04:34).
 
-Whole sign-off of build 15
---------------------------
+Whole sign-off runs
+-------------------
 
 The partition's whole run (``signoff run signoff/mcdp_subch.toml``, 03:52 to
-04:30, 37 min 45 s) gave SIGNOFF PASS: 27 checks passed; frozen, macros,
-antenna, rebuilt, levels, goals and faults had nothing to judge. Figures:
-power 44.043 mW, setup slack +5.1 ps, hold +9.4 ps, 97,736 timed endpoints,
-``bench_rate_pct`` 84.9. Its report stands beside the top's folder, where
-the top's power and levels checks find it by the GDS's digest.
+04:30, 37 min 45 s, in build 15's folder) gave SIGNOFF PASS: 27 checks
+passed; frozen, macros, antenna, rebuilt, levels, goals and faults had
+nothing to judge. Figures: power 44.043 mW, setup slack +5.1 ps, hold +9.4
+ps, 97,736 timed endpoints, ``bench_rate_pct`` 84.9. The top's power and
+levels checks find this report by the partition GDS's digest.
 
-The top's whole run (``signoff run signoff/mcdp.toml --record``) began at
-04:30 on the same build, with the pending list of commit 5653c84: that
-commit adds the row for the top's goal ``bench_rate_pct`` (84.9 against
-95), which the goals check had never reported, and merges the seven drc
-rule rows into one, since the rules and counts of the markers move with
-each layout and the windows drawn.
+The top's whole run of build 15 (``signoff run signoff/mcdp.toml --record``,
+all 15 cores) began at 04:30 with the pending list of commit 5653c84, which
+adds the row for the top's goal ``bench_rate_pct`` (84.9 against 95), a
+check that had never reported on the top, and merges the seven drc rule
+rows into one, since the rules and counts of the markers move with each
+layout and the windows drawn. With the smaller database it ran two OpenROAD
+steps side by side (the timing sessions of ``func`` at TT and FF). At 04:39
+the kernel ended its main process for memory (exit 137): it held 14.7 GB,
+beside two proofs of the mutant check in Yosys at 10.4 GB each and two
+timing sessions at 4.3 and 4.9 GB; the command's memory estimate (read in
+its source) sizes its own process and the OpenROAD steps, not the Yosys
+proofs. No run of the project's own was active then (a
+probe script had ended at 04:38:46). Reported before the end: lock, size,
+structure, design, placement, equiv, gatesim pass.
+
+The run was started again at 04:43 on build 17, with ``-j 3`` (at most
+three tool runs at once) and ``--out`` beside the partition's report. Build
+17's partition GDS had been written again by its GDS step, which stamps
+the date: 1,494 bytes differed from the GDS that the partition's run had
+judged, all in the records' dates. That GDS was copied back from build 15's
+folder (the same DEF) and the top's GDS merged again from it, so that the
+top's run reads the partition GDS that the partition's run passed. The
+pending list was that of commit 9efebf4, which drops the two hold rows at
+FF, since the flow's extracted timing of build 17 reads hold met at FF.
+
+Reported by 05:34 (run of build 17):
+
+=============  ==============================================================
+Check          Result
+=============  ==============================================================
+passed         lock, size, structure, design, placement, equiv, grid, bench,
+               coverage, power (each partition at its own 44.04 mW), macros,
+               parasitics, corners, rtl, gatesim
+electrical     fail: one pin over 0.32 ns in every mode and corner,
+               ``remap207136/A`` at 0.359 ns at SS, a NOR2x2 at (265, 374 um)
+               that a BUFx16f at (434, 373 um) drives over 170 um of M5
+slack          fail: hold at FF -10.6 ps over 97 endpoints in both modes, not
+               on the pending list; setup at SS -17.8 ps over 121 endpoints
+               (-0.78 ns in all, ``ahb_hwdata[12]`` into
+               ``u_ahb.hwdata_q[12]``), on it
+lvs            open: 398 shorts
+ir             open: 6.74% VDD (47.2 mV) and 6.47% VSS (45.3 mV), at
+               partition 0's node
+crossings      open: ``fclk_rst_n`` at the gates' enables and the partitions'
+               reset pins
+no judgement   rebuilt, frozen, antenna (nothing to judge)
+=============  ==============================================================
+
+Hold at FF, sign-off against flow
+---------------------------------
+
+The sign-off's worst hold path on build 17 runs from
+``g_read_bus[1].u_read_bus.middle_data[378]`` to ``entry_data[378]``, both on
+group gate 3's tree: -10.6 ps, with the clock at the launching register at
+384.4 ps and at the capturing one at 484.1 ps (CRPR -38.3 ps). The flow's
+extracted timing of the same path reads +11.3 ps, the clocks at 355.1 and
+430.7 ps (CRPR -33.0 ps); reading its SPEF once for each corner gave the
+same. Compared net by net (probe scripts, not in the flow):
+
+- The trunk's nets, 0.160 um wide on M6 under the trunk's non-default rule:
+  for ``fclk_trunk_repeater1_net`` (126 um of M6) the flow's SPEF has 475
+  ohm and 32.8 fF, the sign-off's 1,682 ohm and 18.8 fF, as for a wire of
+  the default width. The GDS holds the wire at 0.160 um. The trunk's stages
+  come out 4 to 8 ps longer each in the sign-off at FF.
+- ``clknet_2_0_0__030632_``, a tree net of the default width on the
+  capturing side: equal totals in both (2,261 and 2,278 ohm, 39.9 and 39.7
+  fF, in 54 and 24 resistor segments), yet its stage takes 67.2 ps in the
+  flow and 85.0 ps in the sign-off at FF. Why was not traced.
+
+The trunk is common to both registers, so its part largely cancels in the
+reconvergence pessimism; the second difference sets this path. The flow's
+hold padding therefore works on a view of the clock that the sign-off does
+not share; the two hold rows are back on the pending list with the
+sign-off's figures. The slew pin is on it too.
 
 Regional gate sites (build 17, commit c828e4c)
 ----------------------------------------------
@@ -180,5 +248,4 @@ registers span x = 82 to 694 um), and its latest are at the matched
 target. Equivalence of build 17's final netlist with the RTL, the scan
 shift through all twelve chains and the flow gate pass.
 
-Not run on builds 16 and 17: the sign-off (the whole run of build 15 held
-the memory), flat timing and CI.
+Not run on builds 16 and 17: flat timing and CI; on build 16, the sign-off.

@@ -104,13 +104,13 @@ Pins
 =================  ======================================================  ==========
 Edge               Pins                                                    Layers
 =================  ======================================================  ==========
-North, west half   ``mesh0_rsp_data`` over RB0 with the response handshake  M5, M7
-                   in its middle, ``mesh0_req_data`` over WB0, then the
-                   request's control pins
+North, west half   ``mesh0_rsp_data`` over RB0 with the response           M5, M7
+                   handshake in its middle, ``mesh0_req_data`` over WB0,
+                   then the request's control pins
 North, centre      AHB-Lite, ``fclk_rst_n``, ``scan_en``, scan chains 0    M5, M7
                    to 7, over the centre column (24 um)
-North, east half   ``mesh1_`` request control, ``mesh1_req_data`` over WB1,  M5, M7
-                   ``mesh1_rsp_data`` over RB1 with the response
+North, east half   ``mesh1_`` request control, ``mesh1_req_data`` over     M5, M7
+                   WB1, ``mesh1_rsp_data`` over RB1 with the response
                    handshake in its middle
 North-east corner  ``fclk``                                                M7
 West               ``sch0_`` to ``sch7_`` (440), upwards from the top of    M4
