@@ -41,5 +41,9 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.ce
 if empty:
     sys.exit(f"gds: {len(empty)} cells without shapes, such as {empty[0]}")
 
-layout.write(out)
+# The file carries no dates, so that a GDS written again from the same DEF
+# keeps its digest, by which the sign-off finds a hardened block's own run.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds: wrote {out}, top cell {top[0].name}, {layout.cells()} cells")
