@@ -136,7 +136,11 @@ same. Compared net by net (probe scripts, not in the flow):
   flow and 85.0 ps in the sign-off at FF. Why was not traced.
 
 The trunk is common to both registers, so its part largely cancels in the
-reconvergence pessimism; the second difference sets this path. The flow's
+reconvergence pessimism; the second difference sets this path. With the
+sign-off's own SPEF files of build 17 (SS and FF, one a corner) read into
+the flow's timer on build 17's final database, setup at SS read -19.5 ps
+over 27 endpoints and hold at FF -16.0 ps over 149 endpoints (probe script):
+the difference lies in the parasitics, not in the two timers' settings. The flow's
 hold padding therefore works on a view of the clock that the sign-off does
 not share; the two hold rows are back on the pending list with the
 sign-off's figures. The slew pin is on it too.
