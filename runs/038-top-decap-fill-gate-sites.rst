@@ -249,7 +249,16 @@ cells                       173,712         168,502
 The skew within the top (60 ps) is still missed: its earliest registers
 are the ungated branch's, whose own spread grew to 62.9 ps (the AHB-Lite
 registers span x = 82 to 694 um), and its latest are at the matched
-target. Equivalence of build 17's final netlist with the RTL, the scan
-shift through all twelve chains and the flow gate pass.
+target. Equivalence of build 17's final netlist with the RTL (15.3 s),
+the scan shift through all twelve chains and the flow gate pass, and each
+of their bad cases fails as it should (the cut chain, the swapped inverter
+and the flow gate's case).
 
-Not run on builds 16 and 17: flat timing and CI; on build 16, the sign-off.
+Flat timing of build 17 (``make flat-timing``, both netlists and the flow's
+own extracted parasitics): at SS in ``func`` fclk -20.5 ps over 32
+endpoints and dclk3 -24.4 ps over one, the reset paths' bound met (+156.5
+ps); at SS in ``shift`` met; at FF hold met in both modes (fclk +4.9 ps,
+dclk0 +1.0 ps). It reads the flow's parasitics, so it shares the flow's
+view of hold (section Hold at FF, sign-off against flow).
+
+Not run: CI on builds 16 and 17; the sign-off and flat timing on build 16.
