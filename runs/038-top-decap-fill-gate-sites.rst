@@ -14,10 +14,11 @@ database unchanged, checked by their SHA-256).
 Fill and the database's size (build 15, commit a2078cf)
 -------------------------------------------------------
 
-The finish stage filled the top's gaps with plain fillers only (one and
-half a site wide). On build 13 that placed 1,922,667 fill and tap cells
-against 173,395 others; the final database took 875 MB, and the sign-off's
-own copy, read back from the DEF, 660 MB (whole run of build 9). The
+The finish stage filled the top's gaps with plain fillers only (two sites
+and one site wide). Build 9's DEF (the sign-off's copy) held 1,922,667
+fill and tap cells against 173,395 others; build 13's final database took
+875 MB, and the sign-off's own copy of build 9, read back from the DEF, 660
+MB. The
 sign-off sizes each OpenROAD step's memory from that database and runs
 steps side by side only while they fit; on build 9 it ran them one at a
 time, and the timing audit of ``func`` at SS alone took 2 h 43 min while
@@ -38,7 +39,7 @@ fclk setup at SS (flow)         -29.1 ps, 97     -29.3 ps, 102
 fclk hold at FF (flow)          -5.7 ps, 17      -5.6 ps, 17
 ==============================  ===============  ===============
 
-(a) with taps. (b) the sign-off's export of build 9. (c) the trial's DEF
+(a) with taps, on build 9. (b) the sign-off's export of build 9. (c) the trial's DEF
 read back in a fresh session; the sign-off's export of build 15 took
 316.5 MB.
 
@@ -79,7 +80,8 @@ timing sessions at 4.3 and 4.9 GB; the command's memory estimate (read in
 its source) sizes its own process and the OpenROAD steps, not the Yosys
 proofs. No run of the project's own was active then (a
 probe script had ended at 04:38:46). Reported before the end: lock, size,
-structure, design, placement, equiv, gatesim pass.
+structure, design, placement, bench, coverage, grid, equiv and gatesim
+pass; crossings open.
 
 The run was started again at 04:43 on build 17, with ``-j 3`` (at most
 three tool runs at once) and ``--out`` beside the partition's report. Build
@@ -140,7 +142,9 @@ reconvergence pessimism; the second difference sets this path. With the
 sign-off's own SPEF files of build 17 (SS and FF, one a corner) read into
 the flow's timer on build 17's final database, setup at SS read -19.5 ps
 over 27 endpoints and hold at FF -16.0 ps over 149 endpoints (probe script):
-the difference lies in the parasitics, not in the two timers' settings. The flow's
+the difference lies mostly in the parasitics; with the sign-off's files the
+flow's timer reads hold 5.4 ps and setup 1.7 ps worse than the sign-off
+does, which was not traced. The flow's
 hold padding therefore works on a view of the clock that the sign-off does
 not share; the two hold rows are back on the pending list with the
 sign-off's figures. The slew pin is on it too.
