@@ -93,7 +93,7 @@ top's run reads the partition GDS that the partition's run passed. The
 pending list was that of commit 9efebf4, which drops the two hold rows at
 FF, since the flow's extracted timing of build 17 reads hold met at FF.
 
-Reported by 05:34 (run of build 17):
+Reported by 08:45 (run of build 17):
 
 =============  ==============================================================
 Check          Result
@@ -113,8 +113,20 @@ ir             open: 6.74% VDD (47.2 mV) and 6.47% VSS (45.3 mV), at
                partition 0's node
 crossings      open: ``fclk_rst_n`` at the gates' enables and the partitions'
                reset pins
+routing        open: 6,095 violations by the sign-off's own router check
+               (the finish stage's check 5,694), on M4 at the register files'
+               pins and on M6, M7 and V6 at the partitions' north edges
+mutants        open: 25 of 30 caught (83.3% against 85%)
+drc            open, in 656 of 3,280 windows: 1 M2.S.6, 2 M4.AUX.3, 106
+               M4.S.2, 2 M4.W.3, 30 M5.S.2, 116 M6.S.2, 100 M7.S.2, 6 V4, 11 V5
+               and 194 V6 cut spacing markers, at the partitions' north edges
+               and the bus stages
 no judgement   rebuilt, frozen, antenna (nothing to judge)
 =============  ==============================================================
+
+The timing audit of ``func`` at SS ran from 05:24 to 08:19 (2 h 55 min)
+and that of ``shift`` began at once after it; sdc, exceptions, constrained,
+clocks, levels, goals, faults and record wait for both.
 
 Hold at FF, sign-off against flow
 ---------------------------------
