@@ -125,8 +125,9 @@ no judgement   rebuilt, frozen, antenna (nothing to judge)
 =============  ==============================================================
 
 The timing audit of ``func`` at SS ran from 05:24 to 08:19 (2 h 55 min)
-and that of ``shift`` began at once after it; sdc, exceptions, constrained,
-clocks, levels, goals, faults and record wait for both.
+and that of ``shift`` began at once after it. In the run of build 9 sdc,
+exceptions, constrained and clocks reported only after both audits, and
+levels, goals, faults and record had not reported by then.
 
 Hold at FF, sign-off against flow
 ---------------------------------
