@@ -227,6 +227,19 @@ exceeds 20 ps: one round padded the 17, and the finish stage read hold at
 FF +3.2 ps with setup unchanged. The router's violations rose from 5,823
 to 5,984 with the new cells beside the register files' pins.
 
+Slew at the pin (trial, not kept)
+---------------------------------
+
+The flow's own timer reads the sign-off's slew pin the same way on build
+17's extracted wires (0.360 ns at ``remap207136/A``; 0.359 ns with the
+sign-off's parasitics), but no stage checks slew after routing. A trial of
+the ECO stage repaired the nets whose pins miss the limit there (one net,
+the rest held) with ``repair_design -slew_margin 10``: the slew fell to
+58.7 ps, but the repair made the driver a BUFx2 (a BUFx16f before) and
+strung six BUFx2 behind it, on a register file's write data path, and fclk
+setup at SS went to -226.3 ps (build 18, not kept). A repair there has to
+weigh timing too.
+
 Builds
 ------
 
