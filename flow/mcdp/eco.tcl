@@ -115,6 +115,33 @@ for {set round 0} {$round < 3} {incr round} {
 report_clock_hold $corners $block_dir/eco_hold_after.rpt
 puts [exec cat $block_dir/eco_hold_after.rpt]
 
+# SLEW
+# The repairs before routing judge slew on estimated wires. On build 17 one
+# data pin came out over the 0.32 ns limit on the extracted wires, at 0.360
+# ns in the flow as in sign-off (remap207136/A, 170 um from its BUFx16f
+# driver over M5 with many jogs); a slew repair of its net strung small
+# buffers on a critical path and cost 226 ps of setup (runs/038). Each pin
+# over the limit here gets one BUFx12f halfway between its driver and it.
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slew_pins {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    lappend slew_pins $pin_name
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach pin_name $slew_pins {
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set load [[$block findInst $inst_name] findITerm $term_name]
+  set driver [[$load getNet] getFirstOutput]
+  lassign [[$load getInst] getLocation] load_x load_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+    -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+    -buffer_name slew_mid -net_name slew_mid
+}
+puts "eco: [llength $slew_pins] pins over the slew limit given a buffer halfway"
+
 # Only the new and resized cells move; the rest stay where the route put
 # them.
 set added {}
