@@ -240,6 +240,15 @@ strung six BUFx2 behind it, on a register file's write data path, and fclk
 setup at SS went to -226.3 ps (build 18, not kept). A repair there has to
 weigh timing too.
 
+The ECO stage now gives each pin over the limit on the extracted wires one
+BUFx12f halfway between its driver and it (build 19, commit 4153b35, from
+build 17's routes): ``remap207136/A`` at 94.4 ps, no pin over the limit in
+the flow's timer, fclk setup at SS -21.1 ps over 30 endpoints, dclk3 -25.6
+ps, hold at FF +4.9 ps, and 5,885 router violations, the ECO's incremental
+routing moving them by about 200 as in builds 16 and 18. Equivalence (15.5
+s), the scan shift and the flow gate pass on build 19. Build 19 is the
+layout of this state; the sign-off's whole run is of build 17.
+
 Builds
 ------
 
@@ -251,6 +260,7 @@ Build  Commit    fclk setup    TNS (ns)    dclk setup    fclk hold    router
 15     a2078cf   -29.3, 102    -0.89       +79.0         -5.6         5,823
 16     8004721   -29.3, 100    -0.89       +78.6         +3.2         5,984
 17     c828e4c   -21.1, 28     -0.20       -24.9         +4.9         5,694
+19     4153b35   -21.1, 30     -0.19       -25.6         +4.9         5,885
 =====  ========  ============  ==========  ============  ===========  =========
 
 Figures from the finish stage's extracted timing. Build 17's misses: a
@@ -291,4 +301,4 @@ ps); at SS in ``shift`` met; at FF hold met in both modes (fclk +4.9 ps,
 dclk0 +1.0 ps). It reads the flow's parasitics, so it shares the flow's
 view of hold (section Hold at FF, sign-off against flow).
 
-Not run: CI on builds 16 and 17; the sign-off and flat timing on build 16.
+Not run: CI on builds 16, 17 and 19; the sign-off and flat timing on builds 16 and 19; the own clock checks on build 19, whose clock stage is build 17's.

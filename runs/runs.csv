@@ -41,3 +41,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 049,2026-12-26,a2078cf,mcdp,final,-29.3,79.0,-892.1,-5.6,,5823,,,runs/038 build 15: decap cells fill first (356,520 fill cells); layout of the whole sign-off run of both levels
 050,2026-12-26,8004721,mcdp,final,-29.3,78.6,-886.5,3.2,,5984,,,runs/038 build 16: endpoints left by the hold padding's cap padded at their pins
 051,2026-12-26,c828e4c,mcdp,final,-21.1,-24.9,-197.6,4.9,,5694,,168502,runs/038 build 17: regional gates moved to the middle of their sinks' box; layout of this state
+052,2026-12-26,4153b35,mcdp,final,-21.1,-25.6,-194.0,4.9,,5885,,,runs/038 build 19: the pin over the slew limit gets a buffer halfway in the ECO stage; layout of this state
