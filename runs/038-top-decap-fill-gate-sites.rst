@@ -129,6 +129,39 @@ and that of ``shift`` began at once after it. In the run of build 9 sdc,
 exceptions, constrained and clocks reported only after both audits, and
 levels, goals, faults and record had not reported by then.
 
+
+Reported after the second audit (run of build 17, ended 10:57):
+
+=============  ==============================================================
+Check          Result
+=============  ==============================================================
+exceptions     pass: 3 of 3 items passed, 22454 s
+clocks         fail: 29 of 34 items passed, 22455 s; not listed:
+               slew/func/TT: 61.053 ps (at most 60),
+               g_write_bus[0].u_write_bus.stage_data[406]$_DFF_P_/CLK; 8 of
+               23526 pins over; not listed: slew/shift/TT: 61.053 ps (at most
+               60), g_write_bus[0].u_write_bus.stage_data[406]$_DFF_P_/CLK; 8
+               of 23526 pins over; listed: port_skew/func/SS/fclk: 0.04274 ns
+               (at most 0.03333), u_ahb.hwdata_q[30]$_DFF_P_/CLK at 0.5741,
+               mean 0.6168; 111 of 2460 port registers over; listed:
+               port_skew/func/TT/fclk: 0.037133 ns (at most 0.03333),
+               g_port[0].u_mesh_port.in_addr[11]$_DFF_P_/CLK at 0.526, mean
+               0.4888; 21 of 2460 port registers over; listed:
+               port_skew/func/FF/fclk: 0.038955 ns (at most 0.03333),
+               g_port[0].u_mesh_port.in_addr[11]$_DFF_P_/CLK at 0.4605, mean
+               0.4216; 21 of 2460 port registers over
+constrained    pass: 19 of 19 items passed, 22456 s
+sdc            pass: 24 of 24 items passed, 22462 s
+levels         pass: 1 of 1 items passed, 0 s
+goals          open: 1 of 2 items passed, 0 s; listed: bench_rate_pct: 84.9
+               (at least 95)
+faults         no judgement: no [[fault]] is listed for this run
+record         no judgement: 17 figures were written to runs/signoff.csv, not
+               compared
+=============  ==============================================================
+
+Verdict: ``SIGNOFF FAIL mcdp (not signed off): 19 passed; failed: slack, clocks, electrical; open: mutants, crossings, routing, ir, drc, lvs, goals; not applicable: frozen, antenna, rebuilt, faults, record``.
+
 Hold at FF, sign-off against flow
 ---------------------------------
 
