@@ -130,7 +130,8 @@ exceptions, constrained and clocks reported only after both audits, and
 levels, goals, faults and record had not reported by then.
 
 
-Reported after the second audit (run of build 17, ended 10:57):
+Reported after the second audit (run of build 17, ended 10:57; "not listed" means not on the
+pending list of commit 9efebf4, with which the run began; every item is on the list now):
 
 =============  ==============================================================
 Check          Result
