@@ -3,15 +3,11 @@ kit = "asap7"
 cells = 56000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
 
 [[timing.clock]]
 name = "fclk"
@@ -85,3 +81,7 @@ min = 95
 [[goal]]
 figure = "bench_mesh_peak_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 266000

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 74000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
@@ -32,3 +32,7 @@ name = "dclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"
+max = 28300
