@@ -13,7 +13,7 @@ include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
-  views-subch picture-subch picture-top check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
+  views-subch views picture-subch picture-top check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
 
 # Both levels through routing, extraction, views and GDS.
 all: final-subch final-top
@@ -66,8 +66,8 @@ $(TOP)/synth/mcdp.v: $(TOP)/synth.stamp
 	  $(SUBCH)/views/mcdp_subch.lef $(SRAM_LEFS))
 
 # PARTITION LAYOUT
-# The picture script is no input of a stage.
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+# The picture and hand-off scripts are no input of a stage.
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/handoff.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SUBCH_SETUP := flow/mcdp_subch/setup.tcl $(SUBCH_SDC) $(FLOW_LIB)
 SUBCH_ENV := SDC_FUNC=$(SUBCH_SDC)
 
@@ -202,6 +202,87 @@ $(TOP)/final.gds: $(TOP)/final.def $(SUBCH)/final.gds flow/lib/gds.py
 
 route-top: $(TOP)/routed.def
 final-top: $(TOP)/final.gds
+
+# HAND-OFF VIEWS
+# Both levels as the chip takes them, from the final databases: the merged
+# GDS, the abstract, a timing view per corner, the netlist with and without
+# the physical-only cells, the parasitics of each corner and the constraints
+# of both modes. The kit's extraction rules hold one model, so the finish
+# stage's one extraction serves every corner and each corner's SPEF is a
+# link to it, as is the GDS.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+
+# $(call handoff_views,FOLDER,DESIGN)
+handoff_views = $(addprefix $(1)/views/$(2),.gds .lef .v _physical.v _clock_arrival.txt \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+views: $(call handoff_views,$(SUBCH),mcdp_subch) $(call handoff_views,$(TOP),mcdp) \
+  $(TOP)/views/mcdp_scan_chains.txt $(TOP)/views/mcdp_pins.txt
+
+$(SUBCH)/views/mcdp_subch.gds: $(SUBCH)/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(SUBCH)/views/mcdp_subch_%.spef: $(SUBCH)/final.spef
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(TOP)/views/mcdp.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(TOP)/views/mcdp_%.spef: $(TOP)/final.spef
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+# The constraints of each mode are read on the final layout with every
+# corner loaded and written with the port budgets' reference registers
+# named; the func session also writes the netlists and the clocks' mean
+# arrival.
+$(SUBCH)/handoff.stamp: FORCE $(SUBCH)/final.def $(SUBCH)/final.spef $(SUBCH_SETUP) $(SUBCH_SDCS) \
+    flow/mcdp_subch/handoff.tcl flow/lib/handoff.tcl
+	$(write_stamp)
+
+$(SUBCH)/views/mcdp_subch_%.sdc: $(SUBCH)/handoff.stamp
+	$(call layout,mcdp_subch,handoff,$(SUBCH_ENV) MODE=$* CORNERS='$(VIEW_CORNERS)',handoff_$*)
+
+$(SUBCH)/views/mcdp_subch.v $(SUBCH)/views/mcdp_subch_physical.v $(SUBCH)/views/mcdp_subch_clock_arrival.txt: \
+  $(SUBCH)/views/mcdp_subch_func.sdc
+
+# The top's timing views and abstract, one corner a session as the
+# partition's; the typical corner also needs the partition's typical view.
+TOP_VIEW_ENV := $(TOP_ENV) SUBCH_LIB_TYP=$(SUBCH)/views/mcdp_subch_typ.lib
+
+$(TOP)/views.stamp: FORCE $(TOP)/final.def $(TOP)/final.spef $(TOP_SETUP) $(SUBCH_VIEWS) flow/mcdp/views.tcl
+	$(write_stamp)
+
+$(TOP)/views/mcdp_%.lib: $(TOP)/views.stamp
+	$(call layout,mcdp,views,$(TOP_VIEW_ENV) CORNERS=$*,views_$*)
+
+$(TOP)/views/mcdp.lef: $(TOP)/views/mcdp_slow.lib
+
+$(TOP)/handoff.stamp: FORCE $(TOP)/final.def $(TOP)/final.spef $(TOP_SETUP) $(SUBCH_VIEWS) \
+    constraints/mcdp_func.sdc constraints/mcdp_shift.sdc flow/mcdp/handoff.tcl flow/lib/handoff.tcl
+	$(write_stamp)
+
+$(TOP)/views/mcdp_%.sdc: $(TOP)/handoff.stamp
+	$(call layout,mcdp,handoff,$(TOP_VIEW_ENV) MODE=$* CORNERS='$(VIEW_CORNERS)',handoff_$*)
+
+$(TOP)/views/mcdp.v $(TOP)/views/mcdp_physical.v $(TOP)/views/mcdp_clock_arrival.txt: $(TOP)/views/mcdp_func.sdc
+
+# Each chain through both levels, as the top's scan shift counts it.
+$(TOP)/views/mcdp_scan_chains.txt: $(TOP)/scan_chains.txt $(SUBCH)/scan_chains.txt
+	@mkdir -p $(@D)
+	awk 'FNR == NR && $$1 == "chain" {part[$$2] = $$6; next} \
+	  FNR == 1 {print "chain  clock  scan_in       scan_out      top_flops  partition_flops  length"} \
+	  $$1 == "chain" {inside = $$2 < 8 ? part[0] : 2 * part[1]; \
+	    printf "%-6s %-6s %-13s %-13s %9d %16d %7d\n", $$2, $$4, $$8, "scan_out[" $$2 "]", $$6, inside, $$6 + inside}' \
+	  $(SUBCH)/scan_chains.txt $(TOP)/scan_chains.txt > $@
+
+# Outline and pins by edge, layer and interface, read from the abstract.
+$(TOP)/views/mcdp_pins.txt: $(TOP)/views/mcdp.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $< > $@
 
 # PICTURES
 picture-subch: $(SUBCH)/placed.png

@@ -1,0 +1,2 @@
+source flow/mcdp_subch/setup.tcl
+source flow/lib/handoff.tcl
