@@ -100,9 +100,9 @@ Pin                Edge    Layer   x, y (um)
 Blockages and layers
 ====================
 
-The block uses every metal layer of the kit over its whole outline: M1 to
-M7 for its cells and wires (the partitions M1 to M5, the top up to M7) and
-M8 and M9 for its supply mesh, which covers the die. No layer is left free
+The block uses every metal layer of the kit over its whole outline. M1 to
+M7 carry its cells and wires (the partitions use M1 to M5, the top up to
+M7), and M8 and M9 its supply mesh, which covers the die. No layer is left free
 for chip wiring over the block. Only the kit's Pad layer above M9 is
 unused, and the chip reaches the supply straps from there (Power below).
 
@@ -193,8 +193,9 @@ First AHB-Lite transfer        address phase at the fourth ``fclk`` edge
 ``fclk_rst_n`` rises           (17.34 ns)
 Cleanup after a channel        ``ERR.cleanup_done`` at most 27 ``fclk``
 reset                          cycles (18.0 ns) after ``dclk<c>_rst_n``
-                               falls; ``req_ready`` at most 15.72 ns after
-                               it rises
+                               falls
+``req_ready`` after            at most 15.72 ns
+``dclk<c>_rst_n`` rises
 =============================  ===========================================
 
 ``fclk_rst_n`` resets the whole block, the partitions on both sides
@@ -215,7 +216,7 @@ The block has two modes, with one constraint file each:
 To enter shift, the tester holds the resets released and raises
 ``scan_en``, which selects the scan path in every register and opens the
 twelve regional gates through their test enables, so that every register
-sees the scan clock. There is no capture mode of its own: capture runs with
+sees the scan clock. There is no capture mode of its own. Capture runs with
 ``scan_en`` at 0, under the ``func`` constraints. The chip must hold
 ``scan_en`` at 0 in functional operation.
 
@@ -312,14 +313,14 @@ Supply pins                ``VDD`` and ``VSS``, 132 M9 straps each,       ``mcdp
                            ``VSS`` centred at x = 2.432 um and the first
                            ``VDD`` at 5.432 um, from y = 1.071 to
                            403.929 um
-Grid, top layers           M8 and M9 mesh, 2.0 um straps at 6.0 um;       ``flow/mcdp/pdn.tcl``
-                           M7 pairs 0.544 um at 19.98 um; M6 pairs
-                           0.288 um at 10.8 um down to the partitions'
-                           M5 straps
+Grid, top layers           M8 and M9 mesh of 2.0 um straps at 6.0 um,     ``flow/mcdp/pdn.tcl``
+                           with M7 pairs of 0.544 um at 19.98 um and M6
+                           pairs of 0.288 um at 10.8 um down to the
+                           partitions' M5 straps
 Feed points assumed        a bump every 50 um on each rail, ``VSS``       ``signoff/mcdp.toml``,
-                           offset by 25 um in both directions; each       ``scripts/bumps.py``
-                           16 um pad feeds every M9 strap of its rail
-                           under it at four points 4 um apart
+                           offset by 25 um in both directions, each a     ``scripts/bumps.py``
+                           16 um pad that feeds every M9 strap of its
+                           rail under it at four points 4 um apart
 Power at the workload      836.7 mW for the block, each partition at      runs/signoff.csv, whole
                            44.04 mW and each register file at its         run of build 17
                            Liberty's 8.2 mW                               (runs/038)
@@ -342,17 +343,17 @@ Views
 ``build/mcdp_subch/views`` from the final databases of the flow, the top's
 ECO stage included, and rebuilds any stage that is out of date first. On
 build 19's databases, with no view built yet, it ran in 126 s, two sessions
-of two threads at a time, each session under 3.5 GB; a second call rebuilt
+of two threads at a time, each session under 3.5 GB. A second call rebuilt
 nothing. Nothing it builds is committed.
 
 ==============================  ==========================================================
-File (top; the partition's      Content and use
-are ``mcdp_subch*``)
+File (the partition's are       Content and use
+``mcdp_subch*``)
 ==============================  ==========================================================
 ``mcdp.gds``                    Merged layout, top cell ``mcdp``, with the partition's
                                 own layout and the kit's cells. The register files
                                 (``fakeregfile_64x64`` and ``fakeregfile_128x64``) are
-                                empty cells, since the kit has no layout for them; their
+                                empty cells, since the kit has no layout for them. Their
                                 footprint is that of the kit's LEF.
 ``mcdp.lef``                    Abstract for placement and routing: outline, pins and
                                 obstructions (Blockages and layers above).
@@ -388,11 +389,11 @@ Use:
   The register files' cells stay empty in the merged GDS, so DRC and LVS of
   the chip need them from wherever the chip takes its memories, or treat
   them as black boxes.
-- Time the chip with the Liberty views. A view leaves out the constraints
-  that name inner points with ``-through`` or ``-to``, which makes it
-  tighter than the block: the removed setup checks to ``scan_out`` in
-  ``func``, and the reset bounds from ``fclk_rst_n`` toward the ``dclk``
-  clocks. Set these as the block's constraints do. Each view's
+- Time the chip with the Liberty views. A view leaves out the block's
+  exceptions that are given with ``-to``, which makes it tighter than the
+  block. These are the removed setup checks to ``scan_out`` in ``func`` and
+  the bound of ``fclk_rst_n`` toward the ``dclk`` clocks, which the chip's
+  constraints should set as the block's do. Each view's
   ``minimum_period`` arc shows the block's setup miss (686.7 ps on ``fclk``
   and 1454.1 ps on ``dclk3`` at SS, against 666.6 ps and 1428.5 ps).
 - For timing through both levels, read ``mcdp.v`` with each corner's SPEF
@@ -409,9 +410,10 @@ Use:
   top's ``fclk``, ``dclk0`` and ``dclk3``.
 - The partition's views serve a rebuild of the top or timing through both
   levels. Its constraints carry the budgets that the top derives for a
-  partition's pins (Banksia-MCDP plan, Constraints): 458 ps outside on the
-  ``fclk`` inputs, 356.6 ps on the landing tag, 496.6 ps on the ``fclk``
-  outputs, 563 and 443 ps on the scheduler pins and 703 ps on DFI.
+  partition's pins (Banksia-MCDP plan, Constraints). The outside delays are
+  458 ps on the ``fclk`` inputs, 356.6 ps on the landing tag, 496.6 ps on
+  the ``fclk`` outputs, 563 and 443 ps on the scheduler pins and 703 ps on
+  DFI.
 
 Sign-off
 ========
@@ -419,13 +421,14 @@ Sign-off
 ==============  =========================  ==============  ========================================
 Level           Run                        Layout          Result
 ==============  =========================  ==============  ========================================
-``mcdp_subch``  runs/038, commit 5653c84   build 15, the   SIGNOFF PASS, 27 checks; setup +5.1 ps,
-                                           partition of    hold +9.4 ps, 44.04 mW
+``mcdp_subch``  runs/038, commit 5653c84   build 15, the   SIGNOFF PASS with 27 checks, setup
+                                           partition of    +5.1 ps, hold +9.4 ps, 44.04 mW
                                            build 19
-``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL: 19 checks pass; slack,
-                c828e4c, pending list of                   clocks and electrical fail; mutants,
-                commit 9efebf4                             crossings, routing, ir, drc, lvs and
-                                                           goals open on the pending list
+``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
+                c828e4c, pending list of                   slack, clocks and electrical failed,
+                commit 9efebf4                             and mutants, crossings, routing, ir,
+                                                           drc, lvs and goals open on the
+                                                           pending list
 ==============  =========================  ==============  ========================================
 
 The top's run passed lock, size, structure, design, placement, equiv, grid,
@@ -461,7 +464,7 @@ The misses of the top's sign-off (``signoff/pending``):
   reset pins through the reset synchronizers' combinational term, which the
   crossings check refuses.
 - The clock targets, as under Clocks, and the top's utilization of 37.4%
-  against 62% (build 17); routing sets the north strip, so the outline is
+  against 62% (build 17). Routing sets the north strip, so the outline is
   1.96:1 instead of about 2.4:1 (runs/031).
 - 25 of 30 mutants caught at the top, against 26.
 
@@ -480,7 +483,7 @@ The design's stated limits and the bench's figures against them:
   when the partition's call crossing is full, where the interface serves
   and counts it (Banksia-MCDP design review).
 
-Figures that rest on the register files' typical-only view are estimates:
-the top's timing at SS and FF, which takes the typical view with a 10%
-derate, and the power and IR drop, which take each file at its Liberty's
-8.2 mW against the 2 mW that the specification counts.
+Figures that rest on the register files' typical-only view are estimates.
+These are the top's timing at SS and FF, which takes the typical view with
+a 10% derate, and the power and IR drop, which take each file at its
+Liberty's 8.2 mW against the 2 mW that the specification counts.
