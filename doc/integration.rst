@@ -251,9 +251,10 @@ Port budgets
 ============
 
 Each port's outside delay counts from the mean clock arrival of its clock at
-the block's registers (Clocks above), late and early alike. The budgets are
-the specification's (Banksia-MCDP requirements, Targets). What is left inside
-is the period less the outside delay and the setup uncertainty.
+the block's registers (Clocks above), for the maximum and the minimum alike.
+The budgets are the specification's (Banksia-MCDP requirements, Targets).
+What is left inside is the period less the outside delay and the setup
+uncertainty.
 
 ==================  =============  ============  ============  ===========
 Ports               Clock          Outside,      Outside,      Inside
@@ -401,7 +402,9 @@ Use:
   u_subch<s>``), as ``make flat-timing`` does, with ``mcdp_func.sdc`` or
   ``mcdp_shift.sdc``. The register files have a typical view only, which
   the constraints derate by 10%.
-- The constraint views read in any SDC timer. Their reference registers are
+- The constraint views need no helper of the sign-off. They are Tcl, with
+  loops and one procedure, as the committed files are, and we have read
+  them only in the layout tool's timer. Their reference registers are
   chosen with SS, TT and FF loaded, and the sign-off chooses them one corner
   at a time, so a budget may move by a fraction of a picosecond. In a
   comparison at commit 775d90d on build 19's final layouts, the views gave
