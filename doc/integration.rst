@@ -136,7 +136,11 @@ reads is in the Liberty views as the clock tree path of each clock pin. The
 port budgets count from the mean arrival of each clock at the block's own
 registers, and ``mcdp_clock_arrival.txt`` gives that mean. The chip's
 registers at the other end of a port must be clocked at that arrival, or the
-difference comes out of the outside share of the port's budget.
+difference comes out of the outside share of the port's budget. The Liberty
+views count from the block's clock pins, so their port checks and delays
+hold the insertion. At SS, for example, ``mesh0_req_valid`` must hold for
+506 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
+changes 768 ps after it, at the smallest slew and load of their tables.
 
 =========  ======  ==================  ===============  ===========
 Clock      Corner  Clock tree path     Mean arrival at  Reference
