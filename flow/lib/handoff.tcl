@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # The port budgets count from the register nearest the mean clock arrival,
 # which the sign-off's helper finds on the layout as the constraints are
 # read. The written copy names those registers instead, so that it reads
-# in any timer without the helper; all else is the file as committed.
+# without the helper. All else is the file as committed.
 set references {}
 foreach clock [all_clocks] {
   set words [at_mean_arrival [get_name $clock]]
