@@ -13,7 +13,7 @@ include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
-  views-subch picture-subch picture-top check-subch early lint bench signoff check-floorplan check-floorplan-case clean FORCE
+  views-subch picture-subch picture-top check-subch early lint bench bench-rates signoff check-floorplan check-floorplan-case clean FORCE
 
 # Both levels through routing, extraction, views and GDS.
 all: final-subch final-top
@@ -437,6 +437,28 @@ lint:
 
 bench:
 	$(SIGNOFF) run signoff/mcdp.toml --only bench
+
+# THROUGHPUT MONITOR
+# The workload and write-only runs with the monitors of
+# tb/mcdp_tb_rate_monitor.sv bound into the block. The sign-off's runs leave
+# that file out, because its bench may not look inside the block. The
+# write-only run has no measuring window of its own, so the monitor's window
+# matches the bench's (500 ns after the traffic starts, for 1,500 ns).
+BENCH_FILES := tb/mcdp_ref.sv tb/mcdp_tb_env.sv tb/mcdp_tb_clock.sv tb/mcdp_tb_mesh.sv tb/mcdp_tb_scheduler.sv \
+  tb/mcdp_tb_phy.sv tb/mcdp_tb_ahb.sv tb/mcdp_tb.sv
+RATE_FILES := --timescale 1ns/1ps $(ALL_RTL) $(SRAM_MODELS) tests/reset_x/clock_gate_cell.sv $(BENCH_FILES) \
+  tb/mcdp_tb_rate_monitor.sv
+
+bench-rates:
+	mkdir -p $(BUILD)/rates
+	$(call simulate,mcdp_tb,$(RATE_FILES),+test=workload +period_ns=0.6666,$(BUILD)/rates/workload.log)
+	$(call simulate,mcdp_tb,$(RATE_FILES),+test=write_only +period_ns=0.6666 +rate_from_ns=800 +rate_to_ns=1900,\
+	  $(BUILD)/rates/write_only.log)
+	for run in workload write_only; do \
+	  tail -1 $(BUILD)/rates/$$run.log | grep -q '^BENCH PASS' || { echo "$$run: no BENCH PASS"; exit 1; }; \
+	  test $$(grep -c '^RATE' $(BUILD)/rates/$$run.log) -ge 34 || { echo "$$run: monitor lines missing"; exit 1; }; \
+	done
+	grep -h -E '^(FIGURE|RATE)' $(BUILD)/rates/workload.log $(BUILD)/rates/write_only.log
 
 # Each step runs even where one before it fails, and the target fails at
 # the end if one did.
