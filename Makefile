@@ -455,7 +455,8 @@ bench-rates:
 	$(call simulate,mcdp_tb,$(RATE_FILES),+test=write_only +period_ns=0.6666 +rate_from_ns=800 +rate_to_ns=1900,\
 	  $(BUILD)/rates/write_only.log)
 	for run in workload write_only; do \
-	  tail -1 $(BUILD)/rates/$$run.log | grep -q '^BENCH PASS' || { echo "$$run: no BENCH PASS"; exit 1; }; \
+	  grep -q '^BENCH PASS' $(BUILD)/rates/$$run.log && ! grep -q 'BENCH FAIL' $(BUILD)/rates/$$run.log \
+	    || { echo "$$run: no BENCH PASS"; exit 1; }; \
 	  test $$(grep -c '^RATE' $(BUILD)/rates/$$run.log) -ge 34 || { echo "$$run: monitor lines missing"; exit 1; }; \
 	done
 	grep -h -E '^(FIGURE|RATE)' $(BUILD)/rates/workload.log $(BUILD)/rates/write_only.log

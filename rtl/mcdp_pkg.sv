@@ -15,6 +15,7 @@ package mcdp_pkg;
   localparam int TRACKER_DEPTH = 40;
   localparam int TAG_W = 6;
   localparam int REQ_FIFO_DEPTH = 8;
+  localparam int CREDIT_COUNT = TRACKER_DEPTH + REQ_FIFO_DEPTH + 24;   // per subchannel, 24 beyond the crossing's places
   localparam int RETURN_DEPTH = 16;
   localparam int READ_CAP = 32;
 

@@ -28,8 +28,10 @@ module mcdp_subch_req_cdc
   input  logic [1:0]             release_count    // tracker entries freed this cycle
 );
 
-  // The FIFO holds every credit, because a burst at one request per fclk cycle can fill it
-  // faster than the tracker drains it, with the tracker far from full.
+  // The FIFO has TRACKER_DEPTH + REQ_FIFO_DEPTH places, fewer than the top's CREDIT_COUNT
+  // credits. It still holds them, because the dclk side takes one entry per cycle while the
+  // tracker has room, and a full tracker leaves only CREDIT_COUNT - TRACKER_DEPTH for it. The
+  // bound needs dclk at 0.38 of fclk or faster. The check below watches the fill.
   localparam int CREDITS = TRACKER_DEPTH + REQ_FIFO_DEPTH;
   localparam int COUNT_MOD = 2 * CREDITS;
   localparam int POINTER_W = $clog2(COUNT_MOD);
@@ -195,6 +197,19 @@ module mcdp_subch_req_cdc
     if (checks_on && d_rst_n) begin
       assert (release_pending < CREDIT_W'(CREDITS))
         else $error("credit release backlog beyond the credit count");
+    end
+  end
+
+  // The fill is read across the crossing, which only a simulation can do.
+  pointer_t fill;
+
+  assign fill = (write_count >= read_count) ? write_count - read_count
+                                            : write_count + pointer_t'(COUNT_MOD) - read_count;
+
+  always_ff @(posedge fclk) begin
+    if (checks_on && f_rst_n && d_rst_n) begin
+      assert (fill <= pointer_t'(CREDITS))
+        else $error("request crossing holds %0d entries, beyond its %0d places", fill, CREDITS);
     end
   end
 `endif

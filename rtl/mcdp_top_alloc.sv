@@ -60,7 +60,7 @@ module mcdp_top_alloc
   output logic [SUBCH_COUNT-1:0]                  subch_busy
 );
 
-  localparam int CREDITS = TRACKER_DEPTH + REQ_FIFO_DEPTH;
+  localparam int CREDITS = CREDIT_COUNT;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int MERGE_DEPTH = 3;
   localparam int READS_W = $clog2(READ_CAP + 1);

@@ -73,8 +73,7 @@ module mcdp_tb_rate_port (
   input logic [2:0] oldest_subch,
   input logic [1:0] oldest_sector,
   input logic       oldest_disabled,
-  input logic       taken,
-  input logic       passed         // an entry other than the oldest was taken
+  input logic       taken
 );
   import mcdp_pkg::*;
 
@@ -88,7 +87,6 @@ module mcdp_tb_rate_port (
   longint offered = 0;
   longint transfers = 0;
   longint takes = 0;
-  longint passes = 0;
   longint waiting = 0;
   longint queue_entries = 0;
   longint stalls [CAUSES];
@@ -135,7 +133,6 @@ module mcdp_tb_rate_port (
       cycles++;
       queue_entries += count;
       if (taken) takes++;
-      if (passed) passes++;
       if (count != 0 && !taken) begin
         waiting++;
         waits[cause]++;
@@ -155,8 +152,8 @@ module mcdp_tb_rate_port (
     accept_q = accept;
     slot_ready_q = slot_ready;
     if (was_measuring && !measuring) begin
-      $display("RATE port %0d: %0d cycles, offered %0d, accepted %0d (%0.1f%%), taken %0d (%0d past an older one), queue waiting %0d cycles, mean queue %0.2f",
-               port, cycles, offered, transfers, 100.0 * real'(transfers) / real'(cycles), takes, passes, waiting,
+      $display("RATE port %0d: %0d cycles, offered %0d, accepted %0d (%0.1f%%), taken %0d, queue waiting %0d cycles, mean queue %0.2f",
+               port, cycles, offered, transfers, 100.0 * real'(transfers) / real'(cycles), takes, waiting,
                real'(queue_entries) / real'(cycles));
       for (int c = 0; c < CAUSES; c++) begin
         string line;
@@ -171,9 +168,11 @@ module mcdp_tb_rate_port (
 endmodule
 
 // CREDITS
-module mcdp_tb_rate_credits (
-  input logic            clk,
-  input logic [7:0][5:0] credit
+module mcdp_tb_rate_credits #(
+  parameter int WIDTH = 7
+) (
+  input logic                  clk,
+  input logic [7:0][WIDTH-1:0] credit
 );
   bit measuring;
   longint cycles = 0;
@@ -296,12 +295,42 @@ module mcdp_tb_rate_return (
   end
 endmodule
 
+// CROSSING FILL
+// The most entries the request crossing held in the whole run outside resets, printed at
+// its end.
+module mcdp_tb_rate_crossing #(
+  parameter int WIDTH = 7,
+  parameter int PLACES = 48
+) (
+  input logic             fclk,
+  input logic             f_rst_n,
+  input logic             d_rst_n,
+  input logic [WIDTH-1:0] fill
+);
+  int most = 0;
+
+  always @(posedge fclk) begin
+    if (f_rst_n && d_rst_n && int'(fill) > most) most = int'(fill);
+  end
+
+  final begin
+    $display("RATE %m: request crossing held at most %0d of %0d entries", most, PLACES);
+  end
+endmodule
+
 // BINDINGS
 bind mcdp_subch_tracker mcdp_tb_rate_tracker #(.DEPTH(DEPTH)) u_rate (
   .dclk       (dclk),
   .valid      (valid),
   .next_valid (next_valid),
   .any_free   (any_free)
+);
+
+bind mcdp_subch_req_cdc mcdp_tb_rate_crossing #(.WIDTH(POINTER_W), .PLACES(CREDITS)) u_rate (
+  .fclk    (fclk),
+  .f_rst_n (f_rst_n),
+  .d_rst_n (d_rst_n),
+  .fill    (fill)
 );
 
 bind mcdp_top_mesh_port mcdp_tb_rate_port u_rate (
@@ -315,11 +344,10 @@ bind mcdp_top_mesh_port mcdp_tb_rate_port u_rate (
   .oldest_subch    (head_subch),
   .oldest_sector   (head_sector),
   .oldest_disabled (head_disabled),
-  .taken           (head_pop),
-  .passed          (1'b0)
+  .taken           (head_pop)
 );
 
-bind mcdp_top_alloc mcdp_tb_rate_credits u_rate (
+bind mcdp_top_alloc mcdp_tb_rate_credits #(.WIDTH(CREDIT_W)) u_rate (
   .clk    (clk),
   .credit (credit)
 );
