@@ -51,6 +51,12 @@ Port                   Dir  Width  Edge                          Description
 The reset inputs are asserted asynchronously and released synchronously inside
 the block. Their effects and minimum lengths are given under Resets.
 
+``dclk<c>`` must run at 570 MHz or faster while any request to its two
+subchannels is outstanding. A subchannel's credits outnumber the places of
+its request crossing, and the crossing stays within them only while its
+``dclk`` side takes the requests at that rate (Banksia-MCDP plan,
+Throughput).
+
 Mesh ports
 ----------
 
@@ -148,9 +154,8 @@ leaves the port stage:
 
 - a write slot of its port (writes, 64 per port),
 - a reorder slot of its port (reads, 128 per port),
-- a credit of its subchannel (48 per subchannel, ``TRACKER_DEPTH`` plus the 8
-  entries of the request crossing), returned when its tracker entry is
-  released,
+- a credit of its subchannel (72 per subchannel, ``TRACKER_DEPTH`` plus 32),
+  returned when its tracker entry is released,
 - for a read, fewer than 32 reads of its port outstanding at that subchannel,
   counted from the port stage until the line reaches the reorder bank,
 - room in the subchannel's merge queue.

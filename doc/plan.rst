@@ -59,11 +59,12 @@ Read path:
 - The reorder bank releases lines in order per ID to the mesh response port.
 
 Flow control is by credits and slot counts, so no bus between the top and a
-partition needs back-pressure. A subchannel's 48 credits cover its 40 tracker
-entries and the 8 entries of its request crossing. The credit loop therefore
-does not add to the tracker's lifetime. A port may have 16 reads outstanding
-at one subchannel, which bounds the read return backlog. The return buffer is
-guarded by ``rd_permit`` toward the scheduler.
+partition needs back-pressure. A subchannel's 72 credits cover its 40 tracker
+entries and the requests waiting in front of them in its request crossing,
+whose 48 places hold them by rate (see Throughput). The credit loop therefore
+does not add to the tracker's lifetime. A port may have 32 reads outstanding
+at one subchannel. The return buffer is guarded by ``rd_permit`` toward the
+scheduler.
 
 Units
 -----
@@ -88,7 +89,7 @@ AHB-Lite slave              top          ``fclk``  Top registers and access to t
                                                    ungated
 Gate controller             top          ``fclk``  Twelve registered gate enables, ungated
 Reset synchronizers         top          all       ``fclk`` and one per channel
-Request crossing            partition    both      8-entry Gray-pointer FIFO and credit return
+Request crossing            partition    both      48-entry Gray-pointer FIFO and credit return
 Tracker                     partition    ``dclk``  40 entries, same-line dependency vectors, notice
                                                    and call logic, spacing check
 Call crossing               partition    both      Write calls into ``fclk`` for the bank requests
@@ -525,34 +526,97 @@ from allocation to release. At 110 ns the peak needs 350 M/s x 110 ns = 38.5
 entries. The planned 40 entries sustain the peak up to 114 ns, and the
 accepted range of 16 to 48 entries gives 42% to 100% of peak at 110 ns.
 
+So 95% of peak needs every tracker at 36.6 of its 40 entries on average, and
+the ports must keep them that full. The two ports accept at most 2 lines per
+``fclk`` cycle against the 1.87 that the subchannels move at peak, which
+leaves the ports 11% of their cycles to stall in. A port that waits for one
+subchannel also holds its requests to all the others.
+
+Credits
+-------
+
+A subchannel has 72 credits. At full rate about 4 of them are on their way
+between allocation and the tracker and back, 40 sit in a full tracker, and
+the rest let requests wait in the request crossing in front of it. That
+queue absorbs the uneven spread of the hash. With 48 credits only about 4
+requests could wait, and the ports stalled on credits in 7% and 19% of their
+cycles (runs/041).
+
+The crossing has 48 places, fewer than the credits, and still holds them:
+
+- A credit is held from allocation until its entry is released, so with the
+  tracker full at most 72 - 40 = 32 requests are in the crossing.
+- While the tracker has room, its ``dclk`` side takes one request per
+  ``dclk`` cycle, and the merge queue sends at most one per ``fclk`` cycle.
+  A burst of all 72 credits into an idle subchannel then leaves at most
+  72 x (1 - r) + 3 requests in the crossing, where r is the ratio of the
+  ``dclk`` and ``fclk`` frequencies and 3 the synchronizer's delay in
+  ``dclk`` cycles. At 700 MHz this is 41. It stays within 48 places for r of
+  0.38 and more (570 MHz), which the interface requires while requests are
+  outstanding.
+
+An assertion on the crossing's fill checks this in every run. The burst run,
+with every request on one subchannel, reaches 42.
+
+Reorder slots
+-------------
+
+Each port has 128 reorder slots. At 95% a port reads 0.89 G lines/s, so the
+mean read lifetime from allocation to release must stay under 144 ns. The
+tracker holds a read for its 110 ns. The merge queue, both crossings, the
+wait in front of a full tracker, the return buffer, the read bus and the
+release share the rest. With 72 credits a read lives 139 ns on average in
+the workload run and a port's slots run out now and then. The wait in front
+of a full tracker counts here too, so more credits gain little.
+
 Other stages carry the peak with room:
 
 - Each half's write bus and read bus carry one line per ``fclk`` cycle
   (1.5 G lines/s) for four partitions (1.4 G lines/s), which loads them to 93%.
-- Each reorder bank takes one line per ``fclk`` cycle, as fast as its mesh
-  port returns them.
-- With two reads to one write, 25.7 of the 38.5 requests in flight at a
-  subchannel are reads, about 13 per port, under the cap of 16.
+- Each reorder bank takes one line per ``fclk`` cycle. A line for the far
+  bank is refused for a cycle where it would land together with a near line,
+  which in the workload run delays about one line in six by a cycle.
+- With two reads to one write, about 13 reads per port are in flight at a
+  subchannel at peak, under the cap of 32.
 
-The design has two stated limits:
+Stated limits
+-------------
 
-- The spacing rule allows one subchannel one write call per 4 ``dclk`` cycles
-  from one bank, half its peak (175 M lines/s). A write-only stream on one
-  port therefore reaches 8 x 175 M = 1.4 G lines/s, 93% of the port.
-- The read cap of 16 per port and subchannel allows a read-only stream on one
-  port at most 16 / 110 ns = 145 M lines/s per subchannel, or 1.16 G lines/s
-  (78% of the port) at 110 ns of loaded latency. A read count is held a
-  little longer than the tracker entry, which lowers this slightly.
+- The spacing rule allows one subchannel one write call per 4 ``dclk``
+  cycles from one bank, half its peak (175 M lines/s). A write-only stream on
+  one port could reach 8 x 175 M = 1.4 G lines/s, 93% of the port, only with
+  every subchannel busy all the time. Its 64 write slots are spread at random
+  over the eight subchannels, and one that holds none of them idles, so the
+  stream holds at 84% of the port.
+- A read-only stream at peak would need about 175 reorder slots per port
+  (1.4 G lines/s for about 125 ns), so 128 slots hold it near 73% of peak.
+  This is an estimate. The bench has no read-only run yet.
 
-The testbench measures two figures. The workload run offers a request every
-``fclk`` cycle at both ports, two reads to one write on random lines. Its
-scheduler calls each request so that the loaded latency is 110 ns, takes the
-next eligible request instead of waiting on the spacing rule, and its PHY
-returns read data after a fixed latency. It prints ``FIGURE rate_pct``, the
-DFI data cycles used over the eight subchannels as a percentage of peak (goal
-at least 95), and the measured loaded latency. The burst run offers 64
-back-to-back requests at each port from idle, on random lines, and prints
-``FIGURE mesh_peak_pct``, the accepted lines per offered cycle (goal 100).
+Figures
+-------
+
+The workload run offers a request every ``fclk`` cycle at both ports, two
+reads to one write on random lines. Its scheduler calls each request so that
+the loaded latency is 110 ns, takes the next eligible request instead of
+waiting on the spacing rule, and its PHY returns read data after a fixed
+latency. It prints ``FIGURE rate_pct``, the DFI data cycles used over the
+eight subchannels as a percentage of peak, and the measured loaded latency.
+The burst run offers 64 back-to-back requests at each port from idle, on
+random lines, and prints ``FIGURE mesh_peak_pct``, the accepted lines per
+offered cycle. ``make bench-rates`` repeats the workload and write-only runs
+with monitors of tracker occupancy and of port stalls by cause.
+
+===================  ==========  ====================================  ======================
+Figure               Goal        Measured                              Run, commit
+===================  ==========  ====================================  ======================
+``rate_pct``         95          93.8 (loaded latency 110.7 ns)        runs/041, 02b37db
+``mesh_peak_pct``    100         100                                   runs/041, 02b37db
+``write_only_pct``   93 (limit)  84.2                                  runs/041, 02b37db
+===================  ==========  ====================================  ======================
+
+The figures are those of the sign-off's bench at seed 1. The rate misses its
+goal because the reorder slots run out. runs/041 records the fixes that were
+tried and what each would cost.
 
 RTL freeze
 ==========

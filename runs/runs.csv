@@ -42,3 +42,7 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 050,2026-12-26,8004721,mcdp,final,-29.3,78.6,-886.5,3.2,,5984,,,runs/038 build 16: endpoints left by the hold padding's cap padded at their pins
 051,2026-12-26,c828e4c,mcdp,final,-21.1,-24.9,-197.6,4.9,,5694,,168502,runs/038 build 17: regional gates moved to the middle of their sinks' box; layout of this state
 052,2026-12-26,4153b35,mcdp,final,-21.1,-25.6,-194.0,4.9,,5885,,,runs/038 build 19: the pin over the slew limit gets a buffer halfway in the ECO stage; layout of this state
+053,2026-12-26,9592136,mcdp,bench,,,,,,,,,runs/041: workload with the throughput monitor on the frozen RTL: rate_pct 84.9; ports stalled on credits 217 and 561 of 3023 cycles and never on the read cap or a merge queue; trackers at 30.8 to 34.4 of 40 entries
+054,2026-12-26,9592136,mcdp,synth,,,,,,,158088,83079,runs/041 trial not kept (patch over 9592136): port queue of 8 that lets requests pass; 83079 cells (92999 with 16) for rate_pct 90.5 (92.5) over six seeds; 94.4 with 72 credits
+055,2026-12-26,02b37db,mcdp,synth,,,,,,,157536,78109,runs/041: 72 credits per subchannel; top 78109 cells against 77751; rate_pct 93.8 at seed 1 against 84.9; reorder slots now the limit
+056,2026-12-26,02b37db,mcdp_subch,synth,,,,,,,13980,86367,runs/041: partition netlist unchanged by the credits (86367 cells and 13979.5 um2 before and after)

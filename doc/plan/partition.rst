@@ -38,7 +38,7 @@ Sizes
 Item                                   Size                       Reason
 =====================================  =========================  ====================================
 tracker                                40 entries                 ``TRACKER_DEPTH``
-request crossing FIFO                  48 entries                 one per credit, see below
+request crossing FIFO                  48 entries                 holds 72 credits by rate
 write call crossing                    2 x 8 calls                one queue per bank
 landing places                         8 lines                    6 needed under the spacing rule
 read order FIFO                        64 reads                   each holds a tracker entry (40)
@@ -46,10 +46,13 @@ return buffer, data                    16 lines                   ``RETURN_DEPTH
 return buffer, line records            64 records                 two ports of 32 reads
 =====================================  =========================  ====================================
 
-The request crossing FIFO holds every credit (``TRACKER_DEPTH`` +
-``REQ_FIFO_DEPTH`` = 48), because the top may send one request per ``fclk``
-cycle while the tracker takes at most one per ``dclk`` cycle. With the tracker
-far from full, the FIFO can fill to nearly all the credits. It is a Gray
+The request crossing FIFO has ``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH`` = 48
+places, because the top may send one request per ``fclk`` cycle while the
+tracker takes at most one per ``dclk`` cycle. With the tracker far from full,
+the FIFO can fill to most of the credits. The top hands out 72 credits, which
+the 48 places hold as long as ``dclk`` runs at 0.38 of ``fclk`` or faster
+(plan, Throughput). A simulation assertion checks the fill at every ``fclk``
+edge. It is a Gray
 pointer FIFO over 96 pointer values, which are sent as the middle 96 codes of
 a 7-bit reflected Gray code, so that the wrap is a one-bit change too. The
 write pointer can name 128 counts, of which 96 are used, so a write is also

@@ -25,8 +25,8 @@ Item                        Model     Design
 Mesh ports                  2         2
 Subchannels                 1         8
 Tracker entries             2         40
-Request crossing            1         8
-Credits                     3         48
+Request crossing            1         48
+Credits                     3         72
 Merge queue                 2         4
 Write slots per port        1         64
 Reorder slots per port      2         128
@@ -207,9 +207,15 @@ almost full, early enough for the requests already on the wire and in the
 register stages, and the merge queue holds while it is set. This adds one
 partition output and one merge queue stall to the interface.
 
+The design took another way. Its crossing has 48 places for 72 credits, and
+the rates bound the fill: with the tracker full at most 32 requests wait, and
+a burst into an idle subchannel leaves at most 41 at 700 MHz (plan,
+Throughput). The model has no rates, so it cannot show this, and an assertion
+on the crossing's fill stands in every run.
+
 Test: ``burst`` with ``HASH.fold`` = 0, so that every line goes to
-subchannel 0, both ports at full rate, and an assertion on the crossing's
-write side.
+subchannel 0, both ports at full rate, and the assertion on the crossing's
+fill (42 of 48 at most).
 
 Allocation beside a release
 ---------------------------
