@@ -6,9 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it,
 each looking for one kind of failure: ordinary operation, limits and errors,
 and the budgets. Every fault below was shown with a concrete case, accepted,
 and fixed in the plan or the specification. A second review of the changed
-architecture gave R2-1 to R2-5. DR-21 and DR-22 come from the review of the
-plan's revision after the first full pass. The rows from M-1 on are faults
-that the protocol models found (Banksia-MCDP plan, Protocol models).
+architecture gave R2-1 to R2-5. The rows from M-1 on are faults that the
+protocol models found (Banksia-MCDP plan, Protocol models).
 
 In the last column a testbench run is named as ``+test=NAME`` and a model run
 by its name in ``make model``. "Planned" means that the run, or the directed
@@ -145,29 +144,29 @@ case in it, is not written yet.
      - high
      - At 95% a tracker holds about 37 of its 40 entries and is full about a
        third of the time, and a port meets its read cap at a subchannel about
-       as often. Every such stall stops the port's requests to all eight
-       subchannels, which is more than the 11% of stalled cycles that 95%
-       allows.
+       as often. Each such stall stops that port's requests to all eight
+       subchannels, more than the 11% of stalled cycles that 95% allows.
      - Measured first (runs/041): the ports stalled on credits in 7% and 19%
        of their cycles and never on the read cap or a merge queue. The top
        now hands out 72 credits per subchannel, which the crossing's 48
-       places hold by rate. ``rate_pct`` rose from 84.9 to 93.8, below the
-       goal, and the reorder slots are now the limit. A deeper tracker and a
-       port queue that lets requests pass were tried and not kept.
-     - ``+test=workload`` (``rate_pct``, stalls by cause with
-       ``make bench-rates``), ``+test=burst`` (assertion on the crossing's
-       fill)
+       places hold by rate. A deeper tracker and a port queue that lets
+       requests pass were tried and not kept.
+     - ``+test=workload``: ``rate_pct`` 93.8 against 95 (was 84.9), with the
+       reorder slots now the limit (miss). Stalls by cause with
+       ``make bench-rates``. ``+test=burst`` asserts the crossing's fill.
    * - DR-22
      - medium
      - A read-only stream at DFI peak needs about 175 reorder slots per port
-       for 125 ns and holds near 73% of peak with 128. A single queue per
+       for 125 ns, so 128 slots hold it near 73% of peak. A single queue per
        read bus into two reorder banks also loses lines to conflicts.
-     - The read-only limit is stated (plan, Throughput). In the workload run
-       a read bus was refused for the far bank's write edge in about 10% of
-       the cycles, which delays one line in six by a cycle, under a
-       nanosecond of a read's 139 ns. The queues per bank were not built.
-     - ``+test=workload`` (refusals with ``make bench-rates``); read-only run
-       planned
+     - A stated limit of the design, measured by the bench. The queues per
+       bank were not built: in the workload run a read bus was refused for
+       the far bank's write edge in about 10% of the cycles, which delays one
+       line in six by a cycle, under a nanosecond of a read's 139 ns
+       (runs/041).
+     - The read-only phase of ``+test=write_only`` (``FIGURE read_only_pct``):
+       68.9% of DFI peak against the stated 73%, on both RTLs, with the figure
+       in the plan (Throughput).
    * - R2-1
      - high
      - Each port has 16 reads at each subchannel. Port 0's are called first,

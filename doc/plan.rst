@@ -588,9 +588,12 @@ Stated limits
   every subchannel busy all the time. Its 64 write slots are spread at random
   over the eight subchannels, and one that holds none of them idles, so the
   stream holds at 84% of the port.
-- A read-only stream at peak would need about 175 reorder slots per port
-  (1.4 G lines/s for about 125 ns), so 128 slots hold it near 73% of peak.
-  This is an estimate. The bench has no read-only run yet.
+- A read holds its reorder slot from acceptance to release, about 125 ns
+  at full rate. A read-only stream on both ports at DFI peak (1.4 G lines/s
+  a port) would need about 175 slots per port, so the 128 slots hold it
+  near 73% of DFI peak. The testbench measures 68.9% of DFI peak in the
+  read-only phase of its run ``write_only``, with 48 credits (commit
+  f7aea05) and with 72 (runs/041).
 
 Figures
 -------

@@ -175,6 +175,12 @@ Level                           48 credits        72 credits
 
 The partition's netlist is unchanged, so its layout and views stand.
 
+The bench's read-only phase of ``write_only`` (commit 9e87716) was run on a
+copy that joins the bench and RTL of commit 821a30c with the three RTL files
+of this change: ``read_only_pct`` 68.9 as with 48 credits, ``rate_pct``
+93.8, ``write_only_pct`` 84.2, and the same eleven of twelve runs passing
+(``disable`` as below).
+
 What failed or was not checked
 ------------------------------
 
