@@ -30,7 +30,7 @@ write-only run, which has no window of its own):
   write edge (DR-22).
 
 The tracker means agree with the bench's own figures from ``STATUS`` within
-0.1 entry, and the accepted counts with its ``ports accepted`` line.
+0.2 entry, and the accepted counts with its ``ports accepted`` line.
 
 Frozen RTL, sign-off's simulator (Verilator), seed 1, commit 9592136:
 
