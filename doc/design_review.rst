@@ -140,6 +140,33 @@ case in it, is not written yet.
      - Write masks are tied high and the SRAM clock pins may be clocked up to
        40 ps early within the skew limit.
      - Hold repair count and skew after the first clock tree (planned)
+   * - DR-21
+     - high
+     - At 95% a tracker holds about 37 of its 40 entries and is full about a
+       third of the time, and a port meets its read cap at a subchannel about
+       as often. Each such stall stops that port's requests to all eight
+       subchannels, more than the 11% of stalled cycles that 95% allows.
+     - Measured first (runs/041): the ports stalled on credits in 7% and 19%
+       of their cycles and never on the read cap or a merge queue. The top
+       now hands out 72 credits per subchannel, which the crossing's 48
+       places hold by rate. A deeper tracker and a port queue that lets
+       requests pass were tried and not kept.
+     - ``+test=workload``: ``rate_pct`` 93.8 against 95 (was 84.9), with the
+       reorder slots now the limit (miss). Stalls by cause with
+       ``make bench-rates``. ``+test=burst`` asserts the crossing's fill.
+   * - DR-22
+     - medium
+     - A read-only stream at DFI peak needs about 175 reorder slots per port
+       for 125 ns, so 128 slots hold it near 73% of peak. A single queue per
+       read bus into two reorder banks also loses lines to conflicts.
+     - A stated limit of the design, measured by the bench. The queues per
+       bank were not built: in the workload run a read bus was refused for
+       the far bank's write edge in about 10% of the cycles, which delays one
+       line in six by a cycle, under a nanosecond of a read's 139 ns
+       (runs/041).
+     - The read-only phase of ``+test=write_only`` (``FIGURE read_only_pct``):
+       68.9% of DFI peak against the stated 73%, on both RTLs, with the figure
+       in the plan (Throughput).
    * - R2-1
      - high
      - Each port has 16 reads at each subchannel. Port 0's are called first,
