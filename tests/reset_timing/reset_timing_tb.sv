@@ -37,6 +37,8 @@ module reset_timing_tb;
   localparam realtime READY_AFTER_CHANNEL_NS = 15.72;
   localparam realtime READY_AFTER_SHORT_CHANNEL_NS = 20.0;  // from the assertion
   localparam int FORCE_TAIL_EDGES = 8;
+  localparam int BLOCK_RESET_STATE_EDGE = 2;   // mesh ports in reset, loaded by this edge of a block reset
+  localparam int CHANNEL_NOT_READY_EDGE = 11;  // req_ready low, loaded by this edge of a channel reset
   localparam int WATCH_EDGES = 400;
 
   // CLOCKS AND RESETS
@@ -189,6 +191,8 @@ module reset_timing_tb;
     realtime ready_time;
     int      force_edge = -1;
     int      enable_edge = -1;
+    bit      gates_open;
+    int      reset_state_edge = -1;
     bit [31:0] value;
     bit      response;
 
@@ -200,10 +204,39 @@ module reset_timing_tb;
     @(posedge fclk);
     #(offset_ns);
     fclk_rst_n = 1'b0;
+
+    // Every gate opens with the fall, through its own synchronizer's clear, and the mesh
+    // ports hold their reset values from the edge that the interface gives, while the reset
+    // is still low.
+    fork
+      begin
+        #0.01;
+        gates_open = dut.g_group_gate[0].u_gate.enable === 1'b1 && dut.g_group_gate[1].u_gate.enable === 1'b1
+                  && dut.g_group_gate[2].u_gate.enable === 1'b1 && dut.g_group_gate[3].u_gate.enable === 1'b1
+                  && dut.g_subch_gate[0].u_gate.enable === 1'b1 && dut.g_subch_gate[1].u_gate.enable === 1'b1
+                  && dut.g_subch_gate[2].u_gate.enable === 1'b1 && dut.g_subch_gate[3].u_gate.enable === 1'b1
+                  && dut.g_subch_gate[4].u_gate.enable === 1'b1 && dut.g_subch_gate[5].u_gate.enable === 1'b1
+                  && dut.g_subch_gate[6].u_gate.enable === 1'b1 && dut.g_subch_gate[7].u_gate.enable === 1'b1;
+      end
+      for (int edge_index = 1; edge_index <= BLOCK_RESET_STATE_EDGE + 1; edge_index++) begin
+        @(posedge fclk);
+        #0.06;
+        if (fclk_rst_n !== 1'b0) break;
+        if (reset_state_edge < 0 && not_ready && rsp_valid[0] === 1'b0 && rsp_valid[1] === 1'b0) reset_state_edge = edge_index;
+      end
+    join_none
+
     #(length_ns);
     fclk_rst_n = 1'b1;
     release_edge = edge_count;
     release_time = $realtime;
+    if (length_ns >= BLOCK_RESET_NS) begin
+      note({label, " block: mesh ports in reset, fclk edge after assertion"}, reset_state_edge);
+      if (!gates_open) fail($sformatf("%s block reset: a regional gate's enable is 0 just after the assertion", label));
+      if (reset_state_edge < 0 || reset_state_edge > BLOCK_RESET_STATE_EDGE) begin
+        fail($sformatf("%s block reset: mesh ports in reset at edge %0d of the reset", label, reset_state_edge));
+      end
+    end
 
     fork
       begin
@@ -358,7 +391,8 @@ module reset_timing_tb;
     if (report_edge[0] != report_edge[1]) begin
       note($sformatf("%s channel: partitions reporting apart, edges", label), report_edge[1] - report_edge[0]);
     end
-    if (not_ready_edge < 0 || not_ready_edge > last_report + 3) begin
+    note($sformatf("%s channel: req_ready low, fclk edge after assertion", label), not_ready_edge);
+    if (not_ready_edge < 0 || not_ready_edge > last_report + 3 || not_ready_edge > CHANNEL_NOT_READY_EDGE) begin
       fail($sformatf("%s channel %0d: req_ready low at edge %0d, in_reset at %0d", label, channel, not_ready_edge, last_report));
     end
     if (done_edge - last_report != CLEANUP_EDGES) begin

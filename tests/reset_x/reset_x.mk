@@ -11,8 +11,10 @@ reset-x:
 	@mkdir -p $(RESET_X)
 	$(call simulate,reset_x_tb,$(RESET_X_RTL) $(RESET_X_BENCH),+reset=block,$(RESET_X)/block.log)
 	$(call simulate,reset_x_tb,$(RESET_X_RTL) $(RESET_X_BENCH),+reset=all,$(RESET_X)/all.log)
-	@tail -n 1 $(RESET_X)/block.log $(RESET_X)/all.log
-	@grep -qx 'RESET-X PASS' $(RESET_X)/block.log && grep -qx 'RESET-X PASS' $(RESET_X)/all.log
+	$(call simulate,reset_x_tb,$(RESET_X_RTL) $(RESET_X_BENCH),+reset=start,$(RESET_X)/start.log)
+	@tail -n 1 $(RESET_X)/block.log $(RESET_X)/all.log $(RESET_X)/start.log
+	@grep -qx 'RESET-X PASS' $(RESET_X)/block.log && grep -qx 'RESET-X PASS' $(RESET_X)/all.log \
+	  && grep -qx 'RESET-X PASS' $(RESET_X)/start.log
 
 # The case swaps in a mesh port whose queue pointers have no reset, which the
 # check must catch.

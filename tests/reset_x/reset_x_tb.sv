@@ -28,6 +28,9 @@ module reset_x_tb;
   localparam realtime RESET_START_NS = 10.0;
   localparam int FCLK_SETTLE_EDGES = 5;         // first AHB-Lite address phase after the block reset
   localparam int DCLK_SETTLE_EDGES = 2;         // reset values at the scheduler and DFI ports
+  localparam int FCLK_RESET_EDGE = 3;           // first edge of a reset that sees the mesh and AHB-Lite reset values
+  localparam int SCHEDULER_RESET_EDGE = 3;      // the same for the scheduler ports
+  localparam int DFI_RESET_EDGE = 4;            // the same for the DFI write enable
   localparam int READ_LATENCY = 14;             // read call to first read word
   localparam int REQUESTS_PER_PORT = 8;         // writes and reads alternate
   localparam int READ_COUNT = REQUESTS_PER_PORT;
@@ -37,8 +40,9 @@ module reset_x_tb;
   // CLOCKS AND RESETS
   logic fclk;
   logic dclk [4];
-  logic fclk_rst_n = 1'b1;
-  logic dclk_rst_n [4] = '{default: 1'b1};
+  // Low from time zero, so that +reset=start shows the simulator no falling edge.
+  logic fclk_rst_n = 1'b0;
+  logic dclk_rst_n [4] = '{default: 1'b0};
 
   initial begin
     fclk = 1'b0;
@@ -129,6 +133,8 @@ module reset_x_tb;
   // The registers start unknown with the resets released and the clocks running, as at
   // power-on. The block reset alone is the harder case, since it must clear the dclk
   // sides too. +reset=all also holds the four channel resets, each at its own minimum.
+  // +reset=start holds every reset from time zero, where the synchronizers see no fall
+  // and are cleared by their first clock edge.
   string reset_mode = "block";
   bit fclk_judged = 0;
   bit dclk_judged [4] = '{default: 1'b0};
@@ -137,26 +143,41 @@ module reset_x_tb;
 
   initial begin
     void'($value$plusargs("reset=%s", reset_mode));
-    if (reset_mode != "block" && reset_mode != "all") $fatal(1, "+reset must be block or all");
-
-    #(RESET_START_NS);
-    for (int port = 0; port < 2; port++) unknown_at_start += $isunknown({req_ready[port], rsp_valid[port]});
-    for (int subchannel = 0; subchannel < 8; subchannel++) begin
-      unknown_at_start += $isunknown({ntc_valid[subchannel], rd_permit[subchannel], flush_req[subchannel], wrdata_en[subchannel]});
+    if (reset_mode != "block" && reset_mode != "all" && reset_mode != "start") $fatal(1, "+reset must be block, all or start");
+    if (reset_mode != "start") begin
+      fclk_rst_n = 1'b1;
+      dclk_rst_n = '{default: 1'b1};
     end
-    fclk_rst_n = 1'b0;
-    fclk_rst_n = 1'b0;
-    if (reset_mode == "all") dclk_rst_n = '{default: 1'b0};
-    #(BLOCK_RESET_NS);
-    fclk_rst_n = 1'b1;
-    if (reset_mode == "all") begin
+
+    if (reset_mode == "start") begin
+      #0.1;
+      for (int port = 0; port < 2; port++) unknown_at_start += $isunknown({req_ready[port], rsp_valid[port]});
+      #(RESET_START_NS - 0.1);
+      fclk_rst_n = 1'b1;
       #(CHANNEL_RESET_NS - BLOCK_RESET_NS);
       dclk_rst_n = '{default: 1'b1};
+    end else begin
+      #(RESET_START_NS);
+      for (int port = 0; port < 2; port++) unknown_at_start += $isunknown({req_ready[port], rsp_valid[port]});
+      for (int subchannel = 0; subchannel < 8; subchannel++) begin
+        unknown_at_start += $isunknown({ntc_valid[subchannel], rd_permit[subchannel], flush_req[subchannel], wrdata_en[subchannel]});
+      end
+      fclk_rst_n = 1'b0;
+      if (reset_mode == "all") dclk_rst_n = '{default: 1'b0};
+      #(BLOCK_RESET_NS);
+      fclk_rst_n = 1'b1;
+      if (reset_mode == "all") begin
+        #(CHANNEL_RESET_NS - BLOCK_RESET_NS);
+        dclk_rst_n = '{default: 1'b1};
+      end
     end
   end
 
   initial begin
-    wait (fclk_rst_n === 1'b0);
+    if (reset_mode != "start") begin
+      wait (fclk_rst_n === 1'b1);
+      wait (fclk_rst_n === 1'b0);
+    end
     wait (fclk_rst_n === 1'b1);
     repeat (FCLK_SETTLE_EDGES) @(posedge fclk);
     fclk_judged = 1;
@@ -164,10 +185,54 @@ module reset_x_tb;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel_start
     initial begin
-      wait (fclk_rst_n === 1'b0);
+      if (reset_mode != "start") begin
+        wait (fclk_rst_n === 1'b1);
+        wait (fclk_rst_n === 1'b0);
+      end
       wait (fclk_rst_n === 1'b1 && dclk_rst_n[channel] === 1'b1);
       repeat (DCLK_SETTLE_EDGES) @(posedge dclk[channel]);
       dclk_judged[channel] = 1;
+    end
+  end
+
+  // RESET STATE
+  // Edges are counted from the reset's fall, or from time zero with +reset=start, and the
+  // values sampled at an edge are those loaded at the edge before.
+  int fclk_reset_edges = 0;
+  int dclk_reset_edges [4] = '{default: 0};
+  int reset_state_checks = 0;
+
+  task automatic report_reset_value(string what);
+    unknown_count++;
+    if (unknown_count <= 20) $display("%0.3f ns: %s does not hold its reset value", $realtime, what);
+  endtask
+
+  always @(posedge fclk) begin
+    fclk_reset_edges = fclk_rst_n === 1'b0 ? fclk_reset_edges + 1 : 0;
+    if (fclk_reset_edges >= FCLK_RESET_EDGE) begin
+      reset_state_checks++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) report_reset_value("ahb_hreadyout or ahb_hresp");
+      for (int port = 0; port < 2; port++) begin
+        if (req_ready[port] !== 1'b0) report_reset_value($sformatf("mesh%0d_req_ready", port));
+        if (rsp_valid[port] !== 1'b0) report_reset_value($sformatf("mesh%0d_rsp_valid", port));
+      end
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel_reset_state
+    always @(posedge dclk[channel]) begin
+      dclk_reset_edges[channel] = fclk_rst_n === 1'b0 || dclk_rst_n[channel] === 1'b0 ? dclk_reset_edges[channel] + 1 : 0;
+      for (int subchannel = 2 * channel; subchannel < 2 * channel + 2; subchannel++) begin
+        if (dclk_reset_edges[channel] >= SCHEDULER_RESET_EDGE) begin
+          reset_state_checks++;
+          if (ntc_valid[subchannel] !== 1'b0 || rd_permit[subchannel] !== 1'b0 || flush_req[subchannel] !== 1'b1) begin
+            report_reset_value($sformatf("sch%0d_ntc_valid, _rd_permit or _flush_req", subchannel));
+          end
+        end
+        if (dclk_reset_edges[channel] >= DFI_RESET_EDGE && wrdata_en[subchannel] !== 1'b0) begin
+          report_reset_value($sformatf("dfi%0d_wrdata_en", subchannel));
+        end
+      end
     end
   end
 
@@ -327,16 +392,16 @@ module reset_x_tb;
   initial begin
     #(END_NS);
     $display("reset %s: %0d of 36 control outputs unknown before the reset", reset_mode, unknown_at_start);
-    $display("reset %s: %0d fclk edges and %0d subchannel edges judged, %0d notices, %0d write words, %0d responses",
-             reset_mode, fclk_checks, dclk_checks, notices, write_words, responses);
+    $display("reset %s: %0d fclk edges and %0d subchannel edges judged, %0d reset state checks, %0d notices, %0d write words, %0d responses",
+             reset_mode, fclk_checks, dclk_checks, reset_state_checks, notices, write_words, responses);
     if (unknown_at_start == 0) begin
       $error("no control output was unknown before the reset, so the simulation did not start unknown");
       $display("RESET-X FAIL");
-    end else if (fclk_checks == 0 || dclk_checks == 0) begin
+    end else if (fclk_checks == 0 || dclk_checks == 0 || reset_state_checks == 0) begin
       $error("no output was judged");
       $display("RESET-X FAIL");
     end else if (unknown_count != 0) begin
-      $error("%0d unknown control outputs after reset", unknown_count);
+      $error("%0d control outputs unknown after reset or not at their reset values in it", unknown_count);
       $display("RESET-X FAIL");
     end else if (responses != READ_COUNT || bad_responses != 0 || write_words != WRITE_WORD_COUNT) begin
       $error("traffic after reset did not complete: %0d responses (%0d bad) of %0d, %0d write words of %0d",
