@@ -27,8 +27,9 @@ module mcdp_tb_phy
       @(posedge clock);
       edge_count++;
 
-      // From the third edge of a reset, after its pipeline edge and reset edge
-      settling = reset_age(SUBCH / 2, $realtime) >= 0 && reset_edges < RESET_LATENCY_EDGES;
+      // From the fourth edge of a reset: the partition's own reset register follows the
+      // synchronizer's edge and the reset edge.
+      settling = reset_age(SUBCH / 2, $realtime) >= 0 && reset_edges < RESET_LATENCY_EDGES + 1;
       if (wrdata_en && !settling && reset_age(SUBCH / 2, $realtime) >= 0) begin
         mismatch($sformatf("subchannel %0d edge %0d: dfi_wrdata_en is 1 during a reset", SUBCH, edge_count));
       end
