@@ -125,10 +125,13 @@ module mcdp_subch
   );
 
   // TRACKER
-  logic                write_call_ready;
+  logic [1:0]          write_call_room;
+  logic                queue_push;
+  logic                queue_direct;
+  logic                queue_bank;
+  logic [WSLOT_W-1:0]  queue_slot;
+  logic [TAG_W-1:0]    queue_tag;
   logic                write_call_valid;
-  logic                write_call_bank;
-  logic [WSLOT_W-1:0]  write_call_slot;
   logic [TAG_W-1:0]    write_call_tag;
   logic [SECTOR_W-1:0] write_call_sector;
   logic                read_call_valid;
@@ -169,12 +172,15 @@ module mcdp_subch
     .sch_call_tag              (sch_call_tag),
     .sch_flush_req             (sch_flush_req),
     .sch_flush_ack             (sch_flush_ack),
-    .write_call_ready          (write_call_ready),
+    .write_call_room           (write_call_room),
     .write_call_valid          (write_call_valid),
-    .write_call_bank           (write_call_bank),
-    .write_call_slot           (write_call_slot),
     .write_call_tag            (write_call_tag),
     .write_call_sector         (write_call_sector),
+    .queue_push                (queue_push),
+    .queue_direct              (queue_direct),
+    .queue_bank                (queue_bank),
+    .queue_slot                (queue_slot),
+    .queue_tag                 (queue_tag),
     .read_call_valid           (read_call_valid),
     .read_call_tag             (read_call_tag),
     .read_call_sector          (read_call_sector),
@@ -204,13 +210,13 @@ module mcdp_subch
   ) u_call_cdc (
     .dclk           (dclk),
     .d_rst_n        (d_rst_n),
-    .push           (write_call_valid),
-    .push_bank      (write_call_bank),
-    .push_slot      (write_call_slot),
-    .push_tag       (write_call_tag),
+    .push           (queue_push),
+    .push_bank      (queue_bank),
+    .push_slot      (queue_slot),
+    .push_tag       (queue_tag),
     .push_place     (reserve_place),
-    .push_has_place (reserve_has_place),
-    .push_ready     (write_call_ready),
+    .push_has_place (reserve_has_place && queue_direct),
+    .push_room      (write_call_room),
     .fclk           (fclk),
     .f_rst_n        (f_rst_n),
     .bank_req_valid ({bank1_req_valid, bank0_req_valid}),
@@ -243,7 +249,7 @@ module mcdp_subch
     .land_select         (land_select),
     .dclk                (dclk),
     .d_rst_n             (d_rst_n),
-    .reserve             (write_call_valid),
+    .reserve             (queue_direct),
     .reserve_place       (reserve_place),
     .reserve_has_place   (reserve_has_place),
     .consume_valid       (consume_valid),
@@ -269,7 +275,7 @@ module mcdp_subch
     .call_tag            (write_call_tag),
     .call_sector         (write_call_sector),
     .call_place          (reserve_place),
-    .call_has_place      (reserve_has_place),
+    .call_has_place      (reserve_has_place && queue_direct),
     .read_select         (read_select),
     .read_data           (read_data),
     .check_place         (check_place),

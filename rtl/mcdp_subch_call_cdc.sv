@@ -14,7 +14,7 @@ module mcdp_subch_call_cdc
   input  logic [TAG_W-1:0]                   push_tag,
   input  logic [PLACE_W-1:0]                 push_place,
   input  logic                               push_has_place,
-  output logic                               push_ready,
+  output logic [PORT_COUNT-1:0]              push_room,
 
   // FCLK SIDE
   input  logic                               fclk,
@@ -66,15 +66,15 @@ module mcdp_subch_call_cdc
     .q   (land_gray_sync)
   );
 
-  // A call is refused while either queue is full, because the tracker offers one ready for
-  // both banks. Under the spacing rule a queue holds at most four calls.
+  // Under the spacing rule a queue holds at most four calls. A call that finds its queue
+  // full waits in the tracker.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_room[b] = ((write_count[b] - from_gray(land_gray_sync[b])) != pointer_t'(CALL_DEPTH));
     end
   end
 
-  assign push_ready = &bank_room;
+  assign push_room = bank_room;
 
   always_ff @(posedge dclk) begin
     if (push) begin
@@ -257,7 +257,24 @@ module mcdp_subch_call_cdc
       checks_on <= 1'b1;
     end
   end
+
+  logic dclk_checks_on = 1'b0;
+  logic dclk_reset_low = 1'b0;
+
+  always_ff @(posedge dclk) begin
+    dclk_reset_low <= !d_rst_n;
+    if (!d_rst_n && dclk_reset_low) begin
+      dclk_checks_on <= 1'b1;
+    end
+  end
   /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dclk) begin
+    if (dclk_checks_on && d_rst_n) begin
+      assert (!push || bank_room[push_bank])
+        else $error("write call of bank %0d pushed into a full call queue", push_bank);
+    end
+  end
 
   logic [BANKS-1:0] grant_qq;
 

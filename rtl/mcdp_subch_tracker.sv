@@ -29,12 +29,15 @@ module mcdp_subch_tracker
   input  logic                   sch_flush_ack,
 
   // WRITE CALLS
-  input  logic                   write_call_ready,   // call crossing has room
+  input  logic [1:0]             write_call_room,    // room in each bank's call queue
   output logic                   write_call_valid,
-  output logic                   write_call_bank,
-  output logic [WSLOT_W-1:0]     write_call_slot,
   output logic [TAG_W-1:0]       write_call_tag,
   output logic [SECTOR_W-1:0]    write_call_sector,
+  output logic                   queue_push,         // a write call enters the call crossing
+  output logic                   queue_direct,       // it is this edge's call
+  output logic                   queue_bank,
+  output logic [WSLOT_W-1:0]     queue_slot,
+  output logic [TAG_W-1:0]       queue_tag,
 
   // READ CALLS
   output logic                   read_call_valid,
@@ -72,22 +75,39 @@ module mcdp_subch_tracker
   logic [LINE_ADDR_W-1:0]       addr [DEPTH];
   logic [SECTOR_W-1:0]          sector [DEPTH];
   logic [DEPTH-1:0]             depends [DEPTH];   // bit j of entry i: i waits for j
+  logic [DEPTH-1:0]             deferred;          // called write not yet in the call crossing
+  logic [DEPTH-1:0]             release_held;      // its last half has passed while deferred
+  logic [DEPTH-1:0]             defer_onehot;      // deferred write entering the crossing now
 
   // RELEASE MASK
+  // A deferred write keeps its entry, and with it the slot that its call still has to take
+  // to the top, until the call has entered the crossing. Its release waits until then.
+  logic [DEPTH-1:0] release_request;
   logic [DEPTH-1:0] release_mask;
+  logic             write_release_held;
+  logic             extra_release_held;
 
   always_comb begin
+    release_request = '0;
     release_mask = '0;
+    write_release_held = 1'b0;
+    extra_release_held = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if ((write_release_valid && write_release_tag == TAG_W'(i))
           || (write_extra_release_valid && write_extra_release_tag == TAG_W'(i))
           || (read_release_valid && read_release_tag == TAG_W'(i))) begin
-        release_mask[i] = 1'b1;
+        release_request[i] = 1'b1;
+      end
+      release_mask[i] = (release_request[i] && !(deferred[i] && !defer_onehot[i])) || (defer_onehot[i] && release_held[i]);
+      if (deferred[i] && !defer_onehot[i]) begin
+        write_release_held |= write_release_valid && write_release_tag == TAG_W'(i);
+        extra_release_held |= write_extra_release_valid && write_extra_release_tag == TAG_W'(i);
       end
     end
   end
 
-  assign release_count = 2'(write_release_valid) + 2'(write_extra_release_valid) + 2'(read_release_valid);
+  assign release_count = 2'(write_release_valid && !write_release_held) + 2'(write_extra_release_valid && !extra_release_held)
+                       + 2'(read_release_valid) + 2'(|(defer_onehot & release_held));
 
   // ALLOCATION
   logic [DEPTH-1:0] free_onehot;
@@ -237,9 +257,7 @@ module mcdp_subch_tracker
     end
   end
 
-  // A write call that finds the call crossing full is refused like a bad call and the
-  // entry stays uncalled; with the spacing rule kept the crossing never fills.
-  assign call_accept = call_valid_q && call_known && !flush_active && (!call_write || write_call_ready);
+  assign call_accept = call_valid_q && call_known && !flush_active;
 
   // A full-line write called one edge after another full-line write overlaps it on DFI.
   assign breach = call_write && ((bank_gap[call_port] < GAP_W'(WRITE_SPACING)) || last_call_full);
@@ -248,10 +266,66 @@ module mcdp_subch_tracker
   assign spacing_breach = call_accept && breach;
 
   assign write_call_valid = call_accept && call_write;
-  assign write_call_bank = call_port;
-  assign write_call_slot = call_slot[WSLOT_W-1:0];
   assign write_call_tag = call_tag_q;
   assign write_call_sector = call_sector;
+
+  // CALL QUEUE ENTRY
+  // A write call enters its bank's queue in the call crossing at its own edge if the queue
+  // has room. Otherwise the call is still served on DFI, as poison since it has no landing
+  // place, and its entry waits as deferred until the queue has room; it enters at an edge
+  // without a call of its own and without an extra release, so that at most three
+  // releases fall on one edge.
+  logic               defer_any;
+  logic [TAG_W-1:0]   defer_tag;
+  logic               defer_bank;
+  logic [WSLOT_W-1:0] defer_slot;
+
+  assign queue_direct = write_call_valid && write_call_room[call_port];
+
+  always_comb begin
+    defer_onehot = '0;
+    defer_any = 1'b0;
+    defer_tag = '0;
+    defer_bank = 1'b0;
+    defer_slot = '0;
+    if (!queue_direct && !write_extra_release_valid) begin
+      for (int i = DEPTH - 1; i >= 0; i--) begin
+        if (deferred[i] && write_call_room[port[i]]) begin
+          defer_onehot = '0;
+          defer_onehot[i] = 1'b1;
+          defer_any = 1'b1;
+          defer_tag = TAG_W'(i);
+          defer_bank = port[i];
+          defer_slot = slot[i][WSLOT_W-1:0];
+        end
+      end
+    end
+  end
+
+  assign queue_push = queue_direct || defer_any;
+  assign queue_bank = queue_direct ? call_port : defer_bank;
+  assign queue_slot = queue_direct ? call_slot[WSLOT_W-1:0] : defer_slot;
+  assign queue_tag = queue_direct ? call_tag_q : defer_tag;
+
+  always_ff @(posedge dclk) begin
+    if (!d_rst_n) begin
+      deferred <= '0;
+      release_held <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write_call_valid && !queue_direct && call_tag_q == TAG_W'(i)) begin
+          deferred[i] <= 1'b1;
+        end else if (defer_onehot[i]) begin
+          deferred[i] <= 1'b0;
+        end
+        if (defer_onehot[i]) begin
+          release_held[i] <= 1'b0;
+        end else if (deferred[i] && release_request[i]) begin
+          release_held[i] <= 1'b1;
+        end
+      end
+    end
+  end
 
   assign read_call_valid = call_accept && !call_write;
   assign read_call_tag = call_tag_q;
