@@ -244,7 +244,11 @@ The scheduler must space one subchannel's write calls to the same bank
 (``ntc_bank``) at least 4 edges apart (k' - k >= 4). Calls to different banks
 have no such limit. A call that breaks the rule is served and counted
 (``ERR.spacing`` and ``CALL_ERR_COUNT``), and its line may miss its edge (see
-Ordering, late write line).
+Ordering, late write line). The block holds eight calls of each bank whose
+lines have not yet arrived. A call that comes while all eight are taken,
+which only a long breach of the rule can cause, is served as a late line at
+its edges, and its tag is released after its last poisoned half or once a
+place among the eight has freed for it, whichever is later.
 
 Reads
 -----

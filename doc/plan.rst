@@ -599,8 +599,10 @@ or a failing test, and is recorded in runs/ with that reason. The known open
 items that may call for one are:
 
 - Review finding V-1 (Banksia-MCDP design review). A write call that breaks
-  the spacing rule is refused when the partition's call crossing is full,
-  where the interface serves and counts it.
+  the spacing rule was refused when the partition's call crossing was full,
+  where the interface serves and counts it. The crossing now reports room
+  per bank, and a call that finds its bank's queue full is served and enters
+  the queue later (runs/040).
 - The top's routing. The write and read bus stages crowd the strip above the
   channels between partitions 2 and 3 and between partitions 4 and 5, and
   the west write stages stand about 250 um from partition 0, whose pins

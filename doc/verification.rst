@@ -587,6 +587,16 @@ entries, and passes. Either the interface should allow the refusal and say
 how it is counted, or the RTL should serve the call. The logs are kept in the build folders of those runs, outside the
 repository.
 
+The RTL now serves the call (runs/040). The refusals of this run came from the
+ready of both banks together: each sequence sends its writes to the two banks
+in turn, and a call was refused while the other bank's queue was full. Each
+queue now reports its own room, and a call that finds its own queue full is
+served and enters the queue later. The run passes, and a probe of the same
+phase with every write on bank 0 fills that queue (8 to 56 calls deferred in
+each subchannel) and passes too. The run stays outside the list of twelve; it
+is run as ``+test=late +chopped_writes=24``. Mutant 1 above names
+``push_ready``, which no longer exists.
+
 Not covered
 ===========
 

@@ -126,10 +126,7 @@ Calls
 The call is registered at the pin at edge k+1 and accepted at edge k+2.
 
 - A call is ignored and counted as a bad call when its tag is not allocated,
-  not noticed or already called, or when it arrives during a flush. A write
-  call that finds the write call crossing full is treated the same way and
-  its entry stays uncalled. This needs a scheduler that breaks the spacing
-  rule over a long time.
+  not noticed or already called, or when it arrives during a flush.
 - A write call is a spacing breach when the last write call to the same bank
   was accepted less than 4 edges before. A write call one edge after a
   full-line write call is also counted as a breach, because their DFI cycles
@@ -147,9 +144,18 @@ line. Each bank has its own queue of 8 calls, with its own Gray pointers, and
 its head drives ``bank0_req_*`` or ``bank1_req_*``, so a call never waits
 behind a call to the other bank. A grant on ``bank<b>_req_grant`` is
 registered at the pin and pops the head one edge later. The top leaves at
-least three cycles between two grants of one bank. A write call is refused
-(and counted as a bad call) while either queue is full, which needs a long
-breach of the spacing rule.
+least three cycles between two grants of one bank. Under the spacing rule a
+queue holds at most four calls.
+
+A queue fills only when the scheduler calls one bank much faster than the rule
+allows. A write call that finds its bank's queue full is still served. It gets
+no landing place, so its DFI edges carry the poison pattern, and its tracker
+entry is marked deferred. At an edge without a call of its own and without an
+extra release, the tracker pushes the lowest deferred entry whose queue has
+room, so that its bank request still takes the line to the top and frees the
+slot there. The entry keeps its tag until then: a release that comes while it
+is deferred is held and counted when the entry is pushed, so that no more than
+three releases fall on one edge (runs/040).
 
 Lines of one bank arrive in the order of its calls, but lines of the two
 banks interleave in grant order. The ``fclk`` side keeps the oldest unlanded
