@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it,
 each looking for one kind of failure: ordinary operation, limits and errors,
 and the budgets. Every fault below was shown with a concrete case, accepted,
 and fixed in the plan or the specification. A second review of the changed
-architecture gave R2-1 to R2-5. The rows from M-1 on are faults that the
+architecture gave R2-1 to R2-5. DR-17 came from the first pass of the whole
+design through layout and sign-off. The rows from M-1 on are faults that the
 protocol models found (Banksia-MCDP plan, Protocol models).
 
 In the last column a testbench run is named as ``+test=NAME`` and a model run
@@ -95,8 +96,8 @@ case in it, is not written yet.
        unknown.
      - Every gate enable is forced on while a reset is asserted and for the
        depth of the reset pipeline after it.
-     - Four-state reset simulation (planned), gate-level simulation from a
-       random start (planned)
+     - ``make reset-x``, and ``+test=reset_f`` and ``+test=reset_d`` at gate
+       level from random starts (runs/040)
    * - DR-9
      - high
      - Disabling a subchannel with 10 writes and 6 reads outstanding closed
@@ -140,6 +141,21 @@ case in it, is not written yet.
      - Write masks are tied high and the SRAM clock pins may be clocked up to
        40 ps early within the skew limit.
      - Hold repair count and skew after the first clock tree (planned)
+   * - DR-17
+     - medium
+     - ``fclk_rst_n`` reached the gates' enables and the partitions' reset
+       pins through a combinational term, which the crossings check refuses.
+       A flip-flop-only chain then failed from a random start with the reset
+       low (runs/035).
+     - The raw resets reach only synchronizers of two flip-flops, each gate
+       has one of its own, and the checks judge the reset state from the
+       edges that the interface gives (Resets, Reset state). The random start
+       had failed because the synchronizers clear at their first edge there,
+       one edge after the checks began to judge (runs/040).
+     - ``+test=reset_f`` and ``+test=reset_d`` from random starts, on the RTL
+       and at gate level, ``make reset-x`` (with every reset low from time
+       zero) and ``make reset-timing``; the crossings check waits for the next
+       layout
    * - R2-1
      - high
      - Each port has 16 reads at each subchannel. Port 0's are called first,
@@ -226,7 +242,11 @@ case in it, is not written yet.
        partition's call crossing is full, while the interface (Spacing rule)
        says such a call is served and counted. A scheduler that follows the
        interface then waits for a line that never comes.
-     - None yet. Either the interface states the refusal and lets the
-       scheduler call the tag again, or the crossing serves the call.
-     - ``+test=late +chopped_writes=24`` fails (BENCH FAIL, watchdog at
-       12 us); not in the run list, see the verification notes (Findings)
+     - Each bank's queue in the call crossing reports its own room, where the
+       tracker took one ready for both banks. A call that finds its bank's
+       queue full is still served: it is poisoned on DFI, and its entry waits
+       in the tracker until the queue has room, keeping its tag until then
+       (runs/040).
+     - ``+test=late +chopped_writes=24`` (passes, outside the run list of
+       twelve), and a probe of the same phase with every write on one bank,
+       which fills the queue (runs/040)
