@@ -98,7 +98,7 @@ module mcdp_subch
   logic [LINE_ADDR_W-1:0] head_addr;
   logic [SECTOR_W-1:0]    head_sector;
   logic                   head_pop;
-  logic [1:0]             release_count;
+  logic [2:0]             release_count;
 
   mcdp_subch_req_cdc #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
@@ -126,6 +126,7 @@ module mcdp_subch
 
   // TRACKER
   logic [1:0]          write_call_room;
+  logic [1:0]          write_call_spare;
   logic                queue_push;
   logic                queue_direct;
   logic                queue_bank;
@@ -173,6 +174,7 @@ module mcdp_subch
     .sch_flush_req             (sch_flush_req),
     .sch_flush_ack             (sch_flush_ack),
     .write_call_room           (write_call_room),
+    .write_call_spare          (write_call_spare),
     .write_call_valid          (write_call_valid),
     .write_call_tag            (write_call_tag),
     .write_call_sector         (write_call_sector),
@@ -217,6 +219,7 @@ module mcdp_subch
     .push_place     (reserve_place),
     .push_has_place (reserve_has_place && queue_direct),
     .push_room      (write_call_room),
+    .push_spare     (write_call_spare),
     .fclk           (fclk),
     .f_rst_n        (f_rst_n),
     .bank_req_valid ({bank1_req_valid, bank0_req_valid}),

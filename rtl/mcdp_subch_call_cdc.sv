@@ -15,6 +15,7 @@ module mcdp_subch_call_cdc
   input  logic [PLACE_W-1:0]                 push_place,
   input  logic                               push_has_place,
   output logic [PORT_COUNT-1:0]              push_room,
+  output logic [PORT_COUNT-1:0]              push_spare,    // room for two calls
 
   // FCLK SIDE
   input  logic                               fclk,
@@ -71,6 +72,7 @@ module mcdp_subch_call_cdc
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_room[b] = ((write_count[b] - from_gray(land_gray_sync[b])) != pointer_t'(CALL_DEPTH));
+      push_spare[b] = ((write_count[b] - from_gray(land_gray_sync[b])) <= pointer_t'(CALL_DEPTH - 2));
     end
   end
 

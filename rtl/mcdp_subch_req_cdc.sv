@@ -25,7 +25,7 @@ module mcdp_subch_req_cdc
   output logic [LINE_ADDR_W-1:0] head_addr,
   output logic [SECTOR_W-1:0]    head_sector,
   input  logic                   pop,
-  input  logic [1:0]             release_count    // tracker entries freed this cycle
+  input  logic [2:0]             release_count    // tracker entries freed this cycle
 );
 
   // The FIFO holds every credit, because a burst at one request per fclk cycle can fill it
@@ -128,7 +128,7 @@ module mcdp_subch_req_cdc
   end
 
   // CREDIT COUNT
-  // Releases arrive up to three per cycle, while the Gray count may step once per cycle.
+  // Releases arrive up to four per cycle, while the Gray count may step once per cycle.
   logic [CREDIT_W-1:0] release_pending;
   logic [CREDIT_W-1:0] release_total;
   logic [CREDIT_W-1:0] credit_count;

@@ -30,6 +30,7 @@ module mcdp_subch_tracker
 
   // WRITE CALLS
   input  logic [1:0]             write_call_room,    // room in each bank's call queue
+  input  logic [1:0]             write_call_spare,   // room for two calls
   output logic                   write_call_valid,
   output logic [TAG_W-1:0]       write_call_tag,
   output logic [SECTOR_W-1:0]    write_call_sector,
@@ -53,7 +54,7 @@ module mcdp_subch_tracker
   input  logic [TAG_W-1:0]       write_extra_release_tag,
   input  logic                   read_release_valid,
   input  logic [TAG_W-1:0]       read_release_tag,
-  output logic [1:0]             release_count,
+  output logic [2:0]             release_count,
 
   // EVENTS AND STATUS
   output logic                   bad_call,
@@ -106,8 +107,8 @@ module mcdp_subch_tracker
     end
   end
 
-  assign release_count = 2'(write_release_valid && !write_release_held) + 2'(write_extra_release_valid && !extra_release_held)
-                       + 2'(read_release_valid) + 2'(|(defer_onehot & release_held));
+  assign release_count = 3'(write_release_valid && !write_release_held) + 3'(write_extra_release_valid && !extra_release_held)
+                       + 3'(read_release_valid) + 3'(|(defer_onehot & release_held));
 
   // ALLOCATION
   logic [DEPTH-1:0] free_onehot;
@@ -272,35 +273,44 @@ module mcdp_subch_tracker
   // CALL QUEUE ENTRY
   // A write call enters its bank's queue in the call crossing at its own edge if the queue
   // has room. Otherwise the call is still served on DFI, as poison since it has no landing
-  // place, and its entry waits as deferred until the queue has room; it enters at an edge
-  // without a call of its own and without an extra release, so that at most three
-  // releases fall on one edge.
-  logic               defer_any;
+  // place, and its entry waits as deferred until the queue has room. The lowest deferred
+  // entry enters at an edge where its queue has room, and a call at that edge is deferred
+  // in turn. The choice rests on registers alone, which keeps the call decode and the
+  // pointer compare off the releases: the queue's room is taken from the edge before,
+  // with one place to spare for the push of that edge.
+  logic [1:0]         defer_room;
+  logic [DEPTH-1:0]   defer_pick;        // lowest deferred entry, chosen at the edge before
+  logic               defer_waiting;
   logic [TAG_W-1:0]   defer_tag;
   logic               defer_bank;
   logic [WSLOT_W-1:0] defer_slot;
+  logic               defer_any;
 
-  assign queue_direct = write_call_valid && write_call_room[call_port];
+  always_ff @(posedge dclk) begin
+    if (!d_rst_n) begin
+      defer_room <= '0;
+      defer_pick <= '0;
+    end else begin
+      defer_room <= write_call_spare;
+      defer_pick <= (deferred & ~defer_onehot) & ~((deferred & ~defer_onehot) - DEPTH'(1));
+    end
+  end
 
   always_comb begin
-    defer_onehot = '0;
-    defer_any = 1'b0;
+    defer_waiting = defer_pick != '0;
     defer_tag = '0;
     defer_bank = 1'b0;
     defer_slot = '0;
-    if (!queue_direct && !write_extra_release_valid) begin
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (deferred[i] && write_call_room[port[i]]) begin
-          defer_onehot = '0;
-          defer_onehot[i] = 1'b1;
-          defer_any = 1'b1;
-          defer_tag = TAG_W'(i);
-          defer_bank = port[i];
-          defer_slot = slot[i][WSLOT_W-1:0];
-        end
-      end
+    for (int i = 0; i < DEPTH; i++) begin
+      defer_tag |= TAG_W'(i) & {TAG_W{defer_pick[i]}};
+      defer_bank |= port[i] && defer_pick[i];
+      defer_slot |= slot[i][WSLOT_W-1:0] & {WSLOT_W{defer_pick[i]}};
     end
   end
+
+  assign defer_any = defer_waiting && defer_room[defer_bank];
+  assign defer_onehot = defer_pick & {DEPTH{defer_any}};
+  assign queue_direct = write_call_valid && write_call_room[call_port] && !defer_any;
 
   assign queue_push = queue_direct || defer_any;
   assign queue_bank = queue_direct ? call_port : defer_bank;

@@ -150,12 +150,13 @@ queue holds at most four calls.
 A queue fills only when the scheduler calls one bank much faster than the rule
 allows. A write call that finds its bank's queue full is still served. It gets
 no landing place, so its DFI edges carry the poison pattern, and its tracker
-entry is marked deferred. At an edge without a call of its own and without an
-extra release, the tracker pushes the lowest deferred entry whose queue has
-room, so that its bank request still takes the line to the top and frees the
-slot there. The entry keeps its tag until then: a release that comes while it
-is deferred is held and counted when the entry is pushed, so that no more than
-three releases fall on one edge (runs/040).
+entry is marked deferred. The tracker chooses the lowest deferred entry one
+edge ahead and pushes it once its queue has room for two calls at the edge
+before, so that its bank request still takes the line to the top and frees the
+slot there; a call at that edge is deferred in turn. The entry keeps its tag
+until then: a release that comes while it is deferred is held and counted
+when the entry is pushed, so up to four releases can fall on one edge, which
+the credit count takes (runs/040).
 
 Lines of one bank arrive in the order of its calls, but lines of the two
 banks interleave in grant order. The ``fclk`` side keeps the oldest unlanded
