@@ -657,7 +657,8 @@ on after a reset       the reset and cleanup end, which    a channel reset is se
                                                            close only after their own 31-cycle tail.
 =====================  ==================================  ================================================  =========================
 
-The measured column comes from ``make reset-timing`` at commit bcfc6d9. The run
+The measured column comes from ``make reset-timing`` at commit bcfc6d9, and the
+run gave the same figures on commit 9889505 (runs/040). The run
 applies each reset at 16 phases of ``fclk``, with the ``dclk`` phases drifting
 from trial to trial: 32 block resets and 64 channel resets of idle partitions
 at the minimum lengths, 64 channel resets while the gates are still open, and

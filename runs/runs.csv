@@ -42,3 +42,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 050,2026-12-26,8004721,mcdp,final,-29.3,78.6,-886.5,3.2,,5984,,,runs/038 build 16: endpoints left by the hold padding's cap padded at their pins
 051,2026-12-26,c828e4c,mcdp,final,-21.1,-24.9,-197.6,4.9,,5694,,168502,runs/038 build 17: regional gates moved to the middle of their sinks' box; layout of this state
 052,2026-12-26,4153b35,mcdp,final,-21.1,-25.6,-194.0,4.9,,5885,,,runs/038 build 19: the pin over the slew limit gets a buffer halfway in the ECO stage; layout of this state
+053,2026-12-26,2c0a461,mcdp,synth,,,,,,,157497,78139,runs/040: reset synchronizers drive the logic from their last flop alone and each regional gate has one of its own (+388 cells against 3eca07d)
+054,2026-12-26,4bf279b,mcdp_subch,synth,,,,,,,14169,91596,runs/040: write calls served with a full call crossing (V-1), first form; dclk estimate -10.7 ps on the credit count, replaced
+055,2026-12-26,9889505,mcdp_subch,synth,,,,,,,14119,87378,runs/040: V-1 with the deferred call chosen one edge ahead; +1011 cells and +1.0% area against 3eca07d, worst dclk endpoint +23.8 ps in the estimate
