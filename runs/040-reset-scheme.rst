@@ -258,6 +258,11 @@ Top cells              77,751          78,139 (+388)     78,139            78,13
 Top registers          23,526          23,550 (+24)      23,550            23,550
 =====================  ==============  ================  ================  ================
 
+Both synthesized netlists of commit 9889505 were proved equal to their RTL
+with the project's equivalence script, pointed at the synthesized netlist
+instead of the final one and with no scan port removed (partition 21.8 s,
+top 14.0 s with the partitions as boxes).
+
 The reset change adds no partition cell. V-1 adds 1,011 cells and 122
 registers to the partition (the deferred, held and chosen flags, the two
 room registers). In commit 4bf279b about 4,400 of its cells were the landing
