@@ -275,9 +275,9 @@ module mcdp_subch_tracker
   // has room. Otherwise the call is still served on DFI, as poison since it has no landing
   // place, and its entry waits as deferred until the queue has room. The lowest deferred
   // entry enters at an edge where its queue has room, and a call at that edge is deferred
-  // in turn. The choice rests on registers alone, which keeps the call decode and the
-  // pointer compare off the releases: the queue's room is taken from the edge before,
-  // with one place to spare for the push of that edge.
+  // in turn. The choice and the queue's room are taken from the edge before, the room
+  // with one place to spare for that edge's push, which keeps the call decode, the
+  // pointer compare and the choice's chain off the releases.
   logic [1:0]         defer_room;
   logic [DEPTH-1:0]   defer_pick;        // lowest deferred entry, chosen at the edge before
   logic               defer_waiting;
