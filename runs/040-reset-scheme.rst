@@ -191,8 +191,9 @@ the interface gives: the mesh ports' reset check from the third ``fclk``
 edge (``mcdp_tb_mesh.sv``), the flush request counted in edges rather than
 in periods, since ``dclk2`` and ``dclk3`` give their first edge more than a
 period after time zero (``mcdp_tb_scheduler.sv``), and the DFI write enable
-from the fourth ``dclk`` edge (``mcdp_tb_phy.sv``). The new reset runs of
-the bench are written from the interface elsewhere.
+from the fourth ``dclk`` edge (``mcdp_tb_phy.sv``), in commits 7abb318 and
+862bf92. Nothing else in ``tb/`` changed; the new reset runs of the bench
+are written from the interface elsewhere.
 
 V-1: write calls with a full crossing
 -------------------------------------
