@@ -25,7 +25,7 @@ module mcdp_subch_req_cdc
   output logic [LINE_ADDR_W-1:0] head_addr,
   output logic [SECTOR_W-1:0]    head_sector,
   input  logic                   pop,
-  input  logic [1:0]             release_count    // tracker entries freed this cycle
+  input  logic [2:0]             release_count    // tracker entries freed this cycle
 );
 
   // The FIFO has TRACKER_DEPTH + REQ_FIFO_DEPTH places, fewer than the top's CREDIT_COUNT
@@ -130,7 +130,7 @@ module mcdp_subch_req_cdc
   end
 
   // CREDIT COUNT
-  // Releases arrive up to three per cycle, while the Gray count may step once per cycle.
+  // Releases arrive up to four per cycle, while the Gray count may step once per cycle.
   logic [CREDIT_W-1:0] release_pending;
   logic [CREDIT_W-1:0] release_total;
   logic [CREDIT_W-1:0] credit_count;
@@ -182,12 +182,16 @@ module mcdp_subch_req_cdc
 
   // CHECKS
 `ifndef SYNTHESIS
-  // Checks wait for the first reset, so that a random start state raises none.
+  // Checks wait until the reset has been low at two edges in a row. From a random start
+  // the reset register may read low for one edge while the top's synchronizer is still
+  // random, and the top's side then runs that edge out of reset.
   /* verilator lint_off PROCASSINIT */
   logic checks_on = 1'b0;
+  logic reset_low = 1'b0;
 
   always_ff @(posedge dclk) begin
-    if (!d_rst_n) begin
+    reset_low <= !d_rst_n;
+    if (!d_rst_n && reset_low) begin
       checks_on <= 1'b1;
     end
   end

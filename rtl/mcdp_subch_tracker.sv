@@ -29,12 +29,16 @@ module mcdp_subch_tracker
   input  logic                   sch_flush_ack,
 
   // WRITE CALLS
-  input  logic                   write_call_ready,   // call crossing has room
+  input  logic [1:0]             write_call_room,    // room in each bank's call queue
+  input  logic [1:0]             write_call_spare,   // room for two calls
   output logic                   write_call_valid,
-  output logic                   write_call_bank,
-  output logic [WSLOT_W-1:0]     write_call_slot,
   output logic [TAG_W-1:0]       write_call_tag,
   output logic [SECTOR_W-1:0]    write_call_sector,
+  output logic                   queue_push,         // a write call enters the call crossing
+  output logic                   queue_direct,       // it is this edge's call
+  output logic                   queue_bank,
+  output logic [WSLOT_W-1:0]     queue_slot,
+  output logic [TAG_W-1:0]       queue_tag,
 
   // READ CALLS
   output logic                   read_call_valid,
@@ -50,7 +54,7 @@ module mcdp_subch_tracker
   input  logic [TAG_W-1:0]       write_extra_release_tag,
   input  logic                   read_release_valid,
   input  logic [TAG_W-1:0]       read_release_tag,
-  output logic [1:0]             release_count,
+  output logic [2:0]             release_count,
 
   // EVENTS AND STATUS
   output logic                   bad_call,
@@ -72,22 +76,39 @@ module mcdp_subch_tracker
   logic [LINE_ADDR_W-1:0]       addr [DEPTH];
   logic [SECTOR_W-1:0]          sector [DEPTH];
   logic [DEPTH-1:0]             depends [DEPTH];   // bit j of entry i: i waits for j
+  logic [DEPTH-1:0]             deferred;          // called write not yet in the call crossing
+  logic [DEPTH-1:0]             release_held;      // its last half has passed while deferred
+  logic [DEPTH-1:0]             defer_onehot;      // deferred write entering the crossing now
 
   // RELEASE MASK
+  // A deferred write keeps its entry, and with it the slot that its call still has to take
+  // to the top, until the call has entered the crossing. Its release waits until then.
+  logic [DEPTH-1:0] release_request;
   logic [DEPTH-1:0] release_mask;
+  logic             write_release_held;
+  logic             extra_release_held;
 
   always_comb begin
+    release_request = '0;
     release_mask = '0;
+    write_release_held = 1'b0;
+    extra_release_held = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if ((write_release_valid && write_release_tag == TAG_W'(i))
           || (write_extra_release_valid && write_extra_release_tag == TAG_W'(i))
           || (read_release_valid && read_release_tag == TAG_W'(i))) begin
-        release_mask[i] = 1'b1;
+        release_request[i] = 1'b1;
+      end
+      release_mask[i] = (release_request[i] && !(deferred[i] && !defer_onehot[i])) || (defer_onehot[i] && release_held[i]);
+      if (deferred[i] && !defer_onehot[i]) begin
+        write_release_held |= write_release_valid && write_release_tag == TAG_W'(i);
+        extra_release_held |= write_extra_release_valid && write_extra_release_tag == TAG_W'(i);
       end
     end
   end
 
-  assign release_count = 2'(write_release_valid) + 2'(write_extra_release_valid) + 2'(read_release_valid);
+  assign release_count = 3'(write_release_valid && !write_release_held) + 3'(write_extra_release_valid && !extra_release_held)
+                       + 3'(read_release_valid) + 3'(|(defer_onehot & release_held));
 
   // ALLOCATION
   logic [DEPTH-1:0] free_onehot;
@@ -237,9 +258,7 @@ module mcdp_subch_tracker
     end
   end
 
-  // A write call that finds the call crossing full is refused like a bad call and the
-  // entry stays uncalled; with the spacing rule kept the crossing never fills.
-  assign call_accept = call_valid_q && call_known && !flush_active && (!call_write || write_call_ready);
+  assign call_accept = call_valid_q && call_known && !flush_active;
 
   // A full-line write called one edge after another full-line write overlaps it on DFI.
   assign breach = call_write && ((bank_gap[call_port] < GAP_W'(WRITE_SPACING)) || last_call_full);
@@ -248,10 +267,75 @@ module mcdp_subch_tracker
   assign spacing_breach = call_accept && breach;
 
   assign write_call_valid = call_accept && call_write;
-  assign write_call_bank = call_port;
-  assign write_call_slot = call_slot[WSLOT_W-1:0];
   assign write_call_tag = call_tag_q;
   assign write_call_sector = call_sector;
+
+  // CALL QUEUE ENTRY
+  // A write call enters its bank's queue in the call crossing at its own edge if the queue
+  // has room. Otherwise the call is still served on DFI, as poison since it has no landing
+  // place, and its entry waits as deferred until the queue has room. The lowest deferred
+  // entry enters at an edge where its queue has room, and a call at that edge is deferred
+  // in turn. The choice and the queue's room are taken from the edge before, the room
+  // with one place to spare for that edge's push, which keeps the call decode, the
+  // pointer compare and the choice's chain off the releases.
+  logic [1:0]         defer_room;
+  logic [DEPTH-1:0]   defer_pick;        // lowest deferred entry, chosen at the edge before
+  logic               defer_waiting;
+  logic [TAG_W-1:0]   defer_tag;
+  logic               defer_bank;
+  logic [WSLOT_W-1:0] defer_slot;
+  logic               defer_any;
+
+  always_ff @(posedge dclk) begin
+    if (!d_rst_n) begin
+      defer_room <= '0;
+      defer_pick <= '0;
+    end else begin
+      defer_room <= write_call_spare;
+      defer_pick <= (deferred & ~defer_onehot) & ~((deferred & ~defer_onehot) - DEPTH'(1));
+    end
+  end
+
+  always_comb begin
+    defer_waiting = defer_pick != '0;
+    defer_tag = '0;
+    defer_bank = 1'b0;
+    defer_slot = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      defer_tag |= TAG_W'(i) & {TAG_W{defer_pick[i]}};
+      defer_bank |= port[i] && defer_pick[i];
+      defer_slot |= slot[i][WSLOT_W-1:0] & {WSLOT_W{defer_pick[i]}};
+    end
+  end
+
+  assign defer_any = defer_waiting && defer_room[defer_bank];
+  assign defer_onehot = defer_pick & {DEPTH{defer_any}};
+  assign queue_direct = write_call_valid && write_call_room[call_port] && !defer_any;
+
+  assign queue_push = queue_direct || defer_any;
+  assign queue_bank = queue_direct ? call_port : defer_bank;
+  assign queue_slot = queue_direct ? call_slot[WSLOT_W-1:0] : defer_slot;
+  assign queue_tag = queue_direct ? call_tag_q : defer_tag;
+
+  always_ff @(posedge dclk) begin
+    if (!d_rst_n) begin
+      deferred <= '0;
+      release_held <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write_call_valid && !queue_direct && call_tag_q == TAG_W'(i)) begin
+          deferred[i] <= 1'b1;
+        end else if (defer_onehot[i]) begin
+          deferred[i] <= 1'b0;
+        end
+        if (defer_onehot[i]) begin
+          release_held[i] <= 1'b0;
+        end else if (deferred[i] && release_request[i]) begin
+          release_held[i] <= 1'b1;
+        end
+      end
+    end
+  end
 
   assign read_call_valid = call_accept && !call_write;
   assign read_call_tag = call_tag_q;
@@ -362,12 +446,16 @@ module mcdp_subch_tracker
 
   // CHECKS
 `ifndef SYNTHESIS
-  // Checks wait for the first reset, so that a random start state raises none.
+  // Checks wait until the reset has been low at two edges in a row. From a random start
+  // the reset register may read low for one edge while the top's synchronizer is still
+  // random, and the top's side then runs that edge out of reset.
   /* verilator lint_off PROCASSINIT */
   logic checks_on = 1'b0;
+  logic reset_low = 1'b0;
 
   always_ff @(posedge dclk) begin
-    if (!d_rst_n) begin
+    reset_low <= !d_rst_n;
+    if (!d_rst_n && reset_low) begin
       checks_on <= 1'b1;
     end
   end

@@ -46,3 +46,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 054,2026-12-26,9592136,mcdp,synth,,,,,,,158088,83079,runs/041 trial not kept (patch over 9592136): port queue of 8 that lets requests pass; 83079 cells (92999 with 16) for rate_pct 90.5 (92.5) over six seeds; 94.4 with 72 credits
 055,2026-12-26,02b37db,mcdp,synth,,,,,,,157536,78109,runs/041: 72 credits per subchannel; top 78109 cells against 77751; rate_pct 93.8 at seed 1 against 84.9; reorder slots now the limit
 056,2026-12-26,02b37db,mcdp_subch,synth,,,,,,,13980,86367,runs/041: partition netlist unchanged by the credits (86367 cells and 13979.5 um2 before and after)
+057,2026-12-26,2c0a461,mcdp,synth,,,,,,,157497,78139,runs/040: reset synchronizers drive the logic from their last flop alone and each regional gate has one of its own (+388 cells against 3eca07d)
+058,2026-12-26,4bf279b,mcdp_subch,synth,,,,,,,14169,91596,runs/040: write calls served with a full call crossing (V-1), first form; dclk estimate -10.7 ps on the credit count, replaced
+059,2026-12-26,9889505,mcdp_subch,synth,,,,,,,14119,87378,runs/040: V-1 with the deferred call chosen one edge ahead; +1011 cells and +1.0% area against 3eca07d, worst dclk endpoint +23.8 ps in the estimate
