@@ -24,9 +24,9 @@ proc interleave {first second} {
   return $merged
 }
 
-# Spans of x, in DBU, that the supply straps of a layer take, widened by
-# the given margin.
-proc strap_spans {layer_name margin} {
+# Spans of x (or y), in DBU, that the supply straps of a layer take,
+# widened by the given margin.
+proc strap_spans {layer_name margin {axis x}} {
   set spans {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} {
@@ -35,7 +35,11 @@ proc strap_spans {layer_name margin} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
-          lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+          if {$axis eq "x"} {
+            lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+          } else {
+            lappend spans [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+          }
         }
       }
     }
@@ -46,13 +50,12 @@ proc strap_spans {layer_name margin} {
 # Pins on the north or south edge, in the order given, spread evenly from
 # x_from to x_to (um). Layers are taken in turn, each pin on a free track
 # that keeps one empty track to the last pin of its layer and clears the
-# straps of that layer.
-proc edge_pins {edge names x_from x_to layers} {
+# straps of that layer. A layer may have its own pin depth (um).
+proc edge_pins {edge names x_from x_to layers {depths {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set depth 0.4
 
   foreach layer_name $layers {
     set layer [$tech findLayer $layer_name]
@@ -61,7 +64,15 @@ proc edge_pins {edge names x_from x_to layers} {
     set step($layer_name) [lindex $pattern 2]
     set width($layer_name) [$layer getWidth]
     set last($layer_name) -1000000
-    set blocked($layer_name) [strap_spans $layer_name [$layer getSpacing]]
+    set depth($layer_name) 0.4
+    set margin [$layer getSpacing]
+    if {[dict exists $depths $layer_name]} {
+      set depth($layer_name) [dict get $depths $layer_name]
+      # A long pin beside a strap needs the spacing of a long parallel
+      # run, so it keeps a free track to the strap.
+      set margin [expr {[$layer getSpacing] + [$layer getPitch]}]
+    }
+    set blocked($layer_name) [strap_spans $layer_name $margin]
   }
 
   set count [llength $names]
@@ -88,12 +99,12 @@ proc edge_pins {edge names x_from x_to layers} {
     }
     set last($layer_name) $track
     if {$edge eq "north"} {
-      set y [expr {[$die yMax] / double($dbu) - $depth / 2}]
+      set y [expr {[$die yMax] / double($dbu) - $depth($layer_name) / 2}]
     } else {
-      set y [expr {[$die yMin] / double($dbu) + $depth / 2}]
+      set y [expr {[$die yMin] / double($dbu) + $depth($layer_name) / 2}]
     }
     place_pin -pin_name [lindex $names $i] -layer $layer_name \
       -location [list [expr {$x / double($dbu)}] $y] \
-      -pin_size [list [expr {$width($layer_name) / double($dbu)}] $depth]
+      -pin_size [list [expr {$width($layer_name) / double($dbu)}] $depth($layer_name)]
   }
 }

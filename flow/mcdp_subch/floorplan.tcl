@@ -5,17 +5,15 @@ source flow/lib/scan.tcl
 read_netlist $::env(NETLIST)
 
 # OUTLINE
-# Synthesis gives 13,956 um2 and the scan flops add 1,747. The clock trees,
-# port buffers, scan enable tree, hold buffers and repair add about 1,300
-# more, so the final layout holds about 17,000 um2, and 60 % utilization
-# asks for a core of 28,330 um2. The width stays 96.336 um (223 steps of
-# 0.432 um, which is 8 sites and 9 M5 tracks), because the top's row of
-# partitions is built on it, so the core is 95.472 um wide and at least
-# 296.8 um high. The die height is a whole number of rows and of M5 tracks
-# (0.048 um), which meet every 2.16 um: 300.24 um, or 1,112 rows. The core
-# keeps 4 rows and 8 sites clear of its edges.
+# The final partition holds about 17,200 um2 of cells and taps (runs/038),
+# and the die may take at most 28,300 um2, which gives 62 % of the core.
+# The width stays 96.336 um (223 steps of 0.432 um, which is 8 sites and 9
+# M5 tracks), because the top's row of partitions is built on it. The die
+# height is a whole number of rows and of M5 tracks (0.048 um), which meet
+# every 2.16 um: 293.76 um, or 1,088 rows, the tallest such height within
+# the area. The core keeps 4 rows and 8 sites clear of its edges.
 set die_width 96.336
-set die_height 300.24
+set die_height 293.76
 set core_margin_x 0.432
 set core_margin_y 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -36,9 +34,11 @@ source flow/mcdp_subch/pdn.tcl
 # PINS
 # North edge, west to east: scheduler port, requests and configuration,
 # then the write and read buses bit by bit over the rest, with fclk in the
-# middle of the edge. South edge: DFI write and read data bit by bit, dclk
-# in the middle, the dclk scan chain entering in the west and leaving in the
-# east towards the next partition of the channel.
+# middle of the edge. The M5 pins reach 1.2 um into the die, so that about
+# 18 M6 tracks of the top cross each of them. South edge: DFI write and
+# read data bit by bit, dclk in the middle, the dclk scan chain entering in
+# the west and leaving in the east towards the next partition of the
+# channel.
 set north [concat \
   [port_names {^sch_}] \
   [port_names {^req_}] [port_names {^credit_return$}] [port_names {^cfg_}] [port_names {^in_reset$}] \
@@ -49,7 +49,7 @@ set north [concat \
 set buses [interleave [port_names {^wr_data\[}] [port_names {^rd_data\[}]]
 set middle [expr {([llength $north] + [llength $buses]) / 2 - [llength $north]}]
 set north [concat $north [linsert $buses $middle fclk]]
-edge_pins north $north 0.2 [expr {$die_width - 0.2}] {M3 M5}
+edge_pins north $north 0.2 [expr {$die_width - 0.2}] {M3 M5} {M5 1.2}
 
 set south [concat \
   [port_names {^scan_in\[1\]$}] [port_names {^drst_n$}] \

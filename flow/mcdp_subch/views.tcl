@@ -29,6 +29,9 @@ set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name mcdp_subch_$corner $block_dir/views/mcdp_subch_$corner.lib
 
 # ABSTRACT
+# Every layer the partition uses is closed over the whole die but for the
+# pins, so that the top routes only above M5 there. With its shapes alone
+# the abstract left gaps on M2 to M5 that the top's router counted as room.
 if {$corner eq "slow"} {
-  write_abstract_lef $block_dir/views/mcdp_subch.lef
+  write_abstract_lef -bloat_occupied_layers $block_dir/views/mcdp_subch.lef
 }
