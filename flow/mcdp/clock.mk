@@ -16,12 +16,12 @@ $(TOP)/clock.v $(TOP)/clock_slow.spef $(TOP)/clock_fast.spef: $(TOP)/clock.def
 # TOP CLOCK MEASUREMENTS
 # Each corner and mode in a session of its own, on the final layout and its
 # extracted wires, or with TOP_CLOCK_STAGE=clock on the clock stage's layout
-# and wire estimates. The ungated branch's window holds at the slow corner.
+# and wire estimates. Every top sink is built to one target arrival, which
+# the top's skew limit holds.
 TOP_CLOCK_STAGE ?= final
 top_clock_spef = $(if $(filter final,$(TOP_CLOCK_STAGE)),$(TOP)/final.spef,$(TOP)/clock_$(1).spef)
 TOP_CLOCK_LIMITS := fclk_insertion max 650 fclk_skew max 120 fclk_top_skew max 60 gate_spread max 30 \
   dclk_insertion max 650 dclk_skew max 60
-TOP_UNGATED_LIMITS := ungated_earliest min 530 ungated_latest max 580
 TOP_CLOCK_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(TOP)/checks/clock_$(corner)_$(mode).rpt))
 
 # $(call top_clock,CORNER,MODE,LIMITS,REPORT)
@@ -35,7 +35,7 @@ $(TOP)/checks/clock_%.rpt: $(TOP)/$(TOP_CLOCK_STAGE).def $(call top_clock_spef,s
     constraints/mcdp_func.sdc constraints/mcdp_shift.sdc $(SUBCH_VIEWS)
 	@mkdir -p $(@D)
 	$(call top_clock,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),\
-	  $(TOP_CLOCK_LIMITS) $(if $(filter slow_%,$*),$(TOP_UNGATED_LIMITS)),$@) > $(@:.rpt=.log) 2>&1 \
+	  $(TOP_CLOCK_LIMITS),$@) > $(@:.rpt=.log) 2>&1 \
 	  || { tail -8 $(@:.rpt=.log); exit 1; }
 
 # The case sets the insertion limit far under the measured figure; the check

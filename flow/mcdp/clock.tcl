@@ -177,13 +177,13 @@ puts [exec cat $block_dir/clock_dclk.rpt]
 # the slow corner, that of the latest gate, by delay buffers right after the
 # gate. Behind a partition's gate these are the merge queue's registers,
 # which the tree builder has matched to the partition's insertion from its
-# view. The ungated branch is delayed into its window of 530 to 580 ps, to
-# that mean, or as late as its own latest register and the 3 ps tolerance
-# allow under 579 ps if the mean is later. Its registers then sit nearest
-# the mean from which the AHB-Lite budgets count, and nearest the top's
-# latest registers for the skew. Its delay buffers go below the tree's root
-# buffer: at the tap, each one drives the long wire to the root and adds
-# about 30 ps, too coarse a step for the window.
+# view. The ungated branch (the gate controller, the AHB-Lite slave and the
+# other registers ahead of the gates) is delayed to the same mean, so that
+# every fclk sink of the top is built to one target with no early window
+# (Banksia-MCDP architecture, Revision after the first full pass). Its delay
+# buffers go below the tree's root buffer, where a step is coarse: with a
+# 3 ps tolerance no buffer was taken and the branch stayed 41 ps early
+# (runs/039), so it is matched within 12 ps.
 set target 0.0
 foreach gate $trunk_leaves {
   set net [[$gate findITerm GCLK] getNet]
@@ -204,18 +204,13 @@ foreach gate $trunk_leaves {
 }
 set ungated_sinks [clock_sinks $ungated_net]
 set before [region_mean $ungated_sinks $late_tables $early_tables]
-set ungated_latest 0.0
-foreach iterm $ungated_sinks {
-  set ungated_latest [expr {max($ungated_latest, [lindex [sink_arrival $iterm $late_tables $early_tables] 0 1])}]
-}
-set ungated_target [expr {min(max($target, 535.0), 576.0 - ($ungated_latest - $before))}]
+set ungated_target $target
 set ungated_root [lindex [tree_nets $ungated_net 1] 0]
-lassign [match_delay $ungated_root $ungated_sinks $ungated_target 3 $delay_masters fclk_ungated_delay \
+lassign [match_delay $ungated_root $ungated_sinks $ungated_target 12 $delay_masters fclk_ungated_delay \
            $late_tables $early_tables] after added
 set delay_cells [concat $delay_cells $added]
 puts $out [format "%-36s %10.1f %10.1f %8d" ungated $before $after [llength $added]]
-puts $out [format "target %.1f ps, ungated %.1f ps, ungated latest %.1f ps before" $target $ungated_target \
-  $ungated_latest]
+puts $out [format "target %.1f ps" $target]
 close $out
 puts [exec cat $block_dir/clock_match.rpt]
 foreach inst $delay_cells {
