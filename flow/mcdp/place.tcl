@@ -12,6 +12,35 @@ read_stage floorplan
 # (runs/031). The scan enable is left alone until its own tree is built
 # below.
 set_placement_padding -global -left 1 -right 1
+# ENABLE REGISTERS
+# The gates' last enable registers stand in two halves, near x = 200 and
+# x = 600 um, each within about 250 um of its gates: launched at the one
+# target arrival of the ungated branch, the enable has about 280 ps to
+# reach a gate, which the 700 um between the end gates would not give
+# (Banksia-MCDP design review, DR-19). A half holds the enables of
+# partitions 0 to 3 and of RB0 and WB0, or of the others.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip_y [[[$block findInst u_subch0] getBBox] yMax]
+foreach half {0 1} centre {200.0 600.0} {
+  set region [odb::dbRegion_create $block enable_half$half]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($centre - 20.0) * $dbu)}] [expr {$strip_y + round(20.0 * $dbu)}] \
+    [expr {round(($centre + 20.0) * $dbu)}] [expr {$strip_y + round(45.0 * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {([regexp {^u_gate_ctrl\.subch_enable\[(\d)\]} $name -> index] && $index / 4 == $half) ||
+        ([regexp {^u_gate_ctrl\.group_enable\[(\d)\]} $name -> index] && $index / 2 == $half)} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members != 6} {
+    error "place: $members enable registers in half $half, not 6"
+  }
+}
+
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density 0.50
 
