@@ -239,6 +239,7 @@ package mcdp_tb_env;
     // configuration as last written
     bit [11:0] hash_fold;
     bit [7:0] subchannel_enable;
+    bit [7:0] enable_pending;     // subchannels whose enable a CTRL write in flight changes
     bit [1:0] port_enable;
     realtime enable_changed_at [SUBCH_COUNT];
 
@@ -367,7 +368,8 @@ package mcdp_tb_env;
       if (request.sector == 2'b00) begin
         request.kind = KIND_ILLEGAL;
         error_must[request.port] = 1;
-      end else if (enable_changed_at[subchannel] >= 0 && now - enable_changed_at[subchannel] <= 2.5 * fclk_period_ns) begin
+      end else if (enable_pending[subchannel] ||
+                   (enable_changed_at[subchannel] >= 0 && now - enable_changed_at[subchannel] <= 2.5 * fclk_period_ns)) begin
         request.kind = KIND_EITHER;
         error_may[(request.write ? 2 : 4) + request.port] = 1;
       end else if (!subchannel_enable[subchannel]) begin
@@ -387,6 +389,12 @@ package mcdp_tb_env;
     endfunction
 
     // A CTRL write that took effect at this edge.
+    // A request accepted while the CTRL write is on the bus may see either
+    // enable, since the write takes effect within two cycles of its data.
+    function void announce_control(bit [31:0] value);
+      enable_pending = value[15:8] ^ subchannel_enable;
+    endfunction
+
     function void set_control(bit [31:0] value, realtime now);
       bit [7:0] enable = value[15:8];
       for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
@@ -398,6 +406,7 @@ package mcdp_tb_env;
         end
       end
       subchannel_enable = enable;
+      enable_pending = '0;
       port_enable = value[1:0];
     endfunction
 
