@@ -305,8 +305,8 @@ CHECK_CORNERS := slow fast typ
 CHECK_MODES := func shift
 CLOCK_LIMITS := fclk insertion 220 fclk skew 60 dclk skew 60
 CLOCK_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(SUBCH)/checks/clock_$(corner)_$(mode).rpt))
-UTILIZATION_MIN := 55
-UTILIZATION_MAX := 62
+UTILIZATION_MIN := 61
+UTILIZATION_MAX := 63
 SLVT_MAX := 35
 SITE_AREA := 0.01458
 
