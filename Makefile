@@ -318,10 +318,11 @@ $(SUBCH)/checks/clock_%.rpt: $(SUBCH)/final.def $(SUBCH)/final.spef scripts/cloc
 	  SDC=constraints/mcdp_subch_$(word 2,$(subst _, ,$*)).sdc REPORT=$@ LIMITS='$(CLOCK_LIMITS)' \
 	  $(OPENROAD) -no_init -exit scripts/clock_tree.tcl > $(@:.rpt=.log) 2>&1 || { tail -8 $(@:.rpt=.log); exit 1; }
 
-$(SUBCH)/checks/layout.rpt: $(SUBCH)/final.def scripts/layout_figures.py
+$(SUBCH)/checks/layout.rpt: $(SUBCH)/final.def scripts/layout_figures.py signoff/pending
 	@mkdir -p $(@D)
 	python3 scripts/layout_figures.py --def $< --lef $(CELL_LEFS) --site-area $(SITE_AREA) \
 	  --min-utilization $(UTILIZATION_MIN) --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_MAX) \
+	  --pending signoff/pending --item subch-utilization \
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.log $@
 

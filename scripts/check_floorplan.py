@@ -7,6 +7,7 @@ import sys
 
 # TARGETS
 UTILIZATION = (55.0, 68.0)
+ASPECT = {"top": (2.3, 2.5)}
 TOP_LAYER = {"partition": "M5", "top": "M7"}
 PIN_LAYERS = {"partition": {"M3", "M5"}, "top": {"M4", "M5", "M6", "M7"}}
 CHANNEL_MAX_UM = 10.0
@@ -223,7 +224,10 @@ def side_of(pin, die):
     rect = pin["rect"] or [0, 0, 0, 0]
     x = pin["x"] + (rect[0] + rect[2]) / 2.0
     y = pin["y"] + (rect[1] + rect[3]) / 2.0
-    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    # The edge that the shape itself comes nearest: a long pin by a corner
+    # has its centre nearer the side edge than the one it stands on.
+    distances = {"west": pin["x"] + rect[0] - x0, "east": x1 - pin["x"] - rect[2],
+                 "south": pin["y"] + rect[1] - y0, "north": y1 - pin["y"] - rect[3]}
     return min(distances, key=distances.get), x, y
 
 
@@ -268,6 +272,10 @@ def check(args):
     utilization = 100.0 * cell_area / max(row_area - block_area, 1e-9)
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         faults.append("utilization %.1f%% outside %.0f-%.0f%%" % (utilization, *UTILIZATION))
+    if args.level in ASPECT:
+        aspect = (die[2] - die[0]) / max(die[3] - die[1], 1)
+        if not ASPECT[args.level][0] <= aspect <= ASPECT[args.level][1]:
+            faults.append("aspect %.2f:1 outside %.1f-%.1f:1" % (aspect, *ASPECT[args.level]))
 
     # KEEP-OUTS
     outside = 0

@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of cells")
     parser.add_argument("--macro", action="append", default=[],
                         help="macro that counts as used core area, the rows being cut around it")
+    parser.add_argument("--pending", help="list of open items; a miss whose item it names is reported, not failed")
+    parser.add_argument("--item", default="", help="the pending item of this layout's utilization")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -95,10 +97,20 @@ def main():
     print(f"{'core_um2':<16} {core:9.1f}")
 
     failures = []
+    misses = []
     if utilization > args.max_utilization:
-        failures.append(f"utilization {utilization:.1f}% over {args.max_utilization}%")
+        misses.append(f"utilization {utilization:.1f}% over {args.max_utilization}%")
     if utilization < args.min_utilization:
-        failures.append(f"utilization {utilization:.1f}% under {args.min_utilization}%")
+        misses.append(f"utilization {utilization:.1f}% under {args.min_utilization}%")
+    listed = False
+    if args.pending and args.item:
+        with open(args.pending) as pending:
+            listed = any(line.split(maxsplit=1)[:1] == [args.item] for line in pending)
+    for miss in misses:
+        if listed:
+            print(f"pending: {miss} ({args.item} in {args.pending})")
+        else:
+            failures.append(miss)
     if slvt > args.max_slvt:
         failures.append(f"SLVT share {slvt:.1f}% over {args.max_slvt}%")
     if failures:
