@@ -12,41 +12,105 @@ placement.
 Outline
 =======
 
-The core is as wide as the row of eight partitions with their seven channels.
-Its height would give the top 62% utilization, counting the top's cells and
-SRAMs over the core less the partition footprints, but the north strip must
-also hold the register files and, below them, a band of rows for the top's
-logic and the buses' repeaters, and that band sets the height.
+The core is as wide as the row of eight partitions with their seven
+channels. The revised plan asks for 62% utilization of the top (its cells
+and SRAMs over the core less the partition footprints), at most
+266,000 um2 of die and 2.4:1. At that outline the north strip would be
+about 36 um, and it does not route: the strip's horizontal layers run out
+before the buses are added (runs/039, nine floorplans judged at global
+route). The strip is therefore set by routing, with a band of 240 rows
+under the register files, the only height tried whose global route leaves
+no gcell edge short of tracks.
 
-==========================  ===================================================  ================
+==========================  ===================================================  ===================
 Item                        Derivation                                           Result
-==========================  ===================================================  ================
-Partition                   abstract of the final partition                      96.336 x 300.240 um
-Top cells                   synthesized cells, flops as scan flops, one          14,224 um2
+==========================  ===================================================  ===================
+Partition                   17,200 um2 of final cells at 62% within 28,300 um2;  96.336 x 293.760 um
+                            width kept for the row, height in 2.16 um steps
+Top cells                   synthesized cells, flops as scan flops, one          14,229 um2
                             ``BUFx4`` per port bit
-SRAMs                       16 x 8.36 x 28.0 + 16 x 8.36 x 33.6                   8,240 um2
+SRAMs                       16 x 8.36 x 28.0 + 16 x 8.36 x 33.6                  8,240 um2
 Core width                  8 x 96.336 + 7 x 3.024                               791.856 um
-North strip at 62%          (top cells + SRAMs) / 0.62 / core width              about 46 um
 North strip, routable       33.6 (SRAMs) + 240 rows, whole rows, core top on     100.44 um
                             the M4 grid
-Core height                 2.16 + 300.240 + 100.44                              402.840 um
-Die                         core and 0.432 um / 1.08 um margins                  792.720 x 405.000 um
-Aspect                                                                           1.96 : 1
-Top utilization, final      cells and SRAMs over the core less the partitions    36.6%
-==========================  ===================================================  ================
+Core height                 2.16 + 293.76 + 100.44                               396.360 um
+Die                         core and 0.432 um / 1.08 um margins                  792.720 x 398.520 um
+                                                                                 (315,913 um2)
+Aspect                                                                           1.99 : 1
+Top utilization, final      cells and SRAMs over the core less the partitions    37.3% (layout 1)
+==========================  ===================================================  ===================
 
-The band under the register files was 41 rows at first. Global routing then
-overflowed on a fifth of the die, and the cells crowded the middle of the
-band. 160 rows, with a site of padding on each side of every cell and a
-placement density of 0.50, still left 5,770 gcell edges short of tracks
-after the clock stage, and the detailed route ended near 650,000 violations.
-The write and read bus stages gather over the channels between partitions 2
-and 3 and between 4 and 5. With 240 rows and routability-driven placement the
-global route has no edge short of tracks and the detailed route leaves 5,453
-violations at register file pins and partition edges (runs/031). So routing,
-not utilization, sets the strip, and the outline is 1.96:1 instead of the
-plan's 2.4:1. Figures of this section come from the routed run of runs/031
-(commit 4982865).
+Figures of the final layout are those of layout 1 of runs/039 (commit
+933c28c). The die-area goal, the aspect and the utilization stand as misses
+in ``signoff/pending``.
+
+Cut demand
+==========
+
+Between 2,700 and 5,500 nets cross each vertical cut of the placed top at
+x = 150 to 650 um (layout 1: 3,674 at 150 um, 4,461 at 200, 5,228 at 300,
+3,338 at the centre, 5,451 at 500, 2,673 at 596). About 2,100 of them at the
+centre are the four 512-bit buses that cross it whichever way the banks are
+placed: each write bank to the other half's write bus, and each read bus's
+far stages to the other half's reorder bank. The tracks that can carry
+them are:
+
+====================================  ==========  =====================
+Where                                 Layers      Tracks across a cut
+====================================  ==========  =====================
+Strip band under the files (66.8 um)  M2, M4, M6  about 4,300
+Strip beside a file (33.6 um)         M6          about 490
+Over the partitions (293.76 um)       M6          about 4,300
+====================================  ==========  =====================
+
+M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks a micron; the supply straps
+take about 7% of M6. The files block M1 to M4, and the partitions M1 to M5,
+so the M6 band over the partitions is reached only by an M7 drop. With a
+36 um strip the band under the files is about 2 um high, the lower layers
+in the strip reach 94% of their tracks in global routing, and the shortage
+gathers where the wires drop to M6 at the partitions' north edges
+(runs/039).
+
+Partition pins
+==============
+
+Each partition has 1,249 pins on its north edge (625 on M3, 624 on M5)
+and 646 on its south edge. Its abstract closes M1 to M5 over the whole
+die but for the pins, so the top reaches an M3 pin from the strip above it
+and an M5 pin from M6 or M7. The M5 pins are 1.2 um deep, which about 18
+M6 tracks cross; the top's M6 straps are offset to keep a pair out of that
+band. Over a partition's 96.3 um about 1,370 M7 tracks remain between the
+straps, against its 624 M5 pins, and 2,676 M3 tracks meet the 625 M3 pins
+from the strip. On layout 1 the faults within 3.5 um of the north edges
+fell from 2,353 (build 19, porous abstract and 0.4 um pins) to 423.
+
+Register file pins
+==================
+
+A file has 210 pins (212 for the 128-word file) on one edge, on M4 at a
+0.096 um pitch over about 20 um, and blocks M1 to M4. Each pin leaves on
+M4 and turns to M3 or M5 in the column in front of it: 210 pins need about
+4.3 um of M3 and M5 tracks (27.8 and 20.8 a micron), so a column of
+11.56 um shared by two facing files leaves each about 5.8 um. In the kept
+floorplan the files of a pair face each other across that column; turned
+files whose pins face logic alone (runs/039, attempts 2, 3 and 5) did not
+route at any height tried. About 3,200 router faults remain at the files'
+M4 pins, most of them spacing to the files' own supply stripes, which end
+0.072 um from the pins in line with them.
+
+Bus stages
+==========
+
+Each pair's write stage and read pair register stand in a placement
+region over the pair, the width of its two partitions, in the band under
+the files, so that each stage's 512-bit nets to the partitions' pins stay
+over its pair. Left free on layout 1, the write stages of pairs 0 and 3
+stood 180 and 110 um from their pairs' middles, towards the write banks.
+Regions of 32 um over the pairs' middles (runs/039, fifth attempt)
+gathered 2,048 wires each at the partitions' edges. The read bus's middle
+stages stand within 40 um of the centre and its entry stages within 60 um
+of the far reorder bank's middle. The gates' last enable registers stand
+in two regions near x = 200 and 600 um (Banksia-MCDP design review, DR-19).
 
 Strips and channels
 ===================
@@ -93,8 +157,8 @@ runs/038); the sites below are the floorplan's.
 =========================  ===============================  ==========
 Gates                      x (um)                           y (um)
 =========================  ===============================  ==========
-RB0, WB0, WB1, RB1         103.2, 296.6, 502.1, 695.6       387.1
-``u_subch0`` to            48.6 + 99.36 s                   304.8
+RB0, WB0, WB1, RB1         103.2, 296.6, 502.1, 695.6       380.6
+``u_subch0`` to            48.6 + 99.36 s                   298.4
 ``u_subch7``
 =========================  ===============================  ==========
 
@@ -137,9 +201,10 @@ Layer    Use                 Width (um)   Pitch     Note
 M1, M2   rails               0.018        row
 M5       strap pairs         0.12         5.328     15 to a partition pitch, one pair in
                                                     the middle of each channel
-M6       strap pairs         0.288        10.8      cross the partitions' M5 straps
+M6       strap pairs         0.288        10.8      cross the partitions' M5 straps,
+                                                    a pair kept off their pins' band
 M7       strap pairs         0.544        19.98     4 to a partition pitch
-M8, M9   mesh                1.6          10.0      power only
+M8, M9   mesh                2.0          6.0       power only
 =======  ==================  ===========  ========  =====================================
 
 The partitions' M5 straps are their supply pins; a grid of the partition
@@ -160,16 +225,16 @@ Placement and routing
 =====================
 
 The placement studies and their figures are in runs/020, the first routing
-attempts in runs/021. At commit 1b2cbc3 the top places with fclk at -0.4 ps
-at the slow corner (ideal clocks, placement parasitics). The congestion
-pictures of ``flow/mcdp/congestion.tcl`` read less M6 capacity than the
-router counts (runs/020), so congestion is judged by the router's own
-summary.
+attempts in runs/021 and runs/031, the floorplans at the revised outline in
+runs/039. Congestion is judged by the router's own summary after placement;
+the pictures of ``flow/mcdp/congestion.tcl`` show it by layer.
 
 Open points
 ===========
 
-- Global routing still overflows in the strip, and routing does not close
-  yet (runs/021).
+- The die area, aspect and utilization of the revised plan (runs/039,
+  ``signoff/pending``).
+- About 3,200 router faults at the register files' M4 pins and about 400
+  at the partitions' north edges (runs/039, layout 1).
 - The pin rules of the floorplan check (``check-floorplan-top``) do not
-  match the top's pins yet, so the check runs only at the partition.
+  match the top's pins yet, so the check runs only at the partition in CI.

@@ -66,14 +66,12 @@ comes nearest its target:
   This is the matching of the group trees to the partitions that the plan
   asks for, done the other way round: RB0 is later than the partitions by
   25 to 40 ps, so the partitions' gates get the delay.
-- The ungated branch is delayed to the same mean, or, if that is later, as
-  far as its own latest register stays under 579 ps with 3 ps of tolerance.
-  The AHB-Lite port registers on it capture early while their budgets count
-  from the mean, and the top's 60 ps of skew is taken between this branch
-  and the latest group registers, so the branch is taken as late as its
-  window allows. Its delay buffers stand below the root buffer of its tree.
-  At the tap each buffer drives the long wire to that root and adds about
-  30 ps, which left the branch undelayed at 549 ps in one run.
+- The ungated branch is delayed to the same mean within 12 ps, so that
+  every fclk sink of the top has one target and no branch runs early
+  (Banksia-MCDP architecture, Revision after the first full pass). Its
+  delay buffers stand below the root buffer of its tree, where one step is
+  coarse: with 3 ps of tolerance no buffer came within it and the branch
+  stayed 41 ps early (runs/039).
 - Each ``dclk<c>`` tree brings its scheduler port registers about 30 ps
   after the latest register inside the partitions. Each partition's
   ``dclk`` pin gets delay buffers until the middle of its range inside
@@ -166,40 +164,38 @@ its first branch. The gates then stand at x = 122 (``u_subch0``), 191
 (``u_subch6``) and 578 um (``u_subch7``), on the same rows as before.
 
 Arrival of the rising edge at each gate's clock pin in ps, west to east,
-on build 17 of runs/038, the layout of this state (``make check-clock-top``,
-final layout with its extracted wires, derates included). The ``shift``
-mode reads the same arrivals as ``func``.
+on layout 1 of runs/039 (commit 933c28c; ``make check-clock-top``, final
+layout with its extracted wires, derates included). The ``shift`` mode
+reads the same arrivals as ``func``.
 
 =============  ==========  ===========  ==========  ===========
 Gate of        Slow, late  Slow, early  Fast, late  Fast, early
 =============  ==========  ===========  ==========  ===========
-``u_subch0``   308.9       274.4        193.1       171.8
-``u_subch1``   306.8       272.5        190.9       169.9
-``u_subch2``   308.8       274.2        193.0       171.6
-RB0            310.8       275.8        193.3       171.9
-``u_subch3``   311.3       276.3        193.8       172.4
-WB0            309.8       275.0        192.4       171.2
-``u_subch4``   322.5       285.9        204.2       181.2
-``u_subch5``   317.5       281.8        199.2       177.0
-RB1            314.8       279.5        196.5       174.7
-WB1            312.0       277.0        193.9       172.5
-``u_subch6``   317.4       281.6        199.5       177.2
-``u_subch7``   318.5       282.4        200.5       178.0
+``u_subch0``   273.7       242.7        170.1       151.1
+``u_subch1``   270.6       240.1        167.1       148.7
+``u_subch2``   273.7       242.7        170.1       151.1
+``u_subch3``   281.4       249.5        175.4       155.8
+RB0            283.8       251.4        178.0       157.8
+WB0            285.0       252.3        179.1       158.7
+``u_subch4``   302.1       267.3        198.9       176.1
+``u_subch5``   301.1       266.5        197.9       175.3
+RB1            292.3       258.9        189.1       167.8
+``u_subch6``   295.7       261.6        193.5       171.4
+WB1            288.8       255.8        186.6       165.5
+``u_subch7``   295.4       261.4        193.2       171.1
 =============  ==========  ===========  ==========  ===========
 
-The gates spread over 15.7 ps at the slow corner and 13.3 ps at the fast
-one, within 30 ps, and come 32 to 48 ps earlier than on build 13 (341.9 to
-356.7 ps at the slow corner), since the trunk no longer reaches the die's
-west and east ends. The trees below them still do not hold their
-estimates: ``fclk`` insertion 694.6 ps at the slow corner (limit 650; 740.1
-on build 13), skew 118.5 ps (limit 120 block-wide, 60 in the top; 184.9),
-the ungated branch at 576.1 to 639.0 ps (window 530 to 580), ``dclk`` skew
-61.1 ps (limit 60), and at the fast corner insertion 443.4 ps and skew 80.2
-ps. On the clock stage's estimates the regions were matched to 613.3 ps,
-that of ``u_subch7``'s gate (654.7 ps, group gate 0's, on build 15); on
-the routed layout their register means lie between 611.4 and 679.6 ps at
-the slow corner, and the ungated branch's between 576.0 and 639.0 ps, its
-registers later the further east they stand (runs/038).
+The gates spread over 31.5 ps at the slow corner and 31.7 ps at the fast
+one, against 30 ps (15.7 ps on build 17): ``u_subch4`` and ``u_subch5``
+are the latest. With every top sink built to one target, the other figures
+meet their limits at both corners and in both modes: ``fclk`` insertion
+644.1 ps at the slow corner and 423.4 ps at the fast one (limit 650),
+skew 60.3 and 59.7 ps block-wide (120) and 59.6 and 59.7 ps within the
+top (60), ``dclk`` skew 47.0 ps (60). The ungated branch's registers
+arrive at 610.4 to 643.6 ps at the slow corner, the latest of the top's
+sinks, and the AHB-Lite ports, whose budgets count from a port register's
+early arrival (528.2 ps at ``g_read_bus[1].u_read_bus.pair_data[465]``),
+then miss by up to 67.8 ps in the flow's timing (runs/039).
 
 Open points
 ===========
