@@ -179,3 +179,10 @@ from (528.2 ps), where the clock stage's estimate had it matched. The
 clock figures are our own script's on the final layout (both modes, SS
 and FF); the typical corner and the clock pins' slew are not measured by
 it.
+
+Layout 2 of commit cbc7913 put each pair's write stage and read pair
+register in a region the width of its pair, in the band under the files,
+and the read bus's middle and entry stages in regions by the centre and
+the far bank. Its placement stopped in detailed placement, 30,393 sites
+short: the regions cover most of the band, and the detailed placer keeps
+other cells out of a region. The regions were taken out again.

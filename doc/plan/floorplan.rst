@@ -101,16 +101,15 @@ M4 pins, most of them spacing to the files' own supply stripes, which end
 Bus stages
 ==========
 
-Each pair's write stage and read pair register stand in a placement
-region over the pair, the width of its two partitions, in the band under
-the files, so that each stage's 512-bit nets to the partitions' pins stay
-over its pair. Left free on layout 1, the write stages of pairs 0 and 3
-stood 180 and 110 um from their pairs' middles, towards the write banks.
-Regions of 32 um over the pairs' middles (runs/039, fifth attempt)
-gathered 2,048 wires each at the partitions' edges. The read bus's middle
-stages stand within 40 um of the centre and its entry stages within 60 um
-of the far reorder bank's middle. The gates' last enable registers stand
-in two regions near x = 200 and 600 um (Banksia-MCDP design review, DR-19).
+The placer places the bus stages. On layout 1 of runs/039 the write
+stages of pairs 0 and 3 stood 180 and 110 um from their pairs' middles,
+towards the write banks, as in runs/031. Regions of 32 um over the pairs'
+middles gathered each pair's 2,048 stage wires at the partitions' edges
+(runs/039, fifth attempt), and regions the width of each pair, which cover
+the band under the files, left the detailed placer 30,393 sites short,
+since it keeps other cells out of a region. Placing the stages over their
+pairs stays open. The gates' last enable registers stand in two regions
+near x = 200 and 600 um (Banksia-MCDP design review, DR-19).
 
 Strips and channels
 ===================
@@ -236,5 +235,6 @@ Open points
   ``signoff/pending``).
 - About 3,200 router faults at the register files' M4 pins and about 400
   at the partitions' north edges (runs/039, layout 1).
+- The bus stages of the end pairs stand 110 to 180 um from their pairs.
 - The pin rules of the floorplan check (``check-floorplan-top``) do not
   match the top's pins yet, so the check runs only at the partition in CI.

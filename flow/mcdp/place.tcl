@@ -12,65 +12,6 @@ read_stage floorplan
 # (runs/031). The scan enable is left alone until its own tree is built
 # below.
 set_placement_padding -global -left 1 -right 1
-# BUS STAGE REGIONS
-# Each pair's write stage and read pair register stand in the band under
-# the register files over their own pair, spread over its width like the
-# pins they drive; left free, the placer drew them 110 to 180 um towards
-# the write banks (runs/039, layout 1; runs/031). Regions of 32 um over the
-# pairs' middles gathered 2,048 wires each at the partitions' edges and
-# left them short of tracks there (runs/039, fifth attempt). The read bus's
-# middle stages stand at the centre, its entry stages at the far bank.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set strip_y [[[$block findInst u_subch0] getBBox] yMax]
-set file_y 1000000000
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[[$inst getMaster] isBlock] && [regexp {^g_port\[(\d)\]\.u_reorder_bank\.g_sram} $name -> port]} {
-    lappend reorder_x($port) [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-  }
-  if {[[$inst getMaster] isBlock] && [regexp {^g_port} $name]} {
-    set file_y [expr {min($file_y, [[$inst getBBox] yMin])}]
-  }
-}
-proc stage_region {name x_low x_high y_low y_high insts} {
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x_low)}] [expr {round($y_low)}] [expr {round($x_high)}] [expr {round($y_high)}]
-  foreach inst $insts {
-    $region addInst $inst
-  }
-  puts "place: region $name holds [llength $insts] registers"
-}
-foreach key {pair0 pair1 pair2 pair3 middle entry0 entry1} {
-  set members($key) {}
-}
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^g_write_bus\[(\d)\]\.u_write_bus\.stage_data\[(\d+)\]} $name -> h bit] ||
-      [regexp {^g_read_bus\[(\d)\]\.u_read_bus\.pair_data\[(\d+)\]} $name -> h bit]} {
-    lappend members(pair[expr {2 * $h + $bit / 512}]) $inst
-  } elseif {[regexp {^g_read_bus\[(\d)\]\.u_read_bus\.middle_} $name -> h]} {
-    lappend members(middle) $inst
-  } elseif {[regexp {^g_read_bus\[(\d)\]\.u_read_bus\.entry_} $name -> h]} {
-    lappend members(entry[expr {1 - $h}]) $inst
-  }
-}
-set band_low [expr {$strip_y + round(0.54 * $dbu)}]
-set band_high [expr {$file_y - round(2.16 * $dbu)}]
-for {set k 0} {$k < 4} {incr k} {
-  set west [[[$block findInst u_subch[expr {2 * $k}]] getBBox] xMin]
-  set east [[[$block findInst u_subch[expr {2 * $k + 1}]] getBBox] xMax]
-  stage_region pair$k $west $east $band_low $band_high $members(pair$k)
-}
-set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-stage_region middle [expr {$centre - 40.0 * $dbu}] [expr {$centre + 40.0 * $dbu}] $band_low $band_high $members(middle)
-foreach port {0 1} {
-  set xs [lsort -integer $reorder_x($port)]
-  set centre [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-  stage_region entry$port [expr {$centre - 60.0 * $dbu}] [expr {$centre + 60.0 * $dbu}] $band_low $band_high $members(entry$port)
-}
-
 # ENABLE REGISTERS
 # The gates' last enable registers stand in two halves, near x = 200 and
 # x = 600 um, each within about 250 um of its gates: launched at the one
@@ -78,22 +19,25 @@ foreach port {0 1} {
 # reach a gate, which the 700 um between the end gates would not give
 # (Banksia-MCDP design review, DR-19). A half holds the enables of
 # partitions 0 to 3 and of RB0 and WB0, or of the others.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip_y [[[$block findInst u_subch0] getBBox] yMax]
 foreach half {0 1} centre {200.0 600.0} {
   set region [odb::dbRegion_create $block enable_half$half]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round(($centre - 20.0) * $dbu)}] [expr {$strip_y + round(20.0 * $dbu)}] \
     [expr {round(($centre + 20.0) * $dbu)}] [expr {$strip_y + round(45.0 * $dbu)}]
-  set enables 0
+  set members 0
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {([regexp {^u_gate_ctrl\.subch_enable\[(\d)\]} $name -> index] && $index / 4 == $half) ||
         ([regexp {^u_gate_ctrl\.group_enable\[(\d)\]} $name -> index] && $index / 2 == $half)} {
       $region addInst $inst
-      incr enables
+      incr members
     }
   }
-  if {$enables != 6} {
-    error "place: $enables enable registers in half $half, not 6"
+  if {$members != 6} {
+    error "place: $members enable registers in half $half, not 6"
   }
 }
 
