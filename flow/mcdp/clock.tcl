@@ -122,10 +122,7 @@ estimate_parasitics -placement
 # too, but made them 40 ps later.
 set late_tables [read_internal_insertion $::env(SUBCH_LIB_SLOW) {fclk dclk}]
 set early_tables [read_internal_insertion $::env(SUBCH_LIB_FAST) {fclk dclk}]
-# The strong buffers give the fine steps where a net drives a long wire: on
-# the ungated tree's root net, a BUFx3 added 80 ps in one step (runs/039).
-set delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set delay_cells {}
 set out [open $block_dir/clock_branches.rpt w]
 puts $out [format "%-16s %-24s %10s %10s %8s" gate branch before_ps after_ps delays]
