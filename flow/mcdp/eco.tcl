@@ -101,6 +101,9 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
     lassign [$inst getLocation] x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {double($x) / $dbu}] \
