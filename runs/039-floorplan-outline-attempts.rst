@@ -186,3 +186,12 @@ and the read bus's middle and entry stages in regions by the centre and
 the far bank. Its placement stopped in detailed placement, 30,393 sites
 short: the regions cover most of the band, and the detailed placer keeps
 other cells out of a region. The regions were taken out again.
+
+Layout 3 of commit 2915724 gave the clock stage BUFx12f and BUFx16f as
+delay buffers too, for finer steps on the ungated branch. It chose the
+same BUFx3 there, the regions' matching changed, and the ECO stage's hold
+padding met 820 endpoints at FF, reached its buffer cap and stopped on an
+endpoint with no instance. The delay buffers went back, the ECO stage now
+skips such an endpoint, and layout 4 of commit f9a1bca reproduced layout 1
+in every figure above (fclk -74.2 ps over 29 endpoints, 3,679 router
+violations, hold at FF +2.2 ps). It is the top's layout of this state.

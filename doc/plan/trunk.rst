@@ -197,6 +197,44 @@ sinks, and the AHB-Lite ports, whose budgets count from a port register's
 early arrival (528.2 ps at ``g_read_bus[1].u_read_bus.pair_data[465]``),
 then miss by up to 67.8 ps in the flow's timing (runs/039).
 
+Enable path
+===========
+
+A gate's enable is launched by its last enable register at the ungated
+branch's arrival and captured at the gate's clock pin one period later.
+The registers stand in two halves near x = 200 and 600 um. At the slow
+corner on layout 1 of runs/039, for ``u_subch4``'s gate:
+
+==============================================  ==========
+Item                                            ps
+==============================================  ==========
+Capture: gate's clock pin, early, plus period   933.8
+Clock uncertainty                               -20.0
+Reconvergence pessimism                         +20.8
+The gate's setup time (``ICGx1``)               -71.1
+Launch: enable register's clock pin             -621.2
+Left for clock to output, logic and wire        242.3
+Used (62.6 ps clock to output, 159.7 ps path)   222.2
+Slack                                           +20.1
+==============================================  ==========
+
+The flow's extracted timing at the slow corner (one corner in the
+session) gives these slacks at the twelve gates' enables:
+
+=============  ========  =============  ========
+Gate of        ps        Gate of        ps
+=============  ========  =============  ========
+``u_subch0``   +30.7     ``u_subch4``   +20.1
+``u_subch1``   +16.0     ``u_subch5``   +20.0
+``u_subch2``   +79.4     ``u_subch6``   +30.0
+``u_subch3``   +48.5     ``u_subch7``   +21.6
+RB0            -18.6     WB1            +37.6
+WB0            +31.9     RB1            +9.5
+=============  ========  =============  ========
+
+RB0's enable misses by 18.6 ps; the sign-off's timing has not judged this
+layout.
+
 Open points
 ===========
 
