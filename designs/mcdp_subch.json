@@ -89,7 +89,7 @@
       "+test=ecc",
       "+test=late",
       "+test=reset_f +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_d",
+      "+test=reset_d +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ahb",
       "+test=disable",
       "+test=return",

@@ -4,10 +4,13 @@ module mcdp_tb;
   import mcdp_tb_env::*;
 
   // RESET LENGTHS AND TARGETS
-  localparam realtime BLOCK_RESET_NS = 2.86;    // minimum block reset, 2 dclk periods
-  localparam realtime CHANNEL_RESET_NS = 4.29;  // minimum channel reset, 3 dclk periods
+  // The minimum lengths and the first AHB-Lite edge can be given as plusargs
+  // (+block_reset_ns, +channel_reset_ns, +first_ahb_edge), so that the runs
+  // follow the interface when its figures change.
+  realtime block_reset_ns = 2.86;               // minimum block reset, 2 dclk periods
+  realtime channel_reset_ns = 4.29;             // minimum channel reset, 3 dclk periods
+  int first_ahb_edge = 5;                       // first address phase after the block reset
   localparam realtime LONG_RESET_NS = 40.0;
-  localparam int FIRST_AHB_EDGE = 5;            // first address phase after the block reset
   localparam realtime TARGET_LATENCY_NS = 110.0;
   localparam int NOTICE_DELAY_EDGES = 3;        // allocation to notice at the scheduler port
   localparam int DEC_LATENCY = 2;               // decoder, sampled read word to its output
@@ -546,6 +549,11 @@ module mcdp_tb;
   task automatic block_reset(realtime length_ns, realtime offset_ns);
     @(posedge fclk);
     #(offset_ns);
+    block_reset_now(length_ns);
+    first_access_after_reset();
+  endtask
+
+  task automatic block_reset_now(realtime length_ns);
     fclk_rst_n = 1'b0;
     block_reset_low = 1;
     block_reset_at = $realtime;
@@ -553,7 +561,6 @@ module mcdp_tb;
     #(length_ns);
     fclk_rst_n = 1'b1;
     block_reset_low = 0;
-    first_access_after_reset();
   endtask
 
   // An ID read whose address phase is sampled at the first edge the slave may take it.
@@ -563,7 +570,7 @@ module mcdp_tb;
     access.mask = '1;
     access.expected = 32'h4D43_4450;
     access.name = "ID in the first access after the block reset";
-    repeat (FIRST_AHB_EDGE - 1) @(posedge fclk);
+    repeat (first_ahb_edge - 1) @(posedge fclk);
     if (ahb_queue.size() != 0) mismatch("bench: AHB queue busy at the first access after reset");
     ahb_do(access);
   endtask
@@ -594,17 +601,53 @@ module mcdp_tb;
     channel_reset_end(channel);
   endtask
 
+  task automatic channel_reset_now(int channel, realtime length_ns);
+    channel_reset_start(channel);
+    #(length_ns);
+    channel_reset_end(channel);
+  endtask
+
   // Power-on: every reset together, then the bench waits for the flushes.
+  // The reset runs start from random register contents with each reset at
+  // its minimum length: reset_f with the block reset alone, reset_d with all
+  // five together.
   task automatic power_on_reset();
+    realtime block_length = block_reset_ns + 5.0;
+    realtime channel_length = block_reset_ns + 5.0;
+    bit channels = 1;
+
+    if (test_name == "reset_f") begin
+      block_length = block_reset_ns;
+      channels = 0;
+    end else if (test_name == "reset_d") begin
+      block_length = block_reset_ns;
+      channel_length = channel_reset_ns;
+    end
+
     fclk_rst_n = 1'b0;
-    for (int channel = 0; channel < 4; channel++) dclk_rst_n[channel] = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      dclk_rst_n[channel] = !channels;
+      channel_reset_low[channel] = channels;
+      channel_reset_at[channel] = 0;
+    end
     block_reset_low = 1;
     block_reset_at = 0;
     board.block_reset(0);
-    #(BLOCK_RESET_NS + 5.0);
-    for (int channel = 0; channel < 4; channel++) dclk_rst_n[channel] = 1'b1;
-    fclk_rst_n = 1'b1;
-    block_reset_low = 0;
+    fork
+      begin
+        #(block_length);
+        fclk_rst_n = 1'b1;
+        block_reset_low = 0;
+      end
+      begin
+        #(channel_length);
+        for (int channel = 0; channel < 4; channel++) begin
+          dclk_rst_n[channel] = 1'b1;
+          channel_reset_low[channel] = 0;
+          channel_release_at[channel] = $realtime;
+        end
+      end
+    join
     repeat (4) @(posedge fclk);
     outputs_judged = 1;
     wait_flushes(2000.0);
@@ -1412,7 +1455,7 @@ module mcdp_tb;
     schedule_all(SCHEDULE_HOLD);
     wait_ns(150.0);
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) stale_calls[subchannel] = 3;
-    block_reset(BLOCK_RESET_NS, 0.3);
+    block_reset(block_reset_ns, 0.3);
     schedule_all(SCHEDULE_EARLY);
     wait_flushes(2000.0);
     check_old_tag_calls();
@@ -1421,7 +1464,7 @@ module mcdp_tb;
     // minimum length, swept over an fclk cycle and a dclk cycle
     for (int step = 0; step < 8; step++) begin
       offset = step * fclk_period_ns / 8.0;
-      block_reset(BLOCK_RESET_NS + (step % 2) * 0.45, offset);
+      block_reset(block_reset_ns + (step % 2) * 0.45, offset);
       wait_flushes(2000.0);
       wait_ns(150.0 + step * dclk_period_ns[0] / 8.0);
     end
@@ -1434,7 +1477,7 @@ module mcdp_tb;
     block_reset_low = 1;
     block_reset_at = $realtime;
     board.block_reset($realtime);
-    #(CHANNEL_RESET_NS);
+    #(channel_reset_ns);
     for (int channel = 0; channel < 4; channel++) channel_reset_end(channel);
     fclk_rst_n = 1'b1;
     block_reset_low = 0;
@@ -1448,6 +1491,7 @@ module mcdp_tb;
 
     traffic(0, 0);
     wait_idle(4000.0, "traffic after block resets");
+    reset_across_crossings(1);
     check_registers();
   endtask
 
@@ -1468,6 +1512,81 @@ module mcdp_tb;
     end
     $display("reset_f: %0d calls of old tags while flush_req was 1", calls);
     if (calls == 0) mismatch("reset_f: the scheduler held no old tag to call in the flush");
+  endtask
+
+  // RESETS ACROSS THE CLOCK CROSSINGS
+  // One request at a time goes to subchannel 2, and a reset of minimum length
+  // starts a given number of cycles after the request was accepted, after its
+  // write call or after its read call. The steps cover the request crossing,
+  // the call crossing and landing, the return crossing and the credit return.
+  // The reset's phase within the cycle moves by 0.37 of a cycle from step to
+  // step. Right after each release, a read and a write to the same
+  // subchannel are offered on the two ports.
+  localparam int CROSSING_SUBCH = 2;
+  localparam int REQUEST_STEPS = 16;   // fclk cycles after acceptance
+  localparam int WRITE_STEPS = 18;     // dclk cycles after the write call
+  localparam int READ_STEPS = 28;      // dclk cycles after the read call
+
+  task automatic reset_across_crossings(bit block);
+    int channel = CROSSING_SUBCH / 2;
+    int trials = 0;
+    int steps;
+    real period;
+    real phase;
+    realtime start;
+    Request request;
+
+    schedule_all(SCHEDULE_EARLY);
+    for (int kind = 0; kind < 3; kind++) begin
+      steps = kind == 0 ? REQUEST_STEPS : kind == 1 ? WRITE_STEPS : READ_STEPS;
+      period = kind == 0 ? fclk_period_ns : dclk_period_ns[channel];
+      for (int step = 0; step < steps; step++) begin
+        bit write = kind == 0 ? step % 2 == 0 : kind == 1;
+        request = make_request(write, address_for(CROSSING_SUBCH, board.hash_fold), 2'b11, 8'(step));
+        send(step % 2, request);
+
+        // the edge that starts the transfer
+        start = $realtime;
+        if (kind == 0) begin
+          do begin
+            @(posedge fclk);
+            #(0.01);
+          end while (request.accepted_at <= start && $realtime - start < 500.0);
+          repeat (step) @(posedge fclk);
+        end else begin
+          do begin
+            @(posedge dclk[channel]);
+            #(DRIVE_SKEW_NS + 0.05);
+          end while (!request.called && $realtime - start < 500.0);
+          @(posedge dclk[channel]);
+          repeat (step) @(posedge dclk[channel]);
+        end
+        if ($realtime - start >= 500.0) begin
+          mismatch($sformatf("reset across crossings: request of step %0d never %s", step, kind == 0 ? "accepted" : "called"));
+          return;
+        end
+
+        phase = 0.05 + 0.9 * (real'(step) * 0.37 - $floor(real'(step) * 0.37));
+        #(phase * period);
+        if (block) block_reset_now(block_reset_ns);
+        else channel_reset_now(channel, channel_reset_ns);
+
+        // an access in the first cycle after the release
+        send(0, make_request(0, address_for(CROSSING_SUBCH, board.hash_fold), 2'b11, 8'h40));
+        send(1, make_request(1, address_for(CROSSING_SUBCH, board.hash_fold), 2'b11, 8'h41));
+        if (block) begin
+          first_access_after_reset();
+          wait_flushes(2000.0);
+        end else begin
+          ahb_expect(partition_register(CROSSING_SUBCH, SUB_STATUS), 32'hFFFF_FEFF, 32'h0,
+                     "partition STATUS in the first cycle after its channel reset");
+          wait_cleanup(channel, 2000.0);
+        end
+        wait_idle(2000.0, "reset across crossings");
+        trials++;
+      end
+    end
+    $display("%s: %0d resets across the request, call, landing and return crossings", test_name, trials);
   endtask
 
   task automatic test_reset_channel();
@@ -1498,7 +1617,7 @@ module mcdp_tb;
     // noticed and uncalled tags of both kinds held by the scheduler at the reset
     schedule_all(SCHEDULE_HOLD);
     wait_ns(150.0);
-    channel_reset(2, CHANNEL_RESET_NS, 0.2);
+    channel_reset(2, channel_reset_ns, 0.2);
     schedule_all(SCHEDULE_EARLY);
     wait_cleanup(2, 2000.0);
     wait_ns(200.0);
@@ -1507,10 +1626,10 @@ module mcdp_tb;
     for (int channel = 0; channel < 4; channel++) begin
       ack_delay[2 * channel] = 40;
       ack_delay[2 * channel + 1] = 40;
-      channel_reset(channel, CHANNEL_RESET_NS, 0.1);
+      channel_reset(channel, channel_reset_ns, 0.1);
       wait_flush_fall(2 * channel, 2000.0);
       wait_ns(5.0 + 5.0 * channel);
-      channel_reset(channel, CHANNEL_RESET_NS, 0.0);
+      channel_reset(channel, channel_reset_ns, 0.0);
       ack_delay[2 * channel] = 0;
       ack_delay[2 * channel + 1] = 0;
       wait_cleanup(channel, 2000.0);
@@ -1519,17 +1638,17 @@ module mcdp_tb;
 
     // minimum length, swept over a dclk cycle
     for (int step = 0; step < 8; step++) begin
-      channel_reset(step % 4, CHANNEL_RESET_NS + (step / 4) * 0.6, step * dclk_period_ns[step % 4] / 8.0);
+      channel_reset(step % 4, channel_reset_ns + (step / 4) * 0.6, step * dclk_period_ns[step % 4] / 8.0);
       wait_cleanup(step % 4, 2000.0);
       wait_ns(150.0);
     end
 
     // two channels overlapping, then all four together
     fork
-      channel_reset(1, CHANNEL_RESET_NS + 10.0, 0.0);
+      channel_reset(1, channel_reset_ns + 10.0, 0.0);
       begin
         wait_ns(8.0);
-        channel_reset(2, CHANNEL_RESET_NS, 0.3);
+        channel_reset(2, channel_reset_ns, 0.3);
       end
     join
     wait_cleanup(1, 2000.0);
@@ -1537,7 +1656,7 @@ module mcdp_tb;
     wait_ns(200.0);
     @(posedge fclk);
     for (int channel = 0; channel < 4; channel++) channel_reset_start(channel);
-    #(CHANNEL_RESET_NS);
+    #(channel_reset_ns);
     for (int channel = 0; channel < 4; channel++) channel_reset_end(channel);
     for (int channel = 0; channel < 4; channel++) wait_cleanup(channel, 2000.0);
     wait_ns(300.0);
@@ -1549,7 +1668,7 @@ module mcdp_tb;
     // sides see the reset late; then traffic again through every subchannel
     for (int step = 0; step < 8; step++) begin
       wait_ns(100.0);
-      channel_reset(step % 4, CHANNEL_RESET_NS, step * dclk_period_ns[step % 4] / 8.0);
+      channel_reset(step % 4, channel_reset_ns, step * dclk_period_ns[step % 4] / 8.0);
       wait_cleanup(step % 4, 2000.0);
     end
     wait_ns(100.0);
@@ -1557,6 +1676,7 @@ module mcdp_tb;
     wait_ns(300.0);
     traffic(0, 0);
     wait_idle(4000.0, "traffic after resets of idle channels");
+    reset_across_crossings(0);
     $display("reset_d: %0d and %0d error responses on ports 0 and 1", board.error_responses[0], board.error_responses[1]);
     check_registers();
     clear_top_errors();
@@ -2118,12 +2238,20 @@ module mcdp_tb;
     dclk_period_ns[3] = DCLK3_NS;
     $display("test %s, seed %0d, fclk %0.4f ns", test_name, seed, fclk_period_ns);
 
+    void'($value$plusargs("block_reset_ns=%f", block_reset_ns));
+    void'($value$plusargs("channel_reset_ns=%f", channel_reset_ns));
+    void'($value$plusargs("first_ahb_edge=%d", first_ahb_edge));
+    $display("minimum resets: block %0.2f ns, channel %0.2f ns; first AHB-Lite address phase at edge %0d",
+             block_reset_ns, channel_reset_ns, first_ahb_edge);
+
     case (test_name)
-      "workload", "ecc", "late", "reset_f", "disable", "arbiter": run_limit_ns = 12000.0;
+      "workload", "ecc", "late", "disable", "arbiter": run_limit_ns = 12000.0;
+      "reset_f": run_limit_ns = 20000.0;
       "burst": run_limit_ns = 15000.0;
       "write_only": run_limit_ns = 8000.0;
       "return": run_limit_ns = 10000.0;
-      "reset_d", "ahb": run_limit_ns = 15000.0;
+      "reset_d": run_limit_ns = 25000.0;
+      "ahb": run_limit_ns = 15000.0;
       "collide": run_limit_ns = 20000.0;
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase

@@ -16,6 +16,7 @@ module mcdp_tb_phy
   bit delivering = 0;
   int reset_edges = 0;                  // edges since a reset was asserted
   bit settling = 0;                     // outputs may still hold their start value
+  bit in_reset = 0;
 
   initial begin
     rddata_valid = 1'b0;
@@ -27,12 +28,15 @@ module mcdp_tb_phy
       @(posedge clock);
       edge_count++;
 
-      // From the third edge of a reset, after its pipeline edge and reset edge
-      settling = reset_age(SUBCH / 2, $realtime) >= 0 && reset_edges < RESET_LATENCY_EDGES;
-      if (wrdata_en && !settling && reset_age(SUBCH / 2, $realtime) >= 0) begin
+      // From the third edge of a reset, after its pipeline edge and reset edge.
+      // The two edges are counted on past the release, because a reset of
+      // minimum length can end after the first.
+      in_reset = reset_age(SUBCH / 2, $realtime) >= 0;
+      settling = (in_reset || reset_edges != 0) && reset_edges < RESET_LATENCY_EDGES;
+      if (wrdata_en && !settling && in_reset) begin
         mismatch($sformatf("subchannel %0d edge %0d: dfi_wrdata_en is 1 during a reset", SUBCH, edge_count));
       end
-      reset_edges = reset_age(SUBCH / 2, $realtime) >= 0 ? reset_edges + 1 : 0;
+      reset_edges = (in_reset || settling) ? reset_edges + 1 : 0;
 
       // Write words are checked at the edge the PHY samples them.
       board.dfi_write(SUBCH, edge_count, $realtime, wrdata_en, wrdata, settling);

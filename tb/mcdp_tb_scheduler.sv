@@ -55,7 +55,8 @@ module mcdp_tb_scheduler
   // SAMPLE
   task automatic sample();
     Request request;
-    bit settling = reset_age(CHANNEL, $realtime) >= 0 && reset_edges < RESET_LATENCY_EDGES;
+    bit in_reset = reset_age(CHANNEL, $realtime) >= 0;
+    bit settling = (in_reset || reset_edges != 0) && reset_edges < RESET_LATENCY_EDGES;
 
     // The block sends no notice until flush_req and flush_ack are both 0.
     if (ntc_valid) begin
@@ -91,16 +92,17 @@ module mcdp_tb_scheduler
     end
 
     // The reset takes a pipeline edge and a reset edge, so from the third
-    // edge of a reset the outputs hold their reset values.
-    if (!settling && reset_age(CHANNEL, $realtime) >= 0) begin
+    // edge of a reset the outputs hold their reset values. The two edges are
+    // counted on past the release of a reset of minimum length.
+    if (!settling && in_reset) begin
       if (ntc_valid || !flush_req || rd_permit) begin
         mismatch($sformatf("subchannel %0d edge %0d: during a reset ntc_valid %0b, flush_req %0b, rd_permit %0b",
                            SUBCH, edge_count, ntc_valid, flush_req, rd_permit));
       end
     end
     if (flush_req && rd_permit && !settling) mismatch($sformatf("subchannel %0d edge %0d: rd_permit is 1 while flush_req is 1", SUBCH, edge_count));
-    reset_edges = reset_age(CHANNEL, $realtime) >= 0 ? reset_edges + 1 : 0;
-    released_edges = reset_age(CHANNEL, $realtime) >= 0 ? 0 : released_edges + 1;
+    reset_edges = (in_reset || settling) ? reset_edges + 1 : 0;
+    released_edges = in_reset ? 0 : released_edges + 1;
 
     // After a release the top's reset synchronizer takes two edges, the partition sees the
     // release at the third and holds its dclk side two more, and the registered acknowledge,
