@@ -2122,9 +2122,45 @@ module mcdp_tb;
     wait_ns(1500.0);
     rate = real'(board.accepted[0] - accepted_before) / ($realtime - start);
     traffic(0, 0);
-    $display("write_only: %0.3f G lines/s on port 0 against the stated limit of about 1.4 G lines/s", rate);
+    $display("write_only: %0.3f G lines/s on port 0, %0.1f%% of the port, against the stated limit of about 1.4 G lines/s (93%%)",
+             rate, 100.0 * rate * fclk_period_ns);
     $display("FIGURE write_only_pct %0.1f", 100.0 * rate * fclk_period_ns);
     wait_idle(4000.0, "write-only drain");
+    check_registers();
+    read_only_stream();
+  endtask
+
+  // READ-ONLY STREAM
+  // Both ports read only, with the timed scheduler of the workload run. The
+  // figure is DFI data edges over all edges, as rate_pct.
+  task automatic read_only_stream();
+    realtime window_ns = 2000.0;
+    longint busy = 0;
+    longint edges = 0;
+
+    schedule_timed();
+    traffic_read_pct = 100;
+    traffic_ids = 256;
+    traffic(1, 1);
+    wait_ns(700.0);
+
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      dfi_busy[subchannel] = 0;
+      dfi_edges[subchannel] = 0;
+    end
+    measuring = 1;
+    wait_ns(window_ns);
+    measuring = 0;
+    traffic(0, 0);
+
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      busy += dfi_busy[subchannel];
+      edges += dfi_edges[subchannel];
+    end
+    $display("read_only: both ports, %0.1f%% of DFI peak against the stated limit of about 73%% with 128 reorder slots per port",
+             100.0 * real'(busy) / real'(edges));
+    $display("FIGURE read_only_pct %0.1f", 100.0 * real'(busy) / real'(edges));
+    wait_idle(4000.0, "read-only drain");
     check_registers();
   endtask
 
@@ -2248,7 +2284,7 @@ module mcdp_tb;
       "workload", "ecc", "late", "disable", "arbiter": run_limit_ns = 12000.0;
       "reset_f": run_limit_ns = 20000.0;
       "burst": run_limit_ns = 15000.0;
-      "write_only": run_limit_ns = 8000.0;
+      "write_only": run_limit_ns = 12000.0;
       "return": run_limit_ns = 10000.0;
       "reset_d": run_limit_ns = 25000.0;
       "ahb": run_limit_ns = 15000.0;
