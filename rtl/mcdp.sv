@@ -249,25 +249,39 @@ module mcdp
     .subch_enable (subch_gate_enable)
   );
 
-  // The block reset also opens every gate directly, so that the gated registers take it at
-  // the first edge, before the enable registers have been reset. The gates take the reset
-  // input itself, as the synchronizer's output does on assertion, because frst_n cannot
-  // reach the far gates within a cycle through its whole load. Its asynchronous release
-  // is harmless: the enable registers have been reset to 1 by then, and force_on keeps
-  // them there until 8 cycles after frst_n is released.
+  // Each gate is also opened by a reset synchronizer of its own, placed by the gate, so that
+  // the gated registers and the partitions' own synchronizers are clocked while the block
+  // reset is held, before the enable registers have been reset. A shared one missed setup to
+  // the far gates (runs/035). Its release with frst_n's is harmless: the enable registers are
+  // reset to 1 by then, and force_on keeps them there until 8 cycles after frst_n rises.
+  logic [3:0]             group_rst_n;
+  logic [SUBCH_COUNT-1:0] subch_rst_n;
+
   for (genvar g = 0; g < 4; g++) begin : g_group_gate
+    mcdp_reset_sync u_reset_sync (
+      .clk       (fclk),
+      .rst_n_in  (fclk_rst_n),
+      .rst_n_out (group_rst_n[g])
+    );
+
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (group_enable[g] || !fclk_rst_n),
+      .enable      (group_enable[g] || !group_rst_n[g]),
       .test_enable (scan_en),
       .gclk        (group_clk[g])
     );
   end
 
   for (genvar s = 0; s < SUBCH_COUNT; s++) begin : g_subch_gate
+    mcdp_reset_sync u_reset_sync (
+      .clk       (fclk),
+      .rst_n_in  (fclk_rst_n),
+      .rst_n_out (subch_rst_n[s])
+    );
+
     mcdp_clock_gate u_gate (
       .clk         (fclk),
-      .enable      (subch_gate_enable[s] || !fclk_rst_n),
+      .enable      (subch_gate_enable[s] || !subch_rst_n[s]),
       .test_enable (scan_en),
       .gclk        (subch_clk[s])
     );

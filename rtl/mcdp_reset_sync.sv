@@ -18,8 +18,9 @@ module mcdp_reset_sync #(
     end
   end
 
-  // The input also clears the output directly. The flops' clear does the same in silicon, but
-  // a simulation that starts with the input low sees no falling edge to clear them.
-  assign rst_n_out = stage[STAGES-1] && rst_n_in;
+  // The output is the last stage alone, so the input reaches the logic only through these
+  // flops. A simulation that starts with the input low sees no falling edge, and the first
+  // clock edge clears the stages instead of the input's level.
+  assign rst_n_out = stage[STAGES-1];
 
 endmodule
