@@ -208,12 +208,16 @@ module mcdp_subch_read_path
 
   // CHECKS
 `ifndef SYNTHESIS
-  // Checks wait for the first reset, so that a random start state raises none.
+  // Checks wait until the reset has been low at two edges in a row. From a random start
+  // the reset register may read low for one edge while the top's synchronizer is still
+  // random, and the top's side then runs that edge out of reset.
   /* verilator lint_off PROCASSINIT */
   logic checks_on = 1'b0;
+  logic reset_low = 1'b0;
 
   always_ff @(posedge dclk) begin
-    if (!d_rst_n) begin
+    reset_low <= !d_rst_n;
+    if (!d_rst_n && reset_low) begin
       checks_on <= 1'b1;
     end
   end

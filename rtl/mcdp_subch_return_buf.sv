@@ -232,12 +232,16 @@ module mcdp_subch_return_buf
 
   // CHECKS
 `ifndef SYNTHESIS
-  // Checks wait for the first reset, so that a random start state raises none.
+  // Checks wait until the reset has been low at two edges in a row. From a random start
+  // the reset register may read low for one edge while the top's synchronizer is still
+  // random, and the top's side then runs that edge out of reset.
   /* verilator lint_off PROCASSINIT */
   logic dclk_checks_on = 1'b0;
+  logic dclk_reset_low = 1'b0;
 
   always_ff @(posedge dclk) begin
-    if (!d_rst_n) begin
+    dclk_reset_low <= !d_rst_n;
+    if (!d_rst_n && dclk_reset_low) begin
       dclk_checks_on <= 1'b1;
     end
   end
@@ -245,9 +249,11 @@ module mcdp_subch_return_buf
 
   /* verilator lint_off PROCASSINIT */
   logic fclk_checks_on = 1'b0;
+  logic fclk_reset_low = 1'b0;
 
   always_ff @(posedge fclk) begin
-    if (!f_rst_n) begin
+    fclk_reset_low <= !f_rst_n;
+    if (!f_rst_n && fclk_reset_low) begin
       fclk_checks_on <= 1'b1;
     end
   end

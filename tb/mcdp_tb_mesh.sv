@@ -23,7 +23,7 @@ module mcdp_tb_mesh
 
   Request current = null;
   longint cycle = 0;
-  bit reset_low_before = 0;
+  int reset_low_edges = 0;          // edges before this one with the block reset low
 
   initial begin
     req_valid = 1'b0;
@@ -54,13 +54,13 @@ module mcdp_tb_mesh
         current = null;
       end
 
-      if (rsp_valid && reset_low_before && !reset_n) mismatch($sformatf("port %0d: rsp_valid is 1 during the block reset", PORT));
+      if (rsp_valid && reset_settled()) mismatch($sformatf("port %0d: rsp_valid is 1 during the block reset", PORT));
       if (rsp_valid && rsp_ready) begin
         if (block_reset_low) $display("NOTE %0.3f ns: port %0d gave a response in the edge the block reset was asserted", $realtime, PORT);
         else board.response(PORT, rsp_id, rsp_data, rsp_error, $realtime);
       end
 
-      reset_low_before = !reset_n;
+      reset_low_edges = reset_n ? 0 : reset_low_edges + 1;
 
       #(DRIVE_SKEW_NS);
       drive();
@@ -68,8 +68,14 @@ module mcdp_tb_mesh
   end
 
   // READY DURING RESETS
+  // The reset reaches the registers through the synchronizers' last stage, which may change
+  // too close to the first edge, so the ports are judged from the third edge of a reset.
+  function automatic bit reset_settled();
+    return !reset_n && reset_low_edges >= 2;
+  endfunction
+
   task automatic check_ready_allowed();
-    if (reset_low_before && !reset_n) begin
+    if (reset_settled()) begin
       mismatch($sformatf("port %0d: ready is 1 while the block reset is asserted", PORT));
     end
     if (port_disabled_at[PORT] >= 0 && $realtime - port_disabled_at[PORT] > 4.5 * fclk_period_ns) begin

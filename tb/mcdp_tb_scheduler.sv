@@ -30,6 +30,7 @@ module mcdp_tb_scheduler
   real lead = 0.0;                      // timed calls may come this many edges before their target
   Request old_tags [$];                 // held across a reset, for calls during the flush
   int released_edges = 0;               // edges since the last reset ended
+  int flush_watch_edges = 0;            // edges of a reset without flush_req seen
   longint last_stale_call = -100;
   longint pattern_base = -1;
   Request overlap_partner = null;       // called at the next edge, on the DFI cycle of the write before it
@@ -86,9 +87,13 @@ module mcdp_tb_scheduler
       end
     end
 
-    if (flush_watch[SUBCH] && !flush_seen[SUBCH] && $realtime > flush_due[SUBCH]) begin
+    // Counted in edges, since a clock that starts with the reset may give its first edge
+    // more than a period after it.
+    flush_watch_edges = flush_watch[SUBCH] && !flush_seen[SUBCH] ? flush_watch_edges + 1 : 0;
+    if (flush_watch_edges > FLUSH_RAISE_EDGES) begin
       mismatch($sformatf("subchannel %0d: flush_req not raised within %0d edges of a reset", SUBCH, FLUSH_RAISE_EDGES));
       flush_watch[SUBCH] = 0;
+      flush_watch_edges = 0;
     end
 
     // The reset takes a pipeline edge and a reset edge, so from the third
