@@ -524,29 +524,88 @@ Channel reset (``dclk<c>_rst_n``)
 
 No port accepts a transfer while the logic behind it is in reset.
 
+Reset synchronizers
+-------------------
+
+Each reset input reaches the block only through synchronizers of two
+flip-flops, which the input clears asynchronously and which release
+synchronously. A synchronizer's output is its second flip-flop, and the logic
+behind it uses synchronous resets.
+
+========================  ============  ==============================  ================================================
+Synchronizer              Clock         Cleared by                      Output
+========================  ============  ==============================  ================================================
+Block                     ``fclk``      ``fclk_rst_n``                  ``frst_n``, for the top's ``fclk`` registers and
+                                                                        the partitions' ``frst_n``
+Gate (one per regional    ``fclk``      ``fclk_rst_n``                  Holds its gate open
+gate, twelve)
+Channel c                 ``dclk<c>``   ``fclk_rst_n`` or               ``drst_n`` of partitions 2c and 2c+1 and of the
+                                        ``dclk<c>_rst_n``               channel's scheduler port registers
+Channel c in ``fclk``     ``fclk``      ``dclk<c>_rst_n``               Forces the gate enables on, through two more
+                                                                        flip-flops
+========================  ============  ==============================  ================================================
+
+Reset state
+-----------
+
+Edges are counted for each clock from the fall of the reset input. Edge 1 is
+the clock's first rising edge after the fall. A synchronizer's output falls
+with the input, but that change can come too close to edge 1 for the
+registers behind it, so they are sure to take the reset at edge 2. A
+simulation whose reset is low from time zero shows no fall, and its
+synchronizers clear at edge 1 instead. The registers then take the reset at
+edge 2 as well, so the same edges hold, counted from time zero. A check
+samples an output just before an edge, so it sees there the value loaded at
+the edge before.
+
+======================  ================================================  ====================  ====================
+Reset                   Outputs                                           Loaded by             Checked from
+======================  ================================================  ====================  ====================
+``fclk_rst_n``          ``mesh<p>_req_ready`` 0, ``mesh<p>_rsp_valid``    ``fclk`` edge 2       ``fclk`` edge 3
+                        0, ``ahb_hreadyout`` 1 with an OKAY response
+                        (transfers ignored)
+``fclk_rst_n`` or       ``sch<s>_ntc_valid`` 0, ``sch<s>_rd_permit`` 0    ``dclk<c>`` edge 2    ``dclk<c>`` edge 3
+``dclk<c>_rst_n``       and ``sch<s>_flush_req`` 1, for s = 2c and 2c+1
+``fclk_rst_n`` or       ``dfi<s>_wrdata_en`` 0, for s = 2c and 2c+1       ``dclk<c>`` edge 3    ``dclk<c>`` edge 4
+``dclk<c>_rst_n``
+``dclk<c>_rst_n``       ``mesh<p>_req_ready`` 0 on both ports             ``fclk`` edge 11      ``fclk`` edge 12
+======================  ================================================  ====================  ====================
+
+The write data enable takes one edge more, since the partition's ``dclk``
+side passes ``drst_n`` through its own reset register. The channel reset
+reaches the mesh ports through the partitions' report: the channel
+synchronizer in ``fclk`` opens the partition's gate, the partition's
+``fclk`` side sees its ``dclk`` side in reset and sets ``in_reset`` by edge 8
+(Minimum lengths and release, below), and the top registers ``in_reset`` at
+its pins, then its hold, then ``req_ready`` (edges 9 to 11). The values hold
+until the release figures below.
+
 Minimum lengths and release
 ---------------------------
 
-The figures below were confirmed against the RTL at its freeze (Banksia-MCDP
-plan, RTL freeze). The planned reset lengths hold, the first AHB-Lite transfer
-may come one edge earlier than planned, and the three release figures were set
-from the RTL. Each worst case counts two stages per synchronizer and one extra
+Each minimum length holds the input low across two edges of every clock
+whose synchronizers it clears, so that each synchronizer is cleared at a clock
+edge even where its asynchronous clear is not seen, and one edge may be lost to
+metastability. Each worst case counts two stages per synchronizer and one extra
 edge for metastability at every synchronizer on its path, at 1.5 GHz ``fclk``
-and 700 MHz ``dclk``. The testbench applies each reset at its minimum length.
+and 700 MHz ``dclk``. The synchronizers release as they did at the RTL
+freeze, so the release figures set then still hold (Banksia-MCDP plan, RTL
+freeze). The testbench applies each reset at its minimum length.
 
 =====================  ==================================  ================================================  =========================
 Item                   Value                               Basis                                             Measured
 =====================  ==================================  ================================================  =========================
-``fclk_rst_n`` low     2 ``dclk`` periods (2.86 ns)        Clears the ``fclk`` and channel synchronizers     Also complete at 0.3 ns,
-                                                           at once. The partitions' ``dclk`` sides are in    where ``req_ready`` came
-                                                           reset within two ``dclk`` edges (one for          up to 1.2 ns later
-                                                           metastability), and their ``fclk`` sides have
+``fclk_rst_n`` low     2 ``dclk`` periods (2.86 ns), or    Spans two edges of every ``dclk`` and four of     Also complete at 0.3 ns,
+                       4.3 ``fclk`` periods                ``fclk``, so the block, gate and channel          where ``req_ready`` came
+                                                           synchronizers are cleared by an edge. The         up to 1.2 ns later
+                                                           partitions' ``dclk`` sides are in reset by
+                                                           ``dclk`` edge 2, and their ``fclk`` sides have
                                                            seen it by the first edge after ``frst_n``
                                                            rises, so the release below holds. A shorter
-                                                           pulse still resets the block, but releases it
-                                                           later.
-``dclk<c>_rst_n`` low  3 ``dclk<c>`` periods (4.29 ns)     A partition's ``dclk`` side stays in reset        Reported at the sixth
-                                                           until its ``fclk`` side has seen the reset, so    edge (3.37 to 4.00 ns)
+                                                           pulse still resets the block through the
+                                                           asynchronous clear, but releases it later.
+``dclk<c>_rst_n`` low  3 ``dclk<c>`` periods (4.29 ns),    A partition's ``dclk`` side stays in reset        Reported at the sixth
+                       or 6.4 ``fclk`` periods             until its ``fclk`` side has seen the reset, so    edge (3.37 to 4.00 ns)
                                                            any pulse completes. At this length the           behind a closed gate;
                                                            ``fclk`` sides report it before ``drst_n``        also complete at 0.3 ns
                                                            rises (5.72 ns at the earliest), also behind a

@@ -125,13 +125,20 @@ Resets
 ------
 
 Each domain has an input that is asserted asynchronously and released
-synchronously. The logic uses synchronous resets, because no ASAP7 scan flop
-has an asynchronous reset, and only the synchronizers use asynchronous-clear
-flops.
+synchronously. The inputs reach nothing but reset synchronizers of two
+asynchronous-clear flip-flops, whose second flip-flop is their output, as the
+sign-off's reset crossing scheme requires. The logic uses synchronous resets,
+because no ASAP7 scan flop has an asynchronous reset.
 
-- The top synchronizes ``fclk_rst_n`` into ``fclk``. Each channel has a
-  ``dclk<c>`` synchronizer that is cleared by ``dclk<c>_rst_n`` or by
-  ``fclk_rst_n``.
+- The top synchronizes ``fclk_rst_n`` into ``fclk`` (``frst_n``). Each
+  channel has a ``dclk<c>`` synchronizer that is cleared by ``dclk<c>_rst_n``
+  or by ``fclk_rst_n`` (``drst_n``), and an ``fclk`` synchronizer cleared by
+  ``dclk<c>_rst_n`` alone, whose output forces the gates.
+- Each of the twelve regional gates has a synchronizer of its own, cleared by
+  ``fclk_rst_n`` and placed by the gate, whose output holds the gate open. So
+  the registers behind every gate, and the partitions' own synchronizers, are
+  clocked from the second edge of a block reset at the latest, also from a
+  start with unknown enables.
 - A partition gets ``frst_n`` from the ``fclk`` synchronizer and ``drst_n``
   from its channel's synchronizer. Each side also synchronizes the other
   side's reset, so either reset holds both sides of each crossing, and
@@ -141,13 +148,17 @@ flops.
   controller forces all twelve gate enables on, so the synchronous resets
   behind the gates see clock edges.
 
-The minimum reset lengths and the release figures were confirmed on the RTL
-at its freeze, and the interface gives them with the path behind each
-(Banksia-MCDP interface, Minimum lengths and release). The planned lengths
-hold. The RTL has no
-register of reset pipeline behind the synchronizers, which this plan had
-counted, so the first AHB-Lite transfer may come at the fourth ``fclk`` edge
-after ``fclk_rst_n`` rises instead of the fifth.
+A synchronizer's output falls with its input, but the registers behind it
+are only sure to take the reset at the second edge, and a simulation that
+starts with the reset low clears the synchronizers at the first edge, where
+the input's fall is not seen. The interface gives the edges at which each
+output holds its reset value, the minimum reset lengths and the release
+figures, with the path behind each (Banksia-MCDP interface, Resets). The
+minimum lengths and the release figures are those confirmed on the RTL at
+its freeze. The RTL has no register of reset pipeline behind the
+synchronizers, which this plan had counted, so the first AHB-Lite transfer
+may come at the fourth ``fclk`` edge after ``fclk_rst_n`` rises instead of
+the fifth.
 
 Modes
 -----
@@ -594,15 +605,16 @@ items that may call for one are:
   channels between partitions 2 and 3 and between partitions 4 and 5, and
   the west write stages stand about 250 um from partition 0, whose pins
   they drive (runs/031).
-- The regional clock gates' enables are forced on by ``fclk_rst_n``
+- The regional clock gates' enables were forced on by ``fclk_rst_n``
   through a combinational term, which the sign-off's reset crossing check
   refuses, as it refuses the same term in the synchronizers that drive the
-  partitions' ``frst_n`` and ``drst_n`` (runs/034, runs/035). A force
-  through flip-flops only was tried after the freeze (commits 4d48bd0 to
-  b942e49) and taken back (commits 0bcf1c1 and 995b418): without the term, simulation
-  from a random start with the reset already low opens the gates and
-  resets the partitions a cycle late, and the partition's bench and
-  gatesim runs failed (runs/035). The RTL is again that of the freeze.
+  partitions' ``frst_n`` and ``drst_n`` (runs/034, runs/035). A first force
+  through flip-flops only (commits 4d48bd0 to b942e49) was taken back,
+  because from a random start with the reset already low the partition's
+  bench and gatesim runs failed at the second edge (runs/035). The
+  synchronizers now drive the logic from their last flip-flop alone, each
+  gate has one of its own, and the checks judge the reset state from the
+  edges that the interface gives (runs/040).
 
 .. include:: plan/ecc.rst
 

@@ -499,15 +499,18 @@ Clock gates
 Each gate is an integrated clock gate whose test enable is ``scan_en``, so all
 gates are open in shift. The enables are registered in the gate controller on
 the ungated branch. An enable register loaded at edge t opens the gate for
-edge t+1. The block reset also opens every gate directly, through an OR at
-the gate's enable pin, so that the gated registers take the reset at its
-first edge, before the enable registers have been reset. The OR takes
-``fclk_rst_n`` itself rather than ``frst_n``, because ``frst_n`` reaches the
-far gates only through its whole load and missed them by 115 ps after the
-clock stage. Both assert at the same moment, and the input's asynchronous
-release is harmless: the enable registers have been reset to 1 by then, and
-``force_on`` holds them until 8 cycles after ``frst_n`` is released. The
-path is timed by the input's 666.6 ps bound (see the constraints).
+edge t+1. The block reset also opens every gate directly, so that the gated
+registers take the reset before the enable registers have been reset. Each
+gate has a reset synchronizer of its own beside it, cleared by ``fclk_rst_n``,
+and an OR at the gate's enable pin takes the synchronizer's last flip-flop. A
+reset input may reach an enable only through such flip-flops, and ``frst_n``
+reaches the far gates only through its whole load, which missed them by 115 ps
+after the clock stage (a shared synchronizer for the gates missed the far gate
+by 144.6 ps, runs/035). The synchronizers clear with the input and release
+with ``frst_n``, which is harmless: the enable registers have been reset to 1
+by then, and ``force_on`` holds them until 8 cycles after ``frst_n`` is
+released. From a start with unknown enables a gate may miss the first edge of
+a block reset, and it is open from the second.
 
 ===========================  ================================================================
 Gate                         Units behind it
