@@ -29,6 +29,13 @@ layout = mkdir -p $(BUILD)/$(1) && \
 simulate = poppy sim --top $(1) -nospecify --seed 1 $(2) $(3) > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
 
+# $(call simulate_bench,TOP,FILES,PLUSARGS,LOG,MODULE,SEED); the testbench in
+# four states from X, or, with MODULE, with that module's instances in two
+# states from random contents drawn with SEED and checked against four.
+simulate_bench = poppy sim --top $(1) --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2 \
+  $(if $(5),--two-state=random:$(6) --two-state-module $(5)) $(2) $(3) > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
+
 # FLAT TIMING
 # The layout tool's timer joins each partition instance's parasitics by
 # read_spef -path: on the top of runs/036 one corner and mode took 110 s and
