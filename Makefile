@@ -9,6 +9,7 @@ OPENROAD := openroad
 include tools/tools.mk
 -include model/model.mk
 include tests/reset_x/reset_x.mk
+include tests/reset_x/bench_x.mk
 include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
@@ -460,7 +461,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # check-floorplan-top is left out while its rules for the top's pins differ
 # from the top's floorplan, and check-top while the top misses its
 # utilization and clock targets (signoff/pending).
-CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case reset-timing final-subch check-subch \
+CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case bench-x bench-x-case reset-timing final-subch check-subch \
   check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
   check-floorplan-case equivalence-subch equivalence-top equivalence-top-case
 
