@@ -7,9 +7,10 @@ package mcdp_tb_env;
   localparam int READ_LATENCY = 14;       // read call to first DFI read word
   localparam int WRITE_SPACING = 4;
   localparam int FLUSH_RAISE_EDGES = 2;   // reset to flush_req at the scheduler port
-  localparam int RESET_LATENCY_EDGES = 2; // pipeline edge and reset edge of a dclk side
+  localparam int RESET_LATENCY_EDGES = 2; // scheduler ports judged from dclk edge 3 of a reset
+  localparam int DFI_RESET_EDGES = 3;     // dfi_wrdata_en judged from dclk edge 4
   localparam int RELEASE_FLUSH_EDGES = 8; // reset release to the last edge flush_req must still be 1
-  localparam realtime READY_LAG_NS = 10.0;  // channel reset to ready low at both mesh ports
+  localparam int READY_LAG_EDGES = 11;    // ready low at both mesh ports from fclk edge 12 of a channel reset
   localparam realtime DRIVE_SKEW_NS = 0.1;
 
   // SCHEDULER MODES
@@ -402,14 +403,18 @@ package mcdp_tb_env;
     endfunction
 
     // NOTICE
-    function Request notice(int subchannel, int tag, bit write, address_t address, bit [1:0] sector, bit bank, longint at_edge, realtime now);
+    // A notice at one of the first edges of a reset may still show the
+    // port's start value, and is taken like one during the reset.
+    function Request notice(int subchannel, int tag, bit write, address_t address, bit [1:0] sector, bit bank, longint at_edge,
+                            realtime now, bit settling);
       Request request;
+      bit in_reset = channel_in_reset(subchannel / 2, now) || settling;
       progress();
       if (measuring) window_notices[subchannel]++;
-      request = trackers[subchannel].notice(tag, write, address, sector, bank, at_edge, now, channel_in_reset(subchannel / 2, now));
+      request = trackers[subchannel].notice(tag, write, address, sector, bank, at_edge, now, in_reset);
 
       // A notice still in the port registers when the reset came names a lost allocation.
-      if (request != null && channel_in_reset(subchannel / 2, now)) begin
+      if (request != null && in_reset) begin
         request.dead = 1;
         request.lost_allowed = 1;
         trackers[subchannel].tags[tag] = null;

@@ -82,7 +82,7 @@ module mcdp_tb_mesh
       mismatch($sformatf("port %0d: ready is 1 while the port is disabled", PORT));
     end
     for (int channel = 0; channel < 4; channel++) begin
-      if (channel_reset_low[channel] && $realtime - channel_reset_at[channel] > READY_LAG_NS) begin
+      if (channel_reset_low[channel] && $realtime - channel_reset_at[channel] > READY_LAG_EDGES * fclk_period_ns) begin
         mismatch($sformatf("port %0d: ready is 1 while channel %0d is in reset", PORT, channel));
       end
     end

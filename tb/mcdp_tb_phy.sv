@@ -28,11 +28,11 @@ module mcdp_tb_phy
       @(posedge clock);
       edge_count++;
 
-      // From the third edge of a reset, after its pipeline edge and reset edge.
-      // The two edges are counted on past the release, because a reset of
-      // minimum length can end after the first.
+      // From the fourth edge of a reset, after the partition's reset register.
+      // The edges are counted on past the release, because a reset of
+      // minimum length can end before the third.
       in_reset = reset_age(SUBCH / 2, $realtime) >= 0;
-      settling = (in_reset || reset_edges != 0) && reset_edges < RESET_LATENCY_EDGES;
+      settling = (in_reset || reset_edges != 0) && reset_edges < DFI_RESET_EDGES;
       if (wrdata_en && !settling && in_reset) begin
         mismatch($sformatf("subchannel %0d edge %0d: dfi_wrdata_en is 1 during a reset", SUBCH, edge_count));
       end

@@ -65,7 +65,7 @@ module mcdp_tb_scheduler
         mismatch($sformatf("subchannel %0d edge %0d: notice of tag %0d while flush_req is %0b and flush_ack is %0b",
                            SUBCH, edge_count, ntc_tag, flush_req, flush_ack));
       end
-      request = board.notice(SUBCH, int'(ntc_tag), ntc_write, ntc_addr, ntc_sector, ntc_bank, edge_count, $realtime);
+      request = board.notice(SUBCH, int'(ntc_tag), ntc_write, ntc_addr, ntc_sector, ntc_bank, edge_count, $realtime, settling);
       if (request != null) board.scheduler_queue[SUBCH].push_back(request);
     end
 
@@ -113,7 +113,7 @@ module mcdp_tb_scheduler
     // release at the third and holds its dclk side two more, and the registered acknowledge,
     // the flush register and the top's port register follow. So flush_req is still 1 at the
     // eighth edge, even with flush_ack already at 1.
-    if (released_edges > 0 && released_edges <= RELEASE_FLUSH_EDGES && !flush_req) begin
+    if (released_edges > 0 && released_edges <= RELEASE_FLUSH_EDGES && !flush_req && !settling) begin
       mismatch($sformatf("subchannel %0d: flush_req is 0 at edge %0d after the reset ended, before the release can reach it",
                          SUBCH, released_edges));
     end
