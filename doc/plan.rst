@@ -545,7 +545,7 @@ Other stages carry the peak with room:
 - With two reads to one write, 25.7 of the 38.5 requests in flight at a
   subchannel are reads, about 13 per port, under the cap of 16.
 
-The design has two stated limits:
+The design has three stated limits:
 
 - The spacing rule allows one subchannel one write call per 4 ``dclk`` cycles
   from one bank, half its peak (175 M lines/s). A write-only stream on one
@@ -554,9 +554,18 @@ The design has two stated limits:
   port at most 16 / 110 ns = 145 M lines/s per subchannel, or 1.16 G lines/s
   (78% of the port) at 110 ns of loaded latency. A read count is held a
   little longer than the tracker entry, which lowers this slightly.
+- A read holds its reorder slot from acceptance to release, about 125 ns
+  at full rate. A read-only stream on both ports at DFI peak (1.4 G lines/s
+  a port) would need about 175 slots per port, so the 128 slots hold it
+  near 73% of DFI peak. The testbench measures 68.9% of DFI peak in the
+  read-only phase of its run ``write_only`` (seed 1, commit f7aea05).
 
-The testbench measures two figures. The workload run offers a request every
-``fclk`` cycle at both ports, two reads to one write on random lines. Its
+The run ``write_only`` reports the write-only stream against 93% of the
+port and the read-only stream against 73% of DFI peak.
+
+The testbench measures two figures against goals. The workload run offers a
+request every ``fclk`` cycle at both ports, two reads to one write on random
+lines. Its
 scheduler calls each request so that the loaded latency is 110 ns, takes the
 next eligible request instead of waiting on the spacing rule, and its PHY
 returns read data after a fixed latency. It prints ``FIGURE rate_pct``, the
