@@ -7,11 +7,14 @@ each looking for one kind of failure: ordinary operation, limits and errors,
 and the budgets. Every fault below was shown with a concrete case, accepted,
 and fixed in the plan or the specification. A second review of the changed
 architecture gave R2-1 to R2-5. The rows from M-1 on are faults that the
-protocol models found (Banksia-MCDP plan, Protocol models).
+protocol models found (Banksia-MCDP plan, Protocol models). After the first
+full pass through layout and sign-off, the plan was reviewed again, which
+gave DR-14 to DR-22.
 
 In the last column a testbench run is named as ``+test=NAME`` and a model run
 by its name in ``make model``. "Planned" means that the run, or the directed
-case in it, is not written yet.
+case in it, is not written yet. "Open" means that the check belongs to a
+layout run that has not been made on the revised plan.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +98,10 @@ case in it, is not written yet.
        unknown.
      - Every gate enable is forced on while a reset is asserted and for the
        depth of the reset pipeline after it.
-     - Four-state reset simulation (planned), gate-level simulation from a
-       random start (planned)
+     - ``make reset-x``, and ``make bench-x``, which runs ``+test=reset_f``
+       and ``+test=reset_d`` in four states from unknown and from random
+       contents (both pass). Gate-level simulation from random starts is the
+       sign-off's gatesim check, not run on the revised reset RTL.
    * - DR-9
      - high
      - Disabling a subchannel with 10 writes and 6 reads outstanding closed
@@ -230,3 +235,97 @@ case in it, is not written yet.
        scheduler call the tag again, or the crossing serves the call.
      - ``+test=late +chopped_writes=24`` fails (BENCH FAIL, watchdog at
        12 us); not in the run list, see the verification notes (Findings)
+   * - DR-14
+     - high
+     - The ungated branch (576 to 639 ps) against gated sinks up to 695 ps
+       gave 118.5 ps of skew within the top, against 60 ps, and 42.7 ps of
+       port register skew against the sign-off's 33.3 ps (runs/038). The
+       early window of DR-12 caused both.
+     - Every top sink is built to one target arrival. Placement closes the
+       enable path (DR-19).
+     - ``make check-clock-top`` and the sign-off's clocks check on the final
+       layout. Open.
+   * - DR-15
+     - high
+     - The top needed a 100 um strip at 37.4% utilization (1.96:1) and still
+       left 5,885 router violations at register file pins and partition north
+       edges. Bus stages gathered in two columns, files faced each other's
+       pins, and M6 and M7 could not reach the partitions' pins (runs/031,
+       runs/038).
+     - The floorplan is derived again from cut demand, pin access and halos,
+       with the buses on M6 over the partitions and each stage over its
+       pair, at 62% and 2.4:1. Die areas are goals in the limits.
+     - Global route of each attempt, ``make check-floorplan-top``, and the
+       sign-off's routing, lvs and goals checks. Open.
+   * - DR-16
+     - medium
+     - The limits added 2 mW to each file's Liberty power, so the drop counted
+       about 8 mW per SRAM. The feed points covered only 760 x 300 um, and the
+       north strip's cells dropped 4.46%.
+     - No adder. Feed points cover the whole die. The 3% is shared as 2.5% at
+       the top and 0.5% in a partition, which reads 0.32%.
+     - The sign-off's ir check at both levels, with the drop split by source
+       from its current files. Open.
+   * - DR-17
+     - medium
+     - ``fclk_rst_n`` reached the gate enables and the partitions' reset pins
+       through a combinational term, which the crossings check refuses. A
+       chain of flip-flops alone then failed from a random start with the
+       reset low (runs/035).
+     - Raw resets reach only flip-flop chains. The gate controller's
+       synchronized reset forces every gate open, so each gated domain's
+       chain is clocked while the reset is held.
+     - ``+test=reset_f`` and ``+test=reset_d``: from random contents with each
+       reset at its minimum length (block alone, and all five together), in
+       mid-traffic, and 62 resets each across every cycle of the request,
+       call, landing and return crossings with an access in the first cycle
+       after each. ``make bench-x`` runs both in four states. All pass on the
+       RTL of the freeze and on the revised reset RTL (commit f812c7d). The
+       sign-off's crossings check and gate-level simulation on the revised
+       RTL are open.
+   * - DR-18
+     - high
+     - Eight partitions of 98 um and seven 3 um channels need 805 um, more
+       than the 797 um die, and 98 x 289 um is over the 28,300 um2 goal.
+     - The partition keeps about its 96.5 um width and becomes about 293 um
+       tall. The die is about 795 x 334 um, with a strip of about 36 um.
+     - ``make check-floorplan`` and ``make check-floorplan-top``, and the
+       sign-off's goals check. Open.
+   * - DR-19
+     - high
+     - With the controller at the centre, the end gates lie about 350 to
+       420 um away, too far for the enable path's 280 ps once the launch
+       moves to the balanced arrival.
+     - The last enable registers are placed in two halves near x = 200 and
+       x = 600 um, on the balanced ungated branch.
+     - Gating slack at the slow corner in the sign-off's slack check, and the
+       enable path in the trunk plan. Open.
+   * - DR-20
+     - medium
+     - SRAM clock pins up to 40 ps early and gates up to 30 ps apart give
+       70 ps of skew within the top, against 60 ps.
+     - One target arrival for every top sink. The SRAM lead is capped by the
+       skew that the gates' spread leaves, and delay on the SRAM inputs meets
+       the rest of their hold.
+     - ``make check-clock-top`` at every corner. Open.
+   * - DR-21
+     - high
+     - At 95% a tracker holds about 37 of its 40 entries and is full about a
+       third of the time, and a port meets its read cap at a subchannel about
+       as often. Each such stall stops that port's requests to all eight
+       subchannels, more than the 11% of stalled cycles that 95% allows.
+     - The workload run measures the stalls by cause, and they are lowered at
+       the cause, for instance by a deeper tracker (up to 48) or a higher
+       read cap with the return buffer sized again.
+     - ``+test=workload``: ``rate_pct`` 84.9 against 95 on both RTLs (miss).
+       The stall counts by cause (planned).
+   * - DR-22
+     - medium
+     - A read-only stream at DFI peak needs about 175 reorder slots per port
+       for 125 ns, so 128 slots hold it near 73% of peak. A single queue per
+       read bus into two reorder banks also loses lines to conflicts.
+     - A stated limit of the design, measured by the bench. A queue per bank
+       on each read bus.
+     - The read-only phase of ``+test=write_only`` (``FIGURE read_only_pct``):
+       68.9% of DFI peak against the stated 73%, on both RTLs, with the figure
+       in the plan (Throughput).
