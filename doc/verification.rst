@@ -188,15 +188,19 @@ Checks in every run
   follow (Banksia-MCDP plan, Top level, Synchronizers and Scheduler port
   registers, and Subchannel partition, Resets). So the earliest fall is seen
   at the ninth edge. The RTL lowers it at the tenth at the earliest.
-- During a reset, from its third edge on, ``ntc_valid`` and ``wrdata_en`` are
-  0, ``rd_permit`` is 0 and ``flush_req`` is 1. ``req_ready`` and
-  ``rsp_valid`` are 0 from the second ``fclk`` edge of a block reset. At the
-  first two ``dclk`` edges of a reset the scheduler and DFI outputs may still
-  hold what they held before, or their start value after power-on. There the
-  flush and permit rules are not applied, and a DFI word is judged only
-  against a write that was due at that edge.
+- During a reset the outputs are judged from the edges that the interface
+  gives (Reset state): ``ntc_valid`` and ``rd_permit`` are 0 and
+  ``flush_req`` is 1 from ``dclk`` edge 3, ``wrdata_en`` is 0 from edge 4,
+  and ``req_ready`` and ``rsp_valid`` are 0 from ``fclk`` edge 3 of a block
+  reset. Before those edges the outputs may still hold what they held
+  before, or their start value after power-on. There the flush and permit
+  rules are not applied, a notice is taken as one made during the reset,
+  and a DFI word is judged only against a write that was due at that edge.
+  The edges are counted from the fall of the reset input and on past its
+  release, since a reset of minimum length (2.86 ns) can end after the
+  second ``dclk`` edge.
 - ``req_ready`` is 0 while a port is disabled (from 3 ns after the ``CTRL``
-  write) and while a channel reset is held (from 10 ns after it starts).
+  write) and while a channel reset is held (from ``fclk`` edge 12).
 - AHB-Lite: the two-cycle ERROR response, at most one wait state for a top
   register, completion within 16 cycles for a subchannel register.
 - At the end, after the traffic has drained: the top ``ERR`` bits against the
@@ -256,24 +260,28 @@ Run              Content                                                        
                  on adjacent edges, so that both claim one DFI edge, with 38 reads
                  filling the tracker behind them, called only after the first
                  write has been cut short and released.
-``reset_f``      Block reset in traffic for 40 ns with an AHB-Lite write during it      DR-7, DR-8,
-                 (ignored); at its minimum length while the scheduler holds noticed     R2-2
-                 and uncalled tags of both kinds, three of which it calls on each
-                 subchannel while ``flush_req`` is still 1 (each must be ignored,
-                 counted in ``bad_call`` and ``CALL_ERR_COUNT`` and drive no DFI
-                 word); at its minimum length swept over eight phases; together
-                 with all channel resets. An ID read whose address phase is at the
-                 fifth edge after each release, and requests offered in the first
-                 cycle after it. The reset_f entry of the run list starts from
-                 random register contents.
-``reset_d``      Each channel reset alone in traffic for 40 ns, with ``STATUS`` and     DR-7, R2-2, M-2
-                 the partition registers read during it; one while the scheduler
-                 holds noticed and uncalled tags; on each channel a second reset
-                 while the scheduler still holds ``flush_ack`` from the first; at
-                 its minimum length swept over eight phases; two overlapping; all
-                 four together; at minimum length on idle channels whose gates
-                 have closed, eight phases, then traffic again. Lost reads
-                 complete with an error, cleanup bits are set and cleared.
+``reset_f``      From random register contents, a power-on block reset alone at its     DR-7, DR-8,
+                 minimum length. Block reset in traffic for 40 ns with an AHB-Lite      DR-17, R2-2
+                 write during it (ignored); at its minimum length while the
+                 scheduler holds noticed and uncalled tags of both kinds, three of
+                 which it calls on each subchannel while ``flush_req`` is still 1
+                 (each must be ignored, counted in ``bad_call`` and
+                 ``CALL_ERR_COUNT`` and drive no DFI word); at its minimum length
+                 swept over eight phases; together with all channel resets. Then
+                 62 block resets of minimum length across the crossings (below).
+                 An ID read whose address phase is at the fifth edge after each
+                 release, and requests offered in the first cycle after it.
+``reset_d``      From random register contents, a power-on reset of all five inputs     DR-7, DR-17,
+                 together at their minimum lengths. Each channel reset alone in         R2-2, M-2
+                 traffic for 40 ns, with ``STATUS`` and the partition registers read
+                 during it; one while the scheduler holds noticed and uncalled tags;
+                 on each channel a second reset while the scheduler still holds
+                 ``flush_ack`` from the first; at its minimum length swept over eight
+                 phases; two overlapping; all four together; at minimum length on idle
+                 channels whose gates have closed, eight phases, then traffic again;
+                 then 62 channel resets of minimum length across the crossings
+                 (below). Lost reads complete with an error, cleanup bits are set and
+                 cleared.
 ``ahb``          Reset values, read and write, unused bits, writes to read-only         R2-3
                  registers, every size other than 32 bits, unmapped addresses,
                  nine pipelined accesses with an error among them, ``HASH`` changed
@@ -299,9 +307,13 @@ Run              Content                                                        
                  reads leave first, and no read of the held ID may leave before
                  slot 0's. Then read words with no call outstanding, which must be
                  dropped.
-``write_only``   Port 0 writes only, early scheduler. Prints ``FIGURE                   DR-10
+``write_only``   Port 0 writes only, early scheduler. Prints ``FIGURE                   DR-10, DR-22
                  write_only_pct``, accepted lines per cycle of the port, against
-                 the stated limit of about 93%.
+                 the stated limit of about 93%. Then both ports read only, with
+                 the timed scheduler of ``workload`` and 256 IDs, for a 2 us
+                 window after 700 ns. Prints ``FIGURE read_only_pct``, DFI data
+                 edges over all edges as ``rate_pct``, against the stated limit
+                 of about 73%.
 ``arbiter``      Six writes per bank on every subchannel held, then released            DR-4
                  together, three times; six rounds of six writes per bank on every
                  subchannel called at the spacing limit on both banks, bank 1 one,
@@ -309,6 +321,54 @@ Run              Content                                                        
                  staggered and random phases; then both ports writing without
                  pause. The spacing rule is kept, so every line must be on time.
 ===============  =====================================================================  ================
+
+Resets across the crossings
+---------------------------
+
+The last phase of ``reset_f`` (block resets) and of ``reset_d`` (resets of
+channel 1) sends one request at a time to subchannel 2 and starts a reset of
+minimum length a given number of cycles after a chosen edge. The steps cover
+every cycle of each transfer between the clocks:
+
+===========================  ==================  =====  ==============================================
+Edge counted from            Clock               Steps  Transfers met
+===========================  ==================  =====  ==============================================
+Acceptance at the mesh port  ``fclk``            16     Merge queue, request crossing, allocation,
+                                                        notice (writes and reads in turn)
+Write call                   ``dclk1``           18     Call crossing, write bank read, write bus,
+                                                        landing crossing, both DFI words, credit
+                                                        return
+Read call                    ``dclk1``           28     DFI read words, decoder, return buffer, return
+                                                        crossing, read bus, reorder bank, response,
+                                                        credit return
+===========================  ==================  =====  ==============================================
+
+Within the cycle the reset starts at 0.05 plus 0.9 times the fraction of
+0.37 times the step, so its phase against the other clock moves from step to
+step. At the release a read and a write to subchannel 2 are offered at once,
+so that each port presents a request in the first cycle after the reset. A
+block reset is followed by the ID read at the fifth edge, and a channel reset
+by a read of the partition's ``STATUS`` in the first cycle, which must show
+no entries and no reserved lines. The lost request may complete or not, as the
+interface allows, and the bench then waits for the flush or the cleanup and
+for the block to drain.
+
+The minimum lengths and the first AHB-Lite edge are plusargs
+(``+block_reset_ns``, ``+channel_reset_ns``, ``+first_ahb_edge``) whose
+defaults are the interface's figures.
+
+Reset runs in four states
+-------------------------
+
+``make bench-x`` runs ``reset_f`` and ``reset_d`` in the four-state
+simulator, once with every register of the block unknown at the start and
+once with the top and partitions in two states from random contents (seeds 3
+and 5), checked by the simulator against four states. The bench's check of
+unknown control outputs is active there. ``make bench-x-case`` runs
+``reset_f`` with the mesh port whose queue pointers have no reset
+(``tests/reset_x/faults/mcdp_top_mesh_port.sv``) and passes only when the
+bench reports an unknown control output. Both are CI steps and take 15 s on
+two threads together (``tests/reset_x/bench_x.mk``).
 
 Numbers the bench assumes
 =========================
@@ -332,11 +392,14 @@ Write call to release (full line)           14 edges     Banksia-MCDP plan, Subc
 Last read word to release                   3 edges      Banksia-MCDP plan, Subchannel partition,
                                                          Read path, and Reed-Solomon code
 Read cap per port and subchannel            32           Banksia-MCDP interface, Requests
-Channel reset to ``req_ready`` low          10 ns        Bench bound, not given by the interface
-Reset to reset values at the outputs        2 ``dclk``,  Bench assumption: the interface gives no
-                                            1 ``fclk``   output latency, only the pipeline edge and
-                                                         reset edge behind the minimum block reset
-                                                         (Resets, Minimum lengths and release)
+Channel reset to ``req_ready`` low          ``fclk``     Banksia-MCDP interface, Reset state
+                                            edge 12
+First edge judged in a reset                ``dclk``     Banksia-MCDP interface, Reset state
+                                            edge 3
+                                            (4 for
+                                            DFI),
+                                            ``fclk``
+                                            edge 3
 ``CTRL`` change to new behaviour            2 cycles     Banksia-MCDP interface, Ordering
 Reset release to the earliest fall of       9th edge     Banksia-MCDP plan, Top level (two-stage
 ``flush_req`` at the scheduler port                      synchronizer, port registers) and
