@@ -59,11 +59,12 @@ Read path:
 - The reorder bank releases lines in order per ID to the mesh response port.
 
 Flow control is by credits and slot counts, so no bus between the top and a
-partition needs back-pressure. A subchannel's 48 credits cover its 40 tracker
-entries and the 8 entries of its request crossing. The credit loop therefore
-does not add to the tracker's lifetime. A port may have 16 reads outstanding
-at one subchannel, which bounds the read return backlog. The return buffer is
-guarded by ``rd_permit`` toward the scheduler.
+partition needs back-pressure. A subchannel's 72 credits cover its 40 tracker
+entries and the requests waiting in front of them in its request crossing,
+whose 48 places hold them by rate (see Throughput). The credit loop therefore
+does not add to the tracker's lifetime. A port may have 32 reads outstanding
+at one subchannel. The return buffer is guarded by ``rd_permit`` toward the
+scheduler.
 
 Units
 -----
@@ -88,7 +89,7 @@ AHB-Lite slave              top          ``fclk``  Top registers and access to t
                                                    ungated
 Gate controller             top          ``fclk``  Twelve registered gate enables, ungated
 Reset synchronizers         top          all       ``fclk`` and one per channel
-Request crossing            partition    both      8-entry Gray-pointer FIFO and credit return
+Request crossing            partition    both      48-entry Gray-pointer FIFO and credit return
 Tracker                     partition    ``dclk``  40 entries, same-line dependency vectors, notice
                                                    and call logic, spacing check
 Call crossing               partition    both      Write calls into ``fclk`` for the bank requests
@@ -125,20 +126,13 @@ Resets
 ------
 
 Each domain has an input that is asserted asynchronously and released
-synchronously. The inputs reach nothing but reset synchronizers of two
-asynchronous-clear flip-flops, whose second flip-flop is their output, as the
-sign-off's reset crossing scheme requires. The logic uses synchronous resets,
-because no ASAP7 scan flop has an asynchronous reset.
+synchronously. The logic uses synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset, and only the synchronizers use asynchronous-clear
+flops.
 
-- The top synchronizes ``fclk_rst_n`` into ``fclk`` (``frst_n``). Each
-  channel has a ``dclk<c>`` synchronizer that is cleared by ``dclk<c>_rst_n``
-  or by ``fclk_rst_n`` (``drst_n``), and an ``fclk`` synchronizer cleared by
-  ``dclk<c>_rst_n`` alone, whose output forces the gates.
-- Each of the twelve regional gates has a synchronizer of its own, cleared by
-  ``fclk_rst_n`` and placed by the gate, whose output holds the gate open. So
-  the registers behind every gate, and the partitions' own synchronizers, are
-  clocked from the second edge of a block reset at the latest, also from a
-  start with unknown enables.
+- The top synchronizes ``fclk_rst_n`` into ``fclk``. Each channel has a
+  ``dclk<c>`` synchronizer that is cleared by ``dclk<c>_rst_n`` or by
+  ``fclk_rst_n``.
 - A partition gets ``frst_n`` from the ``fclk`` synchronizer and ``drst_n``
   from its channel's synchronizer. Each side also synchronizes the other
   side's reset, so either reset holds both sides of each crossing, and
@@ -148,17 +142,13 @@ because no ASAP7 scan flop has an asynchronous reset.
   controller forces all twelve gate enables on, so the synchronous resets
   behind the gates see clock edges.
 
-A synchronizer's output falls with its input, but the registers behind it
-are only sure to take the reset at the second edge, and a simulation that
-starts with the reset low clears the synchronizers at the first edge, where
-the input's fall is not seen. The interface gives the edges at which each
-output holds its reset value, the minimum reset lengths and the release
-figures, with the path behind each (Banksia-MCDP interface, Resets). The
-minimum lengths and the release figures are those confirmed on the RTL at
-its freeze. The RTL has no register of reset pipeline behind the
-synchronizers, which this plan had counted, so the first AHB-Lite transfer
-may come at the fourth ``fclk`` edge after ``fclk_rst_n`` rises instead of
-the fifth.
+The minimum reset lengths and the release figures were confirmed on the RTL
+at its freeze, and the interface gives them with the path behind each
+(Banksia-MCDP interface, Minimum lengths and release). The planned lengths
+hold. The RTL has no
+register of reset pipeline behind the synchronizers, which this plan had
+counted, so the first AHB-Lite transfer may come at the fourth ``fclk`` edge
+after ``fclk_rst_n`` rises instead of the fifth.
 
 Modes
 -----
@@ -536,43 +526,100 @@ from allocation to release. At 110 ns the peak needs 350 M/s x 110 ns = 38.5
 entries. The planned 40 entries sustain the peak up to 114 ns, and the
 accepted range of 16 to 48 entries gives 42% to 100% of peak at 110 ns.
 
+So 95% of peak needs every tracker at 36.6 of its 40 entries on average, and
+the ports must keep them that full. The two ports accept at most 2 lines per
+``fclk`` cycle against the 1.87 that the subchannels move at peak, which
+leaves the ports 11% of their cycles to stall in. A port that waits for one
+subchannel also holds its requests to all the others.
+
+Credits
+-------
+
+A subchannel has 72 credits. At full rate about 4 of them are on their way
+between allocation and the tracker and back, 40 sit in a full tracker, and
+the rest let requests wait in the request crossing in front of it. That
+queue absorbs the uneven spread of the hash. With 48 credits only about 4
+requests could wait, and the ports stalled on credits in 7% and 19% of their
+cycles (runs/041).
+
+The crossing has 48 places, fewer than the credits, and still holds them:
+
+- A credit is held from allocation until its entry is released, so with the
+  tracker full at most 72 - 40 = 32 requests are in the crossing.
+- While the tracker has room, its ``dclk`` side takes one request per
+  ``dclk`` cycle, and the merge queue sends at most one per ``fclk`` cycle.
+  A burst of all 72 credits into an idle subchannel then leaves at most
+  72 x (1 - r) + 3 requests in the crossing, where r is the ratio of the
+  ``dclk`` and ``fclk`` frequencies and 3 the synchronizer's delay in
+  ``dclk`` cycles. At 700 MHz this is 41. It stays within 48 places for r of
+  0.38 and more (570 MHz), which the interface requires while requests are
+  outstanding.
+
+An assertion on the crossing's fill checks this in every run. The burst run,
+with every request on one subchannel, reaches 42.
+
+Reorder slots
+-------------
+
+Each port has 128 reorder slots. At 95% a port reads 0.89 G lines/s, so the
+mean read lifetime from allocation to release must stay under 144 ns. The
+tracker holds a read for its 110 ns. The merge queue, both crossings, the
+wait in front of a full tracker, the return buffer, the read bus and the
+release share the rest. With 72 credits a read lives 139 ns on average in
+the workload run and a port's slots run out now and then. The wait in front
+of a full tracker counts here too, so more credits gain little.
+
 Other stages carry the peak with room:
 
 - Each half's write bus and read bus carry one line per ``fclk`` cycle
   (1.5 G lines/s) for four partitions (1.4 G lines/s), which loads them to 93%.
-- Each reorder bank takes one line per ``fclk`` cycle, as fast as its mesh
-  port returns them.
-- With two reads to one write, 25.7 of the 38.5 requests in flight at a
-  subchannel are reads, about 13 per port, under the cap of 16.
+- Each reorder bank takes one line per ``fclk`` cycle. A line for the far
+  bank is refused for a cycle where it would land together with a near line,
+  which in the workload run delays about one line in six by a cycle.
+- With two reads to one write, about 13 reads per port are in flight at a
+  subchannel at peak, under the cap of 32.
 
-The design has three stated limits:
+Stated limits
+-------------
 
-- The spacing rule allows one subchannel one write call per 4 ``dclk`` cycles
-  from one bank, half its peak (175 M lines/s). A write-only stream on one
-  port therefore reaches 8 x 175 M = 1.4 G lines/s, 93% of the port.
-- The read cap of 16 per port and subchannel allows a read-only stream on one
-  port at most 16 / 110 ns = 145 M lines/s per subchannel, or 1.16 G lines/s
-  (78% of the port) at 110 ns of loaded latency. A read count is held a
-  little longer than the tracker entry, which lowers this slightly.
+- The spacing rule allows one subchannel one write call per 4 ``dclk``
+  cycles from one bank, half its peak (175 M lines/s). A write-only stream on
+  one port could reach 8 x 175 M = 1.4 G lines/s, 93% of the port, only with
+  every subchannel busy all the time. Its 64 write slots are spread at random
+  over the eight subchannels, and one that holds none of them idles, so the
+  stream holds at 84% of the port.
 - A read holds its reorder slot from acceptance to release, about 125 ns
   at full rate. A read-only stream on both ports at DFI peak (1.4 G lines/s
   a port) would need about 175 slots per port, so the 128 slots hold it
   near 73% of DFI peak. The testbench measures 68.9% of DFI peak in the
-  read-only phase of its run ``write_only`` (seed 1, commit f7aea05).
+  read-only phase of its run ``write_only``, with 48 credits (commit
+  f7aea05) and with 72 (runs/041).
 
-The run ``write_only`` reports the write-only stream against 93% of the
-port and the read-only stream against 73% of DFI peak.
+Figures
+-------
 
-The testbench measures two figures against goals. The workload run offers a
-request every ``fclk`` cycle at both ports, two reads to one write on random
-lines. Its
-scheduler calls each request so that the loaded latency is 110 ns, takes the
-next eligible request instead of waiting on the spacing rule, and its PHY
-returns read data after a fixed latency. It prints ``FIGURE rate_pct``, the
-DFI data cycles used over the eight subchannels as a percentage of peak (goal
-at least 95), and the measured loaded latency. The burst run offers 64
-back-to-back requests at each port from idle, on random lines, and prints
-``FIGURE mesh_peak_pct``, the accepted lines per offered cycle (goal 100).
+The workload run offers a request every ``fclk`` cycle at both ports, two
+reads to one write on random lines. Its scheduler calls each request so that
+the loaded latency is 110 ns, takes the next eligible request instead of
+waiting on the spacing rule, and its PHY returns read data after a fixed
+latency. It prints ``FIGURE rate_pct``, the DFI data cycles used over the
+eight subchannels as a percentage of peak, and the measured loaded latency.
+The burst run offers 64 back-to-back requests at each port from idle, on
+random lines, and prints ``FIGURE mesh_peak_pct``, the accepted lines per
+offered cycle. ``make bench-rates`` repeats the workload and write-only runs
+with monitors of tracker occupancy and of port stalls by cause.
+
+===================  ==========  ====================================  ======================
+Figure               Goal        Measured                              Run, commit
+===================  ==========  ====================================  ======================
+``rate_pct``         95          93.8 (loaded latency 110.7 ns)        runs/041, 02b37db
+``mesh_peak_pct``    100         100                                   runs/041, 02b37db
+``write_only_pct``   93 (limit)  84.2                                  runs/041, 02b37db
+===================  ==========  ====================================  ======================
+
+The figures are those of the sign-off's bench at seed 1. The rate misses its
+goal because the reorder slots run out. runs/041 records the fixes that were
+tried and what each would cost.
 
 RTL freeze
 ==========
@@ -614,16 +661,15 @@ items that may call for one are:
   channels between partitions 2 and 3 and between partitions 4 and 5, and
   the west write stages stand about 250 um from partition 0, whose pins
   they drive (runs/031).
-- The regional clock gates' enables were forced on by ``fclk_rst_n``
+- The regional clock gates' enables are forced on by ``fclk_rst_n``
   through a combinational term, which the sign-off's reset crossing check
   refuses, as it refuses the same term in the synchronizers that drive the
-  partitions' ``frst_n`` and ``drst_n`` (runs/034, runs/035). A first force
-  through flip-flops only (commits 4d48bd0 to b942e49) was taken back,
-  because from a random start with the reset already low the partition's
-  bench and gatesim runs failed at the second edge (runs/035). The
-  synchronizers now drive the logic from their last flip-flop alone, each
-  gate has one of its own, and the checks judge the reset state from the
-  edges that the interface gives (runs/040).
+  partitions' ``frst_n`` and ``drst_n`` (runs/034, runs/035). A force
+  through flip-flops only was tried after the freeze (commits 4d48bd0 to
+  b942e49) and taken back (commits 0bcf1c1 and 995b418): without the term, simulation
+  from a random start with the reset already low opens the gates and
+  resets the partitions a cycle late, and the partition's bench and
+  gatesim runs failed (runs/035). The RTL is again that of the freeze.
 
 .. include:: plan/ecc.rst
 
