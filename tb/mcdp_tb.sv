@@ -381,6 +381,7 @@ module mcdp_tb;
 
   task automatic write_control(bit [1:0] ports, bit [7:0] subchannels);
     bit [31:0] value = {16'h0, subchannels, 6'h0, ports};
+    board.control_write_started(value);
     ahb_write(REG_CTRL, value);
     board.set_control(value, $realtime);
     for (int port = 0; port < PORT_COUNT; port++) port_disabled_at[port] = ports[port] ? -1.0 : $realtime;

@@ -242,6 +242,7 @@ package mcdp_tb_env;
     bit [7:0] subchannel_enable;
     bit [1:0] port_enable;
     realtime enable_changed_at [SUBCH_COUNT];
+    bit enable_changing [SUBCH_COUNT];    // a CTRL write that changes it is on the bus
 
     // memory model and DFI schedule
     beats_t memory [SUBCH_COUNT][bit [34:0]];
@@ -300,7 +301,10 @@ package mcdp_tb_env;
       port_enable = 2'b11;
       error_must = '0;
       error_may = '0;
-      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) enable_changed_at[subchannel] = -1.0;
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        enable_changed_at[subchannel] = -1.0;
+        enable_changing[subchannel] = 0;
+      end
     endfunction
 
     function void clear_counts();
@@ -368,7 +372,8 @@ package mcdp_tb_env;
       if (request.sector == 2'b00) begin
         request.kind = KIND_ILLEGAL;
         error_must[request.port] = 1;
-      end else if (enable_changed_at[subchannel] >= 0 && now - enable_changed_at[subchannel] <= 2.5 * fclk_period_ns) begin
+      end else if (enable_changing[subchannel] ||
+                   (enable_changed_at[subchannel] >= 0 && now - enable_changed_at[subchannel] <= 2.5 * fclk_period_ns)) begin
         request.kind = KIND_EITHER;
         error_may[(request.write ? 2 : 4) + request.port] = 1;
       end else if (!subchannel_enable[subchannel]) begin
@@ -387,6 +392,15 @@ package mcdp_tb_env;
       if (!request.write) orders[request.port].add(request);
     endfunction
 
+    // A CTRL write is on the bus. The block may take the new enables from its
+    // data phase on, before the bench sees the write complete, so a request
+    // to a subchannel whose enable changes may be served or dropped until then.
+    function void control_write_started(bit [31:0] value);
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        enable_changing[subchannel] = value[8 + subchannel] != subchannel_enable[subchannel];
+      end
+    endfunction
+
     // A CTRL write that took effect at this edge.
     function void set_control(bit [31:0] value, realtime now);
       bit [7:0] enable = value[15:8];
@@ -400,6 +414,7 @@ package mcdp_tb_env;
       end
       subchannel_enable = enable;
       port_enable = value[1:0];
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) enable_changing[subchannel] = 0;
     endfunction
 
     // NOTICE
