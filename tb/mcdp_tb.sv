@@ -879,19 +879,26 @@ module mcdp_tb;
   endtask
 
   // Each subchannel in turn fills its tracker while the scheduler holds. Calls of every
-  // fourth tag then leave three entries in each group of four. More requests than the 48
-  // credits follow, so the ports wait. The drain makes every call twice, and the second
-  // call of a called tag must be ignored and counted.
+  // fourth tag then leave three entries in each group of four. More requests than the 72
+  // credits follow, so the ports wait. The ports must take every credit's worth, and no
+  // more than that and what their port stages hold. The drain makes every call twice, and
+  // the second call of a called tag must be ignored and counted.
   task automatic fill_each_subchannel();
     localparam int TRACKER_ENTRIES = 40;
-    int counts [4] = '{27, TRACKER_ENTRIES, TRACKER_ENTRIES - TRACKER_ENTRIES / 4, TRACKER_ENTRIES};
+    localparam int CREDITS = TRACKER_ENTRIES + 32;
+    localparam int RELEASED = TRACKER_ENTRIES / 4;
+    localparam int PORT_STAGE_ENTRIES = 4;   // request register and queue of one port
+    int counts [4] = '{27, TRACKER_ENTRIES, TRACKER_ENTRIES - RELEASED, TRACKER_ENTRIES};
     int sent;
+    int accepted_before;
+    int taken;
 
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
       schedule_all(SCHEDULE_HOLD);
       sent = 0;
+      accepted_before = board.accepted[0] + board.accepted[1];
       for (int step = 0; step < 4; step++) begin
-        int total = step == 3 ? 66 : counts[step];
+        int total = step == 3 ? CREDITS + RELEASED + 2 * PORT_STAGE_ENTRIES + 8 : counts[step];
         if (step == 2) begin
           call_stride[subchannel] = 4;
           schedule_mode[subchannel] = SCHEDULE_EARLY;
@@ -906,6 +913,14 @@ module mcdp_tb;
         else wait_noticed(2000.0, "fill of a subchannel");
         ahb_expect(partition_register(subchannel, SUB_STATUS), 32'h1FF, counts[step],
                    $sformatf("subchannel %0d STATUS at step %0d of the fill", subchannel, step));
+      end
+
+      // Banksia-MCDP interface, Requests (72 credits a subchannel), and plan, Top level,
+      // Request path (four entries in a port's stage)
+      taken = board.accepted[0] + board.accepted[1] - accepted_before;
+      if (taken < CREDITS + RELEASED || taken > CREDITS + RELEASED + 2 * PORT_STAGE_ENTRIES) begin
+        mismatch($sformatf("subchannel %0d: %0d requests taken with the scheduler holding and %0d released, against %0d credits",
+                           subchannel, taken, RELEASED, CREDITS));
       end
 
       repeat_calls[subchannel] = 1;
