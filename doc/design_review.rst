@@ -190,9 +190,9 @@ layout run that has not been made on the revised plan.
        mid-traffic, and 62 resets each across every cycle of the request,
        call, landing and return crossings with an access in the first cycle
        after each. ``make bench-x`` runs both in four states. All pass on the
-       RTL of the freeze and on the revised reset RTL (commit f812c7d). The
-       sign-off's crossings check and gate-level simulation on the revised
-       RTL are open.
+       RTL of the freeze, on the revised reset RTL (commit f812c7d) and on
+       that RTL with 72 credits (commit 8149f3e). The sign-off's crossings
+       check and gate-level simulation on the revised RTL are open.
    * - DR-18
      - high
      - Eight partitions of 98 um and seven 3 um channels need 805 um, more

@@ -615,6 +615,7 @@ Figure               Goal        Measured                              Run, comm
 ``rate_pct``         95          93.8 (loaded latency 110.7 ns)        runs/041, 02b37db
 ``mesh_peak_pct``    100         100                                   runs/041, 02b37db
 ``write_only_pct``   93 (limit)  84.2                                  runs/041, 02b37db
+``read_only_pct``    73 (limit)  68.9                                  runs/042, 8149f3e
 ===================  ==========  ====================================  ======================
 
 The figures are those of the sign-off's bench at seed 1. The rate misses its

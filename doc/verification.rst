@@ -392,6 +392,8 @@ Write call to release (full line)           14 edges     Banksia-MCDP plan, Subc
 Last read word to release                   3 edges      Banksia-MCDP plan, Subchannel partition,
                                                          Read path, and Reed-Solomon code
 Read cap per port and subchannel            32           Banksia-MCDP interface, Requests
+Credits per subchannel                      72           Banksia-MCDP interface, Requests
+Requests a port stage holds                 4            Banksia-MCDP plan, Top level, Request path
 Channel reset to ``req_ready`` low          ``fclk``     Banksia-MCDP interface, Reset state
                                             edge 12
 First edge judged in a reset                ``dclk``     Banksia-MCDP interface, Reset state
@@ -619,6 +621,30 @@ part.   17       ``d_hold`` not cleared by the ``fclk``        Not killed. At th
                  side's wait alone                             wait also holds ``drst_n`` low, which clears
                                                                ``d_hold`` as well
 part.   102      Bank 0's landing head reloaded while set      Not killed. By our reading it reloads the same entry
+======  =======  ============================================  ====================================================
+
+The top's mutants ran twice more with the reset runs of this bench, two
+cores each (runs/042). ``so-mut`` (RTL with the gates' own reset
+synchronizers, 48 credits, bench of commit 821a30c, 1,492 s) caught 24 of 30.
+The new expression at the gates took mutant 28 of the draw, in place of a
+write bank read data bit that the bench caught. ``so-mut2`` (the same with 72
+credits, bench of commit 4e13be9, 1,403 s) caught 23 of 30: with 72 credits
+the fill of ``burst`` no longer used the credits up, so mutant 24 survived.
+The fill now sends more than the credits and the port stages hold and counts
+what the ports take, and a copy of the RTL with mutant 24 fails ``burst``.
+The check has not run again since. Copies of the RTL with mutants 8, 18, 25
+and 28 made by hand pass all twelve runs.
+
+======  =======  ============================================  ====================================================
+Level   Number   Change                                        Answer
+======  =======  ============================================  ====================================================
+top     24       Bit 5 of subchannel 4's credit inverted in    Killed (copy of the RTL): 98 requests taken with the
+                 the allocation's compare                      scheduler holding, against at most 90 (``burst``)
+top     28       Write bank 0's gate opened by its reset       Not observable. Outside reset the gate stays open,
+                 synchronizer's output instead of its          which changes no output. In a reset it opens one edge
+                 inverse                                       later, through the enable register, and the bank
+                                                               still sees at least three edges of ``frst_n`` low at
+                                                               the minimum length.
 ======  =======  ============================================  ====================================================
 
 Findings

@@ -46,3 +46,7 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 054,2026-12-26,9592136,mcdp,synth,,,,,,,158088,83079,runs/041 trial not kept (patch over 9592136): port queue of 8 that lets requests pass; 83079 cells (92999 with 16) for rate_pct 90.5 (92.5) over six seeds; 94.4 with 72 credits
 055,2026-12-26,02b37db,mcdp,synth,,,,,,,157536,78109,runs/041: 72 credits per subchannel; top 78109 cells against 77751; rate_pct 93.8 at seed 1 against 84.9; reorder slots now the limit
 056,2026-12-26,02b37db,mcdp_subch,synth,,,,,,,13980,86367,runs/041: partition netlist unchanged by the credits (86367 cells and 13979.5 um2 before and after)
+057,2026-12-26,f7aea05,mcdp,bench,,,,,,,,,runs/042: reset runs from random contents at minimum length and 62 resets across the crossings each; twelve runs pass on the frozen RTL and on the reset RTL; read_only_pct 68.9 against the stated 73
+058,2026-12-26,821a30c,mcdp,mutants,,,,,,,,,runs/042: sign-off mutants on the reset RTL with 48 credits: 24 of 30 (control 18 of 20); new survivor 28 (write bank 0's gate held open outside reset); 1492 s on two cores
+059,2026-12-26,4e13be9,mcdp,mutants,,,,,,,,,runs/042: sign-off mutants on the reset RTL with 72 credits: 23 of 30 (control 18 of 20); survivor 24 (credit compare) since caught by the burst run's credit count in a copy of the RTL; 1403 s on two cores
+060,2026-12-26,8149f3e,mcdp,bench,,,,,,,,,runs/042: sign-off bench and coverage at both levels pass; coverage top 99.77/99.66 and partition 99.49/99.27 (lines/branches); 13.2 s of simulation for the twelve runs
