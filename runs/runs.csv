@@ -49,3 +49,7 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 057,2026-12-26,2c0a461,mcdp,synth,,,,,,,157497,78139,runs/040: reset synchronizers drive the logic from their last flop alone and each regional gate has one of its own (+388 cells against 3eca07d)
 058,2026-12-26,4bf279b,mcdp_subch,synth,,,,,,,14169,91596,runs/040: write calls served with a full call crossing (V-1), first form; dclk estimate -10.7 ps on the credit count, replaced
 059,2026-12-26,9889505,mcdp_subch,synth,,,,,,,14119,87378,runs/040: V-1 with the deferred call chosen one edge ahead; +1011 cells and +1.0% area against 3eca07d, worst dclk endpoint +23.8 ps in the estimate
+060,2026-12-26,f7aea05,mcdp,bench,,,,,,,,,runs/042: reset runs from random contents at minimum length and 62 resets across the crossings each; twelve runs pass on the frozen RTL and on the reset RTL; read_only_pct 68.9 against the stated 73
+061,2026-12-26,821a30c,mcdp,mutants,,,,,,,,,runs/042: sign-off mutants on the reset RTL with 48 credits: 24 of 30 (control 18 of 20); new survivor 28 (write bank 0's gate held open outside reset); 1492 s on two cores
+062,2026-12-26,4e13be9,mcdp,mutants,,,,,,,,,runs/042: sign-off mutants on the reset RTL with 72 credits: 23 of 30 (control 18 of 20); survivor 24 (credit compare) since caught by the burst run's credit count in a copy of the RTL; 1403 s on two cores
+063,2026-12-26,8149f3e,mcdp,bench,,,,,,,,,runs/042: sign-off bench and coverage at both levels pass; coverage top 99.77/99.66 and partition 99.49/99.27 (lines/branches); 13.2 s of simulation for the twelve runs

@@ -7,9 +7,10 @@ package mcdp_tb_env;
   localparam int READ_LATENCY = 14;       // read call to first DFI read word
   localparam int WRITE_SPACING = 4;
   localparam int FLUSH_RAISE_EDGES = 2;   // reset to flush_req at the scheduler port
-  localparam int RESET_LATENCY_EDGES = 2; // pipeline edge and reset edge of a dclk side
+  localparam int RESET_LATENCY_EDGES = 2; // scheduler ports judged from dclk edge 3 of a reset
+  localparam int DFI_RESET_EDGES = 3;     // dfi_wrdata_en judged from dclk edge 4
   localparam int RELEASE_FLUSH_EDGES = 8; // reset release to the last edge flush_req must still be 1
-  localparam realtime READY_LAG_NS = 10.0;  // channel reset to ready low at both mesh ports
+  localparam int READY_LAG_EDGES = 11;    // ready low at both mesh ports from fclk edge 12 of a channel reset
   localparam realtime DRIVE_SKEW_NS = 0.1;
 
   // SCHEDULER MODES
@@ -239,9 +240,9 @@ package mcdp_tb_env;
     // configuration as last written
     bit [11:0] hash_fold;
     bit [7:0] subchannel_enable;
-    bit [7:0] enable_pending;     // subchannels whose enable a CTRL write in flight changes
     bit [1:0] port_enable;
     realtime enable_changed_at [SUBCH_COUNT];
+    bit enable_changing [SUBCH_COUNT];    // a CTRL write that changes it is on the bus
 
     // memory model and DFI schedule
     beats_t memory [SUBCH_COUNT][bit [34:0]];
@@ -300,7 +301,10 @@ package mcdp_tb_env;
       port_enable = 2'b11;
       error_must = '0;
       error_may = '0;
-      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) enable_changed_at[subchannel] = -1.0;
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        enable_changed_at[subchannel] = -1.0;
+        enable_changing[subchannel] = 0;
+      end
     endfunction
 
     function void clear_counts();
@@ -368,7 +372,7 @@ package mcdp_tb_env;
       if (request.sector == 2'b00) begin
         request.kind = KIND_ILLEGAL;
         error_must[request.port] = 1;
-      end else if (enable_pending[subchannel] ||
+      end else if (enable_changing[subchannel] ||
                    (enable_changed_at[subchannel] >= 0 && now - enable_changed_at[subchannel] <= 2.5 * fclk_period_ns)) begin
         request.kind = KIND_EITHER;
         error_may[(request.write ? 2 : 4) + request.port] = 1;
@@ -388,13 +392,16 @@ package mcdp_tb_env;
       if (!request.write) orders[request.port].add(request);
     endfunction
 
-    // A CTRL write that took effect at this edge.
-    // A request accepted while the CTRL write is on the bus may see either
-    // enable, since the write takes effect within two cycles of its data.
-    function void announce_control(bit [31:0] value);
-      enable_pending = value[15:8] ^ subchannel_enable;
+    // A CTRL write is on the bus. The block may take the new enables from its
+    // data phase on, before the bench sees the write complete, so a request
+    // to a subchannel whose enable changes may be served or dropped until then.
+    function void control_write_started(bit [31:0] value);
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+        enable_changing[subchannel] = value[8 + subchannel] != subchannel_enable[subchannel];
+      end
     endfunction
 
+    // A CTRL write that took effect at this edge.
     function void set_control(bit [31:0] value, realtime now);
       bit [7:0] enable = value[15:8];
       for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
@@ -406,19 +413,23 @@ package mcdp_tb_env;
         end
       end
       subchannel_enable = enable;
-      enable_pending = '0;
       port_enable = value[1:0];
+      for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) enable_changing[subchannel] = 0;
     endfunction
 
     // NOTICE
-    function Request notice(int subchannel, int tag, bit write, address_t address, bit [1:0] sector, bit bank, longint at_edge, realtime now);
+    // A notice at one of the first edges of a reset may still show the
+    // port's start value, and is taken like one during the reset.
+    function Request notice(int subchannel, int tag, bit write, address_t address, bit [1:0] sector, bit bank, longint at_edge,
+                            realtime now, bit settling);
       Request request;
+      bit in_reset = channel_in_reset(subchannel / 2, now) || settling;
       progress();
       if (measuring) window_notices[subchannel]++;
-      request = trackers[subchannel].notice(tag, write, address, sector, bank, at_edge, now, channel_in_reset(subchannel / 2, now));
+      request = trackers[subchannel].notice(tag, write, address, sector, bank, at_edge, now, in_reset);
 
       // A notice still in the port registers when the reset came names a lost allocation.
-      if (request != null && channel_in_reset(subchannel / 2, now)) begin
+      if (request != null && in_reset) begin
         request.dead = 1;
         request.lost_allowed = 1;
         trackers[subchannel].tags[tag] = null;
