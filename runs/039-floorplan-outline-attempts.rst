@@ -195,3 +195,11 @@ endpoint with no instance. The delay buffers went back, the ECO stage now
 skips such an endpoint, and layout 4 of commit f9a1bca reproduced layout 1
 in every figure above (fclk -74.2 ps over 29 endpoints, 3,679 router
 violations, hold at FF +2.2 ps). It is the top's layout of this state.
+
+Layout 5 (a trial on layout 4, not kept) matched the ungated branch 20 ps
+under the regions' target, to bring the AHB-Lite registers back to the
+port registers' mean: the clock stage put it at 562.7 ps instead of
+595.9 ps, but the extracted fclk setup came out at -88.7 ps over 47
+endpoints (mesh ports' entries from ``u_ahb`` -63.3 ps, ``ahb_hresp``
+-62.3 ps), against -74.2 ps over 29 on layout 4, with 3,526 router
+violations.
