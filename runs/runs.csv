@@ -53,3 +53,9 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 061,2026-12-26,821a30c,mcdp,mutants,,,,,,,,,runs/042: sign-off mutants on the reset RTL with 48 credits: 24 of 30 (control 18 of 20); new survivor 28 (write bank 0's gate held open outside reset); 1492 s on two cores
 062,2026-12-26,4e13be9,mcdp,mutants,,,,,,,,,runs/042: sign-off mutants on the reset RTL with 72 credits: 23 of 30 (control 18 of 20); survivor 24 (credit compare) since caught by the burst run's credit count in a copy of the RTL; 1403 s on two cores
 063,2026-12-26,8149f3e,mcdp,bench,,,,,,,,,runs/042: sign-off bench and coverage at both levels pass; coverage top 99.77/99.66 and partition 99.49/99.27 (lines/branches); 13.2 s of simulation for the twelve runs
+064,2026-12-26,f9a1bca,mcdp_subch,final,5.6,152.7,0.0,9.2,0,0,,104252,runs/039: partition at 96.336 x 293.76 um with 1.2 um north M5 pins and a closed abstract; RTL with the fix of V-1; utilization 63.1%
+065,2026-12-26,8b62b26,mcdp,placed,-380.2,,,,257108,,,,runs/039 attempt 1: 792.72 x 333.72 um with upright files in slots; 23% of the die short of tracks in global routing
+066,2026-12-26,f21f591,mcdp,placed,-576.1,,,,303023,,,,runs/039 attempt 2: files turned in two rows; 25% of the die short
+067,2026-12-26,d27dd18,mcdp,placed,-549.2,,,,365916,,,,runs/039 attempt 3: 792.72 x 353.16 um at 62% of the final area with stage regions and the closed abstract; 30% of the die short; M2 94.8% and M4 93.5% of their tracks
+068,2026-12-26,cbe1043,mcdp,placed,-25.3,,,,0,,,,runs/039: the 240-row strip of runs/031 with the new partition (792.72 x 398.52 um); no edge short of tracks
+069,2026-12-26,f9a1bca,mcdp,final,-74.2,108.0,-620.3,2.2,,3679,,,runs/039 layout 4 (as layout 1 of 933c28c): one clock target for every top sink; fclk insertion 644.1 ps and skew 60.3 / 59.6 ps at SS; gate spread 31.5 ps
