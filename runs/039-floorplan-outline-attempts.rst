@@ -53,6 +53,11 @@ one edge at a 0.096 um pitch on M4) block M1 to M4.
 Attempts
 --------
 
+The commits of attempts 1 to 3 stand on the branch ``floorplan-attempts``;
+4a, 4b, 5 and the 160-row run were changes on top of them, made in their
+build folders only, and the 240-row run is the flow of main at commit
+0d5bddf with the partition of commit cbe1043.
+
 ==========  ========  =========================  ========  =================  =================  ============================
 Attempt     Commit    Die (um)                   Strip     Placed fclk WNS    Global route:      Worst tile
                                                  (um)      at SS (ends)       die over, edges
@@ -69,7 +74,7 @@ abstract
 4b          (below)   792.72 x 368.28 (2.15:1)   70.20     -631.8 ps (1,122)  82%, 594,153       861% at (329.5, 361.4)
 5           (below)   792.72 x 400.68 (1.98:1)   102.60    -201.3 ps (559)    15%, 2,958         249% at (523.3, 294.1)
 160 rows    (below)   792.72 x 376.92 (2.10:1)   78.84     -151.0 ps          15%, 2,169         174% at (483.4, 291.8)
-240 rows    cbe1043   792.72 x 398.52 (1.99:1,   100.44    -25.3 ps (1)       none short         none
+240 rows    0d5bddf   792.72 x 398.52 (1.99:1,   100.44    -25.3 ps (1)       none short         none
                       315,913 um2)
 ==========  ========  =========================  ========  =================  =================  ============================
 

@@ -57,5 +57,5 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 065,2026-12-26,8b62b26,mcdp,placed,-380.2,,,,257108,,,,runs/039 attempt 1: 792.72 x 333.72 um with upright files in slots; 23% of the die short of tracks in global routing
 066,2026-12-26,f21f591,mcdp,placed,-576.1,,,,303023,,,,runs/039 attempt 2: files turned in two rows; 25% of the die short
 067,2026-12-26,d27dd18,mcdp,placed,-549.2,,,,365916,,,,runs/039 attempt 3: 792.72 x 353.16 um at 62% of the final area with stage regions and the closed abstract; 30% of the die short; M2 94.8% and M4 93.5% of their tracks
-068,2026-12-26,cbe1043,mcdp,placed,-25.3,,,,0,,,,runs/039: the 240-row strip of runs/031 with the new partition (792.72 x 398.52 um); no edge short of tracks
+068,2026-12-26,0d5bddf,mcdp,placed,-25.3,,,,0,,,,runs/039: the 240-row strip of runs/031 with the partition changes of cbe1043 (792.72 x 398.52 um); no edge short of tracks
 069,2026-12-26,f9a1bca,mcdp,final,-74.2,108.0,-620.3,2.2,,3679,,,runs/039 layout 4 (as layout 1 of 933c28c): one clock target for every top sink; fclk insertion 644.1 ps and skew 60.3 / 59.6 ps at SS; gate spread 31.5 ps
