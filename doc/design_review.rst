@@ -195,7 +195,8 @@ layout run that has not been made on the revised plan.
        RTL of the freeze, on the revised reset RTL (commit f812c7d) and on
        that RTL with 72 credits (commit 8149f3e), and at gate level from
        random starts (runs/040). The sign-off's crossings check passed at
-       the partition on its layout of commit f9a1bca (runs/039).
+       the partition (whole run) and at the top (``--only crossings``, no
+       reset item left) on the layouts of commit f9a1bca (runs/039).
    * - DR-18
      - high
      - Eight partitions of 98 um and seven 3 um channels need 805 um, more

@@ -208,3 +208,14 @@ port registers' mean: the clock stage put it at 562.7 ps instead of
 endpoints (mesh ports' entries from ``u_ahb`` -63.3 ps, ``ahb_hresp``
 -62.3 ps), against -74.2 ps over 29 on layout 4, with 3,526 router
 violations.
+
+The sign-off's crossings check (``--only crossings``, 173 s) on layout 4
+passed all its items but the pending row of ``fclk_rst_n``, which it now
+asks to remove: the reset scheme of runs/040 reaches only flip-flop
+synchronizers at the top as well.
+
+.. code-block:: text
+
+   FAIL  crossings    3 of 4 items passed, 173 s
+         fail pending/reset/fclk_rst_n: nothing fails under the pending row
+         mcdp:crossings:reset/fclk_rst_n: remove the row
