@@ -11,16 +11,18 @@ the west edge. The chip places three copies. Each copy is one hard macro with
 its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
-The block is **not signed off**. The partition passed its whole sign-off run
-and the top did not (Sign-off below). What the chip can rely on, and what is
-still open, is listed here with the run that gave each figure.
+The block is **not signed off**. The top's last whole sign-off run failed,
+and it was made on an older floorplan and RTL than those delivered here
+(Sign-off below). What the chip can rely on, and what is still open, is
+listed here with the run that gave each figure.
 
-Unless another source is named, the figures come from ``make views`` at
-commit 775d90d on the final databases of build 19 (runs/038, commit 4153b35),
-the layout of this state. The outline, the pins and the chains follow from
-the floorplan and scan scripts, and will move when those change. The views
-are then built again by ``make views`` and the figures read from them as
-described below.
+Unless another source is named, the figures come from ``make views`` on the
+final databases of layout 4 (runs/039, commit f9a1bca), the top's layout of
+this state, and of the partition built at the same commit. Its RTL carries
+the reset scheme of runs/040 and the 72 credits per subchannel of runs/041.
+The outline, the pins and the chains follow from the floorplan and scan
+scripts, and will move when those change. The views are then built again by
+``make views`` and the figures read from them as described below.
 
 Outline and placement
 =====================
@@ -28,18 +30,23 @@ Outline and placement
 ``flow/mcdp/floorplan.tcl`` derives the outline from the partition's
 abstract and the synthesized netlist. The core is as wide as the row of
 eight partitions and seven 3.024 um channels. Its height is the 2.16 um
-south strip, the partition's height and the north strip, which holds the
-register files and the band of rows below them that routing needs. The die
-adds 0.432 um at the sides and 1.08 um at the bottom and top (Banksia-MCDP
-plan, Top floorplan).
+south strip, the partition's height and the north strip. The north strip is
+100.44 um, the register files' 33.6 um and a band of 240 rows below them,
+which is the only height tried whose global route left no edge short of
+tracks. The revised plan's outline of 266,000 um2 at 2.4:1 did not route, so
+the block is 1.99:1 (runs/039). The die adds 0.432 um at the sides and
+1.08 um at the bottom and top (Banksia-MCDP plan, Top floorplan).
 
 =========================  ===========================  ======================
-Item                       Build 19                     Source
+Item                       Layout 4                     Source
 =========================  ===========================  ======================
-Block outline              792.720 x 405.000 um         ``mcdp.lef``
-Core box                   (0.432, 1.08) to             README, runs/031
-                           (792.288, 403.92) um
-Partition outline          96.336 x 300.240 um          ``mcdp_subch.lef``
+Block outline              792.720 x 398.520 um         ``mcdp.lef``
+                           (315,913 um2, 1.99:1)
+Core box                   (0.432, 1.08) to             README, runs/039
+                           (792.288, 397.44) um
+Partition outline          96.336 x 293.760 um          ``mcdp_subch.lef``
+Partition core box         (0.432, 1.08) to             README, runs/039
+                           (95.904, 292.68) um
 =========================  ===========================  ======================
 
 The block has no halo of its own. Its pins lie on the die edge, 0.4 um deep,
@@ -70,7 +77,7 @@ South      ``dfi<s>_``, under partition s         M3, M5  8 x 642   x 1.0 to 791
 South      ``dclk<c>``, ``dclk<c>_rst_n``,        M5      4 x 4     in the channel
            ``scan_in[8+c]``, ``scan_out[8+c]``                      between partitions
                                                                     2c and 2c+1
-West       ``sch0_`` to ``sch7_``, 55 each,       M4      440       y 303.6 to 403.8
+West       ``sch0_`` to ``sch7_``, 55 each,       M4      440       y 297.1 to 397.3
            upwards from ``sch0_``
 East       none
 =========  =====================================  ======  ========  ====================
@@ -84,9 +91,9 @@ The clock and reset pins, at their centres:
 =================  ======  ======  ==================
 Pin                Edge    Layer   x, y (um)
 =================  ======  ======  ==================
-``fclk``           north   M7      790.992, 404.800
-``fclk_rst_n``     north   M5      404.316, 404.800
-``scan_en``        north   M7      404.560, 404.800
+``fclk``           north   M7      790.992, 398.320
+``fclk_rst_n``     north   M5      404.316, 398.320
+``scan_en``        north   M7      404.560, 398.320
 ``dclk0``          south   M5      98.700, 0.200
 ``dclk0_rst_n``    south   M5      97.980, 0.200
 ``dclk1``          south   M5      297.372, 0.200
@@ -111,6 +118,13 @@ edges, where the chip's router must find the pins and the space beside
 them, and closes every layer, M1 to M9 and the threshold implants, inside
 that band. Nothing of the chip may be placed or routed over the block.
 
+The partition's abstract (``mcdp_subch.lef``) is read only to rebuild the
+top. It closes M1 to M5 and the threshold implants over the whole die but
+for the pins, so that the top routes only above M5 over a partition. Its
+north edge has 625 pins on M3 and 624 on M5, the M5 pins 1.2 um deep so
+that about 18 of the top's M6 tracks cross each, and its south edge has 323
+pins on each of M3 and M5, 0.4 um deep.
+
 Clocks
 ======
 
@@ -130,6 +144,14 @@ The five clocks are asynchronous to each other. Every crossing between
 synchronizers (Banksia-MCDP plan, Clocks). The chip needs no timing between
 them.
 
+Each ``dclk<c>`` must run at 570 MHz or faster while any request to its two
+subchannels is outstanding (Banksia-MCDP interface, Clocks, resets and
+scan). A subchannel's 72 credits outnumber the places of its request
+crossing, and the crossing stays within them only while its ``dclk`` side
+takes requests at that rate (runs/041). The chip may therefore slow or stop
+a ``dclk`` below that rate only while its subchannels have nothing
+outstanding.
+
 Inside the block ``fclk`` runs on a trunk from the corner pin to the twelve
 regional gates and on trees below them. The insertion that the chip's timer
 reads is in the Liberty views as the clock tree path of each clock pin. The
@@ -139,20 +161,22 @@ registers at the other end of a port must be clocked at that arrival, or the
 difference comes out of the outside share of the port's budget. The Liberty
 views count from the block's clock pins, so their port checks and delays
 hold the insertion. At SS, for example, ``mesh0_req_valid`` must hold for
-506 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
-changes 768 ps after it, at the smallest slew and load of their tables.
+457 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
+changes up to 732 ps after it, at the smallest slew and load of their
+tables.
 
 =========  ======  ==================  ===============  ===========
 Clock      Corner  Clock tree path     Mean arrival at  Reference
-                   (ps, at 0 slew)     registers (ps)   register
+                   (ps, rising, at     registers (ps)   register
+                   0 slew)
 =========  ======  ==================  ===============  ===========
-``fclk``   SS      528.2 to 652.4      614.0            read bus 0
-``fclk``   TT      405.8 to 498.6      465.4            read bus 0
-``fclk``   FF      337.1 to 418.0      385.9            read bus 0
-``dclk0``  SS      262.6 to 287.9      280.4            scheduler
+``fclk``   SS      531.4 to 603.7      567.2            write bus 0
+``fclk``   TT      404.9 to 470.4      433.4            write bus 0
+``fclk``   FF      333.9 to 399.0      362.1            write bus 0
+``dclk0``  SS      243.1 to 273.1      256.1            scheduler
                                                         port 0
-``dclk3``  SS      353.8 to 402.0      389.3            scheduler
-                                                        port 7
+``dclk3``  SS      370.8 to 413.6      396.0            scheduler
+                                                        port 6
 =========  ======  ==================  ===============  ===========
 
 The mean arrival covers the top's registers, since the partitions are timed
@@ -160,16 +184,25 @@ by their views at the top. The reference register of each clock is named in
 the constraint views. The ``dclk1`` and ``dclk2`` figures at every corner
 are in ``mcdp_clock_arrival.txt`` and the Liberty views.
 
-The clock trees miss their own targets. The ``func`` reports of the top's
-clock check (``make check-clock-top``), run on build 19 at commit 775d90d,
-read ``fclk`` insertion 694.6 ps at SS with derates, against 650 ps, and skew
-118.5 ps, against 120 ps block-wide and 60 ps in the top. The ungated
-branch lies at 576.1 to 639.0 ps, against its window of 530 to 580 ps, and
-``dclk`` reaches 422.8 ps of insertion and 61.1 ps of skew, against 650 ps
-and 60 ps. The twelve gates arrive within 15.8 ps of each other (limit
-30 ps). At FF the ``fclk`` insertion is 443.4 ps, with 80.1 ps of skew
-(78.7 ps in the top), and ``dclk`` 304.7 ps with 47.5 ps. Build 17 read the
-same to 0.1 ps (runs/038), since build 19 keeps its clock stage.
+Every ``fclk`` sink of the top is built to one target, the ungated branch
+included, which no longer has an early window of its own. The clock trees
+meet their targets but one. The top's clock check (``make
+check-clock-top``) on layout 1 of runs/039 (commit 933c28c), which layout 4
+reproduces in every figure, reads the same in ``func`` and ``shift``. At SS,
+with derates, ``fclk`` insertion is 644.1 ps against 650 ps, and skew
+60.3 ps block-wide against 120 ps and 59.6 ps in the top against 60 ps. The
+ungated branch's registers arrive at 610.4 to 643.6 ps, the latest of the
+top's sinks. ``dclk`` reaches 433.6 ps of insertion (``dclk3``) and 47.0 ps
+of skew, against 650 ps and 60 ps. The twelve gates arrive within 31.5 ps
+of each other, against 30 ps, which is the miss. At FF the ``fclk``
+insertion is 423.4 ps, with 59.7 ps of skew in the block and in the top,
+``dclk`` 308.3 ps with 37.1 ps, and the gates spread 31.7 ps. The check
+measures neither the typical corner nor clock slew.
+
+The gate controller's last enable registers stand in two regions near
+x = 200 and 600 um. On layout 1 the enable of RB0's gate misses setup by
+18.6 ps at SS, and the other eleven pass by 9.5 to 79.4 ps (Banksia-MCDP
+plan, Clock trunk).
 
 Resets
 ======
@@ -179,18 +212,52 @@ and released synchronously inside the block. All five clocks must run while
 a reset is applied, and no port accepts a transfer while the logic behind it
 is in reset.
 
-The figures below are those that the Banksia-MCDP interface (Minimum lengths
-and release) gives at commit 3eca07d, which the Banksia-MCDP plan (Resets)
-names as the minimum lengths confirmed at the RTL freeze. The sign-off's
-crossings check still refuses the reset synchronizers' combinational term
-(``signoff/pending``), so the reset scheme may change, and the chip must
-take these figures from the interface of the delivered commit.
+A reset input reaches nothing but synchronizers of two flip-flops, which it
+clears asynchronously and whose second flip-flop drives the logic
+(runs/040):
+
+- ``fclk_rst_n`` clears the block synchronizer, the twelve synchronizers
+  that hold the regional gates open, one beside each gate, and, through an
+  AND with ``dclk<c>_rst_n``, the four channel synchronizers.
+- ``dclk<c>_rst_n`` clears its channel synchronizer and the channel's
+  synchronizer in ``fclk``.
+
+The figures below are those of the Banksia-MCDP interface (Resets) at
+commit f9a1bca, the commit of layout 4. The sign-off's crossings check has
+not judged this scheme at the top, since no run of it was made on layout 4,
+and its row stays in ``signoff/pending``. The chip must take these figures
+from the interface of the delivered commit.
+
+Edges are counted for each clock from the fall of the reset input, edge 1
+being the clock's first rising edge after the fall. Each output holds its
+reset value from the edge that loads it, so a register that samples it is
+sure of that value from the next edge on.
+
+=============================  ===============================================  ====================  ====================
+Reset                          Outputs                                          Loaded by             Sampled from
+=============================  ===============================================  ====================  ====================
+``fclk_rst_n``                 ``mesh<p>_req_ready`` 0, ``mesh<p>_rsp_valid``   ``fclk`` edge 2       ``fclk`` edge 3
+                               0, ``ahb_hreadyout`` 1 with an OKAY response
+                               (transfers ignored)
+``fclk_rst_n`` or              ``sch<s>_ntc_valid`` 0, ``sch<s>_rd_permit`` 0   ``dclk<c>`` edge 2    ``dclk<c>`` edge 3
+``dclk<c>_rst_n``              and ``sch<s>_flush_req`` 1, for s = 2c and 2c+1
+``fclk_rst_n`` or              ``dfi<s>_wrdata_en`` 0, for s = 2c and 2c+1      ``dclk<c>`` edge 3    ``dclk<c>`` edge 4
+``dclk<c>_rst_n``
+``dclk<c>_rst_n``              ``mesh<p>_req_ready`` 0 on both ports            ``fclk`` edge 11      ``fclk`` edge 12
+=============================  ===============================================  ====================  ====================
+
+The values hold until the release figures below. Each minimum length holds
+the input low across two edges of every clock whose synchronizers it
+clears, and each worst case allows one edge for metastability at every
+synchronizer on its path.
 
 =============================  ===========================================
 Item                           Figure
 =============================  ===========================================
-``fclk_rst_n`` low             at least 2 ``dclk`` periods (2.86 ns)
-``dclk<c>_rst_n`` low          at least 3 ``dclk<c>`` periods (4.29 ns)
+``fclk_rst_n`` low             at least 2 ``dclk`` periods (2.86 ns), or
+                               4.3 ``fclk`` periods
+``dclk<c>_rst_n`` low          at least 3 ``dclk<c>`` periods (4.29 ns),
+                               or 6.4 ``fclk`` periods
 First AHB-Lite transfer        address phase at the fourth ``fclk`` edge
                                after ``fclk_rst_n`` rises
 ``req_ready`` after            at most 11 ``fclk`` and 7 ``dclk`` cycles
@@ -236,20 +303,20 @@ through uninverted. The lengths come from the chains as stitched
 =======  ===========  ========  ========  ==========  ======
 Chain    Clock        In        Out       Top flops   Length
 =======  ===========  ========  ========  ==========  ======
-0        ``fclk``     north     north     782         8,480
-1        ``fclk``     north     north     3,942       11,640
-2        ``fclk``     north     north     3,273       10,971
-3        ``fclk``     north     north     2,900       10,598
-4        ``fclk``     north     north     3,727       11,425
-5        ``fclk``     north     north     3,502       11,200
-6        ``fclk``     north     north     4,347       12,045
-7        ``fclk``     north     north     595         8,293
-8 to 11  ``dclk<c>``  south     south     110         32,644
+0        ``fclk``     north     north     1,392       9,090
+1        ``fclk``     north     north     3,685       11,383
+2        ``fclk``     north     north     2,931       10,629
+3        ``fclk``     north     north     2,934       10,632
+4        ``fclk``     north     north     3,581       11,279
+5        ``fclk``     north     north     3,255       10,953
+6        ``fclk``     north     north     4,093       11,791
+7        ``fclk``     north     north     1,205       8,903
+8 to 11  ``dclk<c>``  south     south     110         32,888
 =======  ===========  ========  ========  ==========  ======
 
 A partition's ``fclk`` chain holds 7,698 flops and its ``dclk`` chain
-16,267. The scan shift simulation passed all twelve chains on build 19's
-final netlists (runs/038).
+16,389. The scan shift simulation passed all twelve chains on layout 4's
+final netlists (runs/039).
 
 Port budgets
 ============
@@ -313,11 +380,11 @@ figures assume.
 =========================  =============================================  ==========================
 Item                       Figure                                         Source
 =========================  =============================================  ==========================
-Supply pins                ``VDD`` and ``VSS``, 132 M9 straps each,       ``mcdp_pins.txt``
-                           2.0 um wide at a 6.0 um pitch, the first
+Supply pins                ``VDD`` and ``VSS``, 132 M9 straps each,       ``mcdp_pins.txt``,
+                           2.0 um wide at a 6.0 um pitch, the first       ``mcdp.lef``
                            ``VSS`` centred at x = 2.432 um and the first
                            ``VDD`` at 5.432 um, from y = 1.071 to
-                           403.929 um
+                           397.449 um
 Grid, top layers           M8 and M9 mesh of 2.0 um straps at 6.0 um,     ``flow/mcdp/pdn.tcl``
                            with M7 pairs of 0.544 um at 19.98 um and M6
                            pairs of 0.288 um at 10.8 um down to the
@@ -325,21 +392,29 @@ Grid, top layers           M8 and M9 mesh of 2.0 um straps at 6.0 um,     ``flow
 Feed points assumed        a bump every 50 um on each rail, ``VSS``       ``signoff/mcdp.toml``,
                            offset by 25 um in both directions, each a     ``scripts/bumps.py``
                            16 um pad that feeds every M9 strap of its
-                           rail under it at four points 4 um apart
+                           rail under it at four points 4 um apart. On
+                           the 398.52 um die the points span x = 23.4 to
+                           779.4 um and y = 19 to 381 um.
 Power at the workload      836.7 mW for the block, each partition at      runs/signoff.csv, whole
-                           44.04 mW and each register file at its         run of build 17
-                           Liberty's 8.2 mW                               (runs/038)
+                           44.04 mW and each register file at 8.2 mW      run of build 17
+                                                                          (runs/038)
 Static drop, top           6.74% on ``VDD`` (47.2 mV) and 6.47% on        whole run of build 17
-                           ``VSS`` (45.3 mV), against 2.0%                (runs/038)
-Static drop, partition     0.32%, against 1.0%                            runs/014
+                           ``VSS`` (45.3 mV), against 2.0% then and       (runs/038)
+                           2.5% now
+Static drop, partition     0.32%, against 0.5%                            runs/014
 =========================  =============================================  ==========================
 
-The specification shares 3% per rail between the levels. The top's figure
-misses its share. Its worst point is the centre of partition 0, where the
-sign-off's drop map puts each partition's whole current on one node, and
-the top's own cells read at worst 4.46% on ``VDD`` and 4.81% on ``VSS`` in
-a run that counted no partition power (build 9, runs/036). Feed points
-further apart than these would raise the drop.
+The specification shares 3% per rail as 2.5% at the top and 0.5% in a
+partition (Banksia-MCDP design review, DR-16). No ir run has judged layout 4
+or the partition at its present outline, so both drops above are of older
+layouts. The top's figure misses its share. Its worst point is the centre
+of partition 0, where the sign-off's drop map puts each partition's whole
+current on one node, and the top's own cells read at worst 4.46% on ``VDD``
+and 4.81% on ``VSS`` in a run that counted no partition power (build 9,
+runs/036). The limits of build 17's run added 2 mW to each register file's
+Liberty power, which the present limits no longer do, while the plan counts
+2 mW for a file (Banksia-MCDP plan, Power). Feed points further apart than
+these would raise the drop.
 
 Views
 =====
@@ -347,9 +422,8 @@ Views
 ``make views`` builds every view below into ``build/mcdp/views`` and
 ``build/mcdp_subch/views`` from the final databases of the flow, the top's
 ECO stage included, and rebuilds any stage that is out of date first. On
-build 19's databases, with no view built yet, it ran in 126 s, two sessions
-of two threads at a time, each session under 3.5 GB. A second call rebuilt
-nothing. Nothing it builds is committed.
+layout 4's databases it ran in 181 s at two threads, each session under
+3.5 GB. Nothing it builds is committed.
 
 ==============================  ==========================================================
 File (the partition's are       Content and use
@@ -399,8 +473,10 @@ Use:
   block. These are the removed setup checks to ``scan_out`` in ``func`` and
   the bound of ``fclk_rst_n`` toward the ``dclk`` clocks, which the chip's
   constraints should set as the block's do. Each view's
-  ``minimum_period`` arc shows the block's setup miss (686.7 ps on ``fclk``
-  and 1454.1 ps on ``dclk3`` at SS, against 666.6 ps and 1428.5 ps).
+  ``minimum_period`` arc covers the paths between the block's own
+  registers. At SS it reads 709.7 ps on ``fclk`` against 666.6 ps, which is
+  the 43.1 ps miss of the mesh ports' entries from ``u_ahb`` (runs/039), and
+  at most 1320.5 ps on the ``dclk`` clocks (``dclk3``) against 1428.5 ps.
 - For timing through both levels, read ``mcdp.v`` with each corner's SPEF
   and each partition instance's netlist and SPEF (``read_spef -path
   u_subch<s>``), as ``make flat-timing`` does, with ``mcdp_func.sdc`` or
@@ -414,7 +490,8 @@ Use:
   comparison at commit 775d90d on build 19's final layouts, the views gave
   the worst setup and hold slacks of the committed files at SS and FF to
   within 0.2 ps (the partition's ``dclk`` hold at SS), and exactly for the
-  top's ``fclk``, ``dclk0`` and ``dclk3``.
+  top's ``fclk``, ``dclk0`` and ``dclk3``. The comparison was not repeated
+  on layout 4.
 - The partition's views serve a rebuild of the top or timing through both
   levels. Its constraints carry the budgets that the top derives for a
   partition's pins (Banksia-MCDP plan, Constraints). The outside delays are
@@ -428,9 +505,14 @@ Sign-off
 ==============  =========================  ==============  ========================================
 Level           Run                        Layout          Result
 ==============  =========================  ==============  ========================================
-``mcdp_subch``  runs/038, commit 5653c84   build 15, the   SIGNOFF PASS with 27 checks, setup
-                                           partition of    +5.1 ps, hold +9.4 ps, 44.04 mW
-                                           build 19
+``mcdp_subch``  whole run on this state    the partition   in progress, every check reported so
+                                           of layout 4     far passed
+                                           (runs.csv row
+                                           064, commit
+                                           f9a1bca)
+``mcdp_subch``  runs/038, commit 5653c84   build 15, at    SIGNOFF PASS with 27 checks, setup
+                                           the outline     +5.1 ps, hold +9.4 ps, 44.04 mW
+                                           of build 19
 ``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
                 c828e4c, pending list of                   slack, clocks and electrical failed,
                 commit 9efebf4                             and mutants, crossings, routing, ir,
@@ -438,59 +520,74 @@ Level           Run                        Layout          Result
                                                            pending list
 ==============  =========================  ==============  ========================================
 
-The top's run passed lock, size, structure, design, placement, equiv, grid,
-bench, coverage, power, macros, parasitics, corners, rtl, gatesim,
-exceptions, constrained, sdc and levels. It failed setup at SS by 17.8 ps
-over 121 endpoints, hold at FF by 10.6 ps over 97 endpoints, one pin's slew
+The top has had no whole sign-off run on layout 4. Its last one, on build
+17, passed lock, size, structure, design, placement, equiv, grid, bench,
+coverage, power, macros, parasitics, corners, rtl, gatesim, exceptions,
+constrained, sdc and levels. It failed setup at SS by 17.8 ps over 121
+endpoints, hold at FF by 10.6 ps over 97 endpoints, one pin's slew
 (0.359 ns against 0.32 ns) and the clock slew at TT (61.1 ps against 60 ps
-on 8 pins). Each miss now stands in ``signoff/pending``, and its figures are
-in runs/signoff.csv and README.
+on 8 pins). Each miss stands in ``signoff/pending``, and its figures are in
+runs/signoff.csv and README. Build 17 had the 405.0 um outline, the
+partition at 300.24 um and an older RTL, so none of its figures is of the
+layout delivered here.
 
-Build 19 is build 17 with a buffer on that slew pin (ECO stage, commit
-4153b35). The sign-off has not judged it. The flow's own checks on it read
-``fclk`` setup at SS -21.1 ps over 30 endpoints, ``dclk3`` -25.6 ps, hold
-at FF +4.9 ps and 5,885 router violations, and its equivalence with the RTL,
-the scan shift through all twelve chains and the flow gate pass (runs/038).
+The partition of layout 4 is 96.336 x 293.76 um at 63.1% utilization,
+against 61 to 63% (``signoff/pending``). The flow reads ``fclk`` setup at SS
++5.6 ps, ``dclk`` +152.7 ps, hold at FF +9.2 ps and no router violation
+(runs/039). Its whole sign-off run on this state was still running when
+these notes were written.
+
+The sign-off has not judged layout 4. The flow's own checks on it read
+``fclk`` setup at SS -74.2 ps over 29 endpoints (-620.3 ps in all),
+``dclk3`` +108.0 ps, hold +18.8 ps at SS and +2.2 ps at FF, and 3,679
+router violations. Its final netlist was proved equal to the RTL, and the
+scan shift passes through all twelve chains (runs/039).
 
 Open items and limits
 =====================
 
-The misses of the top's sign-off (``signoff/pending``):
+The misses of the top (``signoff/pending``):
 
-- Setup at SS and hold at FF, as above. The setup misses are mostly the
-  AHB-Lite ports into and out of the ungated branch, whose registers lie
-  about 55 ps before the mean arrival.
-- The port registers' clock arrival lies up to 42.7 ps from its mean at
-  SS, against 33.3 ps (111 of 2,460 port registers).
-- Routing leaves 5,885 violations on build 19, at the 128x64 register
-  files' pins and the partitions' north edges, which the sign-off reads as
-  398 LVS shorts and spacing markers (build 17). The SPEF views were
-  extracted with these faults allowed.
+- Setup at SS, -74.2 ps on layout 4 in the flow's timing, at the AHB-Lite
+  outputs and the mesh ports' entries from ``u_ahb`` (runs/039). With
+  every top sink built to one target, the ungated branch, which holds the
+  AHB-Lite registers, came out the latest of the top's sinks. RB0's gate
+  enable misses by 18.6 ps on layout 1. The last sign-off timing (build
+  17) missed setup at SS by 17.8 ps and hold at FF by 10.6 ps.
+- The port registers' clock arrival lay up to 42.7 ps from its mean at SS,
+  against 33.3 ps (111 of 2,460 port registers, build 17).
+- Routing leaves 3,679 violations on layout 4, about 3,200 at the register
+  files' M4 pins and 423 at the partitions' north edges (runs/039). On
+  build 17 the sign-off read its violations as 398 LVS shorts and spacing
+  markers. The SPEF views were extracted with these faults allowed.
 - Static IR drop, as under Power.
-- ``fclk_rst_n`` reaches the regional gates' enables and the partitions'
-  reset pins through the reset synchronizers' combinational term, which the
-  crossings check refuses.
-- The clock targets, as under Clocks, and the top's utilization of 37.4%
-  against 62% (build 17). Routing sets the north strip, so the outline is
-  1.96:1 instead of about 2.4:1 (runs/031).
-- 25 of 30 mutants caught at the top, against 26.
+- The crossings check has not judged the reset scheme of runs/040 at the
+  top. It passed at the partition in the run above.
+- The gates' clock arrivals spread 31.5 ps against 30 ps (Clocks above).
+  The clock slew at TT (61.1 ps against 60 ps) and the one slow pin are of
+  build 17, and the ECO stage has buffered that pin since build 19.
+- The outline: 315,913 um2 against 266,000 um2, 1.99:1 against 2.3 to
+  2.5:1, and the top's utilization of 37.3% against 61 to 63% (runs/039).
+- 23 of 30 mutants caught at the top, against 26, in the check's last run
+  (runs/042, commit 4e13be9). The burst run has since caught survivor 24
+  in a copy of the RTL, so 24 are expected.
 
 The design's stated limits and the bench's figures against them:
 
-- The workload gives ``rate_pct`` 84.9 against the goal of 95 (bench,
-  commit fb1daaa).
-- A write-only stream on one port is limited by the spacing rule to about
-  93% of the port (Banksia-MCDP plan, Throughput). The bench measures 84.2%
-  (commit fb1daaa).
-- A read-only stream on one port was planned at most 78% of the port by the
-  read cap of 16 (Banksia-MCDP plan, Throughput). The cap is now 32
-  (Banksia-MCDP plan, Top level), so the port's 128 reorder slots bound the
-  stream instead. No bench run measures a read-only stream.
-- Review finding V-1: a write call that breaks the spacing rule is refused
-  when the partition's call crossing is full, where the interface serves
-  and counts it (Banksia-MCDP design review).
+- The workload gives ``rate_pct`` 93.8 against the goal of 95, with the
+  reorder slots the limit (runs/041, commit 02b37db).
+- The spacing rule limits a write-only stream on one port to 93% of the
+  port (Banksia-MCDP plan, Throughput). The bench measures 84.2%, since the
+  64 write slots leave some subchannels idle (runs/041).
+- The 128 reorder slots hold a read-only stream on both ports near 73% of
+  the DFI peak (Banksia-MCDP plan, Throughput). The bench measures 68.9%
+  (runs/042, commit 8149f3e).
+- Review finding V-1 is fixed in the RTL (runs/040). A write call that
+  finds the partition's call crossing full is served, as the interface
+  says. The run that shows it (``+test=late +chopped_writes=24``) stays
+  outside the bench's twelve runs.
 
 Figures that rest on the register files' typical-only view are estimates.
 These are the top's timing at SS and FF, which takes the typical view with
-a 10% derate, and the power and IR drop, which take each file at its
-Liberty's 8.2 mW against the 2 mW that the specification counts.
+a 10% derate, and the power and IR drop of build 17, which took each file
+at 8.2 mW.
