@@ -11,9 +11,9 @@ the west edge. The chip places three copies. Each copy is one hard macro with
 its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
-The block is **not signed off**. The top's last whole sign-off run failed,
-and it was made on an older floorplan and RTL than those delivered here
-(Sign-off below). What the chip can rely on, and what is still open, is
+The block is **not signed off**. The partition's whole sign-off run on this
+state failed two checks, and the top's last whole run failed on an older
+floorplan and RTL than those delivered here (Sign-off below). What the chip can rely on, and what is still open, is
 listed here with the run that gave each figure.
 
 Unless another source is named, the figures come from ``make views`` on the
@@ -401,17 +401,19 @@ Power at the workload      836.7 mW for the block, each partition at      runs/s
 Static drop, top           6.74% on ``VDD`` (47.2 mV) and 6.47% on        whole run of build 17
                            ``VSS`` (45.3 mV), against 2.0% then and       (runs/038)
                            2.5% now
-Static drop, partition     0.32%, against 0.5%                            runs/014
+Static drop, partition     0.36% on ``VDD`` and 0.37% on ``VSS``,         ir check of the
+                           against 0.5%                                   partition's whole run
+                                                                          on this state
 =========================  =============================================  ==========================
 
 The specification shares 3% per rail as 2.5% at the top and 0.5% in a
-partition (Banksia-MCDP design review, DR-16). No ir run has judged layout 4
-or the partition at its present outline, so both drops above are of older
-layouts. The top's figure misses its share. Its worst point is the centre
-of partition 0, where the sign-off's drop map puts each partition's whole
-current on one node, and the top's own cells read at worst 4.46% on ``VDD``
-and 4.81% on ``VSS`` in a run that counted no partition power (build 9,
-runs/036). The limits of build 17's run added 2 mW to each register file's
+partition (Banksia-MCDP design review, DR-16). The partition meets its
+share on this state, fed at its M5 supply pins. No ir run has judged layout
+4, so the top's drop above is of build 17, and it misses its share. Its
+worst point is the centre of partition 0, where the sign-off's drop map
+puts each partition's whole current on one node, and the top's own cells
+read at worst 4.46% on ``VDD`` and 4.81% on ``VSS`` in a run that counted
+no partition power (build 9, runs/036). The limits of build 17's run added 2 mW to each register file's
 Liberty power, which the present limits no longer do, while the plan counts
 2 mW for a file (Banksia-MCDP plan, Power). Feed points further apart than
 these would raise the drop.
@@ -505,10 +507,10 @@ Sign-off
 ==============  =========================  ==============  ========================================
 Level           Run                        Layout          Result
 ==============  =========================  ==============  ========================================
-``mcdp_subch``  whole run on this state    the partition   in progress, every check reported so
-                                           of layout 4     far passed
-                                           (runs.csv row
-                                           064, commit
+``mcdp_subch``  whole run on this state    the partition   SIGNOFF FAIL with 26 checks passed,
+                                           of layout 4     mutants and record failed, setup
+                                           (runs.csv row   +10.0 ps, hold +9.5 ps, 44.44 mW,
+                                           064, commit     IR drop 0.36% and 0.37%
                                            f9a1bca)
 ``mcdp_subch``  runs/038, commit 5653c84   build 15, at    SIGNOFF PASS with 27 checks, setup
                                            the outline     +5.1 ps, hold +9.4 ps, 44.04 mW
@@ -534,11 +536,16 @@ layout delivered here.
 The partition of layout 4 is 96.336 x 293.76 um at 63.1% utilization,
 against 61 to 63% (``signoff/pending``). The flow reads ``fclk`` setup at SS
 +5.6 ps, ``dclk`` +152.7 ps, hold at FF +9.2 ps and no router violation
-(runs/039). Its whole sign-off run on this state was still running when
-these notes were written.
+(runs/039). Its whole sign-off run on this state failed two checks. The
+mutants check caught 22 of 30 against 26, with survivors in the landing
+buffer, the reset block and the tracker's logic for deferred calls and held
+releases (review finding V-1). The record check found runs/signoff.csv
+still holding the earlier partition's figures (die area 28,924 um2 against
+28,300, ``bench_rate_pct`` 84.9 against 93.8). Neither check is on the
+pending list.
 
-The sign-off has not judged layout 4. The flow's own checks on it read
-``fclk`` setup at SS -74.2 ps over 29 endpoints (-620.3 ps in all),
+The sign-off has not judged the top's layout 4. The flow's own checks on it
+read ``fclk`` setup at SS -74.2 ps over 29 endpoints (-620.3 ps in all),
 ``dclk3`` +108.0 ps, hold +18.8 ps at SS and +2.2 ps at FF, and 3,679
 router violations. Its final netlist was proved equal to the RTL, and the
 scan shift passes through all twelve chains (runs/039).
@@ -570,7 +577,8 @@ The misses of the top (``signoff/pending``):
   2.5:1, and the top's utilization of 37.3% against 61 to 63% (runs/039).
 - 23 of 30 mutants caught at the top, against 26, in the check's last run
   (runs/042, commit 4e13be9). The burst run has since caught survivor 24
-  in a copy of the RTL, so 24 are expected.
+  in a copy of the RTL, so 24 are expected. The partition's whole run on
+  this state caught 22 of 30 (Sign-off above).
 
 The design's stated limits and the bench's figures against them:
 
