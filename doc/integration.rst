@@ -453,7 +453,7 @@ File (the partition's are       Content and use
 ``mcdp_func.sdc``,              The committed constraints of each mode as the sign-off
 ``mcdp_shift.sdc``              reads them, with the register from which each clock's
                                 port budgets count named in place of the sign-off's
-                                helper that finds it.
+                                procedure that finds it.
 ``mcdp_clock_arrival.txt``      Mean arrival of each clock at the registers, per corner.
 ``mcdp_scan_chains.txt``        Chains, ports, clocks and lengths through both levels.
 ``mcdp_pins.txt``               Outline, supply straps and pins by edge, layer and
@@ -484,9 +484,9 @@ Use:
   u_subch<s>``), as ``make flat-timing`` does, with ``mcdp_func.sdc`` or
   ``mcdp_shift.sdc``. The register files have a typical view only, which
   the constraints derate by 10%.
-- The constraint views need no helper of the sign-off. They are Tcl, with
-  loops and one procedure, as the committed files are, and we have read
-  them only in the layout tool's timer. Their reference registers are
+- The constraint views read without the sign-off's own procedures. They are
+  Tcl, with loops and one procedure, as the committed files are, and we have
+  read them only in the layout tool's timer. Their reference registers are
   chosen with SS, TT and FF loaded, and the sign-off chooses them one corner
   at a time, so a budget may move by a fraction of a picosecond. In a
   comparison at commit 775d90d on build 19's final layouts, the views gave
