@@ -219,3 +219,32 @@ synchronizers at the top as well.
    FAIL  crossings    3 of 4 items passed, 173 s
          fail pending/reset/fclk_rst_n: nothing fails under the pending row
          mcdp:crossings:reset/fclk_rst_n: remove the row
+
+Partition sign-off
+------------------
+
+The partition of commit f9a1bca (the outline above, RTL with the fix of
+V-1) had its whole sign-off run at -j 3 (87 minutes, 12.8 GB for the
+command's own process):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 420 s
+   PASS  crossings    6 of 6 items passed, 942 s
+   PASS  slack        30 of 30 items passed, 1500 s
+   PASS  bench        16 of 16 items passed, 2529 s
+   PASS  ir           2 of 2 items passed, 3777 s
+   FAIL  mutants      1 of 2 items passed, 5010 s
+         fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   FAIL  record       16 of 19 items passed, 0 s
+         fail die_area_um2: 28300, recorded as 28924 (within 578)
+   SIGNOFF FAIL mcdp_subch (not signed off): 26 passed; failed: mutants, record
+
+Its figures: setup +10.0 ps and hold +9.5 ps, power 44.44 mW, IR drop
+0.36% (VDD) and 0.37% (VSS) against 0.5%, die 28,300 um2. Five of the
+eight survivors lie in the tracker's deferred call and held release, which
+the fix of V-1 added and which no run of the bench's twelve reaches; two in
+the partition's reset block and one in the landing buffer's reserve. The
+run was made without ``--record``, so ``runs/signoff.csv`` keeps the old
+outline's figures. A first start of this run was ended by the kernel for
+memory after 452 s, beside two simulator builds and two clock checks.
