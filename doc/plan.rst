@@ -417,9 +417,12 @@ needed, and the longest insertion stays well inside 650 ps.
 Power
 =====
 
-The static IR drop of 3% per rail is shared as 2.0% in the top and 1.0% in a
-partition, because the two drops add. The SRAMs count 2 mW each (64 mW for
-32) at full rate.
+The static IR drop of 3% per rail is shared as 2.5% in the top and 0.5% in a
+partition, because the two drops add and a partition reads about 0.35%. The
+SRAMs count 2 mW each (64 mW for 32) at full rate; the sign-off's power run
+takes each file's power from its Liberty, which is more, so a grid that
+meets 2.5% with that figure meets the plan. The top's feed points cover the
+whole die, the north strip included, as the chip's grid above would.
 
 - Top: M8 and M9 carry power only, in a mesh over the whole die. Straps on M7
   and M6 reach down to the partitions' M5 straps and to M5 straps over the
