@@ -9,13 +9,17 @@ Each bump is a 16 um pad on the M9 mesh: it feeds every strap of its rail
 whose centre lies under the pad, at four points 4 um apart along it. The
 strap positions are those of flow/mcdp/pdn.tcl (M9: 2 um wide, 6 um pitch,
 first strap centred 2 um from the core's left edge), given on the command
-line so that a change there shows here.
+line so that a change there shows here. A bump whose pad reaches over
+the die's edge feeds the straps under the part of its pad on the die, so
+that the feed points cover the whole die, as the chip's bumps above would.
 """
 import argparse
 
 PITCH = 50.0
 PAD = 16.0
 FEEDS = (-6.0, -2.0, 2.0, 6.0)
+# Feed points keep this far inside the die, on the straps.
+EDGE = 1.5
 # Nominal bump centres of each rail, in um from the die's origin.
 BUMPS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
@@ -33,14 +37,20 @@ def straps(first, pitch, die_width):
 def points(rail_straps, strap_width, die_width, die_height, x0, y0):
     reach = (PAD - strap_width) / 2
     found = []
+    while x0 - PITCH + PAD / 2 > 0:
+        x0 -= PITCH
+    while y0 - PITCH + PAD / 2 > 0:
+        y0 -= PITCH
     x = x0
-    while x < die_width - 10.0:
+    while x - PAD / 2 < die_width:
         under = [s for s in rail_straps if abs(s - x) <= reach]
-        if not under:
+        if not under and PAD / 2 <= x <= die_width - PAD / 2:
             raise SystemExit(f"no strap under the bump at x = {x}")
         y = y0
-        while y + FEEDS[-1] < die_height - 1.0:
-            found += [("M9", s, y + feed) for s in under for feed in FEEDS]
+        while y - PAD / 2 < die_height:
+            # A pad over the die's edge feeds the straps under its part on the die.
+            feeds = [y + feed for feed in FEEDS if EDGE <= y + feed <= die_height - EDGE]
+            found += [("M9", s, f) for s in under for f in feeds]
             y += PITCH
         x += PITCH
     return found
