@@ -153,8 +153,10 @@ layout run that has not been made on the revised plan.
        early window of DR-12 caused both.
      - Every top sink is built to one target arrival. Placement closes the
        enable path (DR-19).
-     - ``make check-clock-top`` and the sign-off's clocks check on the final
-       layout. Open.
+     - ``make check-clock-top`` on layout 4 of runs/039: skew within the
+       top 59.6 ps at SS and 59.7 ps at FF, block-wide 60.3 ps (both modes);
+       the gates spread 31.5 ps against 30 (miss). The sign-off's clocks
+       check (port skew) has not judged this layout. Open.
    * - DR-15
      - high
      - The top needed a 100 um strip at 37.4% utilization (1.96:1) and still
@@ -165,8 +167,11 @@ layout run that has not been made on the revised plan.
      - The floorplan is derived again from cut demand, pin access and halos,
        with the buses on M6 over the partitions and each stage over its
        pair, at 62% and 2.4:1. Die areas are goals in the limits.
-     - Global route of each attempt, ``make check-floorplan-top``, and the
-       sign-off's routing, lvs and goals checks. Open.
+     - Global route of each attempt (runs/039): nine floorplans; those at or
+       near 62% and 2.4:1 ran 23 to 82% of the die short of tracks, and the
+       100 um strip stays (1.99:1, 37.3%). The partitions' edge faults fell
+       from 2,353 to 423; about 3,200 remain at the files' pins. Miss,
+       listed.
    * - DR-16
      - medium
      - The limits added 2 mW to each file's Liberty power, so the drop counted
@@ -174,8 +179,8 @@ layout run that has not been made on the revised plan.
        north strip's cells dropped 4.46%.
      - No adder. Feed points cover the whole die. The 3% is shared as 2.5% at
        the top and 0.5% in a partition, which reads 0.32%.
-     - The sign-off's ir check at both levels, with the drop split by source
-       from its current files. Open.
+     - The sign-off's ir check at both levels: partition 0.36% and 0.37%
+       (whole run, runs/039); top on layout 4 as split in runs/039. Open.
    * - DR-17
      - medium
      - ``fclk_rst_n`` reached the gate enables and the partitions' reset pins
@@ -203,8 +208,8 @@ layout run that has not been made on the revised plan.
        than the 797 um die, and 98 x 289 um is over the 28,300 um2 goal.
      - The partition keeps about its 96.5 um width and becomes about 293 um
        tall. The die is about 795 x 334 um, with a strip of about 36 um.
-     - ``make check-floorplan`` and ``make check-floorplan-top``, and the
-       sign-off's goals check. Open.
+     - The partition is 96.336 x 293.76 um (28,299.7 um2) and its whole run
+       passes the goals check (runs/039). The top's outline misses (DR-15).
    * - DR-19
      - high
      - With the controller at the centre, the end gates lie about 350 to
@@ -212,8 +217,9 @@ layout run that has not been made on the revised plan.
        moves to the balanced arrival.
      - The last enable registers are placed in two halves near x = 200 and
        x = 600 um, on the balanced ungated branch.
-     - Gating slack at the slow corner in the sign-off's slack check, and the
-       enable path in the trunk plan. Open.
+     - The enable path in the trunk plan: in the flow's extracted timing at
+       SS on layout 4, +9.5 to +79.4 ps at eleven gates and -18.6 ps at RB0's.
+       The sign-off's slack check has not judged this layout. Open.
    * - DR-20
      - medium
      - SRAM clock pins up to 40 ps early and gates up to 30 ps apart give
@@ -221,7 +227,9 @@ layout run that has not been made on the revised plan.
      - One target arrival for every top sink. The SRAM lead is capped by the
        skew that the gates' spread leaves, and delay on the SRAM inputs meets
        the rest of their hold.
-     - ``make check-clock-top`` at every corner. Open.
+     - ``make check-clock-top`` at SS and FF on layout 4: top skew 59.6 and
+       59.7 ps with the SRAM clock pins on the group gates' trees; TT is not
+       measured by the script. Open.
    * - DR-21
      - high
      - At 95% a tracker holds about 37 of its 40 entries and is full about a
