@@ -1372,6 +1372,7 @@ module mcdp_tb;
     wait_idle(3000.0, "stuck device on poisoned lines");
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) board.injections[subchannel].delete();
     late_chopped();
+    late_deferred();
     late_overlap();
     check_registers();
   endtask
@@ -1408,6 +1409,83 @@ module mcdp_tb;
     end
     schedule_all(SCHEDULE_EARLY);
     allow_poison = 0;
+  endtask
+
+  // Every entry of the tracker takes a chopped write of one bank, called on every edge, so
+  // that the bank's call queue fills and later calls wait in the tracker (interface, Spacing
+  // rule). More writes follow into the entries as they free, and each bank is called oldest
+  // first and then newest first, which spreads the waiting calls over the tags. The
+  // subchannel must then have its whole tracker and all its credits back, and each port
+  // every write slot.
+  task automatic late_deferred();
+    localparam int WRITES = 40;
+    localparam int REFILL = 36;
+    allow_poison = 1;
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      for (int round = 0; round < 4; round++) begin
+        int bank = round / 2;
+        schedule_all(SCHEDULE_HOLD);
+        for (int count = 0; count < WRITES; count++) begin
+          send(bank, write_with(address_for(subchannel, board.hash_fold), random_below(2) == 0 ? 2'b01 : 2'b10, random_line()));
+        end
+        wait_noticed(2000.0, "deferred writes");
+        write_spacing[subchannel] = 1;
+        newest_first[subchannel] = round % 2;
+        schedule_mode[subchannel] = SCHEDULE_EARLY;
+        for (int count = 0; count < REFILL; count++) begin
+          send(bank, write_with(address_for(subchannel, board.hash_fold), random_below(2) == 0 ? 2'b01 : 2'b10, random_line()));
+        end
+        wait_idle(2000.0, "deferred writes");
+        write_spacing[subchannel] = WRITE_SPACING;
+        newest_first[subchannel] = 0;
+      end
+      wait_entries_free(subchannel, 1000.0, "deferred write calls");
+      count_credits(subchannel, "after deferred write calls");
+    end
+    schedule_all(SCHEDULE_EARLY);
+    allow_poison = 0;
+
+    // every write slot freed by its own bank
+    write_control(2'b00, board.subchannel_enable);
+    wait_status(32'h0003_0000, 32'h0003_0000, 2000.0, "both ports drained after deferred write calls");
+    write_control(2'b11, board.subchannel_enable);
+  endtask
+
+  // A deferred entry may outlast its poisoned DFI edges until its call has entered the queue.
+  task automatic wait_entries_free(int subchannel, realtime limit_ns, string what);
+    bit [31:0] value;
+    realtime start = $realtime;
+    do begin
+      ahb_read(partition_register(subchannel, SUB_STATUS), value);
+      if ($realtime - start > limit_ns) begin
+        mismatch($sformatf("subchannel %0d STATUS %08h: tracker entries still in use %0.0f ns after %s", subchannel, value,
+                           limit_ns, what));
+        return;
+      end
+    end while (value[7:0] != 0);
+  endtask
+
+  // With the scheduler holding, the ports must take every credit of the subchannel and
+  // at most what their port stages hold beyond that (interface, Requests; plan, Top level,
+  // Request path).
+  task automatic count_credits(int subchannel, string what);
+    localparam int CREDITS = 72;
+    localparam int PORT_STAGE_ENTRIES = 4;
+    int accepted_before = board.accepted[0] + board.accepted[1];
+    int taken;
+
+    schedule_all(SCHEDULE_HOLD);
+    for (int count = 0; count < CREDITS + 2 * PORT_STAGE_ENTRIES + 8; count++) begin
+      send(count % 2, make_request(count % 3 != 2, address_for(subchannel, board.hash_fold), 2'b11, 8'(count % 16)));
+    end
+    wait_ns(400.0);
+    taken = board.accepted[0] + board.accepted[1] - accepted_before;
+    if (taken < CREDITS || taken > CREDITS + 2 * PORT_STAGE_ENTRIES) begin
+      mismatch($sformatf("subchannel %0d: %0d requests taken with the scheduler holding %s, against %0d credits",
+                         subchannel, taken, what, CREDITS));
+    end
+    schedule_all(SCHEDULE_EARLY);
+    wait_idle(3000.0, $sformatf("subchannel %0d credit count", subchannel));
   endtask
 
   // A full write called one edge after another of its bank, so that both claim one DFI
@@ -2297,7 +2375,8 @@ module mcdp_tb;
              block_reset_ns, channel_reset_ns, first_ahb_edge);
 
     case (test_name)
-      "workload", "ecc", "late", "disable", "arbiter": run_limit_ns = 12000.0;
+      "workload", "ecc", "disable", "arbiter": run_limit_ns = 12000.0;
+      "late": run_limit_ns = 25000.0;
       "reset_f": run_limit_ns = 20000.0;
       "burst": run_limit_ns = 15000.0;
       "write_only": run_limit_ns = 12000.0;
