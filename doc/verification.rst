@@ -256,7 +256,14 @@ Run              Content                                                        
                  all eight landing places. Each sequence is sent for the upper and
                  the lower half, and again with the complement of its data, so
                  that every data bit of every landing place carries a 0 and a 1
-                 through the landing buffer. Then two full writes of bank 0 called
+                 through the landing buffer. Then, one subchannel at a time, 40
+                 chopped writes of one bank held, then called on every edge with
+                 36 more following into freed entries, so that the bank's call
+                 queue fills and later calls wait in the tracker; each bank oldest
+                 first and newest first. The tracker must empty within 1 us, and
+                 with the scheduler holding the ports must take 72 to 80 requests
+                 of the subchannel. Both ports must then drain when disabled.
+                 Then two full writes of bank 0 called
                  on adjacent edges, so that both claim one DFI edge, with 38 reads
                  filling the tracker behind them, called only after the first
                  write has been cut short and released.
@@ -645,6 +652,37 @@ top     28       Write bank 0's gate opened by its reset       Not observable. O
                  inverse                                       later, through the enable register, and the bank
                                                                still sees at least three edges of ``frst_n`` low at
                                                                the minimum length.
+======  =======  ============================================  ====================================================
+
+The partition's draw moved with the RTL of runs/040, and its whole sign-off
+run of that state caught 22 of 30 and 19 of 20 in control logic. Five of the
+survivors are in the deferred write calls of V-1, which no listed run
+reached. ``late`` now fills each bank's call queue in every subchannel and
+counts the tracker, the credits and the write slots after it (runs/043,
+commit 203dab6). ``so-mut`` (``--only mutants``, two cores, 654 s) caught
+26 of 30 and 19 of 20, and the check passes. Mutant 6 was proved equivalent
+as before.
+
+======  =======  ============================================  ====================================================
+Level   Number   Change                                        Answer
+======  =======  ============================================  ====================================================
+part.   17       Write release compare of entry 39 inverted    Killed: credits lost while entry 39 waits, so the
+                 in ``write_release_held``                     ports stall (``late``)
+part.   22, 25   Deferred call of a bank 1 entry (34, 26)      Killed: bank 1's write slot is never freed, so port 1
+                 pushed into bank 0's queue                    does not drain when disabled (``late``)
+part.   26       Release of deferred entry 25 never held       Killed: the entry is never freed, so the tracker
+                                                               fills and the ports stall (``late``)
+part.   8        Place 2 not counted in ``reserve_has_place``  Not killed. In the runs, only phases that break the
+                                                               spacing rule leave place 2 alone free, and there the
+                                                               interface lets the line be late
+part.   15       ``d_wait`` cleared without the ``fclk``       Not killed. It releases the ``dclk`` side up to two
+                 side's reset seen                             edges earlier, for which the interface gives no
+                                                               lower bound
+part.   18       ``d_hold`` not cleared by the ``fclk``        Equivalent at the top, as mutant 17 of the earlier
+                 side's wait alone                             draw above
+part.   21       Extra release compare of entry 2 matches      Not killed. It needs an overlapping pair's extra
+                 tag 3                                         release while entry 2 waits as deferred, which no
+                                                               run makes
 ======  =======  ============================================  ====================================================
 
 Findings

@@ -59,3 +59,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 067,2026-12-26,d27dd18,mcdp,placed,-549.2,,,,365916,,,,runs/039 attempt 3: 792.72 x 353.16 um at 62% of the final area with stage regions and the closed abstract; 30% of the die short; M2 94.8% and M4 93.5% of their tracks
 068,2026-12-26,0d5bddf,mcdp,placed,-25.3,,,,0,,,,runs/039: the 240-row strip of runs/031 with the partition changes of cbe1043 (792.72 x 398.52 um); no edge short of tracks
 069,2026-12-26,f9a1bca,mcdp,final,-74.2,108.0,-620.3,2.2,,3679,,,runs/039 layout 4 (as layout 1 of 933c28c): one clock target for every top sink; fclk insertion 644.1 ps and skew 60.3 / 59.6 ps at SS; gate spread 31.5 ps
+070,2026-12-26,203dab6,mcdp_subch,mutants,,,,,,,,,runs/043: sign-off mutants with the late run filling each bank's call queue: 26 of 30 (control 19 of 20) against 22; survivors 17 22 25 26 caught; 654 s on two cores
