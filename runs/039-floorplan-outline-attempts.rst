@@ -248,3 +248,28 @@ the partition's reset block and one in the landing buffer's reserve. The
 run was made without ``--record``, so ``runs/signoff.csv`` keeps the old
 outline's figures. A first start of this run was ended by the kernel for
 memory after 452 s, beside two simulator builds and two clock checks.
+
+Top IR drop
+-----------
+
+The sign-off's ir check (``--only ir``, about 31 minutes at -j 1) on
+layout 4, split by source from its voltage files:
+
+==========================  ==============  ==============  ==========================
+Worst drop                  VDD             VSS             Where
+==========================  ==============  ==============  ==========================
+Partition node              8.14%           8.28%           each partition's centre
+Top's own cells             3.03%           3.02% (4.04%)   channel 4/5, y = 147 um
+                                                            (VSS first run: north edge)
+Register files              1.78%           2.04% (3.26%)   north strip
+==========================  ==============  ==============  ==========================
+
+The drop map gives each partition one terminal on one M1 node at its centre
+(``u_subch0 VDD M1 48.834 150.12`` in ``VDD.voltage.csv``), which takes the
+partition's whole current (44.4 mW) through the top's grid, while the
+partition's own run reads 0.36%. The first run had VSS bumps from y = 50 to
+350 um only, so the north strip's cells read 4.04% on VSS at (472.7,
+395.3) um; the feed points now include the pads that reach over the die's
+edges (bracketed figures: first run). The channels' cells remain at 3.0%:
+each channel has one M5 strap pair, fed from the M6 straps over the
+partitions, for cells up to 150 um from the strip. The limit is 2.5%.
