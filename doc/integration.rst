@@ -223,9 +223,9 @@ clears asynchronously and whose second flip-flop drives the logic
   synchronizer in ``fclk``.
 
 The figures below are those of the Banksia-MCDP interface (Resets) at
-commit f9a1bca, the commit of layout 4. The sign-off's crossings check has
-not judged this scheme at the top, since no run of it was made on layout 4,
-and its row stays in ``signoff/pending``. The chip must take these figures
+commit f9a1bca, the commit of layout 4. The sign-off's crossings check
+passed this scheme at the partition (whole run) and at the top
+(``--only crossings`` on layout 4, runs/039). The chip must take these figures
 from the interface of the delivered commit.
 
 Edges are counted for each clock from the fall of the reset input, edge 1
@@ -395,12 +395,12 @@ Feed points assumed        a bump every 50 um on each rail, ``VSS``       ``sign
                            rail under it at four points 4 um apart. On
                            the 398.52 um die the points span x = 23.4 to
                            779.4 um and y = 19 to 381 um.
-Power at the workload      836.7 mW for the block, each partition at      runs/signoff.csv, whole
-                           44.04 mW and each register file at 8.2 mW      run of build 17
-                                                                          (runs/038)
-Static drop, top           6.74% on ``VDD`` (47.2 mV) and 6.47% on        whole run of build 17
-                           ``VSS`` (45.3 mV), against 2.0% then and       (runs/038)
-                           2.5% now
+Power at the workload      777 mW for the block in the ir check's power   ``--only ir`` on layout 4
+                           run, each partition at 44.4 mW in its own run  (runs/039), partition's
+                                                                          whole run
+Static drop, top           8.14% on ``VDD`` (57 mV) and 8.28% on ``VSS``  ``--only ir`` on layout 4
+                           (58 mV) at the partitions' nodes; the top's    (runs/039)
+                           own cells 3.03% and 3.02%; against 2.5%
 Static drop, partition     0.36% on ``VDD`` and 0.37% on ``VSS``,         ir check of the
                            against 0.5%                                   partition's whole run
                                                                           on this state
@@ -408,14 +408,14 @@ Static drop, partition     0.36% on ``VDD`` and 0.37% on ``VSS``,         ir che
 
 The specification shares 3% per rail as 2.5% at the top and 0.5% in a
 partition (Banksia-MCDP design review, DR-16). The partition meets its
-share on this state, fed at its M5 supply pins. No ir run has judged layout
-4, so the top's drop above is of build 17, and it misses its share. Its
-worst point is the centre of partition 0, where the sign-off's drop map
-puts each partition's whole current on one node, and the top's own cells
-read at worst 4.46% on ``VDD`` and 4.81% on ``VSS`` in a run that counted
-no partition power (build 9, runs/036). The limits of build 17's run added 2 mW to each register file's
-Liberty power, which the present limits no longer do, while the plan counts
-2 mW for a file (Banksia-MCDP plan, Power). Feed points further apart than
+share on this state, fed at its M5 supply pins. The top misses its share
+on layout 4: its worst points are the partitions' centres, where the
+sign-off's drop map puts each partition's whole current on one node, and
+the top's own cells read at worst 3.03% on ``VDD`` and 3.02% on ``VSS``, in
+the channel between partitions 4 and 5 (runs/039). The present limits no
+longer add 2 mW to each register file's Liberty power, while the plan
+counts 2 mW for a file (Banksia-MCDP plan, Power). The feed points include
+the bumps whose pads reach over the die's edges. Feed points further apart than
 these would raise the drop.
 
 Views
@@ -568,8 +568,6 @@ The misses of the top (``signoff/pending``):
   build 17 the sign-off read its violations as 398 LVS shorts and spacing
   markers. The SPEF views were extracted with these faults allowed.
 - Static IR drop, as under Power.
-- The crossings check has not judged the reset scheme of runs/040 at the
-  top. It passed at the partition in the run above.
 - The gates' clock arrivals spread 31.5 ps against 30 ps (Clocks above).
   The clock slew at TT (61.1 ps against 60 ps) and the one slow pin are of
   build 17, and the ECO stage has buffered that pin since build 19.
