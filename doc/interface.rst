@@ -218,7 +218,7 @@ at an edge before k and has not been called since.
 The block ignores and counts (partition ``ERR.bad_call`` and
 ``CALL_ERR_COUNT``) a call of a tag that is not allocated, not yet noticed or
 already called, and any call while ``flush_req`` is 1. A call made at the
-notice's edge or in the two edges before it is not legal, but the block may
+notice's edge or in the three edges before it is not legal, but the block may
 serve it instead of ignoring and counting it.
 
 Write timing
