@@ -486,7 +486,9 @@ Address            Register   Bits     Field                        Access, rese
 0x004              CTRL       1:0      ``port_enable``              RW, 11
 ..                 ..         15:8     ``subch_enable``             RW, 0xFF
 0x008              HASH       11:0     ``fold``                     RW, 0xFFF
-0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, no credit or read outstanding
+0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, credits returned, nothing
+                                                                    waiting in a port stage, no read line left
+                                                                    in the partition
 ..                 ..         15:8     ``subch_reset``              RO: in reset or waiting for cleanup
 ..                 ..         17:16    ``port_drained``             RO: disabled, port stage, write lines,
                                                                     reorder slots and response all empty
