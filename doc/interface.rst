@@ -239,8 +239,9 @@ Sector  Edge k+14           Edge k+15
 ``dfi_wrdata_en`` is 0 at edges where no write is due. The scheduler must
 keep the DFI cycles of its writes apart, so a write call comes at least two
 edges after a full-line write call and at least one edge after a chopped one.
-The block does not check this, and the data at an edge claimed by two writes
-is undefined.
+A write call one edge after a full-line write call is counted as a spacing
+breach (``ERR.spacing`` and ``CALL_ERR_COUNT``). The new line's first half
+then takes the shared edge, and the older line's second half is dropped.
 
 Spacing rule
 ------------
