@@ -250,11 +250,17 @@ The scheduler must space one subchannel's write calls to the same bank
 (``ntc_bank``) at least 4 edges apart (k' - k >= 4). Calls to different banks
 have no such limit. A call that breaks the rule is served and counted
 (``ERR.spacing`` and ``CALL_ERR_COUNT``), and its line may miss its edge (see
-Ordering, late write line). The block holds eight calls of each bank whose
-lines have not yet arrived. A call that comes while all eight are taken,
-which only a long breach of the rule can cause, is served as a late line at
-its edges, and its tag is released after its last poisoned half or once a
-place among the eight has freed for it, whichever is later.
+Ordering, late write line). The block has eight landing places, which the
+two banks share, for lines that have not yet arrived, and each bank has a
+queue of eight calls waiting for their lines. A call that finds no free place, or its bank's
+queue full, is served as a late line at its edges. While a breach holds the
+places, a call of either bank may be late, a legal one included. A call that
+found its queue full waits until the queue has room, and its tag is released
+after its last poisoned half or once it has entered the queue, whichever is
+later. A write call at the edge where such a waiting call enters the queue
+waits in turn and is late. Late lines can therefore go on after the last
+breaching call for as long as write calls keep coming every second edge, and
+no number of edges bounds them.
 
 Reads
 -----
