@@ -613,7 +613,7 @@ pending, and:
    grants and credit returns that were on their way when the partition entered
    reset land in that time.
 3. The cleanup pulse, for all pending subchannels at once, restores their
-   credits to 48, clears their read counts, frees the write slots that hold
+   credits to 72, clears their read counts, frees the write slots that hold
    their lines and marks their reorder slots that are not done as done with an
    error and no data. These leave in order with the other slots. ``ERR``
    records ``cleanup_done`` for each.
