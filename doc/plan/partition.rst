@@ -247,7 +247,7 @@ Return buffer and read permit
 =============================
 
 Lines enter the buffer in ``dclk``. A line with data takes one of the 16 data
-lines, and every line takes one of the 32 records (port, slot, error, has
+lines, and every line takes one of the 64 records (port, slot, error, has
 data). The record pointer crosses into ``fclk``, and the data read pointer
 crosses back to count the lines freed.
 

@@ -27,10 +27,10 @@ Subchannels                 1         8
 Tracker entries             2         40
 Request crossing            1         48
 Credits                     3         72
-Merge queue                 2         4
+Merge queue                 2         3
 Write slots per port        1         64
 Reorder slots per port      2         128
-Reads per port (cap)        2         16
+Reads per port (cap)        2         32
 Return buffer lines         1         16
 Lines, IDs                  2, 2      2^34, 2^8
 Requests per run            3         any
