@@ -164,9 +164,10 @@ While one of these is missing the request waits in the port stage and the
 port holds ``req_ready`` low. Reads that are answered at the port (an illegal
 mask or a disabled subchannel) take a reorder slot but no credit.
 
-``req_ready`` is also low while the port is disabled (``CTRL.port_enable``),
-during a block reset, and from the moment any subchannel reports a channel
-reset until its cleanup is done.
+``req_ready`` is also low while the port's write bank has fewer than two free
+write slots, while the port is disabled (``CTRL.port_enable``), during a block
+reset, and from the moment any subchannel reports a channel reset until its
+cleanup is done.
 
 Subchannel hash
 ---------------
