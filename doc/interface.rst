@@ -162,7 +162,9 @@ leaves the port stage:
 
 While one of these is missing the request waits in the port stage and the
 port holds ``req_ready`` low. Reads that are answered at the port (an illegal
-mask or a disabled subchannel) take a reorder slot but no credit.
+mask or a disabled subchannel) take a reorder slot but no credit. A reorder
+slot is freed once its line has entered one of the port's two response
+registers, so a port can hold up to 130 reads that have not been answered.
 
 ``req_ready`` is also low while the port's write bank has fewer than two free
 write slots, while the port is disabled (``CTRL.port_enable``), during a block
