@@ -541,7 +541,9 @@ Channel reset (``dclk<c>_rst_n``)
    working and responses keep flowing. A read whose line had already left the
    partition when the reset came may return its data instead of the error.
    Lines of the channel that were on their way to DFI are lost, and DFI read
-   data is dropped until the flush ends.
+   data is dropped until the flush ends. A request for the channel that was
+   accepted before ``req_ready`` fell is either lost or served after the
+   cleanup.
 
 No port accepts a transfer while the logic behind it is in reset.
 
