@@ -272,7 +272,8 @@ A read call at edge k is allowed only if ``rd_permit`` was 1 at edge k. The
 PHY returns the data of read calls in call order. A full read returns half 0
 and then half 1 on two ``rddata_valid`` edges, which need not be adjacent. A
 chopped read returns the half it asked for on one edge. The bench's PHY
-returns data a fixed number of edges after the call.
+returns data a fixed number of edges after the call. For a read called at
+edge k, the PHY may return the first half at edge k+2 or later.
 
 ``rd_permit`` falls early enough that a read call made while it was 1 always
 finds a place in the partition's 16-line return buffer. It is 0 during a reset
