@@ -280,7 +280,8 @@ finds a place in the partition's 16-line return buffer. It is 0 during a reset
 and while ``flush_req`` is 1. A read call made while ``rd_permit`` was 0 is
 counted (``ERR.no_permit`` and ``CALL_ERR_COUNT``) and served if a place is
 left. Otherwise its line is returned to the mesh with ``rsp_error`` = 1 and no
-data, so its reorder slot still completes.
+data, so its reorder slot still completes. A read call while ``flush_req`` is
+1 is ignored and counts only as a bad call.
 
 Read data that arrives while no read call is outstanding, or while
 ``flush_req`` is 1, is dropped.
