@@ -429,8 +429,10 @@ Read to a disabled subchannel      In order, ``rsp_error`` = 1,     Not sent    
 Write to a disabled subchannel     Dropped                          Not sent                        ``write_disabled[p]``
 Read lost to a channel reset       ``rsp_error`` = 1, data 0        Lost                            ``cleanup_done[s]``
 Write lost to a channel reset      No response                      Lost or partly driven           ``cleanup_done[s]``
-Read called without permit and     ``rsp_error`` = 1, data 0        Data dropped                    Partition ``no_permit``
-no place left
+Read called without permit and     ``rsp_error`` = 1, data 0        Halves decoded, data dropped    Partition ``no_permit``, and
+no place left                                                                                       ``corrected`` or
+                                                                                                    ``uncorrectable`` with its
+                                                                                                    count per half
 Write whose line is late           No response                      Poison pattern on DFI           Partition ``late`` and
                                                                                                     ``LATE_COUNT``
 Any request lost to a block reset  No response                      Lost                            Registers reset
