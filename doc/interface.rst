@@ -376,6 +376,10 @@ not count. A port has nothing
 outstanding when it holds no request in its port stage and no write or
 reorder slot.
 
+``ERR.illegal_sector``, ``write_disabled`` and ``read_disabled`` are set when
+the request leaves its port stage, which can be any time after its acceptance
+while the port stage waits.
+
 Subchannel registers
 --------------------
 
