@@ -618,6 +618,9 @@ the loaded latency is 110 ns, takes the next eligible request instead of
 waiting on the spacing rule, and its PHY returns read data after a fixed
 latency. It prints ``FIGURE rate_pct``, the DFI data cycles used over the
 eight subchannels as a percentage of peak, and the measured loaded latency.
+The scheduler books each DFI cycle of a subchannel for one half-line at most,
+so a subchannel's reads and writes never share a cycle. ``rate_pct`` adds the
+write and read cycles, and a cycle that carried both would count twice.
 The burst run offers 64 back-to-back requests at each port from idle, on
 random lines, and prints ``FIGURE mesh_peak_pct``, the accepted lines per
 offered cycle. ``make bench-rates`` repeats the workload and write-only runs
