@@ -162,11 +162,14 @@ leaves the port stage:
 
 While one of these is missing the request waits in the port stage and the
 port holds ``req_ready`` low. Reads that are answered at the port (an illegal
-mask or a disabled subchannel) take a reorder slot but no credit.
+mask or a disabled subchannel) take a reorder slot but no credit. A reorder
+slot is freed once its line has entered one of the port's two response
+registers, so a port can hold up to 130 reads that have not been answered.
 
-``req_ready`` is also low while the port is disabled (``CTRL.port_enable``),
-during a block reset, and from the moment any subchannel reports a channel
-reset until its cleanup is done.
+``req_ready`` is also low while the port's write bank has fewer than two free
+write slots, while the port is disabled (``CTRL.port_enable``), during a block
+reset, and from the moment any subchannel reports a channel reset until its
+cleanup is done.
 
 Subchannel hash
 ---------------
@@ -218,7 +221,7 @@ at an edge before k and has not been called since.
 The block ignores and counts (partition ``ERR.bad_call`` and
 ``CALL_ERR_COUNT``) a call of a tag that is not allocated, not yet noticed or
 already called, and any call while ``flush_req`` is 1. A call made at the
-notice's edge or in the two edges before it is not legal, but the block may
+notice's edge or in the three edges before it is not legal, but the block may
 serve it instead of ignoring and counting it.
 
 Write timing
@@ -239,8 +242,9 @@ Sector  Edge k+14           Edge k+15
 ``dfi_wrdata_en`` is 0 at edges where no write is due. The scheduler must
 keep the DFI cycles of its writes apart, so a write call comes at least two
 edges after a full-line write call and at least one edge after a chopped one.
-The block does not check this, and the data at an edge claimed by two writes
-is undefined.
+A write call one edge after a full-line write call is counted as a spacing
+breach (``ERR.spacing`` and ``CALL_ERR_COUNT``). The new line's first half
+then takes the shared edge, and the older line's second half is dropped.
 
 Spacing rule
 ------------
@@ -249,11 +253,17 @@ The scheduler must space one subchannel's write calls to the same bank
 (``ntc_bank``) at least 4 edges apart (k' - k >= 4). Calls to different banks
 have no such limit. A call that breaks the rule is served and counted
 (``ERR.spacing`` and ``CALL_ERR_COUNT``), and its line may miss its edge (see
-Ordering, late write line). The block holds eight calls of each bank whose
-lines have not yet arrived. A call that comes while all eight are taken,
-which only a long breach of the rule can cause, is served as a late line at
-its edges, and its tag is released after its last poisoned half or once a
-place among the eight has freed for it, whichever is later.
+Ordering, late write line). The block has eight landing places, which the
+two banks share, for lines that have not yet arrived, and each bank has a
+queue of eight calls waiting for their lines. A call that finds no free place, or its bank's
+queue full, is served as a late line at its edges. While a breach holds the
+places, a call of either bank may be late, a legal one included. A call that
+found its queue full waits until the queue has room, and its tag is released
+after its last poisoned half or once it has entered the queue, whichever is
+later. A write call at the edge where such a waiting call enters the queue
+waits in turn and is late. Late lines can therefore go on after the last
+breaching call for as long as write calls keep coming every second edge, and
+no number of edges bounds them.
 
 Reads
 -----
@@ -262,14 +272,16 @@ A read call at edge k is allowed only if ``rd_permit`` was 1 at edge k. The
 PHY returns the data of read calls in call order. A full read returns half 0
 and then half 1 on two ``rddata_valid`` edges, which need not be adjacent. A
 chopped read returns the half it asked for on one edge. The bench's PHY
-returns data a fixed number of edges after the call.
+returns data a fixed number of edges after the call. For a read called at
+edge k, the PHY may return the first half at edge k+2 or later.
 
 ``rd_permit`` falls early enough that a read call made while it was 1 always
 finds a place in the partition's 16-line return buffer. It is 0 during a reset
 and while ``flush_req`` is 1. A read call made while ``rd_permit`` was 0 is
 counted (``ERR.no_permit`` and ``CALL_ERR_COUNT``) and served if a place is
 left. Otherwise its line is returned to the mesh with ``rsp_error`` = 1 and no
-data, so its reorder slot still completes.
+data, so its reorder slot still completes. A read call while ``flush_req`` is
+1 is ignored and counts only as a bad call.
 
 Read data that arrives while no read call is outstanding, or while
 ``flush_req`` is 1, is dropped.
@@ -357,10 +369,16 @@ Offset  Register  Bits   Field             Access  Reset       Description
                                                                subchannel s is complete (bit 8+s)
 ======  ========  =====  ================  ======  ==========  =====================================
 
-A subchannel has nothing outstanding when all its credits have returned and it
-holds no write slot, reorder slot or return buffer line. A port has nothing
+A subchannel has nothing outstanding when all its credits have returned, no
+request for it waits in a port stage and no read line of it is left in its
+partition. Lines already in a reorder bank and reads answered at the port do
+not count. A port has nothing
 outstanding when it holds no request in its port stage and no write or
 reorder slot.
+
+``ERR.illegal_sector``, ``write_disabled`` and ``read_disabled`` are set when
+the request leaves its port stage, which can be any time after its acceptance
+while the port stage waits.
 
 Subchannel registers
 --------------------
@@ -415,8 +433,10 @@ Read to a disabled subchannel      In order, ``rsp_error`` = 1,     Not sent    
 Write to a disabled subchannel     Dropped                          Not sent                        ``write_disabled[p]``
 Read lost to a channel reset       ``rsp_error`` = 1, data 0        Lost                            ``cleanup_done[s]``
 Write lost to a channel reset      No response                      Lost or partly driven           ``cleanup_done[s]``
-Read called without permit and     ``rsp_error`` = 1, data 0        Data dropped                    Partition ``no_permit``
-no place left
+Read called without permit and     ``rsp_error`` = 1, data 0        Halves decoded, data dropped    Partition ``no_permit``, and
+no place left                                                                                       ``corrected`` or
+                                                                                                    ``uncorrectable`` with its
+                                                                                                    count per half
 Write whose line is late           No response                      Poison pattern on DFI           Partition ``late`` and
                                                                                                     ``LATE_COUNT``
 Any request lost to a block reset  No response                      Lost                            Registers reset
@@ -529,7 +549,9 @@ Channel reset (``dclk<c>_rst_n``)
    working and responses keep flowing. A read whose line had already left the
    partition when the reset came may return its data instead of the error.
    Lines of the channel that were on their way to DFI are lost, and DFI read
-   data is dropped until the flush ends.
+   data is dropped until the flush ends. A request for the channel that was
+   accepted before ``req_ready`` fell is either lost or served after the
+   cleanup.
 
 No port accepts a transfer while the logic behind it is in reset.
 

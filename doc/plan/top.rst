@@ -486,7 +486,9 @@ Address            Register   Bits     Field                        Access, rese
 0x004              CTRL       1:0      ``port_enable``              RW, 11
 ..                 ..         15:8     ``subch_enable``             RW, 0xFF
 0x008              HASH       11:0     ``fold``                     RW, 0xFFF
-0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, no credit or read outstanding
+0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, credits returned, nothing
+                                                                    waiting in a port stage, no read line left
+                                                                    in the partition
 ..                 ..         15:8     ``subch_reset``              RO: in reset or waiting for cleanup
 ..                 ..         17:16    ``port_drained``             RO: disabled, port stage, write lines,
                                                                     reorder slots and response all empty
@@ -611,7 +613,7 @@ pending, and:
    grants and credit returns that were on their way when the partition entered
    reset land in that time.
 3. The cleanup pulse, for all pending subchannels at once, restores their
-   credits to 48, clears their read counts, frees the write slots that hold
+   credits to 72, clears their read counts, frees the write slots that hold
    their lines and marks their reorder slots that are not done as done with an
    error and no data. These leave in order with the other slots. ``ERR``
    records ``cleanup_done`` for each.
