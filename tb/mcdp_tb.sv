@@ -53,6 +53,19 @@ module mcdp_tb;
   mcdp_tb_clock #(.PERIOD_NS(DCLK2_NS), .PHASE_NS(0.829)) u_dclk2 (.clock(dclk[2]));
   mcdp_tb_clock #(.PERIOD_NS(DCLK3_NS), .PHASE_NS(1.187)) u_dclk3 (.clock(dclk[3]));
 
+  // A channel clock may change its rate between phases, while its subchannels are idle.
+  task automatic set_dclk_period(int channel, real period);
+    case (channel)
+      0: u_dclk0.period_ns = period;
+      1: u_dclk1.period_ns = period;
+      2: u_dclk2.period_ns = period;
+      default: u_dclk3.period_ns = period;
+    endcase
+    dclk_period_ns[channel] = period;
+    @(posedge dclk[channel]);
+    @(posedge dclk[channel]);
+  endtask
+
   // DEVICE UNDER TEST
   logic scan_en = 1'b0;
   logic [11:0] scan_in = '0;
@@ -876,6 +889,7 @@ module mcdp_tb;
     write_hash(12'hFFF);
     fill_each_subchannel();
     check_registers();
+    burst_crossing();
   endtask
 
   // Each subchannel in turn fills its tracker while the scheduler holds. Calls of every
@@ -929,6 +943,76 @@ module mcdp_tb;
       repeat_calls[subchannel] = 0;
     end
     schedule_all(SCHEDULE_EARLY);
+  endtask
+
+  // REQUEST CROSSING UNDER LOAD
+  // Every request goes to one subchannel on a line of its own, so the crossing runs as
+  // full as the credits allow. Each accepted request must be noticed once, and each port's
+  // notices must keep its acceptance order. The clock rates stay within the interface
+  // (Clocks), and the PHY's read latency is shorter than elsewhere.
+  localparam int CROSSING_LOAD_SUBCH = 6;
+  localparam int CROSSING_BURST = 100;
+  bit crossing_lines [address_t];
+
+  function automatic Request crossing_request(int subchannel, int write_pct, bit chopped = 0);
+    bit [1:0] masks [3] = '{2'b01, 2'b10, 2'b11};
+    address_t line;
+    do line = address_for(subchannel, board.hash_fold); while (crossing_lines.exists(line));
+    crossing_lines[line] = 1;
+    return make_request(random_below(100) < write_pct, line, masks[random_below(chopped ? 2 : 3)], 8'(random_below(16)));
+  endfunction
+
+  task automatic crossing_burst(int subchannel, int write_pct, string what, bit chopped = 0);
+    for (int count = 0; count < CROSSING_BURST; count++) send(count % 2, crossing_request(subchannel, write_pct, chopped));
+    wait_idle(3000.0, what);
+  endtask
+
+  task automatic burst_crossing();
+    int subchannel = CROSSING_LOAD_SUBCH;
+    int channel = CROSSING_LOAD_SUBCH / 2;
+    real rated = dclk_period_ns[channel];
+    realtime start;
+    int accepted_before = board.accepted[0] + board.accepted[1];
+
+    schedule_all(SCHEDULE_EARLY);
+    crossing_lines.delete();
+    notice_order[subchannel] = 1;
+    read_latency[subchannel] = 8;
+
+    // rated clocks, both ports on every cycle, calls at the edge after the notice, read
+    // data 8 edges after the call; a stream, then bursts of chopped lines from idle
+    $display("burst: crossing of subchannel %0d at the rated clocks from %0.0f ns", subchannel, $realtime);
+    start = $realtime;
+    while ($realtime - start < 800.0) begin
+      @(posedge fclk);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        while (stimulus[port].size() < 3) send(port, crossing_request(subchannel, 30));
+      end
+    end
+    wait_idle(3000.0, "crossing stream at the rated clocks");
+    for (int round = 0; round < 4; round++) crossing_burst(subchannel, 30, "crossing bursts at the rated clocks", 1);
+
+    // 570 MHz, bursts to an idle subchannel called 1 to 4 edges after their notices
+    $display("burst: crossing bursts at 570 MHz from %0.0f ns", $realtime);
+    set_dclk_period(channel, 1.754);
+    call_delay[subchannel] = 4;
+    for (int round = 0; round < 2; round++) crossing_burst(subchannel, 30, "crossing bursts at 570 MHz");
+    crossing_burst(subchannel, 100, "crossing write bursts at 570 MHz");
+    call_delay[subchannel] = 0;
+
+    // 600 and 650 MHz, read data 8 to 10 edges after the call
+    $display("burst: crossing bursts at 600 and 650 MHz from %0.0f ns", $realtime);
+    for (int round = 0; round < 6; round++) begin
+      if (round % 3 == 0) set_dclk_period(channel, round == 0 ? 1.666 : 1.538);
+      read_latency[subchannel] = 8 + round % 3;
+      crossing_burst(subchannel, 30, "crossing bursts at 600 and 650 MHz");
+    end
+
+    set_dclk_period(channel, rated);
+    read_latency[subchannel] = READ_LATENCY;
+    notice_order[subchannel] = 0;
+    $display("burst: %0d requests through the request crossing of subchannel %0d", board.accepted[0] + board.accepted[1] - accepted_before,
+             subchannel);
   endtask
 
   // SAME LINE AND SAME CYCLE
@@ -2378,7 +2462,7 @@ module mcdp_tb;
       "workload", "ecc", "disable", "arbiter": run_limit_ns = 12000.0;
       "late": run_limit_ns = 25000.0;
       "reset_f": run_limit_ns = 20000.0;
-      "burst": run_limit_ns = 15000.0;
+      "burst": run_limit_ns = 25000.0;
       "write_only": run_limit_ns = 12000.0;
       "return": run_limit_ns = 10000.0;
       "reset_d": run_limit_ns = 25000.0;

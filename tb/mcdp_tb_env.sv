@@ -43,6 +43,10 @@ package mcdp_tb_env;
   int pattern_bank1 [SUBCH_COUNT];        // bank 1 call, edges after bank 0
   int stray_read_words [SUBCH_COUNT];     // read words to drive with no read call outstanding
   int ack_delay [SUBCH_COUNT];            // edges flush_ack stays 1 after flush_req falls
+  realtime ack_not_before [SUBCH_COUNT];  // flush_ack rises no earlier than this
+  int read_latency [SUBCH_COUNT];         // read call to first DFI read word
+  int call_delay [SUBCH_COUNT];           // above 0, each notice is called 1 to this many edges after it
+  bit notice_order [SUBCH_COUNT];         // each port's notices must follow its acceptance order
   int response_ready_pct [PORT_COUNT];
   bit allow_poison = 0;
   bit trace = 0;                          // +trace prints every transaction
@@ -149,6 +153,10 @@ package mcdp_tb_env;
       pattern_bank1[subchannel] = 2;
       stray_read_words[subchannel] = 0;
       ack_delay[subchannel] = 0;
+      ack_not_before[subchannel] = 0;
+      read_latency[subchannel] = READ_LATENCY;
+      call_delay[subchannel] = 0;
+      notice_order[subchannel] = 0;
       flush_due[subchannel] = 0;
       flush_seen[subchannel] = 1;
       flush_watch[subchannel] = 0;
@@ -427,6 +435,7 @@ package mcdp_tb_env;
       progress();
       if (measuring) window_notices[subchannel]++;
       request = trackers[subchannel].notice(tag, write, address, sector, bank, at_edge, now, in_reset);
+      if (request != null && notice_order[subchannel] && !in_reset) check_notice_order(subchannel, request, at_edge);
 
       // A notice still in the port registers when the reset came names a lost allocation.
       if (request != null && in_reset) begin
@@ -437,6 +446,20 @@ package mcdp_tb_env;
       end
       if (trace && request != null) $display("TRACE %0.3f notice tag %0d edge %0d %s", now, tag, at_edge, request.describe());
       return request;
+    endfunction
+
+    // One allocation and one notice per edge, on lines that differ, keep each port's
+    // requests in acceptance order from the port to the notice.
+    function void check_notice_order(int subchannel, Request request, longint at_edge);
+      int older = 0;
+      foreach (trackers[subchannel].waiting[index]) begin
+        Request other = trackers[subchannel].waiting[index];
+        if (other.port == request.port && other.serial < request.serial && other.kind == KIND_NORMAL && !other.lost_allowed) older++;
+      end
+      if (older > 0) begin
+        mismatch($sformatf("subchannel %0d edge %0d: %s noticed before %0d older requests of its port",
+                           subchannel, at_edge, request.describe(), older));
+      end
     endfunction
 
     function bit slot_busy(int subchannel, longint at_edge);
@@ -471,7 +494,7 @@ package mcdp_tb_env;
           write_due[subchannel][due + count] = slot;
         end
       end else begin
-        due = at_edge + READ_LATENCY;
+        due = at_edge + read_latency[subchannel];
         for (int count = 0; count < halves; count++) begin
           slot = new(request, half + count, count == halves - 1);
           slot.without_permit = !permitted;

@@ -138,7 +138,9 @@ module mcdp_tb_scheduler
       end
       stale_calls[SUBCH] = 0;
       old_tags.delete();
-      if (!flush_ack && quiet_edges >= 2 && call_edge - last_stale_call > STALE_CALL_MARGIN) flush_ack = 1'b1;
+      if (!flush_ack && quiet_edges >= 2 && call_edge - last_stale_call > STALE_CALL_MARGIN && $realtime >= ack_not_before[SUBCH]) begin
+        flush_ack = 1'b1;
+      end
       return;
     end
 
@@ -315,6 +317,7 @@ module mcdp_tb_scheduler
     int halves = half_count(request.sector);
 
     if (call_stride[SUBCH] > 0 && request.tag % call_stride[SUBCH] != 0) return 0;
+    if (call_delay[SUBCH] > 0 && call_edge <= request.notice_edge + request.serial % call_delay[SUBCH]) return 0;
     if (schedule_mode[SUBCH] == SCHEDULE_TIMED) begin
       if (real'(call_edge) < real'(target_edge(request)) - lead) return 0;
     end
@@ -325,7 +328,7 @@ module mcdp_tb_scheduler
       for (int half = 0; half < halves; half++) if (board.slot_busy(SUBCH, first_word + half)) return 0;
     end else begin
       if (!read_allowed) return 0;
-      first_word = call_edge + READ_LATENCY;
+      first_word = call_edge + read_latency[SUBCH];
       if (first_word <= board.last_read_word[SUBCH]) return 0;
       if (board.slot_busy(SUBCH, first_word)) return 0;
       if (halves == 2 && board.slot_busy(SUBCH, first_word + (read_gap[SUBCH] ? 2 : 1))) return 0;
