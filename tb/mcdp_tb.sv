@@ -1137,6 +1137,7 @@ module mcdp_tb;
     collide_random_pool();
     $display("collide: %0d of %0d pairs were accepted in one cycle with no wait", same_cycle, pairs);
     check_registers();
+    collide_stage_order();
   endtask
 
   task automatic count_pair(Request first, Request second);
@@ -1157,6 +1158,122 @@ module mcdp_tb;
         end
       end
     join_none
+  endtask
+
+  // REQUESTS WAITING IN A PORT STAGE
+  // A request that waits in its port stage for a resource stays older than a request of the
+  // other port to the same line accepted after it, unless a port held req_ready low from
+  // the first acceptance to the second (interface, Ordering). The waiting request is a
+  // read at the port's read cap, the same mirrored, a read with every reorder slot of its
+  // port taken, and a write behind a read at the cap, paired with a write of the other port.
+  localparam int STAGE_SUBCH = 7;
+  localparam int READ_CAP = 32;
+  localparam int REORDER_SLOTS = 128;
+
+  // The older of two requests to one line, or null where their order is free.
+  function automatic Request older_request(Request first, Request second);
+    realtime earlier = first.accepted_at < second.accepted_at ? first.accepted_at : second.accepted_at;
+    realtime later = first.accepted_at < second.accepted_at ? second.accepted_at : first.accepted_at;
+    if (ready_low_within(earlier, later)) return null;
+    if (first.accepted_at == second.accepted_at) return first.port == 0 ? first : second;
+    return first.accepted_at < second.accepted_at ? first : second;
+  endfunction
+
+  // An empty name makes the wait a trial, with no mismatch at its limit.
+  task automatic wait_accepted(Request request, realtime limit_ns, string what);
+    realtime start = $realtime;
+    while (request.accepted_at == 0) begin
+      @(posedge fclk);
+      if ($realtime - start > limit_ns) begin
+        if (what != "") mismatch($sformatf("%s: %s not accepted within %0.0f ns", what, request.describe(), limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_stage(int port);
+    schedule_mode[STAGE_SUBCH] = SCHEDULE_EARLY;
+    response_ready_pct[port] = 100;
+  endtask
+
+  task automatic collide_stage_order();
+    string cases [4] = '{"read at the read cap of port 0", "read at the read cap of port 1",
+                         "read with every reorder slot of port 0 taken", "write behind a read at the read cap of port 0"};
+    for (int variant = 0; variant < 4; variant++) begin
+      int waiting_port = variant == 1 ? 1 : 0;
+      address_t line = address_for(STAGE_SUBCH, board.hash_fold);
+      Request first;
+      Request second;
+      Request older;
+      Request blocked;
+
+      // the missing resource
+      if (variant == 2) begin
+        response_ready_pct[waiting_port] = 0;
+        for (int count = 0; count < REORDER_SLOTS; count++) begin
+          send(waiting_port, make_request(0, address_for(count % STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE0));
+        end
+        wait_ns(400.0);
+
+        // A held response may have left its slot already, so reads follow until one waits.
+        for (int extra = 0; extra < 8; extra++) begin
+          Request filler = make_request(0, address_for(extra % STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE0);
+          send(waiting_port, filler);
+          wait_ns(100.0);
+          if (!filler.noticed) break;
+        end
+      end else begin
+        schedule_mode[STAGE_SUBCH] = SCHEDULE_HOLD;
+        for (int count = 0; count < READ_CAP; count++) send(waiting_port, make_request(0, address_for(STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE1));
+        wait_noticed(2000.0, cases[variant]);
+      end
+
+      // the waiting request, then the other port's request to its line
+      if (variant == 3) begin
+        blocked = make_request(0, address_for(STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE2);
+        send(waiting_port, blocked);
+      end else begin
+        blocked = expect_read(line, 2'b11, 8'hE2, board.line_now(STAGE_SUBCH, line));
+        send(waiting_port, blocked);
+      end
+      wait_accepted(blocked, 100.0, "");
+      if (blocked.accepted_at == 0) begin
+        release_stage(waiting_port);
+        wait_accepted(blocked, 2000.0, cases[variant]);
+      end
+      if (variant == 3) begin
+        first = write_with(line, 2'b11, random_line());
+        second = write_with(line, 2'b11, random_line());
+        send_pair(first, second);
+        wait_accepted(first, 2000.0, cases[variant]);
+      end else begin
+        first = blocked;
+        second = write_with(line, 2'b11, random_line());
+        send(1 - waiting_port, second);
+      end
+      wait_accepted(second, 2000.0, cases[variant]);
+
+      // the younger may not be noticed ahead of the older
+      older = older_request(first, second);
+      wait_ns(300.0);
+      if (older == null) begin
+        first.has_expected = 0;
+        $display("collide: %s, a port held req_ready low between the acceptances, so the order is free", cases[variant]);
+      end else if (older == first && second.noticed && !first.noticed) begin
+        mismatch($sformatf("%s: %s noticed while the older %s, accepted %0d cycles before it (port 0 first within a cycle), is not",
+                           cases[variant], second.describe(), first.describe(),
+                           $rtoi((second.accepted_at - first.accepted_at) / fclk_period_ns + 0.5)));
+      end else if (older == second && first.noticed && !second.noticed) begin
+        mismatch($sformatf("%s: %s noticed while the older %s is not", cases[variant], first.describe(), second.describe()));
+      end
+      release_stage(waiting_port);
+      wait_idle(3000.0, cases[variant]);
+
+      // the line holds the younger write's data
+      if (variant == 3 && older == null) send(1, make_request(0, line, 2'b11, 8'hE3));
+      else send(1, expect_read(line, 2'b11, 8'hE3, variant == 3 && older == second ? first.data : second.data));
+      wait_idle(3000.0, cases[variant]);
+    end
   endtask
 
   // A write, a read waiting on it, and a second read swept around the
