@@ -2109,6 +2109,44 @@ module mcdp_tb;
 
     partition_registers();
     check_registers();
+    ahb_idle_reads();
+    check_registers();
+  endtask
+
+  // REGISTER READS AFTER AN IDLE PERIOD
+  // Each value is read once, after the partition's gate has closed, and must be the value
+  // at the access: a call error counted on the dclk side (CALL_ERR_COUNT of one subchannel,
+  // ERR of another), then flush_req after a flush that the scheduler answers only once
+  // every gate has closed.
+  localparam int IDLE_SUBCH = 6;
+  localparam int UNALLOCATED_TAG = 50;
+
+  task automatic ahb_idle_reads();
+    bit [31:0] value;
+
+    for (int subchannel = IDLE_SUBCH; subchannel <= IDLE_SUBCH + 1; subchannel++) clear_partition_counts(subchannel);
+    repeat (300) @(posedge fclk);
+    for (int subchannel = IDLE_SUBCH; subchannel <= IDLE_SUBCH + 1; subchannel++) bad_call_tag[subchannel] = UNALLOCATED_TAG;
+    while (bad_call_tag[IDLE_SUBCH] >= 0 || bad_call_tag[IDLE_SUBCH + 1] >= 0) @(posedge fclk);
+    repeat (300) @(posedge fclk);
+    ahb_read(partition_register(IDLE_SUBCH, SUB_CALL_ERR), value);
+    if (value != 1) begin
+      mismatch($sformatf("subchannel %0d CALL_ERR_COUNT reads %08h 300 cycles after one call of tag %0d, which is not allocated, expected 1",
+                         IDLE_SUBCH, value, UNALLOCATED_TAG));
+    end
+    ahb_read(partition_register(IDLE_SUBCH + 1, SUB_ERR), value);
+    if (value != 32'h4) begin
+      mismatch($sformatf("subchannel %0d ERR reads %08h 300 cycles after one call of tag %0d, which is not allocated, expected 00000004 (bad_call)",
+                         IDLE_SUBCH + 1, value, UNALLOCATED_TAG));
+    end
+
+    ack_not_before[IDLE_SUBCH] = $realtime + 600 * fclk_period_ns;
+    block_reset(block_reset_ns, 0.2);
+    wait_flush_fall(IDLE_SUBCH, 2000.0);
+    repeat (300) @(posedge fclk);
+    ahb_read(partition_register(IDLE_SUBCH, SUB_STATUS), value);
+    if (value != 0) mismatch($sformatf("subchannel %0d STATUS reads %08h 300 cycles after flush_req fell, expected 0", IDLE_SUBCH, value));
+    ack_not_before[IDLE_SUBCH] = 0;
   endtask
 
   // Every partition's error bits and counters through the top.

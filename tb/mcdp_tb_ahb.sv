@@ -88,11 +88,14 @@ module mcdp_tb_ahb
 
   // Top registers take at most one wait state, subchannel registers end
   // within 16 cycles of the address phase.
+  localparam int TOP_WAIT_STATES = 1;
+  localparam int SUBCHANNEL_WAIT_STATES = 15;
+
   function automatic void check_wait_states(AhbAccess access, int waits);
     if (access.error) return;
-    if (access.address < 12'h100 && waits > 1) begin
+    if (access.address < 12'h100 && waits > TOP_WAIT_STATES) begin
       mismatch($sformatf("AHB: access to top register %03h took %0d wait states", access.address, waits));
-    end else if (access.address >= 12'h100 && waits > 15) begin
+    end else if (access.address >= 12'h100 && waits > SUBCHANNEL_WAIT_STATES) begin
       mismatch($sformatf("AHB: access to subchannel register %03h took %0d wait states", access.address, waits));
     end
   endfunction
