@@ -2261,6 +2261,94 @@ module mcdp_tb;
     traffic(0, 0);
     wait_idle(4000.0, "traffic after disable");
     check_registers();
+    disable_port_wait();
+    disable_drained_waiting();
+    check_registers();
+  endtask
+
+  // PORT WAIT AGAINST A BUSY PORT
+  // One port offers a request to one subchannel on every cycle, half reads and half writes,
+  // each called 1 or 2 edges after its notice. After 500 cycles the other port offers one
+  // read to that subchannel, for port 1 and then for port 0.
+  localparam int WAIT_SUBCH = 5;
+  localparam int PORT_WAIT_LIMIT_CYCLES = 1000;   // fclk cycles from the offer of that read to its notice
+
+  task automatic disable_port_wait();
+    for (int busy_port = 0; busy_port < PORT_COUNT; busy_port++) begin
+      int waiting_port = 1 - busy_port;
+      int cycles = 0;
+      Request read;
+
+      schedule_all(SCHEDULE_EARLY);
+      call_delay[WAIT_SUBCH] = 2;
+      traffic_subchannels = 8'(1) << WAIT_SUBCH;
+      traffic_read_pct = 50;
+      traffic_chop_pct = 0;
+      traffic(busy_port == 0, busy_port == 1);
+      repeat (500) @(posedge fclk);
+
+      read = make_request(0, address_for(WAIT_SUBCH, board.hash_fold), 2'b11, 8'hF0);
+      send(waiting_port, read);
+      while (!read.noticed && cycles < PORT_WAIT_LIMIT_CYCLES) begin
+        @(posedge fclk);
+        cycles++;
+      end
+      if (!read.noticed) begin
+        mismatch($sformatf("port %0d: read to subchannel %0d not noticed %0d cycles after it was offered, while port %0d offers a request to it on every cycle",
+                           waiting_port, WAIT_SUBCH, PORT_WAIT_LIMIT_CYCLES, busy_port));
+      end else begin
+        $display("disable: port %0d's read noticed %0d cycles after it was offered, against port %0d on every cycle", waiting_port, cycles, busy_port);
+      end
+
+      traffic(0, 0);
+      wait_idle(4000.0, "port wait");
+      call_delay[WAIT_SUBCH] = 0;
+      traffic_subchannels = 8'hFF;
+    end
+  endtask
+
+  // DRAINED WHILE A REQUEST WAITS IN A PORT STAGE
+  // Port 0 takes every credit of one subchannel, whose calls are held, then offers one more
+  // request to it, which waits for a credit, and a read or a write to a second subchannel
+  // behind it. The second subchannel is disabled 20 cycles later. The request behind keeps
+  // the enable it saw at acceptance, so the subchannel is not drained until it completes.
+  localparam int HELD_SUBCH = 1;
+  localparam int DRAINED_SUBCH = 4;
+  localparam int SUBCH_CREDITS = 72;
+
+  task automatic disable_drained_waiting();
+    bit [31:0] value;
+    bit [7:0] disabled = 8'hFF & ~(8'(1) << DRAINED_SUBCH);
+
+    for (int round = 0; round < 2; round++) begin
+      Request behind;
+
+      // 30 reads stay within the read cap, and the writes within port 0's write slots
+      schedule_all(SCHEDULE_EARLY);
+      schedule_mode[HELD_SUBCH] = SCHEDULE_HOLD;
+      for (int count = 0; count < SUBCH_CREDITS; count++) send(0, make_request(count >= 30, address_for(HELD_SUBCH, board.hash_fold), 2'b11, 8'hF1));
+      wait_ns(300.0);
+      send(0, make_request(0, address_for(HELD_SUBCH, board.hash_fold), 2'b11, 8'hF2));
+      behind = make_request(round == 1, address_for(DRAINED_SUBCH, board.hash_fold), 2'b11, 8'hF3);
+      send(0, behind);
+      wait_accepted(behind, 300.0, "request behind a wait for a credit");
+      repeat (20) @(posedge fclk);
+
+      write_control(2'b11, disabled);
+      if (behind.kind == KIND_EITHER) behind.kind = KIND_NORMAL;
+      repeat (400) @(posedge fclk);
+      ahb_read(REG_STATUS, value);
+      if (value[DRAINED_SUBCH] && !behind.done) begin
+        mismatch($sformatf("STATUS %08h shows subchannel %0d drained 400 cycles after it was disabled, while %s, accepted before, %s",
+                           value, DRAINED_SUBCH, behind.describe(), behind.noticed ? "is outstanding" : "waits in port 0's stage"));
+      end
+
+      schedule_mode[HELD_SUBCH] = SCHEDULE_EARLY;
+      wait_idle(3000.0, "request behind a wait for a credit");
+      if (!behind.noticed) mismatch($sformatf("%s, accepted before its subchannel was disabled, was never noticed", behind.describe()));
+      wait_status(32'(1) << DRAINED_SUBCH, 32'(1) << DRAINED_SUBCH, 2000.0, "subchannel drained after its last request");
+      write_control(2'b11, 8'hFF);
+    end
   endtask
 
   // RETURN BACKLOG
