@@ -2267,43 +2267,65 @@ module mcdp_tb;
   endtask
 
   // PORT WAIT AGAINST A BUSY PORT
-  // One port offers a request to one subchannel on every cycle, half reads and half writes,
-  // each called 1 or 2 edges after its notice. After 500 cycles the other port offers one
-  // read to that subchannel, for port 1 and then for port 0.
+  // One port offers a request to one subchannel on every cycle, full lines, a read and two
+  // writes in turn, each called 1 or 2 edges after its notice. That mix stays below the
+  // read cap and the write slots, so the busy port waits for credits alone. From 500 cycles
+  // on, the other port offers one read at a time to that subchannel, four in all, for
+  // port 1 and then for port 0.
   localparam int WAIT_SUBCH = 5;
-  localparam int PORT_WAIT_LIMIT_CYCLES = 1000;   // fclk cycles from the offer of that read to its notice
+  localparam int WAIT_READS = 4;
+  localparam int PORT_WAIT_LIMIT_CYCLES = 1000;   // fclk cycles from the offer of such a read to its notice
+  bit busy_feed = 0;
+
+  task automatic feed_busy_port(int port);
+    int count = 0;
+    while (busy_feed) begin
+      @(posedge fclk);
+      while (busy_feed && stimulus[port].size() < 3) begin
+        send(port, make_request(count % 3 != 0, address_for(WAIT_SUBCH, board.hash_fold), 2'b11, 8'(count % 16)));
+        count++;
+      end
+    end
+  endtask
 
   task automatic disable_port_wait();
     for (int busy_port = 0; busy_port < PORT_COUNT; busy_port++) begin
       int waiting_port = 1 - busy_port;
-      int cycles = 0;
-      Request read;
+      int longest = 0;
+      bit failed = 0;
 
       schedule_all(SCHEDULE_EARLY);
       call_delay[WAIT_SUBCH] = 2;
-      traffic_subchannels = 8'(1) << WAIT_SUBCH;
-      traffic_read_pct = 50;
-      traffic_chop_pct = 0;
-      traffic(busy_port == 0, busy_port == 1);
+      busy_feed = 1;
+      fork
+        feed_busy_port(busy_port);
+      join_none
       repeat (500) @(posedge fclk);
 
-      read = make_request(0, address_for(WAIT_SUBCH, board.hash_fold), 2'b11, 8'hF0);
-      send(waiting_port, read);
-      while (!read.noticed && cycles < PORT_WAIT_LIMIT_CYCLES) begin
-        @(posedge fclk);
-        cycles++;
+      for (int trial = 0; trial < WAIT_READS && !failed; trial++) begin
+        Request read = make_request(0, address_for(WAIT_SUBCH, board.hash_fold), 2'b11, 8'hF0);
+        int cycles = 0;
+        send(waiting_port, read);
+        while (!read.noticed && cycles < PORT_WAIT_LIMIT_CYCLES) begin
+          @(posedge fclk);
+          cycles++;
+        end
+        if (!read.noticed) begin
+          mismatch($sformatf("port %0d: read %0d of %0d to subchannel %0d not noticed %0d cycles after it was offered, while port %0d offers a request to it on every cycle",
+                             waiting_port, trial + 1, WAIT_READS, WAIT_SUBCH, PORT_WAIT_LIMIT_CYCLES, busy_port));
+          failed = 1;
+        end
+        if (cycles > longest) longest = cycles;
+        repeat (50 + 37 * trial) @(posedge fclk);
       end
-      if (!read.noticed) begin
-        mismatch($sformatf("port %0d: read to subchannel %0d not noticed %0d cycles after it was offered, while port %0d offers a request to it on every cycle",
-                           waiting_port, WAIT_SUBCH, PORT_WAIT_LIMIT_CYCLES, busy_port));
-      end else begin
-        $display("disable: port %0d's read noticed %0d cycles after it was offered, against port %0d on every cycle", waiting_port, cycles, busy_port);
+      if (!failed) begin
+        $display("disable: port %0d's reads noticed at most %0d cycles after their offer, against port %0d on every cycle",
+                 waiting_port, longest, busy_port);
       end
 
-      traffic(0, 0);
+      busy_feed = 0;
       wait_idle(4000.0, "port wait");
       call_delay[WAIT_SUBCH] = 0;
-      traffic_subchannels = 8'hFF;
     end
   endtask
 
