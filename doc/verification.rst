@@ -37,7 +37,9 @@ Clocks and sampling
 0.6666 ns by default). The four channel clocks run at 1.4285, 1.4280, 1.4291
 and 1.4283 ns with start phases 0.113, 0.471, 0.829 and 1.187 ns. They differ
 by less than 0.05% so that their phases drift against each other and against
-``fclk``. Edges fall on the nearest picosecond of the exact times.
+``fclk``. Edges fall on the nearest picosecond of the exact times. The burst
+run's crossing phase runs channel 3 at 1.754, 1.666 and 1.538 ns (570, 600
+and 650 MHz) for a while, with its subchannels idle at each change.
 
 Every monitor samples the block's outputs at the rising edge, which gives the
 value "at edge k" of the interface. Every driver changes the block's inputs
@@ -129,6 +131,9 @@ Overlap             Calls the oldest full write and, one edge later, the next fu
 Old tags            Keeps its tags at a reset and calls some of them once the partition
                     is out of reset and ``flush_req`` is still 1, before it acknowledges.
 Without permit      Makes a number of read calls at edges where ``rd_permit`` is 0.
+Call delay          Calls each notice one to a given number of edges after it, at an offset
+                    taken from the request's serial number.
+Late acknowledge    Raises ``flush_ack`` no earlier than a given time.
 ==================  ======================================================================
 
 The timed target follows the lifetime of an entry from allocation to release,
@@ -159,10 +164,11 @@ k+14 (and k+15 for a full line) of each write call and at no other edge. It
 compares the word with the bench's encoding of the request's data. Only in
 runs that break the spacing rule may it differ, and then it must be the
 poison word, the same word every time, and uncorrectable with any one device
-stuck at 0 or 1. Stored words are kept by subchannel, line and half. Read
-words come back 14 edges after the call, in call order, adjacent or one edge
-apart, with any injected device error applied. The PHY can also drive read
-words when no read call is outstanding, which the block must drop.
+stuck at 0 or 1. Stored words are kept by subchannel, line and half. Read words
+come back 14 edges after the call (8 to 10 in the crossing phase of the burst
+run), in call order, adjacent or one edge apart, with any injected device
+error applied. The PHY can also drive read words when no read call is
+outstanding, which the block must drop.
 
 An edge claimed by two writes carries an undefined word (Banksia-MCDP
 interface, Write timing). The PHY then only requires ``wrdata_en``, stores the
@@ -232,6 +238,13 @@ Run              Content                                                        
                  holds: ``STATUS`` shows 27 entries after the first 27 and 40 once
                  the credits are used up. The drain calls every tag twice on
                  adjacent edges, and each second call must be ignored and counted.
+                 Then a crossing phase on subchannel 6, on lines that are each used
+                 once: a stream and four bursts of 100 chopped lines from both ports
+                 at the rated clocks with read data 8 edges after the call; at 570 MHz
+                 two bursts and a burst of writes, each notice called 1 to 4 edges
+                 after it; at 600 and 650 MHz six bursts with read data 8 to 10 edges
+                 after the call. Every request must be noticed once, and each port's
+                 notices must follow its acceptance order.
 ``collide``      One line per subchannel: write and read in one cycle on the two        DR-3, M-3
                  ports in both orders, read after write, write after read, write
                  after write in one cycle, two reads of one line, burst chop writes
@@ -241,6 +254,14 @@ Run              Content                                                        
                  from each write bank for one subchannel; mask 00; 600 random
                  requests on two lines per subchannel with response back-pressure
                  and split read words.
+                 Then a read that waits in its port stage, at the read cap of port 0
+                 or port 1 or with every reorder slot of port 0 taken and its
+                 responses held, and the other port's write to its line accepted two
+                 cycles later; and two writes to one line in one cycle, port 0's
+                 behind a read that waits at the cap. Where neither port held
+                 ``req_ready`` low between the acceptances, the younger request may
+                 not be noticed first, the read returns the old data and the line ends
+                 with the younger write's data.
 ``ecc``          Each device 0 to 9 with one wrong symbol, four wrong symbols, stuck    R2-5
                  at 0 and stuck at 1, on full and chopped reads; then every device
                  with four random wrong symbols on two lines of every subchannel;
@@ -296,9 +317,26 @@ Run              Content                                                        
                  clear of ``ERR``; in each partition a bad call, a corrected and an
                  uncorrectable half, a spacing breach, entries in use while held,
                  and clearing of the counters by writes of non-zero values.
+                 Then single reads after the partition gates have closed, each of
+                 which must return the value at the access: ``CALL_ERR_COUNT`` of
+                 subchannel 6 and ``ERR`` of subchannel 7, 300 cycles after a call of
+                 tag 50 (not allocated), and ``STATUS`` of subchannel 6, 300 cycles
+                 after a flush that the scheduler answers 600 cycles after a block
+                 reset.
 ``disable``      Subchannel 3 disabled in traffic, then drained while the others        DR-9, R2-4
                  keep running, and enabled again; port 1 disabled in traffic until
                  drained, and enabled again.
+                 Then one port offers a read and two writes in turn to subchannel 5 on
+                 every cycle, called 1 or 2 edges after their notices, which keeps it
+                 below the read cap and the write slots. The other port offers four
+                 reads to subchannel 5 one at a time, and each must be noticed within
+                 1,000 cycles of its offer (``PORT_WAIT_LIMIT_CYCLES``), for port 1
+                 and then port 0. Then port 0 takes the 72 credits of subchannel 1,
+                 whose calls are held, one more request waits for a credit, and a read
+                 (then a write) to subchannel 4 is accepted behind it. Subchannel 4 is
+                 disabled 20 cycles later, and ``subch_drained`` must still be 0 after
+                 400 cycles. When the calls resume, the request is noticed and the bit
+                 rises.
 ``return``       16 reads of each port at every subchannel, held, then called port 0    DR-2, R2-1, M-4
                  first at full DFI rate; the same with chopped reads, so that a read
                  call comes at every edge the permit allows. No error response, no
