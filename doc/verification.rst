@@ -331,12 +331,14 @@ Run              Content                                                        
                  below the read cap and the write slots. The other port offers four
                  reads to subchannel 5 one at a time, and each must be noticed within
                  1,000 cycles of its offer (``PORT_WAIT_LIMIT_CYCLES``), for port 1
-                 and then port 0. Then port 0 takes the 72 credits of subchannel 1,
-                 whose calls are held, one more request waits for a credit, and a read
-                 (then a write) to subchannel 4 is accepted behind it. Subchannel 4 is
+                 and then port 0. The interface states no such bound, so the figure is
+                 the bench's. Then port 0 takes the 72 credits of subchannel 1, whose
+                 calls are held, one more request waits for a credit, and a read (then
+                 a write) to subchannel 4 is accepted behind it. Subchannel 4 is
                  disabled 20 cycles later, and ``subch_drained`` must still be 0 after
                  400 cycles. When the calls resume, the request is noticed and the bit
-                 rises.
+                 rises. A port that takes nothing behind the waiting request leaves
+                 the round with nothing to judge.
 ``return``       16 reads of each port at every subchannel, held, then called port 0    DR-2, R2-1, M-4
                  first at full DFI rate; the same with chopped reads, so that a read
                  call comes at every edge the permit allows. No error response, no
