@@ -53,6 +53,19 @@ module mcdp_tb;
   mcdp_tb_clock #(.PERIOD_NS(DCLK2_NS), .PHASE_NS(0.829)) u_dclk2 (.clock(dclk[2]));
   mcdp_tb_clock #(.PERIOD_NS(DCLK3_NS), .PHASE_NS(1.187)) u_dclk3 (.clock(dclk[3]));
 
+  // A channel clock may change its rate between phases, while its subchannels are idle.
+  task automatic set_dclk_period(int channel, real period);
+    case (channel)
+      0: u_dclk0.period_ns = period;
+      1: u_dclk1.period_ns = period;
+      2: u_dclk2.period_ns = period;
+      default: u_dclk3.period_ns = period;
+    endcase
+    dclk_period_ns[channel] = period;
+    @(posedge dclk[channel]);
+    @(posedge dclk[channel]);
+  endtask
+
   // DEVICE UNDER TEST
   logic scan_en = 1'b0;
   logic [11:0] scan_in = '0;
@@ -876,6 +889,7 @@ module mcdp_tb;
     write_hash(12'hFFF);
     fill_each_subchannel();
     check_registers();
+    burst_crossing();
   endtask
 
   // Each subchannel in turn fills its tracker while the scheduler holds. Calls of every
@@ -929,6 +943,76 @@ module mcdp_tb;
       repeat_calls[subchannel] = 0;
     end
     schedule_all(SCHEDULE_EARLY);
+  endtask
+
+  // REQUEST CROSSING UNDER LOAD
+  // Every request goes to one subchannel on a line of its own, so the crossing runs as
+  // full as the credits allow. Each accepted request must be noticed once, and each port's
+  // notices must keep its acceptance order. The clock rates stay within the interface
+  // (Clocks), and the PHY's read latency is shorter than elsewhere.
+  localparam int CROSSING_LOAD_SUBCH = 6;
+  localparam int CROSSING_BURST = 100;
+  bit crossing_lines [address_t];
+
+  function automatic Request crossing_request(int subchannel, int write_pct, bit chopped = 0);
+    bit [1:0] masks [3] = '{2'b01, 2'b10, 2'b11};
+    address_t line;
+    do line = address_for(subchannel, board.hash_fold); while (crossing_lines.exists(line));
+    crossing_lines[line] = 1;
+    return make_request(random_below(100) < write_pct, line, masks[random_below(chopped ? 2 : 3)], 8'(random_below(16)));
+  endfunction
+
+  task automatic crossing_burst(int subchannel, int write_pct, string what, bit chopped = 0);
+    for (int count = 0; count < CROSSING_BURST; count++) send(count % 2, crossing_request(subchannel, write_pct, chopped));
+    wait_idle(3000.0, what);
+  endtask
+
+  task automatic burst_crossing();
+    int subchannel = CROSSING_LOAD_SUBCH;
+    int channel = CROSSING_LOAD_SUBCH / 2;
+    real rated = dclk_period_ns[channel];
+    realtime start;
+    int accepted_before = board.accepted[0] + board.accepted[1];
+
+    schedule_all(SCHEDULE_EARLY);
+    crossing_lines.delete();
+    notice_order[subchannel] = 1;
+    read_latency[subchannel] = 8;
+
+    // rated clocks, both ports on every cycle, calls at the edge after the notice, read
+    // data 8 edges after the call; a stream, then bursts of chopped lines from idle
+    $display("burst: crossing of subchannel %0d at the rated clocks from %0.0f ns", subchannel, $realtime);
+    start = $realtime;
+    while ($realtime - start < 800.0) begin
+      @(posedge fclk);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        while (stimulus[port].size() < 3) send(port, crossing_request(subchannel, 30));
+      end
+    end
+    wait_idle(3000.0, "crossing stream at the rated clocks");
+    for (int round = 0; round < 4; round++) crossing_burst(subchannel, 30, "crossing bursts at the rated clocks", 1);
+
+    // 570 MHz, bursts to an idle subchannel called 1 to 4 edges after their notices
+    $display("burst: crossing bursts at 570 MHz from %0.0f ns", $realtime);
+    set_dclk_period(channel, 1.754);
+    call_delay[subchannel] = 4;
+    for (int round = 0; round < 2; round++) crossing_burst(subchannel, 30, "crossing bursts at 570 MHz");
+    crossing_burst(subchannel, 100, "crossing write bursts at 570 MHz");
+    call_delay[subchannel] = 0;
+
+    // 600 and 650 MHz, read data 8 to 10 edges after the call
+    $display("burst: crossing bursts at 600 and 650 MHz from %0.0f ns", $realtime);
+    for (int round = 0; round < 6; round++) begin
+      if (round % 3 == 0) set_dclk_period(channel, round == 0 ? 1.666 : 1.538);
+      read_latency[subchannel] = 8 + round % 3;
+      crossing_burst(subchannel, 30, "crossing bursts at 600 and 650 MHz");
+    end
+
+    set_dclk_period(channel, rated);
+    read_latency[subchannel] = READ_LATENCY;
+    notice_order[subchannel] = 0;
+    $display("burst: %0d requests through the request crossing of subchannel %0d", board.accepted[0] + board.accepted[1] - accepted_before,
+             subchannel);
   endtask
 
   // SAME LINE AND SAME CYCLE
@@ -1053,6 +1137,7 @@ module mcdp_tb;
     collide_random_pool();
     $display("collide: %0d of %0d pairs were accepted in one cycle with no wait", same_cycle, pairs);
     check_registers();
+    collide_stage_order();
   endtask
 
   task automatic count_pair(Request first, Request second);
@@ -1073,6 +1158,122 @@ module mcdp_tb;
         end
       end
     join_none
+  endtask
+
+  // REQUESTS WAITING IN A PORT STAGE
+  // A request that waits in its port stage for a resource stays older than a request of the
+  // other port to the same line accepted after it, unless a port held req_ready low from
+  // the first acceptance to the second (interface, Ordering). The waiting request is a
+  // read at the port's read cap, the same mirrored, a read with every reorder slot of its
+  // port taken, and a write behind a read at the cap, paired with a write of the other port.
+  localparam int STAGE_SUBCH = 7;
+  localparam int READ_CAP = 32;
+  localparam int REORDER_SLOTS = 128;
+
+  // The older of two requests to one line, or null where their order is free.
+  function automatic Request older_request(Request first, Request second);
+    realtime earlier = first.accepted_at < second.accepted_at ? first.accepted_at : second.accepted_at;
+    realtime later = first.accepted_at < second.accepted_at ? second.accepted_at : first.accepted_at;
+    if (ready_low_within(earlier, later)) return null;
+    if (first.accepted_at == second.accepted_at) return first.port == 0 ? first : second;
+    return first.accepted_at < second.accepted_at ? first : second;
+  endfunction
+
+  // An empty name makes the wait a trial, with no mismatch at its limit.
+  task automatic wait_accepted(Request request, realtime limit_ns, string what);
+    realtime start = $realtime;
+    while (request.accepted_at == 0) begin
+      @(posedge fclk);
+      if ($realtime - start > limit_ns) begin
+        if (what != "") mismatch($sformatf("%s: %s not accepted within %0.0f ns", what, request.describe(), limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_stage(int port);
+    schedule_mode[STAGE_SUBCH] = SCHEDULE_EARLY;
+    response_ready_pct[port] = 100;
+  endtask
+
+  task automatic collide_stage_order();
+    string cases [4] = '{"read at the read cap of port 0", "read at the read cap of port 1",
+                         "read with every reorder slot of port 0 taken", "write behind a read at the read cap of port 0"};
+    for (int variant = 0; variant < 4; variant++) begin
+      int waiting_port = variant == 1 ? 1 : 0;
+      address_t line = address_for(STAGE_SUBCH, board.hash_fold);
+      Request first;
+      Request second;
+      Request older;
+      Request blocked;
+
+      // the missing resource
+      if (variant == 2) begin
+        response_ready_pct[waiting_port] = 0;
+        for (int count = 0; count < REORDER_SLOTS; count++) begin
+          send(waiting_port, make_request(0, address_for(count % STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE0));
+        end
+        wait_ns(400.0);
+
+        // A held response may have left its slot already, so reads follow until one waits.
+        for (int extra = 0; extra < 8; extra++) begin
+          Request filler = make_request(0, address_for(extra % STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE0);
+          send(waiting_port, filler);
+          wait_ns(100.0);
+          if (!filler.noticed) break;
+        end
+      end else begin
+        schedule_mode[STAGE_SUBCH] = SCHEDULE_HOLD;
+        for (int count = 0; count < READ_CAP; count++) send(waiting_port, make_request(0, address_for(STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE1));
+        wait_noticed(2000.0, cases[variant]);
+      end
+
+      // the waiting request, then the other port's request to its line
+      if (variant == 3) begin
+        blocked = make_request(0, address_for(STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE2);
+        send(waiting_port, blocked);
+      end else begin
+        blocked = expect_read(line, 2'b11, 8'hE2, board.line_now(STAGE_SUBCH, line));
+        send(waiting_port, blocked);
+      end
+      wait_accepted(blocked, 100.0, "");
+      if (blocked.accepted_at == 0) begin
+        release_stage(waiting_port);
+        wait_accepted(blocked, 2000.0, cases[variant]);
+      end
+      if (variant == 3) begin
+        first = write_with(line, 2'b11, random_line());
+        second = write_with(line, 2'b11, random_line());
+        send_pair(first, second);
+        wait_accepted(first, 2000.0, cases[variant]);
+      end else begin
+        first = blocked;
+        second = write_with(line, 2'b11, random_line());
+        send(1 - waiting_port, second);
+      end
+      wait_accepted(second, 2000.0, cases[variant]);
+
+      // the younger may not be noticed ahead of the older
+      older = older_request(first, second);
+      wait_ns(300.0);
+      if (older == null) begin
+        first.has_expected = 0;
+        $display("collide: %s, a port held req_ready low between the acceptances, so the order is free", cases[variant]);
+      end else if (older == first && second.noticed && !first.noticed) begin
+        mismatch($sformatf("%s: %s noticed while the older %s, accepted %0d cycles before it (port 0 first within a cycle), is not",
+                           cases[variant], second.describe(), first.describe(),
+                           $rtoi((second.accepted_at - first.accepted_at) / fclk_period_ns + 0.5)));
+      end else if (older == second && first.noticed && !second.noticed) begin
+        mismatch($sformatf("%s: %s noticed while the older %s is not", cases[variant], first.describe(), second.describe()));
+      end
+      release_stage(waiting_port);
+      wait_idle(3000.0, cases[variant]);
+
+      // the line holds the younger write's data
+      if (variant == 3 && older == null) send(1, make_request(0, line, 2'b11, 8'hE3));
+      else send(1, expect_read(line, 2'b11, 8'hE3, variant == 3 && older == second ? first.data : second.data));
+      wait_idle(3000.0, cases[variant]);
+    end
   endtask
 
   // A write, a read waiting on it, and a second read swept around the
@@ -1908,6 +2109,44 @@ module mcdp_tb;
 
     partition_registers();
     check_registers();
+    ahb_idle_reads();
+    check_registers();
+  endtask
+
+  // REGISTER READS AFTER AN IDLE PERIOD
+  // Each value is read once, after the partition's gate has closed, and must be the value
+  // at the access: a call error counted on the dclk side (CALL_ERR_COUNT of one subchannel,
+  // ERR of another), then flush_req after a flush that the scheduler answers only once
+  // every gate has closed.
+  localparam int IDLE_SUBCH = 6;
+  localparam int UNALLOCATED_TAG = 50;
+
+  task automatic ahb_idle_reads();
+    bit [31:0] value;
+
+    for (int subchannel = IDLE_SUBCH; subchannel <= IDLE_SUBCH + 1; subchannel++) clear_partition_counts(subchannel);
+    repeat (300) @(posedge fclk);
+    for (int subchannel = IDLE_SUBCH; subchannel <= IDLE_SUBCH + 1; subchannel++) bad_call_tag[subchannel] = UNALLOCATED_TAG;
+    while (bad_call_tag[IDLE_SUBCH] >= 0 || bad_call_tag[IDLE_SUBCH + 1] >= 0) @(posedge fclk);
+    repeat (300) @(posedge fclk);
+    ahb_read(partition_register(IDLE_SUBCH, SUB_CALL_ERR), value);
+    if (value != 1) begin
+      mismatch($sformatf("subchannel %0d CALL_ERR_COUNT reads %08h 300 cycles after one call of tag %0d, which is not allocated, expected 1",
+                         IDLE_SUBCH, value, UNALLOCATED_TAG));
+    end
+    ahb_read(partition_register(IDLE_SUBCH + 1, SUB_ERR), value);
+    if (value != 32'h4) begin
+      mismatch($sformatf("subchannel %0d ERR reads %08h 300 cycles after one call of tag %0d, which is not allocated, expected 00000004 (bad_call)",
+                         IDLE_SUBCH + 1, value, UNALLOCATED_TAG));
+    end
+
+    ack_not_before[IDLE_SUBCH] = $realtime + 600 * fclk_period_ns;
+    block_reset(block_reset_ns, 0.2);
+    wait_flush_fall(IDLE_SUBCH, 2000.0);
+    repeat (300) @(posedge fclk);
+    ahb_read(partition_register(IDLE_SUBCH, SUB_STATUS), value);
+    if (value != 0) mismatch($sformatf("subchannel %0d STATUS reads %08h 300 cycles after flush_req fell, expected 0", IDLE_SUBCH, value));
+    ack_not_before[IDLE_SUBCH] = 0;
   endtask
 
   // Every partition's error bits and counters through the top.
@@ -2022,6 +2261,124 @@ module mcdp_tb;
     traffic(0, 0);
     wait_idle(4000.0, "traffic after disable");
     check_registers();
+    disable_port_wait();
+    disable_drained_waiting();
+    check_registers();
+  endtask
+
+  // PORT WAIT AGAINST A BUSY PORT
+  // One port offers a request to one subchannel on every cycle, full lines, a read and two
+  // writes in turn, each called 1 or 2 edges after its notice. That mix stays below the
+  // read cap and the write slots, so the busy port waits for credits alone. From 500 cycles
+  // on, the other port offers one read at a time to that subchannel, four in all, for
+  // port 1 and then for port 0.
+  localparam int WAIT_SUBCH = 5;
+  localparam int WAIT_READS = 4;
+  localparam int PORT_WAIT_LIMIT_CYCLES = 1000;   // fclk cycles from the offer of such a read to its notice
+  bit busy_feed = 0;
+
+  task automatic feed_busy_port(int port);
+    int count = 0;
+    while (busy_feed) begin
+      @(posedge fclk);
+      while (busy_feed && stimulus[port].size() < 3) begin
+        send(port, make_request(count % 3 != 0, address_for(WAIT_SUBCH, board.hash_fold), 2'b11, 8'(count % 16)));
+        count++;
+      end
+    end
+  endtask
+
+  task automatic disable_port_wait();
+    for (int busy_port = 0; busy_port < PORT_COUNT; busy_port++) begin
+      int waiting_port = 1 - busy_port;
+      int longest = 0;
+      bit failed = 0;
+
+      schedule_all(SCHEDULE_EARLY);
+      call_delay[WAIT_SUBCH] = 2;
+      busy_feed = 1;
+      fork
+        feed_busy_port(busy_port);
+      join_none
+      repeat (500) @(posedge fclk);
+
+      for (int trial = 0; trial < WAIT_READS && !failed; trial++) begin
+        Request read = make_request(0, address_for(WAIT_SUBCH, board.hash_fold), 2'b11, 8'hF0);
+        int cycles = 0;
+        send(waiting_port, read);
+        while (!read.noticed && cycles < PORT_WAIT_LIMIT_CYCLES) begin
+          @(posedge fclk);
+          cycles++;
+        end
+        if (!read.noticed) begin
+          mismatch($sformatf("port %0d: read %0d of %0d to subchannel %0d not noticed %0d cycles after it was offered, while port %0d offers a request to it on every cycle",
+                             waiting_port, trial + 1, WAIT_READS, WAIT_SUBCH, PORT_WAIT_LIMIT_CYCLES, busy_port));
+          failed = 1;
+        end
+        if (cycles > longest) longest = cycles;
+        repeat (50 + 37 * trial) @(posedge fclk);
+      end
+      if (!failed) begin
+        $display("disable: port %0d's reads noticed at most %0d cycles after their offer, against port %0d on every cycle",
+                 waiting_port, longest, busy_port);
+      end
+
+      busy_feed = 0;
+      wait_idle(4000.0, "port wait");
+      call_delay[WAIT_SUBCH] = 0;
+    end
+  endtask
+
+  // DRAINED WHILE A REQUEST WAITS IN A PORT STAGE
+  // Port 0 takes every credit of one subchannel, whose calls are held, then offers one more
+  // request to it, which waits for a credit, and a read or a write to a second subchannel
+  // behind it. The second subchannel is disabled 20 cycles later. The request behind keeps
+  // the enable it saw at acceptance, so the subchannel is not drained until it completes.
+  localparam int HELD_SUBCH = 1;
+  localparam int DRAINED_SUBCH = 4;
+  localparam int SUBCH_CREDITS = 72;
+
+  task automatic disable_drained_waiting();
+    bit [31:0] value;
+    bit [7:0] disabled = 8'hFF & ~(8'(1) << DRAINED_SUBCH);
+
+    for (int round = 0; round < 2; round++) begin
+      Request behind;
+
+      // 30 reads stay within the read cap, and the writes within port 0's write slots
+      schedule_all(SCHEDULE_EARLY);
+      schedule_mode[HELD_SUBCH] = SCHEDULE_HOLD;
+      for (int count = 0; count < SUBCH_CREDITS; count++) send(0, make_request(count >= 30, address_for(HELD_SUBCH, board.hash_fold), 2'b11, 8'hF1));
+      wait_ns(300.0);
+      send(0, make_request(0, address_for(HELD_SUBCH, board.hash_fold), 2'b11, 8'hF2));
+      behind = make_request(round == 1, address_for(DRAINED_SUBCH, board.hash_fold), 2'b11, 8'hF3);
+      send(0, behind);
+
+      // A port that holds req_ready low behind a waiting request leaves nothing to judge.
+      wait_accepted(behind, 300.0, "");
+      if (behind.accepted_at == 0) begin
+        $display("disable: port 0 took no request behind the one that waits for a credit");
+        schedule_mode[HELD_SUBCH] = SCHEDULE_EARLY;
+        wait_idle(3000.0, "request behind a wait for a credit");
+        continue;
+      end
+      repeat (20) @(posedge fclk);
+
+      write_control(2'b11, disabled);
+      if (behind.kind == KIND_EITHER) behind.kind = KIND_NORMAL;
+      repeat (400) @(posedge fclk);
+      ahb_read(REG_STATUS, value);
+      if (value[DRAINED_SUBCH] && !behind.done) begin
+        mismatch($sformatf("STATUS %08h shows subchannel %0d drained 400 cycles after it was disabled, while %s, accepted before, %s",
+                           value, DRAINED_SUBCH, behind.describe(), behind.noticed ? "is outstanding" : "waits in port 0's stage"));
+      end
+
+      schedule_mode[HELD_SUBCH] = SCHEDULE_EARLY;
+      wait_idle(3000.0, "request behind a wait for a credit");
+      if (!behind.noticed) mismatch($sformatf("%s, accepted before its subchannel was disabled, was never noticed", behind.describe()));
+      wait_status(32'(1) << DRAINED_SUBCH, 32'(1) << DRAINED_SUBCH, 2000.0, "subchannel drained after its last request");
+      write_control(2'b11, 8'hFF);
+    end
   endtask
 
   // RETURN BACKLOG
@@ -2378,7 +2735,7 @@ module mcdp_tb;
       "workload", "ecc", "disable", "arbiter": run_limit_ns = 12000.0;
       "late": run_limit_ns = 25000.0;
       "reset_f": run_limit_ns = 20000.0;
-      "burst": run_limit_ns = 15000.0;
+      "burst": run_limit_ns = 25000.0;
       "write_only": run_limit_ns = 12000.0;
       "return": run_limit_ns = 10000.0;
       "reset_d": run_limit_ns = 25000.0;
