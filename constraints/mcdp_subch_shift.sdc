@@ -93,15 +93,24 @@ set sync_to_fclk [get_cells {u_reset.d_rst_n* u_req_cdc.credit_gray* u_call_cdc.
 set_max_delay -ignore_clock_latency 666.6 -from $sync_to_fclk -to [get_clocks fclk]
 set_false_path -hold -from $sync_to_fclk -to [get_clocks fclk]
 
-# Words that a synchronized pointer or toggle qualifies: request entries, landed lines and clear
-# masks. They are written before their pointer or toggle moves and read at least two dclk edges
-# after it reaches its synchronizer, so one dclk period bounds them; hold does not apply.
-set words_to_dclk [get_cells {u_req_cdc.entry[* u_landing.place_data[* u_errors.clear_err_sent* u_errors.clear_count_sent*}]
+# Words that a synchronized pointer or toggle qualifies: request entries and clear masks. They
+# are written no later than their pointer or toggle moves and read two dclk edges after the
+# first stage takes it, so one dclk period bounds them with a period to spare. Hold does not
+# apply.
+set words_to_dclk [get_cells {u_req_cdc.entry[* u_errors.clear_err_sent* u_errors.clear_count_sent*}]
 set_max_delay -ignore_clock_latency 1428.5 -from $words_to_dclk -to [get_clocks dclk]
 set_false_path -hold -from $words_to_dclk -to [get_clocks dclk]
 
-# Qualified words into fclk (call entries, returned lines and their order, the status snapshot),
-# bounded to one fclk period for the same reason.
+# Landed lines are read into the encoder's output register one dclk edge after the first stage
+# of their toggle's synchronizer takes the toggle, so one period less both trees' skew, the dclk
+# uncertainty and the first stage's capture window bounds them. Hold does not apply.
+set lines_to_dclk [get_cells {u_landing.place_data[*}]
+set_max_delay -ignore_clock_latency 1198.5 -from $lines_to_dclk -to [get_clocks dclk]
+set_false_path -hold -from $lines_to_dclk -to [get_clocks dclk]
+
+# Qualified words into fclk (call entries, returned lines and their order, the status snapshot)
+# are read two or more fclk edges after the first stage takes their pointer or toggle, so one
+# fclk period bounds them.
 set words_to_fclk [get_cells {u_call_cdc.entry[* u_return_buf.meta[* u_return_buf.data[* u_errors.snapshot[* u_errors.snapshot_clear_done*}]
 set_max_delay -ignore_clock_latency 666.6 -from $words_to_fclk -to [get_clocks fclk]
 set_false_path -hold -from $words_to_fclk -to [get_clocks fclk]

@@ -135,4 +135,4 @@ reason = "reset handshake: each side's reset state, held for several cycles, int
 [[crossing]]
 scheme = "qualified"
 from = ["u_req_cdc.entry", "u_call_cdc.entry", "u_landing.place_data", "u_return_buf.meta", "u_return_buf.data", "u_errors.clear_err_sent", "u_errors.clear_count_sent", "u_errors.snapshot", "u_errors.snapshot_clear_done"]
-reason = "FIFO words, landed lines, clear masks and the status snapshot, written before their pointer or toggle moves and read only once it has been synchronized"
+reason = "FIFO words, clear masks and the status snapshot, written before their pointer or toggle moves and read only once it has been synchronized; landed lines, read one dclk edge after the first stage takes their toggle and poisoned unless the synchronized toggle shows them landed"

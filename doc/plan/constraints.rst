@@ -271,9 +271,9 @@ Synchronizer inputs      ``fclk``    ``u_reset.d_rst_n``,                       
                                      ``u_errors.snapshot_toggle``,
                                      ``u_errors.clear_done``
 Qualified words          ``dclk``    ``u_req_cdc.entry``,                              1428.5
-                                     ``u_landing.place_data``,
                                      ``u_errors.clear_err_sent``,
                                      ``u_errors.clear_count_sent``
+Landed lines             ``dclk``    ``u_landing.place_data``                          1198.5
 Qualified words          ``fclk``    ``u_call_cdc.entry``,                             666.6
                                      ``u_return_buf.meta``,
                                      ``u_return_buf.data``,
@@ -287,12 +287,16 @@ The reasons:
   the reset handshake) changes at most one bit per source edge. It is bounded
   to one ``fclk`` period, the shorter of the two, so that two successive codes
   cannot reach the first stage out of order.
-- A qualified word (a FIFO entry, a landed line, a clear mask, the status
-  snapshot) is written no later than the edge at which its pointer or toggle
-  moves. The destination uses it only after the pointer has passed both
-  synchronizer stages, which is at least two destination edges after it
-  reached the first one. One destination period bounds it with a full period
-  to spare.
+- A qualified word (a FIFO entry, a clear mask, the status snapshot) is
+  written no later than the edge at which its pointer or toggle moves. The
+  destination takes it into a register only at the edge after the pointer
+  has passed both synchronizer stages, which is two destination edges after
+  the first stage took it: the tracker's request register by the pop, the
+  error bits and counters by the clear, the bank request registers, the
+  return registers (two or three edges) and the register mirror. One
+  destination period bounds it with a full period to spare.
+- A landed line is read one ``dclk`` edge after the first stage took its
+  toggle (below), so its bound is one period less what the timer leaves out.
 - Hold does not apply to any of them, since the destination samples them
   asynchronously and the synchronizers or the handshakes cover metastability.
 
@@ -304,6 +308,56 @@ crossing RTL must be checked against it again, because a path between the
 clocks that none of these registers starts leaves the paths timed as
 synchronous and fails.
 
+Landed lines
+------------
+
+The write path reads a place before it checks that the place has landed
+(Partition, Write path). The one-hot select ``read_select`` is registered
+at edge E, and the encoder's output register takes the line through the
+16-way select and the encoder at E+1. The landed check after E+1 uses the
+toggle that the second stage took at E+1, which the first stage took at E.
+A line whose toggle the first stage took at E must therefore be stable at
+the encoder's output register one ``dclk`` period later. A line that is
+still changing there is encoded with correct check symbols from two writes
+and is not poisoned.
+
+The line and its toggle are loaded at one ``fclk`` edge, and every path
+from the places ends at the encoder's output register. Both latencies cancel
+between the line and its toggle, since both leave through the partition's
+``fclk`` tree and both arrive through its ``dclk`` tree, so the few hundred
+ps of insertion (211.3 ps ``dclk`` and 187.8 ps ``fclk`` at SS on the layout
+of run 005) need no allowance. What remains is the spread within each tree,
+the uncertainty that the timer does not apply to a path delay, and the time
+after E at which a toggle can still be taken as its new value:
+
+==================================================  ========  ===========================================
+Item                                                ps        Basis
+==================================================  ========  ===========================================
+``dclk`` period                                     1428.5
+``dclk`` setup uncertainty                          -40       The timer leaves it out of a path delay
+``fclk`` skew, the line's register against its      -60       The partition's clock limit (41 to
+toggle's                                                      42.7 ps at SS on the layouts of runs
+                                                              005 and 013)
+``dclk`` skew, the first stage against the          -60       The partition's clock limit (40.8 to
+encoder's output register                                     45 ps, same layouts)
+Capture window of the first stage after E           -70       Hold constraint of ``DFFHQNx1`` RVT at SS,
+                                                              69.2 ps at most (``SDFHx1`` 52.4 ps)
+Bound                                               1198.5
+==================================================  ========  ===========================================
+
+The toggle's own path is taken as 0. A longer one moves E later and gives
+the line more time, so the toggle needs no bound of its own beyond the
+666.6 ps that keeps its flips in order. A first stage that resolves late
+only delays the second stage's value, which is the synchronizer's failure
+rate and not a matter of this bound.
+
+Checking the landing one stage later, with the toggle the first stage took
+at E-1, would give the lines the two edges of the other words. It would move
+the deadline for the first stage from edge k+11 (15.71 ns) to k+10
+(14.29 ns), while in the worst phase the toggle reaches it at 14.86 ns
+(Partition, Write path). A line in time would then be poisoned, so we keep
+the RTL and bound the lines instead.
+
 Checks run
 ==========
 
@@ -314,12 +368,28 @@ the partition's views (``build/mcdp_trial``). The top's run notes that the
 scan inputs of its own flops have no driver yet, because its chain segments
 are not stitched, and that its reset inputs are timed by their bounds alone.
 
-We also read the partition's file in OpenSTA on its synthesized netlist:
-every path between ``fclk`` and ``dclk`` falls under one of the four groups.
-Before placement the tightest into ``fclk`` has 210 ps to spare (the status
-snapshot into its mirror) and the tightest into ``dclk`` 502 ps (the reset
-handshake); the landed lines reach the encoder's output register with
-512 ps to spare.
+We also read the partition's files (``func`` and ``shift``) in the layout
+tool's timer on its synthesized netlist at SS, without wires. Every name in
+the crossing groups matches registers, and every path between ``fclk`` and
+``dclk`` falls under one of the five groups. Every path from the places
+ends at the encoder's output register (320 endpoints). The smallest margin
+of each group before placement:
+
+=======================  ==========  ======================================  ==========
+Group                    To          Tightest path                           Slack (ps)
+=======================  ==========  ======================================  ==========
+Synchronizer inputs      ``dclk``    clear toggle into its first stage       520.8
+Synchronizer inputs      ``fclk``    reset handshake into its first stage    469.4
+Qualified words          ``dclk``    request entry into the tracker          1034.6
+Landed lines             ``dclk``    place into the encoder's output         269.8
+                                     register
+Qualified words          ``fclk``    snapshot state into the mirror          200.4
+=======================  ==========  ======================================  ==========
+
+The landed lines had 499.8 ps under the former bound of 1428.5 ps. Their
+paths run from the places on the ``fclk`` side through the select and the
+encoder (900.6 ps before wires), so the layout must keep the places and the
+encoder close.
 
 Flat timing
 -----------

@@ -191,6 +191,9 @@ Deadline check. The toggle's synchronizer output seen after edge k+12 was
 sampled at edge k+11, which is one ``dclk`` cycle before the data was taken
 into the encoder. A place whose toggle has not flipped by then is replaced by
 ``POISON_BEATS``, and the decision of the first half also holds for the second.
+The place is read one edge after its toggle reached the first stage, so the
+paths from the places into the encoder have a bound of their own
+(Constraints, Landed lines).
 The late line still lands later, in its own place, which stays reserved until
 it has. This drops the late line without shifting any later write. A write
 call that found no free place is poisoned the same way, and its line is
