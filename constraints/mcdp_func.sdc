@@ -103,14 +103,17 @@ foreach c {0 1 2 3} {
   set_input_delay -clock dclk$c 0 [get_ports dclk${c}_rst_n]
 }
 
-# Each reset is bounded to one period of the clock that it is synchronized to, so that its
-# assertion reaches every synchronizer within that cycle; its hold check is removed.
-# fclk_rst_n also clears the four channel synchronizers, which release the partitions' drst_n
-# and the scheduler port registers on dclk0 to dclk3, so toward those clocks it has their period.
+# Each reset is bounded toward every synchronizer that it clears by one period of that
+# synchronizer's clock, so that its assertion reaches the synchronizer within that cycle; its
+# hold check is removed. fclk_rst_n clears the block and gate synchronizers on fclk and the four
+# channel synchronizers, which release the partitions' drst_n and the scheduler port registers
+# on dclk0 to dclk3. dclk<c>_rst_n clears its channel synchronizer on dclk<c> and the channel's
+# view in fclk, which forces the gates on ahead of the partitions' report of the reset.
 set_max_delay -ignore_clock_latency 666.6 -from [get_ports fclk_rst_n]
 set_max_delay -ignore_clock_latency 1428.5 -from [get_ports fclk_rst_n] -to [get_clocks {dclk0 dclk1 dclk2 dclk3}]
 set_false_path -hold -from [get_ports fclk_rst_n]
 foreach c {0 1 2 3} {
-  set_max_delay -ignore_clock_latency 1428.5 -from [get_ports dclk${c}_rst_n]
+  set_max_delay -ignore_clock_latency 666.6 -from [get_ports dclk${c}_rst_n]
+  set_max_delay -ignore_clock_latency 1428.5 -from [get_ports dclk${c}_rst_n] -to [get_clocks dclk$c]
   set_false_path -hold -from [get_ports dclk${c}_rst_n]
 }

@@ -362,13 +362,15 @@ The budgets assume outside the block:
 In ``func`` the scan ports carry no data. The block removes their setup
 checks within each chain's clock, because ``scan_en`` is held at 0 and no
 register samples a scan input, and keeps their hold checks. The reset inputs
-have no outside delay. Each is bounded from its pin by one period of the
-clock that it is synchronized to, with its hold check removed.
-``fclk_rst_n`` has 666.6 ps toward the ``fclk`` registers and 1428.5 ps
-toward the ``dclk`` clocks, because it also clears the channel
-synchronizers, and each ``dclk<c>_rst_n`` has 1428.5 ps. The reasons for
-both exceptions are in the Banksia-MCDP plan (Constraints) and beside them
-in the constraint files.
+have no outside delay. Each is bounded from its pin toward every
+synchronizer that it clears by one period of that synchronizer's clock,
+with its hold check removed. ``fclk_rst_n`` has 666.6 ps toward the
+``fclk`` registers and 1428.5 ps toward the ``dclk`` clocks, because it also
+clears the channel synchronizers. Each ``dclk<c>_rst_n`` has 1428.5 ps
+toward ``dclk<c>`` and 666.6 ps toward ``fclk``, where it clears the
+channel's synchronizer in ``fclk``. The reasons for both exceptions are in
+the Banksia-MCDP plan (Constraints) and beside them in the constraint
+files.
 
 Power
 =====
@@ -473,8 +475,9 @@ Use:
 - Time the chip with the Liberty views. A view leaves out the block's
   exceptions that are given with ``-to``, which makes it tighter than the
   block. These are the removed setup checks to ``scan_out`` in ``func`` and
-  the bound of ``fclk_rst_n`` toward the ``dclk`` clocks, which the chip's
-  constraints should set as the block's do. Each view's
+  the bounds of ``fclk_rst_n`` toward the ``dclk`` clocks and of each
+  ``dclk<c>_rst_n`` toward its ``dclk<c>``, which the chip's constraints
+  should set as the block's do. Each view's
   ``minimum_period`` arc covers the paths between the block's own
   registers. At SS it reads 709.7 ps on ``fclk`` against 666.6 ps, which is
   the 43.1 ps miss of the mesh ports' entries from ``u_ahb`` (runs/039), and

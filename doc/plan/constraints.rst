@@ -228,22 +228,38 @@ by the top's reset synchronizers (``u_reset``). Each has an input delay of 0 on
 the clock it is synchronized to, given without the clock's latency, so that
 the whole path belongs to the block. Sign-off's early run still notes that
 they are timed by their bounds alone, since the bounds cover every path from
-them. Each is bounded
-by ``set_max_delay -ignore_clock_latency`` to one period of the clock it is
-synchronized to, so that its assertion reaches every synchronizer within that
-cycle:
+them. Each is bounded by ``set_max_delay -ignore_clock_latency`` toward
+every synchronizer that it clears to one period of that synchronizer's
+clock, so that its assertion reaches the synchronizer within that cycle:
 
-- ``fclk_rst_n`` to 666.6 ps toward ``fclk`` registers,
+- ``fclk_rst_n`` to 666.6 ps toward ``fclk`` registers (the block
+  synchronizer and the twelve gate synchronizers),
 - ``fclk_rst_n`` to 1428.5 ps toward ``dclk0`` to ``dclk3``, because it also
   clears the four channel synchronizers, whose outputs are the partitions'
   ``drst_n`` and the resets of the scheduler port registers,
-- ``dclk<c>_rst_n`` to 1428.5 ps.
+- ``dclk<c>_rst_n`` to 1428.5 ps toward ``dclk<c>`` (its channel
+  synchronizer, ``u_reset.g_channel[c].u_dclk_sync``),
+- ``dclk<c>_rst_n`` to 666.6 ps toward ``fclk`` (the channel's synchronizer
+  in ``fclk``, ``u_reset.g_channel[c].u_fclk_view``).
 
 The second bound is what the interface's minimum length of ``fclk_rst_n``
 (2 ``dclk`` periods) already assumes. Under the single 666.6 ps bound, the
 first placement at full size missed the ``drst_n`` pins of the far partitions
-by up to 84 ps. Their hold (removal) checks are removed. The constraints are
-written in ``func`` only, because the resets are constant in ``shift``.
+by up to 84 ps.
+
+The last bound is what the interface's edge counts for a channel reset
+assume. The channel synchronizer in ``fclk`` forces the gates on, and with
+metastability the partitions report the reset by ``fclk`` edge 8 (5.34 ns),
+while after a reset of the minimum length ``drst_n`` rises 5.72 ns after the
+fall at the earliest. That leaves 0.38 ns, less than the 0.76 ns by which a
+``dclk`` period exceeds an ``fclk`` period, so a reset that took a ``dclk``
+period to reach the ``fclk`` view could be reported after the release. In
+the file the ``fclk`` bound of each reset is the one without ``-to``, so
+that the block's Liberty view, which leaves out the exceptions given with
+``-to``, keeps the tighter bound.
+
+Their hold (removal) checks are removed. The constraints are written in
+``func`` only, because the resets are constant in ``shift``.
 
 Crossings in the partition
 --------------------------
