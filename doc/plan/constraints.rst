@@ -383,29 +383,35 @@ partition's placed layout, and on the top placed from the current RTL with
 the partition's views (``build/mcdp_trial``). The top's run notes that the
 scan inputs of its own flops have no driver yet, because its chain segments
 are not stitched, and that its reset inputs are timed by their bounds alone.
+With the landed lines' own bound, the partition's early run passes the same
+checks again on its placed layout (23 exceptions, 4,628 excepted endpoints).
+The top's early run has not been repeated with the channel resets' bound
+toward ``fclk``.
 
-We also read the partition's files (``func`` and ``shift``) in the layout
-tool's timer on its synthesized netlist at SS, without wires. Every name in
-the crossing groups matches registers, and every path between ``fclk`` and
+We also read the partition's files in the layout tool's timer, both modes
+on its synthesized netlist at SS without wires, and ``func`` on its placed
+layout with the placement's wire estimates. Every name in the
+crossing groups matches registers, and every path between ``fclk`` and
 ``dclk`` falls under one of the five groups. Every path from the places
-ends at the encoder's output register (320 endpoints). The smallest margin
-of each group before placement:
+ends at the encoder's output register (320 endpoints). The smallest slack
+of each group:
 
-=======================  ==========  ======================================  ==========
-Group                    To          Tightest path                           Slack (ps)
-=======================  ==========  ======================================  ==========
-Synchronizer inputs      ``dclk``    clear toggle into its first stage       520.8
-Synchronizer inputs      ``fclk``    reset handshake into its first stage    469.4
-Qualified words          ``dclk``    request entry into the tracker          1034.6
-Landed lines             ``dclk``    place into the encoder's output         269.8
-                                     register
-Qualified words          ``fclk``    snapshot state into the mirror          200.4
-=======================  ==========  ======================================  ==========
+=======================  ==========  ========  ============  ==========  ==========
+Group                    To          Bound     Synthesized,  Placed,     Placed,
+                                     (ps)      SS (ps)       SS (ps)     FF (ps)
+=======================  ==========  ========  ============  ==========  ==========
+Synchronizer inputs      ``dclk``    666.6     520.8         422.0       555.8
+Synchronizer inputs      ``fclk``    666.6     469.4         217.8       442.3
+Qualified words          ``dclk``    1428.5    1034.6        862.1       1160.6
+Landed lines             ``dclk``    1198.5    269.8         210.3       671.2
+Qualified words          ``fclk``    666.6     200.4         189.2       411.2
+=======================  ==========  ========  ============  ==========  ==========
 
-The landed lines had 499.8 ps under the former bound of 1428.5 ps. Their
-paths run from the places on the ``fclk`` side through the select and the
-encoder (900.6 ps before wires), so the layout must keep the places and the
-encoder close.
+Under the former bound of 1428.5 ps the landed lines had 499.8 ps on the
+synthesized netlist. Their worst path runs from a place on the ``fclk``
+side through the select and the encoder (936.0 ps when placed), so the
+margin that the layout keeps there is the one to watch at the clock tree
+and after routing.
 
 Flat timing
 -----------
