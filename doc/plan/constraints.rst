@@ -353,9 +353,11 @@ Item                                                ps        Basis
 ``dclk`` setup uncertainty                          -40       The timer leaves it out of a path delay
 ``fclk`` skew, the line's register against its      -60       The partition's clock limit (41 to
 toggle's                                                      42.7 ps at SS on the layouts of runs
-                                                              005 and 013)
+                                                              005 and 013, 42.0 ps on this state's
+                                                              clock tree)
 ``dclk`` skew, the first stage against the          -60       The partition's clock limit (40.8 to
-encoder's output register                                     45 ps, same layouts)
+encoder's output register                                     45 ps on the same layouts, 40.8 ps on
+                                                              this state's clock tree)
 Capture window of the first stage after E           -70       Hold constraint of ``DFFHQNx1`` RVT at SS,
                                                               69.2 ps at most (``SDFHx1`` 52.4 ps)
 Bound                                               1198.5
@@ -390,28 +392,29 @@ toward ``fclk``.
 
 We also read the partition's files in the layout tool's timer, both modes
 on its synthesized netlist at SS without wires, and ``func`` on its placed
-layout with the placement's wire estimates. Every name in the
-crossing groups matches registers, and every path between ``fclk`` and
-``dclk`` falls under one of the five groups. Every path from the places
-ends at the encoder's output register (320 endpoints). The smallest slack
-of each group:
+layout and its clock tree stage with the placement's wire estimates. Every
+name in the crossing groups matches registers, and every path between
+``fclk`` and ``dclk`` falls under one of the five groups. Every path from
+the places ends at the encoder's output register (320 endpoints). The
+smallest slack of each group, in ps:
 
-=======================  ==========  ========  ============  ==========  ==========
-Group                    To          Bound     Synthesized,  Placed,     Placed,
-                                     (ps)      SS (ps)       SS (ps)     FF (ps)
-=======================  ==========  ========  ============  ==========  ==========
-Synchronizer inputs      ``dclk``    666.6     520.8         422.0       555.8
-Synchronizer inputs      ``fclk``    666.6     469.4         217.8       442.3
-Qualified words          ``dclk``    1428.5    1034.6        862.1       1160.6
-Landed lines             ``dclk``    1198.5    269.8         210.3       671.2
-Qualified words          ``fclk``    666.6     200.4         189.2       411.2
-=======================  ==========  ========  ============  ==========  ==========
+=======================  ==========  ========  ============  ==========  ==========  ==========
+Group                    To          Bound     Synthesized,  Placed,     Clock       Clock
+                                               SS            SS          tree, SS    tree, FF
+=======================  ==========  ========  ============  ==========  ==========  ==========
+Synchronizer inputs      ``dclk``    666.6     520.8         422.0       412.5       527.8
+Synchronizer inputs      ``fclk``    666.6     469.4         217.8       259.8       452.4
+Qualified words          ``dclk``    1428.5    1034.6        862.1       877.6       1167.4
+Landed lines             ``dclk``    1198.5    269.8         210.3       19.4        595.2
+Qualified words          ``fclk``    666.6     200.4         189.2       154.2       380.6
+=======================  ==========  ========  ============  ==========  ==========  ==========
 
 Under the former bound of 1428.5 ps the landed lines had 499.8 ps on the
 synthesized netlist. Their worst path runs from a place on the ``fclk``
-side through the select and the encoder (936.0 ps when placed), so the
-margin that the layout keeps there is the one to watch at the clock tree
-and after routing.
+side through the select and the encoder, 936.0 ps when placed and 1133.9 ps
+after the clock stage's repair. We have not traced that growth. The lines
+are now the partition's closest path delay, and routing will need the
+repair to hold them.
 
 Flat timing
 -----------
