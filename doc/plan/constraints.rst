@@ -392,29 +392,30 @@ toward ``fclk``.
 
 We also read the partition's files in the layout tool's timer, both modes
 on its synthesized netlist at SS without wires, and ``func`` on its placed
-layout and its clock tree stage with the placement's wire estimates. Every
-name in the crossing groups matches registers, and every path between
-``fclk`` and ``dclk`` falls under one of the five groups. Every path from
-the places ends at the encoder's output register (320 endpoints). The
-smallest slack of each group, in ps:
+layout and its clock stage with the placement's wire estimates and on its
+routed layout with extracted parasitics. Every name in the crossing groups
+matches registers, and every path between ``fclk`` and ``dclk`` falls under
+one of the five groups. Every path from the places ends at the encoder's
+output register (320 endpoints). The smallest slack of each group, in ps:
 
-=======================  ==========  ========  ============  ==========  ==========  ==========
-Group                    To          Bound     Synthesized,  Placed,     Clock       Clock
-                                               SS            SS          tree, SS    tree, FF
-=======================  ==========  ========  ============  ==========  ==========  ==========
-Synchronizer inputs      ``dclk``    666.6     520.8         422.0       412.5       527.8
-Synchronizer inputs      ``fclk``    666.6     469.4         217.8       259.8       452.4
-Qualified words          ``dclk``    1428.5    1034.6        862.1       877.6       1167.4
-Landed lines             ``dclk``    1198.5    269.8         210.3       19.4        595.2
-Qualified words          ``fclk``    666.6     200.4         189.2       154.2       380.6
-=======================  ==========  ========  ============  ==========  ==========  ==========
+=====================  ========  ======  ============  =======  ========  =======  =======
+Group                  To        Bound   Synthesized,  Placed,  Clock     Routed,  Routed,
+                                         SS            SS       stage,    SS       FF
+                                                                SS
+=====================  ========  ======  ============  =======  ========  =======  =======
+Synchronizer inputs    ``dclk``  666.6   520.8         422.0    412.5     468.0    554.8
+Synchronizer inputs    ``fclk``  666.6   469.4         217.8    259.8     429.2    543.9
+Qualified words        ``dclk``  1428.5  1034.6        862.1    877.6     1004.8   1226.6
+Landed lines           ``dclk``  1198.5  269.8         210.3    19.4      369.7    773.5
+Qualified words        ``fclk``  666.6   200.4         189.2    154.2     264.3    438.3
+=====================  ========  ======  ============  =======  ========  =======  =======
 
 Under the former bound of 1428.5 ps the landed lines had 499.8 ps on the
 synthesized netlist. Their worst path runs from a place on the ``fclk``
-side through the select and the encoder, 936.0 ps when placed and 1133.9 ps
-after the clock stage's repair. We have not traced that growth. The lines
-are now the partition's closest path delay, and routing will need the
-repair to hold them.
+side through the select and the encoder: 936.0 ps when placed, 1133.9 ps
+after the clock stage's repair and 780.8 ps after the route stage's repair.
+The lines were the partition's closest path delay at the clock stage. We
+have not traced the swing between the stages.
 
 Flat timing
 -----------
