@@ -104,7 +104,7 @@ foreach c {0 1 2 3} {
 }
 
 # Each reset is bounded toward every synchronizer that it clears by one period of that
-# synchronizer's clock, so that its assertion reaches the synchronizer within that cycle; its
+# synchronizer's clock, so that its assertion reaches the synchronizer within that cycle. Its
 # hold check is removed. fclk_rst_n clears the block and gate synchronizers on fclk and the four
 # channel synchronizers, which release the partitions' drst_n and the scheduler port registers
 # on dclk0 to dclk3. dclk<c>_rst_n clears its channel synchronizer on dclk<c> and the channel's
