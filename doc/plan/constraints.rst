@@ -228,22 +228,38 @@ by the top's reset synchronizers (``u_reset``). Each has an input delay of 0 on
 the clock it is synchronized to, given without the clock's latency, so that
 the whole path belongs to the block. Sign-off's early run still notes that
 they are timed by their bounds alone, since the bounds cover every path from
-them. Each is bounded
-by ``set_max_delay -ignore_clock_latency`` to one period of the clock it is
-synchronized to, so that its assertion reaches every synchronizer within that
-cycle:
+them. Each is bounded by ``set_max_delay -ignore_clock_latency`` toward
+every synchronizer that it clears to one period of that synchronizer's
+clock, so that its assertion reaches the synchronizer within that cycle:
 
-- ``fclk_rst_n`` to 666.6 ps toward ``fclk`` registers,
+- ``fclk_rst_n`` to 666.6 ps toward ``fclk`` registers (the block
+  synchronizer and the twelve gate synchronizers),
 - ``fclk_rst_n`` to 1428.5 ps toward ``dclk0`` to ``dclk3``, because it also
   clears the four channel synchronizers, whose outputs are the partitions'
   ``drst_n`` and the resets of the scheduler port registers,
-- ``dclk<c>_rst_n`` to 1428.5 ps.
+- ``dclk<c>_rst_n`` to 1428.5 ps toward ``dclk<c>`` (its channel
+  synchronizer, ``u_reset.g_channel[c].u_dclk_sync``),
+- ``dclk<c>_rst_n`` to 666.6 ps toward ``fclk`` (the channel's synchronizer
+  in ``fclk``, ``u_reset.g_channel[c].u_fclk_view``).
 
 The second bound is what the interface's minimum length of ``fclk_rst_n``
 (2 ``dclk`` periods) already assumes. Under the single 666.6 ps bound, the
 first placement at full size missed the ``drst_n`` pins of the far partitions
-by up to 84 ps. Their hold (removal) checks are removed. The constraints are
-written in ``func`` only, because the resets are constant in ``shift``.
+by up to 84 ps.
+
+The last bound is what the interface's edge counts for a channel reset
+assume. The channel synchronizer in ``fclk`` forces the gates on, and with
+metastability the partitions report the reset by ``fclk`` edge 8 (5.34 ns),
+while after a reset of the minimum length ``drst_n`` rises 5.72 ns after the
+fall at the earliest. That leaves 0.38 ns, less than the 0.76 ns by which a
+``dclk`` period exceeds an ``fclk`` period, so a reset that took a ``dclk``
+period to reach the ``fclk`` view could be reported after the release. In
+the file the ``fclk`` bound of each reset is the one without ``-to``, so
+that the block's Liberty view, which leaves out the exceptions given with
+``-to``, keeps the tighter bound.
+
+Their hold (removal) checks are removed. The constraints are written in
+``func`` only, because the resets are constant in ``shift``.
 
 Crossings in the partition
 --------------------------
@@ -271,9 +287,9 @@ Synchronizer inputs      ``fclk``    ``u_reset.d_rst_n``,                       
                                      ``u_errors.snapshot_toggle``,
                                      ``u_errors.clear_done``
 Qualified words          ``dclk``    ``u_req_cdc.entry``,                              1428.5
-                                     ``u_landing.place_data``,
                                      ``u_errors.clear_err_sent``,
                                      ``u_errors.clear_count_sent``
+Landed lines             ``dclk``    ``u_landing.place_data``                          1198.5
 Qualified words          ``fclk``    ``u_call_cdc.entry``,                             666.6
                                      ``u_return_buf.meta``,
                                      ``u_return_buf.data``,
@@ -287,12 +303,16 @@ The reasons:
   the reset handshake) changes at most one bit per source edge. It is bounded
   to one ``fclk`` period, the shorter of the two, so that two successive codes
   cannot reach the first stage out of order.
-- A qualified word (a FIFO entry, a landed line, a clear mask, the status
-  snapshot) is written no later than the edge at which its pointer or toggle
-  moves. The destination uses it only after the pointer has passed both
-  synchronizer stages, which is at least two destination edges after it
-  reached the first one. One destination period bounds it with a full period
-  to spare.
+- A qualified word (a FIFO entry, a clear mask, the status snapshot) is
+  written no later than the edge at which its pointer or toggle moves. The
+  destination takes it into a register only at the edge after the pointer
+  has passed both synchronizer stages, which is two destination edges after
+  the first stage took it: the tracker's request register by the pop, the
+  error bits and counters by the clear, the bank request registers, the
+  return registers (two or three edges) and the register mirror. One
+  destination period bounds it with a full period to spare.
+- A landed line is read one ``dclk`` edge after the first stage took its
+  toggle (below), so its bound is one period less what the timer leaves out.
 - Hold does not apply to any of them, since the destination samples them
   asynchronously and the synchronizers or the handshakes cover metastability.
 
@@ -304,6 +324,58 @@ crossing RTL must be checked against it again, because a path between the
 clocks that none of these registers starts leaves the paths timed as
 synchronous and fails.
 
+Landed lines
+------------
+
+The write path reads a place before it checks that the place has landed
+(Partition, Write path). The one-hot select ``read_select`` is registered
+at edge E, and the encoder's output register takes the line through the
+16-way select and the encoder at E+1. The landed check after E+1 uses the
+toggle that the second stage took at E+1, which the first stage took at E.
+A line whose toggle the first stage took at E must therefore be stable at
+the encoder's output register one ``dclk`` period later. A line that is
+still changing there is encoded with correct check symbols from two writes
+and is not poisoned.
+
+The line and its toggle are loaded at one ``fclk`` edge, and every path
+from the places ends at the encoder's output register. Both latencies cancel
+between the line and its toggle, since both leave through the partition's
+``fclk`` tree and both arrive through its ``dclk`` tree, so the few hundred
+ps of insertion (211.3 ps ``dclk`` and 187.8 ps ``fclk`` at SS on the layout
+of run 005) need no allowance. What remains is the spread within each tree,
+the uncertainty that the timer does not apply to a path delay, and the time
+after E at which a toggle can still be taken as its new value:
+
+==================================================  ========  ===========================================
+Item                                                ps        Basis
+==================================================  ========  ===========================================
+``dclk`` period                                     1428.5
+``dclk`` setup uncertainty                          -40       The timer leaves it out of a path delay
+``fclk`` skew, the line's register against its      -60       The partition's clock limit (41 to
+toggle's                                                      42.7 ps at SS on the layouts of runs
+                                                              005 and 013, 42.0 ps on this state's
+                                                              clock tree)
+``dclk`` skew, the first stage against the          -60       The partition's clock limit (40.8 to
+encoder's output register                                     45 ps on the same layouts, 40.8 ps on
+                                                              this state's clock tree)
+Capture window of the first stage after E           -70       Hold constraint of ``DFFHQNx1`` RVT at SS,
+                                                              69.2 ps at most (``SDFHx1`` 52.4 ps)
+Bound                                               1198.5
+==================================================  ========  ===========================================
+
+The toggle's own path is taken as 0. A longer one moves E later and gives
+the line more time, so the toggle needs no bound of its own beyond the
+666.6 ps that keeps its flips in order. A first stage that resolves late
+only delays the second stage's value, which is the synchronizer's failure
+rate and not a matter of this bound.
+
+Checking the landing one stage later, with the toggle the first stage took
+at E-1, would give the lines the two edges of the other words. It would move
+the deadline for the first stage from edge k+11 (15.71 ns) to k+10
+(14.29 ns), while in the worst phase the toggle reaches it at 14.86 ns
+(Partition, Write path). A line in time would then be poisoned, so we keep
+the RTL and bound the lines instead.
+
 Checks run
 ==========
 
@@ -313,13 +385,37 @@ partition's placed layout, and on the top placed from the current RTL with
 the partition's views (``build/mcdp_trial``). The top's run notes that the
 scan inputs of its own flops have no driver yet, because its chain segments
 are not stitched, and that its reset inputs are timed by their bounds alone.
+With the landed lines' own bound, the partition's early run passes the same
+checks again on its placed layout (23 exceptions, 4,628 excepted endpoints).
+The top's early run has not been repeated with the channel resets' bound
+toward ``fclk``.
 
-We also read the partition's file in OpenSTA on its synthesized netlist:
-every path between ``fclk`` and ``dclk`` falls under one of the four groups.
-Before placement the tightest into ``fclk`` has 210 ps to spare (the status
-snapshot into its mirror) and the tightest into ``dclk`` 502 ps (the reset
-handshake); the landed lines reach the encoder's output register with
-512 ps to spare.
+We also read the partition's files in the layout tool's timer, both modes
+on its synthesized netlist at SS without wires, and ``func`` on its placed
+layout and its clock stage with the placement's wire estimates and on its
+routed layout with extracted parasitics. Every name in the crossing groups
+matches registers, and every path between ``fclk`` and ``dclk`` falls under
+one of the five groups. Every path from the places ends at the encoder's
+output register (320 endpoints). The smallest slack of each group, in ps:
+
+=====================  ========  ======  ============  =======  ========  =======  =======
+Group                  To        Bound   Synthesized,  Placed,  Clock     Routed,  Routed,
+                                         SS            SS       stage,    SS       FF
+                                                                SS
+=====================  ========  ======  ============  =======  ========  =======  =======
+Synchronizer inputs    ``dclk``  666.6   520.8         422.0    412.5     468.0    554.8
+Synchronizer inputs    ``fclk``  666.6   469.4         217.8    259.8     429.2    543.9
+Qualified words        ``dclk``  1428.5  1034.6        862.1    877.6     1004.8   1226.6
+Landed lines           ``dclk``  1198.5  269.8         210.3    19.4      369.7    773.5
+Qualified words        ``fclk``  666.6   200.4         189.2    154.2     264.3    438.3
+=====================  ========  ======  ============  =======  ========  =======  =======
+
+Under the former bound of 1428.5 ps the landed lines had 499.8 ps on the
+synthesized netlist. Their worst path runs from a place on the ``fclk``
+side through the select and the encoder: 936.0 ps when placed, 1133.9 ps
+after the clock stage's repair and 780.8 ps after the route stage's repair.
+The lines were the partition's closest path delay at the clock stage. We
+have not traced the swing between the stages.
 
 Flat timing
 -----------
