@@ -115,8 +115,10 @@ module mcdp_subch_landing
   end
 
   // READ
-  // Place data is read only after the synchronized toggle shows it landed, and a place
-  // that had not landed by then is replaced by the poison pattern downstream.
+  // The select is registered at the edge whose first synchronizer stage shows the toggle,
+  // and the line is taken one edge later, so the place data has one dclk period less skew
+  // and capture window to settle (its own bound in the constraints). A place that had not
+  // landed by the select's edge is replaced by the poison pattern downstream.
   always_comb begin
     read_data = '0;
     for (int w = 0; w < 2 * PLACES; w++) begin
