@@ -160,9 +160,12 @@ leaves the port stage:
   counted from the port stage until the line reaches the reorder bank,
 - room in the subchannel's merge queue.
 
-While one of these is missing the request waits in the port stage and the
-port holds ``req_ready`` low. Reads that are answered at the port (an illegal
-mask or a disabled subchannel) take a reorder slot but no credit.
+While one of these is missing the request waits in the port stage. It also
+waits while the other port's stage holds an older request to the same line
+(see Ordering). The stage holds four requests. The port goes on accepting
+requests behind a waiting one until all four places are taken, and then holds
+``req_ready`` low until the oldest leaves. Reads that are answered at the port
+(an illegal mask or a disabled subchannel) take a reorder slot but no credit.
 
 ``req_ready`` is also low while the port is disabled (``CTRL.port_enable``),
 during a block reset, and from the moment any subchannel reports a channel
@@ -464,14 +467,13 @@ Write after write to one line, one port       The second write waits until the f
                                               line ends with the second write's data in the halves it wrote.
 Two reads of one line                         Both can be noticed and called in any order, and both return
                                               the same data.
-Requests from the two ports to one line       The partition orders them by the cycle in which they leave
-                                              their port stages, port 0 first within a cycle. When neither
-                                              port holds ``req_ready`` low in between, this is the order of
-                                              acceptance. Otherwise their order is free.
+Requests from the two ports to one line       The partition orders them as they were accepted, port 0 first
+                                              within a cycle. A request waits in its port stage while the
+                                              other port's stage holds an older request to its line.
 Write on port 0 and read on port 1 to one     The write is older, and the read returns the new data.
-line, accepted in the same cycle, no wait
+line, accepted in the same cycle
 Read on port 0 and write on port 1 to one     The read is older, and it returns the old data.
-line, accepted in the same cycle, no wait
+line, accepted in the same cycle
 One ID on one port, several subchannels       Responses leave in acceptance order.
 One ID on both ports                          The ports are independent.
 Different IDs                                 Free order.

@@ -380,7 +380,14 @@ module mcdp
   logic [PORT_COUNT-1:0][WSLOT_W-1:0]     head_wslot;
   logic [PORT_COUNT-1:0][2:0]             head_subch;
   logic [PORT_COUNT-1:0]                  head_disabled;
+  logic [PORT_COUNT-1:0]                  head_blocked;
   logic [PORT_COUNT-1:0]                  head_pop;
+  logic [PORT_COUNT-1:0]                  entry_valid;
+  logic [PORT_COUNT-1:0][LINE_ADDR_W-1:0] entry_addr;
+  logic [PORT_COUNT-1:0][3:0]             entry_slot;
+  logic [PORT_COUNT-1:0][3:0]             queue_filled;
+  logic [PORT_COUNT-1:0][3:0][LINE_ADDR_W-1:0] queue_addr;
+  logic [PORT_COUNT-1:0][3:0]             queue_pop;
   logic [PORT_COUNT-1:0]                  port_busy;
   logic [PORT_COUNT-1:0]                  commit_valid;
   logic [PORT_COUNT-1:0]                  commit_keep;
@@ -413,7 +420,10 @@ module mcdp
     localparam int RB_GROUP = p == 0 ? GROUP_RB0 : GROUP_RB1;
     localparam int WB_GROUP = p == 0 ? GROUP_WB0 : GROUP_WB1;
 
-    mcdp_top_mesh_port u_mesh_port (
+    mcdp_top_mesh_port #(
+      .FIRST (p == 0),
+      .DEPTH (4)
+    ) u_mesh_port (
       .clk           (group_clk[RB_GROUP]),
       .rst_n         (frst_n),
       .req_valid     (req_valid[p]),
@@ -436,8 +446,21 @@ module mcdp
       .head_wslot    (head_wslot[p]),
       .head_subch    (head_subch[p]),
       .head_disabled (head_disabled[p]),
+      .head_blocked  (head_blocked[p]),
       .head_pop      (head_pop[p]),
-      .busy          (port_busy[p])
+      .busy          (port_busy[p]),
+      .entry_valid   (entry_valid[p]),
+      .entry_addr    (entry_addr[p]),
+      .entry_slot    (entry_slot[p]),
+      .queue_filled  (queue_filled[p]),
+      .queue_addr    (queue_addr[p]),
+      .queue_pop     (queue_pop[p]),
+      .peer_entry_valid (entry_valid[1 - p]),
+      .peer_entry_addr  (entry_addr[1 - p]),
+      .peer_entry_slot  (entry_slot[1 - p]),
+      .peer_filled      (queue_filled[1 - p]),
+      .peer_addr        (queue_addr[1 - p]),
+      .peer_pop         (queue_pop[1 - p])
     );
 
     mcdp_top_write_bank u_write_bank (
@@ -517,6 +540,7 @@ module mcdp
     .head_wslot           (head_wslot),
     .head_subch           (head_subch),
     .head_disabled        (head_disabled),
+    .head_blocked         (head_blocked),
     .head_pop             (head_pop),
     .hold                 (hold),
     .credit_return        (credit_return),

@@ -14,6 +14,7 @@ module mcdp_top_alloc
   input  logic [PORT_COUNT-1:0][WSLOT_W-1:0]      head_wslot,
   input  logic [PORT_COUNT-1:0][2:0]              head_subch,
   input  logic [PORT_COUNT-1:0]                   head_disabled,
+  input  logic [PORT_COUNT-1:0]                   head_blocked,
   output logic [PORT_COUNT-1:0]                   head_pop,
 
   // CONTROL
@@ -126,7 +127,7 @@ module mcdp_top_alloc
       end
       reads_ok[p] = reads_room[p][head_subch[p]];
 
-      if (!head_valid[p] || hold) begin
+      if (!head_valid[p] || hold || head_blocked[p]) begin
         take[p] = 1'b0;
       end else if (head_write[p]) begin
         take[p] = !normal[p] || (credit_ok[p] && room_ok[p]);

@@ -21,7 +21,8 @@ Units
 Module                       Instances           Contents
 ===========================  ==================  ====================================================
 ``mcdp_top_mesh_port``       one per port        ready register, request register, hash, 4-entry
-                                                 request queue with the subchannel's enable
+                                                 request queue with the subchannel's enable and
+                                                 the order against the other port
 ``mcdp_top_hash``            in each port stage  XOR fold of the line address
 ``mcdp_top_alloc``           one                 allocation for both ports, credits, read counts,
                                                  merge queue model, dispatch registers
@@ -102,6 +103,8 @@ subchannel counts as an illegal sector. Whether the subchannel is disabled
 was recorded when the request entered the queue, one edge after its transfer,
 so a request that waits at the head while ``CTRL`` changes keeps the outcome
 that the interface gives for its acceptance.
+A head also waits while the other port's queue holds an older request to its
+line (see below).
 
 Port 0 goes first. Port 1 keeps one credit and one merge queue entry spare
 whenever port 0's head is a normal request to the same subchannel, so the two
@@ -124,8 +127,17 @@ those allocations back in:
   with the read (see Reorder bank).
 
 Across ports the partition sees requests in the order in which they leave
-allocation, port 0 first within a cycle. Without a stall in between this is
-the order of acceptance.
+allocation, port 0 first within a cycle. For one line this is also the order
+of acceptance. When a request enters its queue, its line address is compared
+with the other port's queue and request register, and the entry records which
+of the other port's entries are older requests to that line (port 0's request
+of the same cycle counts as older). These bits clear as the other port pops
+those entries, and a head is held while any is set. Age is a total order over
+both queues, so the oldest request never waits on this rule and the hold
+cannot lock up. The comparison sits beside the hash, a cycle ahead of the
+queue, so allocation sees only one more registered bit per head. Ready still
+counts only queue room, and a port goes on accepting behind a held head until
+its four places are taken.
 
 Read cap
 ~~~~~~~~

@@ -1,6 +1,10 @@
 // Mesh request port with its queue pointers and count left out of reset, a fault for the reset check.
 module mcdp_top_mesh_port
   import mcdp_pkg::*;
+#(
+  parameter bit FIRST = 1'b1,  // older than the other port's request of the same cycle
+  parameter int DEPTH = 4
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -30,11 +34,26 @@ module mcdp_top_mesh_port
   output logic [WSLOT_W-1:0]     head_wslot,
   output logic [2:0]             head_subch,
   output logic                   head_disabled,
+  output logic                   head_blocked,  // the other port holds an older request to the line
   input  logic                   head_pop,
-  output logic                   busy
-);
+  output logic                   busy,
 
-  localparam int DEPTH = 4;
+  // THIS PORT'S QUEUE, FOR THE OTHER PORT
+  output logic                   entry_valid,
+  output logic [LINE_ADDR_W-1:0] entry_addr,
+  output logic [DEPTH-1:0]       entry_slot,
+  output logic [DEPTH-1:0]       queue_filled,
+  output logic [DEPTH-1:0][LINE_ADDR_W-1:0] queue_addr,
+  output logic [DEPTH-1:0]       queue_pop,
+
+  // THE OTHER PORT'S QUEUE
+  input  logic                   peer_entry_valid,
+  input  logic [LINE_ADDR_W-1:0] peer_entry_addr,
+  input  logic [DEPTH-1:0]       peer_entry_slot,
+  input  logic [DEPTH-1:0]       peer_filled,
+  input  logic [DEPTH-1:0][LINE_ADDR_W-1:0] peer_addr,
+  input  logic [DEPTH-1:0]       peer_pop
+);
 
   typedef struct packed {
     logic                   write;
@@ -92,6 +111,7 @@ module mcdp_top_mesh_port
   logic [1:0] write_ptr;
   logic [1:0] read_ptr;
   logic [2:0] count;
+  logic [DEPTH-1:0] filled;
   entry_t   head;
 
   always_ff @(posedge clk) begin
@@ -106,6 +126,18 @@ module mcdp_top_mesh_port
     count     <= count + 3'(in_valid) - 3'(head_pop);
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!rst_n) begin
+        filled[i] <= 1'b0;
+      end else if (in_valid && write_ptr == 2'(i)) begin
+        filled[i] <= 1'b1;
+      end else if (head_pop && read_ptr == 2'(i)) begin
+        filled[i] <= 1'b0;
+      end
+    end
+  end
+
   assign head        = entries[read_ptr];
   assign head_valid  = count != 0;
   assign head_write  = head.write;
@@ -115,6 +147,46 @@ module mcdp_top_mesh_port
   assign head_wslot  = head.wslot;
   assign head_subch  = head.subch;
   assign head_disabled = head.disabled;
+
+  // ORDER AGAINST THE OTHER PORT
+  // Bit j of older[i] marks entry j of the other port's queue as an older
+  // request to entry i's line (accepted earlier, or in the same cycle on
+  // port 0). The head waits while any bit is set, so one line's requests
+  // leave the two ports in acceptance order. The lines are compared when the
+  // entry is written and the bits then only clear, so the head's check is a
+  // register lookup.
+  logic [DEPTH-1:0] older [DEPTH];
+  logic [DEPTH-1:0] older_in;
+
+  assign entry_valid  = in_valid;
+  assign entry_addr   = in_addr;
+  assign entry_slot   = DEPTH'(1) << write_ptr;
+  assign queue_filled = filled;
+  assign queue_pop    = head_pop ? DEPTH'(1) << read_ptr : '0;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      queue_addr[j] = entries[j].addr;
+      older_in[j] = peer_filled[j] && !peer_pop[j] && peer_addr[j] == in_addr;
+      if (!FIRST && peer_entry_valid && peer_entry_slot[j] && peer_entry_addr == in_addr) begin
+        older_in[j] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!rst_n) begin
+        older[i] <= '0;
+      end else if (in_valid && write_ptr == 2'(i)) begin
+        older[i] <= older_in;
+      end else begin
+        older[i] <= older[i] & ~peer_pop;
+      end
+    end
+  end
+
+  assign head_blocked = |older[read_ptr];
 
   // READY
   // Ready is set a cycle ahead, so it assumes a transfer in the current
