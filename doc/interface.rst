@@ -167,6 +167,14 @@ requests behind a waiting one until all four places are taken, and then holds
 ``req_ready`` low until the oldest leaves. Reads that are answered at the port
 (an illegal mask or a disabled subchannel) take a reorder slot but no credit.
 
+When the heads of both port stages want the same subchannel and only one of
+them can have a credit or a merge queue entry, the two ports take turns. A
+request at the head that waits only for a credit therefore gets one of the
+next two credits that its subchannel returns. It leaves the port stage at the
+latest at the third ``fclk`` edge after the edge at which the partition raises
+``credit_return`` for the second of them (Partition ports, Timing between top
+and partition). How soon credits return depends on the scheduler's calls.
+
 ``req_ready`` is also low while the port is disabled (``CTRL.port_enable``),
 during a block reset, and from the moment any subchannel reports a channel
 reset until its cleanup is done.

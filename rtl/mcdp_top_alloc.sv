@@ -77,6 +77,7 @@ module mcdp_top_alloc
   logic [SUBCH_COUNT-1:0]                      credit_one;
   logic [SUBCH_COUNT-1:0]                      credit_two;
   logic [SUBCH_COUNT-1:0]                      room_two;
+  logic [SUBCH_COUNT-1:0]                      scarce;
   logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0]      reads_room;
 
   always_comb begin
@@ -88,6 +89,7 @@ module mcdp_top_alloc
       credit_two[s] = credit[s] > CREDIT_W'(pending) + CREDIT_W'(1);
       queue_ahead = 4'(queue_late[s]) + 4'(pending) - 4'(queue_late[s] != '0);
       room_two[s] = queue_ahead < 4'(MERGE_DEPTH);
+      scarce[s] = credit_one[s] && !(credit_two[s] && room_two[s]);
       for (int p = 0; p < PORT_COUNT; p++) begin
         reads_room[p][s] = reads[p][s] + READS_W'(read_last[p][s]) < READS_W'(READ_CAP);
       end
@@ -95,9 +97,11 @@ module mcdp_top_alloc
   end
 
   // ALLOCATION DECISION
-  // Port 0 goes first. Port 1 keeps one credit and one merge queue entry
-  // spare whenever port 0's head wants the same subchannel, so the two
-  // decisions need not wait on each other.
+  // The port that has the turn goes first. The other one keeps one credit and
+  // one merge queue entry spare whenever the first port's head wants the same
+  // subchannel, so the two decisions need not wait on each other.
+  logic                  turn;           // port that goes first
+  logic                  contend;
   logic [PORT_COUNT-1:0] illegal;
   logic [PORT_COUNT-1:0] disabled;
   logic [PORT_COUNT-1:0] normal;
@@ -114,8 +118,10 @@ module mcdp_top_alloc
       normal[p]   = !illegal[p] && !disabled[p];
     end
 
-    spare[0] = 1'b0;
-    spare[1] = head_valid[0] && normal[0] && head_subch[0] == head_subch[1];
+    contend  = head_valid[0] && head_valid[1] && normal[0] && normal[1]
+            && head_subch[0] == head_subch[1];
+    spare[0] = turn && head_valid[1] && normal[1] && head_subch[0] == head_subch[1];
+    spare[1] = !turn && head_valid[0] && normal[0] && head_subch[0] == head_subch[1];
 
     for (int p = 0; p < PORT_COUNT; p++) begin
       if (spare[p]) begin
@@ -138,6 +144,28 @@ module mcdp_top_alloc
   end
 
   assign head_pop = take;
+
+  // TURN
+  // Whenever both heads want one subchannel that can serve only one of them,
+  // and the port without the turn has all else it needs, the turn passes to
+  // that port. So the ports take the last credits and merge queue entries in
+  // turn.
+  logic [PORT_COUNT-1:0] ready_else;
+
+  always_comb begin
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      ready_else[p] = !head_blocked[p]
+                   && (head_write[p] || (rslot_valid[p] && reads_room[p][head_subch[p]]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else if (contend && scarce[head_subch[0]] && ready_else[!turn]) begin
+      turn <= !turn;
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PORT_COUNT; p++) begin

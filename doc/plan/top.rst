@@ -106,10 +106,16 @@ that the interface gives for its acceptance.
 A head also waits while the other port's queue holds an older request to its
 line (see below).
 
-Port 0 goes first. Port 1 keeps one credit and one merge queue entry spare
-whenever port 0's head is a normal request to the same subchannel, so the two
-decisions do not wait on each other. This costs port 1 one credit at the very
-end of a subchannel's credits and nothing otherwise.
+The port that holds the turn goes first. The other port keeps one credit and
+one merge queue entry spare whenever the first port's head is a normal request
+to the same subchannel, so the two decisions do not wait on each other. The
+turn starts at port 0. It passes to the other port in each cycle in which both
+heads are normal requests to one subchannel, that subchannel has a credit but
+not two credits and two merge queue entries, and the port without the turn has
+everything else it needs. The ports therefore take the last credits of a
+subchannel in turn, and a head that waits only for a credit gets one of the
+next two that come back. The turn is a register, so it adds one input to the
+spare condition, and its update runs beside the take, not after it.
 
 The counters take each cycle's allocations one edge late, and the flags add
 those allocations back in:
@@ -168,8 +174,8 @@ The read count is 6 bits wide.
 With the cap at 32 and the reorder slots released per ID (see Reorder bank),
 the workload run gives ``rate_pct`` 82.6 against the goal of 95. What holds the
 ports now is credits. A port head that waits for a credit of a full
-subchannel holds every request behind it, and port 1 waits longer because it
-leaves a credit spare for port 0. In the 2 us window port 0 stalled on
+subchannel holds every request behind it, and port 1 waited longer because it
+then left a credit spare for port 0. In the 2 us window port 0 stalled on
 credits in 15% of the cycles and port 1 in 31%, while the trackers held 33.3
 of 40 entries on average. Of a subchannel's 48 credits, about 5 are on their
 way between allocation and the tracker or back, so only about 3 requests can
