@@ -368,10 +368,10 @@ Offset  Register  Bits   Field             Access  Reset       Description
                                                                subchannel s is complete (bit 8+s)
 ======  ========  =====  ================  ======  ==========  =====================================
 
-A subchannel has nothing outstanding when all its credits have returned and it
-holds no write slot, reorder slot or return buffer line. A port has nothing
-outstanding when it holds no request in its port stage and no write or
-reorder slot.
+A subchannel has nothing outstanding when no request for it waits in a port
+stage, all its credits have returned and it holds no write slot, reorder slot
+or return buffer line. A port has nothing outstanding when it holds no request
+in its port stage and no write or reorder slot.
 
 Subchannel registers
 --------------------

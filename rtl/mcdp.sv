@@ -382,6 +382,7 @@ module mcdp
   logic [PORT_COUNT-1:0]                  head_disabled;
   logic [PORT_COUNT-1:0]                  head_blocked;
   logic [PORT_COUNT-1:0]                  head_pop;
+  logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0] queued;
   logic [PORT_COUNT-1:0]                  entry_valid;
   logic [PORT_COUNT-1:0][LINE_ADDR_W-1:0] entry_addr;
   logic [PORT_COUNT-1:0][3:0]             entry_slot;
@@ -448,6 +449,7 @@ module mcdp
       .head_disabled (head_disabled[p]),
       .head_blocked  (head_blocked[p]),
       .head_pop      (head_pop[p]),
+      .queued        (queued[p]),
       .busy          (port_busy[p]),
       .entry_valid   (entry_valid[p]),
       .entry_addr    (entry_addr[p]),
@@ -542,6 +544,7 @@ module mcdp
     .head_disabled        (head_disabled),
     .head_blocked         (head_blocked),
     .head_pop             (head_pop),
+    .queued               (queued),
     .hold                 (hold),
     .credit_return        (credit_return),
     .collect_valid        (collect_valid),

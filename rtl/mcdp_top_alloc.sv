@@ -16,6 +16,7 @@ module mcdp_top_alloc
   input  logic [PORT_COUNT-1:0]                   head_disabled,
   input  logic [PORT_COUNT-1:0]                   head_blocked,
   output logic [PORT_COUNT-1:0]                   head_pop,
+  input  logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0]  queued,
 
   // CONTROL
   input  logic                                    hold,
@@ -303,7 +304,7 @@ module mcdp_top_alloc
   always_comb begin
     for (int s = 0; s < SUBCH_COUNT; s++) begin
       subch_busy[s] = credit[s] != CREDIT_W'(CREDITS) || reads[0][s] != '0 || reads[1][s] != '0
-                   || take_last[0][s] || take_last[1][s];
+                   || take_last[0][s] || take_last[1][s] || queued[0][s] || queued[1][s];
     end
   end
 

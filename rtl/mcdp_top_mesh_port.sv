@@ -36,6 +36,7 @@ module mcdp_top_mesh_port
   output logic                   head_disabled,
   output logic                   head_blocked,  // the other port holds an older request to the line
   input  logic                   head_pop,
+  output logic [SUBCH_COUNT-1:0] queued,        // enabled subchannels of the queued requests
   output logic                   busy,
 
   // THIS PORT'S QUEUE, FOR THE OTHER PORT
@@ -193,6 +194,16 @@ module mcdp_top_mesh_port
   end
 
   assign head_blocked = |older[read_ptr];
+
+  // QUEUED SUBCHANNELS
+  always_comb begin
+    queued = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (filled[i] && !entries[i].disabled) begin
+        queued[entries[i].subch] = 1'b1;
+      end
+    end
+  end
 
   // READY
   // Ready is set a cycle ahead, so it assumes a transfer in the current

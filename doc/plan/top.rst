@@ -504,7 +504,8 @@ Address            Register   Bits     Field                        Access, rese
 0x004              CTRL       1:0      ``port_enable``              RW, 11
 ..                 ..         15:8     ``subch_enable``             RW, 0xFF
 0x008              HASH       11:0     ``fold``                     RW, 0xFFF
-0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, no credit or read outstanding
+0x00C              STATUS     7:0      ``subch_drained``            RO: disabled, none queued in a port stage,
+                                                                    no credit or read outstanding
 ..                 ..         15:8     ``subch_reset``              RO: in reset or waiting for cleanup
 ..                 ..         17:16    ``port_drained``             RO: disabled, port stage, write lines,
                                                                     reorder slots and response all empty
@@ -576,12 +577,13 @@ Group gates (RB0, WB0, WB1, RB1)
    the end.
 
 Partition s
-   On while subchannel s has a credit out (from the allocation edge, which is
-   two edges before the merge queue takes the request, until the last
-   ``credit_return`` is counted), a read of either port outstanding (until its
-   line is collected), or an AHB-Lite access to its registers pending. Each
-   line on a bus, grant and credit return is therefore covered. The gate
-   stays on for 31 cycles after the last of these and after force, because
+   On while a request for subchannel s waits in a port queue, s has a credit
+   out (from the allocation edge, which is two edges before the merge queue
+   takes the request, until the last ``credit_return`` is counted), a read of
+   either port is outstanding (until its line is collected), or an AHB-Lite
+   access to its registers is pending. Each line on a bus, grant and credit
+   return is therefore covered. The gate stays on for 31 cycles after the
+   last of these and after force, because
    the partition's register copy in ``fclk`` follows its ``dclk`` side late.
    The last tracker release and the last freed return line reach the copy up
    to about 27 cycles after the credit or read count that closes the gate
