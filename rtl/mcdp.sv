@@ -388,7 +388,7 @@ module mcdp
   logic [PORT_COUNT-1:0][3:0]             entry_slot;
   logic [PORT_COUNT-1:0][3:0]             queue_filled;
   logic [PORT_COUNT-1:0][3:0][LINE_ADDR_W-1:0] queue_addr;
-  logic [PORT_COUNT-1:0][3:0]             queue_pop;
+  logic [PORT_COUNT-1:0][3:0]             queue_popped;
   logic [PORT_COUNT-1:0]                  port_busy;
   logic [PORT_COUNT-1:0]                  commit_valid;
   logic [PORT_COUNT-1:0]                  commit_keep;
@@ -456,13 +456,13 @@ module mcdp
       .entry_slot    (entry_slot[p]),
       .queue_filled  (queue_filled[p]),
       .queue_addr    (queue_addr[p]),
-      .queue_pop     (queue_pop[p]),
+      .queue_popped  (queue_popped[p]),
       .peer_entry_valid (entry_valid[1 - p]),
       .peer_entry_addr  (entry_addr[1 - p]),
       .peer_entry_slot  (entry_slot[1 - p]),
       .peer_filled      (queue_filled[1 - p]),
       .peer_addr        (queue_addr[1 - p]),
-      .peer_pop         (queue_pop[1 - p])
+      .peer_popped      (queue_popped[1 - p])
     );
 
     mcdp_top_write_bank u_write_bank (

@@ -137,13 +137,15 @@ allocation, port 0 first within a cycle. For one line this is also the order
 of acceptance. When a request enters its queue, its line address is compared
 with the other port's queue and request register, and the entry records which
 of the other port's entries are older requests to that line (port 0's request
-of the same cycle counts as older). These bits clear as the other port pops
-those entries, and a head is held while any is set. Age is a total order over
-both queues, so the oldest request never waits on this rule and the hold
-cannot lock up. The comparison sits beside the hash, a cycle ahead of the
-queue, so allocation sees only one more registered bit per head. Ready still
-counts only queue room, and a port goes on accepting behind a held head until
-its four places are taken.
+of the same cycle counts as older). These bits clear one edge after the other
+port pops those entries, from a register of the pops, and a head is held while
+any is set. Age is a total order over both queues, so the oldest request never
+waits on this rule and the hold cannot lock up. The comparison sits beside the
+hash, a cycle ahead of the queue, so allocation sees only one more registered
+bit per head, and the take drives nothing new but the pop register. A younger
+request therefore leaves at the earliest two cycles after the older one. Ready
+still counts only queue room, and a port goes on accepting behind a held head
+until its four places are taken.
 
 Read cap
 ~~~~~~~~

@@ -45,7 +45,7 @@ module mcdp_top_mesh_port
   output logic [DEPTH-1:0]       entry_slot,
   output logic [DEPTH-1:0]       queue_filled,
   output logic [DEPTH-1:0][LINE_ADDR_W-1:0] queue_addr,
-  output logic [DEPTH-1:0]       queue_pop,
+  output logic [DEPTH-1:0]       queue_popped,  // entries popped at the last edge
 
   // THE OTHER PORT'S QUEUE
   input  logic                   peer_entry_valid,
@@ -53,7 +53,7 @@ module mcdp_top_mesh_port
   input  logic [DEPTH-1:0]       peer_entry_slot,
   input  logic [DEPTH-1:0]       peer_filled,
   input  logic [DEPTH-1:0][LINE_ADDR_W-1:0] peer_addr,
-  input  logic [DEPTH-1:0]       peer_pop
+  input  logic [DEPTH-1:0]       peer_popped
 );
 
   typedef struct packed {
@@ -155,7 +155,9 @@ module mcdp_top_mesh_port
   // port 0). The head waits while any bit is set, so one line's requests
   // leave the two ports in acceptance order. The lines are compared when the
   // entry is written and the bits then only clear, so the head's check is a
-  // register lookup.
+  // register lookup. The bits clear from the other port's pops a cycle late,
+  // which keeps allocation's take out of this logic. An entry popped in the
+  // cycle of the compare still sets its bit, and the late clear removes it.
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] older_in;
 
@@ -163,15 +165,22 @@ module mcdp_top_mesh_port
   assign entry_addr   = in_addr;
   assign entry_slot   = DEPTH'(1) << write_ptr;
   assign queue_filled = filled;
-  assign queue_pop    = head_pop ? DEPTH'(1) << read_ptr : '0;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       queue_addr[j] = entries[j].addr;
-      older_in[j] = peer_filled[j] && !peer_pop[j] && peer_addr[j] == in_addr;
+      older_in[j] = peer_filled[j] && peer_addr[j] == in_addr;
       if (!FIRST && peer_entry_valid && peer_entry_slot[j] && peer_entry_addr == in_addr) begin
         older_in[j] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_popped <= '0;
+    end else begin
+      queue_popped <= head_pop ? DEPTH'(1) << read_ptr : '0;
     end
   end
 
@@ -182,7 +191,7 @@ module mcdp_top_mesh_port
       end else if (in_valid && write_ptr == 2'(i)) begin
         older[i] <= older_in;
       end else begin
-        older[i] <= older[i] & ~peer_pop;
+        older[i] <= older[i] & ~peer_popped;
       end
     end
   end
