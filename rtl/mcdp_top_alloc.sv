@@ -14,7 +14,9 @@ module mcdp_top_alloc
   input  logic [PORT_COUNT-1:0][WSLOT_W-1:0]      head_wslot,
   input  logic [PORT_COUNT-1:0][2:0]              head_subch,
   input  logic [PORT_COUNT-1:0]                   head_disabled,
+  input  logic [PORT_COUNT-1:0]                   head_blocked,
   output logic [PORT_COUNT-1:0]                   head_pop,
+  input  logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0]  queued,
 
   // CONTROL
   input  logic                                    hold,
@@ -76,6 +78,7 @@ module mcdp_top_alloc
   logic [SUBCH_COUNT-1:0]                      credit_one;
   logic [SUBCH_COUNT-1:0]                      credit_two;
   logic [SUBCH_COUNT-1:0]                      room_two;
+  logic [SUBCH_COUNT-1:0]                      scarce;
   logic [PORT_COUNT-1:0][SUBCH_COUNT-1:0]      reads_room;
 
   always_comb begin
@@ -87,6 +90,7 @@ module mcdp_top_alloc
       credit_two[s] = credit[s] > CREDIT_W'(pending) + CREDIT_W'(1);
       queue_ahead = 4'(queue_late[s]) + 4'(pending) - 4'(queue_late[s] != '0);
       room_two[s] = queue_ahead < 4'(MERGE_DEPTH);
+      scarce[s] = credit_one[s] && !(credit_two[s] && room_two[s]);
       for (int p = 0; p < PORT_COUNT; p++) begin
         reads_room[p][s] = reads[p][s] + READS_W'(read_last[p][s]) < READS_W'(READ_CAP);
       end
@@ -94,9 +98,11 @@ module mcdp_top_alloc
   end
 
   // ALLOCATION DECISION
-  // Port 0 goes first. Port 1 keeps one credit and one merge queue entry
-  // spare whenever port 0's head wants the same subchannel, so the two
-  // decisions need not wait on each other.
+  // The port that has the turn goes first. The other one keeps one credit and
+  // one merge queue entry spare whenever the first port's head wants the same
+  // subchannel, so the two decisions need not wait on each other.
+  logic                  turn;           // port that goes first
+  logic                  contend;
   logic [PORT_COUNT-1:0] illegal;
   logic [PORT_COUNT-1:0] disabled;
   logic [PORT_COUNT-1:0] normal;
@@ -113,8 +119,10 @@ module mcdp_top_alloc
       normal[p]   = !illegal[p] && !disabled[p];
     end
 
-    spare[0] = 1'b0;
-    spare[1] = head_valid[0] && normal[0] && head_subch[0] == head_subch[1];
+    contend  = head_valid[0] && head_valid[1] && normal[0] && normal[1]
+            && head_subch[0] == head_subch[1];
+    spare[0] = turn && head_valid[1] && normal[1] && head_subch[0] == head_subch[1];
+    spare[1] = !turn && head_valid[0] && normal[0] && head_subch[0] == head_subch[1];
 
     for (int p = 0; p < PORT_COUNT; p++) begin
       if (spare[p]) begin
@@ -126,7 +134,7 @@ module mcdp_top_alloc
       end
       reads_ok[p] = reads_room[p][head_subch[p]];
 
-      if (!head_valid[p] || hold) begin
+      if (!head_valid[p] || hold || head_blocked[p]) begin
         take[p] = 1'b0;
       end else if (head_write[p]) begin
         take[p] = !normal[p] || (credit_ok[p] && room_ok[p]);
@@ -137,6 +145,28 @@ module mcdp_top_alloc
   end
 
   assign head_pop = take;
+
+  // TURN
+  // Whenever both heads want one subchannel that can serve only one of them,
+  // and the port without the turn has all else it needs, the turn passes to
+  // that port. So the ports take the last credits and merge queue entries in
+  // turn.
+  logic [PORT_COUNT-1:0] ready_else;
+
+  always_comb begin
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      ready_else[p] = !head_blocked[p]
+                   && (head_write[p] || (rslot_valid[p] && reads_room[p][head_subch[p]]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else if (contend && scarce[head_subch[0]] && ready_else[!turn]) begin
+      turn <= !turn;
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PORT_COUNT; p++) begin
@@ -274,7 +304,7 @@ module mcdp_top_alloc
   always_comb begin
     for (int s = 0; s < SUBCH_COUNT; s++) begin
       subch_busy[s] = credit[s] != CREDIT_W'(CREDITS) || reads[0][s] != '0 || reads[1][s] != '0
-                   || take_last[0][s] || take_last[1][s];
+                   || take_last[0][s] || take_last[1][s] || queued[0][s] || queued[1][s];
     end
   end
 

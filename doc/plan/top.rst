@@ -21,7 +21,8 @@ Units
 Module                       Instances           Contents
 ===========================  ==================  ====================================================
 ``mcdp_top_mesh_port``       one per port        ready register, request register, hash, 4-entry
-                                                 request queue with the subchannel's enable
+                                                 request queue with the subchannel's enable and
+                                                 the order against the other port
 ``mcdp_top_hash``            in each port stage  XOR fold of the line address
 ``mcdp_top_alloc``           one                 allocation for both ports, credits, read counts,
                                                  merge queue model, dispatch registers
@@ -102,11 +103,19 @@ subchannel counts as an illegal sector. Whether the subchannel is disabled
 was recorded when the request entered the queue, one edge after its transfer,
 so a request that waits at the head while ``CTRL`` changes keeps the outcome
 that the interface gives for its acceptance.
+A head also waits while the other port's queue holds an older request to its
+line (see below).
 
-Port 0 goes first. Port 1 keeps one credit and one merge queue entry spare
-whenever port 0's head is a normal request to the same subchannel, so the two
-decisions do not wait on each other. This costs port 1 one credit at the very
-end of a subchannel's credits and nothing otherwise.
+The port that holds the turn goes first. The other port keeps one credit and
+one merge queue entry spare whenever the first port's head is a normal request
+to the same subchannel, so the two decisions do not wait on each other. The
+turn starts at port 0. It passes to the other port in each cycle in which both
+heads are normal requests to one subchannel, that subchannel has a credit but
+not two credits and two merge queue entries, and the port without the turn has
+everything else it needs. The ports therefore take the last credits of a
+subchannel in turn, and a head that waits only for a credit gets one of the
+next two that come back. The turn is a register, so it adds one input to the
+spare condition, and its update runs beside the take, not after it.
 
 The counters take each cycle's allocations one edge late, and the flags add
 those allocations back in:
@@ -124,8 +133,19 @@ those allocations back in:
   with the read (see Reorder bank).
 
 Across ports the partition sees requests in the order in which they leave
-allocation, port 0 first within a cycle. Without a stall in between this is
-the order of acceptance.
+allocation, port 0 first within a cycle. For one line this is also the order
+of acceptance. When a request enters its queue, its line address is compared
+with the other port's queue and request register, and the entry records which
+of the other port's entries are older requests to that line (port 0's request
+of the same cycle counts as older). These bits clear one edge after the other
+port pops those entries, from a register of the pops, and a head is held while
+any is set. Age is a total order over both queues, so the oldest request never
+waits on this rule and the hold cannot lock up. The comparison sits beside the
+hash, a cycle ahead of the queue, so allocation sees only one more registered
+bit per head, and the take drives nothing new but the pop register. A younger
+request therefore leaves at the earliest two cycles after the older one. Ready
+still counts only queue room, and a port goes on accepting behind a held head
+until its four places are taken.
 
 Read cap
 ~~~~~~~~
@@ -156,8 +176,8 @@ The read count is 6 bits wide.
 With the cap at 32 and the reorder slots released per ID (see Reorder bank),
 the workload run gives ``rate_pct`` 82.6 against the goal of 95. What holds the
 ports now is credits. A port head that waits for a credit of a full
-subchannel holds every request behind it, and port 1 waits longer because it
-leaves a credit spare for port 0. In the 2 us window port 0 stalled on
+subchannel holds every request behind it, and port 1 waited longer because it
+then left a credit spare for port 0. In the 2 us window port 0 stalled on
 credits in 15% of the cycles and port 1 in 31%, while the trackers held 33.3
 of 40 entries on average. Of a subchannel's 48 credits, about 5 are on their
 way between allocation and the tracker or back, so only about 3 requests can
@@ -560,12 +580,13 @@ Group gates (RB0, WB0, WB1, RB1)
    the end.
 
 Partition s
-   On while subchannel s has a credit out (from the allocation edge, which is
-   two edges before the merge queue takes the request, until the last
-   ``credit_return`` is counted), a read of either port outstanding (until its
-   line is collected), or an AHB-Lite access to its registers pending. Each
-   line on a bus, grant and credit return is therefore covered. The gate
-   stays on for 31 cycles after the last of these and after force, because
+   On while a request for subchannel s waits in a port queue, s has a credit
+   out (from the allocation edge, which is two edges before the merge queue
+   takes the request, until the last ``credit_return`` is counted), a read of
+   either port is outstanding (until its line is collected), or an AHB-Lite
+   access to its registers is pending. Each line on a bus, grant and credit
+   return is therefore covered. The gate stays on for 31 cycles after the
+   last of these and after force, because
    the partition's register copy in ``fclk`` follows its ``dclk`` side late.
    The last tracker release and the last freed return line reach the copy up
    to about 27 cycles after the credit or read count that closes the gate
