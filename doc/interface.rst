@@ -322,7 +322,7 @@ Register access
   error response.
 - A top register access completes with at most one wait state.
 - A subchannel register access opens the partition's clock gate and completes
-  with wait states, within 16 ``fclk`` cycles of its address phase.
+  with 21 wait states, 22 ``fclk`` cycles after its address phase.
 - Writes to read-only registers and fields are ignored with an OKAY response.
   Unused bits read 0.
 - While subchannel s is in reset its registers read 0, and writes to them are
@@ -368,6 +368,13 @@ Subchannel registers
 Register i of subchannel s is at 0x100 + 0x20 s + 4 i. Words i = 6 and 7 are
 unmapped. The counters are 16 bits wide, saturate at 0xFFFF and count events
 of the ``dclk`` side while the partition's ``fclk`` gate is closed.
+
+The registers are kept on the ``dclk<c>`` side. A read returns them as they
+were at a ``dclk<c>`` edge within the 16 ``fclk`` cycles after the address
+phase, so the value is 6 to 22 ``fclk`` cycles old when the access completes.
+This holds while ``dclk<c>`` runs at 570 MHz or faster. A slower ``dclk<c>``
+can return an older value. A write clears its fields before the access
+completes, and a later read shows the clear.
 
 ===  ===================  =====  ===============  ======  =====  ==========================================
 i    Register             Bits   Field            Access  Reset  Description

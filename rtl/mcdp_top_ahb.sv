@@ -53,10 +53,12 @@ module mcdp_top_ahb
 
   // A partition access loads the access registers one edge after the gate request and each
   // partition's copy of them, with cfg_sel, one edge later. The partition registers the
-  // access at its pins and loads cfg_rdata at the next edge, the word is registered beside
-  // the partition an edge after that, and it is taken into hrdata at the fifth edge after
-  // the access registers.
-  localparam logic [2:0] CFG_LAST = 3'd5;
+  // access at its pins and loads cfg_rdata at the next edge, and the word is registered
+  // beside the partition an edge after that. The partition answers from an fclk copy of its
+  // dclk registers, which is refreshed only while its gate is open, so the word is taken
+  // into hrdata at the 20th edge after the access registers. By then the copy holds a
+  // snapshot that dclk took after the address phase, with dclk at 570 MHz or more.
+  localparam logic [4:0] CFG_LAST = 5'd20;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -104,8 +106,8 @@ module mcdp_top_ahb
   logic [9:0] index_q;
   logic       write_r;
   logic       write_q;
-  logic [2:0] wait_count_r;
-  logic [2:0] wait_count;
+  logic [4:0] wait_count_r;
+  logic [4:0] wait_count;
   logic       hreadyout_r;
   logic       hresp_r;
 

@@ -287,22 +287,58 @@ Errors and status
 The counters and sticky bits live on the ``dclk`` side, so they count while
 the partition's ``fclk`` gate is closed. At most one event per counter
 arrives per cycle. A snapshot of all registers (81 bits) is copied into
-``fclk`` by a toggle handshake, one copy every few cycles. The access on
-``cfg_*`` is registered at the pins, and reads are served from the copy two
-cycles after ``cfg_sel``. The copy runs only while
-the partition's gate is open. It lags the ``dclk`` side by up to 4 ``dclk``
-and 8 ``fclk`` cycles, about 17 ``fclk`` cycles, after a change there, so the
-top keeps the gate open for 31 cycles after the last credit and read have come
-back. The last release reaches the tracker count one ``dclk`` cycle after it
-happens, and the last freed return line reaches R up to 5 ``dclk`` cycles
-after the partition has taken its grant. A change of the ``dclk`` side while the gate is closed (a bad
-call on an idle subchannel, or the end of a flush on a subchannel that gets
-no request) shows in the copy only once the gate has opened again and a new
-copy has been taken. Register writes are
-collected in ``fclk`` and sent to ``dclk`` as one clear request at a time. The
-read mux applies a pending clear at once, and copies taken before ``dclk``
-applied a clear are dropped. An event in the few cycles between a write and
-its application in ``dclk`` is cleared with it.
+``fclk`` by a toggle handshake. The ``fclk`` side loads each copy into its
+mirror and acknowledges it, and the ``dclk`` side takes the next copy once the
+acknowledge has passed its synchronizer. The access on ``cfg_*`` is registered
+at the pins, and ``cfg_rdata`` follows the mirror from two cycles after
+``cfg_sel``. The copy runs only while the partition's gate is open. It lags
+the ``dclk`` side by up to 4 ``dclk`` and 8 ``fclk`` cycles, about 17 ``fclk``
+cycles, after a change there, so the top keeps the gate open for 31 cycles
+after the last credit and read have come back. The last release reaches the
+tracker count one ``dclk`` cycle after it happens, and the last freed return
+line reaches R up to 5 ``dclk`` cycles after the partition has taken its
+grant.
+
+A change of the ``dclk`` side while the gate is closed (a bad call on an idle
+subchannel, or the end of a flush on a subchannel that gets no request)
+reaches the mirror only after the gate has opened again, and the first copy
+to arrive then was taken before the gate closed. The top therefore holds
+every register access for a fixed count, long enough for a copy asked for
+after the address phase to reach the mirror. We derive the count at the
+slowest ``dclk`` that the interface allows, 570 MHz (1.754 ns, 2.63 ``fclk``
+periods). The ``fclk`` edges are numbered from the one that ends the address
+phase (edge 1), and each synchronizer counts two stages and one edge for
+metastability.
+
+- The gate enable is registered at edge 2, so the partition's first ``fclk``
+  edge is edge 3. ``cfg_sel`` rises at edge 3 and is taken at the pins at
+  edge 4.
+- The last copy taken before edge 1 reaches the mirror by edge 5, whether the
+  gate was open (its toggle is sampled from edge 2 on) or closed (the toggle
+  is stable and is sampled at edges 3 and 4). The acknowledge sent with it
+  asks for a copy taken after edge 1.
+- The acknowledge passes the ``dclk`` synchronizer, and the copy is taken at
+  the fourth ``dclk`` edge after it, at most 4 ``dclk`` periods (10.53
+  ``fclk`` periods) after edge 5.
+- The copy's toggle passes the ``fclk`` synchronizer, and the mirror takes the
+  copy at the fourth ``fclk`` edge after it, by edge 19.
+- ``cfg_rdata`` takes the mirror at edge 20, the top's word register at
+  edge 21 and ``hrdata`` at edge 22. The access completes at edge 23, 22
+  cycles after its address phase, with 21 wait states.
+
+The mirror at edge 19 holds a copy taken at a ``dclk`` edge after edge 1, and
+at least two ``fclk`` edges before the mirror loaded it, so before edge 17.
+The bound holds down to a ``dclk`` of 545 MHz, where the four ``dclk``
+periods reach 11 ``fclk`` periods.
+
+Register writes are collected in ``fclk`` and sent to ``dclk`` as one clear
+request at a time. The read mux applies a pending clear at once, and copies
+taken before ``dclk`` applied a clear are dropped. An event in the few cycles
+between a write and its application in ``dclk`` is cleared with it. A write's
+clear request leaves at edge 7 of its access, is applied in ``dclk`` before
+edge 18, and its done toggle is back in ``fclk`` by edge 20. The handshake
+therefore never waits across a closed gate, and a read that follows the
+write never has its copy dropped.
 
 Resets
 ======

@@ -471,13 +471,22 @@ phase. At the next edge the partition's own copy of them, which stands beside
 the partition, takes the access and raises ``cfg_sel`` for one cycle. One
 register cannot reach all eight partitions across the row in a cycle, which
 the first placement at full size showed (60 ps short). The partition registers
-the access at its pins and loads ``cfg_rdata`` two edges after ``cfg_sel``.
-A register beside the partition takes the word one edge later, and
-``hrdata`` takes it from there at the next edge, for the same reason (118 ps
-short). Only the accessed partition's word register is loaded, the others
-hold zeros, so ``hrdata`` takes the OR of the eight. The access completes
-seven edges after the address phase, within the interface's 16 cycles.
-Writes to read-only registers are ignored with an OKAY response.
+the access at its pins and loads ``cfg_rdata`` from its register copy at
+every edge from two edges after ``cfg_sel`` on. A register beside the
+partition takes the word one edge later, and ``hrdata`` takes it from there
+at the next edge, for the same reason (118 ps short). Only the accessed
+partition's word register is loaded, the others hold zeros, so ``hrdata``
+takes the OR of the eight.
+
+The copy is refreshed only while the partition's gate is open, so the slave
+waits a fixed count until it holds a snapshot taken after the address phase.
+Counting the edge that ends the address phase as edge 1, the copy is current
+by edge 19 at the slowest ``dclk`` (subchannel partition, Errors and status).
+``hrdata`` takes the word at edge 22, and ``hreadyout`` rises for edge 23, so
+the access completes 22 cycles after its address phase with 21 wait states.
+Writes take as long. A fixed count needs no completion signal from the
+partition, so its ports stay as they are. Writes to read-only registers are
+ignored with an OKAY response.
 
 =================  =========  =======  ===========================  ============================================
 Address            Register   Bits     Field                        Access, reset
