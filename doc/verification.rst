@@ -202,7 +202,7 @@ Checks in every run
 - ``req_ready`` is 0 while a port is disabled (from 3 ns after the ``CTRL``
   write) and while a channel reset is held (from ``fclk`` edge 12).
 - AHB-Lite: the two-cycle ERROR response, at most one wait state for a top
-  register, completion within 16 cycles for a subchannel register.
+  register, completion within 22 cycles for a subchannel register.
 - At the end, after the traffic has drained: the top ``ERR`` bits against the
   events the bench caused, ``STATUS`` (nothing in reset, drained bits as
   configured), and each partition's ``STATUS`` (0) and, unless a reset
