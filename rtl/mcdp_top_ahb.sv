@@ -108,6 +108,8 @@ module mcdp_top_ahb
   logic       write_q;
   logic [4:0] wait_count_r;
   logic [4:0] wait_count;
+  logic       wait_take_r;      // hrdata takes the partition's word at the next edge
+  logic       wait_last_r;      // the access completes at the next edge
   logic       hreadyout_r;
   logic       hresp_r;
 
@@ -151,7 +153,7 @@ module mcdp_top_ahb
       end
       PART: begin
         wait_count = wait_count_r + 1'b1;
-        if (wait_count_r == CFG_LAST) begin
+        if (wait_last_r) begin
           hreadyout = 1'b1;
           state     = IDLE;
         end
@@ -163,17 +165,23 @@ module mcdp_top_ahb
     endcase
   end
 
+  // The count is compared a cycle ahead, so that hreadyout and the gate request
+  // come from one flag and not from a compare of the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_r      <= IDLE;
       hreadyout_r  <= 1'b1;
       hresp_r      <= 1'b0;
       wait_count_r <= '0;
+      wait_take_r  <= 1'b0;
+      wait_last_r  <= 1'b0;
     end else begin
       state_r      <= state;
       hreadyout_r  <= hreadyout;
       hresp_r      <= hresp;
       wait_count_r <= wait_count;
+      wait_take_r  <= state == PART && wait_count == CFG_LAST - 5'd1;
+      wait_last_r  <= wait_take_r;
     end
   end
 
@@ -209,7 +217,7 @@ module mcdp_top_ahb
   always_ff @(posedge clk) begin
     if (state == TOP && !write_q) begin
       hrdata <= top_value;
-    end else if (state == PART && wait_count == CFG_LAST && !write_q) begin
+    end else if (wait_take_r && !write_q) begin
       hrdata <= part_word;
     end
   end
