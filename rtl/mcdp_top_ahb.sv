@@ -53,10 +53,12 @@ module mcdp_top_ahb
 
   // A partition access loads the access registers one edge after the gate request and each
   // partition's copy of them, with cfg_sel, one edge later. The partition registers the
-  // access at its pins and loads cfg_rdata at the next edge, the word is registered beside
-  // the partition an edge after that, and it is taken into hrdata at the fifth edge after
-  // the access registers.
-  localparam logic [2:0] CFG_LAST = 3'd5;
+  // access at its pins and loads cfg_rdata at the next edge, and the word is registered
+  // beside the partition an edge after that. The partition answers from an fclk copy of its
+  // dclk registers, which is refreshed only while its gate is open, so the word is taken
+  // into hrdata at the 20th edge after the access registers. By then the copy holds a
+  // snapshot that dclk took after the address phase, with dclk at 570 MHz or more.
+  localparam logic [4:0] CFG_LAST = 5'd20;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -104,8 +106,10 @@ module mcdp_top_ahb
   logic [9:0] index_q;
   logic       write_r;
   logic       write_q;
-  logic [2:0] wait_count_r;
-  logic [2:0] wait_count;
+  logic [4:0] wait_count_r;
+  logic [4:0] wait_count;
+  logic       wait_take_r;      // hrdata takes the partition's word at the next edge
+  logic       wait_last_r;      // the access completes at the next edge
   logic       hreadyout_r;
   logic       hresp_r;
 
@@ -149,7 +153,7 @@ module mcdp_top_ahb
       end
       PART: begin
         wait_count = wait_count_r + 1'b1;
-        if (wait_count_r == CFG_LAST) begin
+        if (wait_last_r) begin
           hreadyout = 1'b1;
           state     = IDLE;
         end
@@ -161,17 +165,23 @@ module mcdp_top_ahb
     endcase
   end
 
+  // The count is compared a cycle ahead, so that hreadyout and the gate request
+  // come from one flag and not from a compare of the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_r      <= IDLE;
       hreadyout_r  <= 1'b1;
       hresp_r      <= 1'b0;
       wait_count_r <= '0;
+      wait_take_r  <= 1'b0;
+      wait_last_r  <= 1'b0;
     end else begin
       state_r      <= state;
       hreadyout_r  <= hreadyout;
       hresp_r      <= hresp;
       wait_count_r <= wait_count;
+      wait_take_r  <= state == PART && wait_count == CFG_LAST - 5'd1;
+      wait_last_r  <= wait_take_r;
     end
   end
 
@@ -207,7 +217,7 @@ module mcdp_top_ahb
   always_ff @(posedge clk) begin
     if (state == TOP && !write_q) begin
       hrdata <= top_value;
-    end else if (state == PART && wait_count == CFG_LAST && !write_q) begin
+    end else if (wait_take_r && !write_q) begin
       hrdata <= part_word;
     end
   end
