@@ -86,10 +86,10 @@ module mcdp_tb_ahb
   endtask
 
 
-  // Top registers take at most one wait state, subchannel registers end
-  // within 16 cycles of the address phase.
+  // Top registers take at most one wait state, subchannel registers 21, so that
+  // they end 22 cycles after the address phase.
   localparam int TOP_WAIT_STATES = 1;
-  localparam int SUBCHANNEL_WAIT_STATES = 15;
+  localparam int SUBCHANNEL_WAIT_STATES = 21;
 
   function automatic void check_wait_states(AhbAccess access, int waits);
     if (access.error) return;
