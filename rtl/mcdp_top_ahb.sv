@@ -225,34 +225,38 @@ module mcdp_top_ahb
   // CONFIGURATION REGISTERS
   // The write data of a top write is taken from its pin register one edge after the data
   // phase, so the write is decided from the state of that phase, held in the *_r registers.
+  // The units read the registers themselves, with no path from the write data around them,
+  // which keeps the pin registers' decode out of the mesh ports' request paths. A request
+  // accepted from the edge after the register's update sees the new value (interface,
+  // Request outcomes, CTRL written with traffic).
   logic                   top_write_r;
-  logic [PORT_COUNT-1:0]  port_enable_r;
-  logic [SUBCH_COUNT-1:0] subch_enable_r;
-  logic [11:0]            fold_r;
+  logic [PORT_COUNT-1:0]  port_enable_next;
+  logic [SUBCH_COUNT-1:0] subch_enable_next;
+  logic [11:0]            fold_next;
 
   assign top_write_r = state_r == TOP && write_r;
 
   always_comb begin
-    port_enable  = port_enable_r;
-    subch_enable = subch_enable_r;
-    fold         = fold_r;
+    port_enable_next  = port_enable;
+    subch_enable_next = subch_enable;
+    fold_next         = fold;
     if (top_write_r && index_r == INDEX_CTRL) begin
-      port_enable  = hwdata_q[1:0];
-      subch_enable = hwdata_q[15:8];
+      port_enable_next  = hwdata_q[1:0];
+      subch_enable_next = hwdata_q[15:8];
     end else if (top_write_r && index_r == INDEX_HASH) begin
-      fold = hwdata_q[11:0];
+      fold_next = hwdata_q[11:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_enable_r  <= '1;
-      subch_enable_r <= '1;
-      fold_r         <= '1;
+      port_enable  <= '1;
+      subch_enable <= '1;
+      fold         <= '1;
     end else begin
-      port_enable_r  <= port_enable;
-      subch_enable_r <= subch_enable;
-      fold_r         <= fold;
+      port_enable  <= port_enable_next;
+      subch_enable <= subch_enable_next;
+      fold         <= fold_next;
     end
   end
 
