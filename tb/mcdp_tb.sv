@@ -2275,6 +2275,7 @@ module mcdp_tb;
     end
 
     arbiter_spacing_limit();
+    arbiter_after_breach();
 
     // sustained writes on both ports
     traffic_read_pct = 0;
@@ -2318,6 +2319,125 @@ module mcdp_tb;
              board.late_lines[0] + board.late_lines[1] + board.late_lines[2] + board.late_lines[3] +
              board.late_lines[4] + board.late_lines[5] + board.late_lines[6] + board.late_lines[7]);
     schedule_all(SCHEDULE_EARLY);
+  endtask
+
+  // Subchannel 2 calls 200 chopped writes of bank 0 as fast as they are noticed, which
+  // takes about 300 edges, and then 75 full writes of each bank two edges apart, at the
+  // spacing limit. Lines may be late during the breach and for a bounded number of edges
+  // after its last call, and every line called later than that must carry its own data.
+  // Some writes of each bank are noticed before the breach, so that the legal calls
+  // follow it without a pause. The state that the breach leaves in the call queues moves
+  // with that number, so the three rounds hold 4, 6 and 8 of each bank.
+  task automatic arbiter_after_breach();
+    localparam int SUBCHANNEL = 2;
+    int held [3] = '{4, 6, 8};
+
+    allow_poison = 1;
+    for (int round = 0; round < 3; round++) breach_round(SUBCHANNEL, round, held[round]);
+    allow_poison = 0;
+    wait_entries_free(SUBCHANNEL, 1000.0, "writes after a breach");
+    check_partition_counts(SUBCHANNEL);
+    clear_partition_counts(SUBCHANNEL);
+  endtask
+
+  task automatic breach_round(int subchannel, int round, int held_writes);
+    localparam int BREACH_WRITES = 200;
+    localparam int LEGAL_WRITES = 75;                   // per bank, held ones included
+    localparam int RECOVERY_EDGES = 120;                // the interface's bound after a breach (Spacing rule)
+    Request phase [$];
+    Request breach [$];
+    longint call_edges [$];
+    longint last_breach = -1;
+    int breaches = 0;
+    int counted = board.breaches[subchannel];
+    int judged = 0;
+    int late = 0;
+    Request first_late = null;
+
+    schedule_mode[subchannel] = SCHEDULE_HOLD;
+    for (int count = 0; count < held_writes; count++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        phase.push_back(make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h84));
+        send(port, phase[phase.size() - 1]);
+      end
+    end
+    wait_noticed(2000.0, "writes held for after a breach");
+
+    // breach
+    write_spacing[subchannel] = 1;
+    bank_first[subchannel] = 0;
+    newest_first[subchannel] = 1;
+    schedule_mode[subchannel] = SCHEDULE_EARLY;
+    for (int count = 0; count < BREACH_WRITES; count++) begin
+      breach.push_back(make_request(1, address_for(subchannel, board.hash_fold), count % 2 == 0 ? 2'b01 : 2'b10, 8'h83));
+      phase.push_back(breach[count]);
+      send(0, breach[count]);
+    end
+    wait_breach_calls(subchannel, breach);
+
+    // legal calls
+    write_spacing[subchannel] = WRITE_SPACING;
+    bank_first[subchannel] = -1;
+    newest_first[subchannel] = 0;
+    for (int count = held_writes; count < LEGAL_WRITES; count++) begin
+      phase.push_back(make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h84));
+      phase.push_back(make_request(1, address_for(subchannel, board.hash_fold), 2'b11, 8'h84));
+      send_pair(phase[phase.size() - 2], phase[phase.size() - 1]);
+    end
+    wait_idle(3000.0, "writes after a breach");
+
+    // last breaching call
+    for (int bank = 0; bank < PORT_COUNT; bank++) begin
+      call_edges.delete();
+      foreach (phase[index]) if (phase[index].port == bank && phase[index].called) call_edges.push_back(phase[index].call_edge);
+      call_edges.sort();
+      for (int index = 1; index < call_edges.size(); index++) begin
+        if (call_edges[index] - call_edges[index - 1] < WRITE_SPACING) begin
+          breaches++;
+          if (call_edges[index] > last_breach) last_breach = call_edges[index];
+        end
+      end
+    end
+    if (breaches < BREACH_WRITES / 2 || breaches != board.breaches[subchannel] - counted) begin
+      mismatch($sformatf("bench: round %0d made %0d breaching calls on subchannel %0d, the scheduler counted %0d",
+                         round, breaches, subchannel, board.breaches[subchannel] - counted));
+    end
+
+    foreach (phase[index]) begin
+      if (phase[index].called && phase[index].call_edge > last_breach + RECOVERY_EDGES) begin
+        judged++;
+        if (phase[index].poisoned) begin
+          late++;
+          if (first_late == null || phase[index].call_edge < first_late.call_edge) first_late = phase[index];
+        end
+      end
+    end
+    $display("arbiter: round %0d, subchannel %0d, %0d breaching calls up to edge %0d, %0d lines called after edge %0d, %0d of them late",
+             round, subchannel, breaches, last_breach, judged, last_breach + RECOVERY_EDGES, late);
+    if (judged < LEGAL_WRITES / 2) begin
+      mismatch($sformatf("bench: round %0d, only %0d lines of subchannel %0d called more than %0d edges after the breach",
+                         round, judged, subchannel, RECOVERY_EDGES));
+    end
+    if (late > 0) begin
+      mismatch($sformatf("subchannel %0d, round %0d: %0d of the %0d write lines called more than %0d edges after the last breaching call (edge %0d) were poisoned, the first %s at edge %0d",
+                         subchannel, round, late, judged, RECOVERY_EDGES, last_breach, first_late.describe(), first_late.call_edge));
+    end
+  endtask
+
+  // Returns at the edge after the scheduler has decided the last of these calls.
+  task automatic wait_breach_calls(int subchannel, ref Request breach [$]);
+    realtime start = $realtime;
+    int called;
+    do begin
+      @(posedge dclk[subchannel / 2]);
+      #(2 * DRIVE_SKEW_NS);
+      called = 0;
+      foreach (breach[index]) if (breach[index].called) called++;
+      if ($realtime - start > 3000.0) begin
+        mismatch($sformatf("bench: subchannel %0d called only %0d of its %0d breaching writes", subchannel, called, breach.size()));
+        return;
+      end
+    end while (called < breach.size());
   endtask
 
   // WATCHDOG
