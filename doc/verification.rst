@@ -321,12 +321,20 @@ Run              Content                                                        
                  window after 700 ns. Prints ``FIGURE read_only_pct``, DFI data
                  edges over all edges as ``rate_pct``, against the stated limit
                  of about 73%.
-``arbiter``      Six writes per bank on every subchannel held, then released            DR-4
+``arbiter``      Six writes per bank on every subchannel held, then released            DR-4, DR-6
                  together, three times; six rounds of six writes per bank on every
                  subchannel called at the spacing limit on both banks, bank 1 one,
                  two or three edges after bank 0, with the subchannels in the same,
-                 staggered and random phases; then both ports writing without
-                 pause. The spacing rule is kept, so every line must be on time.
+                 staggered and random phases. The spacing rule is kept there, so
+                 every line must be on time. Then three rounds on subchannel 2 of
+                 200 chopped writes of bank 0 called as soon as they are noticed
+                 (about 300 edges), followed without a pause by 75 full writes per
+                 bank called two edges apart. Four, six or eight writes per bank are
+                 noticed before the breach for that. Every line called more than
+                 120 edges after the last breaching call (the bound of the
+                 Banksia-MCDP interface, Spacing rule) must carry its own data,
+                 and ``spacing``, ``LATE_COUNT`` and ``CALL_ERR_COUNT`` must match
+                 the bench's counts. Then both ports writing without pause.
 ===============  =====================================================================  ================
 
 Resets across the crossings
