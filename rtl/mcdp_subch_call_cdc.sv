@@ -169,24 +169,24 @@ module mcdp_subch_call_cdc
   assign land_distance = land_head_order[1] - land_head_order[0];
   assign land_first = land_distance[ORDER_W-1];
 
-  // Only the tag compare is on the pin's path. The younger of two heads with one tag is
-  // masked from a register, which is a cycle late after a head is loaded.
+  // Only the tag compare is on the pin's path, and the mask of the younger of two heads
+  // with one tag is decoded from registers beside it. A head stays set for a cycle after
+  // its line is taken, when the other bank's line with the same tag can already come, so
+  // a taken head neither matches nor masks in that cycle.
+  logic [BANKS-1:0] land_waiting;
   logic [BANKS-1:0] land_keep;
 
-  always_ff @(posedge fclk) begin
-    if (!f_rst_n) begin
-      land_keep <= '1;
-    end else begin
-      land_keep <= '1;
-      if (&land_head_set && land_head_tag[0] == land_head_tag[1]) begin
-        land_keep[!land_first] <= 1'b0;
-      end
+  always_comb begin
+    land_waiting = land_head_set & ~land_take_q;
+    land_keep = '1;
+    if (&land_waiting && land_head_tag[0] == land_head_tag[1]) begin
+      land_keep[!land_first] = 1'b0;
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      land_match[b] = wr_valid && land_head_set[b] && wr_tag == land_head_tag[b];
+      land_match[b] = wr_valid && land_waiting[b] && wr_tag == land_head_tag[b];
     end
     land_take = land_match;
     if (&land_match) begin
