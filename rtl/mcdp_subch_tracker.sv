@@ -217,12 +217,20 @@ module mcdp_subch_tracker
   // CALL INPUT REGISTERS
   logic             call_valid_q;
   logic [TAG_W-1:0] call_tag_q;
+  logic             call_write_q;     // the call is a write, decoded at the pin
 
   always_ff @(posedge dclk) begin
     if (!d_rst_n) begin
       call_valid_q <= 1'b0;
+      call_write_q <= 1'b0;
     end else begin
       call_valid_q <= sch_call_valid;
+      call_write_q <= 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (sch_call_valid && sch_call_tag == TAG_W'(i) && valid[i] && write[i]) begin
+          call_write_q <= 1'b1;
+        end
+      end
     end
   end
 
@@ -274,10 +282,11 @@ module mcdp_subch_tracker
   // A write call enters its bank's queue in the call crossing at its own edge if the queue
   // has room. Otherwise the call is still served on DFI, as poison since it has no landing
   // place, and its entry waits as deferred until the queue has room. The lowest deferred
-  // entry enters at an edge where its queue has room, and a call at that edge is deferred
-  // in turn. The choice and the queue's room are taken from the edge before, the room
-  // with one place to spare for that edge's push, which keeps the call decode, the
-  // pointer compare and the choice's chain off the releases.
+  // entry enters only at an edge without a write call, so it never takes the push of a
+  // call that has room. The choice, the queue's room and the write bit of the call are
+  // all taken at the edge before, the room with one place to spare for that edge's push,
+  // which keeps the call decode, the pointer compare and the choice's chain off the
+  // releases.
   logic [1:0]         defer_room;
   logic [DEPTH-1:0]   defer_pick;        // lowest deferred entry, chosen at the edge before
   logic               defer_waiting;
@@ -308,7 +317,7 @@ module mcdp_subch_tracker
     end
   end
 
-  assign defer_any = defer_waiting && defer_room[defer_bank];
+  assign defer_any = defer_waiting && defer_room[defer_bank] && !call_write_q;
   assign defer_onehot = defer_pick & {DEPTH{defer_any}};
   assign queue_direct = write_call_valid && write_call_room[call_port] && !defer_any;
 
