@@ -149,7 +149,8 @@ module mcdp_subch_call_cdc
   // LANDING
   // Lines of one bank land in the order of its calls, but the two banks' lines interleave in
   // grant order, so a line is matched by its tag against the oldest unlanded call of each
-  // bank. A tag stands at both heads only after a late line, and the older call then takes it.
+  // bank. A tag stands at both heads only after a late line or a deferred call, and then the
+  // line goes to the head whose bank request was granted, or to the older call if both were.
   // The match is made at the pin and the place is registered with the line, because the
   // place enables a whole line of flops.
   pointer_t [BANKS-1:0]               land_count;
@@ -169,24 +170,48 @@ module mcdp_subch_call_cdc
   assign land_distance = land_head_order[1] - land_head_order[0];
   assign land_first = land_distance[ORDER_W-1];
 
-  // Only the tag compare is on the pin's path, and the mask of the younger of two heads
-  // with one tag is decoded from registers beside it. A head stays set for a cycle after
-  // its line is taken, when the other bank's line with the same tag can already come, so
-  // a taken head neither matches nor masks in that cycle.
-  logic [BANKS-1:0] land_waiting;
-  logic [BANKS-1:0] land_keep;
-
-  always_comb begin
-    land_waiting = land_head_set & ~land_take_q;
-    land_keep = '1;
-    if (&land_waiting && land_head_tag[0] == land_head_tag[1]) begin
-      land_keep[!land_first] = 1'b0;
-    end
-  end
+  // Only the tag compare is on the pin's path. Whether a head has been granted, and the
+  // mask of the younger of two granted heads with one tag, are registered from the head
+  // state of the next cycle.
+  logic [BANKS-1:0]               land_granted;
+  logic [BANKS-1:0]               land_keep;
+  logic [BANKS-1:0]               land_enable;
+  logic [BANKS-1:0]               next_set;
+  logic [BANKS-1:0]               next_granted;
+  logic [BANKS-1:0][TAG_W-1:0]    next_tag;
+  logic [BANKS-1:0][ORDER_W-1:0]  next_order;
+  logic [ORDER_W-1:0]             next_distance;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      land_match[b] = wr_valid && land_waiting[b] && wr_tag == land_head_tag[b];
+      next_set[b] = !land_take_q[b] && (land_head_set[b] || land_load[b]);
+      next_granted[b] = (land_count[b] + pointer_t'(land_take_q[b])) != request_next[b];
+      {next_order[b], next_tag[b]} = land_load[b] ? land_entry[b][ENTRY_W-WSLOT_W-1:PLACE_W+1]
+                                                  : {land_head_order[b], land_head_tag[b]};
+    end
+    next_distance = next_order[1] - next_order[0];
+  end
+
+  always_ff @(posedge fclk) begin
+    if (!f_rst_n) begin
+      land_granted <= '0;
+      land_keep <= '1;
+    end else begin
+      land_granted <= next_granted;
+      land_keep <= '1;
+      if (&(next_set & next_granted) && next_tag[0] == next_tag[1]) begin
+        land_keep[!next_distance[ORDER_W-1]] <= 1'b0;
+      end
+    end
+  end
+
+  // A head stays set for a cycle after its line is taken, and the other bank's line with
+  // the same tag can come in that cycle, so the taken head is masked and lifts its mask
+  // of the other.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      land_enable[b] = land_head_set[b] && !land_take_q[b] && land_granted[b] && (land_keep[b] || land_take_q[!b]);
+      land_match[b] = wr_valid && land_enable[b] && wr_tag == land_head_tag[b];
     end
     land_take = land_match;
     if (&land_match) begin
@@ -200,8 +225,8 @@ module mcdp_subch_call_cdc
       land_select <= '0;
     end else begin
       land_take_q <= land_take;
-      land_select <= (land_head_place[0] & {PLACES{land_match[0] && land_keep[0]}})
-                   | (land_head_place[1] & {PLACES{land_match[1] && land_keep[1]}});
+      land_select <= (land_head_place[0] & {PLACES{land_match[0]}})
+                   | (land_head_place[1] & {PLACES{land_match[1]}});
     end
   end
 
