@@ -249,11 +249,19 @@ The scheduler must space one subchannel's write calls to the same bank
 (``ntc_bank``) at least 4 edges apart (k' - k >= 4). Calls to different banks
 have no such limit. A call that breaks the rule is served and counted
 (``ERR.spacing`` and ``CALL_ERR_COUNT``), and its line may miss its edge (see
-Ordering, late write line). The block holds eight calls of each bank whose
-lines have not yet arrived. A call that comes while all eight are taken,
-which only a long breach of the rule can cause, is served as a late line at
-its edges, and its tag is released after its last poisoned half or once a
-place among the eight has freed for it, whichever is later.
+Ordering, late write line).
+
+Each partition has eight landing places, which both banks share, and each
+bank has a queue of eight calls waiting for their lines. Only a long breach
+of the rule fills them. A call that finds its bank's queue full is served as
+a late line at its edges, and its tag is released after its last poisoned
+half or once its call has entered the queue, whichever is later. While a
+breach holds the places and queues, a write call of either bank may be late,
+up to 170 edges after the last breaching call. This bound holds while the
+block serves each bank of the subchannel at its full rate, one line every
+fourth ``fclk`` cycle. Write calls of other subchannels to the same write
+bank can slow that rate and lengthen the time (subchannel partition plan,
+Write path).
 
 Reads
 -----

@@ -153,22 +153,28 @@ queue holds at most four calls.
 A queue fills only when the scheduler calls one bank much faster than the rule
 allows. A write call that finds its bank's queue full is still served. It gets
 no landing place, so its DFI edges carry the poison pattern, and its tracker
-entry is marked deferred. The tracker chooses the lowest deferred entry one
-edge ahead and pushes it once its queue has room for two calls at the edge
-before, so that its bank request still takes the line to the top and frees the
-slot there; a call at that edge is deferred in turn. The entry keeps its tag
-until then: a release that comes while it is deferred is held and counted
-when the entry is pushed, so up to four releases can fall on one edge, which
-the credit count takes (runs/040).
+entry is marked deferred. The deferred entry must still enter its queue, so
+that its bank request takes the line to the top and frees the slot there. The
+tracker chooses the lowest deferred entry one edge ahead and pushes it at an
+edge without a write call, once its queue had room for two calls at the edge
+before. A call with room therefore always gets its own edge's push. Whether
+the edge has a write call is decoded from the call pins a cycle ahead, so the
+push decision is made from registers alone and stays off the releases. The
+entry keeps its tag until it is pushed. A release that comes while it is
+deferred is held and counted at the push, so up to four releases can fall on
+one edge, which the credit count takes (runs/040).
 
 Lines of one bank arrive in the order of its calls, but lines of the two
 banks interleave in grant order. The ``fclk`` side keeps the oldest unlanded
 call of each bank in a head register, and ``wr_tag`` is compared with both
-heads at the pin. The matching head gives the landing place, which is
-registered with the line. Two heads hold one tag only after a late line whose
-tag was reused, and the older call (by a call counter kept in each entry)
-then takes the line. A landing flips the place's toggle, which is
-synchronized into ``dclk``.
+heads at the pin. A head takes part only once its bank request has been
+granted, and not in the cycle after its line was taken. The matching head
+gives the landing place, which is registered with the line. Two heads hold
+one tag only after a late line or a deferred call whose tag was reused. The
+head that was granted then takes the line, or the older call (by a call
+counter kept in each entry) if both were. Which heads take part is registered
+a cycle ahead, so the pin's path is the tag compare and one gate. A landing
+flips the place's toggle, which is synchronized into ``dclk``.
 
 =========  ==========================================================================
 Edge       Step
@@ -229,6 +235,50 @@ call queued behind its own bank's previous call is not bounded by 8 edges:
 the top's plan (write call arbiter, wait bound) gives up to 11 decisions from
 its cycle model, with one legal but extreme pattern that misses the deadline
 by about 0.6 ns and poisons the line.
+
+After a breach
+--------------
+
+We bound how long a breach keeps legal write calls late. A legal call is late
+only while calls left by the breach fill its bank's queue or wait ahead of it
+there, or hold landing places, which both banks share. So the bound is the
+time the block needs to drain them.
+
+- A breach leaves at most 8 calls in a bank's queue and at most 40 deferred
+  entries, one per tracker entry. At most R = 48 calls of one bank therefore
+  wait ahead of later calls.
+- Under the spacing rule at most two of any four edges carry a write call,
+  one for each bank. Once its queue has room, the lowest deferred entry
+  waits at most two edges for an edge without one. Every deferred entry
+  holds its tracker entry and its slot in the top's write bank until it is
+  pushed.
+- The top grants one bank of a partition at most every fourth ``fclk`` cycle
+  (P = 4), and one ``dclk`` edge is r = 2.14 ``fclk`` cycles at 700 MHz.
+  Legal calls and deferred entries can refill the queue at 0.75 calls per
+  edge, so the top keeps granting the bank at r/P = 0.54 calls per edge.
+- The scheduler may add one legal call to the bank every fourth edge.
+
+The waiting calls therefore drain by at least r/P - 1/4 = 0.29 calls per
+edge, and the last late line of a legal call comes at most
+R / (r/P - 1/4) = 168 edges after the last breaching call, which the
+Banksia-MCDP interface rounds to 170 (Spacing rule).
+
+The bound rests on the top's grant rate. Grants to other partitions on the
+same write bank stretch P (the top's plan, write call arbiter, wait bound),
+and the bound grows quickly with it:
+
+==================  ===============================
+P (``fclk``)        Bound (edges after the breach)
+==================  ===============================
+4                   168
+5                   269
+6                   448
+7                   855
+8.57 or more        none
+==================  ===============================
+
+From P = 8.57 on the top drains a bank no faster than the scheduler may call
+it, so legal calls alone queue up and miss their edges.
 
 Read path
 =========
