@@ -161,14 +161,8 @@ module mcdp_subch_call_cdc
   logic [BANKS-1:0][ORDER_W-1:0]      land_head_order;
   logic [BANKS-1:0][PLACES-1:0]       land_head_place;
   logic [BANKS-1:0]                   land_match;
-  logic [BANKS-1:0]                   land_take;
   logic [BANKS-1:0]                   land_take_q;
-  logic [ORDER_W-1:0]                 land_distance;
-  logic                               land_first;          // bank of the older head
   logic [ENTRY_W-1:0]                 land_entry [BANKS];
-
-  assign land_distance = land_head_order[1] - land_head_order[0];
-  assign land_first = land_distance[ORDER_W-1];
 
   // Only the tag compare is on the pin's path. Whether a head has been granted, and the
   // mask of the younger of two granted heads with one tag, are registered from the head
@@ -207,15 +201,11 @@ module mcdp_subch_call_cdc
 
   // A head stays set for a cycle after its line is taken, and the other bank's line with
   // the same tag can come in that cycle, so the taken head is masked and lifts its mask
-  // of the other.
+  // of the other. At most one head can then match.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       land_enable[b] = land_head_set[b] && !land_take_q[b] && land_granted[b] && (land_keep[b] || land_take_q[!b]);
       land_match[b] = wr_valid && land_enable[b] && wr_tag == land_head_tag[b];
-    end
-    land_take = land_match;
-    if (&land_match) begin
-      land_take[!land_first] = 1'b0;
     end
   end
 
@@ -224,7 +214,7 @@ module mcdp_subch_call_cdc
       land_take_q <= '0;
       land_select <= '0;
     end else begin
-      land_take_q <= land_take;
+      land_take_q <= land_match;
       land_select <= (land_head_place[0] & {PLACES{land_match[0]}})
                    | (land_head_place[1] & {PLACES{land_match[1]}});
     end
@@ -325,6 +315,8 @@ module mcdp_subch_call_cdc
       end
       assert (!wr_valid || |land_match)
         else $error("write line with tag %0d matches no waiting call", wr_tag);
+      assert (!(&land_match))
+        else $error("write line with tag %0d matches both bank heads", wr_tag);
     end
   end
 `endif
