@@ -542,8 +542,9 @@ check bounds at 7. What remains uncovered is reachable and listed below.
 ==========================================  ==================================================================
 Uncovered                                   Reason
 ==========================================  ==================================================================
-``mcdp_subch_call_cdc`` lines 179 and 190   One tag at both bank heads, which needs a late line still unlanded
-                                            when its tag has been released and called again on the other bank
+``mcdp_subch_call_cdc`` lines 196 and 197   One tag at two granted bank heads, which needs a late line or a
+                                            deferred call still unlanded when its tag has been released, called
+                                            again on the other bank and granted before the first line lands
 ``mcdp_subch_reset`` line 55, ``else``      The ``dclk`` side waiting with ``drst_n`` already released, which
                                             needs ``drst_n`` to rise before that side has seen the ``fclk``
                                             side in reset. Minimum-length channel resets, also on idle

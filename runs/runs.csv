@@ -60,4 +60,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 068,2026-12-26,0d5bddf,mcdp,placed,-25.3,,,,0,,,,runs/039: the 240-row strip of runs/031 with the partition changes of cbe1043 (792.72 x 398.52 um); no edge short of tracks
 069,2026-12-26,f9a1bca,mcdp,final,-74.2,108.0,-620.3,2.2,,3679,,,runs/039 layout 4 (as layout 1 of 933c28c): one clock target for every top sink; fclk insertion 644.1 ps and skew 60.3 / 59.6 ps at SS; gate spread 31.5 ps
 070,2026-12-26,203dab6,mcdp_subch,mutants,,,,,,,,,runs/043: sign-off mutants with the late run filling each bank's call queue: 26 of 30 (control 19 of 20) against 22; survivors 17 22 25 26 caught; 654 s on two cores
-071,2026-12-27,83e704e,mcdp_subch,synth,,,,,,,14151,90997,runs/044: deferred write call pushed only at an edge without a write call; landing heads match only once granted; estimate fclk -11.1 ps (wr_tag to land_select) and dclk +50.8 ps against -56.4 and +23.8 at 598844c
+071,2026-12-27,77fa519,mcdp_subch,synth,,,,,,,14113,87064,runs/044: deferred write call pushed only at an edge without a write call; landing heads match only once granted; estimate fclk -54.4 ps (wr_tag to land_select) and dclk +13.5 ps (defer_pick to the credit count) against -56.4 and +23.8 at 598844c
