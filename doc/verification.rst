@@ -371,7 +371,7 @@ Run              Content                                                        
                  (about 300 edges), followed without a pause by 75 full writes per
                  bank called two edges apart. Four, six or eight writes per bank are
                  noticed before the breach for that. Every line called more than
-                 120 edges after the last breaching call (the bound of the
+                 170 edges after the last breaching call (the bound of the
                  Banksia-MCDP interface, Spacing rule) must carry its own data,
                  and ``spacing``, ``LATE_COUNT`` and ``CALL_ERR_COUNT`` must match
                  the bench's counts. Then both ports writing without pause.

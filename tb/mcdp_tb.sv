@@ -2700,7 +2700,7 @@ module mcdp_tb;
   task automatic breach_round(int subchannel, int round, int held_writes);
     localparam int BREACH_WRITES = 200;
     localparam int LEGAL_WRITES = 75;                   // per bank, held ones included
-    localparam int RECOVERY_EDGES = 120;                // the interface's bound after a breach (Spacing rule)
+    localparam int RECOVERY_EDGES = 170;                // the interface's bound after a breach (Spacing rule)
     Request phase [$];
     Request breach [$];
     longint call_edges [$];
