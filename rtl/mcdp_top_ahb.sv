@@ -68,10 +68,11 @@ module mcdp_top_ahb
   } state_t;
 
   // PIN REGISTERS
-  // Every AHB-Lite input is registered at the pins, with no logic in front, because the
-  // 279.6 ps left inside the port budget does not hold the decode. The registers below that
-  // take an input are kept one edge behind (the *_r registers), and their values as the
-  // protocol sees them (the *_eff signals) are formed from these and the pin registers
+  // Every AHB-Lite input is registered at the pins. Only the address check that the
+  // response needs is decoded in front of its two registers, because the response leaves
+  // from the pin registers within the same port budget and had no room for it there. The
+  // registers below that take an input are kept one edge behind (the *_r registers), and
+  // their values as the protocol sees them are formed from these and the pin registers
   // after the edge. The ports therefore behave exactly as with the decode in front.
   logic        hsel_q;
   logic        hready_q;
@@ -80,6 +81,13 @@ module mcdp_top_ahb
   logic        hwrite_q;
   logic [2:0]  hsize_q;
   logic [31:0] hwdata_q;
+  logic        is_part_in;
+  logic        bad_in;
+  logic        is_part_q;
+  logic        bad_q;
+
+  assign is_part_in = haddr[11:8] == 4'h1 && haddr[4:2] < 3'(PART_REGS);
+  assign bad_in     = hsize != 3'b010 || haddr[1:0] != 2'b00 || !(haddr[11:2] <= INDEX_ERR || is_part_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,19 +95,18 @@ module mcdp_top_ahb
     end else begin
       hsel_q <= hsel;
     end
-    hready_q <= hready;
-    htrans_q <= htrans[1];
-    haddr_q  <= haddr;
-    hwrite_q <= hwrite;
-    hsize_q  <= hsize;
-    hwdata_q <= hwdata;
+    hready_q  <= hready;
+    htrans_q  <= htrans[1];
+    haddr_q   <= haddr;
+    hwrite_q  <= hwrite;
+    hsize_q   <= hsize;
+    hwdata_q  <= hwdata;
+    is_part_q <= is_part_in;
+    bad_q     <= bad_in;
   end
 
   // ADDRESS PHASE
   logic       start;
-  logic       is_top;
-  logic       is_part;
-  logic       bad;
   state_t     state_r;
   state_t     state;
   logic [9:0] index_r;
@@ -114,9 +121,6 @@ module mcdp_top_ahb
   logic       hresp_r;
 
   assign start   = hsel_q && hready_q && htrans_q && (state_r == IDLE);
-  assign is_top  = haddr_q[11:2] <= INDEX_ERR;
-  assign is_part = haddr_q[11:8] == 4'h1 && haddr_q[4:2] < 3'(PART_REGS);
-  assign bad     = hsize_q != 3'b010 || haddr_q[1:0] != 2'b00 || !(is_top || is_part);
 
   assign index_q = start ? haddr_q[11:2] : index_r;
   assign write_q = start ? hwrite_q : write_r;
@@ -134,13 +138,13 @@ module mcdp_top_ahb
     wait_count = wait_count_r;
     case (state_r)
       IDLE: begin
-        hresp = start && bad;
+        hresp = start && bad_q;
         if (start) begin
           hreadyout  = 1'b0;
           wait_count = '0;
-          if (bad) begin
+          if (bad_q) begin
             state = ERROR;
-          end else if (is_part) begin
+          end else if (is_part_q) begin
             state = PART;
           end else begin
             state = TOP;
