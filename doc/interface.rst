@@ -51,11 +51,10 @@ Port                   Dir  Width  Edge                          Description
 The reset inputs are asserted asynchronously and released synchronously inside
 the block. Their effects and minimum lengths are given under Resets.
 
-``dclk<c>`` must run at 570 MHz or faster while any request to its two
-subchannels is outstanding. A subchannel's credits outnumber the places of
-its request crossing, and the crossing stays within them only while its
-``dclk`` side takes the requests at that rate (Banksia-MCDP plan,
-Throughput).
+Requests need no least ``dclk<c>`` rate. A subchannel's request crossing has
+a place for each of its credits, so it holds every request sent to it however
+slowly its ``dclk`` side takes them. A slower ``dclk<c>`` lowers the rate of its
+subchannels. Figures in ns in this document are given at the rated clocks.
 
 Mesh ports
 ----------

@@ -14,8 +14,8 @@ package mcdp_pkg;
   localparam int PORT_COUNT = 2;
   localparam int TRACKER_DEPTH = 40;
   localparam int TAG_W = 6;
-  localparam int REQ_FIFO_DEPTH = 8;
-  localparam int CREDIT_COUNT = TRACKER_DEPTH + REQ_FIFO_DEPTH + 24;   // per subchannel, 24 beyond the crossing's places
+  localparam int REQ_FIFO_DEPTH = 32;
+  localparam int CREDIT_COUNT = TRACKER_DEPTH + REQ_FIFO_DEPTH;   // per subchannel, one per request crossing place
   localparam int RETURN_DEPTH = 16;
   localparam int READ_CAP = 32;
 

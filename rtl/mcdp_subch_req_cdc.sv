@@ -28,10 +28,9 @@ module mcdp_subch_req_cdc
   input  logic [2:0]             release_count    // tracker entries freed this cycle
 );
 
-  // The FIFO has TRACKER_DEPTH + REQ_FIFO_DEPTH places, fewer than the top's CREDIT_COUNT
-  // credits. It still holds them, because the dclk side takes one entry per cycle while the
-  // tracker has room, and a full tracker leaves only CREDIT_COUNT - TRACKER_DEPTH for it. The
-  // bound needs dclk at 0.38 of fclk or faster. The check below watches the fill.
+  // The FIFO has a place for each of the top's CREDIT_COUNT credits. No bound by the clock
+  // rates holds fewer: credits that come back while a burst still arrives are spent again at
+  // once, and the tracker's entry lifetimes have no floor.
   localparam int CREDITS = TRACKER_DEPTH + REQ_FIFO_DEPTH;
   localparam int COUNT_MOD = 2 * CREDITS;
   localparam int POINTER_W = $clog2(COUNT_MOD);
@@ -199,21 +198,23 @@ module mcdp_subch_req_cdc
 
   always_ff @(posedge dclk) begin
     if (checks_on && d_rst_n) begin
-      assert (release_pending < CREDIT_W'(CREDITS))
-        else $error("credit release backlog beyond the credit count");
+      assert (release_pending <= CREDIT_W'(TRACKER_DEPTH))
+        else $error("credit release backlog beyond the tracker's entries");
     end
   end
 
-  // The fill is read across the crossing, which only a simulation can do.
+  // The fill is read across the crossing, which only a simulation can do. Each write is
+  // judged at its own edge against the read count of that instant. A fill sampled after the
+  // write misses a full crossing that the dclk side pops before the next fclk edge.
   pointer_t fill;
 
   assign fill = (write_count >= read_count) ? write_count - read_count
                                             : write_count + pointer_t'(COUNT_MOD) - read_count;
 
   always_ff @(posedge fclk) begin
-    if (checks_on && f_rst_n && d_rst_n) begin
-      assert (fill <= pointer_t'(CREDITS))
-        else $error("request crossing holds %0d entries, beyond its %0d places", fill, CREDITS);
+    if (checks_on && f_rst_n && d_rst_n && request_valid) begin
+      assert (fill < pointer_t'(CREDITS))
+        else $error("request written into a full crossing, %0d of its %0d places taken", fill, CREDITS);
     end
   end
 `endif
