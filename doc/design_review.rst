@@ -238,12 +238,12 @@ layout run that has not been made on the revised plan.
        subchannels, more than the 11% of stalled cycles that 95% allows.
      - Measured first (runs/041): the ports stalled on credits in 7% and 19%
        of their cycles and never on the read cap or a merge queue. The top
-       now hands out 72 credits per subchannel, which the crossing's 48
-       places hold by rate. A deeper tracker and a port queue that lets
+       now hands out 72 credits per subchannel, and the request crossing
+       has a place for each. A deeper tracker and a port queue that lets
        requests pass were tried and not kept.
      - ``+test=workload``: ``rate_pct`` 93.8 against 95 (was 84.9), with the
        reorder slots now the limit (miss). Stalls by cause with
-       ``make bench-rates``. ``+test=burst`` asserts the crossing's fill.
+       ``make bench-rates``. The crossing's assertion judges every write.
    * - DR-22
      - medium
      - A read-only stream at DFI peak needs about 175 reorder slots per port

@@ -144,13 +144,10 @@ The five clocks are asynchronous to each other. Every crossing between
 synchronizers (Banksia-MCDP plan, Clocks). The chip needs no timing between
 them.
 
-Each ``dclk<c>`` must run at 570 MHz or faster while any request to its two
-subchannels is outstanding (Banksia-MCDP interface, Clocks, resets and
-scan). A subchannel's 72 credits outnumber the places of its request
-crossing, and the crossing stays within them only while its ``dclk`` side
-takes requests at that rate (runs/041). The chip may therefore slow or stop
-a ``dclk`` below that rate only while its subchannels have nothing
-outstanding.
+A ``dclk<c>`` needs no least rate while requests are outstanding, because a
+subchannel's request crossing has a place for each of its 72 credits
+(Banksia-MCDP interface, Clocks, resets and scan). A slower ``dclk<c>``
+lowers the rate of its two subchannels.
 
 Inside the block ``fclk`` runs on a trunk from the corner pin to the twelve
 regional gates and on trees below them. The insertion that the chip's timer

@@ -61,7 +61,7 @@ Read path:
 Flow control is by credits and slot counts, so no bus between the top and a
 partition needs back-pressure. A subchannel's 72 credits cover its 40 tracker
 entries and the requests waiting in front of them in its request crossing,
-whose 48 places hold them by rate (see Throughput). The credit loop therefore
+which has a place for each credit (see Throughput). The credit loop therefore
 does not add to the tracker's lifetime. A port may have 32 reads outstanding
 at one subchannel. The return buffer is guarded by ``rd_permit`` toward the
 scheduler.
@@ -89,7 +89,7 @@ AHB-Lite slave              top          ``fclk``  Top registers and access to t
                                                    ungated
 Gate controller             top          ``fclk``  Twelve registered gate enables, ungated
 Reset synchronizers         top          all       ``fclk`` and one per channel
-Request crossing            partition    both      48-entry Gray-pointer FIFO and credit return
+Request crossing            partition    both      72-entry Gray-pointer FIFO and credit return
 Tracker                     partition    ``dclk``  40 entries, same-line dependency vectors, notice
                                                    and call logic, spacing check
 Call crossing               partition    both      Write calls into ``fclk`` for the bank requests
@@ -556,21 +556,32 @@ queue absorbs the uneven spread of the hash. With 48 credits only about 4
 requests could wait, and the ports stalled on credits in 7% and 19% of their
 cycles (runs/041).
 
-The crossing has 48 places, fewer than the credits, and still holds them:
+The request crossing has a place for each credit, 72 in all
+(``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH``, with ``REQ_FIFO_DEPTH`` = 32). No
+bound by the clock rates holds the credits in fewer places:
 
-- A credit is held from allocation until its entry is released, so with the
-  tracker full at most 72 - 40 = 32 requests are in the crossing.
+- A credit is held from allocation until its tracker entry is released, so
+  with the tracker full at most 72 - 40 = 32 requests are in the crossing.
 - While the tracker has room, its ``dclk`` side takes one request per
-  ``dclk`` cycle, and the merge queue sends at most one per ``fclk`` cycle.
-  A burst of all 72 credits into an idle subchannel then leaves at most
-  72 x (1 - r) + 3 requests in the crossing, where r is the ratio of the
-  ``dclk`` and ``fclk`` frequencies and 3 the synchronizer's delay in
-  ``dclk`` cycles. At 700 MHz this is 41. It stays within 48 places for r of
-  0.38 and more (570 MHz), which the interface requires while requests are
-  outstanding.
+  ``dclk`` cycle, and the merge queue sends up to one per ``fclk`` cycle. The
+  fill then depends on how soon the credits come back. With short entry
+  lifetimes, credits released during a burst are spent again at once, and
+  the crossing can fill past the 72 x (1 - r) + 3 that one burst from idle
+  leaves, where r is the ratio of the ``dclk`` and ``fclk`` frequencies and
+  3 the synchronizer's delay in ``dclk`` cycles.
+- The interface states no least read latency and lets the scheduler call a
+  notice at the next edge, so entry lifetimes have no floor. With both ports
+  sending to one subchannel, calls at the next edge and read data 8 edges
+  after the call, the crossing reached 49 requests at 700 MHz and 51 at
+  570 MHz in simulation.
 
-An assertion on the crossing's fill checks this in every run. The burst run,
-with every request on one subchannel, reaches 42.
+So ``dclk`` needs no least rate for the crossing. The 24 places above 48 cost
+1,085 registers and 536 um2 of synthesized cells, 3.8% of the partition.
+
+An assertion in the crossing judges every write at its own ``fclk`` edge, from
+the write and read counts of both sides, and fails on a write into a full
+crossing. The burst run, with every request on one subchannel, reaches 42 of
+72.
 
 Reorder slots
 -------------

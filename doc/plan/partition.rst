@@ -38,7 +38,7 @@ Sizes
 Item                                   Size                       Reason
 =====================================  =========================  ====================================
 tracker                                40 entries                 ``TRACKER_DEPTH``
-request crossing FIFO                  48 entries                 holds 72 credits by rate
+request crossing FIFO                  72 entries                 one per credit
 write call crossing                    2 x 8 calls                one queue per bank
 landing places                         8 lines                    6 needed under the spacing rule
 read order FIFO                        64 reads                   each holds a tracker entry (40)
@@ -46,18 +46,17 @@ return buffer, data                    16 lines                   ``RETURN_DEPTH
 return buffer, line records            64 records                 two ports of 32 reads
 =====================================  =========================  ====================================
 
-The request crossing FIFO has ``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH`` = 48
-places, because the top may send one request per ``fclk`` cycle while the
-tracker takes at most one per ``dclk`` cycle. With the tracker far from full,
-the FIFO can fill to most of the credits. The top hands out 72 credits, which
-the 48 places hold as long as ``dclk`` runs at 0.38 of ``fclk`` or faster
-(plan, Throughput). A simulation assertion checks the fill at every ``fclk``
-edge. It is a Gray
-pointer FIFO over 96 pointer values, which are sent as the middle 96 codes of
-a 7-bit reflected Gray code, so that the wrap is a one-bit change too. The
-write pointer can name 128 counts, of which 96 are used, so a write is also
-held to an index inside the 48 entries; no count reachable from reset is
-refused.
+The request crossing FIFO has ``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH`` = 72
+places, one for each credit that the top hands out. The top may send one
+request per ``fclk`` cycle while the tracker takes at most one per ``dclk``
+cycle, and credits that come back during a burst are spent again, so with the
+tracker far from full the FIFO can fill to nearly all the credits (plan,
+Throughput). A simulation assertion checks every write against the read count
+of that instant. It is a Gray pointer FIFO over 144 pointer values, which are
+sent as the middle 144 codes of an 8-bit reflected Gray code (offset 56), so
+that the wrap is a one-bit change too. The write pointer can name 256 counts,
+of which 144 are used, so a write is also held to an index inside the 72
+entries; no count reachable from reset is refused.
 
 Outline
 =======

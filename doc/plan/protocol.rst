@@ -25,7 +25,7 @@ Item                        Model     Design
 Mesh ports                  2         2
 Subchannels                 1         8
 Tracker entries             2         40
-Request crossing            1         48
+Request crossing            1         72
 Credits                     3         72
 Merge queue                 2         4
 Write slots per port        1         64
@@ -207,15 +207,14 @@ almost full, early enough for the requests already on the wire and in the
 register stages, and the merge queue holds while it is set. This adds one
 partition output and one merge queue stall to the interface.
 
-The design took another way. Its crossing has 48 places for 72 credits, and
-the rates bound the fill: with the tracker full at most 32 requests wait, and
-a burst into an idle subchannel leaves at most 41 at 700 MHz (plan,
-Throughput). The model has no rates, so it cannot show this, and an assertion
-on the crossing's fill stands in every run.
+The design took another way. Its crossing has a place for each of the 72
+credits, so it cannot overfill at any clock rate and needs no flag (plan,
+Throughput). The model keeps its flag, and in the design an assertion that
+judges every write into the crossing stands in every run.
 
 Test: ``burst`` with ``HASH.fold`` = 0, so that every line goes to
-subchannel 0, both ports at full rate, and the assertion on the crossing's
-fill (42 of 48 at most).
+subchannel 0, both ports at full rate, and the assertion on every write into
+the crossing (42 of 72 at most).
 
 Allocation beside a release
 ---------------------------

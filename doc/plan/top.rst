@@ -111,8 +111,8 @@ end of a subchannel's credits and nothing otherwise.
 The counters take each cycle's allocations one edge late, and the flags add
 those allocations back in:
 
-- Credits start at 72 (``CREDIT_COUNT``, ``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH``
-  + 24) per subchannel, drop at allocation and come back by
+- Credits start at 72 (``CREDIT_COUNT``, ``TRACKER_DEPTH`` + ``REQ_FIFO_DEPTH``)
+  per subchannel, drop at allocation and come back by
   ``credit_return``, registered once.
 - Read counts rise at allocation and drop when the line is collected from the
   partition.
@@ -164,10 +164,9 @@ way between allocation and the tracker or back, so only about 3 requests can
 queue ahead of a full tracker. In trial runs with more credits (and a request
 crossing sized to match) the rate rose to 89.7 with 56 and 90.8 with 64,
 where the reorder slots began to stall the ports instead (about 123 of 128
-in use). The crossing's 48 places turned out to hold 72 credits by rate
-(plan, Throughput), so the top now hands out 72 without a larger crossing.
-That took ``rate_pct`` from 84.9 to 93.8 and left the reorder slots as the
-ports' only large stall (runs/041).
+in use). The top now hands out 72, and the request crossing has a place for
+each (plan, Throughput). That took ``rate_pct`` from 84.9 to 93.8 and left the
+reorder slots as the ports' only large stall (runs/041).
 
 The run's loaded latency is 116 ns rather than 110, because the bench's
 scheduler calls on average 4.4 edges (writes) and 6.3 edges (reads) later
