@@ -357,7 +357,7 @@ reaches the mirror only after the gate has opened again, and the first copy
 to arrive then was taken before the gate closed. The top therefore holds
 every register access for a fixed count, long enough for a copy asked for
 after the address phase to reach the mirror. We derive the count at the
-slowest ``dclk`` that the interface allows, 570 MHz (1.754 ns, 2.63 ``fclk``
+``dclk`` of 570 MHz, the slowest for which the interface states the read's lag (1.754 ns, 2.63 ``fclk``
 periods). The ``fclk`` edges are numbered from the one that ends the address
 phase (edge 1), and each synchronizer counts two stages and one edge for
 metastability.
