@@ -432,6 +432,7 @@ package mcdp_ref;
     bit done;
     realtime done_at;
     bit without_permit;         // read called while rd_permit was 0
+    int epoch;                  // write notices of its line before its notice
 
     int halves_read;
     line_t read_data;
@@ -546,6 +547,7 @@ package mcdp_ref;
     Request pending [$];        // accepted, not yet released on DFI
     Request tags [TAG_COUNT];
     int notices;
+    int write_notices [address_t];
 
     function new(int index);
       subchannel = index;
@@ -618,7 +620,11 @@ package mcdp_ref;
         end
       end
 
+      if (!write_notices.exists(address)) write_notices[address] = 0;
+      if (write) write_notices[address]++;
+
       found.noticed = 1;
+      found.epoch = write_notices[address];
       found.tag = tag;
       found.noticed_at = now;
       found.notice_edge = at_edge;
@@ -631,6 +637,12 @@ package mcdp_ref;
         end
       end
       return found;
+    endfunction
+
+    // Reads of one line noticed with no write notice of it between them read the same data.
+    function int epoch_of(Request request);
+      if (request.noticed) return request.epoch;
+      return write_notices.exists(request.address) ? write_notices[request.address] : 0;
     endfunction
 
     // A reset of the partition: every allocation is gone.

@@ -725,7 +725,8 @@ package mcdp_tb_env;
         for (int index = 0; index < orders[request.port].by_id[id].size(); index++) begin
           twin = orders[request.port].by_id[id][index];
           if (twin.subchannel == request.subchannel && twin.address == request.address && twin.sector == request.sector &&
-              twin.kind == KIND_NORMAL && twin.halves_read == half_count(twin.sector) && !twin.responded) begin
+              twin.kind == KIND_NORMAL && twin.halves_read == half_count(twin.sector) && !twin.responded &&
+              trackers[request.subchannel].epoch_of(twin) == trackers[request.subchannel].epoch_of(request)) begin
             swap_progress(request, twin);
             return;
           end
@@ -743,6 +744,7 @@ package mcdp_tb_env;
       copy.noticed = first.noticed;
       copy.tag = first.tag;
       copy.noticed_at = first.noticed_at;
+      copy.epoch = first.epoch;
       copy.notice_edge = first.notice_edge;
       copy.called = first.called;
       copy.call_edge = first.call_edge;
@@ -756,6 +758,7 @@ package mcdp_tb_env;
       first.noticed = second.noticed;
       first.tag = second.tag;
       first.noticed_at = second.noticed_at;
+      first.epoch = second.epoch;
       first.notice_edge = second.notice_edge;
       first.called = second.called;
       first.call_edge = second.call_edge;
@@ -769,6 +772,7 @@ package mcdp_tb_env;
       second.noticed = copy.noticed;
       second.tag = copy.tag;
       second.noticed_at = copy.noticed_at;
+      second.epoch = copy.epoch;
       second.notice_edge = copy.notice_edge;
       second.called = copy.called;
       second.call_edge = copy.call_edge;
