@@ -466,14 +466,29 @@ flow-gate: $(FLOW_GATE_REPORTS)
 	python3 scripts/flow_gate.py --pending signoff/pending --messages tools/log_faults.txt \
 	  --level mcdp_subch:$(SUBCH):placed,clock,routed,final --level mcdp:$(TOP):placed,clock,routed,final
 
-# The case holds a fault of each kind that the reports list and one pending
-# item; the gate must fail on exactly the eight others.
+# The bad case holds a fault of each kind that the reports list, and its
+# rows excuse one. The top case matches the figures of its rows and passes.
+# Each variant changes one report or row of the top case and must fail on
+# that item alone, the verdict in its folder.
+FLOW_GATE_CASE := tests/cases/flow_gate
+FLOW_GATE_VARIANTS := top_unrouted top_router_unread top_setup top_endpoints top_rule top_violations top_wildcard
+
 flow-gate-case:
-	@mkdir -p $(BUILD)/ci
-	python3 scripts/flow_gate.py --pending tests/cases/flow_gate/pending --messages tools/log_faults.txt \
-	  --level mcdp_subch:tests/cases/flow_gate:placed,routed > $(BUILD)/ci/flow_gate_case.log; \
-	  status=$$?; cat $(BUILD)/ci/flow_gate_case.log; \
-	  test $$status -eq 1 && grep -qx 'flow gate: FAIL, 7 failed, 2 pending' $(BUILD)/ci/flow_gate_case.log
+	@rm -rf $(BUILD)/ci/flow_gate && mkdir -p $(BUILD)/ci/flow_gate
+	python3 scripts/flow_gate.py --pending $(FLOW_GATE_CASE)/bad/pending --messages tools/log_faults.txt \
+	  --level mcdp_subch:$(FLOW_GATE_CASE)/bad:placed,routed > $(BUILD)/ci/flow_gate/bad.log; \
+	  status=$$?; cat $(BUILD)/ci/flow_gate/bad.log; \
+	  test $$status -eq 1 && grep -qx 'flow gate: FAIL, 8 failed, 1 pending' $(BUILD)/ci/flow_gate/bad.log
+	@for case in top $(FLOW_GATE_VARIANTS); do \
+	  folder=$(BUILD)/ci/flow_gate/$$case; mkdir -p $$folder; \
+	  cp $(FLOW_GATE_CASE)/top/* $$folder/ && cp $(FLOW_GATE_CASE)/$$case/* $$folder/ || exit 1; \
+	  python3 scripts/flow_gate.py --pending $$folder/pending --messages tools/log_faults.txt \
+	    --level mcdp:$$folder:final > $$folder.log; status=$$?; \
+	  echo "=== $$case"; cat $$folder.log; \
+	  grep -qxF "$$(cat $$folder/verdict)" $$folder.log || { echo "$$case: expected $$(cat $$folder/verdict)"; exit 1; }; \
+	  case "$$(cat $$folder/verdict)" in *PASS*) expected=0 ;; *) expected=1 ;; esac; \
+	  test $$status -eq $$expected || { echo "$$case: exit $$status"; exit 1; }; \
+	done
 
 # EQUIVALENCE
 # The final netlists of both levels, scan chains stitched, against their RTL
