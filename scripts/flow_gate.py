@@ -307,6 +307,17 @@ def better(found, row):
     return False
 
 
+def figure(found):
+    """The figure that a row would need to excuse the item as it is now."""
+    if found.kind == "slack":
+        return "%.1f ps" % found.value
+    if found.names is not None:
+        return "{:,} ({})".format(found.value, ", ".join(sorted(found.names)))
+    if found.kind == "count":
+        return "{:,}".format(found.value)
+    return None
+
+
 def wider_rows(level, found, other):
     """Sign-off rows that would match the item by their key alone, and why
     they do not excuse it."""
@@ -386,10 +397,12 @@ def main():
                     excused += 1
                     print("pending %s %s" % (key, item.detail))
                     if better(item, row):
-                        print("note    %s is better than row %d lists" % (key, row.number))
+                        print("note    %s is better than row %d lists, now %s" % (key, row.number, figure(item)))
                 else:
                     failed += 1
                     print("FAIL    %s %s (%s)" % (key, item.detail, reason))
+                    if figure(item):
+                        print("        figure now: %s" % figure(item))
             print("checked %s %s: %d items" % (level, stage, len(found)))
 
     for row in sorted(set(own.values()), key=lambda row: row.number):
