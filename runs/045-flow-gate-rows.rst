@@ -1,4 +1,4 @@
-044: flow gate rows by stage and figure
+045: flow gate rows by stage and figure
 =======================================
 
 The flow gate took a row of ``signoff/pending`` by its key alone. The
