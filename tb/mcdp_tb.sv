@@ -647,21 +647,34 @@ module mcdp_tb;
     block_reset_low = 1;
     block_reset_at = 0;
     board.block_reset(0);
-    fork
-      begin
-        #(block_length);
-        fclk_rst_n = 1'b1;
-        block_reset_low = 0;
-      end
-      begin
-        #(channel_length);
-        for (int channel = 0; channel < 4; channel++) begin
-          dclk_rst_n[channel] = 1'b1;
-          channel_reset_low[channel] = 0;
-          channel_release_at[channel] = $realtime;
+
+    // Both releases in time order, without a fork: the coverage build of the
+    // bench's simulator splits the initial process between a fork's
+    // declaration and its use here and does not compile.
+    begin
+      realtime first = block_length < channel_length ? block_length : channel_length;
+      realtime last = block_length < channel_length ? channel_length : block_length;
+      bit block_done = 0;
+      bit channels_done = 0;
+
+      #(first);
+      for (int step = 0; step < 2; step++) begin
+        if (!block_done && block_length <= (step == 0 ? first : last)) begin
+          fclk_rst_n = 1'b1;
+          block_reset_low = 0;
+          block_done = 1;
         end
+        if (!channels_done && channel_length <= (step == 0 ? first : last)) begin
+          for (int channel = 0; channel < 4; channel++) begin
+            dclk_rst_n[channel] = 1'b1;
+            channel_reset_low[channel] = 0;
+            channel_release_at[channel] = $realtime;
+          end
+          channels_done = 1;
+        end
+        if (step == 0) #(last - first);
       end
-    join
+    end
     repeat (4) @(posedge fclk);
     outputs_judged = 1;
     wait_flushes(2000.0);
@@ -2298,7 +2311,9 @@ module mcdp_tb;
       call_delay[WAIT_SUBCH] = 2;
       busy_feed = 1;
       fork
-        feed_busy_port(busy_port);
+        begin
+          feed_busy_port(busy_port);
+        end
       join_none
       repeat (500) @(posedge fclk);
 
