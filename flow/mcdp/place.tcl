@@ -41,35 +41,6 @@ foreach half {0 1} centre {200.0 600.0} {
   }
 }
 
-# MERGE QUEUES
-# Each merge queue stands over its own partition, whose request pins it
-# drives. Left free, the placer drew a queue's valid and count registers
-# toward the allocation, 330 um from their partition, and the gate that
-# clocks the queue and the partition, which stands at the middle of its
-# sinks, then rooted the tree 150 um from the partition's clock pin: that
-# region's registers came 48 ps after every other's, and the clock stage
-# brings every region to the latest.
-foreach s {0 1 2 3 4 5 6 7} {
-  set box [[$block findInst u_subch$s] getBBox]
-  set merge_region($s) [odb::dbRegion_create $block merge_queue$s]
-  $merge_region($s) setRegionType INCLUSIVE
-  odb::dbBox_create $merge_region($s) [$box xMin] $strip_y [$box xMax] [expr {$strip_y + round(60.0 * $dbu)}]
-  set merge_members($s) 0
-}
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^g_merge\[(\d)\]\.} $name -> index]} {
-    $merge_region($index) addInst $inst
-    incr merge_members($index)
-  }
-}
-foreach s {0 1 2 3 4 5 6 7} {
-  if {$merge_members($s) == 0} {
-    error "place: no cells of merge queue $s"
-  }
-  puts "place: merge queue $s, $merge_members($s) cells over its partition"
-}
-
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density 0.50
 
