@@ -61,3 +61,7 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 069,2026-12-26,f9a1bca,mcdp,final,-74.2,108.0,-620.3,2.2,,3679,,,runs/039 layout 4 (as layout 1 of 933c28c): one clock target for every top sink; fclk insertion 644.1 ps and skew 60.3 / 59.6 ps at SS; gate spread 31.5 ps
 070,2026-12-26,203dab6,mcdp_subch,mutants,,,,,,,,,runs/043: sign-off mutants with the late run filling each bank's call queue: 26 of 30 (control 19 of 20) against 22; survivors 17 22 25 26 caught; 654 s on two cores
 071,2026-12-27,77fa519,mcdp_subch,synth,,,,,,,14113,87064,runs/044: deferred write call pushed only at an edge without a write call; landing heads match only once granted; estimate fclk -54.4 ps (wr_tag to land_select) and dclk +13.5 ps (defer_pick to the credit count) against -56.4 and +23.8 at 598844c
+072,2026-12-27,530a660,mcdp_subch,final,6.8,127.6,0.0,8.7,0,0,14657,103832,runs/046: crossing of 72 places, deferred calls and landing heads of runs/044; utilization 64.6% by the own script at the outline of runs/039
+073,2026-12-27,2c3fa3b,mcdp,clock,-4573.7,,,,,,,,runs/046 layout B (not kept): every merge queue register in a region over its partition; request stage pushes into entries 300 um away
+074,2026-12-27,2c3fa3b,mcdp,clock,-151.7,,-79295.1,,,,,,runs/046 layout C (not kept): only the merge queues' valid and count registers over their partitions; group gate 0's region at 697.8 ps sets the clock target
+075,2026-12-27,29fdba6,mcdp,final,-104.3,107.6,-1767.7,1.6,,4093,,181025,runs/046 layout 6: the RTL of runs/044 to runs/046; clock target 652.0 ps from partition 7's region (588.9 ps on layout 4); utilization 40.4%
