@@ -12,17 +12,20 @@ its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
 The block is **not signed off**. The partition's whole sign-off run on this
-state failed two checks, and the top's last whole run failed on an older
-floorplan and RTL than those delivered here (Sign-off below). What the chip can rely on, and what is still open, is
+state passed. The top has had no whole run on layout 6, and its last whole
+run failed on an older floorplan and RTL than those delivered here
+(Sign-off below). What the chip can rely on, and what is still open, is
 listed here with the run that gave each figure.
 
 Unless another source is named, the figures come from ``make views`` on the
-final databases of layout 4 (runs/039, commit f9a1bca), the top's layout of
-this state, and of the partition built at the same commit. Its RTL carries
-the reset scheme of runs/040 and the 72 credits per subchannel of runs/041.
-The outline, the pins and the chains follow from the floorplan and scan
-scripts, and will move when those change. The views are then built again by
-``make views`` and the figures read from them as described below.
+final databases of layout 6 (runs/046, commit 29fdba6), the top's layout of
+this state, and of the partition built on the same RTL (commit 530a660).
+Its RTL carries the reset scheme of runs/040, the 72 credits per subchannel
+of runs/041 and the interface repairs of runs/044 and runs/046, among them
+a request crossing with a place for each credit. The outline, the pins and
+the chains follow from the floorplan and scan scripts, and will move when
+those change. The views are then built again by ``make views`` and the
+figures read from them as described below.
 
 Outline and placement
 =====================
@@ -34,11 +37,12 @@ south strip, the partition's height and the north strip. The north strip is
 100.44 um, the register files' 33.6 um and a band of 240 rows below them,
 which is the only height tried whose global route left no edge short of
 tracks. The revised plan's outline of 266,000 um2 at 2.4:1 did not route, so
-the block is 1.99:1 (runs/039). The die adds 0.432 um at the sides and
+the block is 1.99:1 (runs/039). Layout 6 and its partition keep this
+outline and these pins (runs/046). The die adds 0.432 um at the sides and
 1.08 um at the bottom and top (Banksia-MCDP plan, Top floorplan).
 
 =========================  ===========================  ======================
-Item                       Layout 4                     Source
+Item                       Layout 6                     Source
 =========================  ===========================  ======================
 Block outline              792.720 x 398.520 um         ``mcdp.lef``
                            (315,913 um2, 1.99:1)
@@ -158,8 +162,8 @@ registers at the other end of a port must be clocked at that arrival, or the
 difference comes out of the outside share of the port's budget. The Liberty
 views count from the block's clock pins, so their port checks and delays
 hold the insertion. At SS, for example, ``mesh0_req_valid`` must hold for
-457 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
-changes up to 732 ps after it, at the smallest slew and load of their
+539 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
+changes up to 829 ps after it, at the smallest slew and load of their
 tables.
 
 =========  ======  ==================  ===============  ===========
@@ -167,13 +171,13 @@ Clock      Corner  Clock tree path     Mean arrival at  Reference
                    (ps, rising, at     registers (ps)   register
                    0 slew)
 =========  ======  ==================  ===============  ===========
-``fclk``   SS      531.4 to 603.7      567.2            write bus 0
-``fclk``   TT      404.9 to 470.4      433.4            write bus 0
-``fclk``   FF      333.9 to 399.0      362.1            write bus 0
-``dclk0``  SS      243.1 to 273.1      256.1            scheduler
-                                                        port 0
-``dclk3``  SS      370.8 to 413.6      396.0            scheduler
-                                                        port 6
+``fclk``   SS      595.5 to 683.1      640.2            write bank 0
+``fclk``   TT      454.7 to 524.7      487.3            write bank 0
+``fclk``   FF      378.7 to 443.3      405.8            write bank 0
+``dclk0``  SS      243.4 to 273.5      264.8            scheduler
+                                                        port 1
+``dclk3``  SS      393.5 to 443.7      434.3            scheduler
+                                                        port 7
 =========  ======  ==================  ===============  ===========
 
 The mean arrival covers the top's registers, since the partitions are timed
@@ -182,24 +186,42 @@ the constraint views. The ``dclk1`` and ``dclk2`` figures at every corner
 are in ``mcdp_clock_arrival.txt`` and the Liberty views.
 
 Every ``fclk`` sink of the top is built to one target, the ungated branch
-included, which no longer has an early window of its own. The clock trees
-meet their targets but one. The top's clock check (``make
-check-clock-top``) on layout 1 of runs/039 (commit 933c28c), which layout 4
-reproduces in every figure, reads the same in ``func`` and ``shift``. At SS,
-with derates, ``fclk`` insertion is 644.1 ps against 650 ps, and skew
-60.3 ps block-wide against 120 ps and 59.6 ps in the top against 60 ps. The
-ungated branch's registers arrive at 610.4 to 643.6 ps, the latest of the
-top's sinks. ``dclk`` reaches 433.6 ps of insertion (``dclk3``) and 47.0 ps
-of skew, against 650 ps and 60 ps. The twelve gates arrive within 31.5 ps
-of each other, against 30 ps, which is the miss. At FF the ``fclk``
-insertion is 423.4 ps, with 59.7 ps of skew in the block and in the top,
-``dclk`` 308.3 ps with 37.1 ps, and the gates spread 31.7 ps. The check
-measures neither the typical corner nor clock slew.
+included, which has no early window of its own. The clock stage brings
+every region's mean arrival to that of the latest region. On layout 6 this
+was partition 7's region at 652.0 ps, against 588.9 ps on layout 4,
+because the placer had drawn the valid and count registers of that
+partition's merge queue 330 um to its west (runs/046).
+
+The top's clock check (``make check-clock-top``) on layout 6 (runs/046)
+reads the same in ``func`` and ``shift``. At SS, with derates, ``fclk``
+insertion is 727.2 ps against 650 ps, and skew 87.2 ps block-wide against
+120 ps and 61.8 ps in the top against 60 ps. The ungated branch's registers arrive at
+676.1 to 717.5 ps. ``dclk`` reaches 475.6 ps of insertion (``dclk3``) and
+54.4 ps of skew, against 650 ps and 60 ps. The twelve gates arrive within
+31.5 ps of each other, against 30 ps. The insertion, the top's skew and the
+gates' spread are the three misses at SS. At FF every figure meets its
+limit. The ``fclk`` insertion is 469.8 ps, with 66.8 ps of skew in the
+block and 56.6 ps in the top, ``dclk`` 337.3 ps with 46.6 ps, and the
+gates spread 26.4 ps. The check measures neither the typical corner nor
+clock slew.
+
+================================  ==========  ==========  ===========
+Figure (clock check, layout 6)    SS (ps)     FF (ps)     Limit (ps)
+================================  ==========  ==========  ===========
+``fclk`` insertion                727.2       469.8       650
+``fclk`` skew, block              87.2        66.8        120
+``fclk`` skew, top                61.8        56.6        60
+Spread of the twelve gates        31.5        26.4        30
+``dclk`` insertion (``dclk3``)    475.6       337.3       650
+``dclk`` skew (``dclk3``)         54.4        46.6        60
+================================  ==========  ==========  ===========
 
 The gate controller's last enable registers stand in two regions near
-x = 200 and 600 um. On layout 1 the enable of RB0's gate misses setup by
-18.6 ps at SS, and the other eleven pass by 9.5 to 79.4 ps (Banksia-MCDP
-plan, Clock trunk).
+x = 200 and 600 um. In the finish stage's timing of layout 6 at SS, the
+enable of subchannel gate 7 misses setup by 102.6 ps, on the path from the
+gate's own reset synchronizer, and that of group gate 0 by 83.2 ps, from
+its enable register (runs/046). The reports list no other gate's enable,
+so the slacks of the other ten were not read on layout 6.
 
 Resets
 ======
@@ -220,10 +242,10 @@ clears asynchronously and whose second flip-flop drives the logic
   synchronizer in ``fclk``.
 
 The figures below are those of the Banksia-MCDP interface (Resets) at
-commit f9a1bca, the commit of layout 4. The sign-off's crossings check
-passed this scheme at the partition (whole run) and at the top
-(``--only crossings`` on layout 4, runs/039). The chip must take these figures
-from the interface of the delivered commit.
+commit 29fdba6, the commit of layout 6. The sign-off's crossings check
+passed this scheme at the partition, in its whole run on this state, and
+at the top, among the selected checks on layout 6 (Sign-off below). The
+chip must take these figures from the interface of the delivered commit.
 
 Edges are counted for each clock from the fall of the reset input, edge 1
 being the clock's first rising edge after the fall. Each output holds its
@@ -300,20 +322,23 @@ through uninverted. The lengths come from the chains as stitched
 =======  ===========  ========  ========  ==========  ======
 Chain    Clock        In        Out       Top flops   Length
 =======  ===========  ========  ========  ==========  ======
-0        ``fclk``     north     north     1,392       9,090
-1        ``fclk``     north     north     3,685       11,383
-2        ``fclk``     north     north     2,931       10,629
-3        ``fclk``     north     north     2,934       10,632
-4        ``fclk``     north     north     3,581       11,279
-5        ``fclk``     north     north     3,255       10,953
-6        ``fclk``     north     north     4,093       11,791
-7        ``fclk``     north     north     1,205       8,903
-8 to 11  ``dclk<c>``  south     south     110         32,888
+0        ``fclk``     north     north     1,259       10,041
+1        ``fclk``     north     north     3,708       12,490
+2        ``fclk``     north     north     3,054       11,836
+3        ``fclk``     north     north     2,853       11,635
+4        ``fclk``     north     north     3,652       12,434
+5        ``fclk``     north     north     3,329       12,111
+6        ``fclk``     north     north     3,953       12,735
+7        ``fclk``     north     north     1,318       10,100
+8 to 11  ``dclk<c>``  south     south     110         32,896
 =======  ===========  ========  ========  ==========  ======
 
-A partition's ``fclk`` chain holds 7,698 flops and its ``dclk`` chain
-16,389. The scan shift simulation passed all twelve chains on layout 4's
-final netlists (runs/039).
+A partition's ``fclk`` chain holds 8,782 flops and its ``dclk`` chain
+16,393, as the partition's own scan check counts them (runs/046). Its scan
+shift passed both chains on the partition's final netlist. The top's scan
+shift simulation (``make check-scan-top``), run on layout 6's final
+netlists after runs/046, passed all twelve chains with 256 bits compared on
+each.
 
 Port budgets
 ============
@@ -392,15 +417,26 @@ Feed points assumed        a bump every 50 um on each rail, ``VSS``       ``sign
                            offset by 25 um in both directions, each a     ``scripts/bumps.py``
                            16 um pad that feeds every M9 strap of its
                            rail under it at four points 4 um apart. On
-                           the 398.52 um die the points span x = 23.4 to
-                           779.4 um and y = 19 to 381 um.
-Power at the workload      777 mW for the block in the ir check's power   ``--only ir`` on layout 4
-                           run, each partition at 44.4 mW in its own run  (runs/039), partition's
-                                                                          whole run
-Static drop, top           8.14% on ``VDD`` (57 mV) and 8.28% on ``VSS``  ``--only ir`` on layout 4
-                           (58 mV) at the partitions' nodes; the top's    (runs/039)
-                           own cells 3.03% and 3.02%; against 2.5%
-Static drop, partition     0.36% on ``VDD`` and 0.37% on ``VSS``,         ir check of the
+                           the 398.52 um die the ``VDD`` points span
+                           x = 23.4 to 779.4 um and y = 19 to 381 um,
+                           and the ``VSS`` points x = 2.4 to 752.4 um
+                           and y = 2 to 394 um.
+Power at the workload,     419 mW for the top's own cells and register    power check on layout 6
+top                        files, the partitions taken at no power        (selected checks), ir
+                                                                          check on layout 6
+Power at the workload,     44.53 mW for each partition                    power check of the
+partition                                                                 partition's whole run
+                                                                          on this state
+Static drop, top           2.60% on ``VDD`` (18.2 mV) and 2.71% on        ir check on layout 6
+                           ``VSS`` (19.0 mV) at the top's own cells by    (``--only
+                           the north edge, the register files 1.69% and   routing,ir``)
+                           2.23%, the partitions drawing no current;
+                           against 2.5%
+Static drop, top,          8.14% on ``VDD`` (57 mV) and 8.28% on          ``--only ir`` on layout 4
+layout 4                   ``VSS`` (58 mV) at the partitions' nodes,      (runs/039)
+                           each partition at 44.4 mW, and the top's own
+                           cells 3.03% and 3.02%
+Static drop, partition     0.34% on ``VDD`` and 0.39% on ``VSS``,         ir check of the
                            against 0.5%                                   partition's whole run
                                                                           on this state
 =========================  =============================================  ==========================
@@ -408,10 +444,15 @@ Static drop, partition     0.36% on ``VDD`` and 0.37% on ``VSS``,         ir che
 The specification shares 3% per rail as 2.5% at the top and 0.5% in a
 partition (Banksia-MCDP design review, DR-16). The partition meets its
 share on this state, fed at its M5 supply pins. The top misses its share
-on layout 4: its worst points are the partitions' centres, where the
-sign-off's drop map puts each partition's whole current on one node, and
-the top's own cells read at worst 3.03% on ``VDD`` and 3.02% on ``VSS``, in
-the channel between partitions 4 and 5 (runs/039). The present limits no
+on layout 6. Its ir check reads 2.60% on ``VDD`` at a hold buffer near
+(424.2, 395.0) um and 2.71% on ``VSS`` at a clock buffer near
+(472.9, 394.7) um, both by the north edge. In that run the partitions drew
+no current and their nodes stayed at the supply, so these figures leave
+out the partitions' currents through the top's grid. On layout 4, with
+each partition's 44.4 mW on one node at its centre, the partitions' nodes
+read 8.14% and 8.28% and the top's own cells at worst 3.03% and 3.02%, in
+the channel between partitions 4 and 5 (runs/039). A drop for layout 6
+with the partitions' currents has not been measured. The present limits no
 longer add 2 mW to each register file's Liberty power, while the plan
 counts 2 mW for a file (Banksia-MCDP plan, Power). The feed points include
 the bumps whose pads reach over the die's edges. Feed points further apart than
@@ -423,8 +464,10 @@ Views
 ``make views`` builds every view below into ``build/mcdp/views`` and
 ``build/mcdp_subch/views`` from the final databases of the flow, the top's
 ECO stage included, and rebuilds any stage that is out of date first. On
-layout 4's databases it ran in 181 s at two threads, each session under
-3.5 GB. Nothing it builds is committed.
+layout 6's databases it ran in 165 s at two threads, each session under
+3.4 GB, and rebuilt no stage. The partition's timing views and abstract
+were already built by its flow, so that run wrote only the partition's
+hand-off files and the top's views. Nothing it builds is committed.
 
 ==============================  ==========================================================
 File (the partition's are       Content and use
@@ -476,9 +519,10 @@ Use:
   ``dclk<c>_rst_n`` toward its ``dclk<c>``, which the chip's constraints
   should set as the block's do. Each view's
   ``minimum_period`` arc covers the paths between the block's own
-  registers. At SS it reads 709.7 ps on ``fclk`` against 666.6 ps, which is
-  the 43.1 ps miss of the mesh ports' entries from ``u_ahb`` (runs/039), and
-  at most 1320.5 ps on the ``dclk`` clocks (``dclk3``) against 1428.5 ps.
+  registers. At SS it reads 770.9 ps on ``fclk`` against 666.6 ps, which is
+  the 104.3 ps miss of the write bus into partitions 0 and 1 (runs/046),
+  and at most 1318.7 ps on the ``dclk`` clocks (``dclk2``) against
+  1428.5 ps.
 - For timing through both levels, read ``mcdp.v`` with each corner's SPEF
   and each partition instance's netlist and SPEF (``read_spef -path
   u_subch<s>``), as ``make flat-timing`` does, with ``mcdp_func.sdc`` or
@@ -493,7 +537,7 @@ Use:
   the worst setup and hold slacks of the committed files at SS and FF to
   within 0.2 ps (the partition's ``dclk`` hold at SS), and exactly for the
   top's ``fclk``, ``dclk0`` and ``dclk3``. The comparison was not repeated
-  on layout 4.
+  on layout 6.
 - The partition's views serve a rebuild of the top or timing through both
   levels. Its constraints carry the budgets that the top derives for a
   partition's pins (Banksia-MCDP plan, Constraints). The outside delays are
@@ -507,14 +551,18 @@ Sign-off
 ==============  =========================  ==============  ========================================
 Level           Run                        Layout          Result
 ==============  =========================  ==============  ========================================
-``mcdp_subch``  whole run on this state    the partition   SIGNOFF FAIL with 26 checks passed,
-                                           of layout 4     mutants and record failed, setup
-                                           (runs.csv row   +10.0 ps, hold +9.5 ps, 44.44 mW,
-                                           064, commit     IR drop 0.36% and 0.37%
-                                           f9a1bca)
+``mcdp_subch``  whole run on this state    the partition   SIGNOFF PASS with 27 checks, setup
+                                           of this state   +11.2 ps, hold +8.4 ps, 44.53 mW,
+                                           (runs.csv row   IR drop 0.34% and 0.39%, mutants 26
+                                           072, commit     of 30 (control 18 of 20)
+                                           530a660)
 ``mcdp_subch``  runs/038, commit 5653c84   build 15, at    SIGNOFF PASS with 27 checks, setup
                                            the outline     +5.1 ps, hold +9.4 ps, 44.04 mW
                                            of build 19
+``mcdp``        selected checks on         layout 6        11 checks passed, ir open (2.60% on
+                layout 6                   (runs/046,      ``VDD`` and 2.71% on ``VSS``, the
+                                           commit          partitions drawing no current),
+                                           29fdba6)        routing without a result yet
 ``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
                 c828e4c, pending list of                   slack, clocks and electrical failed,
                 commit 9efebf4                             and mutants, crossings, routing, ir,
@@ -522,10 +570,20 @@ Level           Run                        Layout          Result
                                                            pending list
 ==============  =========================  ==============  ========================================
 
-The top has had no whole sign-off run on layout 4. Its last one, on build
-17, passed lock, size, structure, design, placement, equiv, grid, bench,
-coverage, power, macros, parasitics, corners, rtl, gatesim, exceptions,
-constrained, sdc and levels. It failed setup at SS by 17.8 ps over 121
+The top has had no whole sign-off run on layout 6. We ran thirteen of its
+checks on layout 6 with ``--only``. Lock, size, design, structure,
+crossings, placement, equiv, rtl, grid, macros and power passed. The
+kernel ended that run for memory during its routing and ir checks, and
+these two were run again on their own (``--only routing,ir``). The ir check failed on both rails, at 2.60% on
+``VDD`` and 2.71% on ``VSS`` against 2.5%, and stays open under the
+pending rows of layout 4's drop (Power above). The routing check was still
+running when these notes were written, so the sign-off has not yet judged
+layout 6's routing.
+
+The top's last whole run, on build 17, passed lock, size, structure,
+design, placement, equiv, grid, bench, coverage, power, macros,
+parasitics, corners, rtl, gatesim, exceptions, constrained, sdc and
+levels. It failed setup at SS by 17.8 ps over 121
 endpoints, hold at FF by 10.6 ps over 97 endpoints, one pin's slew
 (0.359 ns against 0.32 ns) and the clock slew at TT (61.1 ps against 60 ps
 on 8 pins). Each miss stands in ``signoff/pending``, and its figures are in
@@ -533,55 +591,65 @@ runs/signoff.csv and README. Build 17 had the 405.0 um outline, the
 partition at 300.24 um and an older RTL, so none of its figures is of the
 layout delivered here.
 
-The partition of layout 4 is 96.336 x 293.76 um at 63.1% utilization,
+The partition of this state is 96.336 x 293.76 um at 64.6% utilization,
 against 61 to 63% (``signoff/pending``). The flow reads ``fclk`` setup at SS
-+5.6 ps, ``dclk`` +152.7 ps, hold at FF +9.2 ps and no router violation
-(runs/039). Its whole sign-off run on this state failed two checks. The
-mutants check caught 22 of 30 against 26, with survivors in the landing
-buffer, the reset block and the tracker's logic for deferred calls and held
-releases (review finding V-1). The record check found runs/signoff.csv
-still holding the earlier partition's figures (die area 28,924 um2 against
-28,300, ``bench_rate_pct`` 84.9 against 93.8). Neither check is on the
-pending list.
++6.8 ps, ``dclk`` +127.6 ps, hold at FF +8.7 ps on ``fclk`` and +10.8 ps on
+``dclk``, and no router violation (runs/046). Its whole sign-off run on
+this state, at three jobs, passed all 27 checks that apply in 99 minutes.
+The mutants check caught 26 of 30 (86.7%, against at least 85%), with
+survivors in the landing buffer's reserve, the reset block and the
+tracker's held release. The run recorded its figures, so the record check
+compared none. The utilization is the project's own measurement, which
+the sign-off does not judge.
 
-The sign-off has not judged the top's layout 4. The flow's own checks on it
-read ``fclk`` setup at SS -74.2 ps over 29 endpoints (-620.3 ps in all),
-``dclk3`` +108.0 ps, hold +18.8 ps at SS and +2.2 ps at FF, and 3,679
-router violations. Its final netlist was proved equal to the RTL, and the
-scan shift passes through all twelve chains (runs/039).
+The sign-off has not judged the top's timing on layout 6. The flow's own
+checks on it read ``fclk`` setup at SS -104.3 ps over 86 endpoints
+(-1,767.7 ps in all), ``dclk`` +107.6 ps (``dclk2``), hold +1.9 ps at SS
+and +1.6 ps at FF, and 4,093 router violations (runs/046). The sign-off's
+equiv and rtl checks passed on its final netlist with ``scan_en`` at 0,
+and the scan shift passes through all twelve chains (Modes and scan
+above).
 
 Open items and limits
 =====================
 
-The misses of the top (``signoff/pending``):
+The misses of both levels (``signoff/pending``):
 
-- Setup at SS, -74.2 ps on layout 4 in the flow's timing, at the AHB-Lite
-  outputs and the mesh ports' entries from ``u_ahb`` (runs/039). With
-  every top sink built to one target, the ungated branch, which holds the
-  AHB-Lite registers, came out the latest of the top's sinks. RB0's gate
-  enable misses by 18.6 ps on layout 1. The last sign-off timing (build
-  17) missed setup at SS by 17.8 ps and hold at FF by 10.6 ps.
+- Setup at SS, -104.3 ps over 86 endpoints on layout 6 in the flow's
+  extracted timing (runs/046). The misses are the write bus into
+  partitions 0 and 1, the gates' enables (subchannel gate 7 at -102.6 ps),
+  the call arbiter into the write banks' register files, the AHB-Lite
+  ports and the mesh ports' response ready. Every ``fclk`` region is built
+  to the latest region's arrival, which partition 7's region set at
+  652.0 ps (Clocks above). The last sign-off timing (build 17) missed setup
+  at SS by 17.8 ps and hold at FF by 10.6 ps.
 - The port registers' clock arrival lay up to 42.7 ps from its mean at SS,
   against 33.3 ps (111 of 2,460 port registers, build 17).
-- Routing leaves 3,679 violations on layout 4, about 3,200 at the register
-  files' M4 pins and 423 at the partitions' north edges (runs/039). On
-  build 17 the sign-off read its violations as 398 LVS shorts and spacing
-  markers. The SPEF views were extracted with these faults allowed.
+- Routing leaves 4,093 violations on layout 6 (3,679 on layout 4). By the
+  finish stage's router report, 3,226 of them lie on M4 at the register
+  files (runs/046). On build 17 the sign-off read its violations as 398
+  LVS shorts and spacing markers. The SPEF views were extracted with these
+  faults allowed.
 - Static IR drop, as under Power.
-- The gates' clock arrivals spread 31.5 ps against 30 ps (Clocks above).
-  The clock slew at TT (61.1 ps against 60 ps) and the one slow pin are of
-  build 17, and the ECO stage has buffered that pin since build 19.
-- The outline: 315,913 um2 against 266,000 um2, 1.99:1 against 2.3 to
-  2.5:1, and the top's utilization of 37.3% against 61 to 63% (runs/039).
-- 23 of 30 mutants caught at the top, against 26, in the check's last run
-  (runs/042, commit 4e13be9). The burst run has since caught survivor 24
-  in a copy of the RTL, so 24 are expected. The partition's whole run on
-  this state caught 22 of 30 (Sign-off above).
+- The clock trees on layout 6 at SS: ``fclk`` insertion 727.2 ps against
+  650 ps, the top's skew 61.8 ps against 60 ps and the gates' spread
+  31.5 ps against 30 ps (Clocks above). The clock slew at TT (61.1 ps
+  against 60 ps) and the one slow pin are of build 17, and the ECO stage
+  has buffered that pin since build 19.
+- The outline: 315,913 um2 against 266,000 um2 and 1.99:1 against 2.3 to
+  2.5:1 (runs/039). The top's utilization is 40.4% against 61 to 63% on
+  layout 6 (runs/046).
+- The partition's utilization is 64.6% against 61 to 63%, since its
+  request crossing holds all 72 credits at the outline of runs/039
+  (runs/046).
+- 24 of 30 mutants caught at the top, against 26 (control 17 of 20), in
+  the check's last run (CI on commit 155a2bb). The partition's whole run on
+  this state caught 26 of 30, which meets its limit (Sign-off above).
 
 The design's stated limits and the bench's figures against them:
 
-- The workload gives ``rate_pct`` 93.8 against the goal of 95, with the
-  reorder slots the limit (runs/041, commit 02b37db).
+- The workload gives ``rate_pct`` 93.7 against the goal of 95, with the
+  reorder slots the limit (runs/046, 93.8 in runs/041).
 - The spacing rule limits a write-only stream on one port to 93% of the
   port (Banksia-MCDP plan, Throughput). The bench measures 84.2%, since the
   64 write slots leave some subchannels idle (runs/041).
