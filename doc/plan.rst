@@ -640,10 +640,10 @@ with monitors of tracker occupancy and of port stalls by cause.
 ===================  ==========  ====================================  ======================
 Figure               Goal        Measured                              Run, commit
 ===================  ==========  ====================================  ======================
-``rate_pct``         95          93.8 (loaded latency 110.7 ns)        runs/041, 02b37db
-``mesh_peak_pct``    100         100                                   runs/041, 02b37db
-``write_only_pct``   93 (limit)  84.2                                  runs/041, 02b37db
-``read_only_pct``    73 (limit)  68.9                                  runs/042, 8149f3e
+``rate_pct``         95          93.7 (loaded latency 110.9 ns)        runs/046, 801bd9f
+``mesh_peak_pct``    100         100                                   runs/046, 801bd9f
+``write_only_pct``   93 (limit)  84.2                                  runs/046, 801bd9f
+``read_only_pct``    73 (limit)  69                                    runs/046, 801bd9f
 ===================  ==========  ====================================  ======================
 
 The figures are those of the sign-off's bench at seed 1. The rate misses its
@@ -653,8 +653,10 @@ tried and what each would cost.
 RTL freeze
 ==========
 
-We froze the RTL at commit 6548f4e. Its files have not changed since commit
-c0f01c6. At the freeze we confirmed the reset figures against it and set the
+We froze the RTL at commit 6548f4e. It changed after the freeze for the
+repairs of runs/040, runs/041, runs/044 and runs/046, each with the bench
+phases that show it, and the README gives this state's coverage and
+mutants. At the freeze we confirmed the reset figures against it and set the
 three that the interface had left open (Banksia-MCDP interface, Minimum
 lengths and release).
 
