@@ -642,8 +642,9 @@ The misses of both levels (``signoff/pending``):
 - The partition's utilization is 64.6% against 61 to 63%, since its
   request crossing holds all 72 credits at the outline of runs/039
   (runs/046).
-- 24 of 30 mutants caught at the top, against 26 (control 17 of 20), in
-  the check's last run (CI on commit 155a2bb). The partition's whole run on
+- 22 of 30 mutants caught at the top, against 26 (control 17 of 20), in
+  CI on commit 801bd9f (24 of 30 on commit 155a2bb, before the RTL changes
+  of runs/044 and runs/046 moved the draw). The partition's whole run on
   this state caught 26 of 30, which meets its limit (Sign-off above).
 
 The design's stated limits and the bench's figures against them:
