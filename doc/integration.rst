@@ -421,21 +421,18 @@ Feed points assumed        a bump every 50 um on each rail, ``VSS``       ``sign
                            x = 23.4 to 779.4 um and y = 19 to 381 um,
                            and the ``VSS`` points x = 2.4 to 752.4 um
                            and y = 2 to 394 um.
-Power at the workload,     419 mW for the top's own cells and register    power check on layout 6
-top                        files, the partitions taken at no power        (selected checks), ir
-                                                                          check on layout 6
+Power at the workload,     776 mW for the block, each partition at its    power check on layout 6
+top                        own run's 44.53 mW                             (``--only power,ir,levels``)
 Power at the workload,     44.53 mW for each partition                    power check of the
 partition                                                                 partition's whole run
                                                                           on this state
-Static drop, top           2.60% on ``VDD`` (18.2 mV) and 2.71% on        ir check on layout 6
-                           ``VSS`` (19.0 mV) at the top's own cells by    (``--only
+Static drop, top           8.16% on ``VDD`` (57.1 mV) and 8.30% on        ir check on layout 6
+                           ``VSS`` (58.1 mV) at the partitions' nodes;    (``--only
+                           against 2.5%                                   power,ir,levels``)
+Static drop, top, without  2.60% on ``VDD`` (18.2 mV) and 2.71% on        ir check on layout 6
+the partitions' currents   ``VSS`` (19.0 mV) at the top's own cells by    (``--only
                            the north edge, the register files 1.69% and   routing,ir``)
-                           2.23%, the partitions drawing no current;
-                           against 2.5%
-Static drop, top,          8.14% on ``VDD`` (57 mV) and 8.28% on          ``--only ir`` on layout 4
-layout 4                   ``VSS`` (58 mV) at the partitions' nodes,      (runs/039)
-                           each partition at 44.4 mW, and the top's own
-                           cells 3.03% and 3.02%
+                           2.23%
 Static drop, partition     0.34% on ``VDD`` and 0.39% on ``VSS``,         ir check of the
                            against 0.5%                                   partition's whole run
                                                                           on this state
@@ -444,15 +441,14 @@ Static drop, partition     0.34% on ``VDD`` and 0.39% on ``VSS``,         ir che
 The specification shares 3% per rail as 2.5% at the top and 0.5% in a
 partition (Banksia-MCDP design review, DR-16). The partition meets its
 share on this state, fed at its M5 supply pins. The top misses its share
-on layout 6. Its ir check reads 2.60% on ``VDD`` at a hold buffer near
-(424.2, 395.0) um and 2.71% on ``VSS`` at a clock buffer near
-(472.9, 394.7) um, both by the north edge. In that run the partitions drew
-no current and their nodes stayed at the supply, so these figures leave
-out the partitions' currents through the top's grid. On layout 4, with
-each partition's 44.4 mW on one node at its centre, the partitions' nodes
-read 8.14% and 8.28% and the top's own cells at worst 3.03% and 3.02%, in
-the channel between partitions 4 and 5 (runs/039). A drop for layout 6
-with the partitions' currents has not been measured. The present limits no
+on layout 6. Its ir check reads 8.16% on ``VDD`` and 8.30% on ``VSS`` at
+the partitions' centres, where the drop map puts each partition's whole
+current on one node (8.14% and 8.28% on layout 4, runs/039). A first run
+that did not find the partition's sign-off run left the partitions without
+current; the top's own cells then read 2.60% on ``VDD`` at a hold buffer
+near (424.2, 395.0) um and 2.71% on ``VSS`` at a clock buffer near
+(472.9, 394.7) um, both by the north edge. The top's own cells were not
+read separately in the run with the partitions' currents. The present limits no
 longer add 2 mW to each register file's Liberty power, while the plan
 counts 2 mW for a file (Banksia-MCDP plan, Power). The feed points include
 the bumps whose pads reach over the die's edges. Feed points further apart than
@@ -559,10 +555,10 @@ Level           Run                        Layout          Result
 ``mcdp_subch``  runs/038, commit 5653c84   build 15, at    SIGNOFF PASS with 27 checks, setup
                                            the outline     +5.1 ps, hold +9.4 ps, 44.04 mW
                                            of build 19
-``mcdp``        selected checks on         layout 6        11 checks passed, ir open (2.60% on
-                layout 6                   (runs/046,      ``VDD`` and 2.71% on ``VSS``, the
-                                           commit          partitions drawing no current),
-                                           29fdba6)        routing without a result yet
+``mcdp``        selected checks on         layout 6        12 checks passed with levels; ir open
+                layout 6                   (runs/046,      (8.16% and 8.30% at the partitions'
+                                           commit          nodes), routing open (one open net,
+                                           29fdba6)        565 shorts, rules not judged)
 ``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
                 c828e4c, pending list of                   slack, clocks and electrical failed,
                 commit 9efebf4                             and mutants, crossings, routing, ir,
@@ -570,15 +566,19 @@ Level           Run                        Layout          Result
                                                            pending list
 ==============  =========================  ==============  ========================================
 
-The top has had no whole sign-off run on layout 6. We ran thirteen of its
+The top has had no whole sign-off run on layout 6. We ran fourteen of its
 checks on layout 6 with ``--only``. Lock, size, design, structure,
 crossings, placement, equiv, rtl, grid, macros and power passed. The
 kernel ended that run for memory during its routing and ir checks, and
-these two were run again on their own (``--only routing,ir``). The ir check failed on both rails, at 2.60% on
-``VDD`` and 2.71% on ``VSS`` against 2.5%, and stays open under the
-pending rows of layout 4's drop (Power above). The routing check was still
-running when these notes were written, so the sign-off has not yet judged
-layout 6's routing.
+these were run again, routing on its own and power, ir and levels
+together once the partition's whole run could be found. Levels passed.
+The ir check failed on both rails, at 8.16% on ``VDD`` and 8.30% on
+``VSS`` against 2.5%, at the partitions' nodes (Power above). The routing
+check found one open net (``net236199``, from ``_120498_/A2`` on M1) and
+565 shorts, most of them on M2 in the strip, and its rules item was not
+judged, since its session was killed for memory. Both stay open on the
+pending list. Gatesim, drc, lvs and the timing checks were not run on
+layout 6.
 
 The top's last whole run, on build 17, passed lock, size, structure,
 design, placement, equiv, grid, bench, coverage, power, macros,
