@@ -577,8 +577,9 @@ The ir check failed on both rails, at 8.16% on ``VDD`` and 8.30% on
 check found one open net (``net236199``, from ``_120498_/A2`` on M1) and
 565 shorts, most of them on M2 in the strip, and its rules item was not
 judged, since its session was killed for memory. Both stay open on the
-pending list. Gatesim, drc, lvs and the timing checks were not run on
-layout 6.
+pending list. The bench (19 of 19), coverage (4 of 4) and mutants (22 of
+30, open) ran in CI on commit 801bd9f. Gatesim, drc, lvs and the timing
+checks were not run on layout 6.
 
 The top's last whole run, on build 17, passed lock, size, structure,
 design, placement, equiv, grid, bench, coverage, power, macros,

@@ -150,9 +150,45 @@ region that placement stretches moves the whole top. Building each region
 to its own arrival, with the budgets that the ports and the gates' enables
 then need, has not been tried.
 
+Sign-off
+--------
+
+The partition's whole run on this state (``-j 3 --record``, 99 minutes)
+ended SIGNOFF PASS with 27 checks: setup +11.2 ps and hold +8.4 ps,
+44.53 mW, IR drop 0.34% and 0.39%, mutants 26 of 30 (control 18 of 20),
+coverage 99.8% of lines and 99.7% of branches. Its figures are recorded in
+runs/signoff.csv. A first start stopped in coverage: the bench's simulator
+did not compile the coverage build (see above), and the run was stopped and
+started again after the bench's change.
+
+On layout 6 the top's checks ran with ``--only``:
+
+==============================  ===================================================
+Check                           Result
+==============================  ===================================================
+lock, size, design, structure,  pass
+crossings, placement, equiv,
+rtl, grid, macros, power
+levels                          pass (the partition's whole run above)
+power                           776 mW at the workload, each partition at its own
+                                run's 44.53 mW
+ir                              open: 8.16% VDD, 8.30% VSS at the partitions' nodes
+routing                         open: one open net (net236199 on M1), 565 shorts;
+                                rules not judged (session killed for memory)
+bench, coverage, mutants (CI)   19 of 19, 4 of 4, 22 of 30 (open; 24 before)
+==============================  ===================================================
+
+The first run of these was ended by the kernel for memory (12.3 GB in the
+sign-off's own process beside the partition's run). A run of ir alone then
+read 2.60% and 2.71% at the top's own cells with the partitions drawing no
+current and 419 mW for the block, since it found no sign-off run of the
+partition (that run's results were outside ``build/signoff``); with the
+partition's run linked there, the block came to 776 mW and the partitions'
+nodes set the drop.
+
 Not run
 -------
 
-The top's whole sign-off run (about six hours) did not fit this session.
-The checks run on layout 6 and the partition's whole run are in the README
-and the integration notes with their figures.
+The top's whole sign-off run (about six hours) did not fit this session;
+gatesim, drc, lvs and the timing checks of the top were not run on
+layout 6.
