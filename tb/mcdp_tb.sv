@@ -2276,6 +2276,7 @@ module mcdp_tb;
     check_registers();
     disable_port_wait();
     disable_drained_waiting();
+    disable_credit_turns();
     check_registers();
   endtask
 
@@ -2393,6 +2394,58 @@ module mcdp_tb;
       if (!behind.noticed) mismatch($sformatf("%s, accepted before its subchannel was disabled, was never noticed", behind.describe()));
       wait_status(32'(1) << DRAINED_SUBCH, 32'(1) << DRAINED_SUBCH, 2000.0, "subchannel drained after its last request");
       write_control(2'b11, 8'hFF);
+    end
+  endtask
+
+  // CREDIT TURNS
+  // Both ports send writes to one subchannel whose calls are held, more than its credits and
+  // both port stages take. Both heads want the subchannel throughout: while it fills, only
+  // one can have the merge queue's next entry, and once the credits are used up, each
+  // returns alone, since the calls then come one at a time. So the ports take turns
+  // (interface, Requests), and in notice order, which is allocation order here, neither port
+  // has three in a row while the other still has requests to come.
+  localparam int TURN_SUBCH = 3;
+  localparam int TURN_WRITES = 44;
+  localparam int TURN_CALL_GAP = 6;
+
+  task automatic disable_credit_turns();
+    Request sent [$];
+    Request ordered [$];
+    int calls;
+    int run;
+
+    schedule_all(SCHEDULE_EARLY);
+    schedule_mode[TURN_SUBCH] = SCHEDULE_HOLD;
+    for (int count = 0; count < TURN_WRITES; count++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        Request request = make_request(1, address_for(TURN_SUBCH, board.hash_fold), 2'b11, 8'hF4);
+        sent.push_back(request);
+        send(port, request);
+      end
+    end
+    wait_ns(300.0);
+
+    call_gap[TURN_SUBCH] = TURN_CALL_GAP;
+    schedule_mode[TURN_SUBCH] = SCHEDULE_EARLY;
+    do begin
+      @(posedge fclk);
+      calls = 0;
+      foreach (sent[index]) calls += sent[index].called;
+    end while (calls < sent.size() - SUBCH_CREDITS + 8);
+    call_gap[TURN_SUBCH] = 0;
+    wait_idle(3000.0, "credit turns");
+
+    ordered = sent;
+    ordered.sort(request) with (request.noticed ? request.notice_edge : longint'(0));
+    run = 0;
+    foreach (ordered[index]) begin
+      bit other_later = 0;
+      run = (index > 0 && ordered[index].port == ordered[index - 1].port) ? run + 1 : 1;
+      for (int later = index + 1; later < ordered.size(); later++) other_later |= ordered[later].port != ordered[index].port;
+      if (run == 3 && other_later) begin
+        mismatch($sformatf("subchannel %0d: port %0d allocated three in a row while port %0d waited (%s)",
+                           TURN_SUBCH, ordered[index].port, 1 - ordered[index].port, ordered[index].describe()));
+      end
     end
   endtask
 

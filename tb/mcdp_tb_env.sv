@@ -46,6 +46,7 @@ package mcdp_tb_env;
   realtime ack_not_before [SUBCH_COUNT];  // flush_ack rises no earlier than this
   int read_latency [SUBCH_COUNT];         // read call to first DFI read word
   int call_delay [SUBCH_COUNT];           // above 0, each notice is called 1 to this many edges after it
+  int call_gap [SUBCH_COUNT];             // above 0, edges from one call to the next at least
   bit notice_order [SUBCH_COUNT];         // each port's notices must follow its acceptance order
   int response_ready_pct [PORT_COUNT];
   bit allow_poison = 0;
@@ -156,6 +157,7 @@ package mcdp_tb_env;
       ack_not_before[subchannel] = 0;
       read_latency[subchannel] = READ_LATENCY;
       call_delay[subchannel] = 0;
+      call_gap[subchannel] = 0;
       notice_order[subchannel] = 0;
       flush_due[subchannel] = 0;
       flush_seen[subchannel] = 1;

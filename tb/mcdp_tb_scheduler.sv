@@ -32,6 +32,7 @@ module mcdp_tb_scheduler
   int released_edges = 0;               // edges since the last reset ended
   int flush_watch_edges = 0;            // edges of a reset without flush_req seen
   longint last_stale_call = -100;
+  longint last_call = -100;
   longint pattern_base = -1;
   Request overlap_partner = null;       // called at the next edge, on the DFI cycle of the write before it
 
@@ -188,6 +189,7 @@ module mcdp_tb_scheduler
     end
     if (schedule_mode[SUBCH] == SCHEDULE_TIMED) follow_target(request, call_edge);
     board.call(SUBCH, request, call_edge, permitted);
+    last_call = call_edge;
     call_valid = 1'b1;
     call_tag = 6'(request.tag);
   endtask
@@ -318,6 +320,7 @@ module mcdp_tb_scheduler
 
     if (call_stride[SUBCH] > 0 && request.tag % call_stride[SUBCH] != 0) return 0;
     if (call_delay[SUBCH] > 0 && call_edge <= request.notice_edge + request.serial % call_delay[SUBCH]) return 0;
+    if (call_gap[SUBCH] > 0 && call_edge - last_call < call_gap[SUBCH]) return 0;
     if (schedule_mode[SUBCH] == SCHEDULE_TIMED) begin
       if (real'(call_edge) < real'(target_edge(request)) - lead) return 0;
     end
