@@ -1595,21 +1595,24 @@ module mcdp_tb;
   // lines are in flight than there are landing places, so every place carries data, and
   // lines that find none, or land late, are poisoned. Seven per bank stay within the
   // 8-entry call crossing of each bank (+chopped_writes changes the count). Each sequence
-  // is sent once with random lines and once with their complements, for each half, and
-  // the same calls take the same places, so every data bit of every place is driven
-  // through the landing buffer at 0 and at 1.
+  // is sent once with random lines and once with their complements, for each half. Then
+  // once more with one random line in every write and once with its complement: which
+  // calls take which places, and which lines are late, varies from run to run, so only
+  // these rounds drive every data bit of every place through the landing buffer at 0
+  // and at 1 for certain.
   task automatic late_chopped();
     int writes = 14;
     line_t sent [$];
     void'($value$plusargs("chopped_writes=%d", writes));
     allow_poison = 1;
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
-      for (int round = 0; round < 4; round++) begin
-        bit [1:0] sector = round < 2 ? 2'b10 : 2'b01;
+      for (int round = 0; round < 8; round++) begin
+        bit [1:0] sector = round % 4 < 2 ? 2'b10 : 2'b01;
         schedule_all(SCHEDULE_HOLD);
         if (round % 2 == 0) begin
+          line_t pattern = random_line();
           sent.delete();
-          for (int count = 0; count < writes; count++) sent.push_back(random_line());
+          for (int count = 0; count < writes; count++) sent.push_back(round < 4 ? random_line() : pattern);
         end
         for (int count = 0; count < writes; count++) begin
           send(count % 2, write_with(address_for(subchannel, board.hash_fold), sector, round % 2 == 0 ? sent[count] : ~sent[count]));
