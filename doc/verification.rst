@@ -134,6 +134,7 @@ Without permit      Makes a number of read calls at edges where ``rd_permit`` is
 Call delay          Calls each notice one to a given number of edges after it, at an offset
                     taken from the request's serial number.
 Late acknowledge    Raises ``flush_ack`` no earlier than a given time.
+Call gap            Leaves at least a given number of edges from one call to the next.
 ==================  ======================================================================
 
 The timed target follows the lifetime of an entry from allocation to release,
@@ -275,13 +276,16 @@ Run              Content                                                        
                  ``CALL_ERR_COUNT``. Then, one subchannel at a time, 14 chopped
                  writes called on every edge with the banks in turn, which fill
                  all eight landing places. Each sequence is sent for the upper and
-                 the lower half, and again with the complement of its data, so
-                 that every data bit of every landing place carries a 0 and a 1
-                 through the landing buffer. Then, one subchannel at a time, 40
-                 chopped writes of one bank held, then called on every edge with
-                 36 more following into freed entries, so that the bank's call
-                 queue fills and later calls wait in the tracker; each bank oldest
-                 first and newest first. The tracker must empty within 1 us, and
+                 the lower half, and again with the complement of its data. Then
+                 each is sent with one random line in every write, and again with
+                 its complement, so that every data bit of every landing place
+                 carries a 0 and a 1 through the landing buffer, whichever calls
+                 take which places and whichever lines are late. Then, one
+                 subchannel at a time, 40 chopped writes of one bank held, then
+                 called on every edge with 36 more following into freed entries,
+                 so that the bank's call queue fills and later calls wait in the
+                 tracker; each bank oldest first and newest first. The tracker
+                 must empty within 1 us, and
                  with the scheduler holding the ports must take 72 to 80 requests
                  of the subchannel. Both ports must then drain when disabled.
                  Then two full writes of bank 0 called
@@ -338,7 +342,13 @@ Run              Content                                                        
                  disabled 20 cycles later, and ``subch_drained`` must still be 0 after
                  400 cycles. When the calls resume, the request is noticed and the bit
                  rises. A port that takes nothing behind the waiting request leaves
-                 the round with nothing to judge.
+                 the round with nothing to judge. Then both ports send 44 writes to
+                 subchannel 3 with its calls held, and the first 24 calls come one
+                 at a time, 6 edges apart. Both heads want the subchannel while it
+                 fills and while each credit returns alone, so the ports take turns
+                 (Banksia-MCDP interface, Requests): in notice order, which is
+                 allocation order here, neither port may have three in a row while
+                 the other still has requests to come.
 ``return``       16 reads of each port at every subchannel, held, then called port 0    DR-2, R2-1, M-4
                  first at full DFI rate; the same with chopped reads, so that a read
                  call comes at every edge the permit allows. No error response, no
@@ -732,6 +742,58 @@ part.   18       ``d_hold`` not cleared by the ``fclk``        Equivalent at the
 part.   21       Extra release compare of entry 2 matches      Not killed. It needs an overlapping pair's extra
                  tag 3                                         release while entry 2 waits as deferred, which no
                                                                run makes
+======  =======  ============================================  ====================================================
+
+The top's draw on the RTL of commit 801bd9f (CI, ``--only mutants``) caught
+22 of 30 and 17 of 20 in control logic. Two more cases answer two of its eight
+survivors: the credit turns of ``disable`` and the rounds of ``late`` with one
+line in every write. Each fails its run with the sign-off's mutated netlist in
+the sign-off's simulator, with the sign-off's plusargs, and passes without a
+mutant. Mutant 24 had passed ``late`` there, while the four-state simulator,
+whose random lines differ, failed it on the same bench.
+The sign-off run of this bench, ``--only bench,coverage,mutants`` on three
+cores (``mut``, 1,199 s for the mutants), caught 24 of 30 and 17 of 20, with
+mutants 5 and 24 failing ``disable`` and ``late``. Bench and coverage pass
+(99.89% of lines, 99.84% of branches), and the twelve runs take 17.1 s of
+simulation together (``rtl_simulation_s``), against 15.7 s in the CI run
+before. The other six
+survivors change no output that a legal stimulus shows, as far as we can
+tell, or need a state that no run reaches, so ``mcdp:mutants:all`` stays on
+the pending list:
+
+======  =======  ============================================  ====================================================
+Level   Number   Change                                        Answer
+======  =======  ============================================  ====================================================
+top     5        ``scarce`` of subchannel 3 never set in the   Killed: the turn never passes for subchannel 3, and
+                 allocation                                    port 1 takes three allocations in a row while port 0
+                                                               waits (``disable``, credit turns)
+top     24       Bit 238 of landing place 7, half 1, in        Killed: half 1 of a write on DFI differs from its
+                 subchannel 5, read as 0                       codeword in devices 7, 8 and 9 (``late``)
+top     8        ``grant_qqq`` of the call arbiter without     Equivalent, as mutant 8 of the earlier draw. The
+                 reset                                         arbiter's gate is opened by a synchronizer that the
+                                                               same input clears, so every reset gives it at least
+                                                               two edges with ``frst_n`` low, and the second clears
+                                                               ``grant_qqq`` from the cleared ``grant_qq``.
+top     17       Bit 0 of subchannel 6's ``call_order`` held   Not killed. The order then advances by two per push,
+                 at 1 in the call crossing                     so the difference of two heads' orders is doubled
+                                                               modulo 32, and its sign is wrong only for heads 8 or
+                                                               more pushes apart. It is read only where one tag
+                                                               stands at both granted bank heads (the two lines of
+                                                               ``mcdp_subch_call_cdc`` that no run covers). A copy
+                                                               of the RTL that prints there, in the four-state
+                                                               simulator, with ``late``'s refills sent from the
+                                                               other port 0 to 120 ns after the calls start, did
+                                                               not reach them.
+top     19       Gate force off for one cycle of its tail      Not observable, as mutant 18 of the earlier draw.
+                 (count 4)
+top     21       Far-busy flag of port 0 never set by          Equivalent, as mutant 20 of the earlier draw: the
+                 partition 3's grants                          flag is set for the far port only, which for
+                                                               partition 3 in half 0 is port 1.
+top     25       Partition 3's gate closes for one cycle of    Not observable, as mutant 25 of the earlier draw.
+                 its tail (count 4)
+top     28       Write bank 0's gate opened by its reset       Not observable, as mutant 28 above.
+                 synchronizer's output instead of its
+                 inverse
 ======  =======  ============================================  ====================================================
 
 Findings
