@@ -1595,21 +1595,24 @@ module mcdp_tb;
   // lines are in flight than there are landing places, so every place carries data, and
   // lines that find none, or land late, are poisoned. Seven per bank stay within the
   // 8-entry call crossing of each bank (+chopped_writes changes the count). Each sequence
-  // is sent once with random lines and once with their complements, for each half, and
-  // the same calls take the same places, so every data bit of every place is driven
-  // through the landing buffer at 0 and at 1.
+  // is sent once with random lines and once with their complements, for each half. Then
+  // once more with one random line in every write and once with its complement: which
+  // calls take which places, and which lines are late, varies from run to run, so only
+  // these rounds drive every data bit of every place through the landing buffer at 0
+  // and at 1 for certain.
   task automatic late_chopped();
     int writes = 14;
     line_t sent [$];
     void'($value$plusargs("chopped_writes=%d", writes));
     allow_poison = 1;
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
-      for (int round = 0; round < 4; round++) begin
-        bit [1:0] sector = round < 2 ? 2'b10 : 2'b01;
+      for (int round = 0; round < 8; round++) begin
+        bit [1:0] sector = round % 4 < 2 ? 2'b10 : 2'b01;
         schedule_all(SCHEDULE_HOLD);
         if (round % 2 == 0) begin
+          line_t pattern = random_line();
           sent.delete();
-          for (int count = 0; count < writes; count++) sent.push_back(random_line());
+          for (int count = 0; count < writes; count++) sent.push_back(round < 4 ? random_line() : pattern);
         end
         for (int count = 0; count < writes; count++) begin
           send(count % 2, write_with(address_for(subchannel, board.hash_fold), sector, round % 2 == 0 ? sent[count] : ~sent[count]));
@@ -2276,6 +2279,7 @@ module mcdp_tb;
     check_registers();
     disable_port_wait();
     disable_drained_waiting();
+    disable_credit_turns();
     check_registers();
   endtask
 
@@ -2393,6 +2397,58 @@ module mcdp_tb;
       if (!behind.noticed) mismatch($sformatf("%s, accepted before its subchannel was disabled, was never noticed", behind.describe()));
       wait_status(32'(1) << DRAINED_SUBCH, 32'(1) << DRAINED_SUBCH, 2000.0, "subchannel drained after its last request");
       write_control(2'b11, 8'hFF);
+    end
+  endtask
+
+  // CREDIT TURNS
+  // Both ports send writes to one subchannel whose calls are held, more than its credits and
+  // both port stages take. Both heads want the subchannel throughout: while it fills, only
+  // one can have the merge queue's next entry, and once the credits are used up, each
+  // returns alone, since the calls then come one at a time. So the ports take turns
+  // (interface, Requests), and in notice order, which is allocation order here, neither port
+  // has three in a row while the other still has requests to come.
+  localparam int TURN_SUBCH = 3;
+  localparam int TURN_WRITES = 44;
+  localparam int TURN_CALL_GAP = 6;
+
+  task automatic disable_credit_turns();
+    Request sent [$];
+    Request ordered [$];
+    int calls;
+    int run;
+
+    schedule_all(SCHEDULE_EARLY);
+    schedule_mode[TURN_SUBCH] = SCHEDULE_HOLD;
+    for (int count = 0; count < TURN_WRITES; count++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        Request request = make_request(1, address_for(TURN_SUBCH, board.hash_fold), 2'b11, 8'hF4);
+        sent.push_back(request);
+        send(port, request);
+      end
+    end
+    wait_ns(300.0);
+
+    call_gap[TURN_SUBCH] = TURN_CALL_GAP;
+    schedule_mode[TURN_SUBCH] = SCHEDULE_EARLY;
+    do begin
+      @(posedge fclk);
+      calls = 0;
+      foreach (sent[index]) calls += sent[index].called;
+    end while (calls < sent.size() - SUBCH_CREDITS + 8);
+    call_gap[TURN_SUBCH] = 0;
+    wait_idle(3000.0, "credit turns");
+
+    ordered = sent;
+    ordered.sort(request) with (request.noticed ? request.notice_edge : longint'(0));
+    run = 0;
+    foreach (ordered[index]) begin
+      bit other_later = 0;
+      run = (index > 0 && ordered[index].port == ordered[index - 1].port) ? run + 1 : 1;
+      for (int later = index + 1; later < ordered.size(); later++) other_later |= ordered[later].port != ordered[index].port;
+      if (run == 3 && other_later) begin
+        mismatch($sformatf("subchannel %0d: port %0d allocated three in a row while port %0d waited (%s)",
+                           TURN_SUBCH, ordered[index].port, 1 - ordered[index].port, ordered[index].describe()));
+      end
     end
   endtask
 
