@@ -578,7 +578,8 @@ check found one open net (``net236199``, from ``_120498_/A2`` on M1) and
 565 shorts, most of them on M2 in the strip, and its rules item was not
 judged, since its session was killed for memory. Both stay open on the
 pending list. The bench (19 of 19), coverage (4 of 4) and mutants (22 of
-30, open) ran in CI on commit 801bd9f. Gatesim, drc, lvs and the timing
+30, open) ran in CI on commit 801bd9f, and with the bench of commit
+26b5a00 the mutants came to 24 of 30. Gatesim, drc, lvs and the timing
 checks were not run on layout 6.
 
 The top's last whole run, on build 17, passed lock, size, structure,
@@ -643,9 +644,9 @@ The misses of both levels (``signoff/pending``):
 - The partition's utilization is 64.6% against 61 to 63%, since its
   request crossing holds all 72 credits at the outline of runs/039
   (runs/046).
-- 22 of 30 mutants caught at the top, against 26 (control 17 of 20), in
-  CI on commit 801bd9f (24 of 30 on commit 155a2bb, before the RTL changes
-  of runs/044 and runs/046 moved the draw). The partition's whole run on
+- 24 of 30 mutants caught at the top, against 26 (control 17 of 20), with
+  the bench of commit 26b5a00 (22 of 30 in CI on commit 801bd9f, after the
+  RTL changes of runs/044 and runs/046 moved the draw). The partition's whole run on
   this state caught 26 of 30, which meets its limit (Sign-off above).
 
 The design's stated limits and the bench's figures against them:

@@ -175,7 +175,8 @@ power                           776 mW at the workload, each partition at its ow
 ir                              open: 8.16% VDD, 8.30% VSS at the partitions' nodes
 routing                         open: one open net (net236199 on M1), 565 shorts;
                                 rules not judged (session killed for memory)
-bench, coverage, mutants (CI)   19 of 19, 4 of 4, 22 of 30 (open; 24 before)
+bench, coverage, mutants (CI)   19 of 19, 4 of 4, 22 of 30 (open; 24 before);
+                                24 of 30 with the bench of 26b5a00
 ==============================  ===================================================
 
 The first run of these was ended by the kernel for memory (12.3 GB in the
