@@ -31,50 +31,13 @@ set_wire_rc -clock -layer M5
 # box (a partition's clock pin counts at the pin), before the trunk is
 # built: with the tree builder alone after the move the latest region came
 # at 613.3 ps and group gate 0's at 581.9 ps (runs/038).
-#
-# A partition's gate clocks the partition and its merge queue. The placer
-# drew a queue's valid and count registers toward the OR of every queue's
-# busy flag, up to 330 um west of the partition, and the tree builder then
-# rooted that gate's tree 150 um from the partition's clock pin: on layout 6
-# of runs/046 its registers came 48 ps after every other region's, which
-# the matching below then gave to every region. Such registers move into
-# their partition's column first, the rest of the placement unchanged.
-proc move_into_column {sinks} {
-  set column {}
-  foreach sink $sinks {
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      set column [[$sink getInst] getBBox]
-    }
-  }
-  if {$column eq ""} {
-    return
-  }
-  set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  foreach sink $sinks {
-    set inst [$sink getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set inside [expr {min(max($x, [$column xMin] + $margin), [$column xMax] - $margin - $width)}]
-    if {$inside != $x} {
-      $inst setLocation $inside $y
-      puts [format "clock: %s moved %.1f um into its partition's column" [$inst getName] \
-              [expr {double($inside - $x) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
-    }
-  }
-}
-
 set fclk_net [[[ord::get_db_block] findBTerm fclk] getNet]
 foreach iterm [$fclk_net getITerms] {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
     continue
   }
-  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-  move_into_column $sinks
-  set xs [lmap sink $sinks {lindex [trunk_centre $sink] 0}]
+  set xs [lmap sink [clock_sinks [[$gate findITerm GCLK] getNet]] {lindex [trunk_centre $sink] 0}]
   set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   lassign [$gate getLocation] x y
   $gate setPlacementStatus PLACED
