@@ -135,7 +135,7 @@ gates' enables (-102.6 ps at subchannel gate 7), the call arbiter into the
 write banks' register files (-58.9 ps), the AHB-Lite ports and the mesh
 ports' response ready.
 
-Two placements were tried and not kept:
+Three changes were tried and not kept:
 
 - All of each merge queue's registers in a region over its partition: the
   clock stage read -4,573.7 ps at SS, from the request stages' pushes into
@@ -144,6 +144,14 @@ Two placements were tried and not kept:
   604.3 ps, but group gate 0's tree came out at 697.8 ps (598.2 ps on
   layout 6), and the clock stage read -151.7 ps against layout 6's
   -113.4 ps.
+
+- Layout 6's placement, with each partition gate's registers that lay
+  outside the partition's column moved into it before the trees: the
+  regions of partitions 6 and 7 still came at 690.5 and 683.2 ps before
+  matching, and the target rose to 690.5 ps (stopped at the clock stage).
+  A partition's region is built against the partition's own 190 ps
+  insertion, so its registers follow the tree to the partition's clock pin,
+  not only their own spread.
 
 The one-target clock scheme follows the latest of twelve regions, so any
 region that placement stretches moves the whole top. Building each region
