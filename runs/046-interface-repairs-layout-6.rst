@@ -149,9 +149,9 @@ Three changes were tried and not kept:
   outside the partition's column moved into it before the trees: the
   regions of partitions 6 and 7 still came at 690.5 and 683.2 ps before
   matching, and the target rose to 690.5 ps (stopped at the clock stage).
-  A partition's region is built against the partition's own 190 ps
-  insertion, so its registers follow the tree to the partition's clock pin,
-  not only their own spread.
+  The tree builder balances a partition's region against the partition's
+  own 190 ps insertion from its view, which may set the region's arrival
+  more than the registers' spread does; this was not traced.
 
 The one-target clock scheme follows the latest of twelve regions, so any
 region that placement stretches moves the whole top. Building each region
