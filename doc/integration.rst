@@ -577,10 +577,13 @@ The ir check failed on both rails, at 8.16% on ``VDD`` and 8.30% on
 check found one open net (``net236199``, from ``_120498_/A2`` on M1) and
 565 shorts, most of them on M2 in the strip, and its rules item was not
 judged, since its session was killed for memory. Both stay open on the
-pending list. The bench (19 of 19), coverage (4 of 4) and mutants (22 of
+pending list. Run alone afterwards, the lvs check found the same open net
+and 77 shorts, one of them joining ``VDD`` and ``VSS`` with two signal nets
+where the router left violations; it failed on the open net, which is now
+on the pending list too. The bench (19 of 19), coverage (4 of 4) and mutants (22 of
 30, open) ran in CI on commit 801bd9f, and with the bench of commit
-26b5a00 the mutants came to 24 of 30. Gatesim, drc, lvs and the timing
-checks were not run on layout 6.
+26b5a00 the mutants came to 24 of 30. Gatesim, drc and the timing checks
+were not run on layout 6.
 
 The top's last whole run, on build 17, passed lock, size, structure,
 design, placement, equiv, grid, bench, coverage, power, macros,

@@ -183,6 +183,8 @@ power                           776 mW at the workload, each partition at its ow
 ir                              open: 8.16% VDD, 8.30% VSS at the partitions' nodes
 routing                         open: one open net (net236199 on M1), 565 shorts;
                                 rules not judged (session killed for memory)
+lvs                             fail: the same open net (not listed then, listed now)
+                                and 77 shorts, one joining VDD, VSS and two signal nets
 bench, coverage, mutants (CI)   19 of 19, 4 of 4, 22 of 30 (open; 24 before);
                                 24 of 30 with the bench of 26b5a00
 ==============================  ===================================================
@@ -199,5 +201,4 @@ Not run
 -------
 
 The top's whole sign-off run (about six hours) did not fit this session;
-gatesim, drc, lvs and the timing checks of the top were not run on
-layout 6.
+gatesim, drc and the timing checks of the top were not run on layout 6.

@@ -66,3 +66,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 074,2026-12-27,2c3fa3b,mcdp,clock,-151.7,,-79295.1,,,,,,runs/046 layout C (not kept): only the merge queues' valid and count registers over their partitions; group gate 0's region at 697.8 ps sets the clock target
 075,2026-12-27,29fdba6,mcdp,final,-104.3,107.6,-1767.7,1.6,,4093,,181025,runs/046 layout 6: the RTL of runs/044 to runs/046; clock target 652.0 ps from partition 7's region (588.9 ps on layout 4); utilization 40.4%
 076,2026-12-27,ae458de,mcdp,clock,,,,,,,,,runs/046 layout D (not kept): registers of a partition's region moved into its column before the trees; partitions 6 and 7 at 690.5 and 683.2 ps before matching; target 690.5 ps
+077,2026-12-27,590ce5f,mcdp,lvs,,,,,,,,,runs/046 layout 6: sign-off lvs alone: one open net (net236199) and 77 shorts, one joining VDD and VSS
