@@ -30,7 +30,7 @@ TOP_RTL := $(PACKAGES) $(WRAPPERS) $(wildcard rtl/mcdp_sram_*.sv) \
 ALL_RTL := $(PACKAGES) $(WRAPPERS) $(filter-out $(PACKAGES) $(WRAPPERS),$(sort $(wildcard rtl/*.sv)))
 SRAM_MODELS := $(wildcard rtl/models/fakeregfile_*.v)
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/macros/fakeregfile_128x64.lef
 
 SUBCH_SDC ?= constraints/mcdp_subch_func.sdc
 SUBCH_SDCS := constraints/mcdp_subch_func.sdc constraints/mcdp_subch_shift.sdc
@@ -59,7 +59,8 @@ $(SUBCH)/synth.stamp: FORCE $(SUBCH_RTL) $(SUBCH_SDC) tools/synth.tcl
 $(SUBCH)/synth/mcdp_subch.v: $(SUBCH)/synth.stamp
 	$(call synthesize,mcdp_subch,$(SUBCH_RTL),$(SUBCH_SDC),$(@D),,,,)
 
-$(TOP)/synth.stamp: FORCE $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SUBCH)/views/mcdp_subch_slow.lib $(SUBCH)/views/mcdp_subch.lef
+$(TOP)/synth.stamp: FORCE $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SUBCH)/views/mcdp_subch_slow.lib $(SUBCH)/views/mcdp_subch.lef \
+    | $(SRAM_LEFS)
 	$(write_stamp)
 
 $(TOP)/synth/mcdp.v: $(TOP)/synth.stamp
@@ -147,10 +148,18 @@ $(SUBCH)/views/mcdp_subch_%.lib: $(SUBCH)/views.stamp
 
 $(SUBCH)/views/mcdp_subch.lef: $(SUBCH)/views/mcdp_subch_slow.lib
 
+# REGISTER FILE ABSTRACT
+# A run-time copy of the kit's fakeregfile_128x64 abstract, with its M4
+# supply stripes ended clear of its pins (scripts/regfile_lef.py).
+$(BUILD)/macros/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef scripts/regfile_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/regfile_lef.py $< $@
+
 # TOP LAYOUT
-TOP_SETUP := $(wildcard flow/mcdp/setup.tcl) $(TOP_SDC) $(FLOW_LIB)
+TOP_SETUP := $(wildcard flow/mcdp/setup.tcl) $(TOP_SDC) $(FLOW_LIB) $(SRAM_LEFS)
 TOP_ENV := SDC_FUNC=$(TOP_SDC) SUBCH_LEF=$(SUBCH)/views/mcdp_subch.lef \
-  SUBCH_LIB_SLOW=$(SUBCH)/views/mcdp_subch_slow.lib SUBCH_LIB_FAST=$(SUBCH)/views/mcdp_subch_fast.lib
+  SUBCH_LIB_SLOW=$(SUBCH)/views/mcdp_subch_slow.lib SUBCH_LIB_FAST=$(SUBCH)/views/mcdp_subch_fast.lib \
+  REGFILE_LEFS='$(SRAM_LEFS)'
 
 floorplan-top: $(TOP)/floorplan.def
 place-top: $(TOP)/placed.def

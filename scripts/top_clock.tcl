@@ -17,8 +17,10 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty $::env(SUBCH_LIB)
+foreach lef $::env(REGFILE_LEFS) {
+  read_lef $lef
+}
 foreach regfile {fakeregfile_64x64 fakeregfile_128x64} {
-  read_lef $platform/lef/$regfile.lef
   read_liberty $platform/lib/NLDM/$regfile.lib
 }
 read_def $::env(DEF)

@@ -7,8 +7,8 @@ set regfiles {fakeregfile_64x64 fakeregfile_128x64}
 set macro_lefs [list $::env(SUBCH_LEF)]
 set macro_libs(slow) [list $::env(SUBCH_LIB_SLOW)]
 set macro_libs(fast) [list $::env(SUBCH_LIB_FAST)]
+lappend macro_lefs {*}$::env(REGFILE_LEFS)
 foreach regfile $regfiles {
-  lappend macro_lefs $::env(PLATFORM_DIR)/lef/$regfile.lef
   lappend macro_libs(slow) $::env(PLATFORM_DIR)/lib/NLDM/$regfile.lib
   lappend macro_libs(fast) $::env(PLATFORM_DIR)/lib/NLDM/$regfile.lib
 }
