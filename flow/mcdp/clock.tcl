@@ -44,6 +44,62 @@ foreach iterm [$fclk_net getITerms] {
   $gate setLocation [expr {$middle - [[$gate getMaster] getWidth] / 2}] $y
   lappend moved_gates $gate
 }
+
+# ENABLE CONES
+# A gate's enable is checked at the gate's own clock pin, about 420 ps
+# ahead of the registers that drive it, which sit behind the matched trees.
+# On layout 6 the enables of subchannel gate 7 and group gate 0 ran 200 um
+# from those registers over chains of buffers and missed by 102.6 and 83.2
+# ps at SS (runs/047). Each enable's cone, back to its registers and a
+# synchronizer stage ahead of them, therefore moves to its gate, and the
+# buffers on it are taken out for the later repairs to place again.
+set enable_buffers {}
+foreach gate $moved_gates {
+  lassign [enable_cone $gate] cone buffers
+  lappend enable_buffers {*}$buffers
+  lassign [$gate getLocation] x y
+  foreach inst $cone {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "clock: [llength $cone] cells of [$gate getName]'s enable moved to it, [llength $buffers] buffers taken out"
+}
+if {[llength $enable_buffers]} {
+  remove_buffers {*}[lmap inst $enable_buffers {$inst getName}]
+}
+
+# AHB-LITE PORT REGISTERS
+# The AHB-Lite ports leave 367 ps of the period to the outside, and their
+# registers were placed up to 114 um from their pins, some in the channel
+# between partitions 3 and 4. On trials of runs/047 the input registers then
+# missed setup by up to 46 ps and hold by up to 33 ps at once, so that hold
+# padding could not take them. Each register that an input reaches through
+# buffers alone, and each that drives an output through buffers and
+# inverters alone, moves to the cell at the pin; the buffers between them
+# are taken out.
+set port_registers {}
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match ahb_* [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  lassign [port_registers $port] registers buffers
+  set pin_cell [lindex $buffers 0]
+  if {$pin_cell eq "" || ![llength $registers]} {
+    continue
+  }
+  lappend port_registers {*}$registers
+  lappend port_buffers {*}[lrange $buffers 1 end]
+  lassign [$pin_cell getLocation] x y
+  foreach inst $registers {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers {*}[lmap inst [lsort -unique $port_buffers] {$inst getName}]
+}
+puts "clock: [llength $port_registers] AHB-Lite port registers moved to their pins, [llength [lsort -unique $port_buffers]] buffers taken out"
 detailed_placement
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach gate $moved_gates {
@@ -215,6 +271,7 @@ close $out
 puts [exec cat $block_dir/clock_match.rpt]
 foreach inst $delay_cells {
   set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 detailed_placement
 

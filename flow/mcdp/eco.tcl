@@ -70,10 +70,12 @@ report_clock_slack slow $block_dir/eco_setup_swapped.rpt
 puts [exec cat $block_dir/eco_setup_swapped.rpt]
 
 # PADDING
-# Only the ends that miss hold are padded, with at most 1% of the cells
+# Only the ends that miss hold are padded, with at most 2% of the cells
 # added and cells resized only within their footprint, so that few wires
-# change. Setup may not be made worse: the top still misses setup, and a
-# hold buffer on a path that fails setup is left out. A first trial with a
+# change. On a trial of runs/047 a cap of 1% stopped the padding with 31
+# AHB-Lite input registers still short by up to 11.4 ps at FF. Setup may
+# not be made worse: the top still misses setup, and a hold buffer on a
+# path that fails setup is left out. A first trial with a
 # 5 ps margin padded 271 ends with 11,731 buffers and resized 1,443 cells.
 # Where an end cannot be padded, the repair spends its buffers until the
 # cap stops it: on build 13 of runs/037 a read data register of reorder
@@ -82,7 +84,7 @@ puts [exec cat $block_dir/eco_setup_swapped.rpt]
 # behind the same input missed setup at SS; why no buffer was found for it
 # has not been read. The stop is reported and the stage goes on; the flow's
 # checks and the sign-off judge what is left.
-if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -match_cell_footprint -skip_size_down} message]} {
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -match_cell_footprint -skip_size_down} message]} {
   puts "eco: hold padding stopped at its cap: $message"
 }
 

@@ -403,8 +403,12 @@ proc undelay_net {inst} {
 # masters brings the mean late arrival of the net's registers nearer to the
 # target without passing it by more than the tolerance; the search stops
 # within the tolerance. Each buffer is legalized
-# before the next is tried, so that the mean holds after placement.
-proc match_delay {net sinks target tolerance masters prefix late_tables early_tables} {
+# before the next is tried, so that the mean holds after placement. A
+# master whose output slew at SS would pass the limit is not taken: a BUFx2
+# at the root of the ungated tree gave 123 ps with 135 ps of slew, and the
+# slew repair then strung eleven more buffers along that clock net
+# (runs/047).
+proc match_delay {net sinks target tolerance masters prefix late_tables early_tables {max_slew 80}} {
   set mean [region_mean $sinks $late_tables $early_tables]
   set added {}
   while {abs($target - $mean) > $tolerance} {
@@ -413,7 +417,11 @@ proc match_delay {net sinks target tolerance masters prefix late_tables early_ta
       set inst [delay_net $net $master ${prefix}_[llength $added]]
       estimate_parasitics -placement
       set delayed [region_mean $sinks $late_tables $early_tables]
+      set slew [get_property [get_pins [$inst getName]/Y] slew_max]
       undelay_net $inst
+      if {$slew > $max_slew} {
+        continue
+      }
       if {$delayed <= $target + $tolerance && abs($target - $delayed) < abs($target - $mean)
           && ($best eq "" || abs($target - $delayed) < abs($target - $best_mean))} {
         set best $master
@@ -430,4 +438,112 @@ proc match_delay {net sinks target tolerance masters prefix late_tables early_ta
   }
   estimate_parasitics -placement
   list $mean $added
+}
+
+# Cells of a clock gate's enable, from its ENA pin back to the registers
+# that drive it and a register that alone drives one of those, directly or
+# through an inverter (the first stage of a synchronizer). Logic that also
+# drives other loads ends the walk. Returns the cells and, apart, the buffers on the way.
+proc enable_cone {gate} {
+  set cone {}
+  set buffers {}
+  set nets [list [[$gate findITerm ENA] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set inst [net_driver $net]
+    if {$inst eq "" || $inst in $cone || $inst in $buffers} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend cone $inst
+      set ahead [sole_driver [$inst findITerm D]]
+      if {$ahead ne "" && [string match INV* [[$ahead getMaster] getName]]} {
+        set inverter $ahead
+        set ahead [sole_driver [$inverter findITerm A]]
+        if {$ahead ne "" && [[$ahead getMaster] isSequential]} {
+          lappend cone $inverter
+        }
+      }
+      if {$ahead ne "" && [[$ahead getMaster] isSequential]} {
+        lappend cone $ahead
+      }
+      continue
+    }
+    if {[llength [$net getITerms]] > 2 || [llength $cone] + [llength $buffers] > 24} {
+      continue
+    }
+    if {[string match BUF* [$master getName]]} {
+      lappend buffers $inst
+    } else {
+      lappend cone $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  list $cone $buffers
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Cell that drives an input pin's net and nothing else.
+proc sole_driver {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] != 2} {
+    return ""
+  }
+  net_driver [$iterm getNet]
+}
+
+# Registers that a port reaches, or that reach it, through buffers (and on
+# the way out inverters) alone. Returns them and, apart, those buffers and
+# inverters from the pin on.
+proc port_registers {port} {
+  set registers {}
+  set buffers {}
+  set nets [list [$port getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$port getIoType] eq "OUTPUT"} {
+      set inst [net_driver $net]
+      if {$inst eq "" || $inst in $buffers} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      } elseif {[regexp {^(BUF|INV)} $master] && ([llength [$net getITerms]] == 2 || ![llength $buffers])} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm A] getNet]
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst in $buffers} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $inst
+        }
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $registers $buffers
 }
