@@ -61,11 +61,13 @@ foreach net $held {
 puts "eco: [llength $held] nets held during the scan enable repair"
 
 # SETUP
-# Setup is repaired once more on the extracted wires, by threshold voltage
-# alone (cells of the same footprint, whose pins stand where they were), so
-# that no wire needs to move. It comes before the hold padding, which then
-# sees the faster paths and keeps the setup that they gained.
-repair_timing -setup -sequence vt_swap -match_cell_footprint
+# Setup is repaired once more on the extracted wires, by size and threshold
+# voltage, before the hold padding, which then sees the faster paths and
+# keeps the setup that they gained. Resized cells move and their nets are
+# routed again below. By threshold voltage alone layout 7 stayed at
+# -62.0 ps at SS; with sizes too the same routes came to -49.2 ps before
+# the padding and -43.3 ps after routing (runs/047).
+repair_timing -setup -sequence {size vt_swap}
 report_clock_slack slow $block_dir/eco_setup_swapped.rpt
 puts [exec cat $block_dir/eco_setup_swapped.rpt]
 
@@ -73,9 +75,11 @@ puts [exec cat $block_dir/eco_setup_swapped.rpt]
 # Only the ends that miss hold are padded, with at most 2% of the cells
 # added and cells resized only within their footprint, so that few wires
 # change. On a trial of runs/047 a cap of 1% stopped the padding with 31
-# AHB-Lite input registers still short by up to 11.4 ps at FF. Setup may
+# AHB-Lite input registers still short by up to 11.4 ps at FF. The padding
+# aims 4 ps beyond zero: on layout 7 the flow read +0.5 ps at FF and the
+# sign-off -1.5 ps, at two AHB-Lite input registers (runs/047). Setup may
 # not be made worse: the top still misses setup, and a hold buffer on a
-# path that fails setup is left out. A first trial with a
+# path that fails setup is left out. An earlier trial with a
 # 5 ps margin padded 271 ends with 11,731 buffers and resized 1,443 cells.
 # Where an end cannot be padded, the repair spends its buffers until the
 # cap stops it: on build 13 of runs/037 a read data register of reorder
@@ -84,7 +88,7 @@ puts [exec cat $block_dir/eco_setup_swapped.rpt]
 # behind the same input missed setup at SS; why no buffer was found for it
 # has not been read. The stop is reported and the stage goes on; the flow's
 # checks and the sign-off judge what is left.
-if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -match_cell_footprint -skip_size_down} message]} {
+if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -match_cell_footprint -skip_size_down} message]} {
   puts "eco: hold padding stopped at its cap: $message"
 }
 
