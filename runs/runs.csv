@@ -67,3 +67,11 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 075,2026-12-27,29fdba6,mcdp,final,-104.3,107.6,-1767.7,1.6,,4093,,181025,runs/046 layout 6: the RTL of runs/044 to runs/046; clock target 652.0 ps from partition 7's region (588.9 ps on layout 4); utilization 40.4%
 076,2026-12-27,ae458de,mcdp,clock,,,,,,,,,runs/046 layout D (not kept): registers of a partition's region moved into its column before the trees; partitions 6 and 7 at 690.5 and 683.2 ps before matching; target 690.5 ps
 077,2026-12-27,590ce5f,mcdp,lvs,,,,,,,,,runs/046 layout 6: sign-off lvs alone: one open net (net236199) and 77 shorts, one joining VDD and VSS
+078,2026-12-27,1b5823f,mcdp,routed,-130.2,,-12425.0,,,0,,,runs/047: layout 6's clock-stage DEF routed again with the new fakeregfile_128x64 abstract (route stage only); 3378 violations with the kit's abstract
+079,2026-12-27,1b5823f,mcdp,routed,-346.3,,,,,181533,,,runs/047 trial A: new abstract from the floorplan; stopped at the router's second pass
+080,2026-12-27,1b5823f,mcdp,final,-46.2,114.1,,-11.4,,0,,,runs/047 trial B: A and enable cones; hold at FF short on 31 AHB-Lite input registers
+081,2026-12-27,1b5823f,mcdp,clock,-385.5,,-413940.1,,,,,,runs/047 trial C (not kept): B and soft blockages over the channels; a BUFx2 delay at the ungated root and the slew repair on its net
+082,2026-12-27,1b5823f,mcdp,final,-48.8,67.5,,-24.8,,0,,,runs/047 trial D: B with the slew limit at the roots and a 2% hold cap (reached)
+083,2026-12-27,1b5823f,mcdp,clock,-46.2,,-761.3,,,,,,runs/047 trial E: D and the AHB-Lite port registers; no delay cell met 50 ps at the ungated root; stopped in detailed routing
+084,2026-12-27,3c098d1,mcdp,final,-62.0,49.8,-653.0,0.5,,0,,177835,runs/047 layout 7: trial E with 80 ps at the ungated root; utilization 38.7%; SLVT 25.2%
+085,2026-12-27,83cded7,mcdp,final,-43.3,50.0,-666.6,2.4,,0,,,runs/047 layout 8: layout 7's routes through the ECO stage with setup repair by size and threshold voltage and hold padded 4 ps beyond zero
