@@ -12,13 +12,13 @@ its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
 The block is **not signed off**. The partition's whole sign-off run on this
-state passed. The top has had no whole run on layout 6, and its last whole
-run failed on an older floorplan and RTL than those delivered here
-(Sign-off below). What the chip can rely on, and what is still open, is
-listed here with the run that gave each figure.
+state passed. The top's whole run is of layout 7 (Sign-off below), and
+layout 8, delivered here, is layout 7's routes through a further ECO
+stage. What the chip can rely on, and what is still open, is listed here
+with the run that gave each figure.
 
 Unless another source is named, the figures come from ``make views`` on the
-final databases of layout 6 (runs/046, commit 29fdba6), the top's layout of
+final databases of layout 8 (runs/047, commit 83cded7), the top's layout of
 this state, and of the partition built on the same RTL (commit 530a660).
 Its RTL carries the reset scheme of runs/040, the 72 credits per subchannel
 of runs/041 and the interface repairs of runs/044 and runs/046, among them
@@ -37,12 +37,12 @@ south strip, the partition's height and the north strip. The north strip is
 100.44 um, the register files' 33.6 um and a band of 240 rows below them,
 which is the only height tried whose global route left no edge short of
 tracks. The revised plan's outline of 266,000 um2 at 2.4:1 did not route, so
-the block is 1.99:1 (runs/039). Layout 6 and its partition keep this
-outline and these pins (runs/046). The die adds 0.432 um at the sides and
+the block is 1.99:1 (runs/039). Layouts 6 to 8 and their partition keep
+this outline and these pins (runs/046, runs/047). The die adds 0.432 um at the sides and
 1.08 um at the bottom and top (Banksia-MCDP plan, Top floorplan).
 
 =========================  ===========================  ======================
-Item                       Layout 6                     Source
+Item                       Layout 8                     Source
 =========================  ===========================  ======================
 Block outline              792.720 x 398.520 um         ``mcdp.lef``
                            (315,913 um2, 1.99:1)
@@ -187,41 +187,40 @@ are in ``mcdp_clock_arrival.txt`` and the Liberty views.
 
 Every ``fclk`` sink of the top is built to one target, the ungated branch
 included, which has no early window of its own. The clock stage brings
-every region's mean arrival to that of the latest region. On layout 6 this
-was partition 7's region at 652.0 ps, against 588.9 ps on layout 4,
-because the placer had drawn the valid and count registers of that
-partition's merge queue 330 um to its west (runs/046).
+every region's mean arrival to that of the latest region. On layouts 7
+and 8 this was partition 7's region at 644.0 ps, against 652.0 ps on
+layout 6 and 588.9 ps on layout 4, and the ungated branch was matched to
+636.0 ps (runs/046, runs/047). From the clock stage's estimates to the
+extracted routes the regions' trees grew more than the ungated branch's,
+so the ungated registers arrive 50 to 90 ps ahead of the regions at SS.
 
-The top's clock check (``make check-clock-top``) on layout 6 (runs/046)
+The top's clock check (``make check-clock-top``) on layout 8 (runs/047)
 reads the same in ``func`` and ``shift``. At SS, with derates, ``fclk``
-insertion is 727.2 ps against 650 ps, and skew 87.2 ps block-wide against
-120 ps and 61.8 ps in the top against 60 ps. The ungated branch's registers arrive at
-676.1 to 717.5 ps. ``dclk`` reaches 475.6 ps of insertion (``dclk3``) and
-54.4 ps of skew, against 650 ps and 60 ps. The twelve gates arrive within
-31.5 ps of each other, against 30 ps. The insertion, the top's skew and the
-gates' spread are the three misses at SS. At FF every figure meets its
-limit. The ``fclk`` insertion is 469.8 ps, with 66.8 ps of skew in the
-block and 56.6 ps in the top, ``dclk`` 337.3 ps with 46.6 ps, and the
-gates spread 26.4 ps. The check measures neither the typical corner nor
-clock slew.
+insertion is 714.5 ps against 650 ps, and skew 90.4 ps block-wide against
+120 ps and 90.4 ps in the top against 60 ps. The ungated branch's
+registers arrive at 624.1 to 663.1 ps. ``dclk`` reaches 448.7 ps of
+insertion (``dclk3``) and 49.4 ps of skew, against 650 ps and 60 ps. The
+twelve gates arrive within 10.7 ps of each other, against 30 ps. At FF the
+insertion is 467.9 ps and the top's skew 71.1 ps, which still misses. The
+check measures neither the typical corner nor clock slew.
 
 ================================  ==========  ==========  ===========
-Figure (clock check, layout 6)    SS (ps)     FF (ps)     Limit (ps)
+Figure (clock check, layout 8)    SS (ps)     FF (ps)     Limit (ps)
 ================================  ==========  ==========  ===========
-``fclk`` insertion                727.2       469.8       650
-``fclk`` skew, block              87.2        66.8        120
-``fclk`` skew, top                61.8        56.6        60
-Spread of the twelve gates        31.5        26.4        30
-``dclk`` insertion (``dclk3``)    475.6       337.3       650
-``dclk`` skew (``dclk3``)         54.4        46.6        60
+``fclk`` insertion                714.5       467.9       650
+``fclk`` skew, block              90.4        71.1        120
+``fclk`` skew, top                90.4        71.1        60
+Spread of the twelve gates        10.7        8.2         30
+``dclk`` insertion (``dclk3``)    448.7       320.7       650
+``dclk`` skew                     49.4        40.3        60
 ================================  ==========  ==========  ===========
 
-The gate controller's last enable registers stand in two regions near
-x = 200 and 600 um. In the finish stage's timing of layout 6 at SS, the
-enable of subchannel gate 7 misses setup by 102.6 ps, on the path from the
-gate's own reset synchronizer, and that of group gate 0 by 83.2 ps, from
-its enable register (runs/046). The reports list no other gate's enable,
-so the slacks of the other ten were not read on layout 6.
+The clock stage moves each gate's enable logic, its last enable registers
+and the reset synchronizer beside the gate included, next to the gate
+before the trees are built (runs/047). On layout 6 the enables of
+subchannel gate 7 and group gate 0 had missed setup by 102.6 and 83.2 ps
+over 200 um of buffers; no gate's enable is among the misses of layout 8's
+finish stage.
 
 Resets
 ======
@@ -242,9 +241,9 @@ clears asynchronously and whose second flip-flop drives the logic
   synchronizer in ``fclk``.
 
 The figures below are those of the Banksia-MCDP interface (Resets) at
-commit 29fdba6, the commit of layout 6. The sign-off's crossings check
-passed this scheme at the partition, in its whole run on this state, and
-at the top, among the selected checks on layout 6 (Sign-off below). The
+commit 29fdba6, whose RTL layouts 7 and 8 keep. The sign-off's crossings
+check passed this scheme at the partition, in its whole run on this state,
+and at the top, in its whole run on layout 7 (Sign-off below). The
 chip must take these figures from the interface of the delivered commit.
 
 Edges are counted for each clock from the fall of the reset input, edge 1
@@ -336,8 +335,8 @@ Chain    Clock        In        Out       Top flops   Length
 A partition's ``fclk`` chain holds 8,782 flops and its ``dclk`` chain
 16,393, as the partition's own scan check counts them (runs/046). Its scan
 shift passed both chains on the partition's final netlist. The top's scan
-shift simulation (``make check-scan-top``), run on layout 6's final
-netlists after runs/046, passed all twelve chains with 256 bits compared on
+shift simulation (``make check-scan-top``), run on layout 7's final
+netlists (runs/047), passed all twelve chains with 256 bits compared on
 each.
 
 Port budgets
@@ -620,30 +619,27 @@ Open items and limits
 
 The misses of both levels (``signoff/pending``):
 
-- Setup at SS, -104.3 ps over 86 endpoints on layout 6 in the flow's
-  extracted timing (runs/046). The misses are the write bus into
-  partitions 0 and 1, the gates' enables (subchannel gate 7 at -102.6 ps),
-  the call arbiter into the write banks' register files, the AHB-Lite
-  ports and the mesh ports' response ready. Every ``fclk`` region is built
-  to the latest region's arrival, which partition 7's region set at
-  652.0 ps (Clocks above). The last sign-off timing (build 17) missed setup
-  at SS by 17.8 ps and hold at FF by 10.6 ps.
+- Setup at SS, -44.7 ps over 36 endpoints in the sign-off's slack check
+  of layout 8 (-51.2 ps over 32 in the whole run of layout 7), and -43.3 ps
+  over 45 endpoints in the flow's extracted timing (runs/047). Forty of the
+  flow's 45 lie in the AHB-Lite slave: the partitions' register words into
+  ``part_rdata``, the ``hrdata`` registers to their pins, the
+  combinational ``ahb_hresp`` and ``ahb_hreadyout``, and the address
+  decode into ``bad_q`` and ``is_part_q``. Its registers are on the
+  ungated branch, 50 to 90 ps ahead of the regions (Clocks above).
+- Hold at FF, -1.0 ps over 5 endpoints in the sign-off's check of layout 8
+  (``mesh0_rsp_ready`` into reorder bank 0's read data registers), where
+  the flow reads +2.4 ps.
 - The port registers' clock arrival lay up to 42.7 ps from its mean at SS,
-  against 33.3 ps (111 of 2,460 port registers, build 17).
-- Routing leaves 4,093 violations on layout 6 (3,679 on layout 4). By the
-  finish stage's router report, 3,226 of them lie on M4 at the register
-  files (runs/046). On build 17 the sign-off read its violations as 398
-  LVS shorts and spacing markers. The SPEF views were extracted with these
-  faults allowed.
+  against 33.3 ps (111 of 2,460 port registers, build 17); the clocks
+  check of layout 7's whole run is in Sign-off above.
 - Static IR drop, as under Power.
-- The clock trees on layout 6 at SS: ``fclk`` insertion 727.2 ps against
-  650 ps, the top's skew 61.8 ps against 60 ps and the gates' spread
-  31.5 ps against 30 ps (Clocks above). The clock slew at TT (61.1 ps
-  against 60 ps) and the one slow pin are of build 17, and the ECO stage
-  has buffered that pin since build 19.
+- The clock trees on layout 8: ``fclk`` insertion 714.5 ps at SS against
+  650 ps, and the top's skew 90.4 ps at SS and 71.1 ps at FF against
+  60 ps (Clocks above).
 - The outline: 315,913 um2 against 266,000 um2 and 1.99:1 against 2.3 to
-  2.5:1 (runs/039). The top's utilization is 40.4% against 61 to 63% on
-  layout 6 (runs/046).
+  2.5:1 (runs/039). The top's utilization is 38.7% against 61 to 63% on
+  layouts 7 and 8 (runs/047).
 - The partition's utilization is 64.6% against 61 to 63%, since its
   request crossing holds all 72 credits at the outline of runs/039
   (runs/046).

@@ -1,0 +1,170 @@
+047: register file abstract, enable cones, port registers and layout 7
+======================================================================
+
+Layout 6 of runs/046 left 4,093 router violations and missed fclk setup by
+104.3 ps. Three causes were found and mended in the flow, and the top was
+laid out again as layout 7. The RTL, the constraints and the partition are
+those of runs/046; only the top's flow changed. All layouts ran at 8
+threads.
+
+Register file abstract
+----------------------
+
+3,709 of layout 6's 4,093 violations lay within 0.1 um of the pins of the
+reorder banks' ``fakeregfile_128x64`` files, and 6 at the write banks'
+``fakeregfile_64x64``. The kit's abstract of the 128x64 file runs its M4
+supply stripes to 0.048 um of the pin edge, beside pins that are 0.024 um
+squares at that edge, while its M4 obstruction starts at 0.1 um. Every wire
+that reaches such a pin then breaks M4 end-of-line and corner spacing to a
+stripe. The 64x64 file ends its stripes at 0.096 um.
+
+``scripts/regfile_lef.py`` writes a run-time copy of the 128x64 abstract
+with its stripes ended 0.096 um inside both edges, and the layout, the clock
+check and the sign-off's ``[[macro]]`` entry read it. To judge the abstract
+alone, layout 6's clock-stage DEF was read again with each abstract (its
+placement, trees and kept cells unchanged) and routed by the route stage:
+
+==============================  ================  ================
+Route stage from layout 6's     kit abstract      new abstract
+clock stage
+==============================  ================  ================
+router violations, first pass   20,932            18,142
+router violations, end          3,378             0
+fclk setup on global routes     -135.6 ps         -130.2 ps
+==============================  ================  ================
+
+The kit abstract's run gave 3,378 against layout 6's 3,324, since the DEF
+did not carry every setting of the database; the new abstract's run is
+compared with it.
+
+Enable cones and port registers
+-------------------------------
+
+A clock gate's enable is checked at the gate's own clock pin, about 420 ps
+ahead of the registers that drive it. On layout 6 the enables of subchannel
+gate 7 and group gate 0 ran 200 um from those registers over buffer chains
+and missed by 102.6 and 83.2 ps. The clock stage now moves each enable's
+cone (its registers, the reset synchronizer ahead of them and the logic
+between) to its gate before the trees are built, and takes the buffers on
+it out.
+
+The AHB-Lite ports leave 367 ps of the period to the outside. On the first
+trials below, up to 490 cells of the AHB-Lite slave stood in the channel
+between partitions 3 and 4, its data registers up to 114 um from their
+pins, and its input registers missed setup (up to 46 ps) and hold (up to
+33 ps at FF) at once, so hold padding could not take them. The clock stage
+now moves each register that an AHB-Lite input reaches through buffers
+alone, and each that drives an output that way, to the cell at its pin.
+
+Delay cells at a tree's root
+----------------------------
+
+On trial C the ungated registers came at 490 to 994 ps against 606 ps
+matched. The matching had put a BUFx2 at the ungated tree's root, which
+gave 123 ps with 135 ps of slew, and the clock stage's slew repair then
+strung eleven BUFx2 along that clock net. The matching now takes no delay
+cell whose output slew passes 80 ps at SS, and the delay cells' output nets
+are kept from repair.
+
+Trials
+------
+
+Trials A to E ran on commit 1b5823f with the clock-stage changes of the
+table in the working tree; F is commit 3c098d1. The new abstract changes
+the placer's routing estimate slightly, so every
+trial from the floorplan on has a placement other than layout 6's (A to F
+share one, but for C).
+
+=====  ============================================  ===========  ===========  ===========  ==============
+Trial  Change                                        clock stage  global       final fclk   final hold at
+                                                     fclk, SS     routes,      setup, SS    FF; router
+                                                                  repaired
+=====  ============================================  ===========  ===========  ===========  ==============
+A      new abstract                                  -30.0 ps     -86.6 ps     stopped      stopped at the
+                                                                                            second router
+                                                                                            pass
+B      A and enable cones                            -48.6 ps     -62.8 ps     -46.2 ps     -11.4 ps (31
+                                                                                            inputs); 0
+C      B and soft blockages over the channels        -385.5 ps    stopped      stopped      stopped
+D      B, slew limit at the roots, hold cap 2%       -69.3 ps     -100.0 ps    -48.8 ps     -24.8 ps (cap
+                                                                                            reached); 0
+E      D and AHB-Lite port registers (ungated root   -46.2 ps     -68.4 ps     stopped      stopped
+       at 50 ps)
+F      E with the ungated root at 80 ps (layout 7)   -72.5 ps     -86.0 ps     -62.0 ps     +0.5 ps; 0
+=====  ============================================  ===========  ===========  ===========  ==============
+
+Trial A was stopped at the router's second pass (181,533 violations), which
+was a misreading: B routed the same placement to zero. On C the soft
+blockages kept the AHB-Lite cells out of the channels, but with the delay
+cell above the ungated registers came 400 ps late, and ``dclk3_rst_n``
+missed its 666.6 ps bound by 96 ps over a chain of small buffers in the
+channel; the blockages were not tried again with the slew limit. On F no
+delay cell met the 50 ps limit at the ungated root, which stayed 54 ps
+early; it was stopped once F had routed.
+
+Layout 7
+--------
+
+==============================  ==================  ==================
+Figure (flow, final)            layout 6            layout 7
+==============================  ==================  ==================
+router violations               4,093               0
+fclk setup, SS                  -104.3 ps, 86       -62.0 ps, 39
+dclk setup, SS                  +107.6 ps           +49.8 ps (dclk3)
+hold, SS / FF                   +1.9 / +1.6 ps      +15.4 / +0.5 ps
+clock target, clock stage       652.0 ps            644.0 ps
+==============================  ==================  ==================
+
+The fclk misses of layout 7 are all but one in the AHB-Lite slave: the
+combinational ``ahb_hresp`` and ``ahb_hreadyout`` (-62.0 and -36.4 ps), the
+``hrdata`` registers to their pins (-34.2 ps), the address decode into
+``bad_q`` and ``is_part_q`` (-48.8 ps) and the partitions' register words
+into ``part_rdata`` (-32.4 ps); the other is a call arbiter grant
+(-11.1 ps).
+
+Layout 8
+--------
+
+Layout 8 is layout 7's routes through the ECO stage with two changes: its
+setup repair may resize cells as well as swap their threshold voltage, and
+its hold padding aims 4 ps beyond zero. The padding stopped at its cap of
+2% of the cells, the resized cells were placed again and 11,864 nets were
+routed again, with no router violation.
+
+==============================  ==================  ==================
+Figure (flow, final)            layout 7            layout 8
+==============================  ==================  ==================
+fclk setup, SS                  -62.0 ps, 39        -43.3 ps, 45
+dclk setup, SS                  +49.8 ps            +50.0 ps
+hold, SS / FF                   +15.4 / +0.5 ps     +26.3 / +2.4 ps
+router violations               0                   0
+==============================  ==================  ==================
+
+The sign-off's slack and electrical checks on layout 8 (``--only
+slack,electrical``, 19 minutes) read setup at SS -44.7 ps over 36
+endpoints (worst ``ahb_haddr[11]`` into ``u_ahb.bad_q``), hold at FF
+-1.0 ps over 5 endpoints (``mesh0_rsp_ready`` into reorder bank 0's read
+data registers), the output ports met, and electrical passed. Layout 7's
+whole run had read -51.2 ps, -1.5 ps and -1.8 ps at ``ahb_hresp``.
+
+Flat timing across the hierarchy (``make flat-timing``) on layout 8 reads
+fclk setup at -39.4 ps over 44 endpoints at SS in ``func``, and hold at FF
+short by 1.5 ps on two ``dclk3`` endpoints (``sch6_call_tag[3]`` into
+``u_sched_port6.part_call_tag[3]``) in both modes; ``shift`` at SS meets
+every check.
+
+Sign-off
+--------
+
+The top's whole run on layout 6 (``--record -j 3``) began at 10:19 and was
+stopped after 62 minutes, once layout 7 had routed. By then lock, size,
+structure, design, equiv, placement, crossings, grid, rtl, corners, bench,
+power, macros, coverage and gatesim had passed; electrical failed on its
+stale pending row (no pin over the slew limit any more), parasitics on the
+open net ``net236199``, and slack on hold at FF (-5.4 ps over 9 endpoints,
+``u_reset.pending[7]`` into ``g_merge[7].u_merge_queue.req_valid``, where
+the flow read +1.6 ps); setup at SS read -106.7 ps over 176 endpoints; ir
+read 8.16% and 8.30% as before, and lvs the same open net and 77 shorts.
+
+The whole run on layout 7 (``--record -j 4``, pending list of commit
+71dcf26) began at 11:24:
