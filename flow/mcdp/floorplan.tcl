@@ -95,6 +95,15 @@ for {set s 0} {$s < 8} {incr s} {
 }
 set strip_y [expr {$partition_y + $partition_height}]
 
+# CHANNELS
+# Only buffers go into the channels between partitions. Placed freely, up
+# to 490 cells of the AHB-Lite slave stood in the channels, some 200 um
+# south of the strip, and with them layout 8's worst paths (runs/047).
+for {set s 0} {$s < 7} {incr s} {
+  set x [expr {$core_margin_x + ($s + 1) * $partition_width + $s * $channel}]
+  create_blockage -soft -region [list $x $partition_y [expr {$x + $channel}] $strip_y]
+}
+
 # REGISTER FILES
 # One row along the north core edge, RB0, WB0, WB1 and RB1 from west to
 # east, so that both write banks sit at the centre. Each group of eight is
