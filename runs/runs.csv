@@ -75,3 +75,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 083,2026-12-27,1b5823f,mcdp,clock,-46.2,,-761.3,,,,,,runs/047 trial E: D and the AHB-Lite port registers; no delay cell met 50 ps at the ungated root; stopped in detailed routing
 084,2026-12-27,3c098d1,mcdp,final,-62.0,49.8,-653.0,0.5,,0,,177835,runs/047 layout 7: trial E with 80 ps at the ungated root; utilization 38.7%; SLVT 25.2%
 085,2026-12-27,83cded7,mcdp,final,-43.3,50.0,-666.6,2.4,,0,,,runs/047 layout 8: layout 7's routes through the ECO stage with setup repair by size and threshold voltage and hold padded 4 ps beyond zero
+086,2026-12-27,e1892fb,mcdp,final,-0.4,82.0,-0.7,0.0,,0,,171479,runs/047 layout 9: soft blockages over the channels; clock target 605.3 ps; utilization 37.8%; SLVT 21.8%; sign-off slack check setup -1.3 ps over 5 endpoints and hold -3.4 ps over one
