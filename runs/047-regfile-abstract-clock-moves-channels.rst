@@ -1,9 +1,9 @@
-047: register file abstract, enable cones, port registers and layout 7
-======================================================================
+047: register file abstract, clock-stage moves, channel blockages, layouts 7 to 9
+=================================================================================
 
 Layout 6 of runs/046 left 4,093 router violations and missed fclk setup by
-104.3 ps. Three causes were found and mended in the flow, and the top was
-laid out again as layout 7. The RTL, the constraints and the partition are
+104.3 ps. The causes found were mended in the flow, and the top was laid
+out again as layouts 7 to 9. The RTL, the constraints and the partition are
 those of runs/046; only the top's flow changed. All layouts ran at 8
 threads.
 
@@ -98,7 +98,7 @@ was a misreading: B routed the same placement to zero. On C the soft
 blockages kept the AHB-Lite cells out of the channels, but with the delay
 cell above the ungated registers came 400 ps late, and ``dclk3_rst_n``
 missed its 666.6 ps bound by 96 ps over a chain of small buffers in the
-channel; the blockages were not tried again with the slew limit. On F no
+channel; with the slew limit in place they gave layout 9 (below). On F no
 delay cell met the 50 ps limit at the ungated root, which stayed 54 ps
 early; it was stopped once F had routed.
 
@@ -152,6 +152,46 @@ fclk setup at -39.4 ps over 44 endpoints at SS in ``func``, and hold at FF
 short by 1.5 ps on two ``dclk3`` endpoints (``sch6_call_tag[3]`` into
 ``u_sched_port6.part_call_tag[3]``) in both modes; ``shift`` at SS meets
 every check.
+
+Layout 9
+--------
+
+On layout 8 most of the remaining misses ran through cells of the
+AHB-Lite slave that the placer had put deep in the channels between
+partitions: the partition word register ``part_rdata[82]`` stood at
+y = 98.6 um in the channel between partitions 1 and 2, 200 um south of the
+strip, behind 14 buffers from the slave's decode. Layout 9 adds soft
+blockages over the channels in the floorplan, so that only buffers go
+there, and is otherwise layout 8's flow. The placement changed with them,
+and the clock target came down from 644.0 to 605.3 ps.
+
+==============================  ==================  ==================
+Figure (flow, final)            layout 8            layout 9
+==============================  ==================  ==================
+fclk setup, SS                  -43.3 ps, 45        -0.4 ps, 2
+dclk setup, SS                  +50.0 ps            +82.0 ps
+hold, SS / FF                   +26.3 / +2.4 ps     +14.9 / 0.0 ps
+router violations               0                   0
+clock target, clock stage       644.0 ps            605.3 ps
+utilization (own script)        38.7%               37.8%
+SLVT share                      25.2%               21.8%
+==============================  ==================  ==================
+
+The two misses are ``mesh1_rsp_ready`` into reorder bank 1's skid
+registers. The ECO stage's hold padding stopped at its cap of 2% of the
+cells. The clock check reads at SS ``fclk`` insertion 687.0 ps against 650,
+the top's skew 85.5 ps against 60, block skew 88.6 ps, the gates' spread
+20.7 ps and ``dclk`` 433.9 ps with 55.8 ps of skew; at FF every limit is
+met (429.4 ps of insertion, 47.3 ps of top skew). The scan shift passes
+all twelve chains. Flat timing reads ``fclk`` setup -1.3 ps on one endpoint
+at SS in ``func``, and ``dclk3`` hold -6.2 ps on three scheduler port
+inputs at FF in both modes.
+
+The sign-off's slack and electrical checks on layout 9 (``--only
+slack,electrical``, 21 minutes) read setup at SS -1.3 ps over 5 endpoints
+(-3.8 ps in all, ``ahb_hwdata[19]`` into ``u_ahb.hwdata_q[19]``) and hold
+at FF -3.4 ps on one endpoint (``ahb_haddr[10]`` into ``u_ahb.is_part_q``);
+the output ports and electrical passed.
 
 Sign-off
 --------
