@@ -12,13 +12,14 @@ its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
 The block is **not signed off**. The partition's whole sign-off run on this
-state passed. The top's whole run is of layout 7 (Sign-off below), and
-layout 8, delivered here, is layout 7's routes through a further ECO
-stage. What the chip can rely on, and what is still open, is listed here
+state passed. The top's whole run is of layout 7 (Sign-off below), an
+earlier layout of this state's flow; layout 9, delivered here, has had
+the sign-off's slack, electrical, routing, lvs, parasitics, power, ir and
+levels checks. What the chip can rely on, and what is still open, is listed here
 with the run that gave each figure.
 
 Unless another source is named, the figures come from ``make views`` on the
-final databases of layout 8 (runs/047, commit 83cded7), the top's layout of
+final databases of layout 9 (runs/047, commit e1892fb), the top's layout of
 this state, and of the partition built on the same RTL (commit 530a660).
 Its RTL carries the reset scheme of runs/040, the 72 credits per subchannel
 of runs/041 and the interface repairs of runs/044 and runs/046, among them
@@ -37,12 +38,13 @@ south strip, the partition's height and the north strip. The north strip is
 100.44 um, the register files' 33.6 um and a band of 240 rows below them,
 which is the only height tried whose global route left no edge short of
 tracks. The revised plan's outline of 266,000 um2 at 2.4:1 did not route, so
-the block is 1.99:1 (runs/039). Layouts 6 to 8 and their partition keep
-this outline and these pins (runs/046, runs/047). The die adds 0.432 um at the sides and
+the block is 1.99:1 (runs/039). Layouts 6 to 9 and their partition keep
+this outline and these pins (runs/046, runs/047). Soft blockages over the
+channels between partitions keep all cells but buffers out of them. The die adds 0.432 um at the sides and
 1.08 um at the bottom and top (Banksia-MCDP plan, Top floorplan).
 
 =========================  ===========================  ======================
-Item                       Layout 8                     Source
+Item                       Layout 9                     Source
 =========================  ===========================  ======================
 Block outline              792.720 x 398.520 um         ``mcdp.lef``
                            (315,913 um2, 1.99:1)
@@ -187,40 +189,40 @@ are in ``mcdp_clock_arrival.txt`` and the Liberty views.
 
 Every ``fclk`` sink of the top is built to one target, the ungated branch
 included, which has no early window of its own. The clock stage brings
-every region's mean arrival to that of the latest region. On layouts 7
-and 8 this was partition 7's region at 644.0 ps, against 652.0 ps on
-layout 6 and 588.9 ps on layout 4, and the ungated branch was matched to
-636.0 ps (runs/046, runs/047). From the clock stage's estimates to the
-extracted routes the regions' trees grew more than the ungated branch's,
-so the ungated registers arrive 50 to 90 ps ahead of the regions at SS.
+every region's mean arrival to that of the latest region. On layout 9
+this was partition 7's region at 605.3 ps, against 644.0 ps on layouts 7
+and 8, 652.0 ps on layout 6 and 588.9 ps on layout 4 (runs/046,
+runs/047). From the clock stage's estimates to the extracted routes the
+regions' trees grew more than the ungated branch's, so the ungated
+registers arrive up to 67 ps ahead of the latest regions at SS.
 
-The top's clock check (``make check-clock-top``) on layout 8 (runs/047)
+The top's clock check (``make check-clock-top``) on layout 9 (runs/047)
 reads the same in ``func`` and ``shift``. At SS, with derates, ``fclk``
-insertion is 714.5 ps against 650 ps, and skew 90.4 ps block-wide against
-120 ps and 90.4 ps in the top against 60 ps. The ungated branch's
-registers arrive at 624.1 to 663.1 ps. ``dclk`` reaches 448.7 ps of
-insertion (``dclk3``) and 49.4 ps of skew, against 650 ps and 60 ps. The
-twelve gates arrive within 10.7 ps of each other, against 30 ps. At FF the
-insertion is 467.9 ps and the top's skew 71.1 ps, which still misses. The
-check measures neither the typical corner nor clock slew.
+insertion is 687.0 ps against 650 ps, and skew 88.6 ps block-wide against
+120 ps and 85.5 ps in the top against 60 ps. The ungated branch's
+registers arrive at 619.6 to 650.6 ps. ``dclk`` reaches 433.9 ps of
+insertion (``dclk3``) and 55.8 ps of skew, against 650 ps and 60 ps. The
+twelve gates arrive within 20.7 ps of each other, against 30 ps. At FF
+every figure meets its limit. The check measures neither the typical
+corner nor clock slew.
 
 ================================  ==========  ==========  ===========
-Figure (clock check, layout 8)    SS (ps)     FF (ps)     Limit (ps)
+Figure (clock check, layout 9)    SS (ps)     FF (ps)     Limit (ps)
 ================================  ==========  ==========  ===========
-``fclk`` insertion                714.5       467.9       650
-``fclk`` skew, block              90.4        71.1        120
-``fclk`` skew, top                90.4        71.1        60
-Spread of the twelve gates        10.7        8.2         30
-``dclk`` insertion (``dclk3``)    448.7       320.7       650
-``dclk`` skew                     49.4        40.3        60
+``fclk`` insertion                687.0       429.4       650
+``fclk`` skew, block              88.6        48.0        120
+``fclk`` skew, top                85.5        47.3        60
+Spread of the twelve gates        20.7        12.3        30
+``dclk`` insertion (``dclk3``)    433.9       308.6       650
+``dclk`` skew                     55.8        46.8        60
 ================================  ==========  ==========  ===========
 
 The clock stage moves each gate's enable logic, its last enable registers
 and the reset synchronizer beside the gate included, next to the gate
 before the trees are built (runs/047). On layout 6 the enables of
 subchannel gate 7 and group gate 0 had missed setup by 102.6 and 83.2 ps
-over 200 um of buffers; no gate's enable is among the misses of layout 8's
-finish stage.
+over 200 um of buffers; no gate's enable is among the misses of layouts 8
+and 9.
 
 Resets
 ======
@@ -321,21 +323,21 @@ through uninverted. The lengths come from the chains as stitched
 =======  ===========  ========  ========  ==========  ======
 Chain    Clock        In        Out       Top flops   Length
 =======  ===========  ========  ========  ==========  ======
-0        ``fclk``     north     north     1,259       10,041
-1        ``fclk``     north     north     3,708       12,490
-2        ``fclk``     north     north     3,054       11,836
-3        ``fclk``     north     north     2,853       11,635
-4        ``fclk``     north     north     3,652       12,434
-5        ``fclk``     north     north     3,329       12,111
-6        ``fclk``     north     north     3,953       12,735
-7        ``fclk``     north     north     1,318       10,100
+0        ``fclk``     north     north     2,444       11,226
+1        ``fclk``     north     north     3,087       11,869
+2        ``fclk``     north     north     2,498       11,280
+3        ``fclk``     north     north     2,628       11,410
+4        ``fclk``     north     north     3,452       12,234
+5        ``fclk``     north     north     2,887       11,669
+6        ``fclk``     north     north     3,648       12,430
+7        ``fclk``     north     north     2,482       11,264
 8 to 11  ``dclk<c>``  south     south     110         32,896
 =======  ===========  ========  ========  ==========  ======
 
 A partition's ``fclk`` chain holds 8,782 flops and its ``dclk`` chain
 16,393, as the partition's own scan check counts them (runs/046). Its scan
 shift passed both chains on the partition's final netlist. The top's scan
-shift simulation (``make check-scan-top``), run on layout 7's final
+shift simulation (``make check-scan-top``), run on layout 9's final
 netlists (runs/047), passed all twelve chains with 256 bits compared on
 each.
 
@@ -619,27 +621,24 @@ Open items and limits
 
 The misses of both levels (``signoff/pending``):
 
-- Setup at SS, -44.7 ps over 36 endpoints in the sign-off's slack check
-  of layout 8 (-51.2 ps over 32 in the whole run of layout 7), and -43.3 ps
-  over 45 endpoints in the flow's extracted timing (runs/047). Forty of the
-  flow's 45 lie in the AHB-Lite slave: the partitions' register words into
-  ``part_rdata``, the ``hrdata`` registers to their pins, the
-  combinational ``ahb_hresp`` and ``ahb_hreadyout``, and the address
-  decode into ``bad_q`` and ``is_part_q``. Its registers are on the
-  ungated branch, 50 to 90 ps ahead of the regions (Clocks above).
-- Hold at FF, -1.0 ps over 5 endpoints in the sign-off's check of layout 8
-  (``mesh0_rsp_ready`` into reorder bank 0's read data registers), where
-  the flow reads +2.4 ps.
+- Setup at SS, -1.3 ps over 5 endpoints in the sign-off's slack check of
+  layout 9 (``ahb_hwdata`` into the AHB-Lite slave's pin registers;
+  -51.2 ps over 32 in the whole run of layout 7), and -0.4 ps over 2
+  endpoints in the flow's extracted timing (``mesh1_rsp_ready`` into
+  reorder bank 1's skid registers) (runs/047).
+- Hold at FF, -3.4 ps on one endpoint in the sign-off's check of layout 9
+  (``ahb_haddr[10]`` into ``u_ahb.is_part_q``), where the flow reads 0.0 ps
+  and the ECO stage's padding stopped at its cap.
 - The port registers' clock arrival lay up to 42.7 ps from its mean at SS,
   against 33.3 ps (111 of 2,460 port registers, build 17); the clocks
   check of layout 7's whole run is in Sign-off above.
 - Static IR drop, as under Power.
-- The clock trees on layout 8: ``fclk`` insertion 714.5 ps at SS against
-  650 ps, and the top's skew 90.4 ps at SS and 71.1 ps at FF against
-  60 ps (Clocks above).
+- The clock trees on layout 9: ``fclk`` insertion 687.0 ps at SS against
+  650 ps, and the top's skew 85.5 ps at SS against 60 ps; FF meets every
+  limit (Clocks above).
 - The outline: 315,913 um2 against 266,000 um2 and 1.99:1 against 2.3 to
-  2.5:1 (runs/039). The top's utilization is 38.7% against 61 to 63% on
-  layouts 7 and 8 (runs/047).
+  2.5:1 (runs/039). The top's utilization is 37.8% against 61 to 63% on
+  layout 9 (runs/047).
 - The partition's utilization is 64.6% against 61 to 63%, since its
   request crossing holds all 72 credits at the outline of runs/039
   (runs/046).
