@@ -556,10 +556,20 @@ Level           Run                        Layout          Result
 ``mcdp_subch``  runs/038, commit 5653c84   build 15, at    SIGNOFF PASS with 27 checks, setup
                                            the outline     +5.1 ps, hold +9.4 ps, 44.04 mW
                                            of build 19
-``mcdp``        selected checks on         layout 6        12 checks passed with levels; ir open
-                layout 6                   (runs/046,      (8.16% and 8.30% at the partitions'
-                                           commit          nodes), routing open (one open net,
-                                           29fdba6)        565 shorts, rules not judged)
+``mcdp``        whole run on layout 7      layout 7        22 checks passed, among them lvs, drc,
+                (``--record -j 4``,        (runs/047,      electrical, parasitics, gatesim,
+                pending list of commit     commit          crossings and equiv; slack failed on
+                71dcf26)                   3c098d1)        one output port (-1.8 ps), setup
+                                                           -51.2 ps and hold -1.5 ps open; ir,
+                                                           mutants (24 of 30), clocks and goals
+                                                           open; routing and levels passed;
+                                                           SIGNOFF FAIL, 24 checks passed
+``mcdp``        slack and electrical on    layout 9        electrical passed; setup -1.3 ps over
+                layout 9                   (runs/047,      5 endpoints and hold at FF -3.4 ps on
+                                           commit          one, open; its other checks were not
+                                           e1892fb)        run to the end (two runs were ended
+                                                           by the kernel for memory beside the
+                                                           whole run)
 ``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
                 c828e4c, pending list of                   slack, clocks and electrical failed,
                 commit 9efebf4                             and mutants, crossings, routing, ir,
@@ -567,35 +577,33 @@ Level           Run                        Layout          Result
                                                            pending list
 ==============  =========================  ==============  ========================================
 
-The top has had no whole sign-off run on layout 6. We ran fourteen of its
-checks on layout 6 with ``--only``. Lock, size, design, structure,
-crossings, placement, equiv, rtl, grid, macros and power passed. The
-kernel ended that run for memory during its routing and ir checks, and
-these were run again, routing on its own and power, ir and levels
-together once the partition's whole run could be found. Levels passed.
-The ir check failed on both rails, at 8.16% on ``VDD`` and 8.30% on
-``VSS`` against 2.5%, at the partitions' nodes (Power above). The routing
-check found one open net (``net236199``, from ``_120498_/A2`` on M1) and
-565 shorts, most of them on M2 in the strip, and its rules item was not
-judged, since its session was killed for memory. Both stay open on the
-pending list. Run alone afterwards, the lvs check found the same open net
-and 77 shorts, one of them joining ``VDD`` and ``VSS`` with two signal nets
-where the router left violations; it failed on the open net, which is now
-on the pending list too. The bench (19 of 19), coverage (4 of 4) and mutants (22 of
-30, open) ran in CI on commit 801bd9f, and with the bench of commit
-26b5a00 the mutants came to 24 of 30. Gatesim, drc and the timing checks
-were not run on layout 6.
+The top's whole run on layout 7 began at 11:24 with the pending list of
+commit 71dcf26. Lock, size, structure, design, placement, grid, crossings,
+equiv, coverage, rtl, macros, power, electrical, parasitics, bench,
+corners, gatesim, lvs, drc, exceptions, constrained and sdc passed. The
+slack check failed on the output ports alone, at ``ahb_hresp`` by 1.8 ps,
+which no pending row named; setup at SS (-51.2 ps over 32 endpoints) and
+hold at FF (-1.5 ps over 2) stood open on their rows. Ir read 8.16% and
+8.30% at the partitions' nodes, mutants 24 of 30, and the clocks check
+port skew 38.3 ps against 33.3 ps and clock slew at TT 61.1 ps against
+60 ps on 10 pins, all open on their rows. Routing and levels passed, goals
+stood open on the workload rate (93.7 against 95) and the die area, and
+the run recorded its figures (775.92 mW at the workload) and ended SIGNOFF
+FAIL with 24 checks passed, at 15:25.
 
-The top's last whole run, on build 17, passed lock, size, structure,
-design, placement, equiv, grid, bench, coverage, power, macros,
-parasitics, corners, rtl, gatesim, exceptions, constrained, sdc and
-levels. It failed setup at SS by 17.8 ps over 121
-endpoints, hold at FF by 10.6 ps over 97 endpoints, one pin's slew
-(0.359 ns against 0.32 ns) and the clock slew at TT (61.1 ps against 60 ps
-on 8 pins). Each miss stands in ``signoff/pending``, and its figures are in
-runs/signoff.csv and README. Build 17 had the 405.0 um outline, the
-partition at 300.24 um and an older RTL, so none of its figures is of the
-layout delivered here.
+Layout 9 keeps layout 7's RTL, constraints, partition and register file
+abstract, and adds the ECO stage's sizing and the channel blockages. Its
+slack and electrical checks read setup at SS -1.3 ps over five endpoints
+(``ahb_hwdata`` into the AHB-Lite slave's pin registers) and hold at FF
+-3.4 ps on one (``ahb_haddr[10]`` into ``u_ahb.is_part_q``), with the
+output ports met and electrical passed. Two runs of its routing, lvs,
+parasitics, power, ir and levels checks were ended by the kernel for
+memory beside the whole run, so these have not judged layout 9; the
+flow's router check reads no violation on it.
+
+The top's earlier whole run, on build 17 of runs/038, failed on an older
+floorplan and RTL (setup at SS -17.8 ps, hold at FF -10.6 ps, one pin's
+slew and the clock slew at TT).
 
 The partition of this state is 96.336 x 293.76 um at 64.6% utilization,
 against 61 to 63% (``signoff/pending``). The flow reads ``fclk`` setup at SS
@@ -608,13 +616,10 @@ tracker's held release. The run recorded its figures, so the record check
 compared none. The utilization is the project's own measurement, which
 the sign-off does not judge.
 
-The sign-off has not judged the top's timing on layout 6. The flow's own
-checks on it read ``fclk`` setup at SS -104.3 ps over 86 endpoints
-(-1,767.7 ps in all), ``dclk`` +107.6 ps (``dclk2``), hold +1.9 ps at SS
-and +1.6 ps at FF, and 4,093 router violations (runs/046). The sign-off's
-equiv and rtl checks passed on its final netlist with ``scan_en`` at 0,
-and the scan shift passes through all twelve chains (Modes and scan
-above).
+The flow's own checks on layout 9 read ``fclk`` setup at SS -0.4 ps over
+two endpoints, ``dclk`` +82.0 ps (``dclk3``), hold +14.9 ps at SS and
+0.0 ps at FF, and no router violation (runs/047). The scan shift passes
+through all twelve chains (Modes and scan above).
 
 Open items and limits
 =====================

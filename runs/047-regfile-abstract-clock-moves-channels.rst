@@ -207,4 +207,46 @@ the flow read +1.6 ps); setup at SS read -106.7 ps over 176 endpoints; ir
 read 8.16% and 8.30% as before, and lvs the same open net and 77 shorts.
 
 The whole run on layout 7 (``--record -j 4``, pending list of commit
-71dcf26) began at 11:24:
+71dcf26) began at 11:24 and ended at 15:25. Its two timing audits at SS
+ran side by side from about 12:02 and took about three hours each.
+
+=============  ==============================================================
+Check          Result on layout 7
+=============  ==============================================================
+passed         lock, size, structure, design, placement, grid, crossings,
+               equiv, coverage, rtl, macros, power, electrical, parasitics,
+               bench (19 of 19), corners, gatesim, lvs, drc, exceptions,
+               constrained, sdc
+slack          fail: the output ports at SS, -1.8 ps at ``ahb_hresp`` from
+               ``u_ahb.hready_q``, on no pending row; open: setup at SS
+               -51.2 ps over 32 endpoints (``ahb_haddr[11]`` into
+               ``u_ahb.bad_q``), hold at FF -1.5 ps over 2
+               (``ahb_haddr[7]`` into ``u_ahb.haddr_q[7]``)
+ir             open: 8.16% and 8.30% at the partitions' nodes
+mutants        open: 24 of 30 caught
+clocks         open: port skew 38.3 ps against 33.3 ps on 28 of 2,455 port
+               registers at SS, clock slew at TT 61.1 ps against 60 ps on
+               10 of 23,608 pins
+routing        pass (6 of 6 items); levels pass
+goals          open: ``bench_rate_pct`` 93.7 against 95, die area 315,913
+               against 266,000 um2
+record         18 figures written to runs/signoff.csv (power 775.92 mW,
+               setup -51.2 ps, hold -1.5 ps)
+verdict        SIGNOFF FAIL: 24 checks passed; failed: slack; open:
+               mutants, ir, clocks, goals
+=============  ==============================================================
+
+At about 13:20 the disk filled with the trials' build copies. A trial's
+ECO stage failed to write its parasitics then, and one DRC window of the
+whole run was started in that minute; the space was freed at once, and
+the drc check passed all of its items. While the run went on, ``make
+flat-timing`` in the shared build folder ran the ECO and finish stages
+again after the ECO stage's commit, so that the folder held layout 8's
+database; the run works from copies of the DEF and database that it made
+at its start, and the GDS that it reads was not written again.
+
+Two runs of the routing, lvs, parasitics, power, ir and levels checks on
+layout 9 were ended by the kernel for memory (15.5 GB in the command's
+own process, beside the whole run's 20 GB); their own scores had been
+raised so that the whole run would be spared. Those checks have not
+judged layout 9.
