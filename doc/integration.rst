@@ -564,12 +564,12 @@ Level           Run                        Layout          Result
                                                            mutants (24 of 30), clocks and goals
                                                            open; routing and levels passed;
                                                            SIGNOFF FAIL, 24 checks passed
-``mcdp``        slack and electrical on    layout 9        electrical passed; setup -1.3 ps over
-                layout 9                   (runs/047,      5 endpoints and hold at FF -3.4 ps on
-                                           commit          one, open; its other checks were not
-                                           e1892fb)        run to the end (two runs were ended
-                                                           by the kernel for memory beside the
-                                                           whole run)
+``mcdp``        slack, electrical, lvs     layout 9        electrical, lvs and parasitics passed;
+                and parasitics on layout   (runs/047,      setup -1.3 ps over 5 endpoints and
+                9                          commit          hold at FF -3.4 ps on one, open; its
+                                           e1892fb)        routing check was still running at
+                                                           this writing, and power, ir and
+                                                           levels were not run
 ``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
                 c828e4c, pending list of                   slack, clocks and electrical failed,
                 commit 9efebf4                             and mutants, crossings, routing, ir,
@@ -598,8 +598,11 @@ slack and electrical checks read setup at SS -1.3 ps over five endpoints
 -3.4 ps on one (``ahb_haddr[10]`` into ``u_ahb.is_part_q``), with the
 output ports met and electrical passed. Two runs of its routing, lvs,
 parasitics, power, ir and levels checks were ended by the kernel for
-memory beside the whole run, so these have not judged layout 9; the
-flow's router check reads no violation on it.
+memory beside the whole run. Run again after it, lvs (traced to the
+cells' and blocks' pins) and parasitics passed on layout 9; its routing
+check, which took four hours on layout 7, was still running at this
+writing, and power, ir and levels were not run on layout 9. The flow's
+router check reads no violation on it.
 
 The top's earlier whole run, on build 17 of runs/038, failed on an older
 floorplan and RTL (setup at SS -17.8 ps, hold at FF -10.6 ps, one pin's

@@ -248,5 +248,8 @@ at its start, and the GDS that it reads was not written again.
 Two runs of the routing, lvs, parasitics, power, ir and levels checks on
 layout 9 were ended by the kernel for memory (15.5 GB in the command's
 own process, beside the whole run's 20 GB); their own scores had been
-raised so that the whole run would be spared. Those checks have not
-judged layout 9.
+raised so that the whole run would be spared. Started again once the
+whole run had ended (``--only routing,lvs,parasitics -j 4``), lvs and
+parasitics passed on layout 9 in 26 minutes; its routing check, which
+took four hours on layout 7, was still running when this record was
+written. Power, ir and levels have not judged layout 9.
