@@ -66,12 +66,12 @@ Reed-Solomon code
    x^(7-m).
 
 Order
-   A request's allocation order at its subchannel is known when both requests
-   came from one port, or when neither port held ``req_ready`` low from the
-   first acceptance until 2 ns after the second (port 0 first within a
-   cycle), or when one was noticed before the other was accepted. Otherwise
-   the order is free, and the bench only checks that two requests to one line
-   of which one is a write are never noticed and pending together.
+   A request's allocation order at its subchannel is its acceptance order:
+   that of its port for two requests of one port, and that of the acceptance
+   edges across the ports, port 0 first within a cycle (Banksia-MCDP
+   interface, Ordering). A read sent in a pair with a write to its line
+   expects the data of that order, whether the pair was accepted in one cycle
+   or not.
 
 Same-line rules
    At each notice the tracker model checks that no conflicting request to the
@@ -259,10 +259,9 @@ Run              Content                                                        
                  or port 1 or with every reorder slot of port 0 taken and its
                  responses held, and the other port's write to its line accepted two
                  cycles later; and two writes to one line in one cycle, port 0's
-                 behind a read that waits at the cap. Where neither port held
-                 ``req_ready`` low between the acceptances, the younger request may
-                 not be noticed first, the read returns the old data and the line ends
-                 with the younger write's data.
+                 behind a read that waits at the cap. The younger request may not be
+                 noticed first, the read returns the old data and the line ends with
+                 the younger write's data.
 ``ecc``          Each device 0 to 9 with one wrong symbol, four wrong symbols, stuck    R2-5
                  at 0 and stuck at 1, on full and chopped reads; then every device
                  with four random wrong symbols on two lines of every subchannel;

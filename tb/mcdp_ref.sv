@@ -483,59 +483,15 @@ package mcdp_ref;
     endfunction
   endclass
 
-  // READY HISTORY
-  // Stretches of edges at which a port held req_ready low, for the order rule.
-  realtime ready_low_from [PORT_COUNT][$];
-  realtime ready_low_to [PORT_COUNT][$];
-  bit ready_was_low [PORT_COUNT] = '{0, 0};
-  realtime port_stage_margin = 2.0;          // three fclk cycles
-
-  function automatic void note_ready(int port, bit ready, realtime now);
-    if (!ready) begin
-      if (ready_was_low[port]) ready_low_to[port][ready_low_to[port].size() - 1] = now;
-      else begin
-        ready_low_from[port].push_back(now);
-        ready_low_to[port].push_back(now);
-      end
-    end
-    ready_was_low[port] = !ready;
-    while (ready_low_to[port].size() > 0 && now - ready_low_to[port][0] > 20000.0) begin
-      void'(ready_low_from[port].pop_front());
-      void'(ready_low_to[port].pop_front());
-    end
-  endfunction
-
-  function automatic bit ready_low_within(realtime from, realtime to);
-    for (int port = 0; port < PORT_COUNT; port++) begin
-      for (int index = 0; index < ready_low_from[port].size(); index++) begin
-        if (ready_low_from[port][index] <= to && ready_low_to[port][index] >= from) return 1;
-      end
-    end
-    return 0;
-  endfunction
-
   // ORDER BETWEEN TWO REQUESTS OF ONE SUBCHANNEL
-  localparam int ORDER_UNKNOWN = 0;
   localparam int ORDER_FIRST_OLDER = 1;
   localparam int ORDER_SECOND_OLDER = 2;
 
-  // One port keeps acceptance order. Across the ports the order is that of
-  // acceptance, port 0 first in a cycle, when neither port held ready low
-  // from the first acceptance until both have left their port stages. A
-  // request noticed before the other was accepted was allocated first.
+  // Acceptance order, port 0 first within a cycle
   function automatic int allocation_order(Request first, Request second);
-    realtime earlier;
-    realtime later;
     if (first.port == second.port) return (first.serial < second.serial) ? ORDER_FIRST_OLDER : ORDER_SECOND_OLDER;
-    earlier = first.accepted_at < second.accepted_at ? first.accepted_at : second.accepted_at;
-    later = first.accepted_at < second.accepted_at ? second.accepted_at : first.accepted_at;
-    if (!ready_low_within(earlier, later + port_stage_margin)) begin
-      if (first.accepted_at == second.accepted_at) return (first.port == 0) ? ORDER_FIRST_OLDER : ORDER_SECOND_OLDER;
-      return (first.accepted_at < second.accepted_at) ? ORDER_FIRST_OLDER : ORDER_SECOND_OLDER;
-    end
-    if (first.noticed && first.noticed_at < second.accepted_at) return ORDER_FIRST_OLDER;
-    if (second.noticed && second.noticed_at < first.accepted_at) return ORDER_SECOND_OLDER;
-    return ORDER_UNKNOWN;
+    if (first.accepted_at == second.accepted_at) return (first.port == 0) ? ORDER_FIRST_OLDER : ORDER_SECOND_OLDER;
+    return (first.accepted_at < second.accepted_at) ? ORDER_FIRST_OLDER : ORDER_SECOND_OLDER;
   endfunction
 
   // TRACKER MODEL

@@ -1063,6 +1063,8 @@ module mcdp_tb;
     line_t second_data;
     Request first;
     Request second;
+    Request first_writes [SUBCH_COUNT];
+    Request second_writes [SUBCH_COUNT];
 
     schedule_all(SCHEDULE_EARLY);
     pick_lines();
@@ -1074,7 +1076,7 @@ module mcdp_tb;
       first = write_with(lines[subchannel], 2'b11, first_data);
       second = expect_read(lines[subchannel], 2'b11, 8'h11, first_data);
       send_pair(first, second);
-      count_pair(first, second);
+      count_pair(first, second, current[subchannel]);
       current[subchannel] = first_data;
     end
     wait_idle(3000.0, "write and read in one cycle");
@@ -1085,7 +1087,7 @@ module mcdp_tb;
       first = expect_read(lines[subchannel], 2'b11, 8'h12, current[subchannel]);
       second = write_with(lines[subchannel], 2'b11, second_data);
       send_pair(first, second);
-      count_pair(first, second);
+      count_pair(first, second, current[subchannel]);
       current[subchannel] = second_data;
       send(0, expect_read(lines[subchannel], 2'b11, 8'h13, second_data));
     end
@@ -1108,23 +1110,25 @@ module mcdp_tb;
     end
     wait_idle(3000.0, "write after read");
 
-    // write after write on both ports in one cycle; port 1's data stays
+    // write after write on both ports in one cycle; the younger write's data stays
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
-      first_data = random_line();
-      second_data = random_line();
-      first = write_with(lines[subchannel], 2'b11, first_data);
-      second = write_with(lines[subchannel], 2'b11, second_data);
-      send_pair(first, second);
-      count_pair(first, second);
-      current[subchannel] = second_data;
+      first_writes[subchannel] = write_with(lines[subchannel], 2'b11, random_line());
+      second_writes[subchannel] = write_with(lines[subchannel], 2'b11, random_line());
+      send_pair(first_writes[subchannel], second_writes[subchannel]);
+      count_pair(first_writes[subchannel], second_writes[subchannel], current[subchannel]);
     end
     wait_idle(3000.0, "write after write");
+    for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
+      first = first_writes[subchannel];
+      second = second_writes[subchannel];
+      current[subchannel] = older_request(first, second) == first ? second.data : first.data;
+    end
     for (int subchannel = 0; subchannel < SUBCH_COUNT; subchannel++) begin
       // two reads of one line, in one cycle and back to back
       first = expect_read(lines[subchannel], 2'b11, 8'h16, current[subchannel]);
       second = expect_read(lines[subchannel], 2'b11, 8'h16, current[subchannel]);
       send_pair(first, second);
-      count_pair(first, second);
+      count_pair(first, second, current[subchannel]);
       send(0, expect_read(lines[subchannel], 2'b11, 8'h17, current[subchannel]));
       send(0, expect_read(lines[subchannel], 2'b11, 8'h17, current[subchannel]));
     end
@@ -1148,49 +1152,52 @@ module mcdp_tb;
     collide_both_banks();
     collide_illegal_sector();
     collide_random_pool();
-    $display("collide: %0d of %0d pairs were accepted in one cycle with no wait", same_cycle, pairs);
+    $display("collide: %0d of %0d pairs were accepted in one cycle", same_cycle, pairs);
     check_registers();
     collide_stage_order();
   endtask
 
-  task automatic count_pair(Request first, Request second);
-    // The acceptance times are known only after both transfers.
+  // ORDER OF A PAIR
+  function automatic Request older_request(Request first, Request second);
+    if (first.accepted_at == second.accepted_at) return first.port == 0 ? first : second;
+    return first.accepted_at < second.accepted_at ? first : second;
+  endfunction
+
+  // The read of a read and a write to one line returns the line as the older leaves it.
+  function automatic void expect_in_order(Request first, Request second, line_t prior);
+    Request read = first.write ? second : first;
+    Request write = first.write ? first : second;
+    if (first.write == second.write) return;
+    read.has_expected = 1;
+    read.expected_data = older_request(first, second) == write ? merge_halves(prior, write.data, write.sector) : prior;
+  endfunction
+
+  // The acceptance times are known only after both transfers.
+  task automatic count_pair(Request first, Request second, line_t prior);
     fork
       begin
         realtime start = $realtime;
         while ((first.accepted_at == 0 || second.accepted_at == 0) && $realtime - start < 200.0) @(posedge fclk);
         pairs++;
-
-        // The order the test assumed holds only for one cycle with no wait.
-        repeat (4) @(posedge fclk);
-        if (first.accepted_at == second.accepted_at && !ready_low_within(first.accepted_at, first.accepted_at + port_stage_margin)) begin
-          same_cycle++;
+        if (first.accepted_at == 0 || second.accepted_at == 0) begin
+          mismatch($sformatf("pair %s and %s not both accepted within 200 ns", first.describe(), second.describe()));
         end else begin
-          first.has_expected = 0;
-          second.has_expected = 0;
+          if (first.accepted_at == second.accepted_at) same_cycle++;
+          expect_in_order(first, second, prior);
         end
       end
     join_none
   endtask
 
   // REQUESTS WAITING IN A PORT STAGE
-  // A request that waits in its port stage for a resource stays older than a request of the
-  // other port to the same line accepted after it, unless a port held req_ready low from
-  // the first acceptance to the second (interface, Ordering). The waiting request is a
-  // read at the port's read cap, the same mirrored, a read with every reorder slot of its
-  // port taken, and a write behind a read at the cap, paired with a write of the other port.
+  // A request that waits in its port stage for a resource stays older than the other port's
+  // request to its line accepted after it, and of two writes to one line accepted in one cycle
+  // port 0's is older. The waiting request is a read at the port's read cap, the same on
+  // port 1, a read with every reorder slot of its port taken, or a write behind a read at the
+  // cap, paired in its cycle with a write of the other port.
   localparam int STAGE_SUBCH = 7;
   localparam int READ_CAP = 32;
   localparam int REORDER_SLOTS = 128;
-
-  // The older of two requests to one line, or null where their order is free.
-  function automatic Request older_request(Request first, Request second);
-    realtime earlier = first.accepted_at < second.accepted_at ? first.accepted_at : second.accepted_at;
-    realtime later = first.accepted_at < second.accepted_at ? second.accepted_at : first.accepted_at;
-    if (ready_low_within(earlier, later)) return null;
-    if (first.accepted_at == second.accepted_at) return first.port == 0 ? first : second;
-    return first.accepted_at < second.accepted_at ? first : second;
-  endfunction
 
   // An empty name makes the wait a trial, with no mismatch at its limit.
   task automatic wait_accepted(Request request, realtime limit_ns, string what);
@@ -1269,10 +1276,7 @@ module mcdp_tb;
       // the younger may not be noticed ahead of the older
       older = older_request(first, second);
       wait_ns(300.0);
-      if (older == null) begin
-        first.has_expected = 0;
-        $display("collide: %s, a port held req_ready low between the acceptances, so the order is free", cases[variant]);
-      end else if (older == first && second.noticed && !first.noticed) begin
+      if (older == first && second.noticed && !first.noticed) begin
         mismatch($sformatf("%s: %s noticed while the older %s, accepted %0d cycles before it (port 0 first within a cycle), is not",
                            cases[variant], second.describe(), first.describe(),
                            $rtoi((second.accepted_at - first.accepted_at) / fclk_period_ns + 0.5)));
@@ -1283,8 +1287,7 @@ module mcdp_tb;
       wait_idle(3000.0, cases[variant]);
 
       // the line holds the younger write's data
-      if (variant == 3 && older == null) send(1, make_request(0, line, 2'b11, 8'hE3));
-      else send(1, expect_read(line, 2'b11, 8'hE3, variant == 3 && older == second ? first.data : second.data));
+      send(1, expect_read(line, 2'b11, 8'hE3, variant == 3 && older == second ? first.data : second.data));
       wait_idle(3000.0, cases[variant]);
     end
   endtask

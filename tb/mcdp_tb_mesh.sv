@@ -42,7 +42,6 @@ module mcdp_tb_mesh
       cycle++;
 
       if (req_valid) offered_cycles[PORT]++;
-      note_ready(PORT, req_ready, $realtime);
       if (req_ready) check_ready_allowed();
 
       if (req_valid && req_ready) begin
