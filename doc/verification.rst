@@ -259,9 +259,13 @@ Run              Content                                                        
                  or port 1 or with every reorder slot of port 0 taken and its
                  responses held, and the other port's write to its line accepted two
                  cycles later; and two writes to one line in one cycle, port 0's
-                 behind a read that waits at the cap. The younger request may not be
-                 noticed first, the read returns the old data and the line ends with
-                 the younger write's data.
+                 behind a read that waits at the cap. Three more cases fill stages
+                 with writes to other subchannels until ``req_ready`` falls: port
+                 0's behind its read at the cap before port 1's write, both stages
+                 behind port 1's read at the cap and port 0's write, and port 0's
+                 behind the pair of writes. The younger request may not be noticed
+                 first, the read returns the old data and the line ends with the
+                 younger write's data.
 ``ecc``          Each device 0 to 9 with one wrong symbol, four wrong symbols, stuck    R2-5
                  at 0 and stuck at 1, on full and chopped reads; then every device
                  with four random wrong symbols on two lines of every subchannel;

@@ -1194,8 +1194,11 @@ module mcdp_tb;
   // request to its line accepted after it, and of two writes to one line accepted in one cycle
   // port 0's is older. The waiting request is a read at the port's read cap, the same on
   // port 1, a read with every reorder slot of its port taken, or a write behind a read at the
-  // cap, paired in its cycle with a write of the other port.
+  // cap, paired in its cycle with a write of the other port. The last three cases fill the
+  // stages behind the pair, so that req_ready is low between or just after the acceptances.
   localparam int STAGE_SUBCH = 7;
+  localparam int STAGE_CASES = 7;
+  localparam int STAGE_PLACES = 4;
   localparam int READ_CAP = 32;
   localparam int REORDER_SLOTS = 128;
 
@@ -1216,12 +1219,36 @@ module mcdp_tb;
     response_ready_pct[port] = 100;
   endtask
 
+  function automatic Request stage_filler(int index);
+    return make_request(1, address_for(index % STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE4);
+  endfunction
+
+  // Writes to other subchannels behind a waiting request, until the port stalls one.
+  task automatic fill_stage(int port, string what);
+    realtime start = $realtime;
+    for (int count = 0; count < STAGE_PLACES; count++) send(port, stage_filler(count));
+    while (!(presenting[port] && mesh_req_ready[port] === 1'b0)) begin
+      @(posedge fclk);
+      if ($realtime - start > 100.0) begin
+        mismatch($sformatf("%s: port %0d took every request behind the waiting one, so its stage never filled", what, port));
+        return;
+      end
+    end
+  endtask
+
   task automatic collide_stage_order();
-    string cases [4] = '{"read at the read cap of port 0", "read at the read cap of port 1",
-                         "read with every reorder slot of port 0 taken", "write behind a read at the read cap of port 0"};
-    for (int variant = 0; variant < 4; variant++) begin
-      int waiting_port = variant == 1 ? 1 : 0;
+    string cases [STAGE_CASES] = '{"read at the read cap of port 0", "read at the read cap of port 1",
+                                   "read with every reorder slot of port 0 taken", "write behind a read at the read cap of port 0",
+                                   "read at the read cap of port 0 with its stage filled behind it",
+                                   "read at the read cap of port 1 with both stages filled behind the pair",
+                                   "write behind a read at the read cap of port 0 with its stage filled behind it"};
+    for (int variant = 0; variant < STAGE_CASES; variant++) begin
+      int waiting_port = (variant == 1 || variant == 5) ? 1 : 0;
+      bit paired = variant == 3 || variant == 6;
+      bit fill_waiting = variant >= 4;
+      bit fill_other = variant == 5;
       address_t line = address_for(STAGE_SUBCH, board.hash_fold);
+      line_t prior = board.line_now(STAGE_SUBCH, line);
       Request first;
       Request second;
       Request older;
@@ -1249,29 +1276,31 @@ module mcdp_tb;
       end
 
       // the waiting request, then the other port's request to its line
-      if (variant == 3) begin
-        blocked = make_request(0, address_for(STAGE_SUBCH, board.hash_fold), 2'b11, 8'hE2);
-        send(waiting_port, blocked);
-      end else begin
-        blocked = expect_read(line, 2'b11, 8'hE2, board.line_now(STAGE_SUBCH, line));
-        send(waiting_port, blocked);
-      end
-      wait_accepted(blocked, 100.0, "");
+      blocked = make_request(0, paired ? address_for(STAGE_SUBCH, board.hash_fold) : line, 2'b11, 8'hE2);
+      send(waiting_port, blocked);
+      wait_accepted(blocked, 100.0, cases[variant]);
       if (blocked.accepted_at == 0) begin
         release_stage(waiting_port);
         wait_accepted(blocked, 2000.0, cases[variant]);
       end
-      if (variant == 3) begin
+      if (paired) begin
+        // A write ahead of the pair fills port 0's stage two cycles after the pair's acceptance.
+        if (fill_waiting) send(waiting_port, stage_filler(STAGE_SUBCH - 1));
         first = write_with(line, 2'b11, random_line());
         second = write_with(line, 2'b11, random_line());
         send_pair(first, second);
         wait_accepted(first, 2000.0, cases[variant]);
+        if (fill_waiting) fill_stage(waiting_port, cases[variant]);
       end else begin
         first = blocked;
+        if (fill_waiting) fill_stage(waiting_port, cases[variant]);
         second = write_with(line, 2'b11, random_line());
         send(1 - waiting_port, second);
       end
       wait_accepted(second, 2000.0, cases[variant]);
+      if (blocked.noticed) mismatch($sformatf("%s: %s did not wait in its port stage", cases[variant], blocked.describe()));
+      if (fill_other) fill_stage(1 - waiting_port, cases[variant]);
+      expect_in_order(first, second, prior);
 
       // the younger may not be noticed ahead of the older
       older = older_request(first, second);
@@ -1287,7 +1316,7 @@ module mcdp_tb;
       wait_idle(3000.0, cases[variant]);
 
       // the line holds the younger write's data
-      send(1, expect_read(line, 2'b11, 8'hE3, variant == 3 && older == second ? first.data : second.data));
+      send(1, expect_read(line, 2'b11, 8'hE3, first.write && older == second ? first.data : second.data));
       wait_idle(3000.0, cases[variant]);
     end
   endtask
