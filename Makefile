@@ -10,6 +10,7 @@ include tools/tools.mk
 -include model/model.mk
 include tests/reset_x/reset_x.mk
 include tests/reset_x/bench_x.mk
+include tests/port_order/port_order.mk
 include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
@@ -590,8 +591,8 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # check-floorplan-top is left out while its rules for the top's pins differ
 # from the top's floorplan, and check-top while the top misses its
 # utilization and clock targets (signoff/pending).
-CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case bench-x bench-x-case reset-timing final-subch check-subch \
-  check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
+CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case bench-x bench-x-case bench-order-case reset-timing \
+  final-subch check-subch check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
   check-floorplan-case equivalence-subch equivalence-top equivalence-top-case
 
 .PHONY: check-top check-scan-top check-scan-top-case flat-timing flat-timing-case ci final-subch check-floorplan-top flow-gate flow-gate-case equivalence-subch equivalence-top equivalence-top-case $(CI_STEPS)

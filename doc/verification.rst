@@ -438,6 +438,18 @@ unknown control outputs is active there. ``make bench-x-case`` runs
 bench reports an unknown control output. Both are CI steps and take 15 s on
 two threads together (``tests/reset_x/bench_x.mk``).
 
+Port stage order case
+---------------------
+
+``make bench-order-case`` runs ``collide`` in the four-state simulator with
+the mesh port whose queue head does not wait for the other port's older
+request to its line (``tests/port_order/faults/mcdp_top_mesh_port.sv``). It
+passes only when the bench fails and reports port 1's write noticed while the
+older read, waiting at port 0's read cap with port 0's stage filled behind
+it, is not. All seven port stage cases fail on that copy, so the run raises
+the mismatch limit to 40. It is a CI step and takes 3 s on two threads
+(``tests/port_order/port_order.mk``).
+
 Numbers the bench assumes
 =========================
 
