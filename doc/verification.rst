@@ -66,12 +66,12 @@ Reed-Solomon code
    x^(7-m).
 
 Order
-   A request's allocation order at its subchannel is known when both requests
-   came from one port, or when neither port held ``req_ready`` low from the
-   first acceptance until 2 ns after the second (port 0 first within a
-   cycle), or when one was noticed before the other was accepted. Otherwise
-   the order is free, and the bench only checks that two requests to one line
-   of which one is a write are never noticed and pending together.
+   A request's allocation order at its subchannel is its acceptance order:
+   that of its port for two requests of one port, and that of the acceptance
+   edges across the ports, port 0 first within a cycle (Banksia-MCDP
+   interface, Ordering). A read sent in a pair with a write to its line
+   expects the data of that order, whether the pair was accepted in one cycle
+   or not.
 
 Same-line rules
    At each notice the tracker model checks that no conflicting request to the
@@ -259,10 +259,13 @@ Run              Content                                                        
                  or port 1 or with every reorder slot of port 0 taken and its
                  responses held, and the other port's write to its line accepted two
                  cycles later; and two writes to one line in one cycle, port 0's
-                 behind a read that waits at the cap. Where neither port held
-                 ``req_ready`` low between the acceptances, the younger request may
-                 not be noticed first, the read returns the old data and the line ends
-                 with the younger write's data.
+                 behind a read that waits at the cap. Three more cases fill stages
+                 with writes to other subchannels until ``req_ready`` falls: port
+                 0's behind its read at the cap before port 1's write, both stages
+                 behind port 1's read at the cap and port 0's write, and port 0's
+                 behind the pair of writes. The younger request may not be noticed
+                 first, the read returns the old data and the line ends with the
+                 younger write's data.
 ``ecc``          Each device 0 to 9 with one wrong symbol, four wrong symbols, stuck    R2-5
                  at 0 and stuck at 1, on full and chopped reads; then every device
                  with four random wrong symbols on two lines of every subchannel;
@@ -434,6 +437,18 @@ unknown control outputs is active there. ``make bench-x-case`` runs
 (``tests/reset_x/faults/mcdp_top_mesh_port.sv``) and passes only when the
 bench reports an unknown control output. Both are CI steps and take 15 s on
 two threads together (``tests/reset_x/bench_x.mk``).
+
+Port stage order case
+---------------------
+
+``make bench-order-case`` runs ``collide`` in the four-state simulator with
+the mesh port whose queue head does not wait for the other port's older
+request to its line (``tests/port_order/faults/mcdp_top_mesh_port.sv``). It
+passes only when the bench fails and reports port 1's write noticed while the
+older read, waiting at port 0's read cap with port 0's stage filled behind
+it, is not. All seven port stage cases fail on that copy, so the run raises
+the mismatch limit to 40. It is a CI step and takes 3 s on two threads
+(``tests/port_order/port_order.mk``).
 
 Numbers the bench assumes
 =========================
