@@ -15,7 +15,7 @@ include tests/reset_timing/reset_timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-subch synth-top floorplan-subch place-subch floorplan-top place-top route-top final-top \
-  views-subch views picture-subch picture-top check-subch early lint bench bench-rates signoff check-floorplan check-floorplan-case clean FORCE
+  views-subch views picture-subch picture-top check-subch early lint bench bench-rates bench-seeds signoff check-floorplan check-floorplan-case clean FORCE
 
 # Both levels through routing, extraction, views and GDS.
 all: final-subch final-top
@@ -568,6 +568,27 @@ bench-rates:
 	  test $$(grep -c '^RATE' $(BUILD)/rates/$$run.log) -ge 34 || { echo "$$run: monitor lines missing"; exit 1; }; \
 	done
 	grep -h -E '^(FIGURE|RATE)' $(BUILD)/rates/workload.log $(BUILD)/rates/write_only.log
+
+# WORKLOAD OVER SEEDS
+# The workload at seeds 1 to 8, in the project's simulator and in Verilator
+# built as the sign-off's bench builds it; bench_seeds.py checks that every
+# run passed and prints rate_pct by seed with its range and mean.
+SEEDS := 1 2 3 4 5 6 7 8
+BENCH_SEEDS := $(BUILD)/seeds
+$(BENCH_SEEDS)/simulator_%.log: $(BENCH_X_FILES)
+	@mkdir -p $(@D)
+	$(call simulate_bench,mcdp_tb,$(BENCH_X_FILES),+test=workload +seed=$* $(BENCH_X_PLUSARGS),$@)
+
+$(BENCH_SEEDS)/verilator/Vmcdp_tb: $(BENCH_X_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module mcdp_tb \
+	  -j 4 -Mdir $(@D) $(BENCH_X_FILES) > $(BENCH_SEEDS)/verilator.log 2>&1 || { tail -20 $(BENCH_SEEDS)/verilator.log; exit 1; }
+
+$(BENCH_SEEDS)/verilator_%.log: $(BENCH_SEEDS)/verilator/Vmcdp_tb
+	$< +test=workload +seed=$* $(BENCH_X_PLUSARGS) > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+bench-seeds: $(foreach seed,$(SEEDS),$(BENCH_SEEDS)/simulator_$(seed).log $(BENCH_SEEDS)/verilator_$(seed).log)
+	python3 scripts/bench_seeds.py $^
 
 # Each step runs even where one before it fails, and the target fails at
 # the end if one did.

@@ -657,8 +657,8 @@ The misses of both levels (``signoff/pending``):
 
 The design's stated limits and the bench's figures against them:
 
-- The workload gives ``rate_pct`` 93.7 against the goal of 95, with the
-  reorder slots the limit (runs/046, 93.8 in runs/041).
+- The workload gives ``rate_pct`` 92.3 to 94.6 over seeds 1 to 8 (mean
+  93.5) against the goal of 95, with the reorder slots the limit (runs/048).
 - The spacing rule limits a write-only stream on one port to 93% of the
   port (Banksia-MCDP plan, Throughput). The bench measures 84.2%, since the
   64 write slots leave some subchannels idle (runs/041).

@@ -166,7 +166,8 @@ requests behind a waiting one until all four places are taken, and then holds
 ``req_ready`` low until the oldest leaves. Reads that are answered at the port
 (an illegal mask or a disabled subchannel) take a reorder slot but no credit. A
 reorder slot is freed once its line has entered one of the port's two response
-registers, so a port can hold up to 130 reads that have not been answered.
+registers, so a port can hold up to 130 reads in its reorder slots and
+response registers, and four more in its port stage.
 
 When the heads of both port stages want the same subchannel and only one of
 them can have a credit or a merge queue entry, the two ports take turns. A

@@ -640,15 +640,17 @@ with monitors of tracker occupancy and of port stalls by cause.
 ===================  ==========  ====================================  ======================
 Figure               Goal        Measured                              Run, commit
 ===================  ==========  ====================================  ======================
-``rate_pct``         95          93.7 (loaded latency 110.9 ns)        runs/046, 801bd9f
+``rate_pct``         95          92.3 to 94.6, mean 93.5               runs/048
 ``mesh_peak_pct``    100         100                                   runs/046, 801bd9f
 ``write_only_pct``   93 (limit)  84.2                                  runs/046, 801bd9f
 ``read_only_pct``    73 (limit)  69                                    runs/046, 801bd9f
 ===================  ==========  ====================================  ======================
 
-The figures are those of the sign-off's bench at seed 1. The rate misses its
-goal because the reorder slots run out. runs/041 records the fixes that were
-tried and what each would cost.
+``rate_pct`` is given over seeds 1 to 8 of the bench in the project's
+simulator and in the sign-off's (``make bench-seeds``), the other figures
+at seed 1 in the sign-off's bench. The rate misses its goal because the
+reorder slots run out. runs/041 records the fixes that were tried and what
+each would cost.
 
 RTL freeze
 ==========
