@@ -66,29 +66,31 @@ puts "eco: [llength $held] nets held during the scan enable repair"
 # keeps the setup that they gained. Resized cells move and their nets are
 # routed again below. By threshold voltage alone layout 7 stayed at
 # -62.0 ps at SS; with sizes too the same routes came to -49.2 ps before
-# the padding and -43.3 ps after routing (runs/047).
-repair_timing -setup -sequence {size vt_swap}
+# the padding and -43.3 ps after routing (runs/047). The repair aims 3 ps
+# beyond zero, since the sign-off's extraction read up to 1.3 ps less
+# setup slack than the flow's on layout 9 (runs/047).
+repair_timing -setup -setup_margin 3 -sequence {size vt_swap}
 report_clock_slack slow $block_dir/eco_setup_swapped.rpt
 puts [exec cat $block_dir/eco_setup_swapped.rpt]
 
 # PADDING
-# Only the ends that miss hold are padded, with at most 2% of the cells
+# Only the ends that miss hold are padded, with at most 3% of the cells
 # added and cells resized only within their footprint, so that few wires
-# change. On a trial of runs/047 a cap of 1% stopped the padding with 31
-# AHB-Lite input registers still short by up to 11.4 ps at FF. The padding
-# aims 4 ps beyond zero: on layout 7 the flow read +0.5 ps at FF and the
-# sign-off -1.5 ps, at two AHB-Lite input registers (runs/047). Setup may
-# not be made worse: the top still misses setup, and a hold buffer on a
-# path that fails setup is left out. An earlier trial with a
-# 5 ps margin padded 271 ends with 11,731 buffers and resized 1,443 cells.
-# Where an end cannot be padded, the repair spends its buffers until the
-# cap stops it: on build 13 of runs/037 a read data register of reorder
-# bank 0 behind mesh0_rsp_ready stayed 6.1 ps short at FF after 1,996
-# buffers, and after 3,991 with a 2% cap, while other read data registers
-# behind the same input missed setup at SS; why no buffer was found for it
-# has not been read. The stop is reported and the stage goes on; the flow's
-# checks and the sign-off judge what is left.
-if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -match_cell_footprint -skip_size_down} message]} {
+# change. The padding aims 4 ps beyond zero: on layout 7 the flow read
+# +0.5 ps at FF and the sign-off -1.5 ps, at two AHB-Lite input registers
+# (runs/047). A pad may not leave its path with under 3 ps of setup slack.
+# On layout 9 the cap of 2% stopped the padding with ahb_haddr[10] into
+# u_ahb.is_part_q at 0.0 ps in the flow and -3.4 ps at sign-off, and four
+# pads on ahb_hwdata[19] left it 1.3 ps short of setup at sign-off. These
+# input registers are clocked from the ungated branch, about 90 ps ahead of
+# the mean arrival at SS and 40 ps behind it at FF, so their paths have
+# little room between the two. On layout 9's routes the 3% cap and the
+# setup margin gave +0.4 ps of setup and +0.1 ps of hold at sign-off
+# (runs/048). Where an end cannot be padded, the repair spends its buffers
+# until the cap stops it (runs/037); the stop is reported and the stage goes
+# on, and the flow's checks and the sign-off judge what is left.
+if {[catch {repair_timing -hold -setup_margin 3 -hold_margin 4 -max_buffer_percent 3 -match_cell_footprint \
+              -skip_size_down} message]} {
   puts "eco: hold padding stopped at its cap: $message"
 }
 
