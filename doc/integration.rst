@@ -12,14 +12,14 @@ its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
 The block is **not signed off**. The partition's whole sign-off run on this
-state passed. The top's whole run is of layout 7 (Sign-off below), an
-earlier layout of this state's flow; layout 9, delivered here, has had
-the sign-off's slack, electrical, routing, lvs, parasitics, power, ir and
-levels checks. What the chip can rely on, and what is still open, is listed here
-with the run that gave each figure.
+state passed. The top's whole run of layout 10, delivered here, was still
+running at this writing (Sign-off below); its slack, electrical, bench,
+equiv and power checks, among others, had passed. What the chip can rely
+on, and what is still open, is listed here with the run that gave each
+figure.
 
 Unless another source is named, the figures come from ``make views`` on the
-final databases of layout 9 (runs/047, commit e1892fb), the top's layout of
+final databases of layout 10 (runs/048, commit 032b16e), the top's layout of
 this state, and of the partition built on the same RTL (commit 530a660).
 Its RTL carries the reset scheme of runs/040, the 72 credits per subchannel
 of runs/041 and the interface repairs of runs/044 and runs/046, among them
@@ -38,13 +38,13 @@ south strip, the partition's height and the north strip. The north strip is
 100.44 um, the register files' 33.6 um and a band of 240 rows below them,
 which is the only height tried whose global route left no edge short of
 tracks. The revised plan's outline of 266,000 um2 at 2.4:1 did not route, so
-the block is 1.99:1 (runs/039). Layouts 6 to 9 and their partition keep
+the block is 1.99:1 (runs/039). Layouts 6 to 10 and their partition keep
 this outline and these pins (runs/046, runs/047). Soft blockages over the
 channels between partitions keep all cells but buffers out of them. The die adds 0.432 um at the sides and
 1.08 um at the bottom and top (Banksia-MCDP plan, Top floorplan).
 
 =========================  ===========================  ======================
-Item                       Layout 9                     Source
+Item                       Layout 10                    Source
 =========================  ===========================  ======================
 Block outline              792.720 x 398.520 um         ``mcdp.lef``
                            (315,913 um2, 1.99:1)
@@ -164,21 +164,21 @@ registers at the other end of a port must be clocked at that arrival, or the
 difference comes out of the outside share of the port's budget. The Liberty
 views count from the block's clock pins, so their port checks and delays
 hold the insertion. At SS, for example, ``mesh0_req_valid`` must hold for
-539 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
-changes up to 829 ps after it, at the smallest slew and load of their
-tables.
+503 ps after the edge at the ``fclk`` pin, and ``mesh0_rsp_data[5]``
+changes up to 792 ps after it, at the smallest slew and load of their
+tables (layout 10).
 
 =========  ======  ==================  ===============  ===========
 Clock      Corner  Clock tree path     Mean arrival at  Reference
                    (ps, rising, at     registers (ps)   register
                    0 slew)
 =========  ======  ==================  ===============  ===========
-``fclk``   SS      595.5 to 683.1      640.2            write bank 0
-``fclk``   TT      454.7 to 524.7      487.3            write bank 0
-``fclk``   FF      378.7 to 443.3      405.8            write bank 0
-``dclk0``  SS      243.4 to 273.5      264.8            scheduler
-                                                        port 1
-``dclk3``  SS      393.5 to 443.7      434.3            scheduler
+``fclk``   SS      552.8 to 644.8      595.0            reorder bank 0
+``fclk``   TT      423.7 to 487.4      452.6            reorder bank 0
+``fclk``   FF      351.2 to 404.8      376.5            reorder bank 0
+``dclk0``  SS      239.3 to 286.6      252.0            scheduler
+                                                        port 0
+``dclk3``  SS      359.5 to 413.7      388.9            scheduler
                                                         port 7
 =========  ======  ==================  ===============  ===========
 
@@ -189,40 +189,40 @@ are in ``mcdp_clock_arrival.txt`` and the Liberty views.
 
 Every ``fclk`` sink of the top is built to one target, the ungated branch
 included, which has no early window of its own. The clock stage brings
-every region's mean arrival to that of the latest region. On layout 9
-this was partition 7's region at 605.3 ps, against 644.0 ps on layouts 7
-and 8, 652.0 ps on layout 6 and 588.9 ps on layout 4 (runs/046,
+every region's mean arrival to that of the latest region. On layouts 9
+and 10 this was partition 7's region at 605.3 ps, against 644.0 ps on
+layouts 7 and 8, 652.0 ps on layout 6 and 588.9 ps on layout 4 (runs/046,
 runs/047). From the clock stage's estimates to the extracted routes the
-regions' trees grew more than the ungated branch's, so the ungated
-registers arrive up to 67 ps ahead of the latest regions at SS.
+trunk and the regions' trees grew more than the ungated branch's, so the
+ungated registers arrive up to 67 ps ahead of the latest regions at SS
+(runs/048).
 
-The top's clock check (``make check-clock-top``) on layout 9 (runs/047)
+The top's clock check (``make check-clock-top``) on layout 10 (runs/048)
 reads the same in ``func`` and ``shift``. At SS, with derates, ``fclk``
 insertion is 687.0 ps against 650 ps, and skew 88.6 ps block-wide against
-120 ps and 85.5 ps in the top against 60 ps. The ungated branch's
-registers arrive at 619.6 to 650.6 ps. ``dclk`` reaches 433.9 ps of
-insertion (``dclk3``) and 55.8 ps of skew, against 650 ps and 60 ps. The
+120 ps and 85.6 ps in the top against 60 ps. The ungated branch's
+registers arrive at 619.5 to 650.5 ps. ``dclk`` reaches 433.9 ps of
+insertion (``dclk3``) and 55.9 ps of skew, against 650 ps and 60 ps. The
 twelve gates arrive within 20.7 ps of each other, against 30 ps. At FF
 every figure meets its limit. The check measures neither the typical
 corner nor clock slew.
 
 ================================  ==========  ==========  ===========
-Figure (clock check, layout 9)    SS (ps)     FF (ps)     Limit (ps)
+Figure (clock check, layout 10)   SS (ps)     FF (ps)     Limit (ps)
 ================================  ==========  ==========  ===========
-``fclk`` insertion                687.0       429.4       650
+``fclk`` insertion                687.0       429.5       650
 ``fclk`` skew, block              88.6        48.0        120
-``fclk`` skew, top                85.5        47.3        60
+``fclk`` skew, top                85.6        47.3        60
 Spread of the twelve gates        20.7        12.3        30
-``dclk`` insertion (``dclk3``)    433.9       308.6       650
-``dclk`` skew                     55.8        46.8        60
+``dclk`` insertion (``dclk3``)    433.9       308.7       650
+``dclk`` skew                     55.9        46.8        60
 ================================  ==========  ==========  ===========
 
 The clock stage moves each gate's enable logic, its last enable registers
 and the reset synchronizer beside the gate included, next to the gate
 before the trees are built (runs/047). On layout 6 the enables of
 subchannel gate 7 and group gate 0 had missed setup by 102.6 and 83.2 ps
-over 200 um of buffers; no gate's enable is among the misses of layouts 8
-and 9.
+over 200 um of buffers; no gate's enable has missed since layout 8.
 
 Resets
 ======
@@ -337,8 +337,8 @@ Chain    Clock        In        Out       Top flops   Length
 A partition's ``fclk`` chain holds 8,782 flops and its ``dclk`` chain
 16,393, as the partition's own scan check counts them (runs/046). Its scan
 shift passed both chains on the partition's final netlist. The top's scan
-shift simulation (``make check-scan-top``), run on layout 9's final
-netlists (runs/047), passed all twelve chains with 256 bits compared on
+shift simulation (``make check-scan-top``), run on layout 10's final
+netlists (runs/048), passed all twelve chains with 256 bits compared on
 each.
 
 Port budgets
@@ -564,12 +564,14 @@ Level           Run                        Layout          Result
                                                            mutants (24 of 30), clocks and goals
                                                            open; routing and levels passed;
                                                            SIGNOFF FAIL, 24 checks passed
+``mcdp``        whole run on layout 10     layout 10       still running at this writing; 17
+                (``--record -j 4``,        (runs/048,      checks had passed, slack (setup
+                pending list of commit     commit          +0.4 ps, hold +0.1 ps), electrical,
+                032b16e)                   032b16e)        bench, equiv and power among them
 ``mcdp``        slack, electrical, lvs     layout 9        electrical, lvs and parasitics passed;
                 and parasitics on layout   (runs/047,      setup -1.3 ps over 5 endpoints and
-                9                          commit          hold at FF -3.4 ps on one, open; its
-                                           e1892fb)        routing check was still running at
-                                                           this writing, and power, ir and
-                                                           levels were not run
+                9                          commit          hold at FF -3.4 ps on one
+                                           e1892fb)
 ``mcdp``        runs/038, build of commit  build 17        SIGNOFF FAIL with 19 checks passed,
                 c828e4c, pending list of                   slack, clocks and electrical failed,
                 commit 9efebf4                             and mutants, crossings, routing, ir,
@@ -595,14 +597,13 @@ Layout 9 keeps layout 7's RTL, constraints, partition and register file
 abstract, and adds the ECO stage's sizing and the channel blockages. Its
 slack and electrical checks read setup at SS -1.3 ps over five endpoints
 (``ahb_hwdata`` into the AHB-Lite slave's pin registers) and hold at FF
--3.4 ps on one (``ahb_haddr[10]`` into ``u_ahb.is_part_q``), with the
-output ports met and electrical passed. Two runs of its routing, lvs,
-parasitics, power, ir and levels checks were ended by the kernel for
-memory beside the whole run. Run again after it, lvs (traced to the
-cells' and blocks' pins) and parasitics passed on layout 9; its routing
-check, which took four hours on layout 7, was still running at this
-writing, and power, ir and levels were not run on layout 9. The flow's
-router check reads no violation on it.
+-3.4 ps on one (``ahb_haddr[10]`` into ``u_ahb.is_part_q``), and lvs and
+parasitics passed on it (runs/047). Layout 10 is layout 9's routes through
+the ECO stage with 3 ps of setup margin in its repair and padding and a 3%
+cap (runs/048). Its slack check passed all 39 items, with setup +0.4 ps at
+SS and hold +0.1 ps at FF, and its electrical check 13 of 13.
+
+The whole run of layout 10 was still running at this writing.
 
 The top's earlier whole run, on build 17 of runs/038, failed on an older
 floorplan and RTL (setup at SS -17.8 ps, hold at FF -10.6 ps, one pin's
@@ -619,9 +620,9 @@ tracker's held release. The run recorded its figures, so the record check
 compared none. The utilization is the project's own measurement, which
 the sign-off does not judge.
 
-The flow's own checks on layout 9 read ``fclk`` setup at SS -0.4 ps over
-two endpoints, ``dclk`` +82.0 ps (``dclk3``), hold +14.9 ps at SS and
-0.0 ps at FF, and no router violation (runs/047). The scan shift passes
+The flow's own checks on layout 10 read ``fclk`` setup at SS +0.5 ps,
+``dclk`` +82.2 ps (``dclk3``), hold +24.3 ps at SS and +3.0 ps at FF, and
+no router violation (runs/048). The scan shift passes
 through all twelve chains (Modes and scan above).
 
 Open items and limits
@@ -629,24 +630,19 @@ Open items and limits
 
 The misses of both levels (``signoff/pending``):
 
-- Setup at SS, -1.3 ps over 5 endpoints in the sign-off's slack check of
-  layout 9 (``ahb_hwdata`` into the AHB-Lite slave's pin registers;
-  -51.2 ps over 32 in the whole run of layout 7), and -0.4 ps over 2
-  endpoints in the flow's extracted timing (``mesh1_rsp_ready`` into
-  reorder bank 1's skid registers) (runs/047).
-- Hold at FF, -3.4 ps on one endpoint in the sign-off's check of layout 9
-  (``ahb_haddr[10]`` into ``u_ahb.is_part_q``), where the flow reads 0.0 ps
-  and the ECO stage's padding stopped at its cap.
 - The port registers' clock arrival lay up to 42.7 ps from its mean at SS,
   against 33.3 ps (111 of 2,460 port registers, build 17); the clocks
   check of layout 7's whole run is in Sign-off above.
 - Static IR drop, as under Power.
-- The clock trees on layout 9: ``fclk`` insertion 687.0 ps at SS against
-  650 ps, and the top's skew 85.5 ps at SS against 60 ps; FF meets every
+- The clock trees on layout 10: ``fclk`` insertion 687.0 ps at SS against
+  650 ps, and the top's skew 85.6 ps at SS against 60 ps; FF meets every
   limit (Clocks above).
+- Flat timing across the hierarchy on layout 10: ``fclk`` setup at SS
+  -11.3 ps at ``ahb_hresp`` and ``dclk3`` hold at FF -4.0 ps on two
+  ``sch7_call_tag`` inputs (runs/048).
 - The outline: 315,913 um2 against 266,000 um2 and 1.99:1 against 2.3 to
-  2.5:1 (runs/039). The top's utilization is 37.8% against 61 to 63% on
-  layout 9 (runs/047).
+  2.5:1 (runs/039). The top's utilization is 38.0% against 61 to 63% on
+  layout 10 (runs/048).
 - The partition's utilization is 64.6% against 61 to 63%, since its
   request crossing holds all 72 credits at the outline of runs/039
   (runs/046).

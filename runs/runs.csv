@@ -76,3 +76,5 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 084,2026-12-27,3c098d1,mcdp,final,-62.0,49.8,-653.0,0.5,,0,,177835,runs/047 layout 7: trial E with 80 ps at the ungated root; utilization 38.7%; SLVT 25.2%
 085,2026-12-27,83cded7,mcdp,final,-43.3,50.0,-666.6,2.4,,0,,,runs/047 layout 8: layout 7's routes through the ECO stage with setup repair by size and threshold voltage and hold padded 4 ps beyond zero
 086,2026-12-27,e1892fb,mcdp,final,-0.4,82.0,-0.7,0.0,,0,,171479,runs/047 layout 9: soft blockages over the channels; clock target 605.3 ps; utilization 37.8%; SLVT 21.8%; sign-off slack check setup -1.3 ps over 5 endpoints and hold -3.4 ps over one
+087,2026-12-27,032b16e,mcdp,final,0.5,82.2,0.0,3.0,,0,,172696,runs/048 layout 10: layout 9's routes through the ECO stage with 3 ps of setup margin in repair and padding and a 3% cap; sign-off slack check setup +0.4 ps and hold +0.1 ps; utilization 38.0%; SLVT 21.6%
+088,2026-12-27,032b16e,mcdp,clock,-72.0,75.7,-20288.9,,,,,,runs/048 trial G: estimates by the kit's extraction rules from placement on; clock target 655.5 ps; the ungated branch unmatched at 533.2 ps; stopped before routing
