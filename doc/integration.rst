@@ -12,9 +12,9 @@ its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
 The block is **not signed off**. The partition's whole sign-off run on this
-state passed. The top's whole run of layout 10, delivered here, was still
-running at this writing (Sign-off below); its slack, electrical, bench,
-equiv and power checks, among others, had passed. What the chip can rely
+state passed. The top's whole run of layout 10, delivered here, passed 17
+checks, slack, electrical, bench, equiv and power among them, before the
+kernel ended it for memory (Sign-off below). What the chip can rely
 on, and what is still open, is listed here with the run that gave each
 figure.
 
@@ -564,10 +564,10 @@ Level           Run                        Layout          Result
                                                            mutants (24 of 30), clocks and goals
                                                            open; routing and levels passed;
                                                            SIGNOFF FAIL, 24 checks passed
-``mcdp``        whole run on layout 10     layout 10       still running at this writing; 17
-                (``--record -j 4``,        (runs/048,      checks had passed, slack (setup
-                pending list of commit     commit          +0.4 ps, hold +0.1 ps), electrical,
-                032b16e)                   032b16e)        bench, equiv and power among them
+``mcdp``        whole run on layout 10     layout 10       17 checks passed, slack (setup +0.4
+                (``--record -j 4``,        (runs/048,      ps, hold +0.1 ps), electrical, bench,
+                pending list of commit     commit          equiv and power among them; ended by
+                032b16e)                   032b16e)        the kernel for memory, no verdict
 ``mcdp``        slack, electrical, lvs     layout 9        electrical, lvs and parasitics passed;
                 and parasitics on layout   (runs/047,      setup -1.3 ps over 5 endpoints and
                 9                          commit          hold at FF -3.4 ps on one
@@ -603,7 +603,13 @@ the ECO stage with 3 ps of setup margin in its repair and padding and a 3%
 cap (runs/048). Its slack check passed all 39 items, with setup +0.4 ps at
 SS and hold +0.1 ps at FF, and its electrical check 13 of 13.
 
-The whole run of layout 10 was still running at this writing.
+The whole run of layout 10 passed lock, size, design, structure,
+placement, crossings, grid, equiv, bench (19 of 19), coverage, rtl,
+parasitics, electrical, slack (39 of 39), corners, macros and power. The
+kernel then ended it for memory, so routing, drc, lvs, ir, gatesim,
+mutants, clocks, exceptions, constrained, sdc, levels and goals did not
+report on layout 10; layout 7's whole run stands for them (runs/047,
+runs/048).
 
 The top's earlier whole run, on build 17 of runs/038, failed on an older
 floorplan and RTL (setup at SS -17.8 ps, hold at FF -10.6 ps, one pin's

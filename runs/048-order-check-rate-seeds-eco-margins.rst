@@ -201,12 +201,12 @@ The whole run (``--record -j 4``) began at 18:22 on layout 10 with the
 pending list of commit 032b16e. By 19:13 lock, size, design, structure,
 placement, crossings, grid, equiv, bench (19 of 19), coverage, rtl,
 parasitics, electrical, slack (39 of 39), corners, macros and power had
-passed. At 22:25 the timing audit of both modes, which took 3 h 18 min on
-layout 7, was still running (4,000 and 4,800 of about 7,800 exceptions
-timed again in ``func`` and ``shift``), and routing, drc, lvs, ir, gatesim,
-mutants, clocks, exceptions, constrained, sdc, levels and goals had not
-reported. ``runs/signoff.csv`` still holds the figures of layout 7's whole
-run.
+passed. At 19:29 the kernel ended the run's own process for memory (17.3
+GB resident), while a clock-stage trial and the CI run went on beside it;
+its timing audits, left running, ended at 23:40 with nobody to read them.
+Routing, drc, lvs, ir, gatesim, mutants, clocks, exceptions, constrained,
+sdc, levels and goals therefore never reported, and the run has no verdict.
+``runs/signoff.csv`` still holds the figures of layout 7's whole run.
 
 The partition's bench, coverage and mutants checks passed with this state's
 bench (``--only bench,coverage,mutants``); its whole run of runs/046
