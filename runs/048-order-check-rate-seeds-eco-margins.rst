@@ -208,6 +208,12 @@ Routing, drc, lvs, ir, gatesim, mutants, clocks, exceptions, constrained,
 sdc, levels and goals therefore never reported, and the run has no verdict.
 ``runs/signoff.csv`` still holds the figures of layout 7's whole run.
 
+A run of routing, drc, lvs, ir, gatesim, clocks, levels and goals alone on
+layout 10 (``-j 4``, from 23:46, nothing else running) passed gatesim (24
+of 24) and lvs (7 of 7), and left ir open on its rows at 8.16% on ``VDD``
+and 8.30% on ``VSS``, the same as layout 6. Routing, drc, clocks, levels
+and goals were still running at 00:49.
+
 The partition's bench, coverage and mutants checks passed with this state's
 bench (``--only bench,coverage,mutants``); its whole run of runs/046
 stands.
