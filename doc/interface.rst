@@ -163,11 +163,13 @@ While one of these is missing the request waits in the port stage. It also
 waits while the other port's stage holds an older request to the same line
 (see Ordering). The stage holds four requests. The port goes on accepting
 requests behind a waiting one until all four places are taken, and then holds
-``req_ready`` low until the oldest leaves. Reads that are answered at the port
-(an illegal mask or a disabled subchannel) take a reorder slot but no credit. A
-reorder slot is freed once its line has entered one of the port's two response
-registers, so a port can hold up to 130 reads in its reorder slots and
-response registers, and four more in its port stage.
+``req_ready`` low until the oldest leaves. While three places are taken,
+``req_ready`` is also low in each cycle after one in which it was high with no
+transfer. Reads that are answered at the port (an illegal mask or a disabled
+subchannel) take a reorder slot but no credit. A reorder slot is freed once
+its line has entered one of the port's two response registers, so a port can
+hold up to 130 reads in its reorder slots and response registers, and four
+more in its port stage.
 
 When the heads of both port stages want the same subchannel and only one of
 them can have a credit or a merge queue entry, the two ports take turns. A
