@@ -716,6 +716,39 @@ the measured figures lie below the worst cases.
 A request may be offered in the first cycle after a reset ends. It waits until
 ``req_ready`` rises.
 
+Clock gates
+-----------
+
+``fclk`` reaches the top's request and response path (mesh ports, banks,
+allocator, arbiters and buses) through four group gates, and the ``fclk``
+side of each partition through a gate of its own. Each gate's enable is a
+register on the ungated ``fclk``. It stays high for the gate's tail after the
+last cycle in which the gate is needed, and falls at the next edge.
+
+==============  ===================================================  =========
+Gate            Needed while                                         Tail
+==============  ===================================================  =========
+Group (four)    A mesh port is enabled, or any port or subchannel    4 cycles
+                has something outstanding
+Partition s     Subchannel s has something outstanding, or a         31 cycles
+                register access to it is under way
+==============  ===================================================  =========
+
+Outstanding work is counted as for ``STATUS`` (Top registers).
+
+With nothing outstanding, the group gates close 6 ``fclk`` edges after the
+data phase of the ``CTRL`` write that disables the last enabled port, and stay
+closed until a port is enabled or a reset comes.
+
+Every gate opens at the fall of ``fclk_rst_n`` through its own synchronizer,
+also where it was closed. A channel reset opens every gate through the forced
+enables, which are loaded by ``fclk`` edge 4 after ``dclk<c>_rst_n`` falls.
+The force counts as a need of the partition gates, so they close 39 edges
+after ``req_ready`` rises: the force ends 7 edges after it, the enable
+registers follow one edge later and the tail takes 31 more. The group gates'
+tail does not restart with the force. With both ports disabled they close one
+edge after the force ends, 31 edges before the partition gates.
+
 Partition ports
 ===============
 
