@@ -612,7 +612,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # check-floorplan-top is left out while its rules for the top's pins differ
 # from the top's floorplan, and check-top while the top misses its
 # utilization and clock targets (signoff/pending).
-CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case bench-x bench-x-case bench-order-case reset-timing \
+CI_STEPS := ci-function-subch ci-function-top reset-x reset-x-case bench-x bench-x-case bench-order-case reset-timing reset-timing-case \
   final-subch check-subch check-floorplan final-top check-scan-top check-scan-top-case flow-gate flow-gate-case early \
   check-floorplan-case equivalence-subch equivalence-top equivalence-top-case
 
