@@ -410,7 +410,10 @@ module reset_timing_tb;
     if (not_ready_edge > CHANNEL_NOT_READY_EDGE) begin
       fail($sformatf("%s channel %0d: req_ready low at edge %0d", label, channel, not_ready_edge));
     end
-    if (ready_edge - not_ready_edge < CLEANUP_READY_EDGES) begin
+    // Up to the minimum length the partitions leave reset before the cleanup, which alone
+    // then sets the return. After a longer reset the release can come later.
+    if (length_ns <= CHANNEL_RESET_NS ? ready_edge - not_ready_edge != CLEANUP_READY_EDGES
+                                      : ready_edge - not_ready_edge < CLEANUP_READY_EDGES) begin
       fail($sformatf("%s channel %0d: req_ready back %0d edges after it fell", label, channel, ready_edge - not_ready_edge));
     end
     if (length_ns >= CHANNEL_RESET_NS && ready_time > READY_AFTER_CHANNEL_NS) begin
