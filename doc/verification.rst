@@ -934,30 +934,92 @@ Reset release timing
 
 A second short testbench, ``tests/reset_timing/reset_timing_tb.sv``, measures
 the release figures that the interface gives under Minimum lengths and
-release, which ``mcdp_tb`` does not time. It runs the top RTL in the
-four-state simulator with idle ports and schedulers that acknowledge each
-flush at once. The target ``reset-timing`` (``tests/reset_timing/reset_timing.mk``)
-writes its log to ``$(BUILD)/reset_timing``.
+release, which ``mcdp_tb`` does not time, and checks the regional clock gates
+against Clock gates in the same chapter. It runs the top with idle ports and
+schedulers that acknowledge each flush at once. The target ``reset-timing``
+(``tests/reset_timing/reset_timing.mk``) runs it in the four-state simulator
+and writes its log to ``$(BUILD)/reset_timing``. The sign-off command also
+runs it as an extra bench of the top (``[[extra_bench]]`` in
+``signoff/mcdp.toml``, run ``+phases=16``), so its checks count in the
+coverage and mutants checks. The sign-off's bench check runs only
+``mcdp_tb``.
+
+The mutants check simulates a flattened top in which only the kit's gating
+cells and the register files keep their instance names. The bench therefore
+reads the twelve gate enables through a module bound to the gating cell,
+which tells the gates apart by the ``group_gate`` or ``subch_gate`` index in
+its path, and observes everything else at the ports and through AHB-Lite. It
+brings no model of the cell: the make target adds
+``tests/reset_x/clock_gate_cell.sv``, and the sign-off uses the kit's.
 
 Each reset starts at one of 16 offsets past an ``fclk`` edge, and the
-``dclk`` phases drift from trial to trial. A block reset is applied 32 times
-at 2.86 ns and 32 times at 0.3 ns, each followed by a ``CTRL`` read at the
-second to fifth edge after the release. A channel reset is applied 64 times at
-4.29 ns to idle partitions whose gates have closed, 64 times at 4.29 ns while
-the gates are still open, and 16 times each at 0.3 ns and 40 ns. After each
-channel reset the bench reads ``ERR.cleanup_done`` and clears it.
+``dclk`` phases drift from trial to trial. The trials are:
 
-The run fails when ``req_ready`` returns later than the stated worst case of
-its reset of at least the minimum length, when the cleanup does not come
-exactly 19 edges after the later partition's report, when ``req_ready`` does
-not return one edge after the hold ends or the force does not end 8 edges
-after it, when a read is taken before ``frst_n`` has risen or dropped after
-it, or when ``ERR`` lacks the cleanup bits. It ends with
-``RESET-TIMING PASS`` or ``RESET-TIMING FAIL`` and prints each figure's range
-over its trials.
+- block resets, 32 at 2.86 ns and 32 at 0.3 ns, each followed by a ``CTRL``
+  read at the second to fifth edge after the release,
+- 16 rounds with both ports disabled (``CTRL`` = 0x0000FF00): the group gates
+  close, a channel reset of 4.29 ns opens every gate until the force ends,
+  and a block reset of 2.86 ns then meets all twelve gates closed,
+- channel resets, 64 at 4.29 ns on idle partitions whose gates have closed,
+  64 at 4.29 ns while the gates are still open, and 16 each at 0.3 ns and
+  40 ns. After each the bench reads ``ERR.cleanup_done`` and clears it.
 
-At commit bcfc6d9 it passes in 3.0 s on two cores. Its figures are in the
-interface's Measured column. Beyond them:
+The run fails when:
+
+- ``req_ready`` returns later than the stated worst case of its reset, falls
+  after edge 11 of a channel reset, or does not return exactly 18 edges after
+  it fell (at least 18 after a 40 ns reset), which is the cleanup 19 edges
+  after the report,
+- a ``CTRL`` read with its address phase at the second edge or earlier is
+  taken, or one at the third edge or later is dropped,
+- ``ERR`` lacks the cleanup bits,
+- a gate enable is not 1 just after ``fclk_rst_n`` falls or at an edge of the
+  block reset, also where the gates were closed,
+- a partition gate enable is not 1 at every edge from edge 4 of a channel
+  reset (from its assertion where the gates were open) or from a block
+  reset's release up to 38 edges after ``req_ready`` rises, or not 0 from edge
+  39 on for 24 edges,
+- a group gate closes while a port is enabled, does not close exactly 6 edges
+  after the write that disables both ports, or opens again while idle,
+- with both ports disabled, a channel reset leaves an enable at 0 from its
+  edge 4 until the force ends, the four group gates do not close together
+  within 20.4 ns and one cycle after the release, or the partition gates do
+  not close exactly 31 edges after them.
+
+It ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints each figure's range
+over its trials. ``reset-timing-case`` replaces ``rtl/mcdp_top_gate_ctrl.sv``
+by ``tests/reset_timing/faults/mcdp_top_gate_ctrl.sv``, in which partition 5
+ignores bit 1 of its tail, and passes only when that run fails with the
+partition 5 enable at 0 inside the tail.
+
+At commit 3b133f3 the run passes in 2.0 s on two cores, and its case fails
+with 193 failed checks. The gate figures, the same in every trial:
+
+===================================================  ==========================
+Figure                                               Value
+===================================================  ==========================
+Partition gates closed after ``req_ready`` rises     39 edges (block and
+                                                     channel resets)
+Group gates closed after the write disabling both    6 edges
+ports
+Every gate open after a channel reset, all closed    edge 3
+before
+Group gates closed after that reset's release        18.40 to 19.02 ns
+Partition gates closed after the group gates         31 edges
+``req_ready`` back after it fell                     18 edges, 68 to 70 after
+                                                     40 ns
+===================================================  ==========================
+
+The longer trials shift the ``dclk`` phases, so some release figures span a
+little more than those of commit bcfc6d9 in the interface's Measured column,
+for example ``req_ready`` 12.67 to 13.96 ns after a minimum block reset
+against 13.00 to 13.96 ns. All stay within the stated worst cases. Copies of
+the RTL with a settle count of 17, with bit 2 of the force tail ignored, with
+bit 2 of partition 3's tail ignored, and with group gate 1's synchronizer
+term inverted failed the run with 144, 16, 193 and 65 failed checks.
+
+At commit bcfc6d9 the earlier bench, which read the reset logic's internal
+signals, gave these results beyond the Measured column:
 
 - A block reset of 0.3 ns resets the block, with ``req_ready`` back 13.69 to
   15.10 ns after the release against 13.00 to 13.96 ns at 2.86 ns.
@@ -965,7 +1027,3 @@ interface's Measured column. Beyond them:
   17.98 ns after the assertion, set by the cleanup.
 - With the partition gates still open the partitions report 3 to 5 ``fclk``
   edges after the assertion instead of 6.
-- The partition enables fall 32 edges after the force ends, by their own
-  31-cycle tail.
-- A copy of the reset logic with a settle count of 17 and a force tail of 7
-  failed the run on both counts (385 failed checks), as it must.
