@@ -195,15 +195,17 @@ module reset_timing_tb;
   endfunction
 
   // A trial keeps the first edge at which the enables differ from the stated ones and
-  // reports it once. An expected bit of X is not checked.
-  function automatic string check_gates(string first, logic [3:0] group, logic [7:0] partition, string where);
+  // reports it once. The sign-off simulates in two states, so the enables that a trial
+  // leaves open at an edge are given by a mask of their own, not by X.
+  function automatic string check_gates(string first, bit [3:0] group, bit [7:0] partition, string where,
+                                        bit [3:0] group_checked = 4'hF, bit [7:0] partition_checked = 8'hFF);
     bit differs = 0;
     if (first != "") return first;
     for (int gate = 0; gate < 4; gate++) begin
-      if (group[gate] !== 1'bx && group_enable[gate] !== group[gate]) differs = 1;
+      if (group_checked[gate] && group_enable[gate] !== group[gate]) differs = 1;
     end
     for (int subchannel = 0; subchannel < 8; subchannel++) begin
-      if (partition[subchannel] !== 1'bx && partition_enable[subchannel] !== partition[subchannel]) differs = 1;
+      if (partition_checked[subchannel] && partition_enable[subchannel] !== partition[subchannel]) differs = 1;
     end
     if (!differs) return "";
     return $sformatf("group gate enables %b and partition gate enables %b %s, expected %b and %b",
@@ -246,7 +248,7 @@ module reset_timing_tb;
     bit      gates_held = 1;
     int      reset_state_edge = -1;
     string   gate_error = "";
-    logic [7:0] partition_expected;
+    bit [7:0] partition_expected;
     bit [31:0] value;
     bit      response;
 
@@ -262,7 +264,8 @@ module reset_timing_tb;
     fork
       begin
         #0.01;
-        gates_open = reset_timing_gates::enable == '{default: 1'b1};
+        gates_open = 1;
+        foreach (reset_timing_gates::enable[gate]) if (reset_timing_gates::enable[gate] !== 1'b1) gates_open = 0;
       end
       for (int edge_index = 1; edge_index <= BLOCK_RESET_STATE_EDGE + 1; edge_index++) begin
         @(posedge fclk);
@@ -351,7 +354,8 @@ module reset_timing_tb;
     realtime ready_from_assertion;
     int      close_edge = -1;
     string   gate_error = "";
-    logic [7:0] partition_expected;
+    bit [7:0] partition_expected;
+    bit      partition_checked;
     bit [31:0] value;
     bit      response;
 
@@ -381,12 +385,12 @@ module reset_timing_tb;
           ready_time = edge_time - release_time;
           ready_from_assertion = edge_time - assert_time;
         end
-        if (ready_edge > 0 && edge_index >= ready_edge + PARTITION_CLOSE_EDGES) partition_expected = 8'h00;
-        else if (gate_open || edge_index >= CHANNEL_FORCED_EDGE) partition_expected = 8'hFF;
-        else partition_expected = 8'hxx;
+        partition_expected = ready_edge > 0 && edge_index >= ready_edge + PARTITION_CLOSE_EDGES ? 8'h00 : 8'hFF;
+        partition_checked = gate_open || edge_index >= CHANNEL_FORCED_EDGE;
         if (close_edge < 0 && ready_edge > 0 && partition_enable === 8'h00) close_edge = edge_index;
         gate_error = check_gates(gate_error, 4'hF, partition_expected,
-                                 $sformatf("at edge %0d after the assertion (req_ready at %0d)", edge_index, ready_edge));
+                                 $sformatf("at edge %0d after the assertion (req_ready at %0d)", edge_index, ready_edge),
+                                 4'hF, {8{partition_checked}});
         if (follow && ready_edge > 0 && edge_index >= ready_edge + FORCE_AFTER_READY_EDGES) break;
         if (ready_edge > 0 && edge_index >= ready_edge + PARTITION_CLOSE_EDGES + IDLE_EDGES) break;
       end
@@ -474,8 +478,9 @@ module reset_timing_tb;
     realtime group_close_time;
     int      close_edge = -1;
     string   gate_error = "";
-    logic [3:0] group_expected;
-    logic [7:0] partition_expected;
+    bit [3:0] group_expected;
+    bit [7:0] partition_expected;
+    bit      forced;
 
     if (group_enable !== 4'h0 || partition_enable !== 8'h00) begin
       fail($sformatf("%s channel %0d: gate enables %b %b before the trial", label, channel, group_enable, partition_enable));
@@ -503,16 +508,12 @@ module reset_timing_tb;
           group_close_time = edge_time;
         end
         if (close_edge < 0 && group_close_edge > 0 && partition_enable === 8'h00) close_edge = edge_index;
-        if (edge_index < CHANNEL_FORCED_EDGE) begin
-          group_expected = 4'hx;
-          partition_expected = 8'hxx;
-        end else begin
-          group_expected = group_close_edge > 0 ? 4'h0 : 4'hF;
-          partition_expected = group_close_edge > 0 && edge_index >= group_close_edge + PARTITION_TAIL ? 8'h00 : 8'hFF;
-        end
+        forced = edge_index >= CHANNEL_FORCED_EDGE;
+        group_expected = group_close_edge > 0 ? 4'h0 : 4'hF;
+        partition_expected = group_close_edge > 0 && edge_index >= group_close_edge + PARTITION_TAIL ? 8'h00 : 8'hFF;
         gate_error = check_gates(gate_error, group_expected, partition_expected,
                                  $sformatf("at edge %0d after the assertion (group gates closed at %0d)",
-                                           edge_index, group_close_edge));
+                                           edge_index, group_close_edge), {4{forced}}, {8{forced}});
         if (group_close_edge > 0 && edge_index >= group_close_edge + PARTITION_TAIL + IDLE_EDGES) break;
       end
     join
