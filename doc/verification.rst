@@ -992,7 +992,8 @@ by ``tests/reset_timing/faults/mcdp_top_gate_ctrl.sv``, in which partition 5
 ignores bit 1 of its tail, and passes only when that run fails with the
 partition 5 enable at 0 inside the tail.
 
-At commit 3b133f3 the run passes in 2.0 s on two cores, and its case fails
+At commit b9198bb the run passes in 2.0 to 3.0 s on two cores, and in 1.5 s
+in Verilator (built by hand with the behavioural gating cell). Its case fails
 with 193 failed checks. The gate figures, the same in every trial:
 
 ===================================================  ==========================
