@@ -773,8 +773,8 @@ mutants 5 and 24 failing ``disable`` and ``late``. Bench and coverage pass
 simulation together (``rtl_simulation_s``), against 15.7 s in the CI run
 before. The other six
 survivors change no output that a legal stimulus shows, as far as we can
-tell, or need a state that no run reaches, so ``mcdp:mutants:all`` stays on
-the pending list:
+tell, or need a state that no run reaches, so ``mcdp:mutants:all`` stayed on
+the pending list until the reset timing bench joined the check (below):
 
 ======  =======  ============================================  ====================================================
 Level   Number   Change                                        Answer
@@ -799,17 +799,35 @@ top     17       Bit 0 of subchannel 6's ``call_order`` held   Not killed. The o
                                                                simulator, with ``late``'s refills sent from the
                                                                other port 0 to 120 ns after the calls start, did
                                                                not reach them.
-top     19       Gate force off for one cycle of its tail      Not observable, as mutant 18 of the earlier draw.
-                 (count 4)
+top     19       Gate force off for one cycle of its tail      Killed by the reset timing bench: with both ports
+                 (count 4)                                     disabled the group gates close at edge 31 of a
+                                                               channel reset and open again at the next.
 top     21       Far-busy flag of port 0 never set by          Equivalent, as mutant 20 of the earlier draw: the
                  partition 3's grants                          flag is set for the far port only, which for
                                                                partition 3 in half 0 is port 1.
-top     25       Partition 3's gate closes for one cycle of    Not observable, as mutant 25 of the earlier draw.
-                 its tail (count 4)
-top     28       Write bank 0's gate opened by its reset       Not observable, as mutant 28 above.
-                 synchronizer's output instead of its
-                 inverse
+top     25       Partition 3's gate closes for one cycle of    Killed by the reset timing bench: partition 3's
+                 its tail (count 4)                            enable is 0 inside its tail, 35 edges after
+                                                               ``req_ready`` rises after a block reset.
+top     28       Write bank 0's gate opened by its reset       Killed by the reset timing bench: the gate stays
+                 synchronizer's output instead of its          open with both ports disabled, and its enable is not
+                 inverse                                       1 at a block reset's fall from closed gates.
 ======  =======  ============================================  ====================================================
+
+These three change no port output, so ``mcdp_tb`` cannot see them. The
+reset timing bench (Reset release timing, below) reads the gate enables and
+checks them against the interface's Clock gates, and runs as an extra bench
+in the sign-off's coverage and mutants checks since commit 5704753. The run
+``--only bench,coverage,mutants -j 4`` on commit b9198bb drew the same 30 and
+20 mutants. It caught 27 of 30 and 17 of 20 in control logic, with 19, 25 and
+28 failing the reset timing run by its own checks, and the other 41 caught by
+``mcdp_tb`` as before. The survivors are 8, 17 and 21, and 95, 100 and 104 in
+control logic, unchanged. Coverage passes at 99.892% of lines and 99.842% of
+branches, and the extra bench passes without a mutant in 2.3 s. Its proofs of
+equivalence did not run, because the kernel ended them for memory on a
+machine shared with a whole sign-off run. The pending row
+``mcdp:mutants:all`` was then removed, and ``--only mutants`` on commit
+b2dfba9 passed with the same verdicts (776 s). An extra bench does not count
+at a release, and ``mcdp_tb`` alone catches 24 of 30 there.
 
 Findings
 ========
