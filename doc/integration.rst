@@ -626,9 +626,10 @@ tracker's held release. The run recorded its figures, so the record check
 compared none. The utilization is the project's own measurement, which
 the sign-off does not judge.
 
-The flow's own checks on layout 10 read ``fclk`` setup at SS +0.5 ps,
-``dclk`` +82.2 ps (``dclk3``), hold +24.3 ps at SS and +3.0 ps at FF, and
-no router violation (runs/048). The scan shift passes
+The flow's own checks on layout 10 read ``fclk`` setup at SS +0.2 ps,
+``dclk`` +82.2 ps (``dclk3``), hold +17.6 ps at SS and +1.3 ps at FF, and
+no router violation, with the constraints read again after extraction
+(runs/049; +0.5, +24.3 and +3.0 ps when read before it, runs/048). The scan shift passes
 through all twelve chains (Modes and scan above).
 
 Open items and limits
@@ -642,7 +643,9 @@ The misses of both levels (``signoff/pending``):
 - Static IR drop, as under Power.
 - The clock trees on layout 10: ``fclk`` insertion 687.0 ps at SS against
   650 ps, and the top's skew 85.6 ps at SS against 60 ps; FF meets every
-  limit (Clocks above).
+  limit (Clocks above). Balancing the trees again on the routes met both
+  in trials, but left the port inputs 3 to 6 ps short of setup at
+  sign-off (runs/049).
 - Flat timing across the hierarchy on layout 10: ``fclk`` setup at SS
   -11.3 ps at ``ahb_hresp`` and ``dclk3`` hold at FF -4.0 ps on two
   ``sch7_call_tag`` inputs (runs/048).
@@ -652,10 +655,11 @@ The misses of both levels (``signoff/pending``):
 - The partition's utilization is 64.6% against 61 to 63%, since its
   request crossing holds all 72 credits at the outline of runs/039
   (runs/046).
-- 24 of 30 mutants caught at the top, against 26 (control 17 of 20), with
-  the bench of commit 26b5a00 (22 of 30 in CI on commit 801bd9f, after the
-  RTL changes of runs/044 and runs/046 moved the draw). The partition's whole run on
-  this state caught 26 of 30, which meets its limit (Sign-off above).
+- The top's mutants check catches 27 of 30 against 26 (control 17 of 20)
+  since the reset timing bench joined it as an extra bench; at a release,
+  which counts ``mcdp_tb`` alone, it catches 24 of 30 (runs/049). The
+  partition's whole run on this state caught 26 of 30, which meets its
+  limit (Sign-off above).
 
 The design's stated limits and the bench's figures against them:
 
