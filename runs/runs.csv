@@ -78,3 +78,6 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 086,2026-12-27,e1892fb,mcdp,final,-0.4,82.0,-0.7,0.0,,0,,171479,runs/047 layout 9: soft blockages over the channels; clock target 605.3 ps; utilization 37.8%; SLVT 21.8%; sign-off slack check setup -1.3 ps over 5 endpoints and hold -3.4 ps over one
 087,2026-12-27,032b16e,mcdp,final,0.5,82.2,0.0,3.0,,0,,172696,runs/048 layout 10: layout 9's routes through the ECO stage with 3 ps of setup margin in repair and padding and a 3% cap; sign-off slack check setup +0.4 ps and hold +0.1 ps; utilization 38.0%; SLVT 21.6%
 088,2026-12-27,032b16e,mcdp,clock,-72.0,75.7,-20288.9,,,,,,runs/048 trial G: estimates by the kit's extraction rules from placement on; clock target 655.5 ps; the ungated branch unmatched at 533.2 ps; stopped before routing
+089,2026-12-28,4669aaf,mcdp,final,0.2,82.2,0.0,1.3,,0,,172696,runs/049 layout 10 as before with the finish stage's constraints read again after extraction (same database); sign-off slack check of runs/048 setup +0.4 ps and hold +0.1 ps
+090,2026-12-28,c9e0746,mcdp,final,-0.7,81.4,-0.7,5.6,,0,,173082,runs/049 trial A (not adopted): fclk trees balanced again on the routes in the ECO stage; fclk insertion 648.1 ps and top skew 46.3 ps at SS; sign-off slack check setup -6.1 ps over 20 AHB-Lite inputs
+091,2026-12-28,,mcdp,final,-7.4,,-37.8,2.1,,,,,runs/049 trial B (not adopted): as A with the ungated branch's delay buffers kept (84e536c without its ungated leaf upsizing); insertion 650.6 ps; flow setup on AHB-Lite outputs; sign-off slack check setup -3.1 ps over 11 port inputs and hold -1.75 ps at FF
