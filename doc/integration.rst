@@ -644,8 +644,8 @@ The misses of both levels (``signoff/pending``):
 - The clock trees on layout 10: ``fclk`` insertion 687.0 ps at SS against
   650 ps, and the top's skew 85.6 ps at SS against 60 ps; FF meets every
   limit (Clocks above). Balancing the trees again on the routes met both
-  in trials, but left the port inputs 3 to 6 ps short of setup at
-  sign-off (runs/049).
+  in trials, but left the port inputs 0.6 to 6.1 ps short of setup
+  and up to 2.1 ps short of hold at sign-off (runs/049).
 - Flat timing across the hierarchy on layout 10: ``fclk`` setup at SS
   -11.3 ps at ``ahb_hresp`` and ``dclk3`` hold at FF -4.0 ps on two
   ``sch7_call_tag`` inputs (runs/048).

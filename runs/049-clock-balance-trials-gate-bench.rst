@@ -4,8 +4,8 @@
 The reset timing bench now checks the twelve regional clock gates and runs
 in the sign-off's mutants check, which then meets its bar. Trials of an ECO
 step that balances the ``fclk`` trees on the extracted routes met the top's
-clock targets but left the sign-off's slack check a few ps short at the
-port inputs, and were not adopted: layout 10 (runs/048) stays the top's
+clock targets but left the sign-off's slack check 0.6 to 6.1 ps short at
+the port inputs, and were not adopted: layout 10 (runs/048) stays the top's
 layout. The whole sign-off run of layout 10 is below. RTL, constraints and
 partition are those of runs/046.
 
@@ -106,7 +106,10 @@ The sign-off's slack check (``--only slack -j 2``) on the trials:
   reorder bank 0's read data, whose group 0 moved 16.7 ps while the mean
   moved about 10, and ``ahb_haddr[9]`` -3.0 ps), hold at FF -1.75 ps on
   ``ahb_haddr[10]`` into ``u_ahb.bad_q``, outputs +41 ps.
-- C: not yet reported when this record was written.
+- C (commit 84e536c, not landed): setup at SS -0.6 ps over 3 endpoints
+  (``ahb_haddr[9]`` into ``u_ahb.haddr_q[9]``), hold at FF -2.1 ps on
+  ``ahb_haddr[10]`` into ``u_ahb.bad_q``; the ``mesh0_rsp_ready`` paths
+  passed.
 
 Every move of the regions moves the mean from which the port budgets count,
 and the port input paths into the moved regions and the AHB-Lite inputs

@@ -81,3 +81,4 @@ run,date,commit,level,stage,wns_fclk_ps,wns_dclk_ps,tns_ps,hold_ps,overflow,drc,
 089,2026-12-28,4669aaf,mcdp,final,0.2,82.2,0.0,1.3,,0,,172696,runs/049 layout 10 as before with the finish stage's constraints read again after extraction (same database); sign-off slack check of runs/048 setup +0.4 ps and hold +0.1 ps
 090,2026-12-28,c9e0746,mcdp,final,-0.7,81.4,-0.7,5.6,,0,,173082,runs/049 trial A (not adopted): fclk trees balanced again on the routes in the ECO stage; fclk insertion 648.1 ps and top skew 46.3 ps at SS; sign-off slack check setup -6.1 ps over 20 AHB-Lite inputs
 091,2026-12-28,,mcdp,final,-7.4,,-37.8,2.1,,,,,runs/049 trial B (not adopted): as A with the ungated branch's delay buffers kept (84e536c without its ungated leaf upsizing); insertion 650.6 ps; flow setup on AHB-Lite outputs; sign-off slack check setup -3.1 ps over 11 port inputs and hold -1.75 ps at FF
+092,2026-12-28,84e536c,mcdp,final,-17.9,,-69.7,2.0,,,,,runs/049 trial C (not adopted): as B with four late ungated leaf buffers upsized; fclk insertion 648.5 ps and top skew 46.4 ps at SS; flow setup on AHB-Lite outputs; sign-off slack check setup -0.6 ps over 3 AHB-Lite inputs and hold -2.1 ps at FF on one
