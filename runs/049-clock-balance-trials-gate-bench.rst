@@ -123,6 +123,15 @@ arrival, so the setup repair stopped on ``ahb_hresp`` with other endpoints
 left. None of the trials was adopted, and the top's clock targets stay open
 (``top-clock``).
 
+The window of these inputs is set less by the trees' balance than by the
+derates on the clock paths that the reference register and the port
+register do not share: in trial A's path at sign-off the reference
+register's late arrival was 622.2 ps and the port register's early
+arrival 529.2 ps, of which about 60 ps is the 5% derate on two paths of
+some 600 ps that share only the trunk. A shorter insertion, or port
+registers whose clock shares more of the reference register's path,
+would widen the window for any balance; neither was tried.
+
 Final timing read after extraction
 ----------------------------------
 
