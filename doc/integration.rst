@@ -12,9 +12,9 @@ its own supply mesh on M8 and M9, and every copy is identical, so one set of
 views serves all three.
 
 The block is **not signed off**. The partition's whole sign-off run on this
-state passed. The top's whole run of layout 10, delivered here, passed 17
-checks, slack, electrical, bench, equiv and power among them, before the
-kernel ended it for memory (Sign-off below). What the chip can rely
+state passed. The top's whole run of layout 10, delivered here, passed 25
+checks, slack, clocks' items, electrical, drc, lvs and gatesim among them,
+with ir, goals and mutants open (Sign-off below). What the chip can rely
 on, and what is still open, is listed here with the run that gave each
 figure.
 
@@ -564,10 +564,13 @@ Level           Run                        Layout          Result
                                                            mutants (24 of 30), clocks and goals
                                                            open; routing and levels passed;
                                                            SIGNOFF FAIL, 24 checks passed
-``mcdp``        whole run on layout 10     layout 10       17 checks passed, slack (setup +0.4
-                (``--record -j 4``,        (runs/048,      ps, hold +0.1 ps), electrical, bench,
-                pending list of commit     commit          equiv and power among them; ended by
-                032b16e)                   032b16e)        the kernel for memory, no verdict
+``mcdp``        whole run on layout 10     layout 10       25 checks passed, among them slack
+                (``--record -j 4``,        (runs/048 and   (setup +0.4 ps, hold +0.1 ps), clocks'
+                commit c05744d)            runs/049)       items, lvs, drc, routing, gatesim and
+                                                           equiv; clocks failed on two pending
+                                                           rows with nothing left under them; ir,
+                                                           goals and mutants (24 of 30, no extra
+                                                           bench yet) open; SIGNOFF FAIL
 ``mcdp``        slack, electrical, lvs     layout 9        electrical, lvs and parasitics passed;
                 and parasitics on layout   (runs/047,      setup -1.3 ps over 5 endpoints and
                 9                          commit          hold at FF -3.4 ps on one
@@ -603,13 +606,20 @@ the ECO stage with 3 ps of setup margin in its repair and padding and a 3%
 cap (runs/048). Its slack check passed all 39 items, with setup +0.4 ps at
 SS and hold +0.1 ps at FF, and its electrical check 13 of 13.
 
-The whole run of layout 10 passed lock, size, design, structure,
-placement, crossings, grid, equiv, bench (19 of 19), coverage, rtl,
-parasitics, electrical, slack (39 of 39), corners, macros and power. The
-kernel then ended it for memory, so routing, drc, lvs, ir, gatesim,
-mutants, clocks, exceptions, constrained, sdc, levels and goals did not
-report on layout 10; layout 7's whole run stands for them (runs/047,
-runs/048).
+A first whole run of layout 10 was ended by the kernel for memory after 17
+checks (runs/048). The second, on commit c05744d from 02:53 to 07:20 with
+nothing heavy beside it for its first hour (runs/049), passed lock, size,
+design, structure, grid, crossings, equiv, placement, rtl, bench (19 of
+19), macros, coverage, power (769.81 mW), electrical, parasitics, slack
+(39 of 39, setup +0.37 ps, hold +0.06 ps), corners, gatesim, drc, lvs,
+exceptions, constrained, sdc, routing and levels. Every item of the clocks
+check passed, clock slew at TT at 55.2 ps against 60 ps and the port
+registers within 18.8 ps of their mean against 33.3 ps, and the check
+failed only on its two pending rows, which had nothing left under them and
+are removed. Ir read 8.16% and 8.30% as before, mutants 24 of 30 with the
+configuration of that commit (no extra bench), and goals the rate and the
+die area, all open on their rows; SIGNOFF FAIL with 25 checks passed. The
+run recorded its figures in ``runs/signoff.csv``.
 
 The top's earlier whole run, on build 17 of runs/038, failed on an older
 floorplan and RTL (setup at SS -17.8 ps, hold at FF -10.6 ps, one pin's
@@ -637,9 +647,6 @@ Open items and limits
 
 The misses of both levels (``signoff/pending``):
 
-- The port registers' clock arrival lay up to 42.7 ps from its mean at SS,
-  against 33.3 ps (111 of 2,460 port registers, build 17); the clocks
-  check of layout 7's whole run is in Sign-off above.
 - Static IR drop, as under Power.
 - The clock trees on layout 10: ``fclk`` insertion 687.0 ps at SS against
   650 ps, and the top's skew 85.6 ps at SS against 60 ps; FF meets every
