@@ -158,7 +158,51 @@ The flow gate passes on them with the same nine pending rows.
 Whole sign-off run of layout 10
 -------------------------------
 
-The whole run of layout 10 (``--record -j 4``, on commit c05744d, whose
-configuration has no extra bench and still lists ``mcdp:mutants:all``)
-began at 02:53 with nothing else heavy beside it at first; its results
-follow in this section once it ends.
+The whole run (``--record -j 4``) ran on commit c05744d from 02:53 to
+07:20. Its configuration had no extra bench yet and still listed
+``mcdp:mutants:all``. The trials and checks above ran beside it with their
+out-of-memory score raised, and the kernel ended one trial's ECO stage
+while the run's equivalence proofs held 21 GB; the run itself went on.
+
+::
+
+  PASS  equiv        6 of 6 items passed, 1346 s
+  PASS  slack        39 of 39 items passed, 2296 s
+  PASS  gatesim      24 of 24 items passed, 3027 s
+  OPEN  ir           0 of 2 items passed, 3502 s
+        fail drop/VDD: 8.1587 % (at most 2.5), 57.1 mV at u_subch0 (48.834, 150.12)
+  OPEN  mutants      1 of 2 items passed, 9117 s
+        fail all: 80 % (at least 85), 24 of 30 caught
+  PASS  drc          3 of 3 items passed, 14620 s
+  PASS  lvs          7 of 7 items passed, 14855 s
+  FAIL  clocks       34 of 36 items passed, 15355 s
+        fail pending/port_skew/*: nothing fails under the pending row mcdp:clocks:port_skew/*: remove the row
+        fail pending/slew/*: nothing fails under the pending row mcdp:clocks:slew/*: remove the row
+  PASS  routing      6 of 6 items passed, 16016 s
+  SIGNOFF FAIL mcdp (not signed off): 25 passed; failed: clocks; open: mutants, ir, goals
+
+==============================  ===================  ===================
+Figure                          layout 7 (runs/047)  layout 10
+==============================  ===================  ===================
+setup, SS                       -51.2 ps             +0.37 ps
+hold, FF                        -1.5 ps              +0.06 ps
+clock slew, TT                  61.1 ps              55.2 ps
+port skew, fclk, worst corner   38.3 ps              18.8 ps (FF)
+power at the workload           775.92 mW            769.81 mW
+wire length                     3.664 m              3.384 m
+checks passed                   24                   25
+==============================  ===================  ===================
+
+The two clocks rows are removed, so on the present configuration, with the
+extra bench (``make ci-function-top`` at commit f282e9e: mutants 27 of 30,
+control 17 of 20), only ir and goals stay open on their rows. The run's
+figures are in ``runs/signoff.csv``.
+
+Not run
+-------
+
+No whole sign-off run has run on the present configuration (extra bench,
+rows removed). The full CI was not run from a clean clone on these
+commits; its function step for the top, ``reset-timing``,
+``reset-timing-case``, the flow gate and the top's equivalence proof were
+run in the work tree.
