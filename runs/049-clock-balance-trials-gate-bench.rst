@@ -203,6 +203,7 @@ Not run
 
 No whole sign-off run has run on the present configuration (extra bench,
 rows removed). The full CI was not run from a clean clone on these
-commits; its function step for the top, ``reset-timing``,
-``reset-timing-case``, the flow gate and the top's equivalence proof were
-run in the work tree.
+commits. Its function step for the top, ``reset-timing``,
+``reset-timing-case`` and the flow gate ran in the work tree on them; the
+top's equivalence proof ran on trial A only, and layout 10's final
+database is unchanged (same DEF).
